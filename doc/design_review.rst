@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan
+followed (cases C1 to C5). The table keeps each failing case, its severity, the fix, and the test or run that covers
+it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ONUs 1, 2, 1, 2 with 25-word bursts. Grant 3 is held for burst 1's write-back, which lands about 33 words after
+       its end, so burst 3 starts about 8 words before its state arrives.
+     - serious
+     - The sequencer keeps the final tracked fields of the last four bursts. A grant whose ONU is outstanding within
+       four recalls is forwarded with its distance. Only farther ones are held. Bursts are at least 16 words.
+     - bench ``forwarding``; ``recall_messages.m``
+   * - R2
+     - One ONU alone, every grant chained. A configuration write to its levels never reaches a burst, because
+       chained grants skip the read.
+     - serious
+     - Every grant reads the configured word. Forwarded grants take only the tracked fields from the ring.
+     - bench ``onu_config``
+   * - R3
+     - Configuration merged with field masks in an 8-entry buffer deadlocks when eight writes target outstanding ONUs,
+       or an early drain lets a later write-back overwrite the new fields.
+     - serious
+     - The record is split by owner into a tracked word and a configured word in separate macros, with no masks.
+       A tracked-word write to an outstanding ONU is rejected and counted (see C3 and C4).
+     - ``recall_messages.m``, ``recall_pipeline.m``; bench ``config_outstanding``
+   * - R4
+     - ``rpt_ready`` low for 2 us while bursts end every 250 ns. Records and reports share the return FIFO, which
+       fills, and a record is lost; its ONU is then held for ever.
+     - serious
+     - The core always pops the return FIFO. Tracked words go to the write-back buffer and reports to an 8-entry
+       queue that drops and counts on overflow. One slot is kept for configuration read data.
+     - bench ``backpressure``
+   * - R5
+     - A preamble fit with constants for start lane 0 returns offset 0.86 and slope 0.017 per lane for a burst that
+       starts in lane 20 with a 1 LSB offset residual.
+     - serious
+     - Preamble sums in burst-relative time, masked to exactly the preamble. The normal matrix follows the summed
+       samples and is tabulated for each start lane and rate.
+     - bench ``fit_lanes``
+   * - R6
+     - A synchronizing glitch-free clock mux needs ``scan_clk`` edges, which the tester stops in capture, so the
+       domain gets no capture pulse, and one or two at-speed pulses leak on return to shift.
+     - serious
+     - One ICG and one mux per domain. The mux passes ``scan_clk`` while ``scan_mode`` and ``scan_en`` are high. The
+       ICG opens for exactly two pulses in capture and is closed while ``scan_en`` is high.
+     - capture-pulse simulation per domain (own script, after the first full pass)
+   * - R7
+     - ``rst_core_n`` falls while ``gnt_valid`` is high, and the registered ``gnt_ready`` still reads 1 at the next
+       edge. With ``rst_smp_n`` alone, flushed grants leave their ONUs outstanding and held for ever.
+     - serious
+     - ``gnt_ready`` and ``rpt_valid`` are forced low by the raw reset after the port register. After ``rst_smp_n``
+       the core empties the outstanding queue, and ``gnt_ready`` stays low until the flush completes on both sides.
+     - bench ``reset_core``, ``reset_smp``
+   * - R8
+     - ``rst_smp_n`` alone restarts the word counter at an instant the scheduler cannot know, a binary counter drifts
+       against 125 us frames, and a late grant waits a full wrap under an equality compare.
+     - serious
+     - Frame mark ports. Starts are a frame number and a sample offset from the mark. A window compare drops a late
+       grant with an error report. No burst starts before the first mark after reset.
+     - bench ``frame_late``, ``reset_smp``
+   * - R9
+     - A mux and a capture ICG above a 300 ps tree give 388 ps of insertion delay, and a root gate about 434 ps,
+       against 350.
+     - serious
+     - One ICG and one mux (about 75 ps), a tree of at most 260 ps, SLVT clock buffers, the controller at the centre.
+     - clock script on the clock tree and the routed database (after the first full pass)
+   * - R10
+     - A north band of 42.3 um equals the macro height and leaves no room for the core flops and SRAM hold cells,
+       which land in the centre at over 150%.
+     - serious
+     - A north region of about 62 um with a 20 um logic strip, and the SRAM hold cells counted in the area.
+     - floorplan and placement run with utilization per region (``tests/flow``)
+   * - R11
+     - A chained burst copies the old set before its last updates drain, and its later write-back replaces them.
+     - minor
+     - At forwarding distance one the draining updates apply to both sets.
+     - bench ``forwarding``
+   * - R12
+     - A burst shorter than 13 words lets burst N+2 reuse the set that burst N's updates still land on.
+     - minor
+     - Minimum burst length 16 words; shorter grants are refused with an error report.
+     - bench ``frame_late``
+   * - R13
+     - ``TRACK_LANES`` = 22 as even lanes puts every tracked sample of an alternating 50G preamble on one level, so
+       the fit is singular.
+     - minor
+     - Tracked lanes are the even lanes of the low half and the odd lanes of the high half. The table generator
+       fails on a singular matrix.
+     - ``tools/gen_fit_table.py`` over every start lane and rate; bench ``fit_lanes``
+   * - R14
+     - Port registers at mean plus 30 ps with zero minimum input delay miss hold at FF by about 33 ps.
+     - minor
+     - Input registers at or before the mean and output registers at or after it, within the sign-off window.
+     - sign-off timing, hold at FF in ``func`` and ``capture`` (after the first full pass)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The sample side cannot learn the frame number that grants use. After ``rst_smp_n`` alone its own count restarts,
+       and every grant is then either far ahead or late.
+     - serious
+     - A frame-number input, ``smp_in_frame_num``, loaded at every mark.
+     - bench ``reset_smp``, ``frame_late``
+   * - C2
+     - A dropped late grant takes no ring slot, so a later forwarding distance selects the wrong burst, and with no
+       write-back for it every later write-back retires the wrong outstanding entry.
+     - serious
+     - A dropped grant takes its ring slot with the fields it would have started from and returns one in-order
+       completion that retires its entry, with its tracked word unchanged.
+     - ``recall_messages.m``; bench ``frame_late``
+   * - C3
+     - A configuration write held until a write-back lands, or a read waiting for the read slot, blocks the grants
+       behind it, and their bursts are lost.
+     - serious
+     - Configuration packets are never held. Each completes at once or is rejected with a counted status.
+     - ``recall_messages.m``; bench ``config_outstanding``
+   * - C4
+     - An older write-back waiting in the buffer drains over a newer tracked-word configuration write.
+     - serious
+     - Tracked-word writes go through the write-back buffer and replace any pending entry of that ONU.
+     - ``recall_pipeline.m``; bench ``config_outstanding``
+   * - C5
+     - A burst at offset 0 of a frame needs its mask before the mark that places it.
+     - serious
+     - Two delay registers between the port register and S1, outside the tracking loop.
+     - bench ``frame_late``

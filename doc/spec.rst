@@ -1,0 +1,325 @@
+Kuduro-BMR specification
+========================
+
+Kuduro-BMR restores gain, DC offset and baseline wander on the upstream samples of one 50G-PON OLT port. Each
+``clk_smp`` cycle it takes 44 six-bit samples from the receive PHY, corrects every lane with the state of the ONU
+whose burst owns it, and passes the word to the equalizer with no stall. Per-ONU state lives in a record store on
+``clk_core``. A grant from the scheduler recalls the ONU's record ahead of its burst, a preamble fit and a tracking
+loop refine it during the burst, and the refined record returns to the store when the burst ends.
+
+The block is one flat level, ``kuduro_bmr``, of about 50,000 cells and ten SRAM macros in ASAP7. What is seen at the
+ports is in the interface note; this document covers the design behind them.
+
+Clocks and modes
+----------------
+
+============ =========== ======== ================================================================
+Clock        Frequency   Period   Source
+============ =========== ======== ================================================================
+clk_smp      1.131 GHz   884 ps   forwarded by the PHY with the samples (49.7664 GBd / 44)
+clk_core     777.6 MHz   1286 ps  system PLL; same reference, unknown phase, so asynchronous
+scan_clk     100 MHz     10 ns    tester
+============ =========== ======== ================================================================
+
+In ``func`` both fast clocks run. In ``shift`` every flip-flop shifts on ``scan_clk``. In ``capture`` the clock
+controller of the domain that ``scan_capture_sel`` picks passes one launch and one capture pulse at its functional
+period, and the other domain gets none.
+
+Sample path on clk_smp
+----------------------
+
+Pipeline
+~~~~~~~~
+
+======== ==================================================================================
+Stage    Work
+======== ==================================================================================
+S0       port registers for data, valid and the frame mark
+D1, D2   delay registers for data and valid; the sequencer places the burst start meanwhile
+S1       per-lane select of state set A or B by the registered boundary mask, ramp w_k = Bi + k*S
+S2       x - O - w_k
+S3, S4   12 x 12 gain multiply
+S5       slice, error, round and saturate
+S6       output registers at the east pins
+======== ==================================================================================
+
+A word therefore leaves the east edge eight cycles after it enters the port register. The two delay registers were
+added to the plan. Without them, a burst at offset 0 of a frame needs its mask before the frame mark that places it
+has arrived. They lie outside the tracking loop.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+Each lane k corrects its sample x_k with the state of its set. The ramp w_k = Bi + k*S is the wander base advanced
+along the lanes, as the phase accumulator of a direct digital synthesizer is advanced by its frequency word
+(Signal Generator Based on Direct Digital Synthesis Techniques, Section 2), here computed for 44 lanes in parallel
+(Waveform synthesis based on phase-amplitude mapping, Sections 2.1 and 4.1). All shifts are arithmetic and round
+toward minus infinity, and sat_n saturates to an n-bit signed range.
+
+======================================= ==================================================================
+Step                                    Formula
+======================================= ==================================================================
+ramp                                    w_k = Bi + k*S
+difference, 1/32 LSB                    u_k = sat12((x_k << 5) - O - (w_k >>> 11))
+product                                 p_k = G * u_k
+corrected, 1/32 LSB                     y_k = sat12(p_k >>> 10)
+output sample                           out_k = sat6((y_k + 16) >>> 5)
+decision                                L1 if y_k >= (L0 + L1) << 4, else L0; in the preamble the known symbol
+error                                   e_k = y_k - (decision << 5)
+======================================= ==================================================================
+
+A state set holds G (12 bits unsigned, 1024 = 1.0), O (10 bits, 1/32 LSB), Bi (22 bits, 2^-16 LSB, the ramp at lane 0
+of the word in S1), S (12 bits, 2^-16 LSB per sample), the levels, the rate, the fit and loop settings, and t0, the
+burst-relative time of lane 0 of the word in S1.
+
+Tracking
+~~~~~~~~
+
+The tracking terms of lane k are e_k, k*e_k and e_k*sgn_k, where sgn_k is +1 for an L1 decision and -1 for L0.
+``TRACK_LANES`` lanes feed three pipelined adder trees, giving E0, E1 and Eg for each word. With all 44 lanes every
+lane is tracked. With 22, the tracked lanes are the even lanes of 0 to 21 and the odd lanes of 22 to 43, so that every
+residue modulo 4 is present and an alternating preamble at 50G stays solvable. Values between add the lowest other
+lanes in order. Only lanes inside the current burst's samples feed the trees, and in a start word only the new
+burst's lanes do, so that one word's sums belong to one burst.
+
+The loop is second order in the wander and first order in gain and offset. The loop preset of the configured word
+selects the shifts. The trees sum up to 44 lanes, so the shifts are large: with the ten-cycle loop delay the DC
+correction per word must stay well under 0.14 of the mean error, and preset 2, the fastest, applies about 0.09.
+
+======= ====== ====== ====== ======
+Preset  kg     ko     kb     ks
+======= ====== ====== ====== ======
+0       loop off
+1       12     16     10     16
+2       10     14     9      15
+3       14     18     12     18
+======= ====== ====== ====== ======
+
+For each valid word in the burst the loop applies
+
+* G := G - (Eg >>> kg), limited to 0 to 4095
+* O := sat10(O + (E0 >>> ko))
+* Bi := sat22(Bi + ((E0 << 11) >>> kb))
+* S := sat12(S + ((E1 << 5) >>> ks))
+
+and the ramp advances Bi := Bi + 44*S and t0 := t0 + 44 on every valid word whose lane 43 belongs to the burst, with S
+taken before that cycle's update. Updates are tagged with their set and land on it even after the next burst has
+taken the lanes.
+
+The loop latency, from a word in S1 to the first word in S1 that uses its update, is ten cycles:
+
+=============================== ======
+Step                            Cycles
+=============================== ======
+S1 to S5                        5
+tracking trees                  3
+loop filter                     1
+broadcast to the lane groups    1
+Total (limit 12)                10
+=============================== ======
+
+Preamble fit
+~~~~~~~~~~~~
+
+When the configured word enables the fit, the first 64 samples of the burst (burst-relative time t from 0 to 63) are
+its preamble. The slicer then uses the known symbols: L1 when t is even at 50G, or when t >>> 1 is even at 25G, else
+L0. Over the tracked lanes of the preamble three sums are accumulated:
+
+* A0 = sum of e
+* A1 = sum of t*e, accumulated as t0*E0 + E1 for each word
+* A2 = sum of sgn*e
+
+The residual is modelled as e = a0 + a1*t + a2*sgn, and a = M^-1 * A, where M is the sum of v*v^T over the summed
+samples with v = (1, t, sgn). M depends on which samples were summed, that is on the start lane, the rate and the
+tracked lanes, so its inverse is tabulated for each rate and start lane by a generator run at build time for the
+chosen ``TRACK_LANES``. The generator fails if any of the 88 matrices is singular. a0 and a2 come out in 1/32 LSB
+and a1 in 2^-16 LSB per sample.
+
+The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) from one iterative reciprocal unit:
+
+* D1 = (L1 - L0) << 4 plus a2, limited to between (L1 - L0) << 3 and (L1 - L0) << 5
+* G := sat12((G * ((L1 - L0) << 4) * recip(D1)) >> 24)
+* r2 = recip(max(G, 256)), computed when the set is loaded, before the preamble ends
+* O := sat10(O + ((a0 * r2) >>> 14))
+* dS = (a1 * r2) >>> 14, S := sat12(S + dS), Bi := sat22(Bi + dS * t0)
+
+The loop starts when the fit lands, or at the start word when the fit is off. The fit's latency is fixed. The sums
+of the last preamble word are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree
+stages), and the fit lands twelve cycles later, at the end of cycle c + 20 for a last preamble word in S1 at cycle c.
+
+Bursts and the boundary word
+----------------------------
+
+The sequencer reads the next grant and its state from the recall FIFO well before the burst, and precomputes the
+offset divided by 44 and its remainder. At the mark of the grant's frame it places the start word and lane, two cycles
+before that word reaches S1. In the next cycle it computes the aligned base (B << 8) - start_lane * S, so that the
+ramp equals the stored base at the start lane, and the 44-bit thermometer mask. The boundary word then needs only the
+registered mask and a two-way select in each lane. Lanes before the start lane use the old set and the rest the new
+one. The sets A and B alternate between bursts, and a set is loaded only when it is free.
+
+Bursts are at least 16 words long, which is longer than the loop latency, so burst N+2 never reuses a set that
+burst N's updates still land on. A set is captured 12 cycles after its burst's last word, or one cycle after its fit
+lands if that is later. At capture the base is stored as B = sat14(Bi >>> 8).
+
+The sequencer keeps the final tracked fields of the last four bursts in a ring, in recall order. A grant forwarded at
+distance 2 to 4 takes its tracked fields from the ring and its configured fields from the recall. At distance 1 the
+earlier burst may still be running or draining. The new set then copies G, O, S and Bi from the old set at the start
+word, so the ramp simply continues, and every update that lands on the old set afterwards lands on the new set too.
+A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
+completion in order, so the distances that the core counts stay right.
+
+Record store and recall protocol on clk_core
+--------------------------------------------
+
+1,024 records of 128 bits sit in four banks, bank = ONU-ID[1:0], row = ONU-ID[9:2]. Each bank is two
+``fakeram_256x64`` macros: macro T holds the tracked word and macro C the configured word. Each macro does one read
+or one write per cycle. A recall reads both macros of its bank, a configured-word write goes to macro C, and
+write-backs and tracked-word writes go to macro T through the write-back buffer. No write needs a mask.
+
+The recall FIFO has 64 entries in two ``fakeregfile_64x64`` two-clock macros, written on ``clk_core`` and read on
+``clk_smp``, with Gray pointers through two-flop synchronizers. Macro A carries the fields that the sample side uses
+and macro B the grant.
+
+======= ====================================================================================================
+Macro   Word
+======= ====================================================================================================
+A       63:52 G, 51:42 O, 41:28 B, 27:16 S, 15:10 L0, 9:4 L1, 3 rate, 2 fit, 1:0 preset
+B       63:54 ONU-ID, 53:49 frame, 48:26 offset, 25:3 length, 2:0 distance (0 recalled, 1 to 4 forwarded)
+======= ====================================================================================================
+
+Refined tracked words and completions return through a four-entry flop FIFO with Gray pointers. Each entry holds a
+status (0 done, 1 late), the ONU-ID and the tracked word. The core pops it every cycle. The tracked word goes to the
+write-back buffer and the report to the report queue, so ``rpt_ready`` never reaches the sample side.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+* An outstanding queue, in recall order, keeps the ONU-ID of every burst from its recall to the arrival of its
+  write-back, at most 72 entries (64 in the FIFO, up to four in the ring and sets, and the drain). Write-backs arrive
+  in recall order, dropped grants included.
+* Every grant reads the configured word from its bank. A grant whose ONU is not outstanding also reads the tracked
+  word, from the write-back buffer if it is pending there, else from its bank.
+* A grant whose ONU is outstanding within the last four recalls is forwarded, tagged with that distance.
+* A grant whose ONU is outstanding further back is held, with ``gnt_ready`` low, until that ONU's last write-back
+  arrives. Grants behind it wait in order. With bursts of at least 16 words, four bursts span more than the
+  write-back and recall time, so a held grant is never late.
+* The write-back buffer holds eight tracked words, searched by ONU-ID. It drains to macro T on cycles with no recall
+  to that bank, and takes priority once it holds four.
+* A configured-word write takes effect from the next grant of that ONU. A tracked-word write to an ONU that is not
+  outstanding goes through the write-back buffer and replaces any pending entry of that ONU, so an older write-back
+  can never overwrite it. A tracked-word write to an outstanding ONU is rejected and counted.
+* Configuration packets are never held at the head of the stream: each completes at once or is rejected and counted.
+
+The rules were model-checked before the record store was written; the models, their sizes and findings are in the
+recall protocol models note.
+
+Recall latency
+~~~~~~~~~~~~~~
+
+================================================ ==========
+Step                                             Cycles
+================================================ ==========
+grant register                                   1 clk_core
+queue search and bank select                     1 clk_core
+macro read                                       1 clk_core
+buffer bypass and FIFO write                     1 clk_core
+write pointer update                             1 clk_core
+two synchronizer stages                          2 clk_smp
+FIFO read                                        1 clk_smp
+state register                                   1 clk_smp
+Total (limit 6 clk_core plus 6 clk_smp)          5 plus 4
+================================================ ==========
+
+Resets
+~~~~~~
+
+After ``rst_core_n`` the store writes the default record to all 1,024 entries, four banks at once, in 256 cycles with
+``gnt_ready`` low. A reset of either domain alone empties both crossing FIFOs on both sides through synchronized
+reset requests, and the other domain drops what it had in flight. After ``rst_smp_n`` alone the core also empties the
+outstanding queue, so that no ONU waits for a write-back that will not come. The refinement of those bursts is lost.
+``gnt_ready`` stays low from the synchronized assertion of either reset until the flush has completed on both sides,
+and ``gnt_ready`` and ``rpt_valid`` are forced low by the raw ``rst_core_n`` after their port registers. That gate is
+a bounded path with a written timing reason.
+
+Clocks, test and power
+----------------------
+
+Each fast domain has a clock controller with one ICG and one clock mux. The ICG on the functional clock is open in
+``func``, closed in shift, and in capture opens for exactly two functional pulses after the synchronized fall of
+``scan_en``, for the domain that ``scan_capture_sel`` picks. The mux passes ``scan_clk`` while ``scan_mode`` and
+``scan_en`` are both high, else the ICG output. The tester holds ``scan_clk`` low through capture and the ICG is closed
+while ``scan_en`` is high, so the select changes only while both mux inputs are low. A synchronizing glitch-free mux
+is not used, because it needs edges of a clock that is stopped.
+
+Clock gates in the logic use an ICG wrapper with its test enable on ``scan_en``. Flip-flop resets are synchronous,
+because no ASAP7 scan flop has an asynchronous reset. Flops are swapped to SDFH and stitched by placement after global
+placement, one domain per chain, so no chain needs a lockup latch.
+
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ =========
+Part                                         Budget
+============================================ =========
+controller ICG and mux at SS                 75 ps
+tree below the controller                    260 ps
+spare                                        15 ps
+Limit per fast domain, controller included   350 ps
+============================================ =========
+
+Skew is at most 80 ps per fast domain. The controller sits at the centre of its domain, the trunk runs on M6 and M7,
+and clock wires are estimated on M5. The controller and clock buffers may be SLVT while flops stay LVT. Functional
+clock gates replace a buffer level rather than add one. Port registers hang on their own branches within 30 ps of the
+mean arrival, input registers at or before it and output registers at or after it. SRAM clock pins join the register
+tree after CTS. Each SRAM input needs about 50 ps of hold at every corner, about five delay cells, counted in the area.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+=============================== ======== ============ ============ =============
+Path                            Period   Uncertainty  Port delay   Left for logic
+=============================== ======== ============ ============ =============
+sample input to S0              884 ps   25 ps        360 ps       499 ps
+S6 to sample output             884 ps   25 ps        400 ps       459 ps
+register to register, clk_smp   884 ps   25 ps                     859 ps
+grant input to port register    1286 ps  35 ps        640 ps       611 ps
+port register to report output  1286 ps  35 ps        600 ps       651 ps
+register to register, clk_core  1286 ps  35 ps                     1251 ps
+crossing, either way            bounded at 884 ps with ``set_max_delay -ignore_clock_latency``
+=============================== ======== ============ ============ =============
+
+The sign-off corners are SS (0.63 V, 100 C) for setup and FF for hold, with 5% on-chip variation early and late.
+The SRAM views are typical only, so their timing figures are estimates and carry a 10% derate.
+
+Power
+~~~~~
+
+Cells are LVT for flops and clock buffers, with RVT and SLVT allowed, and SLVT at most 28% of cells. The grid uses
+M1 and M2 rails, M5 and M6 straps and M7 straps that carry the supply pins. Signals route on M2 to M7. Static IR drop
+must stay within 3% per rail with each ``fakeram_256x64`` at 4 mW and each ``fakeregfile_64x64`` at 2.5 mW.
+
+Floorplan
+---------
+
+Macro area is 8 x 702.2 + 2 x 234.1 = 6,086 um2. At 0.15 um2 a cell, 50,000 cells are about 7,500 um2. At 56%
+starting utilization, counted as synthesized cells plus macros over the core, the core is about 24,300 um2, which is
+191 x 127 um at 3:2 with the long side west to east. The flow recomputes the core from the synthesized area.
+
+* The north region, about 62 um tall, is ``clk_core``. The four banks sit along the north edge as face-to-face
+  pairs, the left macro mirrored, pins toward a channel that holds that bank's control. A logic strip of about 20 um
+  under the bank row holds the grant and report logic, the outstanding queue, the write-back buffer and the FIFO macro
+  pair, mirrored face to face at the centre above the sequencer. Grant and report pins are in the middle of the north
+  edge.
+* The south region, about 65 um, is ``clk_smp``, about 1.5 um a lane and near 55% full. Input pins run along the west
+  edge and output pins along the east edge in lane order, lane 0 at the south, so each lane runs straight across. The
+  tracking terms, trees, fit and loop sit in a column at the centre, with the sequencer under the FIFO pair.
+* Scan pins are on the south edge. Soft blockages keep the channels between macros clear.
+
+Verification
+------------
+
+The reference model (``refmodel/``) covers the sample path, fit, loop, sequencer and record store, and writes the
+testbench's vectors into ``tests/cases``. It is bit-exact with the RTL wherever the testbench compares. The
+self-checking testbench is written from this specification and the interface note. Its runs and the review findings
+they cover are listed in the design review table. Two Murphi models check the recall protocol and the write-back
+buffer and bank pipeline.

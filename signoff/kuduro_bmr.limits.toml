@@ -1,0 +1,66 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeregfile_64x64 = 2.5
+
+[timing]
+max_delay_ns = 0.884
+
+[[timing.clock]]
+name = "clk_smp"
+modes = ["func", "capture"]
+period_ns = 0.884
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "capture"]
+period_ns = 1.286
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.port]]
+name = "smp_in_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "smp_out_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "gnt_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 44
