@@ -1,0 +1,979 @@
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+
+import gen_fit_table  # noqa: E402
+
+# SIZES
+LANES = 44
+LANE_BITS = 6
+PREAMBLE = 64
+MIN_GRANT_SAMPLES = 704
+ONUS = 1024
+FRAME_WINDOW = 15
+
+# SAMPLE SIDE TIMING, clk_smp cycles
+S0_TO_S1 = 2
+LOOP_LATENCY = 10
+ACCUMULATE_DELAY = 8      # last preamble word in S1 to the cycle its sums are accumulated
+FIT_LATENCY = 12          # accumulate cycle to the landing cycle of the fit unit
+CAPTURE_DELAY = 12
+
+# CORE SIDE SIZES
+RECALL_FIFO_DEPTH = 64
+RETURN_FIFO_DEPTH = 4
+OUTSTANDING_LIMIT = 72
+FORWARD_DISTANCE = 4
+WRITEBACK_ENTRIES = 8
+WRITEBACK_PRIORITY = 4
+REPORT_ENTRIES = 8
+
+LOOP_PRESETS = {1: (12, 16, 10, 16), 2: (10, 14, 9, 15), 3: (14, 18, 12, 18)}
+
+# REPORT KINDS AND CODES
+KIND_BURST = 0
+KIND_READ = 1
+KIND_ERROR = 2
+CODE_DONE = 0
+CODE_LATE = 1
+CODE_SHORT = 2
+CODE_RESERVED = 3
+CODE_WRITE_REJECTED = 4
+CODE_READ_REJECTED = 5
+
+STATUS_DONE = 0
+STATUS_LATE = 1
+
+
+class ModelError(Exception):
+    """A case that the specification rules out, or a check of the model that failed."""
+
+
+# ARITHMETIC HELPERS
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def recip(divisor):
+    if divisor <= 0:
+        raise ModelError(f"reciprocal of {divisor}")
+    return (1 << 24) // divisor
+
+
+def tracked_lanes(track_lanes):
+    """Lanes that feed the trees, in lane order."""
+    if not 22 <= track_lanes <= LANES:
+        raise ModelError(f"TRACK_LANES {track_lanes} outside 22..44")
+    if track_lanes == LANES:
+        return list(range(LANES))
+    lanes = [k for k in range(0, 22) if k % 2 == 0] + [k for k in range(22, LANES) if k % 2 == 1]
+    others = [k for k in range(LANES) if k not in lanes]
+    return sorted(lanes + others[:track_lanes - 22])
+
+
+def preamble_high(t, rate):
+    """Known preamble symbol at burst time t: True for L1."""
+    if rate == 0:
+        return t % 2 == 0
+    return (t >> 1) % 2 == 0
+
+
+def lane_correct(x, gain, offset, base, slope, lane):
+    """Corrected value y (1/32 LSB) and output sample of one lane."""
+    ramp = base + lane * slope
+    difference = sat((x << 5) - offset - (ramp >> 11), 12)
+    corrected = sat((gain * difference) >> 10, 12)
+    out = sat((corrected + 16) >> 5, LANE_BITS)
+    return corrected, out
+
+
+def lane_error(corrected, level0, level1, known=None):
+    """Sign of the decision and error e = y - (decision << 5)."""
+    if known is None:
+        high = corrected >= (level0 + level1) << 4
+    else:
+        high = known
+    level = level1 if high else level0
+    return (1 if high else -1), corrected - (level << 5)
+
+
+def loop_step(state, sums, preset, base_step=0):
+    """One loop update of a state set (G, O, Bi, S) from tree sums (E0, E1, Eg).
+
+    base_step is the ramp advance of the same cycle, added in the same saturating sum.
+    """
+    gain, offset, base, slope = state
+    e0, e1, eg = sums
+    kg, ko, kb, ks = LOOP_PRESETS[preset]
+    gain = clamp(gain - (eg >> kg), 0, 4095)
+    offset = sat(offset + (e0 >> ko), 10)
+    base = sat(base + base_step + ((e0 << 11) >> kb), 22)
+    slope = sat(slope + ((e1 << 5) >> ks), 12)
+    return gain, offset, base, slope
+
+
+def fit_solution(track_lanes, rate, start_lane, sums, level0, level1, fit_table=None):
+    """Residuals a and the fit's gain divisor D1 from the preamble sums."""
+    a0, a1, a2 = gen_fit_table.fit_residuals(track_lanes, rate, start_lane, sums, fit_table)
+    swing = level1 - level0
+    if swing <= 0:
+        raise ModelError(f"levels L0 {level0} L1 {level1}: L1 must be greater than L0")
+    divisor = clamp((swing << 4) + a2, swing << 3, swing << 5)
+    return (a0, a1, a2), divisor
+
+
+def apply_fit_steps(state, steps):
+    """Fit update landing on a mirrored set: the same G, the same steps of O, S and Bi."""
+    state.gain = steps["gain"]
+    state.offset = sat(state.offset + steps["offset_step"], 10)
+    state.slope = sat(state.slope + steps["slope_step"], 12)
+    state.base = sat(state.base + steps["base_step"], 22)
+
+
+# FIELD FORMATS
+def pack_tracked(gain, offset, base, slope, words):
+    return ((gain & 0xFFF) << 52 | (offset & 0x3FF) << 42 | (base & 0x3FFF) << 28
+            | (slope & 0xFFF) << 16 | (words & 0xFFFF))
+
+
+def unpack_tracked(word):
+    return {
+        "gain": (word >> 52) & 0xFFF,
+        "offset": signed(word >> 42, 10),
+        "base": signed(word >> 28, 14),
+        "slope": signed(word >> 16, 12),
+        "words": word & 0xFFFF,
+    }
+
+
+def pack_configured(level0, level1, rate, fit, preset, spare=0):
+    return ((level0 & 0x3F) << 58 | (level1 & 0x3F) << 52 | (rate & 1) << 51 | (fit & 1) << 50
+            | (preset & 3) << 48 | (spare & ((1 << 48) - 1)))
+
+
+def unpack_configured(word):
+    return {
+        "level0": signed(word >> 58, 6),
+        "level1": signed(word >> 52, 6),
+        "rate": (word >> 51) & 1,
+        "fit": (word >> 50) & 1,
+        "preset": (word >> 48) & 3,
+    }
+
+
+def pack_recall_a(tracked, configured):
+    t = unpack_tracked(tracked)
+    c = unpack_configured(configured)
+    return ((t["gain"] & 0xFFF) << 52 | (t["offset"] & 0x3FF) << 42 | (t["base"] & 0x3FFF) << 28
+            | (t["slope"] & 0xFFF) << 16 | (c["level0"] & 0x3F) << 10 | (c["level1"] & 0x3F) << 4
+            | c["rate"] << 3 | c["fit"] << 2 | c["preset"])
+
+
+def unpack_recall_a(word):
+    return {
+        "gain": (word >> 52) & 0xFFF,
+        "offset": signed(word >> 42, 10),
+        "base": signed(word >> 28, 14),
+        "slope": signed(word >> 16, 12),
+        "level0": signed(word >> 10, 6),
+        "level1": signed(word >> 4, 6),
+        "rate": (word >> 3) & 1,
+        "fit": (word >> 2) & 1,
+        "preset": word & 3,
+    }
+
+
+def grant_beat(onu, frame, offset, length):
+    return (onu & 0x3FF) << 52 | (frame & 0x1F) << 47 | (offset & 0x7FFFFF) << 24 | (length & 0x7FFFFF) << 1
+
+
+def config_write_beats(onu, tracked_word, data):
+    return [1 << 62 | (onu & 0x3FF) << 52 | (1 if tracked_word else 0) << 51, data]
+
+
+def config_read_beat(onu, tracked_word):
+    return 2 << 62 | (onu & 0x3FF) << 52 | (1 if tracked_word else 0) << 51
+
+
+def decode_grant(beat):
+    return {
+        "onu": (beat >> 52) & 0x3FF,
+        "frame": (beat >> 47) & 0x1F,
+        "offset": (beat >> 24) & 0x7FFFFF,
+        "length": (beat >> 1) & 0x7FFFFF,
+    }
+
+
+def report_header(kind, onu, code, dropped, rejected):
+    return kind << 62 | (onu & 0x3FF) << 52 | code << 48 | min(dropped, 255) << 40 | min(rejected, 255) << 32
+
+
+DEFAULT_TRACKED = pack_tracked(1024, 0, 0, 0, 0)
+DEFAULT_CONFIGURED = pack_configured(-16, 16, 0, 1, 1)
+
+
+# SAMPLE WORDS
+@dataclass
+class InputWord:
+    valid: int = 0
+    frame: int = 0
+    frame_lane: int = 0
+    frame_num: int = 0
+    lanes: list = field(default_factory=lambda: [0] * LANES)
+
+    def data(self):
+        value = 0
+        for k, x in enumerate(self.lanes):
+            value |= (x & 0x3F) << (LANE_BITS * k)
+        return value
+
+
+@dataclass
+class OutputWord:
+    start: int
+    start_lane: int
+    onu: int
+    lanes: list
+
+    def data(self):
+        value = 0
+        for k, x in enumerate(self.lanes):
+            value |= (x & 0x3F) << (LANE_BITS * k)
+        return value
+
+
+# CLOCK CROSSING TIMING
+@dataclass
+class Timing:
+    """Clock ratio and crossing latencies; the compared values must not depend on them."""
+    core_period: float = 1286.0 / 884.0
+    core_phase: float = 0.3
+    recall_core_cycles: int = 5
+    recall_smp_cycles: int = 4
+    return_smp_cycles: int = 1
+    return_core_cycles: int = 3
+    offer_delay_cycles: int = 0
+
+
+# SAMPLE SIDE
+@dataclass
+class Recall:
+    """One grant as the sequencer sees it, in recall order."""
+    index: int
+    onu: int
+    beat: int
+    frame: int
+    offset: int
+    length: int
+    distance: int
+    fields: dict
+    arrival: float
+    dropped: bool = False
+    burst: object = None
+    slot: tuple = None
+    slot_source: object = None
+    completion: tuple = None
+
+
+@dataclass
+class Burst:
+    recall: Recall
+    set_index: int
+    start_word: int
+    start_lane: int
+    start_cycle: int = None
+    load_cycle: int = None
+    words: int = 0
+    last_cycle: int = None
+    ended: bool = False
+    cut: bool = False
+    end_cycle: int = None
+    preamble_sums: list = field(default_factory=lambda: [0, 0, 0])
+    fit_cycle: int = None
+    fit_landed: bool = False
+    capture_cycle: int = None
+    captured: bool = False
+    capture_word: int = None
+    copy: bool = False
+    fit_result: dict = None
+
+
+class StateSet:
+    def __init__(self):
+        self.gain = 1024
+        self.offset = 0
+        self.base = 0
+        self.slope = 0
+        self.level0 = -16
+        self.level1 = 16
+        self.rate = 0
+        self.fit = 0
+        self.preset = 0
+        self.t0 = 0
+        self.tracking = False
+        self.reciprocal = recip(1024)
+        self.burst = None
+        self.mirror = None
+
+    def tracked(self):
+        return self.gain, self.offset, self.base, self.slope
+
+    def set_tracked(self, values):
+        self.gain, self.offset, self.base, self.slope = values
+
+
+class SampleSide:
+    """Sequencer, time base, state sets, lane arithmetic, trees, loop, fit and ring."""
+
+    def __init__(self, track_lanes=44, fit_table=None):
+        self.track_lanes = track_lanes
+        self.tracked_set = frozenset(tracked_lanes(track_lanes))
+        self.fit_table = fit_table or gen_fit_table.table(track_lanes)
+        self.sets = [StateSet(), StateSet()]
+        self.current_set = 1
+        self.current_burst = None
+        self.current_onu = 0
+        self.next_set = 0
+
+        self.valid_count = 0
+        self.have_mark = False
+        self.frame = 0
+        self.mark_word = 0
+        self.mark_lane = 0
+
+        self.fifo = deque()
+        self.pending = None
+        self.pending_start = None
+        self.recalls = []
+        self.scheduled = {}
+        self.completions = deque()
+        self.updates = {}
+        self.events = []
+        self.checks = {"set_free_margin": None, "slot_margin": None}
+        self.delay_line = deque()
+        self.outputs = []
+
+    # TIME BASE AND SEQUENCER AT S0
+    def sequencer(self, cycle, word):
+        index = None
+        if word.valid:
+            index = self.valid_count
+            if word.frame:
+                self.have_mark = True
+                self.frame = word.frame_num & 0x1F
+                self.mark_word = index
+                self.mark_lane = word.frame_lane
+
+        if self.pending is None and self.fifo and self.fifo[0].arrival <= cycle:
+            self.take(self.fifo.popleft(), cycle)
+
+        if self.pending is not None and self.pending_start is None:
+            self.judge(cycle)
+
+        if self.pending is not None and self.pending_start is not None and index == self.pending_start[0]:
+            self.load(cycle)
+
+        if word.valid:
+            self.valid_count += 1
+
+    def take(self, recall, cycle):
+        recall.index = len(self.recalls)
+        self.recalls.append(recall)
+        self.completions.append(recall)
+        self.pending = recall
+        self.pending_start = None
+        self.events.append((cycle, "take", recall.onu, recall.distance))
+
+    def source(self, recall):
+        if recall.distance == 0:
+            return None
+        position = recall.index - recall.distance
+        if position < 0:
+            raise ModelError(f"distance {recall.distance} beyond the first recall")
+        earlier = self.recalls[position]
+        if earlier.onu != recall.onu:
+            raise ModelError(f"distance {recall.distance} of ONU {recall.onu} points at ONU {earlier.onu}")
+        return earlier
+
+    def judge(self, cycle):
+        recall = self.pending
+        if not self.have_mark:
+            return
+        ahead = (recall.frame - self.frame) % 32
+        if 1 <= ahead <= FRAME_WINDOW:
+            return
+        if ahead == 0:
+            start = self.mark_lane + recall.offset
+            start_word = self.mark_word + start // LANES
+            if start_word >= self.valid_count:
+                self.pending_start = (start_word, start % LANES)
+                return
+        self.drop(recall, cycle)
+
+    def drop(self, recall, cycle):
+        recall.dropped = True
+        self.events.append((cycle, "drop", recall.onu, recall.distance))
+        earlier = self.source(recall)
+        if earlier is None:
+            f = recall.fields
+            recall.slot = (f["gain"], f["offset"], f["base"], f["slope"])
+        else:
+            recall.slot_source = earlier
+            if earlier.slot is not None:
+                recall.slot = earlier.slot
+        self.pending = None
+        self.pending_start = None
+
+    def load(self, cycle):
+        recall = self.pending
+        start_word, start_lane = self.pending_start
+        set_index = self.next_set
+        target = self.sets[set_index]
+        if target.burst is not None and not target.burst.captured:
+            raise ModelError(f"cycle {cycle}: set {set_index} loaded before its burst was captured")
+        if target.burst is not None:
+            margin = cycle - target.burst.capture_cycle
+            old = self.checks["set_free_margin"]
+            self.checks["set_free_margin"] = margin if old is None else min(old, margin)
+
+        burst = Burst(recall, set_index, start_word, start_lane, load_cycle=cycle)
+        burst.start_cycle = cycle + S0_TO_S1
+        recall.burst = burst
+        fields = recall.fields
+        earlier = self.source(recall)
+        copy = False
+        if earlier is None:
+            tracked = (fields["gain"], fields["offset"], fields["base"], fields["slope"])
+        elif recall.distance == 1 and not earlier.dropped:
+            tracked = None
+            copy = True
+        else:
+            if earlier.slot is None:
+                raise ModelError(f"cycle {cycle}: ring slot at distance {recall.distance} of ONU {recall.onu} "
+                                 f"not filled at load")
+            if earlier.burst is not None:
+                margin = cycle - earlier.burst.capture_cycle
+                old = self.checks["slot_margin"]
+                self.checks["slot_margin"] = margin if old is None else min(old, margin)
+            tracked = earlier.slot
+
+        target.burst = burst
+        target.mirror = None
+        target.level0 = fields["level0"]
+        target.level1 = fields["level1"]
+        target.rate = fields["rate"]
+        target.fit = fields["fit"]
+        target.preset = fields["preset"]
+        target.tracking = False
+        burst.copy = copy
+        if not copy:
+            gain, offset, base, slope = tracked
+            target.gain = gain
+            target.offset = offset
+            target.slope = slope
+            target.base = sat((base << 8) - start_lane * slope, 22)
+        self.scheduled[burst.start_cycle] = burst
+        self.next_set = 1 - set_index
+        self.pending = None
+        self.pending_start = None
+        self.events.append((cycle, "load", recall.onu, recall.distance, set_index, start_word, start_lane))
+
+    # S1 TO S5
+    def sample(self, cycle, word):
+        start = 0
+        start_lane = 0
+        burst = self.scheduled.pop(cycle, None)
+        previous_set = self.current_set
+        if burst is not None:
+            if not word.valid:
+                raise ModelError(f"cycle {cycle}: start word is not valid")
+            start = 1
+            start_lane = burst.start_lane
+            self.start_burst(cycle, burst)
+
+        current = self.sets[self.current_set]
+        active = self.current_burst
+        lanes = [0] * LANES
+        track = [0, 0, 0]
+        preamble = [0, 0, 0]
+        owned = False
+        advance = False
+        for k in range(LANES):
+            owner = self.sets[previous_set] if (start and k < start_lane) else current
+            y, out = lane_correct(word.lanes[k], owner.gain, owner.offset, owner.base, owner.slope, k)
+            lanes[k] = out
+            if not word.valid or active is None or active.ended or owner is not current:
+                continue
+            t = current.t0 + k
+            if not 0 <= t < active.recall.length:
+                continue
+            owned = True
+            if k == LANES - 1:
+                advance = True
+            known = None
+            if current.fit and t < PREAMBLE:
+                known = preamble_high(t, current.rate)
+            sign, error = lane_error(y, current.level0, current.level1, known)
+            if k in self.tracked_set:
+                track[0] += error
+                track[1] += k * error
+                track[2] += sign * error
+                if known is not None:
+                    preamble[0] += error
+                    preamble[1] += k * error
+                    preamble[2] += sign * error
+
+        if word.valid:
+            self.outputs.append(OutputWord(start, start_lane, self.current_onu, lanes))
+            if start and previous_set != self.current_set:
+                old = self.sets[previous_set].burst
+                if old is not None and not old.ended:
+                    if start_lane > 0:
+                        old.words += 1
+                        old.last_cycle = cycle
+                    self.end_burst(old, cycle, cut=True)
+
+        if active is None or not word.valid or active.ended or not owned:
+            return
+        active.words += 1
+        active.last_cycle = cycle
+
+        if current.fit and current.t0 < PREAMBLE:
+            sums = active.preamble_sums
+            sums[0] += preamble[0]
+            sums[1] += current.t0 * preamble[0] + preamble[1]
+            sums[2] += preamble[2]
+            if current.t0 + LANES - 1 >= PREAMBLE - 1:
+                active.fit_cycle = cycle + ACCUMULATE_DELAY + FIT_LATENCY
+                self.add_update(active.fit_cycle, self.current_set, ("fit", active))
+
+        if current.tracking and current.preset != 0:
+            self.add_update(cycle + LOOP_LATENCY - 1, self.current_set, ("loop", tuple(track), current.preset))
+
+        if advance:
+            self.add_update(cycle, self.current_set, ("advance",))
+
+        if current.t0 + LANES >= active.recall.length:
+            self.end_burst(active, cycle, cut=False)
+
+    def start_burst(self, cycle, burst):
+        previous = self.sets[self.current_set]
+        target = self.sets[burst.set_index]
+        if burst.copy:
+            target.set_tracked(previous.tracked())
+            previous.mirror = (target, cycle)
+        target.t0 = -burst.start_lane
+        target.reciprocal = recip(max(target.gain, 256))
+        target.tracking = not target.fit
+        self.current_set = burst.set_index
+        self.current_burst = burst
+        self.current_onu = burst.recall.onu
+        self.events.append((cycle, "start", burst.recall.onu, burst.start_lane, burst.set_index))
+
+    def end_burst(self, burst, cycle, cut):
+        burst.ended = True
+        burst.cut = cut
+        burst.end_cycle = cycle
+        last = burst.last_cycle if burst.last_cycle is not None else cycle
+        capture = last + CAPTURE_DELAY
+        if cut:
+            capture = max(capture, cycle + 1)
+        burst.capture_cycle = capture
+        if burst.recall.fields["fit"] and burst.fit_cycle is None:
+            raise ModelError(f"cycle {cycle}: burst of ONU {burst.recall.onu} ended inside its preamble")
+
+    def add_update(self, cycle, set_index, update):
+        self.updates.setdefault(cycle, []).append((set_index, update))
+
+    # END OF CYCLE
+    def apply_updates(self, cycle):
+        """End of cycle: ramp advance, loop and fit of each set in one sum, then mirrored updates."""
+        items = self.updates.pop(cycle, [])
+        mirrored = []
+        for set_index, state in enumerate(self.sets):
+            own = [update for index, update in items if index == set_index]
+            advance = any(update[0] == "advance" for update in own)
+            loops = [update for update in own if update[0] == "loop"]
+            fits = [update for update in own if update[0] == "fit"]
+            if not own:
+                continue
+
+            gain = state.gain
+            offset = state.offset
+            base = state.base + (LANES * state.slope if advance else 0)
+            slope = state.slope
+            for _, sums, preset in loops:
+                e0, e1, eg = sums
+                kg, ko, kb, ks = LOOP_PRESETS[preset]
+                gain = clamp(gain - (eg >> kg), 0, 4095)
+                offset += e0 >> ko
+                base += (e0 << 11) >> kb
+                slope += (e1 << 5) >> ks
+            steps = None
+            for _, burst in fits:
+                steps = self.fit_steps(burst, state)
+                gain = steps["gain"]
+                offset += steps["offset_step"]
+                base += steps["base_step"]
+                slope += steps["slope_step"]
+                state.tracking = True
+
+            state.gain = gain
+            state.offset = sat(offset, 10)
+            state.base = sat(base, 22)
+            state.slope = sat(slope, 12)
+            if advance:
+                state.t0 += LANES
+
+            if state.mirror is not None and state.mirror[1] <= cycle:
+                target = state.mirror[0]
+                for update in loops:
+                    mirrored.append((target, "loop", update))
+                if steps is not None:
+                    mirrored.append((target, "fit", steps))
+
+        for target, kind, update in mirrored:
+            if kind == "loop":
+                _, sums, preset = update
+                target.set_tracked(loop_step(target.tracked(), sums, preset))
+            else:
+                apply_fit_steps(target, update)
+
+    def fit_steps(self, burst, state):
+        """The fit's result for the set that ran the preamble, with G and t0 of the landing cycle."""
+        (a0, a1, a2), divisor = fit_solution(self.track_lanes, state.rate, burst.start_lane,
+                                             tuple(burst.preamble_sums), state.level0, state.level1,
+                                             self.fit_table)
+        swing = state.level1 - state.level0
+        slope_step = (a1 * state.reciprocal) >> 14
+        burst.fit_landed = True
+        burst.fit_result = {"a": (a0, a1, a2), "divisor": divisor, "sums": tuple(burst.preamble_sums)}
+        return {
+            "gain": clamp((state.gain * (swing << 4) * recip(divisor)) >> 24, 0, 4095),
+            "offset_step": (a0 * state.reciprocal) >> 14,
+            "slope_step": slope_step,
+            "base_step": slope_step * state.t0,
+        }
+
+    def capture(self, cycle):
+        for state in self.sets:
+            burst = state.burst
+            if burst is None or burst.captured or not burst.ended:
+                continue
+            due = burst.capture_cycle
+            if burst.fit_cycle is not None:
+                due = max(due, burst.fit_cycle + 1)
+            if cycle < due:
+                continue
+            burst.capture_cycle = cycle
+            burst.captured = True
+            base = sat(state.base >> 8, 14)
+            words = min(burst.words, 0xFFFF)
+            burst.capture_word = pack_tracked(state.gain, state.offset, base, state.slope, words)
+            burst.recall.slot = (state.gain, state.offset, base, state.slope)
+            state.mirror = None
+            self.events.append((cycle, "capture", burst.recall.onu, burst.capture_word))
+            for recall in self.recalls[-FORWARD_DISTANCE - 4:]:
+                if recall.slot is None and recall.slot_source is not None and recall.slot_source.slot is not None:
+                    recall.slot = recall.slot_source.slot
+
+    def push_completion(self, cycle, return_space):
+        if not self.completions or return_space <= 0:
+            return None
+        recall = self.completions[0]
+        if recall.dropped:
+            if recall.slot is None:
+                return None
+            gain, offset, base, slope = recall.slot
+            word = pack_tracked(gain, offset, base, slope, 0)
+            status = STATUS_LATE
+        else:
+            if recall.burst is None or not recall.burst.captured:
+                return None
+            word = recall.burst.capture_word
+            status = STATUS_DONE
+        self.completions.popleft()
+        recall.completion = (status, recall.onu, word)
+        return recall.completion
+
+    def step(self, cycle, s0_word):
+        self.capture(cycle)
+        self.sequencer(cycle, s0_word)
+        self.delay_line.append(s0_word)
+        if len(self.delay_line) > S0_TO_S1:
+            self.sample(cycle, self.delay_line.popleft())
+        else:
+            self.sample(cycle, InputWord())
+        self.apply_updates(cycle)
+
+
+# CORE SIDE
+class Core:
+    """Grant intake, outstanding queue, record store, write-back buffer and report queue."""
+
+    def __init__(self):
+        self.tracked = {}
+        self.configured = {}
+        self.buffer = []
+        self.outstanding = deque()
+        self.reports = []
+        self.queue = []
+        self.dropped = 0
+        self.rejected = 0
+        self.held = None
+        self.write_first = None
+        self.recall_count = 0
+        self.max_buffer = 0
+        self.max_outstanding = 0
+        self.held_grants = 0
+        self.events = []
+
+    def tracked_word(self, onu):
+        for entry_onu, word in self.buffer:
+            if entry_onu == onu:
+                return word
+        return self.tracked.get(onu, DEFAULT_TRACKED)
+
+    def configured_word(self, onu):
+        return self.configured.get(onu, DEFAULT_CONFIGURED)
+
+    def buffer_put(self, onu, word):
+        for position, (entry_onu, _) in enumerate(self.buffer):
+            if entry_onu == onu:
+                self.buffer[position] = (onu, word)
+                return True
+        if len(self.buffer) >= WRITEBACK_ENTRIES:
+            return False
+        self.buffer.append((onu, word))
+        self.max_buffer = max(self.max_buffer, len(self.buffer))
+        return True
+
+    def distance(self, onu):
+        for back, entry in enumerate(reversed(self.outstanding), start=1):
+            if entry == onu:
+                return back
+        return 0
+
+    # REPORT QUEUE
+    def report(self, kind, onu, code, beat2, time):
+        if kind == KIND_READ:
+            if any(entry[0] for entry in self.queue):
+                raise ModelError("read data enqueued with the read slot in use")
+        elif sum(1 for entry in self.queue if not entry[0]) >= REPORT_ENTRIES - 1:
+            self.dropped += 1
+            self.events.append((time, "report dropped", onu, code))
+            return
+        header = report_header(kind, onu, code, self.dropped, self.rejected)
+        self.dropped = 0
+        self.rejected = 0
+        self.queue.append([kind == KIND_READ, 2])
+        self.reports.append((time, header, beat2))
+
+    def send_report_beat(self):
+        if self.queue:
+            self.queue[0][1] -= 1
+            if self.queue[0][1] == 0:
+                self.queue.pop(0)
+
+    # WRITE-BACKS
+    def write_back(self, entry, time, grants):
+        status, onu, word = entry
+        if not self.outstanding or self.outstanding[0] != onu:
+            raise ModelError(f"write-back of ONU {onu} out of recall order")
+        self.outstanding.popleft()
+        if len(self.buffer) >= WRITEBACK_ENTRIES and all(e[0] != onu for e in self.buffer):
+            raise ModelError("write-back buffer full when a write-back arrived")
+        self.buffer_put(onu, word)
+        if status == STATUS_DONE:
+            self.report(KIND_BURST, onu, CODE_DONE, word, time)
+        else:
+            self.report(KIND_ERROR, onu, CODE_LATE, grants.popleft(), time)
+        self.events.append((time, "write-back", onu, status))
+
+    def drain(self, recall_bank):
+        priority = len(self.buffer) >= WRITEBACK_PRIORITY
+        for bank in range(4):
+            if bank == recall_bank and not priority:
+                continue
+            for position, (onu, word) in enumerate(self.buffer):
+                if onu & 3 == bank:
+                    self.tracked[onu] = word
+                    del self.buffer[position]
+                    break
+
+    # GRANT INTAKE
+    def try_recall(self, beat, time, fifo_space):
+        """Recall a grant; returns the recall or None when the grant must wait."""
+        grant = decode_grant(beat)
+        onu = grant["onu"]
+        distance = self.distance(onu)
+        if distance > FORWARD_DISTANCE:
+            return None, "held"
+        if fifo_space <= 0 or len(self.outstanding) >= OUTSTANDING_LIMIT:
+            return None, "full"
+        bank = onu & 3
+        if len(self.buffer) >= WRITEBACK_PRIORITY and any(e[0] & 3 == bank for e in self.buffer):
+            return None, "bank"
+        configured = self.configured_word(onu)
+        tracked = self.tracked_word(onu) if distance == 0 else 0
+        fields = unpack_recall_a(pack_recall_a(tracked, configured))
+        self.outstanding.append(onu)
+        self.max_outstanding = max(self.max_outstanding, len(self.outstanding))
+        self.recall_count += 1
+        self.events.append((time, "recall", onu, distance))
+        recall = Recall(index=None, onu=onu, beat=beat, frame=grant["frame"], offset=grant["offset"],
+                        length=grant["length"], distance=distance, fields=fields, arrival=None)
+        return recall, bank
+
+    def configuration_write(self, first, data, time):
+        onu = (first >> 52) & 0x3FF
+        tracked_word = (first >> 51) & 1
+        if not tracked_word:
+            self.configured[onu] = data
+            self.events.append((time, "configured write", onu))
+            return
+        if self.distance(onu) != 0 or not self.buffer_put(onu, data):
+            self.rejected += 1
+            self.report(KIND_ERROR, onu, CODE_WRITE_REJECTED, first, time)
+            self.events.append((time, "tracked write rejected", onu))
+            return
+        self.events.append((time, "tracked write", onu))
+
+    def configuration_read(self, beat, time):
+        onu = (beat >> 52) & 0x3FF
+        tracked_word = (beat >> 51) & 1
+        if any(entry[0] for entry in self.queue):
+            self.rejected += 1
+            self.report(KIND_ERROR, onu, CODE_READ_REJECTED, beat, time)
+            return
+        word = self.tracked_word(onu) if tracked_word else self.configured_word(onu)
+        self.report(KIND_READ, onu, CODE_DONE, word, time)
+
+
+# BLOCK
+class Block:
+    """Both sides together, run over the bench's input lines and grant beats."""
+
+    def __init__(self, track_lanes=44, timing=None, fit_table=None):
+        self.timing = timing or Timing()
+        self.sample_side = SampleSide(track_lanes, fit_table)
+        self.core = Core()
+        self.recall_fifo = deque()
+        self.return_fifo = deque()
+        self.late_grants = deque()
+        self.core_cycle = 0
+        self.taken = []
+
+    def core_step(self, time, beats, position):
+        core = self.core
+        timing = self.timing
+        core.send_report_beat()
+
+        if self.return_fifo and self.return_fifo[0][0] <= time:
+            _, entry = self.return_fifo.popleft()
+            core.write_back(entry, time, self.late_grants)
+
+        recall_bank = None
+        fifo_space = RECALL_FIFO_DEPTH - len(self.recall_fifo) - len(self.sample_side.fifo)
+        if core.held is not None:
+            recall, reason = core.try_recall(core.held, time, fifo_space)
+            if recall is not None:
+                core.held = None
+                recall_bank = reason
+                self.push_recall(recall, time)
+        elif position < len(beats) and beats[position][0] + timing.offer_delay_cycles <= time:
+            beat = beats[position][1]
+            position += 1
+            self.taken.append(time)
+            kind = beat >> 62
+            if core.write_first is not None:
+                core.configuration_write(core.write_first, beat, time)
+                core.write_first = None
+            elif kind == 0:
+                if decode_grant(beat)["length"] < MIN_GRANT_SAMPLES:
+                    core.report(KIND_ERROR, (beat >> 52) & 0x3FF, CODE_SHORT, beat, time)
+                else:
+                    recall, reason = core.try_recall(beat, time, fifo_space)
+                    if recall is None:
+                        core.held = beat
+                        if reason == "held":
+                            core.held_grants += 1
+                    else:
+                        recall_bank = reason
+                        self.push_recall(recall, time)
+            elif kind == 1:
+                core.write_first = beat
+            elif kind == 2:
+                core.configuration_read(beat, time)
+            else:
+                core.report(KIND_ERROR, (beat >> 52) & 0x3FF, CODE_RESERVED, beat, time)
+
+        core.drain(recall_bank)
+        return position
+
+    def push_recall(self, recall, time):
+        timing = self.timing
+        recall.arrival = time + timing.recall_core_cycles * timing.core_period + timing.recall_smp_cycles
+        self.recall_fifo.append(recall)
+
+    def run(self, words, beats, extra_cycles=0):
+        timing = self.timing
+        side = self.sample_side
+        position = 0
+        next_core = timing.core_phase
+        total = len(words) + extra_cycles
+        for cycle in range(total):
+            while next_core < cycle + 1:
+                position = self.core_step(next_core, beats, position)
+                next_core += timing.core_period
+
+            while self.recall_fifo and self.recall_fifo[0].arrival <= cycle:
+                side.fifo.append(self.recall_fifo.popleft())
+
+            word = words[cycle] if cycle < len(words) else InputWord()
+            side.step(cycle, word)
+
+            space = RETURN_FIFO_DEPTH - len(self.return_fifo)
+            entry = side.push_completion(cycle, space)
+            if entry is not None:
+                if entry[0] == STATUS_LATE:
+                    self.late_grants.append(self.find_late_beat(entry))
+                visible = cycle + timing.return_smp_cycles + timing.return_core_cycles * timing.core_period
+                self.return_fifo.append((visible, entry))
+
+        return {
+            "outputs": side.outputs,
+            "reports": [(header, beat2) for _, header, beat2 in self.core.reports],
+            "report_times": [time for time, _, _ in self.core.reports],
+            "taken": position,
+            "beats": len(beats),
+            "pending_completions": len(side.completions),
+            "outstanding": len(self.core.outstanding),
+            "held": self.core.held,
+        }
+
+    def find_late_beat(self, entry):
+        for recall in self.sample_side.recalls:
+            if recall.completion is entry:
+                return recall.beat
+        raise ModelError("late completion without its recall")
+
+
+def run_case(words, beats, track_lanes=44, timing=None, extra_cycles=0, fit_table=None):
+    block = Block(track_lanes, timing, fit_table)
+    result = block.run(words, beats, extra_cycles)
+    result["block"] = block
+    return result
