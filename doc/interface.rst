@@ -10,8 +10,11 @@ verify from. Sizes and timing margins are derived in the specification.
 Ports
 -----
 
-Every data port is registered next to its pin, with no logic between the pin and the register. The one exception is
-``gnt_ready`` and ``rpt_valid``, which pass through one AND gate with the raw ``rst_core_n`` after their register.
+Every data port is registered next to its pin, with no logic between the pin and the register. There are two
+exceptions. ``gnt_ready`` and ``rpt_valid`` pass through one AND gate with the raw ``rst_core_n`` after their register,
+so that they fall the instant the reset asserts. ``rpt_ready`` is registered too, but also steers the load enable of
+the report output registers directly, so that a report beat stays valid until it is taken and the next beat follows
+in the cycle after, as usual for a valid/ready stream.
 
 ============================ ===== ====== ========= ==== =====================================================
 Port                         Dir   Width  Clock     Edge Description
@@ -106,7 +109,8 @@ Configuration read (10)         1      61:52 ONU-ID, 51 word
 Reserved (11)                   1      refused with error report code 3
 =============================== ====== ==========================================================================
 
-A grant shorter than 704 samples (16 words) is refused with error report code 2 and is not recalled. Bits that are
+A grant shorter than 704 samples (16 words), or longer than 4,194,303 samples, is refused with error report code 2
+and is not recalled. Bits that are
 ignored may hold any value.
 
 ``gnt_ready`` is low in these cases only:
@@ -172,23 +176,26 @@ Beat  Bits         Field
 1     39:32        configuration packets rejected since the last report sent, saturating at 255
 1     31:0         zero
 2     63:0         burst report: the tracked word written back; read data: the word read;
-                   error report: beat 1 of the refused or dropped packet
+                   error report: beat 1 of the refused packet, or for a late grant the tracked word
+                   written back
 ===== ============ ====================================================================
 
 ===== ======================================================================
 Code  Meaning
 ===== ======================================================================
 0     done
-1     late grant, dropped by the sequencer (beat 2 is the grant as sent)
-2     short grant, refused
+1     late grant, dropped by the sequencer (beat 2 is the tracked word written back, unchanged)
+2     grant length out of range, refused
 3     reserved packet type
 4     configuration write rejected
 5     configuration read rejected
 ===== ======================================================================
 
 The report queue holds eight reports. Burst and error reports may fill seven; the eighth is kept for configuration
-read data. A burst or error report that finds seven in use is dropped and counted. A configuration read that finds
-the read slot in use is rejected and counted. Both counts ride on the next report that is sent and then restart.
+read data. A burst or error report that finds seven in use is dropped and counted. A rejected configuration packet
+is counted and also gives an error report, which is itself subject to the drop rule. Both counts are attached to a
+report when it enters the queue, so a rejection's own report already counts it, and they restart once attached.
+A late grant's write-back leaves the tracked fields unchanged and sets the word count to 0.
 ``rpt_ready`` never holds up the sample side or the write-backs.
 
 Where requests meet
@@ -227,6 +234,8 @@ Tracked-word write, buffer full with no entry      rejected, code 4, counted
 for that ONU
 Read of either word                                configured word from the bank; tracked word from the buffer if pending, else the bank; the data goes to the read slot
 Read while the read slot is in use                 rejected, code 5, counted
+Tracked-word read while the buffer drains with     rejected, code 5, counted
+priority to that bank
 Write followed by read of the same word            the read returns the written value
 Grant after a configured-word write                the grant uses the new configured word
 ================================================== ==========================================================

@@ -150,8 +150,8 @@ stages), and the fit lands twelve cycles later, at the end of cycle c + 20 for a
 Bursts and the boundary word
 ----------------------------
 
-The sequencer reads the next grant and its state from the recall FIFO well before the burst, and precomputes the
-offset divided by 44 and its remainder. At the mark of the grant's frame it places the start word and lane, two cycles
+The sequencer reads the next grant and its state from the recall FIFO well before the burst. The core has already
+divided the offset by 44, during the recall, so the FIFO carries the quotient and the remainder. At the mark of the grant's frame it places the start word and lane, two cycles
 before that word reaches S1. In the next cycle it computes the aligned base (B << 8) - start_lane * S, so that the
 ramp equals the stored base at the start lane, and the 44-bit thermometer mask. The boundary word then needs only the
 registered mask and a two-way select in each lane. Lanes before the start lane use the old set and the rest the new
@@ -184,7 +184,7 @@ and macro B the grant.
 Macro   Word
 ======= ====================================================================================================
 A       63:52 G, 51:42 O, 41:28 B, 27:16 S, 15:10 L0, 9:4 L1, 3 rate, 2 fit, 1:0 preset
-B       63:54 ONU-ID, 53:49 frame, 48:26 offset, 25:3 length, 2:0 distance (0 recalled, 1 to 4 forwarded)
+B       63:54 ONU-ID, 53:49 frame, 48:31 offset / 44, 30:25 offset mod 44, 24:3 length, 2:0 distance (0 recalled, 1 to 4 forwarded)
 ======= ====================================================================================================
 
 Refined tracked words and completions return through a four-entry flop FIFO with Gray pointers. Each entry holds a
@@ -220,7 +220,7 @@ Recall latency
 Step                                             Cycles
 ================================================ ==========
 grant register                                   1 clk_core
-queue search and bank select                     1 clk_core
+queue search, bank select and offset / 44        1 clk_core
 macro read                                       1 clk_core
 buffer bypass and FIFO write                     1 clk_core
 write pointer update                             1 clk_core
@@ -229,6 +229,11 @@ FIFO read                                        1 clk_smp
 state register                                   1 clk_smp
 Total (limit 6 clk_core plus 6 clk_smp)          5 plus 4
 ================================================ ==========
+
+State ready is the cycle in which the sequencer holds the grant and its state. A start can then be placed two cycles
+later at the earliest, because the placement works two cycles ahead of S1. Seen at the ports, a grant taken at a
+``clk_core`` edge can therefore start a burst in a word that enters the port register about 5 ``clk_core`` plus 6
+``clk_smp`` cycles later, within the limit.
 
 Resets
 ~~~~~~

@@ -12,15 +12,21 @@ LANES = 44
 LANE_BITS = 6
 PREAMBLE = 64
 MIN_GRANT_SAMPLES = 704
+MAX_GRANT_SAMPLES = (1 << 22) - 1
 ONUS = 1024
 FRAME_WINDOW = 15
 
 # SAMPLE SIDE TIMING, clk_smp cycles
 S0_TO_S1 = 2
 LOOP_LATENCY = 10
-ACCUMULATE_DELAY = 8      # last preamble word in S1 to the cycle its sums are accumulated
-FIT_LATENCY = 12          # accumulate cycle to the landing cycle of the fit unit
 CAPTURE_DELAY = 12
+
+# FIT TIMING, clk_smp cycles after the last preamble word is in S1
+FIT_SUMS_DELAY = 8        # cycle in which that word's sums are accumulated
+FIT_LANDING_DELAY = 20    # cycle at whose end the fit lands on the set
+FIT_STATE_DELAY = 20      # cycle whose starting G, O and S the fit reads
+FIT_TIME_DELAY = 20       # cycle whose starting t0 the fit reads for the base step
+FIT_LATENCY_LIMIT = 16    # longest allowed from the sums to the landing
 
 # CORE SIDE SIZES
 RECALL_FIFO_DEPTH = 64
@@ -39,7 +45,7 @@ KIND_READ = 1
 KIND_ERROR = 2
 CODE_DONE = 0
 CODE_LATE = 1
-CODE_SHORT = 2
+CODE_LENGTH = 2
 CODE_RESERVED = 3
 CODE_WRITE_REJECTED = 4
 CODE_READ_REJECTED = 5
@@ -50,6 +56,34 @@ STATUS_LATE = 1
 
 class ModelError(Exception):
     """A case that the specification rules out, or a check of the model that failed."""
+
+
+def check_fit_timing():
+    if not FIT_SUMS_DELAY < FIT_LANDING_DELAY <= FIT_SUMS_DELAY + FIT_LATENCY_LIMIT:
+        raise ModelError(f"fit lands {FIT_LANDING_DELAY - FIT_SUMS_DELAY} cycles after its sums, "
+                         f"limit {FIT_LATENCY_LIMIT}")
+    if not (FIT_STATE_DELAY <= FIT_LANDING_DELAY and FIT_TIME_DELAY <= FIT_LANDING_DELAY):
+        raise ModelError("the fit reads G, O, S or t0 after it lands")
+
+
+# READINGS WHERE THE DOCUMENTS ARE SILENT
+@dataclass(frozen=True)
+class Choices:
+    """Each field is one reading of a point that the documents leave open; defaults are ours."""
+    own_rejection_counted: bool = True      # a rejected packet's own error report counts it in [39:32]
+    counts_when_sent: bool = False          # report counts latched when beat 1 leaves, not when queued
+    replaced_entry_renewed: bool = False    # a replaced buffer entry becomes the newest for the drain
+    held_grant_lost_at_smp_reset: bool = True   # a grant held at smp_reset_active is lost, not recalled
+    copy_reciprocal_at_load: bool = False   # r2 of a copy load from the G at its load, not at its start word
+
+
+CHOICE_VARIANTS = {
+    "own_rejection_counted": Choices(own_rejection_counted=False),
+    "counts_when_sent": Choices(counts_when_sent=True),
+    "replaced_entry_renewed": Choices(replaced_entry_renewed=True),
+    "held_grant_lost_at_smp_reset": Choices(held_grant_lost_at_smp_reset=False),
+    "copy_reciprocal_at_load": Choices(copy_reciprocal_at_load=True),
+}
 
 
 # ARITHMETIC HELPERS
@@ -281,10 +315,12 @@ class Recall:
     distance: int
     fields: dict
     arrival: float
+    quotient: int = 0
+    remainder: int = 0
     dropped: bool = False
     burst: object = None
-    slot: tuple = None
-    slot_source: object = None
+    slot: int = None
+    source: list = None
     completion: tuple = None
 
 
@@ -303,11 +339,14 @@ class Burst:
     end_cycle: int = None
     preamble_sums: list = field(default_factory=lambda: [0, 0, 0])
     fit_cycle: int = None
+    fit_state: tuple = None
+    fit_time: int = None
     fit_landed: bool = False
     capture_cycle: int = None
     captured: bool = False
     capture_word: int = None
     copy: bool = False
+    copy_from: int = None
     fit_result: dict = None
 
 
@@ -338,7 +377,9 @@ class StateSet:
 class SampleSide:
     """Sequencer, time base, state sets, lane arithmetic, trees, loop, fit and ring."""
 
-    def __init__(self, track_lanes=44, fit_table=None):
+    def __init__(self, track_lanes=44, fit_table=None, choices=None):
+        check_fit_timing()
+        self.choices = choices or Choices()
         self.track_lanes = track_lanes
         self.tracked_set = frozenset(tracked_lanes(track_lanes))
         self.fit_table = fit_table or gen_fit_table.table(track_lanes)
@@ -358,13 +399,22 @@ class SampleSide:
         self.pending = None
         self.pending_start = None
         self.recalls = []
+        self.taken = 0
+        self.ring = [None] * FORWARD_DISTANCE
+        self.ring_onu = [None] * FORWARD_DISTANCE
         self.scheduled = {}
         self.completions = deque()
         self.updates = {}
+        self.fit_reads = {}
         self.events = []
-        self.checks = {"set_free_margin": None, "slot_margin": None}
+        self.checks = {"set_free_margin": None, "ring_waits": 0}
+        self.race_pairs = []
         self.delay_line = deque()
         self.outputs = []
+
+    def note_margin(self, name, margin):
+        old = self.checks[name]
+        self.checks[name] = margin if old is None else min(old, margin)
 
     # TIME BASE AND SEQUENCER AT S0
     def sequencer(self, cycle, word):
@@ -378,7 +428,11 @@ class SampleSide:
                 self.mark_lane = word.frame_lane
 
         if self.pending is None and self.fifo and self.fifo[0].arrival <= cycle:
-            self.take(self.fifo.popleft(), cycle)
+            # rule 2: a ring slot is reused only after its completion was pushed
+            if len(self.completions) < FORWARD_DISTANCE:
+                self.take(self.fifo.popleft(), cycle)
+            else:
+                self.checks["ring_waits"] += 1
 
         if self.pending is not None and self.pending_start is None:
             self.judge(cycle)
@@ -390,23 +444,27 @@ class SampleSide:
             self.valid_count += 1
 
     def take(self, recall, cycle):
-        recall.index = len(self.recalls)
+        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 4."""
+        recall.index = self.taken
+        recall.slot = self.taken % FORWARD_DISTANCE
+        self.taken += 1
         self.recalls.append(recall)
         self.completions.append(recall)
+        if recall.distance == 0:
+            f = recall.fields
+            recall.source = ["fields", (f["gain"], f["offset"], f["base"], f["slope"])]
+        else:
+            slot = (recall.index - recall.distance) % FORWARD_DISTANCE
+            if recall.distance > FORWARD_DISTANCE or recall.index < recall.distance or self.ring[slot] is None:
+                raise ModelError(f"cycle {cycle}: ONU {recall.onu} forwarded at distance {recall.distance} "
+                                 f"from an empty ring slot")
+            if self.ring_onu[slot] != recall.onu:
+                raise ModelError(f"cycle {cycle}: distance {recall.distance} of ONU {recall.onu} points at "
+                                 f"ONU {self.ring_onu[slot]}")
+            recall.source = list(self.ring[slot])
         self.pending = recall
         self.pending_start = None
         self.events.append((cycle, "take", recall.onu, recall.distance))
-
-    def source(self, recall):
-        if recall.distance == 0:
-            return None
-        position = recall.index - recall.distance
-        if position < 0:
-            raise ModelError(f"distance {recall.distance} beyond the first recall")
-        earlier = self.recalls[position]
-        if earlier.onu != recall.onu:
-            raise ModelError(f"distance {recall.distance} of ONU {recall.onu} points at ONU {earlier.onu}")
-        return earlier
 
     def judge(self, cycle):
         recall = self.pending
@@ -416,24 +474,19 @@ class SampleSide:
         if 1 <= ahead <= FRAME_WINDOW:
             return
         if ahead == 0:
-            start = self.mark_lane + recall.offset
-            start_word = self.mark_word + start // LANES
+            lane = self.mark_lane + recall.remainder
+            start_word = self.mark_word + recall.quotient + lane // LANES
             if start_word >= self.valid_count:
-                self.pending_start = (start_word, start % LANES)
+                self.pending_start = (start_word, lane % LANES)
                 return
         self.drop(recall, cycle)
 
     def drop(self, recall, cycle):
+        """Rule 5: the late grant's slot holds its source, a mark included."""
         recall.dropped = True
+        self.ring[recall.slot] = list(recall.source)
+        self.ring_onu[recall.slot] = recall.onu
         self.events.append((cycle, "drop", recall.onu, recall.distance))
-        earlier = self.source(recall)
-        if earlier is None:
-            f = recall.fields
-            recall.slot = (f["gain"], f["offset"], f["base"], f["slope"])
-        else:
-            recall.slot_source = earlier
-            if earlier.slot is not None:
-                recall.slot = earlier.slot
         self.pending = None
         self.pending_start = None
 
@@ -445,30 +498,28 @@ class SampleSide:
         if target.burst is not None and not target.burst.captured:
             raise ModelError(f"cycle {cycle}: set {set_index} loaded before its burst was captured")
         if target.burst is not None:
-            margin = cycle - target.burst.capture_cycle
-            old = self.checks["set_free_margin"]
-            self.checks["set_free_margin"] = margin if old is None else min(old, margin)
+            self.note_margin("set_free_margin", cycle - target.burst.capture_cycle)
 
         burst = Burst(recall, set_index, start_word, start_lane, load_cycle=cycle)
         burst.start_cycle = cycle + S0_TO_S1
         recall.burst = burst
         fields = recall.fields
-        earlier = self.source(recall)
-        copy = False
-        if earlier is None:
-            tracked = (fields["gain"], fields["offset"], fields["base"], fields["slope"])
-        elif recall.distance == 1 and not earlier.dropped:
-            tracked = None
-            copy = True
+
+        # rule 4: copy exactly when the source slot still waits for a set
+        kind, value = recall.source
+        copy = kind == "wait"
+        if copy:
+            other = self.sets[value]
+            if value != 1 - set_index or other.burst is None or other.burst.recall.onu != recall.onu:
+                raise ModelError(f"cycle {cycle}: copy load of ONU {recall.onu} from set {value}, which does not "
+                                 f"hold that ONU's last burst")
+            burst.copy_from = value
+            source_burst = other.burst
         else:
-            if earlier.slot is None:
-                raise ModelError(f"cycle {cycle}: ring slot at distance {recall.distance} of ONU {recall.onu} "
-                                 f"not filled at load")
-            if earlier.burst is not None:
-                margin = cycle - earlier.burst.capture_cycle
-                old = self.checks["slot_margin"]
-                self.checks["slot_margin"] = margin if old is None else min(old, margin)
-            tracked = earlier.slot
+            source_burst = self.source_burst(recall)
+        # a source in the other set could be read either way if its capture were a few cycles off
+        if source_burst is not None and source_burst.set_index != set_index:
+            self.race_pairs.append((cycle, source_burst))
 
         target.burst = burst
         target.mirror = None
@@ -479,17 +530,39 @@ class SampleSide:
         target.preset = fields["preset"]
         target.tracking = False
         burst.copy = copy
-        if not copy:
-            gain, offset, base, slope = tracked
+        if copy:
+            if self.choices.copy_reciprocal_at_load:
+                target.reciprocal = recip(max(self.sets[value].gain, 256))
+        else:
+            gain, offset, base, slope = value
             target.gain = gain
             target.offset = offset
             target.slope = slope
             target.base = sat((base << 8) - start_lane * slope, 22)
+            target.reciprocal = recip(max(gain, 256))
+        self.ring[recall.slot] = ["wait", set_index]
+        self.ring_onu[recall.slot] = recall.onu
         self.scheduled[burst.start_cycle] = burst
         self.next_set = 1 - set_index
         self.pending = None
         self.pending_start = None
-        self.events.append((cycle, "load", recall.onu, recall.distance, set_index, start_word, start_lane))
+        self.events.append((cycle, "load", recall.onu, recall.distance, set_index, start_word, start_lane, copy))
+
+    def copy_margin(self):
+        """Fewest cycles between a forwarded load and the capture of its source in the other set."""
+        margins = [abs(cycle - burst.capture_cycle) for cycle, burst in self.race_pairs
+                   if burst.capture_cycle is not None]
+        return min(margins) if margins else None
+
+    def source_burst(self, recall):
+        """The burst whose capture filled a forwarded recall's source, for the race margin only."""
+        index = recall.index
+        while index is not None and self.recalls[index].distance:
+            earlier = self.recalls[index - self.recalls[index].distance]
+            if earlier.burst is not None:
+                return earlier.burst
+            index = earlier.index
+        return None
 
     # S1 TO S5
     def sample(self, cycle, word):
@@ -557,7 +630,9 @@ class SampleSide:
             sums[1] += current.t0 * preamble[0] + preamble[1]
             sums[2] += preamble[2]
             if current.t0 + LANES - 1 >= PREAMBLE - 1:
-                active.fit_cycle = cycle + ACCUMULATE_DELAY + FIT_LATENCY
+                active.fit_cycle = cycle + FIT_LANDING_DELAY
+                self.fit_reads.setdefault(cycle + FIT_STATE_DELAY, []).append(("state", self.current_set, active))
+                self.fit_reads.setdefault(cycle + FIT_TIME_DELAY, []).append(("time", self.current_set, active))
                 self.add_update(active.fit_cycle, self.current_set, ("fit", active))
 
         if current.tracking and current.preset != 0:
@@ -570,13 +645,17 @@ class SampleSide:
             self.end_burst(active, cycle, cut=False)
 
     def start_burst(self, cycle, burst):
-        previous = self.sets[self.current_set]
         target = self.sets[burst.set_index]
         if burst.copy:
+            previous = self.sets[burst.copy_from]
+            if burst.copy_from != self.current_set:
+                raise ModelError(f"cycle {cycle}: copy start of ONU {burst.recall.onu} while set "
+                                 f"{burst.copy_from} is not the current set")
             target.set_tracked(previous.tracked())
             previous.mirror = (target, cycle)
+            if not self.choices.copy_reciprocal_at_load:
+                target.reciprocal = recip(max(target.gain, 256))
         target.t0 = -burst.start_lane
-        target.reciprocal = recip(max(target.gain, 256))
         target.tracking = not target.fit
         self.current_set = burst.set_index
         self.current_burst = burst
@@ -597,6 +676,16 @@ class SampleSide:
 
     def add_update(self, cycle, set_index, update):
         self.updates.setdefault(cycle, []).append((set_index, update))
+
+    # START OF CYCLE
+    def read_fit_inputs(self, cycle):
+        """The fit reads G, O, S and t0 of its set as they are at the start of the cycle."""
+        for what, set_index, burst in self.fit_reads.pop(cycle, []):
+            state = self.sets[set_index]
+            if what == "state":
+                burst.fit_state = (state.gain, state.offset, state.slope)
+            else:
+                burst.fit_time = state.t0
 
     # END OF CYCLE
     def apply_updates(self, cycle):
@@ -624,11 +713,13 @@ class SampleSide:
                 slope += (e1 << 5) >> ks
             steps = None
             for _, burst in fits:
+                if loops:
+                    raise ModelError(f"cycle {cycle}: loop update on set {set_index} before its fit landed")
                 steps = self.fit_steps(burst, state)
                 gain = steps["gain"]
-                offset += steps["offset_step"]
+                offset = burst.fit_state[1] + steps["offset_step"]
+                slope = burst.fit_state[2] + steps["slope_step"]
                 base += steps["base_step"]
-                slope += steps["slope_step"]
                 state.tracking = True
 
             state.gain = gain
@@ -653,23 +744,24 @@ class SampleSide:
                 apply_fit_steps(target, update)
 
     def fit_steps(self, burst, state):
-        """The fit's result for the set that ran the preamble, with G and t0 of the landing cycle."""
+        """The fit's result from G, O, S and t0 as read at FIT_STATE_DELAY and FIT_TIME_DELAY."""
         (a0, a1, a2), divisor = fit_solution(self.track_lanes, state.rate, burst.start_lane,
                                              tuple(burst.preamble_sums), state.level0, state.level1,
                                              self.fit_table)
+        gain = burst.fit_state[0]
         swing = state.level1 - state.level0
         slope_step = (a1 * state.reciprocal) >> 14
         burst.fit_landed = True
         burst.fit_result = {"a": (a0, a1, a2), "divisor": divisor, "sums": tuple(burst.preamble_sums)}
         return {
-            "gain": clamp((state.gain * (swing << 4) * recip(divisor)) >> 24, 0, 4095),
+            "gain": clamp((gain * (swing << 4) * recip(divisor)) >> 24, 0, 4095),
             "offset_step": (a0 * state.reciprocal) >> 14,
             "slope_step": slope_step,
-            "base_step": slope_step * state.t0,
+            "base_step": slope_step * burst.fit_time,
         }
 
     def capture(self, cycle):
-        for state in self.sets:
+        for set_index, state in enumerate(self.sets):
             burst = state.burst
             if burst is None or burst.captured or not burst.ended:
                 continue
@@ -683,21 +775,27 @@ class SampleSide:
             base = sat(state.base >> 8, 14)
             words = min(burst.words, 0xFFFF)
             burst.capture_word = pack_tracked(state.gain, state.offset, base, state.slope, words)
-            burst.recall.slot = (state.gain, state.offset, base, state.slope)
             state.mirror = None
             self.events.append((cycle, "capture", burst.recall.onu, burst.capture_word))
-            for recall in self.recalls[-FORWARD_DISTANCE - 4:]:
-                if recall.slot is None and recall.slot_source is not None and recall.slot_source.slot is not None:
-                    recall.slot = recall.slot_source.slot
+
+            # rule 5: a capture fills every slot, and the pending source, that waits for its set
+            filled = ["fields", (state.gain, state.offset, base, state.slope)]
+            for slot, content in enumerate(self.ring):
+                if content == ["wait", set_index]:
+                    self.ring[slot] = list(filled)
+            if self.pending is not None and self.pending.source == ["wait", set_index]:
+                self.pending.source = list(filled)
 
     def push_completion(self, cycle, return_space):
+        """Rule 6: completions leave in slot order, each once its slot is filled."""
         if not self.completions or return_space <= 0:
             return None
         recall = self.completions[0]
         if recall.dropped:
-            if recall.slot is None:
+            content = self.ring[recall.slot]
+            if content[0] != "fields":
                 return None
-            gain, offset, base, slope = recall.slot
+            gain, offset, base, slope = content[1]
             word = pack_tracked(gain, offset, base, slope, 0)
             status = STATUS_LATE
         else:
@@ -709,8 +807,14 @@ class SampleSide:
         recall.completion = (status, recall.onu, word)
         return recall.completion
 
+    def reset(self):
+        """rst_smp_n: time base, sequencer, ring and sets restart; nothing in flight is finished."""
+        choices = self.choices
+        self.__init__(self.track_lanes, self.fit_table, choices)
+
     def step(self, cycle, s0_word):
         self.capture(cycle)
+        self.read_fit_inputs(cycle)
         self.sequencer(cycle, s0_word)
         self.delay_line.append(s0_word)
         if len(self.delay_line) > S0_TO_S1:
@@ -721,10 +825,23 @@ class SampleSide:
 
 
 # CORE SIDE
+@dataclass
+class Report:
+    kind: int
+    onu: int
+    code: int
+    beat2: int
+    time: float
+    rejected_own: int = 0
+    header: int = None
+    beats_left: int = 2
+
+
 class Core:
     """Grant intake, outstanding queue, record store, write-back buffer and report queue."""
 
-    def __init__(self):
+    def __init__(self, choices=None):
+        self.choices = choices or Choices()
         self.tracked = {}
         self.configured = {}
         self.buffer = []
@@ -739,10 +856,12 @@ class Core:
         self.max_buffer = 0
         self.max_outstanding = 0
         self.held_grants = 0
+        self.bank_waits = 0
+        self.reads_lost = 0
         self.events = []
 
-    def tracked_word(self, onu):
-        for entry_onu, word in self.buffer:
+    def tracked_word(self, onu, buffer=None):
+        for entry_onu, word in (self.buffer if buffer is None else buffer):
             if entry_onu == onu:
                 return word
         return self.tracked.get(onu, DEFAULT_TRACKED)
@@ -751,148 +870,194 @@ class Core:
         return self.configured.get(onu, DEFAULT_CONFIGURED)
 
     def buffer_put(self, onu, word):
+        """Rule 8: one entry per ONU, replaced whole."""
         for position, (entry_onu, _) in enumerate(self.buffer):
             if entry_onu == onu:
-                self.buffer[position] = (onu, word)
-                return True
-        if len(self.buffer) >= WRITEBACK_ENTRIES:
-            return False
+                if self.choices.replaced_entry_renewed:
+                    del self.buffer[position]
+                    self.buffer.append((onu, word))
+                else:
+                    self.buffer[position] = (onu, word)
+                return
         self.buffer.append((onu, word))
-        self.max_buffer = max(self.max_buffer, len(self.buffer))
-        return True
 
-    def distance(self, onu):
-        for back, entry in enumerate(reversed(self.outstanding), start=1):
+    @staticmethod
+    def distance(onu, outstanding):
+        for back, entry in enumerate(reversed(outstanding), start=1):
             if entry == onu:
                 return back
         return 0
 
     # REPORT QUEUE
-    def report(self, kind, onu, code, beat2, time):
+    def report(self, kind, onu, code, beat2, time, rejection=False):
+        if rejection:
+            self.rejected += 1
         if kind == KIND_READ:
-            if any(entry[0] for entry in self.queue):
+            if any(entry.kind == KIND_READ for entry in self.queue):
                 raise ModelError("read data enqueued with the read slot in use")
-        elif sum(1 for entry in self.queue if not entry[0]) >= REPORT_ENTRIES - 1:
+        elif sum(1 for entry in self.queue if entry.kind != KIND_READ) >= REPORT_ENTRIES - 1:
             self.dropped += 1
             self.events.append((time, "report dropped", onu, code))
             return
-        header = report_header(kind, onu, code, self.dropped, self.rejected)
+        entry = Report(kind, onu, code, beat2, time)
+        if rejection and not self.choices.own_rejection_counted:
+            entry.rejected_own = 1
+        self.queue.append(entry)
+        self.reports.append(entry)
+        if not self.choices.counts_when_sent:
+            self.latch_counts(entry)
+
+    def latch_counts(self, entry):
+        rejected = self.rejected - entry.rejected_own
+        entry.header = report_header(entry.kind, entry.onu, entry.code, self.dropped, rejected)
         self.dropped = 0
-        self.rejected = 0
-        self.queue.append([kind == KIND_READ, 2])
-        self.reports.append((time, header, beat2))
+        self.rejected = entry.rejected_own
 
     def send_report_beat(self):
-        if self.queue:
-            self.queue[0][1] -= 1
-            if self.queue[0][1] == 0:
-                self.queue.pop(0)
+        if not self.queue:
+            return
+        entry = self.queue[0]
+        if entry.header is None:
+            self.latch_counts(entry)
+        entry.beats_left -= 1
+        if entry.beats_left == 0:
+            self.queue.pop(0)
+
+    def read_slot_busy(self):
+        return any(entry.kind == KIND_READ for entry in self.queue)
 
     # WRITE-BACKS
-    def write_back(self, entry, time, grants):
+    def write_back(self, entry, time):
         status, onu, word = entry
         if not self.outstanding or self.outstanding[0] != onu:
             raise ModelError(f"write-back of ONU {onu} out of recall order")
         self.outstanding.popleft()
-        if len(self.buffer) >= WRITEBACK_ENTRIES and all(e[0] != onu for e in self.buffer):
-            raise ModelError("write-back buffer full when a write-back arrived")
         self.buffer_put(onu, word)
         if status == STATUS_DONE:
             self.report(KIND_BURST, onu, CODE_DONE, word, time)
         else:
-            self.report(KIND_ERROR, onu, CODE_LATE, grants.popleft(), time)
+            self.report(KIND_ERROR, onu, CODE_LATE, word, time)
         self.events.append((time, "write-back", onu, status))
 
-    def drain(self, recall_bank):
-        priority = len(self.buffer) >= WRITEBACK_PRIORITY
-        for bank in range(4):
-            if bank == recall_bank and not priority:
-                continue
-            for position, (onu, word) in enumerate(self.buffer):
-                if onu & 3 == bank:
-                    self.tracked[onu] = word
-                    del self.buffer[position]
-                    break
+    def drain_request(self):
+        """Rule 10: the oldest entry, with priority from WRITEBACK_PRIORITY entries up."""
+        if not self.buffer:
+            return None
+        onu, word = self.buffer[0]
+        return onu, word, len(self.buffer) >= WRITEBACK_PRIORITY
+
+    def drain(self, request, busy_bank):
+        """Rule 11: the drain writes the word it started from; an entry replaced meanwhile stays."""
+        if request is None:
+            return
+        onu, word, priority = request
+        if busy_bank == onu & 3 and not priority:
+            return
+        self.tracked[onu] = word
+        for position, entry in enumerate(self.buffer):
+            if entry == (onu, word):
+                del self.buffer[position]
+                break
 
     # GRANT INTAKE
-    def try_recall(self, beat, time, fifo_space):
-        """Recall a grant; returns the recall or None when the grant must wait."""
+    def try_recall(self, beat, time, fifo_space, outstanding, buffer, drain):
+        """Recall a grant against the queue and buffer of the start of the cycle, or say why it waits."""
         grant = decode_grant(beat)
         onu = grant["onu"]
-        distance = self.distance(onu)
+        distance = self.distance(onu, outstanding)
         if distance > FORWARD_DISTANCE:
             return None, "held"
         if fifo_space <= 0 or len(self.outstanding) >= OUTSTANDING_LIMIT:
             return None, "full"
         bank = onu & 3
-        if len(self.buffer) >= WRITEBACK_PRIORITY and any(e[0] & 3 == bank for e in self.buffer):
+        if drain is not None and drain[2] and drain[0] & 3 == bank:
+            self.bank_waits += 1
             return None, "bank"
         configured = self.configured_word(onu)
-        tracked = self.tracked_word(onu) if distance == 0 else 0
+        tracked = self.tracked_word(onu, buffer) if distance == 0 else 0
         fields = unpack_recall_a(pack_recall_a(tracked, configured))
         self.outstanding.append(onu)
         self.max_outstanding = max(self.max_outstanding, len(self.outstanding))
         self.recall_count += 1
         self.events.append((time, "recall", onu, distance))
         recall = Recall(index=None, onu=onu, beat=beat, frame=grant["frame"], offset=grant["offset"],
-                        length=grant["length"], distance=distance, fields=fields, arrival=None)
+                        length=grant["length"], distance=distance, fields=fields, arrival=None,
+                        quotient=grant["offset"] // LANES, remainder=grant["offset"] % LANES)
         return recall, bank
 
-    def configuration_write(self, first, data, time):
+    def configuration_write(self, first, data, time, outstanding, buffer):
+        """Rule 9: checked against the queue and buffer of the start of the cycle."""
         onu = (first >> 52) & 0x3FF
         tracked_word = (first >> 51) & 1
         if not tracked_word:
             self.configured[onu] = data
             self.events.append((time, "configured write", onu))
             return
-        if self.distance(onu) != 0 or not self.buffer_put(onu, data):
-            self.rejected += 1
-            self.report(KIND_ERROR, onu, CODE_WRITE_REJECTED, first, time)
+        full = len(buffer) >= WRITEBACK_ENTRIES and all(entry[0] != onu for entry in buffer)
+        if self.distance(onu, outstanding) != 0 or full:
+            self.report(KIND_ERROR, onu, CODE_WRITE_REJECTED, first, time, rejection=True)
             self.events.append((time, "tracked write rejected", onu))
             return
+        self.buffer_put(onu, data)
         self.events.append((time, "tracked write", onu))
 
-    def configuration_read(self, beat, time):
+    def configuration_read(self, beat, time, buffer, drain):
+        """Returns the bank of macro T that a tracked-word read uses, else None."""
         onu = (beat >> 52) & 0x3FF
         tracked_word = (beat >> 51) & 1
-        if any(entry[0] for entry in self.queue):
-            self.rejected += 1
-            self.report(KIND_ERROR, onu, CODE_READ_REJECTED, beat, time)
-            return
-        word = self.tracked_word(onu) if tracked_word else self.configured_word(onu)
+        lost = tracked_word and drain is not None and drain[2] and drain[0] & 3 == onu & 3
+        if self.read_slot_busy() or lost:
+            if lost:
+                self.reads_lost += 1
+            self.report(KIND_ERROR, onu, CODE_READ_REJECTED, beat, time, rejection=True)
+            return None
+        word = self.tracked_word(onu, buffer) if tracked_word else self.configured_word(onu)
         self.report(KIND_READ, onu, CODE_DONE, word, time)
+        return onu & 3 if tracked_word else None
+
+    def smp_reset(self):
+        """smp_reset_active: the queue empties and every grant without a report is lost."""
+        self.outstanding.clear()
+        if self.choices.held_grant_lost_at_smp_reset:
+            self.held = None
 
 
 # BLOCK
 class Block:
     """Both sides together, run over the bench's input lines and grant beats."""
 
-    def __init__(self, track_lanes=44, timing=None, fit_table=None):
+    def __init__(self, track_lanes=44, timing=None, fit_table=None, choices=None):
         self.timing = timing or Timing()
-        self.sample_side = SampleSide(track_lanes, fit_table)
-        self.core = Core()
+        self.choices = choices or Choices()
+        self.sample_side = SampleSide(track_lanes, fit_table, self.choices)
+        self.core = Core(self.choices)
         self.recall_fifo = deque()
         self.return_fifo = deque()
-        self.late_grants = deque()
-        self.core_cycle = 0
         self.taken = []
+        self.smp_reset_until = None
 
     def core_step(self, time, beats, position):
         core = self.core
         timing = self.timing
         core.send_report_beat()
 
-        if self.return_fifo and self.return_fifo[0][0] <= time:
-            _, entry = self.return_fifo.popleft()
-            core.write_back(entry, time, self.late_grants)
+        outstanding = tuple(core.outstanding)
+        buffer = list(core.buffer)
+        drain = core.drain_request()
 
-        recall_bank = None
+        writeback = None
+        if self.return_fifo and self.return_fifo[0][0] <= time:
+            writeback = self.return_fifo.popleft()[1]
+
+        busy_bank = None
         fifo_space = RECALL_FIFO_DEPTH - len(self.recall_fifo) - len(self.sample_side.fifo)
-        if core.held is not None:
-            recall, reason = core.try_recall(core.held, time, fifo_space)
+        if self.smp_reset_until is not None and time < self.smp_reset_until:
+            pass
+        elif core.held is not None:
+            recall, reason = core.try_recall(core.held, time, fifo_space, outstanding, buffer, drain)
             if recall is not None:
                 core.held = None
-                recall_bank = reason
+                busy_bank = reason
                 self.push_recall(recall, time)
         elif position < len(beats) and beats[position][0] + timing.offer_delay_cycles <= time:
             beat = beats[position][1]
@@ -900,28 +1065,36 @@ class Block:
             self.taken.append(time)
             kind = beat >> 62
             if core.write_first is not None:
-                core.configuration_write(core.write_first, beat, time)
+                core.configuration_write(core.write_first, beat, time, outstanding, buffer)
                 core.write_first = None
             elif kind == 0:
-                if decode_grant(beat)["length"] < MIN_GRANT_SAMPLES:
-                    core.report(KIND_ERROR, (beat >> 52) & 0x3FF, CODE_SHORT, beat, time)
+                length = decode_grant(beat)["length"]
+                if not MIN_GRANT_SAMPLES <= length <= MAX_GRANT_SAMPLES:
+                    core.report(KIND_ERROR, (beat >> 52) & 0x3FF, CODE_LENGTH, beat, time)
                 else:
-                    recall, reason = core.try_recall(beat, time, fifo_space)
+                    recall, reason = core.try_recall(beat, time, fifo_space, outstanding, buffer, drain)
                     if recall is None:
                         core.held = beat
                         if reason == "held":
                             core.held_grants += 1
                     else:
-                        recall_bank = reason
+                        busy_bank = reason
                         self.push_recall(recall, time)
             elif kind == 1:
                 core.write_first = beat
             elif kind == 2:
-                core.configuration_read(beat, time)
+                busy_bank = core.configuration_read(beat, time, buffer, drain)
             else:
                 core.report(KIND_ERROR, (beat >> 52) & 0x3FF, CODE_RESERVED, beat, time)
 
-        core.drain(recall_bank)
+        if writeback is not None:
+            if len(buffer) >= WRITEBACK_ENTRIES and all(entry[0] != writeback[1] for entry in buffer):
+                raise ModelError("write-back buffer full when a write-back arrived")
+            core.write_back(writeback, time)
+        core.max_buffer = max(core.max_buffer, len(core.buffer))
+        if len(core.buffer) > WRITEBACK_ENTRIES:
+            raise ModelError(f"write-back buffer would hold {len(core.buffer)} entries")
+        core.drain(drain, busy_bank)
         return position
 
     def push_recall(self, recall, time):
@@ -929,16 +1102,40 @@ class Block:
         recall.arrival = time + timing.recall_core_cycles * timing.core_period + timing.recall_smp_cycles
         self.recall_fifo.append(recall)
 
-    def run(self, words, beats, extra_cycles=0):
+    def smp_reset(self, cycle, release):
+        """rst_smp_n from clk_smp cycle `cycle` to `release`; the core acts two of its cycles later."""
+        side = self.sample_side
+        outputs = side.outputs
+        side.reset()
+        side.outputs = outputs
+        self.recall_fifo.clear()
+        self.return_fifo.clear()
+        self.pending_smp_reset = cycle + 2 * self.timing.core_period
+        self.smp_reset_release = release
+
+    def run(self, words, beats, extra_cycles=0, smp_reset=None):
         timing = self.timing
         side = self.sample_side
         position = 0
         next_core = timing.core_phase
         total = len(words) + extra_cycles
+        self.pending_smp_reset = None
         for cycle in range(total):
+            if smp_reset is not None and cycle == smp_reset[0]:
+                self.smp_reset(*smp_reset)
+                side = self.sample_side
             while next_core < cycle + 1:
+                if self.pending_smp_reset is not None and next_core >= self.pending_smp_reset:
+                    self.core.smp_reset()
+                    self.recall_fifo.clear()
+                    self.return_fifo.clear()
+                    self.pending_smp_reset = None
+                    self.smp_reset_until = max(next_core, self.smp_reset_release) + 3 * timing.core_period
                 position = self.core_step(next_core, beats, position)
                 next_core += timing.core_period
+
+            if smp_reset is not None and smp_reset[0] <= cycle < smp_reset[1]:
+                continue
 
             while self.recall_fifo and self.recall_fifo[0].arrival <= cycle:
                 side.fifo.append(self.recall_fifo.popleft())
@@ -949,15 +1146,13 @@ class Block:
             space = RETURN_FIFO_DEPTH - len(self.return_fifo)
             entry = side.push_completion(cycle, space)
             if entry is not None:
-                if entry[0] == STATUS_LATE:
-                    self.late_grants.append(self.find_late_beat(entry))
                 visible = cycle + timing.return_smp_cycles + timing.return_core_cycles * timing.core_period
                 self.return_fifo.append((visible, entry))
 
         return {
             "outputs": side.outputs,
-            "reports": [(header, beat2) for _, header, beat2 in self.core.reports],
-            "report_times": [time for time, _, _ in self.core.reports],
+            "reports": [(entry.header, entry.beat2) for entry in self.core.reports],
+            "report_times": [entry.time for entry in self.core.reports],
             "taken": position,
             "beats": len(beats),
             "pending_completions": len(side.completions),
@@ -965,15 +1160,10 @@ class Block:
             "held": self.core.held,
         }
 
-    def find_late_beat(self, entry):
-        for recall in self.sample_side.recalls:
-            if recall.completion is entry:
-                return recall.beat
-        raise ModelError("late completion without its recall")
 
-
-def run_case(words, beats, track_lanes=44, timing=None, extra_cycles=0, fit_table=None):
-    block = Block(track_lanes, timing, fit_table)
-    result = block.run(words, beats, extra_cycles)
+def run_case(words, beats, track_lanes=44, timing=None, extra_cycles=0, fit_table=None, choices=None,
+             smp_reset=None):
+    block = Block(track_lanes, timing, fit_table, choices)
+    result = block.run(words, beats, extra_cycles, smp_reset)
     result["block"] = block
     return result

@@ -184,11 +184,12 @@ class Scenario:
                 frame, _ = frame_of(sample)
                 offer = ahead_offer(sample, ahead)
                 beats.append((offer, model.grant_beat(onu, frame - 2, 0, model.MIN_GRANT_SAMPLES)))
-            elif kind == "short":
+            elif kind in ("short", "long"):
                 onu, sample, ahead = item
                 frame, mark = frame_of(sample)
                 offer = ahead_offer(sample, ahead)
-                beats.append((offer, model.grant_beat(onu, frame, sample - mark, model.MIN_GRANT_SAMPLES - 4)))
+                length = model.MIN_GRANT_SAMPLES - 4 if kind == "short" else model.MAX_GRANT_SAMPLES + 1
+                beats.append((offer, model.grant_beat(onu, frame, sample - mark, length)))
             else:
                 offer = max(offer, extra if extra is not None else 0)
                 for beat in item:
@@ -196,8 +197,8 @@ class Scenario:
         return beats
 
 
-def run_model(words, beats, track_lanes, timing, late_grants=0):
-    result = model.run_case(words, beats, track_lanes, timing)
+def run_model(words, beats, track_lanes, timing, late_grants=0, choices=None):
+    result = model.run_case(words, beats, track_lanes, timing, choices=choices)
     late = sum(1 for header, _ in result["reports"] if (header >> 48) & 0xF == model.CODE_LATE)
     if late != late_grants:
         raise model.ModelError(f"{late} grants dropped as late, {late_grants} planned")
@@ -308,17 +309,24 @@ def forwarding():
     order += [21, 22, 21]
     order += [23, 24, 25, 23]
     order += [26, 27, 28, 29, 26]
-    order += [30, "late", 31, 30, 32, 31, "short"]
+    order += [34, ("late", 35), 35, (36, 3), ("late", 36), ("late", 36), 36]
+    order += [30, "late", 31, 30, 32, 31, "short", "long"]
     start = 44 * 30 + 3
     for index, onu in enumerate(order):
         if onu == "late":
             scenario.stream.append(("late", (40, start, 100), None))
             continue
-        if onu == "short":
-            scenario.stream.append(("short", (33, last_start, -150), None))
+        if onu in ("short", "long"):
+            scenario.stream.append((onu, (33 if onu == "short" else 37, last_start, -150), None))
             continue
+        if isinstance(onu, tuple) and onu[0] == "late":
+            scenario.stream.append(("late", (onu[1], start, 100), None))
+            continue
+        stretch = 1
+        if isinstance(onu, tuple):
+            onu, stretch = onu
         last_start = start
-        length = minimum + (rng.randint(0, 20) if index % 3 else 0)
+        length = stretch * minimum + (rng.randint(0, 20) if index % 3 else 0)
         scenario.burst(onu, start, length, channel(onu), ahead=100)
         start += length + rng.randint(1, 30)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50, IDLE_CYCLES + 50 + start // LANES)
@@ -424,10 +432,10 @@ def read_case(directory):
     return words, beats
 
 
-def verify_case(directory, track_lanes=44):
+def verify_case(directory, track_lanes=44, choices=None):
     """Run the model on a case folder's inputs and compare with its expected files."""
     words, beats = read_case(directory)
-    result = model.run_case(words, beats, track_lanes)
+    result = model.run_case(words, beats, track_lanes, choices=choices)
     outputs = [out.start << 280 | out.start_lane << 274 | out.onu << 264 | out.data() for out in result["outputs"]]
     reports = [beat for pair in result["reports"] for beat in pair]
     problems = []
@@ -453,19 +461,26 @@ def compared(result):
     return outputs, result["reports"]
 
 
-def generate(name, track_lanes, output, check_timing=True):
+def generate(name, track_lanes, output, check_timing=True, choices=None):
     scenario = SCENARIOS[name]()
     words, beats = scenario.build()
     began = time.perf_counter()
     late_grants = sum(1 for kind, _, _ in scenario.stream if kind == "late")
-    result = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants)
+    result = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, choices)
     seconds = time.perf_counter() - began
+    reference = compared(result)
     if check_timing:
-        reference = compared(result)
         for number, timing in enumerate(TIMING_VARIANTS[1:], start=1):
-            other = run_model(words, beats, track_lanes, timing, late_grants)
+            other = run_model(words, beats, track_lanes, timing, late_grants, choices)
             if compared(other) != reference:
                 raise model.ModelError(f"{name}: timing variant {number} changes the compared values")
+    result["depends_on"] = [] if choices is None else ["not checked under --choice"]
+    for choice, variant in model.CHOICE_VARIANTS.items():
+        if choices is not None:
+            break
+        other = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, variant)
+        if compared(other) != reference:
+            result["depends_on"].append(choice)
     write_case(output / name, words, beats, result)
     return scenario, result, words, beats, seconds
 
@@ -482,11 +497,16 @@ def summary(name, scenario, result, words, beats, seconds):
     for header, _ in result["reports"]:
         key = (header >> 62, (header >> 48) & 0xF)
         codes[key] = codes.get(key, 0) + 1
+    copies = sum(1 for recall in side.recalls if recall.burst is not None and recall.burst.copy)
+    depends = ", ".join(result.get("depends_on", [])) or "none"
     return (f"{name}: {len(words)} cycles, {len(result['outputs'])} valid words, {len(beats)} grant beats, "
-            f"{starts} starts, {len(result['reports'])} reports, {core.held_grants} held grants, distances {dict(sorted(distances.items()))}, "
+            f"{starts} starts, {len(result['reports'])} reports, {core.held_grants} held grants, "
+            f"distances {dict(sorted(distances.items()))}, copy loads {copies}, "
             f"reports by (kind, code) {dict(sorted(codes.items()))}, buffer peak {core.max_buffer}, "
+            f"bank waits {core.bank_waits}, reads lost to a drain {core.reads_lost}, "
             f"outstanding peak {core.max_outstanding}, set free margin {side.checks['set_free_margin']}, "
-            f"ring slot margin {side.checks['slot_margin']}, model {seconds:.2f} s")
+            f"copy race margin {side.copy_margin()}, ring waits {side.checks['ring_waits']}, "
+            f"depends on choices: {depends}, model {seconds:.2f} s")
 
 
 def main():
@@ -496,17 +516,20 @@ def main():
     parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--no-timing-check", action="store_true")
     parser.add_argument("--verify", action="store_true", help="check the case folders against the model")
+    parser.add_argument("--choice", choices=sorted(model.CHOICE_VARIANTS),
+                        help="use the other reading of one point that the documents leave open")
     args = parser.parse_args()
     for name in args.scenarios:
         if name not in SCENARIOS:
             sys.exit(f"gen_cases: unknown scenario {name}")
+    choices = model.CHOICE_VARIANTS[args.choice] if args.choice else None
     try:
         for name in args.scenarios:
             if args.verify:
-                sizes = verify_case(args.output / name, args.track_lanes)
+                sizes = verify_case(args.output / name, args.track_lanes, choices)
                 print(f"{name}: matches the model, {sizes[2]} output words, {sizes[3]} report beats")
             else:
-                outcome = generate(name, args.track_lanes, args.output, not args.no_timing_check)
+                outcome = generate(name, args.track_lanes, args.output, not args.no_timing_check, choices)
                 print(summary(name, *outcome))
     except (model.ModelError, OSError, ValueError) as error:
         sys.exit(f"gen_cases: {error}")

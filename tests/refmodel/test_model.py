@@ -20,7 +20,8 @@ def default_fields(**changes):
 
 def make_recall(frame, offset, length=model.MIN_GRANT_SAMPLES, onu=1, **changes):
     return model.Recall(index=None, onu=onu, beat=model.grant_beat(onu, frame, offset, length), frame=frame,
-                        offset=offset, length=length, distance=0, fields=default_fields(**changes), arrival=0)
+                        offset=offset, length=length, distance=0, fields=default_fields(**changes), arrival=0,
+                        quotient=offset // model.LANES, remainder=offset % model.LANES)
 
 
 def word(valid=1, frame=0, frame_lane=0, frame_num=0, value=0):
@@ -44,9 +45,10 @@ def test_lane_arithmetic_by_hand():
 
 
 def test_loop_step_by_hand():
-    # preset 1 shifts (12, 10, 6, 14)
+    # preset 1 shifts (12, 16, 10, 16): -16896 >>> 12 = -5, >>> 16 = -1, << 11 >>> 10 = -33792,
+    # (-363264 << 5) >>> 16 = floor(-177.4) = -178
     state = model.loop_step((1024, 0, 0, 0), (-16896, -363264, -16896), 1)
-    assert state == (1024 + 5, -17, (-16896 << 11) >> 6, (-363264 << 5) >> 14)
+    assert state == (1029, -1, -33792, -178)
 
 
 def test_tracked_lanes_agree_with_fit_table():
@@ -98,8 +100,8 @@ def test_window_compare():
     ]
     for frame, offset, outcome in cases:
         recall = make_recall(frame, offset)
-        side.pending = recall
-        side.pending_start = None
+        side.take(recall, 0)
+        side.completions.clear()
         side.judge(0)
         if outcome == "waits":
             assert side.pending is recall and side.pending_start is None, (frame, offset)
@@ -120,10 +122,10 @@ def test_loop_latency_is_ten_cycles():
         offsets.append(side.sets[0].offset)
     burst = side.recalls[0].burst
     assert burst.start_cycle == 14
-    # every lane gives y = 128, decision L1, e = -384; E0 = -16896, O += E0 >>> 10
+    # every lane gives y = 128, decision L1, e = -384; E0 = -16896, O += E0 >>> 16 = -1
     first_update = burst.start_cycle + model.LOOP_LATENCY - 1
     assert offsets[first_update - 1] == 0
-    assert offsets[first_update] == -17
+    assert offsets[first_update] == -1
 
 
 def test_dropped_grant_completes_in_order():
@@ -136,7 +138,8 @@ def test_dropped_grant_completes_in_order():
     assert header >> 62 == model.KIND_ERROR
     assert (header >> 52) & 0x3FF == 9
     assert (header >> 48) & 0xF == model.CODE_LATE
-    assert beat2 == late
+    # beat 2 is the tracked word written back, unchanged
+    assert beat2 == model.DEFAULT_TRACKED
     assert result["reports"][1] == (model.report_header(model.KIND_READ, 9, 0, 0, 0), model.DEFAULT_TRACKED)
     assert sum(out.start for out in result["outputs"]) == 0
     assert result["outstanding"] == 0
@@ -148,24 +151,156 @@ def test_tracked_write_to_outstanding_onu_is_rejected():
     core.outstanding.append(7)
     written = model.pack_tracked(900, 3, -4, 5, 0)
     first, data = model.config_write_beats(7, True, written)
-    core.configuration_write(first, data, 0)
-    assert core.reports[-1][1:] == (model.report_header(model.KIND_ERROR, 7, model.CODE_WRITE_REJECTED, 0, 1), first)
+    core.configuration_write(first, data, 0, tuple(core.outstanding), list(core.buffer))
+    last = core.reports[-1]
+    assert (last.header, last.beat2) == (model.report_header(model.KIND_ERROR, 7, model.CODE_WRITE_REJECTED, 0, 1),
+                                         first)
 
     first, data = model.config_write_beats(8, True, written)
-    core.configuration_write(first, data, 1)
+    core.configuration_write(first, data, 1, tuple(core.outstanding), list(core.buffer))
     core.send_report_beat()
     core.send_report_beat()
-    core.configuration_read(model.config_read_beat(8, True), 2)
-    assert core.reports[-1][1:] == (model.report_header(model.KIND_READ, 8, 0, 0, 0), written)
+    core.configuration_read(model.config_read_beat(8, True), 2, list(core.buffer), None)
+    last = core.reports[-1]
+    assert (last.header, last.beat2) == (model.report_header(model.KIND_READ, 8, 0, 0, 0), written)
 
 
 def test_distance_counts_recalls():
-    core = model.Core()
-    for onu in (4, 5, 6, 4, 7):
-        core.outstanding.append(onu)
-    assert core.distance(4) == 2
-    assert core.distance(5) == 4
-    assert core.distance(9) == 0
+    queue = (4, 5, 6, 4, 7)
+    assert model.Core.distance(4, queue) == 2
+    assert model.Core.distance(5, queue) == 4
+    assert model.Core.distance(9, queue) == 0
+
+
+def marked_words(count, lane=0, number=0):
+    words = [word(valid=0), word(valid=0), word(frame=1, frame_lane=lane, frame_num=number)]
+    return words + [word() for _ in range(count)]
+
+
+def report_fields(header):
+    return header >> 62, (header >> 52) & 0x3FF, (header >> 48) & 0xF, (header >> 40) & 0xFF, (header >> 32) & 0xFF
+
+
+def test_late_grant_then_grant_loads_the_late_slot():
+    # counterexample 1: grants a (long), b (late), b; the third is at distance 1 but must not copy a's set
+    beats = [(0, model.grant_beat(5, 0, 44 * 40, 3 * model.MIN_GRANT_SAMPLES)),
+             (1, model.grant_beat(6, 30, 0, model.MIN_GRANT_SAMPLES)),
+             (2, model.grant_beat(6, 0, 44 * 60, model.MIN_GRANT_SAMPLES))]
+    result = model.run_case(marked_words(200), beats)
+    side = result["block"].sample_side
+    third = side.recalls[2]
+    assert third.distance == 1 and not third.burst.copy
+    assert [report_fields(h)[:3] for h, _ in result["reports"]] == [
+        (model.KIND_BURST, 5, 0), (model.KIND_ERROR, 6, model.CODE_LATE), (model.KIND_BURST, 6, 0)]
+
+
+def test_late_grant_behind_a_running_burst():
+    # counterexample 6: a (long), a (late, distance 1) while it runs, then a; one word for both late and done
+    beats = [(0, model.grant_beat(5, 0, 44 * 40, 3 * model.MIN_GRANT_SAMPLES)),
+             (1, model.grant_beat(5, 30, 0, model.MIN_GRANT_SAMPLES)),
+             (2, model.grant_beat(5, 0, 44 * 80, model.MIN_GRANT_SAMPLES))]
+    result = model.run_case(marked_words(200), beats)
+    side = result["block"].sample_side
+    assert side.recalls[1].dropped and side.recalls[1].distance == 1
+    assert side.recalls[2].distance == 1 and side.recalls[2].burst.copy
+    (done, first), (late, second), _ = result["reports"]
+    assert report_fields(late)[2] == model.CODE_LATE
+    assert second == first & ~0xFFFF
+
+
+@pytest.mark.parametrize("length, code", [(model.MAX_GRANT_SAMPLES, None), (model.MAX_GRANT_SAMPLES + 1, 2),
+                                          (model.MIN_GRANT_SAMPLES - 1, 2), ((1 << 23) - 1, 2)])
+def test_grant_length_range(length, code):
+    beat = model.grant_beat(3, 1, 0, length)
+    result = model.run_case(marked_words(20), [(0, beat)])
+    if code is None:
+        assert result["outstanding"] == 1 and not result["reports"]
+    else:
+        assert result["reports"] == [(model.report_header(model.KIND_ERROR, 3, code, 0, 0), beat)]
+        assert result["outstanding"] == 0
+
+
+# CORE
+def core_block(outstanding=(), buffer=()):
+    block = model.Block()
+    block.core.outstanding.extend(outstanding)
+    block.core.buffer.extend(buffer)
+    return block
+
+
+def test_grant_meeting_its_write_back_is_forwarded():
+    # rule 1: the search uses the queue of the start of the cycle
+    block = core_block([7])
+    block.return_fifo.append((0, (model.STATUS_DONE, 7, model.DEFAULT_TRACKED)))
+    block.core_step(0.5, [(0, model.grant_beat(7, 1, 0, model.MIN_GRANT_SAMPLES))], 0)
+    assert block.recall_fifo[0].distance == 1
+    assert list(block.core.outstanding) == [7]
+
+
+def test_tracked_write_meeting_its_write_back_is_rejected():
+    # rule 9: outstanding at the start of the cycle counts, even with the write-back in that cycle
+    block = core_block([7])
+    beats = [(0, beat) for beat in model.config_write_beats(7, True, model.pack_tracked(900, 0, 0, 0, 0))]
+    position = block.core_step(0.5, beats, 0)
+    block.return_fifo.append((0, (model.STATUS_DONE, 7, model.DEFAULT_TRACKED)))
+    block.core_step(1.5, beats, position)
+    header = block.core.reports[0].header
+    assert report_fields(header) == (model.KIND_ERROR, 7, model.CODE_WRITE_REJECTED, 0, 1)
+    assert block.core.tracked_word(7) == model.DEFAULT_TRACKED
+
+
+def test_tracked_read_loses_to_a_drain_with_priority():
+    # rule 10: the buffer holds 4 entries, the oldest for bank 1, so a tracked read of bank 1 is refused
+    entries = [(onu, model.pack_tracked(1000 + onu, 0, 0, 0, 0)) for onu in (1, 2, 5, 3)]
+    block = core_block(buffer=entries)
+    read = model.config_read_beat(9, True)
+    block.core_step(0.5, [(0, read)], 0)
+    assert [(report_fields(e.header), e.beat2) for e in block.core.reports] == [
+        ((model.KIND_ERROR, 9, model.CODE_READ_REJECTED, 0, 1), read)]
+    assert block.core.tracked[1] == entries[0][1] and len(block.core.buffer) == 3
+
+    block.core_step(1.5, [(0, model.config_read_beat(9, False))], 0)
+    assert block.core.reports[-1].kind == model.KIND_READ
+
+
+def test_write_back_on_the_draining_entry_stays():
+    # rule 11: the drain writes the old word and the entry keeps the new one
+    old = model.pack_tracked(1001, 0, 0, 0, 0)
+    new = model.pack_tracked(1002, 0, 0, 0, 0)
+    block = core_block([4], [(4, old)])
+    block.return_fifo.append((0, (model.STATUS_DONE, 4, new)))
+    block.core_step(0.5, [], 0)
+    assert block.core.tracked[4] == old
+    assert block.core.buffer == [(4, new)]
+
+
+@pytest.mark.parametrize("counted", [True, False])
+def test_rejection_count_choice(counted):
+    core = model.Core(model.Choices(own_rejection_counted=counted))
+    core.outstanding.append(7)
+    first, data = model.config_write_beats(7, True, 0)
+    core.configuration_write(first, data, 0, (7,), [])
+    core.configuration_read(model.config_read_beat(8, False), 1, [], None)
+    counts = [report_fields(entry.header)[4] for entry in core.reports]
+    assert counts == ([1, 0] if counted else [0, 1])
+
+
+def test_grants_lost_at_sample_reset():
+    # counterexample 4: grant a, rst_smp_n before its burst, then a again after the flush
+    beats = [(0, model.grant_beat(5, 0, 44 * 40, model.MIN_GRANT_SAMPLES)),
+             (60, model.grant_beat(5, 1, 44 * 50, model.MIN_GRANT_SAMPLES))]
+    words = marked_words(40) + marked_words(120, number=1)
+    result = model.run_case(words, beats, smp_reset=(30, 40))
+    side = result["block"].sample_side
+    assert [r.distance for r in side.recalls] == [0]
+    assert [report_fields(h)[:3] for h, _ in result["reports"]] == [(model.KIND_BURST, 5, 0)]
+    assert result["outstanding"] == 0 and sum(out.start for out in result["outputs"]) == 1
+
+
+def test_fit_timing_check_fails_past_the_limit(monkeypatch):
+    monkeypatch.setattr(model, "FIT_LANDING_DELAY", model.FIT_SUMS_DELAY + model.FIT_LATENCY_LIMIT + 1)
+    with pytest.raises(model.ModelError, match="limit"):
+        model.SampleSide()
 
 
 # CASE FILES
