@@ -145,7 +145,11 @@ The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) fro
 
 The loop starts when the fit lands, or at the start word when the fit is off. The fit's latency is fixed. The sums
 of the last preamble word are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree
-stages), and the fit lands twelve cycles later, at the end of cycle c + 20 for a last preamble word in S1 at cycle c.
+stages), in cycle c + 8 for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and the levels in
+that cycle, and lands sixteen cycles later, at the end of cycle c + 24, with the base step taken from t0 of the
+landing cycle. A new preamble whose sums arrive while a solve for the other set is running abandons that solve; the
+abandoned burst keeps its state and is captured without a fit. Only a grant stream that cuts a burst short can
+cause that.
 
 Bursts and the boundary word
 ----------------------------

@@ -23,9 +23,9 @@ CAPTURE_DELAY = 12
 
 # FIT TIMING, clk_smp cycles after the last preamble word is in S1
 FIT_SUMS_DELAY = 8        # cycle in which that word's sums are accumulated
-FIT_LANDING_DELAY = 20    # cycle at whose end the fit lands on the set
-FIT_STATE_DELAY = 20      # cycle whose starting G, O and S the fit reads
-FIT_TIME_DELAY = 20       # cycle whose starting t0 the fit reads for the base step
+FIT_LANDING_DELAY = 24    # cycle at whose end the fit lands on the set
+FIT_STATE_DELAY = 8       # cycle whose starting G, O and S the fit reads
+FIT_TIME_DELAY = 24       # cycle whose starting t0 the fit reads for the base step
 FIT_LATENCY_LIMIT = 16    # longest allowed from the sums to the landing
 
 # CORE SIDE SIZES
