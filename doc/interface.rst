@@ -231,7 +231,7 @@ Configured-word write                              written to the bank at once; 
 Tracked-word write, ONU not outstanding            enters the write-back buffer, replacing any pending write-back of that ONU; later recalls read it
 Tracked-word write, ONU outstanding                rejected, code 4, counted
 Tracked-word write, buffer full with no entry      rejected, code 4, counted
-for that ONU
+for that ONU, or with its entry draining
 Read of either word                                configured word from the bank; tracked word from the buffer if pending, else the bank; the data goes to the read slot
 Read while the read slot is in use                 rejected, code 5, counted
 Tracked-word read while the buffer drains with     rejected, code 5, counted

@@ -21,12 +21,21 @@ S0_TO_S1 = 2
 LOOP_LATENCY = 10
 CAPTURE_DELAY = 12
 
+# SEQUENCER TIMING, clk_smp cycles; a recall's state is ready in the cycle it is taken
+MARK_START_DELAY = 2      # a start in the mark word needs its set loaded this long before the mark
+CHECK_DELAY = 1           # a placement from the stored mark is checked against the word at S0 this much later
+FIRE_TO_TAKE = 2          # the next recall's state is ready this long after a start leaves S0
+DROP_TO_TAKE = 3          # and this long after the decision to drop a late grant
+FILL_TO_PUSH = 2          # a completion leaves this long after its capture or its drop decision
+PUSH_TO_TAKE = 2          # a ring slot's next recall is ready this long after its completion left
+
 # FIT TIMING, clk_smp cycles after the last preamble word is in S1
 FIT_SUMS_DELAY = 8        # cycle in which that word's sums are accumulated
 FIT_LANDING_DELAY = 24    # cycle at whose end the fit lands on the set
 FIT_STATE_DELAY = 8       # cycle whose starting G, O and S the fit reads
 FIT_TIME_DELAY = 24       # cycle whose starting t0 the fit reads for the base step
 FIT_LATENCY_LIMIT = 16    # longest allowed from the sums to the landing
+FIT_ABANDON_WINDOW = 14   # new sums this many cycles or fewer after a solve's own sums abandon it
 
 # CORE SIDE SIZES
 RECALL_FIFO_DEPTH = 64
@@ -167,14 +176,6 @@ def fit_solution(track_lanes, rate, start_lane, sums, level0, level1, fit_table=
         raise ModelError(f"levels L0 {level0} L1 {level1}: L1 must be greater than L0")
     divisor = clamp((swing << 4) + a2, swing << 3, swing << 5)
     return (a0, a1, a2), divisor
-
-
-def apply_fit_steps(state, steps):
-    """Fit update landing on a mirrored set: the same G, the same steps of O, S and Bi."""
-    state.gain = steps["gain"]
-    state.offset = sat(state.offset + steps["offset_step"], 10)
-    state.slope = sat(state.slope + steps["slope_step"], 12)
-    state.base = sat(state.base + steps["base_step"], 22)
 
 
 # FIELD FORMATS
@@ -322,6 +323,9 @@ class Recall:
     slot: int = None
     source: list = None
     completion: tuple = None
+    take_cycle: int = None
+    ready_cycle: int = None
+    push_cycle: int = None
 
 
 @dataclass
@@ -342,6 +346,7 @@ class Burst:
     fit_state: tuple = None
     fit_time: int = None
     fit_landed: bool = False
+    fit_abandoned: bool = False
     capture_cycle: int = None
     captured: bool = False
     capture_word: int = None
@@ -398,6 +403,8 @@ class SampleSide:
         self.fifo = deque()
         self.pending = None
         self.pending_start = None
+        self.checking = None
+        self.take_allowed = 0
         self.recalls = []
         self.taken = 0
         self.ring = [None] * FORWARD_DISTANCE
@@ -407,7 +414,7 @@ class SampleSide:
         self.updates = {}
         self.fit_reads = {}
         self.events = []
-        self.checks = {"set_free_margin": None, "ring_waits": 0}
+        self.checks = {"set_free_margin": None, "ring_waits": 0, "schedule_margin": None}
         self.race_pairs = []
         self.delay_line = deque()
         self.outputs = []
@@ -419,29 +426,48 @@ class SampleSide:
     # TIME BASE AND SEQUENCER AT S0
     def sequencer(self, cycle, word):
         index = None
+        mark_now = False
         if word.valid:
             index = self.valid_count
             if word.frame:
+                mark_now = True
                 self.have_mark = True
                 self.frame = word.frame_num & 0x1F
                 self.mark_word = index
                 self.mark_lane = word.frame_lane
 
-        if self.pending is None and self.fifo and self.fifo[0].arrival <= cycle:
+        # a start placed from the stored mark must lie beyond the word at S0 one cycle later
+        if self.pending is not None and self.checking is not None:
+            start = self.checking
+            self.checking = None
+            if start[0] >= self.valid_count + (1 if word.valid else 0):
+                self.note_margin("schedule_margin", start[0] - self.valid_count - (1 if word.valid else 0))
+                self.pending_start = start
+            else:
+                self.drop(self.pending, cycle)
+
+        if self.pending is None and self.fifo and self.fifo[0].arrival <= cycle and cycle >= self.take_allowed:
             # rule 2: a ring slot is reused only after its completion was pushed
-            if len(self.completions) < FORWARD_DISTANCE:
+            if self.ring_free(cycle):
                 self.take(self.fifo.popleft(), cycle)
             else:
                 self.checks["ring_waits"] += 1
 
-        if self.pending is not None and self.pending_start is None:
-            self.judge(cycle)
+        if self.pending is not None and self.pending_start is None and self.checking is None:
+            self.judge(cycle, mark_now)
 
         if self.pending is not None and self.pending_start is not None and index == self.pending_start[0]:
             self.load(cycle)
+            self.take_allowed = cycle + FIRE_TO_TAKE
 
         if word.valid:
             self.valid_count += 1
+
+    def ring_free(self, cycle):
+        if self.taken < FORWARD_DISTANCE:
+            return True
+        previous = self.recalls[self.taken - FORWARD_DISTANCE]
+        return previous.push_cycle is not None and previous.push_cycle <= cycle - PUSH_TO_TAKE
 
     def take(self, recall, cycle):
         """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 4."""
@@ -462,33 +488,47 @@ class SampleSide:
                 raise ModelError(f"cycle {cycle}: distance {recall.distance} of ONU {recall.onu} points at "
                                  f"ONU {self.ring_onu[slot]}")
             recall.source = list(self.ring[slot])
+        recall.take_cycle = cycle
         self.pending = recall
         self.pending_start = None
+        self.checking = None
         self.events.append((cycle, "take", recall.onu, recall.distance))
 
-    def judge(self, cycle):
+    def judge(self, cycle, mark_now):
+        """The window compare, placed at a mark of the grant's frame or from the stored mark."""
         recall = self.pending
         if not self.have_mark:
             return
         ahead = (recall.frame - self.frame) % 32
         if 1 <= ahead <= FRAME_WINDOW:
             return
-        if ahead == 0:
-            lane = self.mark_lane + recall.remainder
-            start_word = self.mark_word + recall.quotient + lane // LANES
-            if start_word >= self.valid_count:
-                self.pending_start = (start_word, lane % LANES)
-                return
-        self.drop(recall, cycle)
+        if ahead != 0:
+            self.drop(recall, cycle)
+            return
+        lane = self.mark_lane + recall.remainder
+        start = (self.mark_word + recall.quotient + lane // LANES, lane % LANES)
+        if not mark_now:
+            self.checking = start
+        elif cycle == recall.take_cycle:
+            # a mark in the cycle the recall is taken is placed from the stored mark a cycle later
+            return
+        elif start[0] > self.mark_word or cycle >= recall.take_cycle + MARK_START_DELAY:
+            self.pending_start = start
+        else:
+            self.drop(recall, cycle)
 
     def drop(self, recall, cycle):
         """Rule 5: the late grant's slot holds its source, a mark included."""
         recall.dropped = True
         self.ring[recall.slot] = list(recall.source)
         self.ring_onu[recall.slot] = recall.onu
+        if recall.source[0] == "fields":
+            recall.ready_cycle = cycle + FILL_TO_PUSH
         self.events.append((cycle, "drop", recall.onu, recall.distance))
         self.pending = None
         self.pending_start = None
+        self.checking = None
+        self.take_allowed = cycle + DROP_TO_TAKE
 
     def load(self, cycle):
         recall = self.pending
@@ -630,6 +670,7 @@ class SampleSide:
             sums[1] += current.t0 * preamble[0] + preamble[1]
             sums[2] += preamble[2]
             if current.t0 + LANES - 1 >= PREAMBLE - 1:
+                self.abandon_fit(cycle + FIT_SUMS_DELAY)
                 active.fit_cycle = cycle + FIT_LANDING_DELAY
                 self.fit_reads.setdefault(cycle + FIT_STATE_DELAY, []).append(("state", self.current_set, active))
                 self.fit_reads.setdefault(cycle + FIT_TIME_DELAY, []).append(("time", self.current_set, active))
@@ -662,6 +703,23 @@ class SampleSide:
         self.current_onu = burst.recall.onu
         self.events.append((cycle, "start", burst.recall.onu, burst.start_lane, burst.set_index))
 
+    def abandon_fit(self, sums_cycle):
+        """New sums abandon a solve of the other set whose own sums came at most FIT_ABANDON_WINDOW cycles before.
+
+        Bursts of at least 16 words put two preambles' sums 15 or more cycles apart, so only a grant stream that
+        cuts a burst short abandons a solve.
+        """
+        other = self.sets[1 - self.current_set].burst
+        if other is None or other.fit_cycle is None or other.fit_landed:
+            return
+        other_sums = other.fit_cycle - FIT_LANDING_DELAY + FIT_SUMS_DELAY
+        if not other_sums < sums_cycle <= other_sums + FIT_ABANDON_WINDOW:
+            return
+        self.updates[other.fit_cycle].remove((1 - self.current_set, ("fit", other)))
+        other.fit_cycle = None
+        other.fit_abandoned = True
+        self.events.append((sums_cycle, "abandon", other.recall.onu))
+
     def end_burst(self, burst, cycle, cut):
         burst.ended = True
         burst.cut = cut
@@ -671,7 +729,7 @@ class SampleSide:
         if cut:
             capture = max(capture, cycle + 1)
         burst.capture_cycle = capture
-        if burst.recall.fields["fit"] and burst.fit_cycle is None:
+        if burst.recall.fields["fit"] and burst.fit_cycle is None and not burst.fit_abandoned:
             raise ModelError(f"cycle {cycle}: burst of ONU {burst.recall.onu} ended inside its preamble")
 
     def add_update(self, cycle, set_index, update):
@@ -689,38 +747,59 @@ class SampleSide:
 
     # END OF CYCLE
     def apply_updates(self, cycle):
-        """End of cycle: ramp advance, loop and fit of each set in one sum, then mirrored updates."""
+        """End of cycle: ramp advance, loop and fit of each set in one sum.
+
+        A set loaded by copy also takes the loop and fit updates of the set it copied (R11). A fit lands the same
+        G, O and S on both sets and adds the same base step, and wins over a loop update in the same cycle.
+        """
         items = self.updates.pop(cycle, [])
-        mirrored = []
+        own = [[update for index, update in items if index == set_index] for set_index in range(2)]
+        landed = [None, None]
         for set_index, state in enumerate(self.sets):
-            own = [update for index, update in items if index == set_index]
-            advance = any(update[0] == "advance" for update in own)
-            loops = [update for update in own if update[0] == "loop"]
-            fits = [update for update in own if update[0] == "fit"]
-            if not own:
+            fits = [update for update in own[set_index] if update[0] == "fit"]
+            loops = [update for update in own[set_index] if update[0] == "loop"]
+            for _, burst in fits:
+                if loops:
+                    raise ModelError(f"cycle {cycle}: loop update on set {set_index} before its fit landed")
+                steps = self.fit_steps(burst, state)
+                landed[set_index] = {
+                    "gain": steps["gain"],
+                    "offset": sat(burst.fit_state[1] + steps["offset_step"], 10),
+                    "slope": sat(burst.fit_state[2] + steps["slope_step"], 12),
+                    "base_step": steps["base_step"],
+                }
+                state.tracking = True
+
+        for set_index, state in enumerate(self.sets):
+            other = self.sets[1 - set_index]
+            mirrors = other.mirror is not None and other.mirror[0] is state and other.mirror[1] <= cycle
+            advance = any(update[0] == "advance" for update in own[set_index])
+            loops = [update for update in own[set_index] if update[0] == "loop"]
+            fit = landed[set_index]
+            if mirrors:
+                loops += [update for update in own[1 - set_index] if update[0] == "loop"]
+                if fit is None:
+                    fit = landed[1 - set_index]
+            if not advance and not loops and fit is None:
                 continue
 
             gain = state.gain
             offset = state.offset
             base = state.base + (LANES * state.slope if advance else 0)
             slope = state.slope
-            for _, sums, preset in loops:
-                e0, e1, eg = sums
-                kg, ko, kb, ks = LOOP_PRESETS[preset]
-                gain = clamp(gain - (eg >> kg), 0, 4095)
-                offset += e0 >> ko
-                base += (e0 << 11) >> kb
-                slope += (e1 << 5) >> ks
-            steps = None
-            for _, burst in fits:
-                if loops:
-                    raise ModelError(f"cycle {cycle}: loop update on set {set_index} before its fit landed")
-                steps = self.fit_steps(burst, state)
-                gain = steps["gain"]
-                offset = burst.fit_state[1] + steps["offset_step"]
-                slope = burst.fit_state[2] + steps["slope_step"]
-                base += steps["base_step"]
-                state.tracking = True
+            if fit is not None:
+                gain = fit["gain"]
+                offset = fit["offset"]
+                slope = fit["slope"]
+                base += fit["base_step"]
+            else:
+                for _, sums, preset in loops:
+                    e0, e1, eg = sums
+                    kg, ko, kb, ks = LOOP_PRESETS[preset]
+                    gain = clamp(gain - (eg >> kg), 0, 4095)
+                    offset += e0 >> ko
+                    base += (e0 << 11) >> kb
+                    slope += (e1 << 5) >> ks
 
             state.gain = gain
             state.offset = sat(offset, 10)
@@ -728,20 +807,6 @@ class SampleSide:
             state.slope = sat(slope, 12)
             if advance:
                 state.t0 += LANES
-
-            if state.mirror is not None and state.mirror[1] <= cycle:
-                target = state.mirror[0]
-                for update in loops:
-                    mirrored.append((target, "loop", update))
-                if steps is not None:
-                    mirrored.append((target, "fit", steps))
-
-        for target, kind, update in mirrored:
-            if kind == "loop":
-                _, sums, preset = update
-                target.set_tracked(loop_step(target.tracked(), sums, preset))
-            else:
-                apply_fit_steps(target, update)
 
     def fit_steps(self, burst, state):
         """The fit's result from G, O, S and t0 as read at FIT_STATE_DELAY and FIT_TIME_DELAY."""
@@ -780,6 +845,10 @@ class SampleSide:
 
             # rule 5: a capture fills every slot, and the pending source, that waits for its set
             filled = ["fields", (state.gain, state.offset, base, state.slope)]
+            burst.recall.ready_cycle = cycle + FILL_TO_PUSH
+            for recall in self.completions:
+                if recall.dropped and self.ring[recall.slot] == ["wait", set_index]:
+                    recall.ready_cycle = cycle + FILL_TO_PUSH
             for slot, content in enumerate(self.ring):
                 if content == ["wait", set_index]:
                     self.ring[slot] = list(filled)
@@ -791,6 +860,8 @@ class SampleSide:
         if not self.completions or return_space <= 0:
             return None
         recall = self.completions[0]
+        if recall.ready_cycle is None or recall.ready_cycle > cycle:
+            return None
         if recall.dropped:
             content = self.ring[recall.slot]
             if content[0] != "fields":
@@ -804,6 +875,7 @@ class SampleSide:
             word = recall.burst.capture_word
             status = STATUS_DONE
         self.completions.popleft()
+        recall.push_cycle = cycle
         recall.completion = (status, recall.onu, word)
         return recall.completion
 

@@ -681,7 +681,11 @@ module tb_kuduro_bmr;
       end
     end else begin
       expected_header = report_header(KIND_ERROR, plans[plan].onu, CODE_LATE);
-      expected_body = plans[plan].grant;
+      // A late grant writes its tracked word back unchanged, with a word count of zero
+      expected_body = {model_tracked[plans[plan].onu][63:16], 16'h0000};
+      if (!plans[plan].clean) begin
+        body_mask = 64'h0000_0000_0000_FFFF;
+      end
     end
 
     if ((header & ~64'h0000_FFFF_0000_0000) !== expected_header || (body & body_mask) !== (expected_body & body_mask)) begin

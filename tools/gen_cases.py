@@ -309,8 +309,10 @@ def forwarding():
     order += [21, 22, 21]
     order += [23, 24, 25, 23]
     order += [26, 27, 28, 29, 26]
-    order += [34, ("late", 35), 35, (36, 3), ("late", 36), ("late", 36), 36]
-    order += [30, "late", 31, 30, 32, 31, "short", "long"]
+    # the two late grants take ring slots, so the burst after them is longer, to give the ring back a slot in time
+    order += [34, ("late", 35), 35, (36, 3), ("late", 36), ("late", 36), (36, 2)]
+    # a burst cut short by the next start a few words in, so that the next preamble abandons its fit
+    order += [30, "late", 31, 30, 32, 31, ("cut", 38), 39, "short", "long"]
     start = 44 * 30 + 3
     for index, onu in enumerate(order):
         if onu == "late":
@@ -323,12 +325,17 @@ def forwarding():
             scenario.stream.append(("late", (onu[1], start, 100), None))
             continue
         stretch = 1
-        if isinstance(onu, tuple):
+        cut = False
+        if isinstance(onu, tuple) and onu[0] == "cut":
+            # idle words first, so that the set of the burst before is captured before the burst after the cut
+            onu, cut = onu[1], True
+            start += 20 * LANES
+        elif isinstance(onu, tuple):
             onu, stretch = onu
         last_start = start
         length = stretch * minimum + (rng.randint(0, 20) if index % 3 else 0)
         scenario.burst(onu, start, length, channel(onu), ahead=100)
-        start += length + rng.randint(1, 30)
+        start += (5 * LANES if cut else length) + rng.randint(1, 30)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50, IDLE_CYCLES + 50 + start // LANES)
     return scenario
 
@@ -506,6 +513,7 @@ def summary(name, scenario, result, words, beats, seconds):
             f"bank waits {core.bank_waits}, reads lost to a drain {core.reads_lost}, "
             f"outstanding peak {core.max_outstanding}, set free margin {side.checks['set_free_margin']}, "
             f"copy race margin {side.copy_margin()}, ring waits {side.checks['ring_waits']}, "
+            f"schedule margin {side.checks['schedule_margin']}, "
             f"depends on choices: {depends}, model {seconds:.2f} s")
 
 

@@ -82,31 +82,33 @@ def test_fit_recovers_known_residual(track_lanes, rate):
 
 # SEQUENCER
 def test_window_compare():
-    side = model.SampleSide()
-    side.have_mark = True
-    side.frame = 10
-    side.mark_word = 100
-    side.mark_lane = 5
-    side.valid_count = 103
-    # start word = 100 + (5 + offset) // 44, due no earlier than word 103, the word now at S0
+    # the recall is taken with word 103 at S0; a start placed from the stored mark is checked a cycle later and
+    # must lie at least two words ahead, so at word 105 or later
     cases = [
         (11, 0, "waits"),
         (25, 0, "waits"),
-        (10, 44 * 3, "scheduled"),
-        (10, 44 * 2 + 39, "scheduled"),
-        (10, 44 * 2 + 38, "dropped"),
+        (10, 44 * 5 - 5, "scheduled"),
+        (10, 44 * 8, "scheduled"),
+        (10, 44 * 5 - 6, "dropped"),
+        (10, 44 * 2, "dropped"),
         (9, 44 * 10, "dropped"),
         (26, 0, "dropped"),
     ]
     for frame, offset, outcome in cases:
+        side = model.SampleSide()
+        side.have_mark = True
+        side.frame = 10
+        side.mark_word = 100
+        side.mark_lane = 5
+        side.valid_count = 103
         recall = make_recall(frame, offset)
-        side.take(recall, 0)
-        side.completions.clear()
-        side.judge(0)
+        side.fifo.append(recall)
+        side.sequencer(0, word())
+        side.sequencer(1, word())
         if outcome == "waits":
             assert side.pending is recall and side.pending_start is None, (frame, offset)
         elif outcome == "scheduled":
-            assert side.pending_start is not None and side.pending_start[0] >= 103, (frame, offset)
+            assert side.pending_start is not None and side.pending_start[0] >= 105, (frame, offset)
         else:
             assert recall.dropped and side.pending is None, (frame, offset)
 
