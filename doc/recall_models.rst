@@ -186,7 +186,10 @@ RTL must follow.
 #. A write-back replaces a pending buffer entry of its ONU, and a tracked-word write does the same. The buffer never
    holds two entries of one ONU and never merges fields.
 #. A tracked-word write is rejected if its ONU is outstanding at the start of the cycle (a write-back in the same
-   cycle still counts), or if the buffer is full with no entry for the ONU.
+   cycle still counts), or if the buffer is full with no entry for the ONU. It is also rejected when the buffer is
+   full, counting a write-back of the same cycle, and the ONU's entry is the one that drains in that cycle: late
+   write-backs can arrive one per cycle, and the write-back and the tracked-word write would otherwise both take the
+   slot that the drain frees. The models predate this case and were not run again with it.
 #. Macro T of a bank has one user per cycle, in this order: the sweep, a drain with priority (4 or more entries),
    a recall or a tracked-word read, a drain without priority. The drain takes the oldest entry. A recall that loses
    waits a cycle with ``gnt_ready`` low. A tracked-word read that loses is rejected (code 5, counted). It may not

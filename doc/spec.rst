@@ -147,15 +147,19 @@ The loop starts when the fit lands, or at the start word when the fit is off. Th
 of the last preamble word are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree
 stages), in cycle c + 8 for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and the levels in
 that cycle, and lands sixteen cycles later, at the end of cycle c + 24, with the base step taken from t0 of the
-landing cycle. A new preamble whose sums arrive while a solve for the other set is running abandons that solve; the
-abandoned burst keeps its state and is captured without a fit. Only a grant stream that cuts a burst short can
-cause that.
+landing cycle. When a burst is forwarded by copy, the fit lands the same G, O and S on both sets and adds the same
+base step to both, and a fit wins over a loop update in the same cycle. Each set takes one saturating sum per field
+and cycle.
+
+New sums that arrive at most 14 cycles after the sums of a running solve for the other set abandon that solve. The
+abandoned burst keeps its state and is captured without a fit. Only a grant stream that cuts a burst short can cause
+that. With bursts of 16 words two preambles end at least 16 cycles apart, so legal traffic never abandons a fit.
 
 Bursts and the boundary word
 ----------------------------
 
 The sequencer reads the next grant and its state from the recall FIFO well before the burst. The core has already
-divided the offset by 44, during the recall, so the FIFO carries the quotient and the remainder. At the mark of the grant's frame it places the start word and lane, two cycles
+divided the offset by 44, spread over the cycles of the recall, so the FIFO carries the quotient and the remainder. At the mark of the grant's frame it places the start word and lane, two cycles
 before that word reaches S1. In the next cycle it computes the aligned base (B << 8) - start_lane * S, so that the
 ramp equals the stored base at the start lane, and the 44-bit thermometer mask. The boundary word then needs only the
 registered mask and a two-way select in each lane. Lanes before the start lane use the old set and the rest the new
@@ -171,6 +175,19 @@ earlier burst may still be running or draining. The new set then copies G, O, S 
 word, so the ramp simply continues, and every update that lands on the old set afterwards lands on the new set too.
 A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
 completion in order, so the distances that the core counts stay right.
+
+The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the reference model can follow it:
+
+=================================================================== ======
+Step                                                                Cycles
+=================================================================== ======
+set loaded ahead of a mark that places a start in the mark word     2
+placement from a stored mark, checked against the word at S0        1
+next grant ready after a start leaves S0                            2
+next grant ready after a drop decision                              3
+completion pushed after its capture or drop decision                2
+next recall of a ring slot ready after that slot's completion left  2
+=================================================================== ======
 
 Record store and recall protocol on clk_core
 --------------------------------------------
@@ -224,7 +241,7 @@ Recall latency
 Step                                             Cycles
 ================================================ ==========
 grant register                                   1 clk_core
-queue search, bank select and offset / 44        1 clk_core
+queue search and bank select                     1 clk_core
 macro read                                       1 clk_core
 buffer bypass and FIFO write                     1 clk_core
 write pointer update                             1 clk_core
