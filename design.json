@@ -84,7 +84,8 @@
       "+test=reset_smp",
       "+test=frame_late",
       "+test=latency",
-      "+test=fifo_full"
+      "+test=fifo_full",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,7 +58,7 @@ First review
      - serious
      - One ICG and one mux per domain. The mux passes ``scan_clk`` while ``scan_mode`` and ``scan_en`` are high. The
        ICG opens for exactly two pulses in capture and is closed while ``scan_en`` is high.
-     - capture-pulse simulation per domain (own script, after the first full pass)
+     - bench ``capture``: exactly two pulses a functional period apart in the selected domain, none in the other, clean entry and exit of shift
    * - R7
      - ``rst_core_n`` falls while ``gnt_valid`` is high, and the registered ``gnt_ready`` still reads 1 at the next
        edge. With ``rst_smp_n`` alone, flushed grants leave their ONUs outstanding and held for ever.

@@ -151,7 +151,8 @@ module tb_kuduro_bmr;
   } plan_t;
 
   typedef enum int {
-    BEAT_RAW, BEAT_GRANT, BEAT_REFUSED, BEAT_READ, BEAT_READ_REJECTED, BEAT_WRITE_HEAD, BEAT_WRITE_DATA
+    BEAT_RAW, BEAT_GRANT, BEAT_REFUSED, BEAT_READ, BEAT_READ_REJECTED, BEAT_WRITE_HEAD, BEAT_WRITE_DATA,
+    BEAT_WRITE_REJECTED
   } beat_kind_t;
 
   typedef struct {
@@ -324,6 +325,17 @@ module tb_kuduro_bmr;
     return word;
   endfunction
 
+  // Invalid words numbered in their low 32 bits, so that each shows how far it moved
+  bit      direct_ports = 1'b0;
+  int      probe_index = 0;
+
+  function automatic input_word_t probe_word(int index);
+    input_word_t word;
+    word = idle_word();
+    word.data[31:0] = 32'(index);
+    return word;
+  endfunction
+
   function automatic input_word_t idle_word();
     input_word_t word;
     word.valid = 1'b0;
@@ -340,7 +352,10 @@ module tb_kuduro_bmr;
     bit          check;
     word = idle_word();
     check = 1'b1;
-    if (smp_run) begin
+    if (direct_ports) begin
+      word = probe_word(probe_index);
+      probe_index++;
+    end else if (smp_run) begin
       if (case_mode) begin
         if (case_line < case_in_count) begin
           word = input_word_t'(case_in[case_line][276:0]);
@@ -628,6 +643,12 @@ module tb_kuduro_bmr;
           model_configured[beat.onu] = beat.data;
         end
       end
+      BEAT_WRITE_REJECTED: begin
+        rejects_expected++;
+        expect_immediate(report_header(KIND_ERROR, beat.onu, CODE_WRITE_REJECTED),
+                         config_beat(TYPE_WRITE, beat.onu, beat.word),
+                         $sformatf("rejected write of ONU %0d word %0d", beat.onu, beat.word));
+      end
       default: begin
       end
     endcase
@@ -685,6 +706,9 @@ module tb_kuduro_bmr;
       expected_body = {model_tracked[plans[plan].onu][63:16], 16'h0000};
       if (!plans[plan].clean) begin
         body_mask = 64'h0000_0000_0000_FFFF;
+      end
+      if (!plans[plan].discarded) begin
+        model_tracked[plans[plan].onu][15:0] = 16'h0000;
       end
     end
 
@@ -785,7 +809,7 @@ module tb_kuduro_bmr;
         withdrawn_beats++;
       end
       report_held = 1'b0;
-      if (rpt_valid === 1'b1) begin
+      if (rpt_valid === 1'b1 && !direct_ports) begin
         if (rpt_ready) begin
           take_report_beat(rpt_data);
         end else begin
@@ -917,6 +941,12 @@ module tb_kuduro_bmr;
   task automatic queue_write(int onu, bit word, logic [63:0] value, longint offer);
     queue_beat(config_beat(TYPE_WRITE, onu, word), offer, BEAT_WRITE_HEAD, -1, onu, word, 4'd0);
     queue_beat(value, offer, BEAT_WRITE_DATA, -1, onu, word, 4'd0);
+  endtask
+
+  // A tracked-word write that the core must reject (code 4); it is counted and leaves the record alone
+  task automatic queue_write_rejected(int onu, logic [63:0] value, longint offer);
+    queue_beat(config_beat(TYPE_WRITE, onu, WORD_TRACKED), offer, BEAT_WRITE_HEAD, -1, onu, WORD_TRACKED, 4'd0);
+    queue_beat(value, offer, BEAT_WRITE_REJECTED, -1, onu, WORD_TRACKED, CODE_WRITE_REJECTED);
   endtask
 
   task automatic queue_refused(logic [63:0] data, logic [3:0] code, longint offer);
@@ -1443,8 +1473,14 @@ module tb_kuduro_bmr;
   // FRAME MARKS, LATE, SHORT AND RESERVED PACKETS (R8, R12)
   // ------------------------------------------------------------------------------------------
 
+  localparam int RETURN_ROUNDS = 16;
+  localparam int RETURN_LATES = 7;
+
   task automatic test_frame_late();
     int plan;
+    int onu;
+    int mark_word;
+    int written[$];
 
     reset_both();
 
@@ -1475,6 +1511,9 @@ module tb_kuduro_bmr;
     // A grant whose start has passed, and one 16 frames ahead
     void'(plan_late(300, 1, 20 * LANES, MIN_LENGTH, 345));
     void'(plan_late(301, 17, 0, MIN_LENGTH, 350));
+
+    // A grant waiting for the mark of frame 2 (lane 37) that starts in the next word without a lane carry
+    void'(plan_burst(7, 420, 421, 40, MIN_LENGTH, FATE_SERVED, 355));
     queue_read(300, WORD_TRACKED, 400);
 
     // A grant 15 frames ahead waits through a jump of the frame number
@@ -1484,6 +1523,45 @@ module tb_kuduro_bmr;
     start_stream();
     wait_words(720);
     wait_quiet(1000, "frame_late");
+
+    // Late grants in a row, all for bank 0. Frame 16 is behind frame 17, so each is dropped when it reaches the
+    // sequencer and its write-back returns while recalls to bank 0 still fill every cycle. The write-backs gather
+    // in the write-back buffer until it drains with priority and a recall waits. A tracked-word write to bank 1
+    // enters behind gathered entries, and the late grant right after it must start from the word written.
+    for (int index = 0; index < 48; index++) begin
+      void'(plan_late(4 * (100 + index), 16, 0, MIN_LENGTH, 0));
+      if (index >= 16 && index % 4 == 1) begin
+        onu = 601 + 4 * (index / 4);
+        written.push_back(onu);
+        queue_write(onu, WORD_TRACKED,
+                    tracked_word(900 + 7 * index, 40 - 3 * index, 100 + 11 * index, 5 - index, 200 + index), 0);
+        void'(plan_late(onu, 16, 0, MIN_LENGTH, 0));
+      end
+    end
+    wait_quiet(2000, "frame_late flood");
+    foreach (written[index]) begin
+      read_and_wait(written[index], WORD_TRACKED, "frame_late flood");
+    end
+    wait_quiet(1000, "frame_late flood");
+
+    // Late grants behind a running burst keep their completions until its capture, then leave in a row and
+    // fill the return FIFO. Every round brings an even number of completions and starts after an even number,
+    // so each starts at the same FIFO position. The burst grows by a word in each round, so that its capture
+    // meets the core clock at another phase each time.
+    if (grants_accepted % 2 == 1) begin
+      void'(plan_late(699, 17, 0, MIN_LENGTH, 0));
+      wait_quiet(1000, "frame_late return");
+    end
+    for (int round = 0; round < RETURN_ROUNDS; round++) begin
+      mark_word = in_count + 30;
+      plan_mark(mark_word, (13 * round) % LANES, 18 + round);
+      void'(plan_burst(650 + round, mark_word, mark_word + 2, (5 * round) % LANES, (20 + round) * LANES, FATE_SERVED,
+                       0));
+      for (int index = 0; index < RETURN_LATES; index++) begin
+        void'(plan_late(700 + RETURN_LATES * round + index, 17 + round, 0, MIN_LENGTH, 0));
+      end
+      wait_quiet(1000, "frame_late return");
+    end
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1501,6 +1579,9 @@ module tb_kuduro_bmr;
     for (int index = 0; index < 80; index++) begin
       void'(plan_burst(400 + index, 300, 303 + 18 * index, (7 * index) % LANES, MIN_LENGTH, FATE_SERVED, 20));
     end
+
+    // ONU 444 is still outstanding, 35 recalls back, when this write arrives, so it is rejected
+    queue_write_rejected(444, tracked_word(777, 1, 2, 3, 4), 20);
     start_stream();
     wait_words(280);
 
@@ -1517,6 +1598,7 @@ module tb_kuduro_bmr;
 
     wait_words(303 + 18 * 80 + 20);
     wait_quiet(2000, "fifo_full");
+    read_and_wait(444, WORD_TRACKED, "fifo_full");
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1640,6 +1722,206 @@ module tb_kuduro_bmr;
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // CAPTURE: TWO AT-SPEED PULSES IN THE SELECTED DOMAIN, NONE IN THE OTHER (R6)
+  // ------------------------------------------------------------------------------------------
+
+  // A pulse of a domain clock shows at the ports as one step of that domain's port registers: smp_out_data moves
+  // one stage along the sample pipeline, and rpt_data moves to the next report beat while rpt_ready is high.
+  // scan_clk stays low, as the tester holds it through capture. Shift pulses are left out because the clock
+  // gates open on scan_en in shift, so unstitched flops would load their functional inputs.
+  longint      smp_edges[longint];
+  longint      core_edges[longint];
+  real         smp_steps[$];
+  real         core_steps[$];
+  bit          step_check = 1'b0;
+  longint      smp_last_index = -1;
+  logic [63:0] report_beats[$];
+  int          beats_taken = 0;
+
+  function automatic longint picoseconds(real value);
+    return longint'(value * 1000.0 + 0.5);
+  endfunction
+
+  function automatic logic [63:0] header_mask(int index);
+    return (index % 2 == 0) ? ~64'h0000_FFFF_0000_0000 : '1;
+  endfunction
+
+  always @(posedge clk_smp) begin
+    if (direct_ports) smp_edges[picoseconds($realtime)] = 1;
+  end
+
+  always @(posedge clk_core) begin
+    if (direct_ports) core_edges[picoseconds($realtime)] = 1;
+  end
+
+  // Every step must be the next word of the pipeline or the next report beat
+  always @(smp_out_data) begin
+    if (direct_ports) begin
+      smp_steps.push_back($realtime);
+      if (step_check && longint'(smp_out_data[31:0]) != smp_last_index + 1) begin
+        fail($sformatf("smp_out_data stepped from word %0d to word %0d", smp_last_index, smp_out_data[31:0]));
+      end
+      smp_last_index = longint'(smp_out_data[31:0]);
+    end
+  end
+
+  always @(rpt_data) begin
+    if (direct_ports) begin
+      core_steps.push_back($realtime);
+      beats_taken++;
+      if (beats_taken >= report_beats.size()) begin
+        fail($sformatf("rpt_data changed to %h after the last report beat", rpt_data));
+      end else if ((rpt_data & header_mask(beats_taken)) !== report_beats[beats_taken]) begin
+        fail($sformatf("rpt_data stepped to %h, expected report beat %0d %h", rpt_data, beats_taken,
+                       report_beats[beats_taken]));
+      end
+    end
+  end
+
+  // Steps seen since the last call; each must fall on a rising edge of its functional clock
+  task automatic take_steps(string what, output real smp_times[$], output real core_times[$]);
+    smp_times = smp_steps;
+    core_times = core_steps;
+    smp_steps.delete();
+    core_steps.delete();
+    foreach (smp_times[index]) begin
+      if (!smp_edges.exists(picoseconds(smp_times[index]))) begin
+        fail($sformatf("%0s: smp_out_data stepped at %0.3f ns, off the clk_smp edges", what, smp_times[index]));
+      end
+    end
+    foreach (core_times[index]) begin
+      if (!core_edges.exists(picoseconds(core_times[index]))) begin
+        fail($sformatf("%0s: rpt_data stepped at %0.3f ns, off the clk_core edges", what, core_times[index]));
+      end
+    end
+  endtask
+
+  task automatic expect_no_steps(string what);
+    real smp_times[$];
+    real core_times[$];
+    take_steps(what, smp_times, core_times);
+    if (smp_times.size() != 0 || core_times.size() != 0) begin
+      fail($sformatf("%0s: %0d clk_smp and %0d clk_core pulses, expected none", what, smp_times.size(),
+                     core_times.size()));
+    end
+  endtask
+
+  task automatic wait_slow_cycles(int count);
+    repeat (count) begin
+      @(posedge clk_core);
+      @(posedge clk_smp);
+    end
+    #(core_period / 4.0);
+  endtask
+
+  task automatic capture_once(bit select);
+    real   smp_times[$];
+    real   core_times[$];
+    real   pulses[$];
+    real   period;
+    string domain;
+
+    domain = select ? "clk_core" : "clk_smp";
+    period = select ? core_period : smp_period;
+
+    // Into test mode with scan_en low: the gates close and both domains stop
+    rpt_ready_setting = 1'b0;
+    wait_slow_cycles(2);
+    take_steps("functional", smp_times, core_times);
+    scan_capture_sel = select;
+    scan_mode = 1'b1;
+    wait_slow_cycles(4);
+    take_steps("scan_mode rise", smp_times, core_times);
+    step_check = 1'b1;
+    wait_slow_cycles(12);
+    expect_no_steps("scan_mode high, scan_en low");
+
+    // Shift entry with scan_clk low passes nothing
+    rpt_ready_setting = 1'b1;
+    wait_slow_cycles(2);
+    scan_en = 1'b1;
+    wait_slow_cycles(12);
+    expect_no_steps("shift entry");
+
+    // Capture: two pulses of the selected domain, a functional period apart
+    scan_en = 1'b0;
+    wait_slow_cycles(24);
+    take_steps($sformatf("capture of %0s", domain), smp_times, core_times);
+    pulses = select ? core_times : smp_times;
+    if (pulses.size() != 2 || (select ? smp_times.size() : core_times.size()) != 0) begin
+      fail($sformatf("capture of %0s: %0d clk_smp and %0d clk_core pulses, expected %0d and %0d", domain,
+                     smp_times.size(), core_times.size(), select ? 0 : 2, select ? 2 : 0));
+    end else begin
+      $display("note: capture of %0s: two pulses %0.3f ns apart", domain, pulses[1] - pulses[0]);
+      if (pulses[1] - pulses[0] < period - 0.002 || pulses[1] - pulses[0] > period + 0.002) begin
+        fail($sformatf("capture of %0s: pulses %0.3f ns apart, expected the functional period %0.3f ns", domain,
+                       pulses[1] - pulses[0], period));
+      end
+    end
+
+    // Back to shift, then out of test mode. Both scan inputs fall together: scan_en high in functional mode
+    // would open every clock gate of the logic, and scan_en low first would start another capture.
+    scan_en = 1'b1;
+    wait_slow_cycles(12);
+    expect_no_steps("shift entry after capture");
+    rpt_ready_setting = 1'b0;
+    wait_slow_cycles(2);
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    step_check = 1'b0;
+    wait_slow_cycles(4);
+    take_steps("scan_mode fall", smp_times, core_times);
+    wait_slow_cycles(16);
+    take_steps("functional after test mode", smp_times, core_times);
+    if (smp_times.size() < 16) begin
+      fail($sformatf("only %0d clk_smp pulses in 16 cycles after test mode", smp_times.size()));
+    end
+  endtask
+
+  task automatic test_capture();
+    logic [63:0] packet;
+    real         smp_times[$];
+    real         core_times[$];
+
+    reset_both();
+
+    // Six error reports wait on rpt_ready, twelve beats to step through
+    rpt_ready_setting = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      packet = {TYPE_RESERVED, 10'(900 + index), 52'(next_random()) << 8};
+      queue_refused(packet, CODE_RESERVED, 0);
+      report_beats.push_back(report_header(KIND_ERROR, 900 + index, CODE_RESERVED));
+      report_beats.push_back(packet);
+    end
+    start_stream();
+    while (beats.size() > 0) begin
+      @(posedge clk_core);
+    end
+    wait_slow_cycles(16);
+    if (rpt_valid !== 1'b1 || (rpt_data & header_mask(0)) !== report_beats[0]) begin
+      fail($sformatf("first report beat %b %h, expected %h", rpt_valid, rpt_data, report_beats[0]));
+    end
+    immediate.delete();
+
+    // Numbered words fill the sample pipeline
+    smp_run = 1'b0;
+    direct_ports = 1'b1;
+    wait_slow_cycles(12);
+    capture_once(1'b0);
+    capture_once(1'b1);
+
+    // The other beats follow in functional mode
+    rpt_ready_setting = 1'b1;
+    wait_slow_cycles(16);
+    take_steps("last report beats", smp_times, core_times);
+    if (beats_taken != report_beats.size() - 1 || rpt_valid !== 1'b0) begin
+      fail($sformatf("%0d report beats stepped through, expected %0d, rpt_valid %b", beats_taken,
+                     report_beats.size() - 1, rpt_valid));
+    end
+    direct_ports = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // MAIN
   // ------------------------------------------------------------------------------------------
 
@@ -1680,6 +1962,7 @@ module tb_kuduro_bmr;
       "reset_smp": test_reset_smp();
       "frame_late": test_frame_late();
       "fifo_full": test_fifo_full();
+      "capture": test_capture();
       "latency": test_latency();
       default: fail($sformatf("unknown test '%0s'", test_name));
     endcase

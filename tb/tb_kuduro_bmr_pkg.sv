@@ -24,6 +24,7 @@ package tb_kuduro_bmr_pkg;
   localparam logic [3:0] CODE_LATE = 4'd1;
   localparam logic [3:0] CODE_SHORT = 4'd2;
   localparam logic [3:0] CODE_RESERVED = 4'd3;
+  localparam logic [3:0] CODE_WRITE_REJECTED = 4'd4;
   localparam logic [3:0] CODE_READ_REJECTED = 4'd5;
 
   // WORD SELECT
