@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/kuduro_bmr.toml
 
-.PHONY: all function bench mutants coverage test cases fit-table model ci early signoff clean
+.PHONY: all function mutants coverage test cases fit-table ci early clean
 
 all: place
 
@@ -29,6 +29,15 @@ coverage:
 
 -include model/model.mk
 -include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
+
+ci:
+	$(PYTHON) -m pytest -q tests/refmodel tests/flow
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(MAKE) early
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,6 @@
 // Burst-mode gain and wander restorer for one 50G-PON OLT upstream port.
 module kuduro_bmr #(
-  parameter int TRACK_LANES = 44
+  parameter int TRACK_LANES = 22
 ) (
   input  logic         clk_smp,
   input  logic         rst_smp_n,

@@ -307,7 +307,7 @@ def test_fit_timing_check_fails_past_the_limit(monkeypatch):
 
 # CASE FILES
 def test_case_check_rejects_a_wrong_output(tmp_path):
-    gen_cases.generate("onu_config", 44, tmp_path, check_timing=False)
+    gen_cases.generate("onu_config", gen_cases.TRACK_LANES, tmp_path, check_timing=False)
     case = tmp_path / "onu_config"
     gen_cases.verify_case(case)
 
