@@ -10,6 +10,7 @@ module tb_kuduro_bmr;
   localparam int READY_LIMIT_CORE_CYCLES = 6;
   localparam int READY_LIMIT_SMP_CYCLES = 6;
   localparam int SWEEP_CYCLES = 256;
+  localparam int READY_EDGE_AFTER_CORE_RESET = 259;  // two synchronizer edges, the sweep and the port register
   localparam int RECALL_FIFO_DEPTH = 64;
   localparam int OUTSTANDING_DEPTH = 72;
   localparam int PORT_TO_PORT_CYCLES = 8;
@@ -1356,6 +1357,11 @@ module tb_kuduro_bmr;
     #(core_period / 4.0);
     if (cycles < SWEEP_CYCLES) begin
       fail($sformatf("gnt_ready rose %0d clk_core cycles after rst_core_n, before the sweep could end", cycles));
+    end
+    // The port register rises on the 259th edge after the release; this loop sees it one edge later
+    if (cycles - 1 != READY_EDGE_AFTER_CORE_RESET) begin
+      fail($sformatf("gnt_ready rose on clk_core edge %0d after rst_core_n, expected %0d", cycles - 1,
+                     READY_EDGE_AFTER_CORE_RESET));
     end
     if (beats_accepted != taken_before + 1) begin
       fail($sformatf("%0d packets taken in the first cycle of gnt_ready, expected 1", beats_accepted - taken_before));
