@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_THREADS ?= 8
+FLOW_PYTHON ?= python3
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan figures in um: starting utilization in percent, die to core margin, the channel inside each bank pair,
+# the narrowest centre corridor, the north region, the gap between bank row and FIFO pair, and the FIFO channel
+FLOW_UTILIZATION = 56
+FLOW_MARGIN = 2.16
+FLOW_BANK_CHANNEL = 10
+FLOW_CORRIDOR = 14
+FLOW_NORTH_HEIGHT = 62
+FLOW_STRIP_GAP = 2
+FLOW_FIFO_CHANNEL = 6
+FLOW_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+FLOW_ROOT := $(CURDIR)
+FLOW_WORK := $(abspath $(FLOW_DIR))
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kuduro_bmr/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/kuduro_bmr/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+# A stage reruns when the content of its inputs changes, so every stamp name carries a hash of them
+flow_hash = $(shell { echo $(2); cat $(1); } | sha256sum | cut -c1-16)
+
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) constraints/kuduro_bmr.sdc flow/config.mk flow/flow.mk
+FLOW_SYNTH_HASH := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL))
+FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py
+FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH))
+FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
+FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
+
+FLOW_SIZE := $(FLOW_WORK)/core_size.mk
+-include $(FLOW_SIZE)
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  KBMR_ROOT=$(FLOW_ROOT) KBMR_VERILOG="$(abspath $(FLOW_RTL))" \
+  KBMR_DIE_AREA="$(KBMR_DIE_AREA)" KBMR_CORE_AREA="$(KBMR_CORE_AREA)" \
+  KBMR_BANK_CHANNEL=$(FLOW_BANK_CHANNEL) KBMR_CORRIDOR=$(FLOW_CORRIDOR) KBMR_NORTH_HEIGHT=$(FLOW_NORTH_HEIGHT) \
+  KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place check-floorplan
+
+synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
+floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
+place: $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
+
+$(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH):
+	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
+	rm -f $(FLOW_STAMPS)/synth-* $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-*
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_ORFS) synth
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
+	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-*
+	$(FLOW_PYTHON) flow/size_core.py $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt $(FLOW_SIZE) \
+	  --utilization $(FLOW_UTILIZATION) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
+	  --corridor $(FLOW_CORRIDOR) --lef $(FLOW_MACRO_LEFS)
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL)" flow-do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
+	rm -f $(FLOW_STAMPS)/place-*
+	$(FLOW_ORFS) clean_place
+	$(FLOW_ORFS) do-place
+	for mode in flow func shift capture; do \
+	  if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 KBMR_ROOT=$(FLOW_ROOT) KBMR_RESULTS=$(FLOW_RESULTS) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/3_check_$$mode.log \
+	    $(FLOW_ROOT)/flow/check_place.tcl || exit 1; \
+	done
+	touch $@
+
+check-floorplan: place
+	$(FLOW_PYTHON) tests/flow/check_floorplan.py $(FLOW_RESULTS)
+
+.PHONY: flow-do-floorplan
+flow-do-floorplan:
+	$(FLOW_ORFS) clean_floorplan
+	$(FLOW_ORFS) do-floorplan

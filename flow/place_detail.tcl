@@ -1,0 +1,2 @@
+# Port, tie and repair buffers added since the power grid join the supplies
+global_connect
