@@ -36,10 +36,11 @@ Stage    Work
 ======== ==================================================================================
 S0       port registers for data, valid and the frame mark
 D1, D2   delay registers for data and valid; the sequencer places the burst start meanwhile
-S1       per-lane select of state set A or B by the registered boundary mask, ramp w_k = Bi + k*S
-S2       x - O - w_k
-S3, S4   12 x 12 gain multiply
-S5       slice, error, round and saturate
+S1       per-lane select of state set A or B by the registered boundary mask, x - O, upper part of the ramp
+         w_k = Bi + k*S with the carries of its lower 11 bits
+S2       difference x - O - (w_k >>> 11) and three times it, for the radix-4 multiply
+S3, S4   12 x 12 gain multiply, partial products in S3 and their sum in S4
+S5       saturate, slice, error, round and saturate to six bits
 S6       output registers at the east pins
 ======== ==================================================================================
 

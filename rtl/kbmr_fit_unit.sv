@@ -85,8 +85,14 @@ module kbmr_fit_unit
   logic [1:0]                 engine_clear;
   logic [1:0]                 engine_product;
   logic [1:0][WIDTH-1:0]      engine_total;
-  logic [WIDTH-1:0]           base_extra;
-  logic [WIDTH-1:0]           base_extra_step;
+  logic [32:0]                extra_sum;
+  logic [32:0]                extra_carry;
+  logic [32:0]                extra_step_sum;
+  logic [32:0]                extra_step_carry;
+  logic [WIDTH-1:0]           product_sum;
+  logic [WIDTH-1:0]           product_carry;
+  logic [WIDTH-1:0]           step_sum;
+  logic [WIDTH-1:0]           step_carry;
 
   logic [WIDTH-1:0]   swing_total;
   logic signed [12:0] residual_swing;          // a2, 1/32 LSB
@@ -121,15 +127,18 @@ module kbmr_fit_unit
   logic signed [16:0] offset_step;
   logic signed [17:0] offset_total;
   logic signed [22:0] slope_step;
-  logic signed [23:0] slope_total;
-  logic signed [29:0] base_advance_step;
-  logic signed [34:0] base_product;
-  logic [WIDTH-1:0]   slope_wide;
-  logic [WIDTH-1:0]   advance_step_total;
-  logic               advance_counted;
+  logic signed [22:0] slope_step_held;
+  logic               slope_step_large;
+  logic signed [13:0] slope_total;
+  logic [32:0]        base_product;
+  logic [32:0]        slope_wide;
+  logic [32:0]        advance_sum;
+  logic [32:0]        advance_carry;
   logic signed [11:0] time_now;
+  logic signed [11:0] time_ahead;
+  logic signed [11:0] time_digits;
   logic               advance_now;
-  logic signed [34:0] base_step;
+  logic [32:0]        base_step;
 
   // 3:2 compressor
   function automatic logic [WIDTH-1:0] compress_sum(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second, input logic [WIDTH-1:0] third);
@@ -175,6 +184,23 @@ module kbmr_fit_unit
     middle_carry = low[16] ? middle_carried[15] : middle_plain[15];
     high = middle_carry ? high_carried : high_plain;
     return {high, middle, low[15:0]};
+  endfunction
+
+  // Low 33 bits of a sum in three carry-select blocks of 11 bits
+  function automatic logic [32:0] add_split(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second);
+    logic [11:0] low;
+    logic [11:0] middle_plain;
+    logic [11:0] middle_carried;
+    logic [10:0] high_plain;
+    logic [10:0] high_carried;
+    logic        high_carry;
+    low = {1'b0, first[10:0]} + {1'b0, second[10:0]};
+    middle_plain = {1'b0, first[21:11]} + {1'b0, second[21:11]};
+    middle_carried = {1'b0, first[21:11]} + {1'b0, second[21:11]} + 12'd1;
+    high_plain = first[32:22] + second[32:22];
+    high_carried = first[32:22] + second[32:22] + 11'd1;
+    high_carry = middle_plain[11] | (middle_carried[11] & low[11]);
+    return {high_carry ? high_carried : high_plain, low[11] ? middle_carried[10:0] : middle_plain[10:0], low[10:0]};
   endfunction
 
   function automatic logic booth_negative(input logic [2:0] bits);
@@ -357,41 +383,52 @@ module kbmr_fit_unit
       end
     end
 
-    always_comb begin
-      if (sums_valid) begin
-        next_digits = row_digits;
-      end else if (phase[3]) begin
-        for (int column = 0; column < 3; column++) begin
-          next_digits[column] = {rows_held[(3 * engine + column) * 20 +: 20], 5'd0};
-        end
-      end else if (phase[9]) begin
-        next_digits = product_digits((engine == 0) ? 24'(residual_offset) : 24'(residual_slope));
-      end else if (phase[12] && engine == 1) begin
-        next_digits = product_digits({time_now + (advance_now ? 12'sd44 : 12'sd0), 12'd0});
-      end else if (engine_product[engine]) begin
-        for (int column = 0; column < 3; column++) begin
-          next_digits[column] = engine_digits[engine][column] << 12;
-        end
-      end else begin
-        for (int column = 0; column < 3; column++) begin
-          next_digits[column] = engine_digits[engine][column] << 4;
-        end
-      end
+    // Each source under its own select, one AND-OR level, with the priority of sums, c0 + 3, c0 + 9, c0 + 12
+    logic [2:0][24:0] held_row_digits;
+    logic [2:0][24:0] residual_digits;
+    logic [2:0][24:0] time_product_digits;
+    logic [2:0][24:0] digits_product;
+    logic [2:0][24:0] digits_shifted;
+    logic [2:0][31:0] reciprocal_multiplicand;
+    logic [2:0][31:0] slope_multiplicand;
+    logic [2:0][31:0] sums_multiplicand;
+    logic             take_sums;
+    logic             take_rows;
+    logic             take_residual;
+    logic             take_time;
+    logic             take_product;
+    logic             take_shift;
+    logic             take_reciprocal;
+    logic             take_slope;
+    logic             take_hold;
+
+    for (genvar column = 0; column < 3; column++) begin : shifts
+      assign held_row_digits[column] = {rows_held[(3 * engine + column) * 20 +: 20], 5'd0};
+      assign digits_product[column] = engine_digits[engine][column] << 12;
+      assign digits_shifted[column] = engine_digits[engine][column] << 4;
     end
 
-    always_comb begin
-      if (sums_valid) begin
-        next_multiplicand[0] = 32'(sum_error);
-        next_multiplicand[1] = 32'(sum_time_error);
-        next_multiplicand[2] = 32'(sum_sign_error);
-      end else if (phase[9]) begin
-        next_multiplicand = product_multiplicand(24'(fit_reciprocal));
-      end else if (phase[12] && engine == 1) begin
-        next_multiplicand = product_multiplicand(24'(slope_step));
-      end else begin
-        next_multiplicand = engine_multiplicand[engine];
-      end
-    end
+    assign residual_digits = product_digits((engine == 0) ? 24'(residual_offset) : 24'(residual_slope));
+    assign time_product_digits = product_digits({time_digits, 12'd0});
+    assign reciprocal_multiplicand = product_multiplicand(24'(fit_reciprocal));
+    assign slope_multiplicand = product_multiplicand(24'(slope_step));
+    assign sums_multiplicand = {32'(sum_sign_error), 32'(sum_time_error), 32'(sum_error)};
+
+    assign take_sums = sums_valid;
+    assign take_rows = !sums_valid && phase[3];
+    assign take_residual = !sums_valid && !phase[3] && phase[9];
+    assign take_time = !sums_valid && !phase[3] && !phase[9] && phase[12] && engine == 1;
+    assign take_product = !sums_valid && !phase[3] && !phase[9] && !(phase[12] && engine == 1) && engine_product[engine];
+    assign take_shift = !sums_valid && !phase[3] && !phase[9] && !(phase[12] && engine == 1) && !engine_product[engine];
+    assign take_reciprocal = !sums_valid && phase[9];
+    assign take_slope = !sums_valid && !phase[9] && phase[12] && engine == 1;
+    assign take_hold = !sums_valid && !phase[9] && !(phase[12] && engine == 1);
+
+    assign next_digits = ({75{take_sums}} & row_digits) | ({75{take_rows}} & held_row_digits)
+                       | ({75{take_residual}} & residual_digits) | ({75{take_time}} & time_product_digits)
+                       | ({75{take_product}} & digits_product) | ({75{take_shift}} & digits_shifted);
+    assign next_multiplicand = ({96{take_sums}} & sums_multiplicand) | ({96{take_reciprocal}} & reciprocal_multiplicand)
+                             | ({96{take_slope}} & slope_multiplicand) | ({96{take_hold}} & engine_multiplicand[engine]);
 
     always_ff @(posedge clk) begin
       engine_digits[engine] <= next_digits;
@@ -589,16 +626,21 @@ module kbmr_fit_unit
   // SLOPE
   // dS stays in the multiplicand of engine 1 from c0 + 13.
   assign slope_step = 23'(signed'(engine_total[1]) >>> 14);
-  assign slope_total = 24'(slope_held) + 24'(signed'(engine_multiplicand[1][0][22:0]));
+  assign slope_step_held = engine_multiplicand[1][0][22:0];
+
+  // A dS beyond 13 bits saturates by its own sign, since S is below 2^11 in magnitude. Otherwise the sum has
+  // 14 bits and is in range when its top three bits agree.
+  assign slope_step_large = slope_step_held[22:12] != {11{slope_step_held[12]}};
+  assign slope_total = 14'(slope_held) + 14'(signed'(slope_step_held[12:0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fit_slope <= '0;
     end else if (phase[13]) begin
-      if (slope_total > 24'sd2047) begin
-        fit_slope <= 12'sd2047;
-      end else if (slope_total < -24'sd2048) begin
-        fit_slope <= -12'sd2048;
+      if (slope_step_large) begin
+        fit_slope <= slope_step_held[22] ? -12'sd2048 : 12'sd2047;
+      end else if (slope_total[13:11] != {3{slope_total[11]}}) begin
+        fit_slope <= slope_total[13] ? -12'sd2048 : 12'sd2047;
       end else begin
         fit_slope <= slope_total[11:0];
       end
@@ -611,30 +653,47 @@ module kbmr_fit_unit
   assign time_now = set_time[fit_set_held];
   assign advance_now = set_advance[fit_set_held];
 
+  // t0 and t0 + 44 side by side, the late advance only picks one
+  assign time_ahead = time_now + 12'sd44;
+  assign time_digits = advance_now ? time_ahead : time_now;
+
+  // 44 * dS, kept as a sum and a carry
+  assign slope_wide = 33'(slope_step_held);
+  assign advance_sum = (slope_wide << 5) ^ (slope_wide << 3) ^ (slope_wide << 2);
+  assign advance_carry = (((slope_wide << 5) & (slope_wide << 3)) | ((slope_wide << 5) & (slope_wide << 2)) | ((slope_wide << 3) & (slope_wide << 2))) << 1;
+
+  // The advance of c0 + 13 is taken in as the extra terms are registered, 44 * dS for base_product and 44 * dS or
+  // 88 * dS for base_step. Only the low 33 bits of the step are used.
   always_ff @(posedge clk) begin
     if (phase[13]) begin
-      base_advance_step <= 30'(advance_step_total);
-      advance_counted <= advance_now;
+      extra_sum <= advance_now ? advance_sum : '0;
+      extra_carry <= advance_now ? advance_carry : '0;
+      extra_step_sum <= advance_now ? (advance_sum << 1) : advance_sum;
+      extra_step_carry <= advance_now ? (advance_carry << 1) : advance_carry;
     end
   end
 
-  // 44 * dS
-  assign slope_wide = WIDTH'(signed'(engine_multiplicand[1][0][22:0]));
-  assign advance_step_total = resolve(compress_sum(slope_wide << 5, slope_wide << 3, slope_wide << 2), compress_carry(slope_wide << 5, slope_wide << 3, slope_wide << 2));
+  // dS * t0 of c0 + 13 with the advances, four terms through two carry-save rows. The advance of c0 + 14 only picks
+  // between two finished sums.
+  always_comb begin
+    logic [WIDTH-1:0] sum_one;
+    logic [WIDTH-1:0] carry_one;
+    sum_one = compress_sum(engine_sum[1], engine_carry[1], WIDTH'(extra_sum));
+    carry_one = compress_carry(engine_sum[1], engine_carry[1], WIDTH'(extra_sum));
+    product_sum = compress_sum(sum_one, carry_one, WIDTH'(extra_carry));
+    product_carry = compress_carry(sum_one, carry_one, WIDTH'(extra_carry));
+    sum_one = compress_sum(engine_sum[1], engine_carry[1], WIDTH'(extra_step_sum));
+    carry_one = compress_carry(engine_sum[1], engine_carry[1], WIDTH'(extra_step_sum));
+    step_sum = compress_sum(sum_one, carry_one, WIDTH'(extra_step_carry));
+    step_carry = compress_carry(sum_one, carry_one, WIDTH'(extra_step_carry));
+  end
 
-  // dS * t0 of c0 + 13 with the advances of c0 + 13 and c0 + 14. The advance of c0 + 14 only picks between two
-  // finished sums.
-  assign base_extra = advance_counted ? WIDTH'(base_advance_step) : '0;
-  assign base_product = 35'(resolve(compress_sum(engine_sum[1], engine_carry[1], base_extra), compress_carry(engine_sum[1], engine_carry[1], base_extra)));
-  assign base_extra_step = advance_counted ? (WIDTH'(base_advance_step) << 1) : WIDTH'(base_advance_step);
-  assign base_step = 35'(resolve(compress_sum(engine_sum[1], engine_carry[1], base_extra_step), compress_carry(engine_sum[1], engine_carry[1], base_extra_step)));
+  assign base_product = add_split(product_sum, product_carry);
+  assign base_step = add_split(step_sum, step_carry);
 
+  // Taken in every cycle without enable or reset, since the state sets read it only with fit_valid in c0 + 15
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fit_base_step <= '0;
-    end else if (phase[14]) begin
-      fit_base_step <= advance_now ? base_step[32:0] : base_product[32:0];
-    end
+    fit_base_step <= advance_now ? base_step : base_product;
   end
 
   // LANDING

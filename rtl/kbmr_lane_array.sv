@@ -70,15 +70,13 @@ module kbmr_lane_array #(
   end
 
   // GROUP STATE PIPELINE
-  // Offset is used in S2 and gain in S3, so each group carries the values that the word saw in S1. Each lane
-  // selects its gain in S2 into its own register, so that the multiply in S3 starts from a local flop.
+  // Gain is used in S3, so each group carries the value that the word saw in S1. Each lane selects its gain in S2
+  // into its own register, so that the multiply in S3 starts from a local flop. The offset is removed in S1.
   // The levels are read directly in S5: a set is loaded only when free, so no word in S1..S5 uses it then.
-  logic [19:0] s2_offset [GROUPS];
   logic [23:0] s2_gain [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : group_state
     always_ff @(posedge clk) begin
-      s2_offset[group] <= broadcast_offset[group*20 +: 20];
       s2_gain[group] <= broadcast_gain[group*24 +: 24];
     end
   end
@@ -86,6 +84,7 @@ module kbmr_lane_array #(
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_slice
     localparam int GROUP = lane / GROUP_LANES;
+    localparam logic [5:0] LANE_BITS = 6'(lane);
 
     logic               s2_select;
     logic               s3_select;
@@ -97,15 +96,21 @@ module kbmr_lane_array #(
     logic [2:0]         slice_flags;
 
     logic signed [5:0]  sample;
+    logic signed [9:0]  offset;
+    logic signed [11:0] centered;
     logic signed [21:0] base;
     logic signed [11:0] slope;
-    logic signed [22:0] ramp;
-    logic signed [5:0]  s2_sample;
+    logic signed [22:0] step;
+    logic [13:0]        ramp_low;
+    logic signed [11:0] ramp_high;
+    logic signed [11:0] s2_centered;
     logic signed [11:0] s2_ramp;
+    logic [2:0]         s2_ramp_carry;
 
-    logic signed [9:0]  offset;
     logic signed [13:0] difference;
+    logic signed [15:0] triple;
     logic signed [11:0] s3_difference;
+    logic signed [13:0] s3_triple;
 
     logic [11:0]        s3_gain;
     logic signed [18:0] product_low;
@@ -115,6 +120,7 @@ module kbmr_lane_array #(
 
     logic signed [24:0] product;
     logic signed [14:0] scaled;
+    logic signed [14:0] slice_scaled;
     logic signed [11:0] slice_level;
 
     logic signed [5:0]  level_low;
@@ -132,33 +138,58 @@ module kbmr_lane_array #(
     logic               result_decision_high;
     logic               result_track;
 
-    // S1 select and ramp
+    // S1 select, offset and split ramp
+    // We sum the ramp w = Bi + k*S in two parts, the bits from 11 up of each term and the carry count out of bits
+    // 0 to 10. S2 subtracts both, which is w >>> 11. That lies within 1067, so the 12-bit part does not wrap.
     assign sample = s1_data[lane*6 +: 6];
+    assign offset = lane_select[lane] ? broadcast_offset[GROUP*20 + 10 +: 10] : broadcast_offset[GROUP*20 +: 10];
+    assign centered = (12'(sample) <<< 5) - 12'(offset);
+
     assign base = lane_select[lane] ? broadcast_base[GROUP*44 + 22 +: 22] : broadcast_base[GROUP*44 +: 22];
     assign slope = lane_select[lane] ? broadcast_slope[GROUP*24 + 12 +: 12] : broadcast_slope[GROUP*24 +: 12];
-    assign ramp = 23'(base) + 23'(slope) * 23'(lane);
+
+    always_comb begin
+      ramp_low = 14'(base[10:0]);
+      ramp_high = 12'(signed'(base[21:11]));
+      step = '0;
+      for (int position = 0; position < 6; position++) begin
+        if (LANE_BITS[position]) begin
+          step = 23'(slope) <<< position;
+          ramp_low = ramp_low + 14'(step[10:0]);
+          ramp_high = ramp_high + step[22:11];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
-      s2_sample <= sample;
-      s2_ramp <= ramp[22:11];
+      s2_centered <= centered;
+      s2_ramp <= ramp_high;
+      s2_ramp_carry <= ramp_low[13:11];
       s2_select <= lane_select[lane];
       s2_flags <= {lane_track[lane], lane_known[lane], lane_known_high[lane]};
     end
 
-    // S2 offset and ramp removal
-    assign offset = s2_select ? s2_offset[GROUP][19:10] : s2_offset[GROUP][9:0];
-    assign difference = (14'(s2_sample) <<< 5) - 14'(offset) - 14'(s2_ramp);
+    // S2 ramp removal and the triple for the multiply
+    // The triple is summed from the operands beside the difference, and its limits are three times those of sat12.
+    assign difference = 14'(s2_centered) - 14'(s2_ramp) - 14'(s2_ramp_carry);
+    assign triple = 16'(s2_centered) + (16'(s2_centered) <<< 1) - 16'(s2_ramp) - (16'(s2_ramp) <<< 1)
+                  - 16'(s2_ramp_carry) - (16'(s2_ramp_carry) <<< 1);
 
     always_ff @(posedge clk) begin
       s3_difference <= saturate_12(difference);
+      s3_triple <= saturate_triple(triple);
       s3_gain <= s2_select ? s2_gain[GROUP][23:12] : s2_gain[GROUP][11:0];
       s3_select <= s2_select;
       s3_flags <= s2_flags;
     end
 
-    // S3 gain, two partial products
-    assign product_low = 19'(s3_difference) * signed'({13'b0, s3_gain[5:0]});
-    assign product_high = 19'(s3_difference) * signed'({13'b0, s3_gain[11:6]});
+    // S3 gain, two partial products of three base-4 rows each
+    assign product_low = 19'(gain_row(s3_gain[1:0], s3_difference, s3_triple))
+                       + (19'(gain_row(s3_gain[3:2], s3_difference, s3_triple)) <<< 2)
+                       + (19'(gain_row(s3_gain[5:4], s3_difference, s3_triple)) <<< 4);
+    assign product_high = 19'(gain_row(s3_gain[7:6], s3_difference, s3_triple))
+                        + (19'(gain_row(s3_gain[9:8], s3_difference, s3_triple)) <<< 2)
+                        + (19'(gain_row(s3_gain[11:10], s3_difference, s3_triple)) <<< 4);
 
     always_ff @(posedge clk) begin
       s4_product_low <= product_low;
@@ -172,19 +203,23 @@ module kbmr_lane_array #(
     assign scaled = 15'(product >>> 10);
 
     always_ff @(posedge clk) begin
-      slice_level <= saturate_scaled(scaled);
+      slice_scaled <= scaled;
       slice_select <= s4_select;
       slice_flags <= s4_flags;
     end
 
-    // S5 slice, error and output rounding
+    // S5 saturation, slice, error and output rounding
+    assign slice_level = saturate_scaled(slice_scaled);
+
     assign level_low = slice_select ? broadcast_level_low[GROUP*12 + 6 +: 6] : broadcast_level_low[GROUP*12 +: 6];
     assign level_high = slice_select ? broadcast_level_high[GROUP*12 + 6 +: 6] : broadcast_level_high[GROUP*12 +: 6];
     assign level_sum = slice_select ? broadcast_level_sum[GROUP*14 + 7 +: 7] : broadcast_level_sum[GROUP*14 +: 7];
 
-    assign above_threshold = signed'(slice_level[11:4]) >= 8'(level_sum);
+    // The threshold lies inside the saturation range, so the compare takes the value before saturation
+    assign above_threshold = signed'(slice_scaled[14:4]) >= 11'(level_sum);
     assign decision_high = slice_flags[1] ? slice_flags[0] : above_threshold;
 
+    // Both errors in parallel, and an and-or select that the synthesis does not fold into one subtractor
     assign error_high = 13'(slice_level) - (13'(level_high) <<< 5);
     assign error_low = 13'(slice_level) - (13'(level_low) <<< 5);
 
@@ -194,7 +229,7 @@ module kbmr_lane_array #(
 
     always_ff @(posedge clk) begin
       result_sample <= corrected;
-      result_error <= decision_high ? error_high : error_low;
+      result_error <= (error_high & {13{decision_high}}) | (error_low & {13{~decision_high}});
       result_decision_high <= decision_high;
       result_track <= slice_flags[2];
     end
@@ -205,6 +240,17 @@ module kbmr_lane_array #(
     assign s5_track[lane] = result_track;
   end
 
+  // MULTIPLY ROW
+  function automatic logic signed [13:0] gain_row(input logic [1:0] digit, input logic signed [11:0] value,
+                                                  input logic signed [13:0] value_triple);
+    case (digit)
+      2'd0: return '0;
+      2'd1: return 14'(value);
+      2'd2: return 14'(value) <<< 1;
+      default: return value_triple;
+    endcase
+  endfunction
+
   // SATURATION
   function automatic logic signed [11:0] saturate_12(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
@@ -214,6 +260,16 @@ module kbmr_lane_array #(
       return -12'sd2048;
     end
     return value[11:0];
+  endfunction
+
+  function automatic logic signed [13:0] saturate_triple(input logic signed [15:0] value);
+    if (value > 16'sd6141) begin
+      return 14'sd6141;
+    end
+    if (value < -16'sd6144) begin
+      return -14'sd6144;
+    end
+    return value[13:0];
   endfunction
 
   function automatic logic signed [11:0] saturate_scaled(input logic signed [14:0] value);

@@ -122,7 +122,7 @@ module kbmr_state_sets #(
   assign known_mask = (fit_enable[current_set] & preamble[current_set]) ? window[current_set] : '0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_control
-    assign lane_select[lane] = (start & s1_start_mask[lane]) ? next_set : current_set;
+    assign lane_select[lane] = (s1_start & s1_start_mask[lane]) ? next_set : current_set;
     assign lane_track[lane] = s1_valid & (start ? s1_start_mask[lane] : burst_mask[lane]);
     assign lane_known[lane] = start ? fit_enable[next_set] & s1_start_mask[lane] : known_mask[lane];
     assign lane_known_high[lane] = start ? start_pattern[lane % 4] : pattern[current_set][lane % 4];
@@ -182,7 +182,8 @@ module kbmr_state_sets #(
   // below 2^22 in magnitude. The sums take the low 24 bits and the range check overrides them in parallel.
   logic [11:0]        gain_next [2];
   logic signed [9:0]  offset_next [2];
-  logic signed [21:0] base_next [2];
+  logic [5:0][21:0]   base_candidate [2];  // ramp fit, ramp loop, ramp none, hold fit, hold loop, keep
+  logic [5:0]         base_choice [2];     // one-hot, or none
   logic signed [11:0] slope_next [2];
   logic signed [17:0] word_slope_next [2];
   logic signed [23:0] fit_base_low;
@@ -214,22 +215,22 @@ module kbmr_state_sets #(
     // Word ramp 44 * S follows the slope, from 44 * S + 44 * step unless the slope saturates
     assign word_slope_sum = word_slope[set] + word_ramp_step(update_slope_step);
 
+    // The slope is out of range when its top six bits disagree
     always_comb begin
       word_slope_loop = word_slope_sum;
-      if (slope_sum > 17'sd2047) begin
-        word_slope_loop = 18'sd90068;
-      end
-      if (slope_sum < -17'sd2048) begin
-        word_slope_loop = -18'sd90112;
+      if (slope_sum[16:11] != {6{slope_sum[16]}}) begin
+        word_slope_loop = slope_sum[16] ? -18'sd90112 : 18'sd90068;
       end
     end
 
     // Base for every case of advance, loop step and fit step, so that the late selects only pick a finished sum
-    assign hold_loop = saturate_base(26'(base[set]) + 26'(signed'(update_base_step)));
-    assign hold_fit = fit_base_over ? fit_base_limit : saturate_base(26'(base[set]) + 26'(fit_base_low));
-    assign ramp_none = saturate_base(26'(base[set]) + 26'(word_slope[set]));
-    assign ramp_loop = saturate_base(add_three(26'(base[set]), 26'(word_slope[set]), 26'(signed'(update_base_step))));
-    assign ramp_fit = fit_base_over ? fit_base_limit : saturate_base(add_three(26'(base[set]), 26'(word_slope[set]), 26'(fit_base_low)));
+    assign hold_loop = add_saturate(26'(base[set]), 26'(signed'(update_base_step)));
+    assign hold_fit = fit_base_over ? fit_base_limit : add_saturate(26'(base[set]), 26'(fit_base_low));
+    assign ramp_none = add_saturate(26'(base[set]), 26'(word_slope[set]));
+    assign ramp_loop = add_saturate(compress_sum(26'(base[set]), 26'(word_slope[set]), 26'(signed'(update_base_step))),
+                                    compress_carry(26'(base[set]), 26'(word_slope[set]), 26'(signed'(update_base_step))));
+    assign ramp_fit = fit_base_over ? fit_base_limit : add_saturate(compress_sum(26'(base[set]), 26'(word_slope[set]), 26'(fit_base_low)),
+                                                                    compress_carry(26'(base[set]), 26'(word_slope[set]), 26'(fit_base_low)));
 
     // A landing fit gives absolute gain, offset and slope and wins over a loop update in the same cycle
     always_comb begin
@@ -250,16 +251,11 @@ module kbmr_state_sets #(
       end
     end
 
-    always_comb begin
-      base_next[set] = base[set];
-      if (advance[set]) begin
-        base_next[set] = fit_hit[set] ? ramp_fit : (loop_hit[set] ? ramp_loop : ramp_none);
-      end else if (fit_hit[set]) begin
-        base_next[set] = hold_fit;
-      end else if (loop_hit[set]) begin
-        base_next[set] = hold_loop;
-      end
-    end
+    // Candidates and their one-hot choice, picked in the register input
+    assign base_candidate[set] = {ramp_fit, ramp_loop, ramp_none, hold_fit, hold_loop, base[set]};
+    assign base_choice[set] = {advance[set] & fit_hit[set], advance[set] & ~fit_hit[set] & loop_hit[set],
+                               advance[set] & ~fit_hit[set] & ~loop_hit[set], ~advance[set] & fit_hit[set],
+                               ~advance[set] & ~fit_hit[set] & loop_hit[set], ~advance[set] & ~fit_hit[set] & ~loop_hit[set]};
   end
 
   // Register inputs: load, aligned base or copy from the other set, else the next values
@@ -278,13 +274,11 @@ module kbmr_state_sets #(
     always_comb begin
       gain_input[set] = gain_next[set];
       offset_input[set] = offset_next[set];
-      base_input[set] = base_next[set];
       slope_input[set] = slope_next[set];
       word_slope_input[set] = word_slope_next[set];
       if (rst) begin
         gain_input[set] = 12'd1024;
         offset_input[set] = '0;
-        base_input[set] = '0;
         slope_input[set] = '0;
         word_slope_input[set] = '0;
       end else if (load_hit[set]) begin
@@ -295,13 +289,30 @@ module kbmr_state_sets #(
       end else if (base_hit[set] & copy[set]) begin
         gain_input[set] = gain_next[OTHER];
         offset_input[set] = offset_next[OTHER];
-        base_input[set] = base_next[OTHER];
         slope_input[set] = slope_next[OTHER];
         word_slope_input[set] = word_slope_next[OTHER];
-      end else if (base_hit[set]) begin
-        base_input[set] = base_value;
       end
     end
+
+    // The base goes through one AND-OR level from its finished candidates, with the same priority as above
+    logic       take_own;
+    logic       take_other;
+    logic       take_value;
+    logic [21:0] base_picked;
+
+    assign take_own = ~rst & (load_hit[set] | ~base_hit[set]);
+    assign take_other = ~rst & ~load_hit[set] & base_hit[set] & copy[set];
+    assign take_value = ~rst & ~load_hit[set] & base_hit[set] & ~copy[set];
+
+    always_comb begin
+      base_picked = {22{take_value}} & base_value;
+      for (int choice = 0; choice < 6; choice++) begin
+        base_picked = base_picked | ({22{take_own & base_choice[set][choice]}} & base_candidate[set][choice])
+                                  | ({22{take_other & base_choice[OTHER][choice]}} & base_candidate[OTHER][choice]);
+      end
+    end
+
+    assign base_input[set] = base_picked;
   end
 
   // MASTER REGISTERS
@@ -563,13 +574,36 @@ module kbmr_state_sets #(
     return (18'(step) <<< 5) + (18'(step) <<< 3) + (18'(step) <<< 2);
   endfunction
 
-  // Three operands through one carry-save row
-  function automatic logic signed [25:0] add_three(input logic signed [25:0] first, input logic signed [25:0] second, input logic signed [25:0] third);
-    logic signed [25:0] partial;
-    logic signed [25:0] carry;
-    partial = first ^ second ^ third;
-    carry = ((first & second) | (first & third) | (second & third)) <<< 1;
-    return partial + carry;
+  // 3:2 compressor
+  function automatic logic [25:0] compress_sum(input logic [25:0] first, input logic [25:0] second, input logic [25:0] third);
+    return first ^ second ^ third;
+  endfunction
+
+  function automatic logic [25:0] compress_carry(input logic [25:0] first, input logic [25:0] second, input logic [25:0] third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // Sum of two 26-bit operands saturated to 22 bits. The high 14 bits are formed for both carries from the low 12
+  // bits, each with its own range check, so the low carry only picks a finished result.
+  function automatic logic signed [21:0] add_saturate(input logic [25:0] first, input logic [25:0] second);
+    logic [12:0] low;
+    logic [13:0] high_plain;
+    logic [13:0] high_carried;
+    logic        over_plain;
+    logic        over_carried;
+    logic [13:0] high;
+    logic        over;
+    low = {1'b0, first[11:0]} + {1'b0, second[11:0]};
+    high_plain = first[25:12] + second[25:12];
+    high_carried = first[25:12] + second[25:12] + 14'd1;
+    over_plain = high_plain[13:9] != {5{high_plain[13]}};
+    over_carried = high_carried[13:9] != {5{high_carried[13]}};
+    high = low[12] ? high_carried : high_plain;
+    over = low[12] ? over_carried : over_plain;
+    if (over) begin
+      return high[13] ? -22'sd2097152 : 22'sd2097151;
+    end
+    return {high[9:0], low[11:0]};
   endfunction
 
   function automatic logic [43:0] lanes_below(input logic [23:0] count);
@@ -580,44 +614,26 @@ module kbmr_state_sets #(
     return mask;
   endfunction
 
+  // Range checks on the top bits, the same as comparisons with the limits
   function automatic logic [11:0] saturate_gain(input logic signed [12:0] value);
-    if (value < 13'sd0) begin
+    if (value[12]) begin
       return 12'd0;
-    end
-    if (value > 13'sd4095) begin
-      return 12'd4095;
     end
     return value[11:0];
   endfunction
 
   function automatic logic signed [9:0] saturate_offset(input logic signed [12:0] value);
-    if (value > 13'sd511) begin
-      return 10'sd511;
-    end
-    if (value < -13'sd512) begin
-      return -10'sd512;
+    if (value[12:9] != {4{value[12]}}) begin
+      return value[12] ? -10'sd512 : 10'sd511;
     end
     return value[9:0];
   endfunction
 
   function automatic logic signed [11:0] saturate_slope(input logic signed [16:0] value);
-    if (value > 17'sd2047) begin
-      return 12'sd2047;
-    end
-    if (value < -17'sd2048) begin
-      return -12'sd2048;
+    if (value[16:11] != {6{value[16]}}) begin
+      return value[16] ? -12'sd2048 : 12'sd2047;
     end
     return value[11:0];
-  endfunction
-
-  function automatic logic signed [21:0] saturate_base(input logic signed [25:0] value);
-    if (value > 26'sd2097151) begin
-      return 22'sd2097151;
-    end
-    if (value < -26'sd2097152) begin
-      return -22'sd2097152;
-    end
-    return value[21:0];
   endfunction
 
   function automatic logic signed [13:0] saturate_record_base(input logic signed [21:0] value);
