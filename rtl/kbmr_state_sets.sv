@@ -197,7 +197,7 @@ module kbmr_state_sets #(
   assign fit_word_slope = word_ramp(fit_slope);
 
   for (genvar set = 0; set < 2; set++) begin : set_next
-    logic signed [12:0] gain_sum;
+    logic signed [13:0] gain_sum;
     logic signed [12:0] offset_sum;
     logic signed [16:0] slope_sum;
     logic signed [17:0] word_slope_sum;
@@ -208,7 +208,7 @@ module kbmr_state_sets #(
     logic signed [21:0] ramp_loop;
     logic signed [21:0] ramp_fit;
 
-    assign gain_sum = signed'({1'b0, gain[set]}) + 13'(signed'(update_gain_step));
+    assign gain_sum = signed'({2'b00, gain[set]}) + 14'(signed'(update_gain_step));
     assign offset_sum = 13'(offset[set]) + 13'(signed'(update_offset_step));
     assign slope_sum = 17'(slope[set]) + 17'(signed'(update_slope_step));
 
@@ -615,9 +615,12 @@ module kbmr_state_sets #(
   endfunction
 
   // Range checks on the top bits, the same as comparisons with the limits
-  function automatic logic [11:0] saturate_gain(input logic signed [12:0] value);
-    if (value[12]) begin
+  function automatic logic [11:0] saturate_gain(input logic signed [13:0] value);
+    if (value[13]) begin
       return 12'd0;
+    end
+    if (value[12]) begin
+      return 12'd4095;
     end
     return value[11:0];
   endfunction

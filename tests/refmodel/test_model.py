@@ -316,3 +316,10 @@ def test_case_check_rejects_a_wrong_output(tmp_path):
     (case / "smp_out.hex").write_text("\n".join(lines) + "\n")
     with pytest.raises(model.ModelError, match="smp_out.hex line 6"):
         gen_cases.verify_case(case)
+
+
+def test_loop_gain_saturates_at_both_ends():
+    high = model.loop_step((4095, 0, 0, 0), (0, 0, -512 << 10), 2)
+    assert high[0] == 4095
+    low = model.loop_step((3, 0, 0, 0), (0, 0, 512 << 10), 2)
+    assert low[0] == 0
