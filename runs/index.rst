@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner in ``func`` mode, with wires estimated from
+placement and ideal clocks, from our own STA on the run's ``3_place.odb``. Overflow is global placement's final
+density overflow; no run has reached global or detailed routing, so there is no routing overflow or DRC count yet.
+
+==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
+Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold WNS   Overflow  Std cells  Core util
+==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
+01   4f9022e    synthesis                                                                      140,816
+                (44 lanes)
+02a  4f9022e    placement    -210.7 ps      +5.9 ps        -63.9          -9.0 ps    0.197     154,212    60.3%
+                (44 lanes)
+02b  3bd3e38    placement    -136.2 ps      -93.7 ps       -79.0          -8.9 ps    0.195     147,023    58% to 59%
+                (22 lanes)
+03   c818f8e    placement    -57.1 ps       +13.4 ps       -1.78          +12.2 ps   0.194     144,479    55.9% start
+==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
+
+Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
+``03_timing_round.rst`` (runs 02b and 03).
+
+Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
+``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included.
