@@ -76,7 +76,7 @@ module kbmr_lane_array #(
   logic [23:0] s2_gain [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : group_state
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       s2_gain[group] <= broadcast_gain[group*24 +: 24];
     end
   end

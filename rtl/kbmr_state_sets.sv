@@ -122,7 +122,26 @@ module kbmr_state_sets #(
   assign known_mask = (fit_enable[current_set] & preamble[current_set]) ? window[current_set] : '0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_control
-    assign lane_select[lane] = (s1_start & s1_start_mask[lane]) ? next_set : current_set;
+    logic lane_current_set;
+    logic lane_next_set;
+
+    // Each lane keeps its own copy of the set registers, so that the select of its state muxes starts from a
+    // local flop instead of a buffer tree across the array.
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_current_set <= 1'b0;
+        lane_next_set <= 1'b1;
+      end else begin
+        if (load_valid) begin
+          lane_next_set <= load_set;
+        end
+        if (start) begin
+          lane_current_set <= lane_next_set;
+        end
+      end
+    end
+
+    assign lane_select[lane] = (s1_start & s1_start_mask[lane]) ? lane_next_set : lane_current_set;
     assign lane_track[lane] = s1_valid & (start ? s1_start_mask[lane] : burst_mask[lane]);
     assign lane_known[lane] = start ? fit_enable[next_set] & s1_start_mask[lane] : known_mask[lane];
     assign lane_known_high[lane] = start ? start_pattern[lane % 4] : pattern[current_set][lane % 4];
@@ -327,7 +346,8 @@ module kbmr_state_sets #(
   end
 
   // BROADCAST REGISTERS
-  // One copy per lane group, loaded like the master so the lanes see the same state; the synthesis keeps them apart.
+  // One copy per lane group, loaded like the master so the lanes see the same state. Synthesis merges registers
+  // with equal inputs, so the copies read in S1 and S2 carry the keep attribute. The levels, read in S5, may merge.
   for (genvar group = 0; group < GROUPS; group++) begin : broadcast
     logic [23:0] broadcast_gain_copy;
     logic [19:0] broadcast_offset_copy;
@@ -337,7 +357,7 @@ module kbmr_state_sets #(
     logic [11:0] broadcast_level_high_copy;
     logic [13:0] broadcast_level_sum_copy;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       broadcast_gain_copy <= {gain_input[1], gain_input[0]};
       broadcast_offset_copy <= {offset_input[1], offset_input[0]};
       broadcast_base_copy <= {base_input[1], base_input[0]};
