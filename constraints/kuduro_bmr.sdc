@@ -139,15 +139,18 @@ if {$scanning} {
 
 # STATIC TEST INPUTS
 # The capture select, and scan_mode where no case analysis holds it, stay fixed through a test session. Both
-# domains' controllers read them, so they are bounded like asynchronous inputs up to the registers. scan_mode also
-# selects the clock muxes, which this bound leaves to the clock gating checks.
-set static_inputs [get_ports scan_capture_sel]
-if {$mode eq "flow"} {
-  set static_inputs [get_ports {scan_capture_sel scan_mode}]
-}
-set_max_delay 884 -ignore_clock_latency -from $static_inputs -to [all_registers -data_pins]
+# domains' controllers read them, so they are bounded like asynchronous inputs up to the registers.
+set_max_delay 884 -ignore_clock_latency -from [get_ports scan_capture_sel] -to [all_registers -data_pins]
 # A static input has no hold relation to any clock
-set_false_path -hold -from $static_inputs
+set_false_path -hold -from [get_ports scan_capture_sel]
+
+# In the flow's own mode scan_mode is free and reaches the clock network through the muxes. Its bound names no
+# endpoints, since the timer writes an exception's endpoint list into the tag of every path that carries it, and a
+# list of all register inputs on every clock path stalled the mean arrival search after the tree for over 20 minutes.
+if {$mode eq "flow"} {
+  set_max_delay 884 -ignore_clock_latency -from [get_ports scan_mode]
+  set_false_path -hold -from [get_ports scan_mode]
+}
 
 # In shift each controller's gate is closed and its mux passes scan_clk alone. The timer's clock network does not
 # follow the select's constant through the mux, so the gated clock's arc is cut where it enters.
