@@ -148,5 +148,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 pin_row {scan_clk scan_mode scan_en scan_capture_sel} 0 [expr {$centre - 1.5 * $south_spacing}] $south_spacing
 
+# CLOCK CONTROLLERS
+# The constraints cut one named input arc of each clock mux in shift, so repair must neither swap the mux's inputs
+# nor resize the controller's clock cells. The clock stage sizes them itself.
+foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
+  foreach name [list $controller.u_icg.u_icg $controller.u_clock_mux.u_mux $controller.u_clock_mux.u_select_invert] {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
+}
+
 # SCAN FLOPS
 scan_swap_flops

@@ -21,9 +21,12 @@ module kbmr_reset_link #(
   logic                   flush_ack;
 
   // REQUEST SIDE
-  // A new request waits until the acknowledge of the last one has fallen, so that a stale acknowledge never ends it
+  // A new request waits until the acknowledge of the last one has fallen, so that a stale acknowledge never ends it.
+  // The first branch only repeats what the others give during reset. It sets a request that powered up unknown.
   always_ff @(posedge request_clk) begin
-    if (flush_request) begin
+    if (request_rst && !ack_seen) begin
+      flush_request <= 1'b1;
+    end else if (flush_request) begin
       if (ack_seen && clear_done && !request_rst) begin
         flush_request <= 1'b0;
       end

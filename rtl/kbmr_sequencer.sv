@@ -474,9 +474,11 @@ module kbmr_sequencer (
       if (start_first) begin
         s1_start_lane <= start_first_lane;
         s1_onu_id <= start_first_onu;
-        for (int lane = 0; lane < 44; lane++) begin
-          s1_start_mask[lane] <= (6'(lane) >= start_first_lane);
-        end
+      end
+
+      // The mask is empty without a start, so that each lane's set select needs no copy of s1_start
+      for (int lane = 0; lane < 44; lane++) begin
+        s1_start_mask[lane] <= start_first && (6'(lane) >= start_first_lane);
       end
     end
   end

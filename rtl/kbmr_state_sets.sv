@@ -141,7 +141,7 @@ module kbmr_state_sets #(
       end
     end
 
-    assign lane_select[lane] = (s1_start & s1_start_mask[lane]) ? lane_next_set : lane_current_set;
+    assign lane_select[lane] = s1_start_mask[lane] ? lane_next_set : lane_current_set;
     assign lane_track[lane] = s1_valid & (start ? s1_start_mask[lane] : burst_mask[lane]);
     assign lane_known[lane] = start ? fit_enable[next_set] & s1_start_mask[lane] : known_mask[lane];
     assign lane_known_high[lane] = start ? start_pattern[lane % 4] : pattern[current_set][lane % 4];
