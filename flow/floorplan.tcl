@@ -90,7 +90,9 @@ foreach box [concat $bank_channels [list $fifo_channel_box]] {
 
 # PINS
 # Samples cross the south region in lane order, lane 0 at the south, inputs on the west edge and outputs on the
-# east edge, so that every lane runs straight across. The word's control pins sit above lane 43.
+# east edge, so that every lane runs straight across. The word's control pins sit above lane 43. A pin's location
+# is its centre, so each one stands half its length inside the die edge.
+set pin_inset 0.120
 set north_height $::env(KBMR_NORTH_HEIGHT)
 set south_top [expr {$core_top - $north_height}]
 set lane_pitch [expr {($south_top - $core_bottom) / 45.0}]
@@ -122,19 +124,19 @@ proc bus_bits {name first last} {
 
 for {set lane 0} {$lane < 44} {incr lane} {
   set bottom [expr {$core_bottom + $lane * $lane_pitch}]
-  pin_column [bus_bits smp_in_data [expr {6 * $lane}] [expr {6 * $lane + 5}]] 0 $bottom $lane_pitch
-  pin_column [bus_bits smp_out_data [expr {6 * $lane}] [expr {6 * $lane + 5}]] $die_right $bottom $lane_pitch
+  pin_column [bus_bits smp_in_data [expr {6 * $lane}] [expr {6 * $lane + 5}]] $pin_inset $bottom $lane_pitch
+  pin_column [bus_bits smp_out_data [expr {6 * $lane}] [expr {6 * $lane + 5}]] [expr {$die_right - $pin_inset}] $bottom $lane_pitch
 }
 set control_bottom [expr {$core_bottom + 44 * $lane_pitch}]
 pin_column [concat smp_in_valid smp_in_frame [bus_bits smp_in_frame_lane 0 5] [bus_bits smp_in_frame_num 0 4] clk_smp rst_smp_n] \
-  0 $control_bottom $lane_pitch
+  $pin_inset $control_bottom $lane_pitch
 pin_column [concat smp_out_valid smp_out_start [bus_bits smp_out_start_lane 0 5] [bus_bits smp_out_onu_id 0 9]] \
-  $die_right $control_bottom $lane_pitch
+  [expr {$die_right - $pin_inset}] $control_bottom $lane_pitch
 
 # Grant and report pins come down the centre corridor, grants on its west side, reports on its east side
 set north_pins [concat gnt_valid [bus_bits gnt_data 0 63] gnt_ready clk_core rst_core_n rpt_ready rpt_valid [bus_bits rpt_data 0 63]]
 set north_spacing 0.144
-pin_row $north_pins $die_top [expr {$centre - $north_spacing * ([llength $north_pins] - 1) / 2}] $north_spacing
+pin_row $north_pins [expr {$die_top - $pin_inset}] [expr {$centre - $north_spacing * ([llength $north_pins] - 1) / 2}] $north_spacing
 
 # Scan chains run in slices of the die, so each chain's pin pair sits under its slice. The test controls are central.
 set south_spacing 0.192
@@ -144,9 +146,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   } else {
     set x [expr {$core_left + ($chain - 12 + 0.5) * ($core_right - $core_left) / 4 + 3}]
   }
-  pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] 0 $x $south_spacing
+  pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_inset $x $south_spacing
 }
-pin_row {scan_clk scan_mode scan_en scan_capture_sel} 0 [expr {$centre - 1.5 * $south_spacing}] $south_spacing
+pin_row {scan_clk scan_mode scan_en scan_capture_sel} $pin_inset [expr {$centre - 1.5 * $south_spacing}] $south_spacing
 
 # CLOCK CONTROLLERS
 # The constraints cut one named input arc of each clock mux in shift, so repair must neither swap the mux's inputs
