@@ -144,11 +144,12 @@ set_max_delay 884 -ignore_clock_latency -from [get_ports scan_capture_sel] -to [
 # A static input has no hold relation to any clock
 set_false_path -hold -from [get_ports scan_capture_sel]
 
-# In the flow's own mode scan_mode is free and reaches the clock network through the muxes. Its bound names no
-# endpoints, since the timer writes an exception's endpoint list into the tag of every path that carries it, and a
-# list of all register inputs on every clock path stalled the mean arrival search after the tree for over 20 minutes.
+# In the flow's own mode scan_mode is free and reaches the clock network through the muxes. Its bound names only
+# the controllers' registers, which are all that read it as data. The timer writes an exception's endpoint list into
+# the tag of every path that carries it, and a list of all register inputs on every clock path stalled the mean
+# arrival search after the tree for over 20 minutes.
 if {$mode eq "flow"} {
-  set_max_delay 884 -ignore_clock_latency -from [get_ports scan_mode]
+  set_max_delay 884 -ignore_clock_latency -from [get_ports scan_mode] -to [get_pins {u_clock_ctrl_*/D}]
   set_false_path -hold -from [get_ports scan_mode]
 }
 

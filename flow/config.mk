@@ -40,12 +40,18 @@ export PDN_TCL = $(KBMR_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(KBMR_ROOT)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(KBMR_ROOT)/flow/place_detail.tcl
-export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# The clock stage takes the SRAM and register file clock pins off their nets before clock_tree_synthesis and hangs
-# them on the register tree after it, since the tree builder would otherwise give the macros a tree of their own
-# that arrives well before the flops. It then sources the SDC again with clock_tree_built set, repairs timing and
-# legalizes (SKIP_CTS_REPAIR_TIMING, POST_CTS_TCL).
+# flow/cts.tcl takes the SRAM and register file clock pins off their nets before the tree is built, and
+# flow/cts_post.tcl hangs them on the register tree, sources the constraints again with the tree built, repairs
+# timing and legalizes. SLVT buffers keep the insertion delay inside its budget with the controller in front.
+export PRE_CTS_TCL = $(KBMR_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(KBMR_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -128,8 +128,13 @@ for {set lane 0} {$lane < 44} {incr lane} {
   pin_column [bus_bits smp_out_data [expr {6 * $lane}] [expr {6 * $lane + 5}]] [expr {$die_right - $pin_inset}] $bottom $lane_pitch
 }
 set control_bottom [expr {$core_bottom + 44 * $lane_pitch}]
-pin_column [concat smp_in_valid smp_in_frame [bus_bits smp_in_frame_lane 0 5] [bus_bits smp_in_frame_num 0 4] clk_smp rst_smp_n] \
+pin_column [concat smp_in_valid smp_in_frame [bus_bits smp_in_frame_lane 0 5] [bus_bits smp_in_frame_num 0 4] rst_smp_n] \
   $pin_inset $control_bottom $lane_pitch
+
+# The sample clock enters between lanes 21 and 22, level with the centre of its registers, which shortens the wire
+# ahead of the clock controller by about 40 um
+place_pin -pin_name clk_smp -layer M4 -location [list $pin_inset [expr {$core_bottom + 22 * $lane_pitch}]] \
+  -pin_size {0.240 0.024}
 pin_column [concat smp_out_valid smp_out_start [bus_bits smp_out_start_lane 0 5] [bus_bits smp_out_onu_id 0 9]] \
   [expr {$die_right - $pin_inset}] $control_bottom $lane_pitch
 
@@ -149,15 +154,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
   pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_inset $x $south_spacing
 }
 pin_row {scan_clk scan_mode scan_en scan_capture_sel} $pin_inset [expr {$centre - 1.5 * $south_spacing}] $south_spacing
-
-# CLOCK CONTROLLERS
-# The constraints cut one named input arc of each clock mux in shift, so repair must neither swap the mux's inputs
-# nor resize the controller's clock cells. The clock stage sizes them itself.
-foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
-  foreach name [list $controller.u_icg.u_icg $controller.u_clock_mux.u_mux $controller.u_clock_mux.u_select_invert] {
-    [[ord::get_db_block] findInst $name] setDoNotTouch 1
-  }
-}
 
 # SCAN FLOPS
 scan_swap_flops

@@ -23,14 +23,20 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/kuduro_bmr/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 
 # A stage reruns when the content of its inputs changes, so every stamp name carries a hash of them
-flow_hash = $(shell { echo $(2); cat $(1); } | sha256sum | cut -c1-16)
+flow_hash = $(shell { echo $(2); cat /dev/null $(1); } | sha256sum | cut -c1-16)
 
-FLOW_SYNTH_INPUTS := $(FLOW_RTL) constraints/kuduro_bmr.sdc flow/config.mk flow/flow.mk
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) constraints/kuduro_bmr.sdc flow/config.mk
 FLOW_SYNTH_HASH := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL))
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py
 FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH))
 FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
 FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
+FLOW_CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
+FLOW_CTS_HASH := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH))
+FLOW_ROUTE_INPUTS :=
+FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH))
+FLOW_FINAL_INPUTS :=
+FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH))
 
 FLOW_SIZE := $(FLOW_WORK)/core_size.mk
 -include $(FLOW_SIZE)
@@ -43,21 +49,27 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts route final check-floorplan
 
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
+cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
+route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+final: $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH)
+
+# A stage clears its own stamp and those of every later stage
+flow_clear = rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)
 
 $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH):
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
-	rm -f $(FLOW_STAMPS)/synth-* $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-*
+	$(call flow_clear,synth floorplan place cts route final)
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) synth
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
-	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-*
+	$(call flow_clear,floorplan place cts route final)
 	$(FLOW_PYTHON) flow/size_core.py $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt $(FLOW_SIZE) \
 	  --utilization $(FLOW_UTILIZATION) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
 	  --corridor $(FLOW_CORRIDOR) --lef $(FLOW_MACRO_LEFS)
@@ -65,7 +77,7 @@ $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYN
 	touch $@
 
 $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
-	rm -f $(FLOW_STAMPS)/place-*
+	$(call flow_clear,place cts route final)
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
 	for mode in flow func shift capture; do \
@@ -75,6 +87,29 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPL
 	    $(FLOW_ROOT)/flow/check_place.tcl || exit 1; \
 	done
 	touch $@
+
+$(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
+	$(call flow_clear,cts route final)
+	$(FLOW_ORFS) clean_cts
+	$(FLOW_ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
+	$(call flow_clear,route final)
+	$(FLOW_ORFS) clean_route
+	$(FLOW_ORFS) do-route
+	touch $@
+
+$(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+	$(call flow_clear,final)
+	$(FLOW_ORFS) clean_finish
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
+	touch $@
+
+# One stock flow target on the current results, for a stage rerun by hand (make flow-orfs-do-5_2_route)
+flow-orfs-%:
+	$(FLOW_ORFS) $*
 
 check-floorplan: place
 	$(FLOW_PYTHON) tests/flow/check_floorplan.py $(FLOW_RESULTS)

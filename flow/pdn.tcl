@@ -23,3 +23,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The macros' supply pins are M4 bars across their width, joined to the M5 straps above
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# CLOCK CONTROLLERS
+# The constraints cut one named input arc of each clock mux in shift, so repair must neither swap the mux's inputs
+# nor resize the controller's clock cells. The clock stage sizes them itself. global_connect skips dont_touch cells,
+# so this follows the supply connection above.
+foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
+  foreach name [list $controller.u_icg.u_icg $controller.u_clock_mux.u_mux $controller.u_clock_mux.u_select_invert] {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
+}

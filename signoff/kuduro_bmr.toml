@@ -1,10 +1,17 @@
 include = "signoff/kuduro_bmr.limits.toml"
 design = "design.json"
 
+# The block has about 140,000 cells, so every tool gets three times its usual time
+patience = 3
+
+# A trial database elsewhere is judged with -D results=build/OTHER/results/asap7/kuduro_bmr/base
+[vars]
+results = "build/flow/results/asap7/kuduro_bmr/base"
+
 [files]
-synth = "build/flow/results/asap7/kuduro_bmr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kuduro_bmr/base/6_final.odb"
-gds = "build/flow/results/asap7/kuduro_bmr/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MODES
 # One constraint file serves all three, and signoff sets SIGNOFF_MODE to the mode's name

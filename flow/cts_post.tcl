@@ -1,0 +1,94 @@
+# MACRO CLOCK PINS
+# Each macro clock pin gets a buffer of its own beside it, driven from the net that feeds the nearest leaf buffer
+# of its tree, so that the macro is clocked with the registers around it. Hung on a leaf net instead, the pins'
+# load and wire came 30 to 50 ps after that leaf's registers.
+proc tree_leaf_drivers {root} {
+  set drivers {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set register_sinks 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+        incr register_sinks
+      }
+    }
+    if {$register_sinks > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set joined 0
+foreach entry $::kbmr_macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set best NULL
+  set best_distance 0
+  foreach driver [tree_leaf_drivers [$block findNet $net_name]] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf buffer on the tree of $net_name for $inst_name/$pin_name"
+  }
+
+  # The buffer stands just outside the macro edge that holds the pin
+  set box [$inst getBBox]
+  set outside [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$joined"]
+  set net [odb::dbNet_create $block "clknet_macro_$joined"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x + $outside * [$block getDbUnitsPerMicron]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $inst_name/$pin_name gets clkbuf_macro_$joined beside it, fed with [$best getName]"
+  incr joined
+}
+if {$joined != 12} {
+  error "cts: $joined of 12 macro clock pins joined the register tree"
+}
+global_connect
+
+# CLOCK CONTROLLERS
+# Repair must not swap the mux inputs, since the shift constraints cut one of them by name
+foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
+  foreach name [list $controller.u_icg.u_icg $controller.u_clock_mux.u_mux $controller.u_clock_mux.u_select_invert] {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+
+# TIMING AFTER THE TREE
+# The port budgets are set against the mean arrival at each domain's port registers, which exists only now
+set ::clock_tree_built 1
+source $::env(KBMR_ROOT)/constraints/kuduro_bmr.sdc
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
