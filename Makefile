@@ -3,7 +3,7 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/kuduro_bmr.toml
 
-.PHONY: all function mutants coverage test cases fit-table ci early clean
+.PHONY: all function mutants coverage test cases fit-table ci early signoff clean
 
 all: place
 
@@ -15,7 +15,7 @@ cases:
 	$(PYTHON) tools/gen_cases.py
 
 test:
-	$(PYTHON) -m pytest -q tests/refmodel tests/flow
+	$(PYTHON) -m pytest -q tests/refmodel tests/flow tests/checks
 
 # FUNCTION
 function:
@@ -29,15 +29,26 @@ coverage:
 
 -include model/model.mk
 -include flow/flow.mk
+include flow/handoff.mk
+include checks/checks.mk
 
 # CONTINUOUS INTEGRATION
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
 
 ci:
-	$(PYTHON) -m pytest -q tests/refmodel tests/flow
+	$(PYTHON) -m pytest -q tests/refmodel tests/flow tests/checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) early
+
+# FULL SIGN-OFF
+# Every stage to GDS, the whole signoff run and the project's own checks. A failing signoff check or own check
+# does not stop the others, and the target fails at the end if any of them failed.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

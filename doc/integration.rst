@@ -1,0 +1,279 @@
+Kuduro-BMR integration notes
+============================
+
+Kuduro-BMR is placed eight times on the OLT die, once per port, as one hard macro ``kuduro_bmr``. Samples enter on
+the west edge from the receive PHY and leave on the east edge to the equalizer, in lane order with lane 0 at the
+south, so the two 264-bit buses run straight across the block. The scheduler's grant stream and the report stream
+use the middle of the north edge, and the scan pins the south edge.
+
+Figures marked run 03 come from the placed database of run 03, whose record is the timing round on the sample path.
+Run 04 is the full pass to GDS that is being made now. Lines that read *to be filled from run 04* wait for its
+results.
+
+Outline
+-------
+
+The block is a rectangle of 3:2 with its long side west to east, along the sample path. The flow sizes the core
+from the synthesized area so that cells and macros fill 56% of it at the start of placement
+(``flow/size_core.py``). Run 03 synthesized 17,157 um2 of cells and 6,086 um2 of macros, which asks for a core of
+41,506 um2. With a margin of 2.16 um between die and core, a 3:2 die of that core is 169.95 um tall, rounded up to two
+rows at 170.10 um. The core is then 250.83 x 165.78 um, and the starting utilization 55.9%.
+
+The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells, so
+the block is about 1.7 times the plan's area, and the die cost of the eight copies rises with it.
+
+=============================== ===================================== =====================================
+Item                            Run 03 (placed)                       Run 04 (final)
+=============================== ===================================== =====================================
+Die                             255.150 x 170.100 um                  *to be filled from run 04*
+Core                            250.830 x 165.780 um at (2.16, 2.16)  *to be filled from run 04*
+Starting utilization            55.9%                                 *to be filled from run 04*
+Signal routing                  M2 to M7                              M2 to M7
+Supply pins                     M7, 23 VDD and 24 VSS straps          *to be filled from run 04*
+Highest layer used              M7                                    M7
+=============================== ===================================== =====================================
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline below is fixed at RTL freeze. The die follows from the frozen RTL's synthesized area, and the edge of
+every port from the plan's data flow. ``checks/outline.py`` holds each final database to this table.
+
+==================================== ======================
+Port                                 Edge
+==================================== ======================
+die                                  255.960 x 170.640
+``smp_in_data[263:0]``               west
+``smp_in_valid``                     west
+``smp_in_frame``                     west
+``smp_in_frame_lane[5:0]``           west
+``smp_in_frame_num[4:0]``            west
+``clk_smp``                          west
+``rst_smp_n``                        west
+``smp_out_data[263:0]``              east
+``smp_out_valid``                    east
+``smp_out_start``                    east
+``smp_out_start_lane[5:0]``          east
+``smp_out_onu_id[9:0]``              east
+``gnt_valid``                        north
+``gnt_data[63:0]``                   north
+``gnt_ready``                        north
+``clk_core``                         north
+``rst_core_n``                       north
+``rpt_ready``                        north
+``rpt_valid``                        north
+``rpt_data[63:0]``                   north
+``scan_in[15:0]``                    south
+``scan_out[15:0]``                   south
+``scan_clk``                         south
+``scan_mode``                        south
+``scan_en``                          south
+``scan_capture_sel``                 south
+==================================== ======================
+
+Macros
+~~~~~~
+
+The record store's eight ``fakeram_256x64`` (16.72 x 42.00 um) stand along the north edge of the core as four
+face-to-face pairs, one pair a bank, each with a 10 um channel for the bank's control between the two macros. A
+corridor at the centre takes the grant and report wires from the north pins down to the logic strip. The recall
+FIFO's two ``fakeregfile_64x64`` (8.36 x 28.00 um) face each other across a 6 um channel at the centre, below the
+bank row. ``flow/floorplan.tcl`` places them from the core's size, so the positions move with the die.
+
+==================== ==================== =========== ================================ ================
+Macros               Master               Orientation x from the die's west edge (um)  y (um)
+==================== ==================== =========== ================================ ================
+bank 0 pair          fakeram_256x64       MY, R0      11.772 to 55.222                 125.904 to 167.904
+bank 1 pair          fakeram_256x64       MY, R0      74.466 to 117.862                125.904 to 167.904
+bank 2 pair          fakeram_256x64       MY, R0      137.106 to 180.556               125.904 to 167.904
+bank 3 pair          fakeram_256x64       MY, R0      199.746 to 243.196               125.904 to 167.904
+recall FIFO pair     fakeregfile_64x64    MY, R0      116.262 to 138.986               95.904 to 123.904
+==================== ==================== =========== ================================ ================
+
+These positions are run 03's. The left macro of each pair is mirrored (MY).
+Run 04's positions are *to be filled from run 04*.
+
+What the top must respect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The LEF abstract blocks M1 to M7 over the whole outline. The top places no cells over the block and routes nothing
+  on M1 to M7 across it. M8 and M9 above the block belong to the top.
+* The block's supply pins are its M7 straps, running north to south over the core's height at a pitch of 10.8 um.
+  The top's M8 straps cross them and connect through V7. The block has nothing above M7.
+* West and east pins are on M4 at 0.384 um pitch along 101 um of edge, north and south pins on M5. The PHY's outputs
+  and the equalizer's inputs should follow the same lane order and pitch, so that each lane enters straight on M4.
+* The top keeps a placement halo round the block so that its router reaches the pins. We plan 2 um, the same as the
+  block's own margin between die and core. This is not yet tried at a top.
+* The pin order below holds for a copy placed R0. MY swaps the sample edges, and MX puts lane 0 at the north and
+  the grant and report pins on the south edge.
+
+Pin order
+---------
+
+Pins are placed by ``flow/floorplan.tcl`` from the core's size. Sample inputs are on the west edge and sample
+outputs on the east edge, six pins a lane with lane 0 at the south, and the word's control pins above lane 43. Grant
+and report pins are in the centre of the north edge. Each scan chain's pin pair sits under the slice of the die that
+the chain runs through. The table below is generated by ``tools/pin_order.py`` from a placed or routed database.
+It lists the ports along each edge in order, with consecutive bits of one bus in one row. It is run 03's now, and
+``make pin-order HANDOFF_RUN='run 04'`` writes it again from run 04's final database.
+The table of run 04 is *to be filled from run 04*.
+
+.. include:: integration_pins.rst
+
+Clocks and port budgets
+-----------------------
+
+========== ====== ========== ============== ============= ===================================================
+Clock      Edge   Period     Setup uncert.  Hold uncert.  Modes
+========== ====== ========== ============== ============= ===================================================
+clk_smp    west   884 ps     25 ps          8 ps          all three, in shift for the clock controller only
+clk_core   north  1286 ps    35 ps          8 ps          all three, in shift for the clock controller only
+scan_clk   south  10 ns      300 ps         8 ps          shift, where it clocks every scan flop
+========== ====== ========== ============== ============= ===================================================
+
+``clk_smp`` and ``clk_core`` come from the same reference with unknown phase, and the block treats them as
+asynchronous. Every crossing goes through a synchronizer or a Gray-coded FIFO, and is bounded at 884 ps.
+
+Every data port is registered next to its pin, with the two exceptions that the interface note gives. Port delays
+count from the mean clock arrival at the block's port registers, not from the clock pin. The top therefore
+balances its own registers at the block's edge to the block's insertion delay, and then its launch, wire and capture
+must fit the delays below.
+
+============================================== ========= =========== =========== =================
+Ports                                          Clock     Input max   Output max  Min (both ways)
+============================================== ========= =========== =========== =================
+``smp_in_*``                                   clk_smp   360 ps                  0 ps
+``smp_out_*``                                  clk_smp               400 ps      0 ps
+``gnt_valid``, ``gnt_data``, ``rpt_ready``     clk_core  640 ps                  0 ps
+``gnt_ready``, ``rpt_valid``, ``rpt_data``     clk_core              600 ps      0 ps
+every functional and scan port, in shift       scan_clk  2 ns        2 ns        0 ps
+============================================== ========= =========== =========== =================
+
+The block assumes a ``BUFx2_ASAP7_75t_R`` driving every input, the clock pins included, and 5 fF on every output.
+Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% on-chip variation early and late on cells and
+wires, and 10% on the two macros, whose views are typical only.
+
+``gnt_ready`` and ``rpt_valid`` pass one AND gate with the raw ``rst_core_n`` after their port registers, so that
+they fall as soon as the reset asserts. The timing models carry this as a combinational arc from ``rst_core_n``,
+bounded at 884 ps.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each fast domain has its clock controller (one clock gate and one mux) at the centre of the domain, and the limit of
+350 ps from the clock pin to the registers includes it, with at most 80 ps of skew. The timing models give the
+insertion delay of each clock pin as its clock tree path, and the top balances its tree to it.
+
+============ =================== ===================================== =====================================
+Clock        Limit               Insertion delay, SS                   Skew
+============ =================== ===================================== =====================================
+clk_smp      350 ps, skew 80 ps  *to be filled from run 04*            *to be filled from run 04*
+clk_core     350 ps, skew 80 ps  *to be filled from run 04*            *to be filled from run 04*
+scan_clk     none                *to be filled from run 04*            *to be filled from run 04*
+============ =================== ===================================== =====================================
+
+Resets
+------
+
+``rst_smp_n`` (west) and ``rst_core_n`` (north) are active low. The top may assert each at any time, without regard
+to a clock. Each is released inside the block through a two-flop synchronizer in its own domain, so the top needs no
+synchronous release. Either reset may be applied alone, and the interface note states the outcome at the ports.
+The flops reset synchronously, so the functional clocks must run while a reset is applied, and for the 256
+``clk_core`` cycles of the record sweep after ``rst_core_n``, during which ``gnt_ready`` stays low.
+
+Scan
+----
+
+Every flop of the two fast domains is a scan flop (SDFH) in one of 16 chains, apart from the clock controllers' own
+flops, which run on the ungated functional clocks. The flow swaps the flops after the floorplan and stitches them by
+position after global placement, one domain per chain, so no chain needs a lockup latch. The SDFH has only an
+inverted output, so every stage inverts, and a chain of odd length gives out the inverse of what it was given.
+
+========== ========== ============================ ============================
+Chains     Domain     Length, run 03               Length, run 04
+========== ========== ============================ ============================
+0 to 11    clk_smp    908 or 909 flops             *to be filled from run 04*
+12 to 15   clk_core   847 or 848 flops             *to be filled from run 04*
+========== ========== ============================ ============================
+
+The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test session, and ``scan_en`` on
+``scan_clk``. The functional clocks must run at their pins throughout test, since the clock controllers run on them.
+
+* To enter test, set ``scan_capture_sel`` and raise ``scan_mode`` with ``scan_en`` low. Both domains' clock gates
+  close.
+* To shift, raise ``scan_en`` and pulse ``scan_clk`` at up to 100 MHz. Each controller's mux passes ``scan_clk`` to
+  its whole domain. The tester drives inputs and strobes outputs 2 ns from the ``scan_clk`` edges.
+* To capture, hold ``scan_clk`` low and lower ``scan_en``. The controller of the domain that ``scan_capture_sel``
+  picks (0 ``clk_smp``, 1 ``clk_core``) passes exactly two pulses of its functional clock, a period apart, on the
+  fourth and fifth rising edges after ``scan_en`` falls, or one edge later if the fall meets the synchronizer's edge.
+  The other domain gets none. ``scan_en`` rises again no sooner than six of that clock's periods after it fell.
+* To leave test, lower ``scan_mode`` and ``scan_en`` together with ``scan_clk`` low. ``scan_en`` high in functional
+  mode would open every clock gate of the logic, and ``scan_en`` low first would start another capture.
+
+The testbench's capture run, on the RTL, checks the two pulses in each domain and clean entry and exit. A shift
+through every chain on the final netlist is *to be filled from run 04*.
+
+Limits the top inherits
+-----------------------
+
+The block is signed off against the specification's limits. Where the chip's own budget is divided between levels,
+the top must leave the block its part.
+
+=================================== ================================= =====================================
+Limit                               Block                             Figure
+=================================== ================================= =====================================
+Static IR drop per rail             3% from the block's M7 pins       *to be filled from run 04*
+SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), run 04
+                                                                      *to be filled from run 04*
+Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
+                                    2.5 mW per ``fakeregfile_64x64``
+Block power, ``func``               none                              *to be filled from run 04*
+Setup and hold slack, three modes   0 or better at SS and FF          *to be filled from run 04*
+Crossings and asynchronous inputs   at most 884 ps                    *to be filled from run 04*
+Routing                             signals M2 to M7, supply pins M7  *to be filled from run 04*
+=================================== ================================= =====================================
+
+The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its
+M7 pins as ideal sources, so the top's own drop up to those pins comes on top of it, and the chip's budget must cover
+both. The macro powers are the figures that the block's IR analysis assumes, since the SRAM views have no power
+data. A top that finds them higher must tell us, because the block's drop then changes.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database (``build/flow/results/asap7/kuduro_bmr/base/6_final.odb``)
+into ``build/handoff/``. Each view is written in an OpenROAD session of its own, so ``make -j3 handoff`` builds three
+at a time.
+
+================================================= =================================================================
+File under ``build/handoff/``                     Contents
+================================================= =================================================================
+``kuduro_bmr.gds``                                the layout, a copy of the flow's ``6_final.gds``
+``kuduro_bmr.lef``                                abstract with the outline, the pins, and M1 to M7 blocked over it
+``kuduro_bmr.v``                                  netlist without taps, fill and decap cells
+``kuduro_bmr_pins.rst``                           the pin order table of this database
+``spef/kuduro_bmr_CORNER.spef``                   parasitics at ``slow`` and ``fast``
+``sdc/kuduro_bmr_MODE.sdc``                       constraints of ``func``, ``shift`` and ``capture``
+``lib/kuduro_bmr_MODE_CORNER.lib``                timing model of each mode at each corner
+``models/kuduro_bmr_MODE.sdc``                    the constraints that the models were written from
+``logs/``                                         one log for each session
+================================================= =================================================================
+
+Notes on the views:
+
+* The constraints are written by sourcing ``constraints/kuduro_bmr.sdc`` with ``SIGNOFF_MODE`` set, with both corners
+  loaded, and resolved by ``write_sdc``. Each port budget then names the register nearest the mean clock arrival.
+* The corner ``slow`` is SS at 0.63 V and 100 C, and ``fast`` is FF at 0.77 V and 0 C.
+* Each timing model is written with one corner loaded. With several loaded, the fast model would get the slow
+  corner's clock-to-output delays and hide hold misses at the top.
+* The models are written from the mode's constraints without ``set_driving_cell``, because ``write_timing_model``
+  counts a driving cell on a clock port into every arc. The top applies its own drivers.
+* ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation, and the top
+  applies its own 5% to the block's arcs. On run 03's database, a model written with the derates and one written
+  with them at 1.0 came out identical, while the timer's arrival at ``smp_out_data[0]`` was 123.1 ps and 117.2 ps.
+* The kit has one set of extraction rules, so the two SPEF files hold the same parasitics. They are kept per corner so
+  that the top reads them by corner.
+
+The script was proved on run 03's placed database, where the parasitics are estimated from placement and the clocks
+are ideal. Every view but the GDS was written, and the GDS step failed as it should on a database without layout. The
+views of run 04 are *to be filled from run 04*.
