@@ -36,10 +36,14 @@ include checks/checks.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
 
+# The function checks and the flow through placement run side by side
 ci:
 	$(PYTHON) -m pytest -q tests/refmodel tests/flow tests/checks
+	$(MAKE) -j2 ci-function early
+
+.PHONY: ci-function
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) early
 
 # FULL SIGN-OFF
 # Every stage to GDS, the whole signoff run and the project's own checks. A failing signoff check or own check

@@ -80,12 +80,16 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPL
 	$(call flow_clear,place cts route final)
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
+	status=0; pids=""; \
 	for mode in flow func shift capture; do \
-	  if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 KBMR_ROOT=$(FLOW_ROOT) KBMR_RESULTS=$(FLOW_RESULTS) \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/3_check_$$mode.log \
-	    $(FLOW_ROOT)/flow/check_place.tcl || exit 1; \
-	done
+	  ( if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 KBMR_ROOT=$(FLOW_ROOT) KBMR_RESULTS=$(FLOW_RESULTS) \
+	      openroad -exit -no_init -threads 2 -log $(FLOW_LOGS)/3_check_$$mode.log \
+	      $(FLOW_ROOT)/flow/check_place.tcl > $(FLOW_LOGS)/3_check_$$mode.out 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^check:" $(FLOW_LOGS)/3_check_*.log; \
+	exit $$status
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
