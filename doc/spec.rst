@@ -350,3 +350,10 @@ testbench's vectors into ``tests/cases``. It is bit-exact with the RTL wherever 
 self-checking testbench is written from this specification and the interface note. Its runs and the review findings
 they cover are listed in the design review table. Two Murphi models check the recall protocol and the write-back
 buffer and bank pipeline.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3e20653, which is the RTL of run 05, the first pass to GDS. The outline and the edge of
+every pin in the integration notes are fixed with it. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its commit and run record name that reason.

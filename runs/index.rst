@@ -15,10 +15,13 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
 02b  3bd3e38    placement    -136.2 ps      -93.7 ps       -79.0          -8.9 ps    0.195     147,023    58% to 59%
                 (22 lanes)
 03   c818f8e    placement    -57.1 ps       +13.4 ps       -1.78          +12.2 ps   0.194     144,479    55.9% start
+04   1ec5d8d    placement    -232.1 ps      -38.2 ps                                  0.192                55.9% start
+05   52b0e97    placement    -4.3 ps        +34.2 ps       -0.03 (flow)   -9.5 ps    0.194     139,050    55.7% start
+                                                                          (flow)               synthesized
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
-``03_timing_round.rst`` (runs 02b and 03).
+``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05).
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included.
