@@ -61,12 +61,6 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["gnt_ready", "rpt_valid"]
-reason = "the raw core reset forces the ready and valid outputs low through one gate after their port registers, bounded by set_max_delay"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_core_n"]
 reason = "outside pins, asserted asynchronously and released through a two-flop reset synchronizer in each domain"
@@ -78,13 +72,8 @@ reason = "Gray pointers of the recall and return FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*flush_request", "*flush_ack"]
+from = ["*flush_request", "*ack_delay"]
 reason = "reset requests and their acknowledgements between the two domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-reason = "scan enable enters each clock controller through a synchronizer on its functional clock"
 
 [[crossing]]
 scheme = "static"

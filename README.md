@@ -8,9 +8,9 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr, run 03](doc/layout_place.png)
+![Placed kuduro_bmr, run 05](doc/layout_place.png)
 
-The picture is the placed database of run 03: the eight `fakeram_256x64` of the record store along the north edge as
+The picture is the placed database of run 05: the eight `fakeram_256x64` of the record store along the north edge as
 face-to-face pairs, the two `fakeregfile_64x64` of the recall FIFO under them at the centre, and the sample path
 filling the south.
 
