@@ -104,9 +104,11 @@ set_max_delay 884 -ignore_clock_latency -from [get_ports {rst_smp_n rst_core_n}]
 # Reset assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_smp_n rst_core_n}]
 
-# gnt_ready and rpt_valid pass an AND with the raw rst_core_n after their port registers, so that they fall as the
-# reset asserts. The bound holds that gate to what the 600 ps output budget leaves of one sample period.
+# gnt_ready and rpt_valid pass an AND with the raw rst_core_n after their port registers, and smp_out_valid and
+# smp_out_start one with the raw rst_smp_n, so that they fall as the reset asserts. The bounds hold each gate to
+# what its output budget leaves of one sample period.
 set_max_delay 884 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {gnt_ready rpt_valid}]
+set_max_delay 884 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_ports {smp_out_valid smp_out_start}]
 
 # CLOCK DOMAIN CROSSINGS
 # Gray pointers, reset requests and FIFO words cross between the asynchronous sample and core clocks through

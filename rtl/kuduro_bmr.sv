@@ -321,15 +321,18 @@ module kuduro_bmr #(
   end
 
   // EAST PORT REGISTERS
+  logic smp_out_valid_port;
+  logic smp_out_start_port;
+
   always_ff @(posedge smp_clock) begin
     if (smp_rst) begin
-      smp_out_valid <= 1'b0;
-      smp_out_start <= 1'b0;
+      smp_out_valid_port <= 1'b0;
+      smp_out_start_port <= 1'b0;
       smp_out_start_lane <= '0;
       smp_out_onu_id <= '0;
     end else begin
-      smp_out_valid <= s5_valid;
-      smp_out_start <= side_start[SIDE_STAGES - 1];
+      smp_out_valid_port <= s5_valid;
+      smp_out_start_port <= side_start[SIDE_STAGES - 1];
       smp_out_start_lane <= side_start_lane[SIDE_STAGES - 1];
       smp_out_onu_id <= side_onu_id[SIDE_STAGES - 1];
     end
@@ -338,6 +341,11 @@ module kuduro_bmr #(
   always_ff @(posedge smp_clock) begin
     smp_out_data <= s5_data;
   end
+
+  // The raw reset forces the word's flags low from the instant rst_smp_n asserts, before the synchronized reset
+  // reaches the port registers
+  assign smp_out_valid = smp_out_valid_port & rst_smp_n;
+  assign smp_out_start = smp_out_start_port & rst_smp_n;
 
   // Chains are stitched by the flow after placement
   assign scan_out = '0;
