@@ -81,14 +81,14 @@ A grant starts ``offset`` samples after the mark of frame ``frame``, counting sa
 
 Frame numbers are compared modulo 32. When a grant reaches the head of the sequencer:
 
-============================================== ===========================================================
-Grant frame against the current frame          Outcome
-============================================== ===========================================================
-1 to 15 frames ahead                           waits for its frame's mark
-the current frame, start word 2 or more ahead  scheduled
-the current frame, start word less than 2 ahead dropped as late, error report code 1
-16 to 31 frames ahead (that is, behind)        dropped as late, error report code 1
-============================================== ===========================================================
+================================================ ===========================================================
+Grant frame against the current frame            Outcome
+================================================ ===========================================================
+1 to 15 frames ahead                             waits for its frame's mark
+the current frame, start word 2 or more ahead    scheduled
+the current frame, start word less than 2 ahead  dropped as late, error report code 1
+16 to 31 frames ahead (that is, behind)          dropped as late, error report code 1
+================================================ ===========================================================
 
 A burst placed at offset 0 of a frame is served, because the samples pass two delay registers after the port
 register and the start is placed from the mark of the same word. A burst ends after ``length`` samples, or at the

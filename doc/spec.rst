@@ -90,7 +90,7 @@ correction per word must stay well under 0.14 of the mean error, and preset 2, t
 ======= ====== ====== ====== ======
 Preset  kg     ko     kb     ks
 ======= ====== ====== ====== ======
-0       loop off
+0       off    off    off    off
 1       12     16     10     16
 2       10     14     9      15
 3       14     18     12     18
@@ -312,10 +312,10 @@ register to register, clk_smp   884 ps   25 ps                     859 ps
 grant input to port register    1286 ps  35 ps        640 ps       611 ps
 port register to report output  1286 ps  35 ps        600 ps       651 ps
 register to register, clk_core  1286 ps  35 ps                     1251 ps
-crossing, either way            bounded at 884 ps with ``set_max_delay -ignore_clock_latency``
+crossing, either way            884 ps                                 884 ps
 =============================== ======== ============ ============ =============
 
-The sign-off corners are SS (0.63 V, 100 C) for setup and FF for hold, with 5% on-chip variation early and late.
+Crossings are bounded with ``set_max_delay -ignore_clock_latency``. The sign-off corners are SS (0.63 V, 100 C) for setup and FF for hold, with 5% on-chip variation early and late.
 The SRAM views are typical only, so their timing figures are estimates and carry a 10% derate.
 
 Power
@@ -354,6 +354,13 @@ buffer and bank pipeline.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3e20653, which is the RTL of run 05, the first pass to GDS. The outline and the edge of
-every pin in the integration notes are fixed with it. A later change to ``rtl/`` needs a reason from a report, a
-review or a failing test, and its commit and run record name that reason.
+The RTL was frozen at commit 3e20653, the RTL of run 05. The outline and the edge of every pin in the integration
+notes are fixed with it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and
+its commit and run record name that reason.
+
+=========== =====================================================================================================
+Commit      Change and reason
+=========== =====================================================================================================
+28a369e     ``smp_out_valid`` and ``smp_out_start`` pass an AND with the raw ``rst_smp_n``. The gate-level bench of
+            run 05 saw ``smp_out_start`` high at the second edge of an applied reset from every random start.
+=========== =====================================================================================================

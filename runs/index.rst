@@ -16,12 +16,17 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (22 lanes)
 03   c818f8e    placement    -57.1 ps       +13.4 ps       -1.78          +12.2 ps   0.194     144,479    55.9% start
 04   1ec5d8d    placement    -232.1 ps      -38.2 ps                                  0.192                55.9% start
-05   52b0e97    placement    -4.3 ps        +34.2 ps       -0.03 (flow)   -9.5 ps    0.194     139,050    55.7% start
-                                                                          (flow)               synthesized
+05   3e20653    placement    -4.3 ps        +34.2 ps       -0.03 (flow)   -9.5 ps    0.194     139,050    55.7% start
+                                                                          (flow)
+05   3e20653    global       -44.7 ps       (repair                                   0 (GRT)
+                route        (flow, repair  stopped)
+                             stopped)
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
 ``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05).
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
-``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included.
+``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,
+where it is the synthesized count. Run 05's second row is the timing repair after global routing in the flow's
+mode, with global-route parasitics, when the run was stopped; its overflow is global routing's.

@@ -16,10 +16,13 @@ filling the south.
 
 ## Targets and results
 
-The design is not signed off. RESULT_STATE
+The design is not signed off, and no whole sign-off run exists yet. Run 05 took the frozen RTL through placement,
+clock trees and global routing, and was stopped in the repair after global routing when the gate-level bench on
+its netlists found a reset fault in the RTL (fixed in commit 28a369e). Detailed routing, GDS and the layout and
+timing checks of `signoff` have not run. Run 06, on the fixed RTL, is the next full pass.
 
-Function figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit 3e20653, the frozen RTL.
-Layout figures come from run 05 (`runs/05_full_pass.rst`), which is that RTL through the flow of commit d5a246b.
+Function figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit 28a369e. Layout
+figures come from run 05 (`runs/05_full_pass.rst`), the RTL of commit 3e20653 through the flow of commit 1306b8c.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -35,18 +38,20 @@ Layout figures come from run 05 (`runs/05_full_pass.rst`), which is that RTL thr
 | Starting utilization | 56% | 55.7% | run 05 |
 | Aspect ratio | 3:2, long side west to east | 255.96 x 170.64 um die | run 05 |
 | Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized | run 05 |
-| Insertion delay, `clk_smp` | 350 ps | INSERTION_SMP | run 05 |
-| Insertion delay, `clk_core` | 350 ps | INSERTION_CORE | run 05 |
-| Skew | 80 ps per fast domain | SKEW | run 05 |
-| SLVT share | 28% of cells | SLVT | run 05, `checks/slvt_share.py` |
-| Routing | M2 to M7, no overflow, clean | ROUTING | run 05 |
-| Static IR drop | 3% per rail | IR | run 05, `signoff` |
-| Timing after routing, every mode, SS and FF | no negative slack | TIMING | run 05, `signoff` |
-| DRC, LVS | clean | DECKS | run 05, `signoff` |
+| Insertion delay, `clk_smp` | 350 ps | 338 ps, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 05, our STA on `4_cts.odb` |
+| Insertion delay, `clk_core` | 350 ps | 349 ps, estimated as above | run 05, our STA on `4_cts.odb` |
+| Skew | 80 ps per fast domain | 51 ps (`clk_smp`), 69 ps (`clk_core`), estimated as above | run 05, our STA on `4_cts.odb` |
+| SLVT share | 28% of cells | 10.2% of 144,000 cells after the tree | run 05, `checks/slvt_share.py` on `4_cts.odb` |
+| Routing | M2 to M7, no overflow, clean | global routing: no overflow, 27.9% of resources; detailed routing not run | run 05 |
+| Static IR drop | 3% per rail | not measured | |
+| Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's repair stood at -44.7 ps when stopped | run 05 |
+| Logic checks | pass | equiv, structure and crossings pass on the tree-stage netlist; gatesim failed (fixed in 28a369e, not rerun) | run 05, `signoff --only` |
+| DRC, LVS | clean | not run (no GDS yet) | |
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze). The outline, the edge of every pin and
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with one change since, 28a369e,
+whose reason (the gate-level bench) is listed there. The outline, the edge of every pin and
 the pin order are in `doc/integration.rst`. Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
@@ -58,15 +63,32 @@ Closed:
   `signoff`, with coverage and mutants above their bars and in CI.
 - Constraints for the three modes; the flow through placement with its gate, and `signoff run --early` passing on
   the placed database; placement within 5% of both periods (run 05).
-- The flow to GDS: clock trees with the macros on the register trees and each controller at its domain's centre,
-  routing on M2 to M7, fill, GDS, and `make signoff`, which runs the whole `signoff` and the project's own checks.
+- The flow's stages to GDS are written (clock trees with the macros on the register trees and each controller at
+  its domain's centre, routing on M2 to M7, fill, GDS) with `make signoff`, which runs the whole `signoff` and the
+  project's own checks. Run 05 took them through global routing; detailed routing and GDS have not run yet.
 - Own checks (`checks/`, `make checks`): scan shift through every chain on the netlist, a four-state run in which no
   control output is unknown after reset, capture pulses per domain, SLVT share, utilization and outline, insertion
   delay and skew at each corner. Each is seen to fail on a bad input in `tests/checks`, which CI runs.
 
 Open:
 
-OPEN_ITEMS
+- The full pass: detailed routing, fill, GDS, the whole `signoff run` and the own checks on the final database have
+  not run. `signoff/pending` lists the one check known to fail. Run 06 is to be started from the fixed RTL with
+  `make signoff`.
+- Wires after global routing are much slower than placement and the tree stage estimate: the flow's worst slack
+  went from -20 ps after the tree to -148 ps with global-route parasitics, on 3,044 endpoints, and the repair
+  there did not converge in 25 minutes. Most wiring is on M2 to M4 while M5 to M7 stay under 11% used.
+- Insertion delay is at its 350 ps limit on `clk_core` in the tree stage's estimate (349 ps), with no margin for the
+  routed wires.
+- The design is about 2.8 times the 50,000-cell estimate (139,050 synthesized cells). The locked planned size of
+  100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
+- Global placement ends in its routability loop without reaching its target, and its overflow stays near 0.19.
+- Two mutants survive: the acknowledge condition in the reset link's request (`!ack_seen`, now also implied by the
+  reset branch added for the four-state run) and the reset value of the preamble pattern register (reloaded at every
+  burst start before any use). No check derived from the specification can see either.
+- The bench sees a loop latency of 11 cycles at the ports, one more than the design's count of 10; the difference is
+  in how the bench detects the first corrected word, and has not been traced.
+- CI takes about an hour with the flow through placement, against an aim of 20 minutes.
 
 ## Layout of the repository
 
