@@ -41,7 +41,7 @@ FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH))
 FLOW_SIZE := $(FLOW_WORK)/core_size.mk
 -include $(FLOW_SIZE)
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   KBMR_ROOT=$(FLOW_ROOT) KBMR_VERILOG="$(abspath $(FLOW_RTL))" \
   KBMR_DIE_AREA="$(KBMR_DIE_AREA)" KBMR_CORE_AREA="$(KBMR_CORE_AREA)" \
