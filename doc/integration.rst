@@ -36,13 +36,15 @@ Highest layer used              M7                                    M7
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The outline below is fixed at RTL freeze. The die follows from the frozen RTL's synthesized area, and the edge of
-every port from the plan's data flow. ``checks/outline.py`` holds each final database to this table.
+The outline below is fixed at RTL freeze. The die is the one that the RTL of commit 28a369e gives in run 06, and
+the edge of every port follows the plan's data flow. ``checks/outline.py`` holds each final database to this table.
+The flow still sizes the die from each synthesis, which moved it from 255.960 x 170.640 um (run 05) to this one for
+a change of two gates, so it must take this outline as an input before the next full pass.
 
 ==================================== ======================
 Port                                 Edge
 ==================================== ======================
-die                                  255.960 x 170.640
+die                                  255.150 x 170.100
 ``smp_in_data[263:0]``               west
 ``smp_in_valid``                     west
 ``smp_in_frame``                     west
