@@ -83,7 +83,9 @@ does not have (``*flush_ack``, which leaves its domain as the register ``ack_del
 signoff mode has (``scan_en`` and the raw core reset to ``gnt_ready``). The gatesim failure is a design fault: the
 sample flags were reset only through the synchronized reset, so from a random start they stayed up for two edges of
 an applied reset, against the interface note. Commit 28a369e gates them with the raw reset, as the core's flags
-already were. The RTL bench passes with it; the gate-level bench has not been run on it yet.
+already were. The RTL bench passes with it, and so does the gate-level bench on the synthesized netlist of run 06
+(``signoff --only gatesim`` with that netlist standing in for the final one too: 24 of 24 items, 287 s). The final
+netlist's gatesim waits for run 06's layout.
 
 Not run in this pass: detailed routing, fill, GDS, the final report and SPEF, and the signoff checks that need
 them (placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,

@@ -45,7 +45,7 @@ figures come from run 05 (`runs/05_full_pass.rst`), the RTL of commit 3e20653 th
 | Routing | M2 to M7, no overflow, clean | global routing: no overflow, 27.9% of resources; detailed routing not run | run 05 |
 | Static IR drop | 3% per rail | not measured | |
 | Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's repair stood at -44.7 ps when stopped | run 05 |
-| Logic checks | pass | equiv, structure and crossings pass on the tree-stage netlist; gatesim failed (fixed in 28a369e, not rerun) | run 05, `signoff --only` |
+| Logic checks | pass | equiv, structure and crossings pass on run 05's tree-stage netlist; gatesim failed there, and passes (24 of 24) on the synthesized netlist of 28a369e | runs 05 and 06, `signoff --only` |
 | DRC, LVS | clean | not run (no GDS yet) | |
 
 ## State
@@ -73,8 +73,8 @@ Closed:
 Open:
 
 - The full pass: detailed routing, fill, GDS, the whole `signoff run` and the own checks on the final database have
-  not run. `signoff/pending` lists the one check known to fail. Run 06 is to be started from the fixed RTL with
-  `make signoff`.
+  not run. No check is known to fail, so `signoff/pending` is empty and absent. Run 06, on the fixed RTL, has been
+  started (synthesis, placement and clock trees) and continues with `make signoff`.
 - Wires after global routing are much slower than placement and the tree stage estimate: the flow's worst slack
   went from -20 ps after the tree to -148 ps with global-route parasitics, on 3,044 endpoints, and the repair
   there did not converge in 25 minutes. Most wiring is on M2 to M4 while M5 to M7 stay under 11% used.
