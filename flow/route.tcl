@@ -13,3 +13,14 @@ set ::env(SKIP_PIN_SWAP) 1
 # Setup repair after global routing works on the worst tenth of the failing endpoints. On a trial of this block,
 # repairing every one of 1,596 took over 20 minutes before hold repair had begun.
 set ::env(TNS_END_PERCENT) 10
+
+# LAYERS
+# The platform leaves a quarter of every layer to detailed routing, and global routing then put most wires on M2 to
+# M4, whose resistance is several times that of M5 to M7. Less of M2 to M4, and routing that weighs resistance, move
+# the long nets up. On run 05's tree database, with global-route parasitics and no repair, the flow's mode went from
+# -384 ps (TNS -179 ns) to -37 ps (TNS -17 ns), still with no overflow, and M6 from 21% to 38% used.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.15
+set ::env(ENABLE_RESISTANCE_AWARE) 1

@@ -97,8 +97,17 @@ What the next round must fix
 
 - RTL: none known beyond 28a369e. Run gatesim on its netlists first.
 - Wires: the gap between the placement estimate and global routing (-20 ps after the tree, -148 ps at global
-  route) is the largest risk. Global routing should move long nets of the sample path to M5 to M7 (resistance-aware
-  routing or layer adjustments that leave less of M2 to M4), and placement should estimate with the same layers.
+  route after its repair of slews) is the largest risk. We global-routed run 05's tree database twice in a scratch
+  session, in the flow's mode with no repair, to judge a fix there. With the platform's 0.25 on every layer it gave
+  -384 ps (TNS -179 ns). With 0.5 on M2, 0.4 on M3, 0.35 on M4 and 0.15 above, and resistance-aware routing, it gave
+  -37 ps (TNS -17 ns), with no overflow and M6 38% used instead of 21%::
+
+      M2              631636        361120           57.17%             0 /  0 /  0
+      M6              812503        307746           37.88%             0 /  0 /  0
+      Total          5200359       1563947           30.07%             0 /  0 /  0
+
+  flow/route.tcl now sets these for the route stage. Placement and the tree stage still estimate every wire at the
+  platform's average, which the next pass should compare with the routed figures.
 - Repair effort: the repair after the tree took 14 minutes and the one after global routing over 25 without
   converging. With wires closer to their estimate this shrinks.
 - Time: global routing took 9 minutes and pin access 6 at 14 threads. Detailed routing is still unmeasured.

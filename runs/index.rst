@@ -21,10 +21,14 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
 05   3e20653    global       -44.7 ps       (repair                                   0 (GRT)
                 route        (flow, repair  stopped)
                              stopped)
+06   28a369e    placement    -4.3 ps (flow)                -0.03 (flow)   -8.9 ps    0.19                 56.0% start
+                                                                          (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
-``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05).
+``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05). Run 06
+is the next full pass, on the RTL of commit 28a369e; its placement is recorded here and its record follows when it
+reaches the end.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,
