@@ -21,7 +21,7 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
 05   3e20653    global       -44.7 ps       (repair                                   0 (GRT)
                 route        (flow, repair  stopped)
                              stopped)
-06   28a369e    placement    -4.3 ps (flow)                -0.03 (flow)   -8.9 ps    0.19                 56.0% start
+06   28a369e    placement    -4.3 ps (flow)                -0.03 (flow)   -8.9 ps    0.195                56.0% start
                                                                           (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 

@@ -73,8 +73,14 @@ Closed:
 Open:
 
 - The full pass: detailed routing, fill, GDS, the whole `signoff run` and the own checks on the final database have
-  not run. No check is known to fail, so `signoff/pending` is empty and absent. Run 06, on the fixed RTL, has been
-  started (synthesis, placement and clock trees) and continues with `make signoff`.
+  not run. No check is known to fail, so `signoff/pending` is absent. Run 06, on the fixed RTL, is placed (-4.3 ps
+  in the flow's mode, all four modes of the placement gate clean, `signoff --early` passing), and its later stages
+  follow with `make signoff`.
+- The flow still sizes the die from each synthesis. It must take the frozen outline of the integration notes as an
+  input, or the outline check fails on any other die.
+- After the tree, run 06's setup repair started from -104.9 ps on 810 endpoints, the worst at a clock gate enable
+  in the record store's write-back buffer, and stood at -41.9 ps after 480 iterations. Run 05's started from
+  -51.7 ps and ended at -20 ps. The route stage's new layer settings are judged only at global route so far.
 - Wires after global routing are much slower than placement and the tree stage estimate: the flow's worst slack
   went from -20 ps after the tree to -148 ps with global-route parasitics, on 3,044 endpoints, and the repair
   there did not converge in 25 minutes. Most wiring is on M2 to M4 while M5 to M7 stay under 11% used.
