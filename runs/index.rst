@@ -23,12 +23,16 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                              stopped)
 06   28a369e    placement    -4.3 ps (flow)                -0.03 (flow)   -8.9 ps    0.195                56.0% start
                                                                           (flow)
+06   28a369e    clock tree   -42.3 ps       (flow, both    -0.10 (flow)   +10.0 ps
+                             clocks)                                      (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
 ``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05). Run 06
-is the next full pass, on the RTL of commit 28a369e; its placement is recorded here and its record follows when it
-reaches the end.
+is the next full pass, on the RTL of commit 28a369e. Its placement and clock tree stages are recorded here, from the
+flow's own repair reports, and its record follows when it reaches the end. After its tree, our STA (wires on M5, no
+derates) put the register and macro clock arrivals at 284 to 337 ps on ``clk_smp`` and 275 to 337 ps on
+``clk_core``, and the repair left ten endpoints in the sequencer (``u_sequencer.target_plain``) at up to -42.3 ps.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,

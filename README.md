@@ -38,9 +38,9 @@ figures come from run 05 (`runs/05_full_pass.rst`), the RTL of commit 3e20653 th
 | Starting utilization | 56% | 55.7% | run 05 |
 | Aspect ratio | 3:2, long side west to east | 255.96 x 170.64 um die | run 05 |
 | Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized | run 05 |
-| Insertion delay, `clk_smp` | 350 ps | 338 ps, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 05, our STA on `4_cts.odb` |
-| Insertion delay, `clk_core` | 350 ps | 349 ps, estimated as above | run 05, our STA on `4_cts.odb` |
-| Skew | 80 ps per fast domain | 51 ps (`clk_smp`), 69 ps (`clk_core`), estimated as above | run 05, our STA on `4_cts.odb` |
+| Insertion delay, `clk_smp` | 350 ps | 337 ps, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 06, our STA on `4_cts.odb` |
+| Insertion delay, `clk_core` | 350 ps | 337 ps, estimated as above (349 ps in run 05) | run 06, our STA on `4_cts.odb` |
+| Skew | 80 ps per fast domain | 53 ps (`clk_smp`), 62 ps (`clk_core`), estimated as above | run 06, our STA on `4_cts.odb` |
 | SLVT share | 28% of cells | 10.2% of 144,000 cells after the tree | run 05, `checks/slvt_share.py` on `4_cts.odb` |
 | Routing | M2 to M7, no overflow, clean | global routing: no overflow, 27.9% of resources; detailed routing not run | run 05 |
 | Static IR drop | 3% per rail | not measured | |
@@ -74,18 +74,18 @@ Open:
 
 - The full pass: detailed routing, fill, GDS, the whole `signoff run` and the own checks on the final database have
   not run. No check is known to fail, so `signoff/pending` is absent. Run 06, on the fixed RTL, is placed (-4.3 ps
-  in the flow's mode, all four modes of the placement gate clean, `signoff --early` passing), and its later stages
-  follow with `make signoff`.
+  in the flow's mode, all four modes of the placement gate clean, `signoff --early` passing) and has its clock
+  trees; its later stages follow with `make signoff`.
 - The flow still sizes the die from each synthesis. It must take the frozen outline of the integration notes as an
   input, or the outline check fails on any other die.
 - After the tree, run 06's setup repair started from -104.9 ps on 810 endpoints, the worst at a clock gate enable
-  in the record store's write-back buffer, and stood at -41.9 ps after 480 iterations. Run 05's started from
-  -51.7 ps and ended at -20 ps. The route stage's new layer settings are judged only at global route so far.
+  in the record store's write-back buffer, and left ten endpoints in the sequencer (`u_sequencer.target_plain`) at
+  up to -42.3 ps. Run 05's started from -51.7 ps and ended at -20 ps on the same bus. The route stage's new
+  layer settings are judged only at global route so far.
 - Wires after global routing are much slower than placement and the tree stage estimate: the flow's worst slack
   went from -20 ps after the tree to -148 ps with global-route parasitics, on 3,044 endpoints, and the repair
   there did not converge in 25 minutes. Most wiring is on M2 to M4 while M5 to M7 stay under 11% used.
-- Insertion delay is at its 350 ps limit on `clk_core` in the tree stage's estimate (349 ps), with no margin for the
-  routed wires.
+- Insertion delay is 337 ps in run 06's tree-stage estimate against 350 ps, a small margin for the routed wires.
 - The design is about 2.8 times the 50,000-cell estimate (139,050 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
 - Global placement ends in its routability loop without reaching its target, and its overflow stays near 0.19.
