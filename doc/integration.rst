@@ -13,9 +13,8 @@ its results.
 Outline
 -------
 
-The block is a rectangle of 3:2 with its long side west to east, along the sample path. The flow sizes the core
-from the synthesized area so that cells and macros fill 56% of it at the start of placement
-(``flow/size_core.py``). Run 03 synthesized 17,157 um2 of cells and 6,086 um2 of macros, which asks for a core of
+The block is a rectangle of 3:2 with its long side west to east, along the sample path. The die was sized at RTL
+freeze so that cells and macros fill 56% of the core at the start of placement. Run 03 synthesized 17,157 um2 of cells and 6,086 um2 of macros, which asks for a core of
 41,506 um2. With a margin of 2.16 um between die and core, a 3:2 die of that core is 169.95 um tall, rounded up to two
 rows at 170.10 um. The core is then 250.83 x 165.78 um, and the starting utilization 55.9%.
 
@@ -37,9 +36,11 @@ Frozen outline
 ~~~~~~~~~~~~~~
 
 The outline below is fixed at RTL freeze. The die is the one that the RTL of commit 28a369e gives in run 06, and
-the edge of every port follows the plan's data flow. ``checks/outline.py`` holds each final database to this table.
-The flow still sizes the die from each synthesis, which moved it from 255.960 x 170.640 um (run 05) to this one for
-a change of two gates, so it must take this outline as an input before the next full pass.
+the edge of every port follows the plan's data flow. The flow takes the die as an input (``FLOW_DIE`` in
+``flow/flow.mk``) and fits the core inside it, ``checks/utilization.py`` holds the starting utilization of each
+synthesis to 56% within a point, and ``checks/outline.py`` holds each final database to this table. Before this,
+the flow sized the die from each synthesis, which moved it from 255.960 x 170.640 um (run 05) to this one for a
+change of two gates.
 
 ==================================== ======================
 Port                                 Edge

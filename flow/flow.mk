@@ -5,9 +5,12 @@ FLOW_THREADS ?= 8
 FLOW_PYTHON ?= python3
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan figures in um: starting utilization in percent, die to core margin, the channel inside each bank pair,
+# The die is the frozen outline of the integration notes (Frozen outline). It was sized at RTL freeze for 56%
+# starting utilization at 3:2, and checks/utilization.py holds each run to that figure.
+FLOW_DIE = 255.150 170.100
+
+# Floorplan figures in um: die to core margin, the channel inside each bank pair,
 # the narrowest centre corridor, the north region, the gap between bank row and FIFO pair, and the FIFO channel
-FLOW_UTILIZATION = 56
 FLOW_MARGIN = 2.16
 FLOW_BANK_CHANNEL = 10
 FLOW_CORRIDOR = 14
@@ -28,7 +31,7 @@ flow_hash = $(shell { echo $(2); cat /dev/null $(1); } | sha256sum | cut -c1-16)
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) constraints/kuduro_bmr.sdc flow/config.mk
 FLOW_SYNTH_HASH := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL))
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py
-FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH))
+FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(FLOW_DIE))
 FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
 FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
 FLOW_CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
@@ -71,7 +74,7 @@ $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH):
 $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
 	$(call flow_clear,floorplan place cts route final)
 	$(FLOW_PYTHON) flow/size_core.py $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt $(FLOW_SIZE) \
-	  --utilization $(FLOW_UTILIZATION) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
+	  --die $(FLOW_DIE) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
 	  --corridor $(FLOW_CORRIDOR) --lef $(FLOW_MACRO_LEFS)
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) FLOW_RTL="$(FLOW_RTL)" flow-do-floorplan
 	touch $@
