@@ -6,8 +6,9 @@ FLOW_PYTHON ?= python3
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The die is the frozen outline of the integration notes (Frozen outline). It was sized at RTL freeze for 56%
-# starting utilization at 3:2, and checks/utilization.py holds each run to that figure.
+# starting utilization at 3:2, and the floorplan checks hold each synthesis to that figure.
 FLOW_DIE = 255.150 170.100
+FLOW_UTILIZATION = 56
 
 # Floorplan figures in um: die to core margin, the channel inside each bank pair,
 # the narrowest centre corridor, the north region, the gap between bank row and FIFO pair, and the FIFO channel
