@@ -253,7 +253,7 @@ Event                          Outcome
 ============================== =================================================================================
 ``rst_core_n`` asserted        ``gnt_ready`` and ``rpt_valid`` fall at once. The outstanding queue, the write-back buffer and the report queue are emptied; pending reports are lost. Both crossing FIFOs are emptied on both sides. The sample side drops the grants it had not started; a running burst is finished with its state, but its write-back is discarded.
 ``rst_core_n`` released        The store writes the default record to all 1,024 ONUs in 256 cycles, with ``gnt_ready`` low. ``gnt_ready`` rises once the sweep and the FIFO flush are done: with the sample side idle, its port register rises on the 259th ``clk_core`` edge after the release (two synchronizer edges, 256 sweep cycles and the port register). A beat offered in the first cycle with ``gnt_ready`` high is taken.
-``rst_smp_n`` asserted         ``smp_out_valid`` and ``smp_out_start`` are 0 while it is applied. Both crossing FIFOs are emptied on both sides, ``gnt_ready`` falls, and the core empties its outstanding queue, so no grant waits for a write-back that will not come. The refinement of bursts in flight is lost; the records keep their last written-back state. The assertion reaches the core through a synchronizer and the flush handshake, up to seven ``clk_core`` cycles later; grants taken in that window, and every grant without a report, are lost without a report.
+``rst_smp_n`` asserted         ``smp_out_valid`` and ``smp_out_start`` are 0 while it is applied. Both crossing FIFOs are emptied on both sides, ``gnt_ready`` falls, and the core empties its outstanding queue, so no grant waits for a write-back that will not come. The refinement of bursts in flight is lost; the records keep their last written-back state. The assertion reaches the core through a synchronizer and the flush handshake, up to seven ``clk_core`` cycles later, or up to nine when it follows the release of the previous reset within a few cycles, since the new request first waits for the old acknowledgement to fall; grants taken in that window, and every grant without a report, are lost without a report.
 ``rst_smp_n`` released         Words are corrected with the default state until the first burst. No burst starts before the first frame mark. ``gnt_ready`` rises once the flush is done on both sides, and a grant taken in the first cycle after is served from the next mark on.
 ============================== =================================================================================
 

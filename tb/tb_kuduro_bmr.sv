@@ -573,6 +573,7 @@ module tb_kuduro_bmr;
   int      reports_seen = 0;
   int      core_reset_edges = 0;
   int      withdrawn_beats = 0;
+  real     last_ready_low = 0.0;     // last clk_core edge that saw gnt_ready low
 
   function automatic bit beat_offered(beat_t beat);
     if (case_mode) begin
@@ -781,6 +782,21 @@ module tb_kuduro_bmr;
     reset_record_model();
   endtask
 
+  task automatic lose_grant(int plan);
+    plans[plan].fate = FATE_CANCELLED;
+    plans[plan].reported = 1'b1;
+    plans[plan].discarded = 1'b1;
+    if (start_plan.exists(plans[plan].start_word) && start_plan[plans[plan].start_word] == plan) begin
+      start_plan.delete(plans[plan].start_word);
+    end
+    foreach (completions[index]) begin
+      if (completions[index] == plan) begin
+        completions.delete(index);
+        break;
+      end
+    end
+  endtask
+
   // SAMPLE ON THE RISING EDGE
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -793,6 +809,10 @@ module tb_kuduro_bmr;
       core_reset_edges++;
     end else begin
       core_reset_edges = 0;
+
+      if (gnt_ready === 1'b0) begin
+        last_ready_low = $realtime;
+      end
 
       if (gnt_valid && gnt_ready === 1'b1) begin
         accept_beat();
@@ -1414,9 +1434,14 @@ module tb_kuduro_bmr;
     smp_run = 1'b1;
   endtask
 
+  localparam int SHORT_RESET_TRIALS = 5;
+  localparam int FLUSH_LIMIT_EDGES = 32;  // gnt_ready comes back about six clk_core cycles after a release
+
   task automatic test_reset_smp();
     int plan_first;
     int plan_late_grant;
+    int plan_early;
+    int lost_early;
     int cycles;
     int taken_before;
 
@@ -1472,6 +1497,52 @@ module tb_kuduro_bmr;
     release_sample_side();
     wait_words(220);
     read_and_wait(27, WORD_TRACKED, "reset_smp");
+    wait_quiet(1000, "reset_smp");
+
+    // Short resets that follow the release of a longer one by a few cycles, while the core may still be
+    // finishing the first flush. A grant is offered from the short reset on. Taken before the core saw that
+    // reset it is lost without a report, and the core shows that it saw the reset by gnt_ready low at a later
+    // edge. With the flush over, the next grant is taken at once and served.
+    for (int trial = 0; trial < SHORT_RESET_TRIALS; trial++) begin
+      reset_sample_side(4);
+      repeat (16) @(posedge clk_smp);
+      release_sample_side();
+      repeat (2 + trial) @(posedge clk_smp);
+      smp_edge_then_settle();
+      rst_smp_n = 1'b0;
+      smp_run = 1'b0;
+
+      // The new stream starts at the first edge in reset
+      @(posedge clk_smp);
+      @(negedge clk_smp);
+      plan_mark(10, 3 * trial, 9 + trial);
+      plan_early = plan_burst(40 + trial, 10, 60, 7 * trial, MIN_LENGTH, FATE_SERVED, 0);
+      @(posedge clk_smp);
+      release_sample_side();
+
+      repeat (FLUSH_LIMIT_EDGES) @(posedge clk_core);
+      #(core_period / 4.0);
+      if (!plans[plan_early].accepted) begin
+        fail($sformatf("short reset %0d: grant not taken %0d clk_core cycles after the release", trial,
+                       FLUSH_LIMIT_EDGES));
+      end else if (last_ready_low > plans[plan_early].accept_time) begin
+        lose_grant(plan_early);
+        lost_early++;
+      end
+      taken_before = beats_accepted;
+      void'(plan_burst(50 + trial, 10, 90, 43 - trial, MIN_LENGTH, FATE_SERVED, 0));
+      core_edge_then_settle();
+      if (beats_accepted != taken_before + 1) begin
+        fail($sformatf("short reset %0d: grant not taken in the first cycle after the flush", trial));
+      end
+      wait_words(150);
+      wait_quiet(1000, "reset_smp short");
+    end
+    for (int trial = 0; trial < SHORT_RESET_TRIALS; trial++) begin
+      read_and_wait(40 + trial, WORD_TRACKED, "reset_smp short");
+    end
+    $display("note: %0d of %0d grants offered at a short reset were taken before the core saw it", lost_early,
+             SHORT_RESET_TRIALS);
     wait_quiet(1000, "reset_smp");
   endtask
 
