@@ -34,8 +34,16 @@ proc tree_leaf_drivers {root} {
   return $drivers
 }
 
+# The recall FIFO's read port launches the head record into the sequencer's target adder, the block's longest
+# path after its 240 ps clock-to-output. Its read clocks are taken one level further up the tree with a stronger
+# buffer, so that they arrive about 60 ps before the registers around them. On run 06's tree database, before
+# repair, that took the adder's worst path from -43 ps to +11 ps and the domain's from -43 ps to -9 ps, while
+# paths into the read port kept 189 ps of setup slack.
+set early_pins {rclk}
+
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set early_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set joined 0
 foreach entry $::kbmr_macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -60,15 +68,30 @@ foreach entry $::kbmr_macro_clock_pins {
   # The buffer stands just outside the macro edge that holds the pin
   set box [$inst getBBox]
   set outside [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$joined"]
+  set feed [[$best findITerm A] getNet]
+  set master $buffer_master
+  if {$pin_name in $early_pins} {
+    set parent NULL
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isOutputSignal]} {
+        set parent [$feed_iterm getInst]
+      }
+    }
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+      error "cts: no tree buffer above [$best getName] for $inst_name/$pin_name"
+    }
+    set feed [[$parent findITerm A] getNet]
+    set master $early_master
+  }
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$joined"]
   set net [odb::dbNet_create $block "clknet_macro_$joined"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {$pin_x + $outside * [$block getDbUnitsPerMicron]}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts "cts: $inst_name/$pin_name gets clkbuf_macro_$joined beside it, fed with [$best getName]"
+  puts "cts: $inst_name/$pin_name gets clkbuf_macro_$joined beside it, fed from [$feed getName]"
   incr joined
 }
 if {$joined != 12} {
