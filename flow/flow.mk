@@ -37,7 +37,7 @@ FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
 FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
 FLOW_CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
 FLOW_CTS_HASH := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH))
-FLOW_ROUTE_INPUTS := flow/route.tcl
+FLOW_ROUTE_INPUTS := flow/route.tcl flow/route_detail.tcl
 FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH))
 FLOW_FINAL_INPUTS :=
 FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH))
@@ -105,7 +105,8 @@ $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
 	$(call flow_clear,route final)
 	$(FLOW_ORFS) clean_route
-	PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl $(FLOW_ORFS) do-route
+	PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/route_detail.tcl \
+	  $(FLOW_ORFS) do-route
 	touch $@
 
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
