@@ -1708,9 +1708,11 @@ module tb_kuduro_bmr;
     reset_both();
     plan_mark(10, 4, 1);
 
-    // Loop: every sample of a long burst steps up by 14 LSB from word 90, so each lane errs by 14 LSB
-    // and the first update alone moves the ramp by more than half an LSB at any preset-1 gain. The first
-    // output word that differs from its input shows the first update, counted in words (one per cycle).
+    // Loop: every sample of a long burst steps up by 14 LSB from word 90, so each lane errs by 14 LSB.
+    // With 22 tracked lanes one update at preset 1 moves the ramp by less than half an LSB, so the ONU runs
+    // at preset 2, where the first update alone changes every lane. The first output word that differs
+    // from its input then shows the first update, counted in words (one per cycle).
+    queue_write(600, WORD_CONFIGURED, configured_word(-16, 16, 1'b0, 1'b1, 2), 0);
     plan = plan_burst(600, 10, 40, 0, 100 * LANES, FATE_SERVED, 0);
     plans[plan].clean = 1'b0;
     step_plan = plan;
