@@ -128,10 +128,16 @@ flow-do-floorplan:
 	$(FLOW_ORFS) clean_floorplan
 	$(FLOW_ORFS) do-floorplan
 
-# LAYOUT PICTURE
-# doc/layout_place.png is committed; this target remakes it from the placed database
-.PHONY: image
+# LAYOUT PICTURES
+# doc/layout_place.png and doc/layout_final.png are committed; these targets remake them from the placed and the
+# final database
+.PHONY: image image-final
 image: place
 	QT_QPA_PLATFORM=offscreen KBMR_ROOT=$(FLOW_ROOT) KBMR_IMAGE_DB=$(FLOW_RESULTS)/3_place.odb \
 	  KBMR_IMAGE=$(FLOW_WORK)/layout_place.png openroad -exit -no_init $(FLOW_ROOT)/flow/layout_image.tcl
 	convert $(FLOW_WORK)/layout_place.png -resize 800x -colors 16 PNG8:doc/layout_place.png
+
+image-final: final
+	QT_QPA_PLATFORM=offscreen KBMR_ROOT=$(FLOW_ROOT) KBMR_IMAGE_DB=$(FLOW_RESULTS)/6_final.odb KBMR_IMAGE_WIRES=1 \
+	  KBMR_IMAGE=$(FLOW_WORK)/layout_final.png openroad -exit -no_init $(FLOW_ROOT)/flow/layout_image.tcl
+	convert $(FLOW_WORK)/layout_final.png -resize 800x -colors 32 PNG8:doc/layout_final.png

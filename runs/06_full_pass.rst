@@ -1,0 +1,87 @@
+Second full pass
+================
+
+Run 06 took the RTL of commit 28a369e from synthesis to GDS with the flow of commit 9a06433, on 8 threads. Its
+stages ran from the repository's content, each when the hash of its inputs changed. The die (255.150 x 170.100 um)
+is the one that became the frozen outline, which the flow has taken as an input since; for this synthesis the new
+input gives the same die and core (``flow/size_core.py`` writes an identical ``core_size.mk``).
+
+Placement
+---------
+
+Synthesis gave 17,196 um2 of cells and 6,086 um2 of macros, 56.0% of the core. Global placement ended on its
+routability loop again (overflow 0.195, area +4.2%). The scan chains hold 949 or 950 flops in ``clk_smp`` (0 to 11)
+and 847 or 848 in ``clk_core`` (12 to 15). The setup repair after detailed placement found 241 endpoints and left
+one at -2.2 ps. The placement gate was clean in all four modes, and ``signoff run --early`` passed.
+
+Clock trees
+-----------
+
+The repair after the tree started from -104.9 ps on 810 endpoints, the worst at a clock gate enable in the record
+store's write-back buffer, and left ten endpoints in the sequencer at up to -42.3 ps. It inserted 3,503 hold
+buffers. Arrivals at the clock pins, from our STA on ``4_cts.odb`` with wires on M5 and no derates, were 284 to 337 ps
+on ``clk_smp`` and 275 to 337 ps on ``clk_core``.
+
+The worst path starts at the recall FIFO's read port, whose clock arrived 82 ps after that of the capturing
+register, and ends on ``target_plain`` after a ripple adder of 16 majority cells::
+
+    u_recall_fifo.u_regfile_b.u_macro/rclk (fakeregfile_64x64)     457.3
+    u_recall_fifo.u_regfile_b.u_macro/rdata_out[32]         239.8  697.1
+    _184887_/Y (MAJx2_ASAP7_75t_SL) ... _184900_/Y (MAJx2_ASAP7_75t_SL)
+    u_sequencer.target_plain[18]$_DFF_P_/D                        1286.9
+                                            -43.1   slack (VIOLATED)
+
+Feeding the two read clocks one tree level higher through a BUFx12f, on a copy of ``4_cts.odb`` in our STA, put
+this path at +11 ps and the domain's worst, before repair, at -9 ps. Paths into the read port keep 189 ps. The
+clock stage does this from commit 8be88e1 on, and run 07's tree stage then left -17.3 ps (32 endpoints) instead
+of -42.3 ps.
+
+Global routing
+--------------
+
+The route stage's layer settings (commit 9a06433) were used here for the first time. Global routing needed all 30
+of its congestion iterations and took 40 minutes, and ended with no overflow::
+
+    M2              626691        365041           58.25%             0 /  0 /  0
+    M4              788986        361589           45.83%             0 /  0 /  0
+    M6              806211        291814           36.20%             0 /  0 /  0
+    Total          5164760       1589487           30.78%             0 /  0 /  0
+
+The congestion is all at the centre of the north half. Global routing's cells in overflow, counted in tiles of
+25.5 x 17.0 um from its reports after 5 and 20 iterations (west at the left, north at the top, x from 102 to 153 um
+in the two middle columns):
+
+=========== ============= ============= ============= =============
+y (um)      5 iterations                20 iterations
+----------- --------------------------- ---------------------------
+            102 to 128    128 to 153    102 to 128    128 to 153
+=========== ============= ============= ============= =============
+153 to 170  27            23            0             0
+136 to 153  124           39            0             0
+119 to 136  139           48            7             0
+102 to 119  62            10            7             0
+85 to 102   26            3             3             0
+68 to 85    4             0             0             0
+=========== ============= ============= ============= =============
+
+Another 12 cells lay west of 102 um after 5 iterations, and none after 20. The hot spot is the corridor between
+banks 1 and 2 (x 117.9 to 137.1 um), which carries the grant and report wires from the north pins and the record
+store's read data to the core, and the recall FIFO pair (x 116.3 to 139.0 um, y 95.9 to 123.9 um) that closes the
+corridor's south end, so that its wires turn west round the pair.
+
+The repair of slews then inserted 644 buffers in 18 minutes, and the setup repair went from -45.6 ps to -35.2 ps
+(434 endpoints, TNS -3.2 ns) in 28 minutes, worst again on ``u_sequencer.target_plain[18]``. Hold repair inserted
+323 buffers. The stage took 1 h 42 min.
+
+Detailed routing
+----------------
+
+*Detailed routing, the final stage and the sign-off of this run follow below.*
+
+What the next round must fix
+----------------------------
+
+- Floorplan: the centre corridor between banks 1 and 2, closed at its south end by the recall FIFO pair, held
+  nearly all of global routing's overflow, and routing needed all 30 iterations to clear it. Moving the pair off
+  the corridor's axis, or widening the corridor, is the change to judge at global route.
+- Clock: the recall FIFO read clocks (done in commit 8be88e1).

@@ -16,43 +16,42 @@ filling the south.
 
 ## Targets and results
 
-The design is not signed off, and no whole sign-off run exists yet. Run 05 took the frozen RTL through placement,
-clock trees and global routing, and was stopped in the repair after global routing when the gate-level bench on
-its netlists found a reset fault in the RTL (fixed in commit 28a369e). Detailed routing, GDS and the layout and
-timing checks of `signoff` have not run. Run 06, on the fixed RTL, is the next full pass.
+The design is not signed off. Run 06 is the first pass to reach detailed routing: the RTL of commit 28a369e through
+the flow up to commit e960f69, on 8 threads. Its detailed routing first stopped on off-track north pins (DRT-0206);
+the route stage now moves every pin onto its track first, and the second attempt is the one recorded in
+`runs/06_full_pass.rst`. No whole `signoff run` exists yet.
 
-Function figures come from `signoff run --only lock,design,bench,coverage,mutants` on commit 28a369e. Layout
-figures come from run 05 (`runs/05_full_pass.rst`), the RTL of commit 3e20653 through the flow of commit 1306b8c.
+Function figures come from `signoff run --only` on the commits named. Layout figures come from run 06 unless the
+row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
-| Tracking loop latency | 12 `clk_smp` cycles | 10 by construction; 11 seen at the ports (`bench_loop_latency_cycles=11`) | specification; bench `latency` |
-| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency` |
-| Bench | every run passes | 12 of 12 runs pass | `signoff --only bench` |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.0% of branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` |
+| Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload`, 986c7d0 |
+| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency`, 986c7d0 |
+| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency`, 986c7d0 |
+| Bench | every run passes | 17 of 17 items pass | `signoff --only bench`, 986c7d0 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 96.3% of branches | `signoff --only coverage`, d9cc119 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, d9cc119 |
 | Recall protocol | no error | 1.8 M and 0.4 M states, no error | `make model` |
-| Setup at placement, `clk_smp` | -44 ps (5% of 884) | -4.3 ps (met) | run 05, our STA in `func` |
-| Setup at placement, `clk_core` | -64 ps (5% of 1286) | +34.2 ps (met) | run 05, our STA in `func` |
-| Starting utilization | 56% | 55.7% | run 05 |
-| Aspect ratio | 3:2, long side west to east | 255.96 x 170.64 um die | run 05 |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized | run 05 |
-| Insertion delay, `clk_smp` | 350 ps | 337 ps, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 06, our STA on `4_cts.odb` |
-| Insertion delay, `clk_core` | 350 ps | 337 ps, estimated as above (349 ps in run 05) | run 06, our STA on `4_cts.odb` |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | run 06 |
+| Starting utilization | 56% | 56.0% | run 06 |
+| Aspect ratio | 3:2, long side west to east | 255.150 x 170.100 um die, the frozen outline | run 06 |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized | run 06 |
+| Insertion delay | 350 ps per fast domain | 337 ps on both, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 06, our STA on `4_cts.odb` |
 | Skew | 80 ps per fast domain | 53 ps (`clk_smp`), 62 ps (`clk_core`), estimated as above | run 06, our STA on `4_cts.odb` |
 | SLVT share | 28% of cells | 10.2% of 144,000 cells after the tree | run 05, `checks/slvt_share.py` on `4_cts.odb` |
-| Routing | M2 to M7, no overflow, clean | global routing: no overflow, 27.9% of resources; detailed routing not run | run 05 |
+| Routing | M2 to M7, no overflow, clean | global routing: no overflow after 30 iterations, 30.8% of resources; detailed routing running | run 06 |
 | Static IR drop | 3% per rail | not measured | |
-| Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's repair stood at -44.7 ps when stopped | run 05 |
-| Logic checks | pass | equiv, structure and crossings pass on run 05's tree-stage netlist; gatesim failed there, and passes (24 of 24) on the synthesized netlist of 28a369e | runs 05 and 06, `signoff --only` |
+| Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's mode stood at -35.2 ps (434 endpoints) | run 06 |
+| Logic checks | pass | equiv, structure and crossings pass on run 05's tree-stage netlist; gatesim passes (24 of 24) on the synthesized netlist of 28a369e | runs 05 and 06, `signoff --only` |
 | DRC, LVS | clean | not run (no GDS yet) | |
 
 ## State
 
 RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with one change since, 28a369e,
-whose reason (the gate-level bench) is listed there. The outline, the edge of every pin and
-the pin order are in `doc/integration.rst`. Later RTL changes need a reason from a report, a review or a failing test.
+whose reason (the gate-level bench) is listed there. The outline, the edge of every pin and the pin order are in
+`doc/integration.rst`, and the flow takes the frozen die as an input. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 Closed:
 
@@ -60,40 +59,34 @@ Closed:
   review's five cases settled in the design.
 - Two Murphi models of the recall protocol (`doc/recall_models.rst`, `make model`).
 - Full-size RTL, a bit-exact Python reference model and a self-checking testbench of twelve runs, all passing under
-  `signoff`, with coverage and mutants above their bars and in CI.
+  `signoff`, with coverage and mutants above their bars and in CI. One mutant survives, the reset value of the
+  preamble pattern register, which is never read before a start reloads it; a k-induction proof on a copy of the
+  state sets shows this, and is not part of the repository.
 - Constraints for the three modes; the flow through placement with its gate, and `signoff run --early` passing on
-  the placed database; placement within 5% of both periods (run 05).
-- The flow's stages to GDS are written (clock trees with the macros on the register trees and each controller at
-  its domain's centre, routing on M2 to M7, fill, GDS) with `make signoff`, which runs the whole `signoff` and the
-  project's own checks. Run 05 took them through global routing; detailed routing and GDS have not run yet.
+  the placed database; placement within 5% of both periods.
+- The flow's stages to GDS (`make final`) with `make signoff`, which runs the whole `signoff` and the project's own
+  checks.
 - Own checks (`checks/`, `make checks`): scan shift through every chain on the netlist, a four-state run in which no
   control output is unknown after reset, capture pulses per domain, SLVT share, utilization and outline, insertion
   delay and skew at each corner. Each is seen to fail on a bad input in `tests/checks`, which CI runs.
 
 Open:
 
-- The full pass: detailed routing, fill, GDS, the whole `signoff run` and the own checks on the final database have
-  not run. No check is known to fail, so `signoff/pending` is absent. Run 06, on the fixed RTL, is placed (-4.3 ps
-  in the flow's mode, all four modes of the placement gate clean, `signoff --early` passing) and has its clock
-  trees; its later stages follow with `make signoff`.
-- The flow still sizes the die from each synthesis. It must take the frozen outline of the integration notes as an
-  input, or the outline check fails on any other die.
-- After the tree, run 06's setup repair started from -104.9 ps on 810 endpoints, the worst at a clock gate enable
-  in the record store's write-back buffer, and left ten endpoints in the sequencer (`u_sequencer.target_plain`) at
-  up to -42.3 ps. Run 05's started from -51.7 ps and ended at -20 ps on the same bus. The route stage's new
-  layer settings are judged only at global route so far.
-- Wires after global routing are much slower than placement and the tree stage estimate: the flow's worst slack
-  went from -20 ps after the tree to -148 ps with global-route parasitics, on 3,044 endpoints, and the repair
-  there did not converge in 25 minutes. Most wiring is on M2 to M4 while M5 to M7 stay under 11% used.
+- The full pass: detailed routing of run 06 is running; fill, GDS, the whole `signoff run` and the own checks on
+  the final database have not run. No check is known to fail, so `signoff/pending` is absent.
+- Setup after global routing: -35.2 ps in the flow's mode on run 06, worst on the sequencer's target adder, fed by
+  the recall FIFO's read port. The clock stage now takes that port's clocks one tree level earlier (commit
+  8be88e1). Run 07, a clean checkout of that commit, left -17.3 ps after its tree instead of run 06's -42.3 ps, and
+  was stopped there so that run 06's detailed routing had the memory (it peaks at 40 GB).
+- Global routing needed all 30 congestion iterations (40 minutes) to clear overflow in the corridor between banks 1
+  and 2, which the recall FIFO pair closes at its south end (`runs/06_full_pass.rst`).
+- No timing ECO stage exists yet for the last violations on the routed database.
+- The pins are placed off their tracks by up to 24 nm and moved onto them only before detailed routing. The
+  floorplan should place them there.
 - Insertion delay is 337 ps in run 06's tree-stage estimate against 350 ps, a small margin for the routed wires.
 - The design is about 2.8 times the 50,000-cell estimate (139,050 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
 - Global placement ends in its routability loop without reaching its target, and its overflow stays near 0.19.
-- Two mutants survive: the acknowledge condition in the reset link's request (`!ack_seen`, now also implied by the
-  reset branch added for the four-state run) and the reset value of the preamble pattern register (reloaded at every
-  burst start before any use). No check derived from the specification can see either.
-- The bench sees a loop latency of 11 cycles at the ports, one more than the design's count of 10; the difference is
-  in how the bench detects the first corrected word, and has not been traced.
 - CI takes about an hour with the flow through placement, against an aim of 20 minutes.
 
 ## Layout of the repository
@@ -131,7 +124,8 @@ views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner) under
 Other targets: `make model` runs the Murphi models (about four minutes, outside CI), `make cases` regenerates the
 bench cases from the reference model, `make fit-table` regenerates the fit table package, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route` and `make final` run the flow stages, and `make image`
-redraws `doc/layout_place.png` from the placed database. Results go under `build/`. A stage reruns when the content
+and `make image-final` redraw `doc/layout_place.png` and `doc/layout_final.png` from the placed and the final
+database. Results go under `build/`. A stage reruns when the content
 of its inputs changes.
 
 ## Tools
