@@ -1,8 +1,9 @@
 Second full pass
 ================
 
-Run 06 took the RTL of commit 28a369e from synthesis to GDS with the flow of commit 9a06433, on 8 threads. Its
-stages ran from the repository's content, each when the hash of its inputs changed. The die (255.150 x 170.100 um)
+Run 06 took the RTL of commit 28a369e from synthesis into detailed routing with the flow of commit 9a06433, on 8
+threads, and the route stage's pin fix of commit e960f69. Its stages ran from the repository's content, each when
+the hash of its inputs changed. The die (255.150 x 170.100 um)
 is the one that became the frozen outline, which the flow has taken as an input since; for this synthesis the new
 input gives the same die and core (``flow/size_core.py`` writes an identical ``core_size.mk``).
 
