@@ -77,7 +77,41 @@ The repair of slews then inserted 644 buffers in 18 minutes, and the setup repai
 Detailed routing
 ----------------
 
-*Detailed routing, the final stage and the sign-off of this run follow below.*
+The first attempt ended after its first iteration (45 minutes, 23,186 violations, 38.7 GB) on the connectivity
+check::
+
+    Error: gnt_data[60] 1 pin not visited #guides = 14
+    Error: checkConnectivity break, net rpt_valid
+    [ERROR DRT-0206] checkConnectivity error.
+
+All 69 broken nets ended on north pins (``gnt_data``, ``rpt_data``, ``gnt_valid``, ``rpt_valid``), which are M5
+shapes 24 nm wide whose centres lay 3 nm off the M5 tracks. The floorplan spaces pins from the core's size, and
+the router warned of 439 pins with no track through their centre (DRT-0422). The route stage now moves every pin
+along its edge to the nearest track before detailed routing (``flow/route_detail.tcl``, commit e960f69), which
+moved 756 of them.
+
+The second attempt, from the same global routing, passed the check::
+
+    route: 756 pins moved onto tracks
+    [INFO DRT-0199]   Number of violations = 38917.
+    [INFO DRT-0267] cpu time = 05:01:22, elapsed time = 00:39:51, memory = 37788.63 (MB), peak = 40197.17 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 60% with 20255 violations.
+        elapsed time = 00:31:59, memory = 42172.95 (MB).
+
+It was stopped there, 1 h 20 min in. At that rate it needed about two more hours, and at 42 GB of the machine's
+47 it left no room for any other run, so the machine went to run 07's global routing instead. This run has no
+GDS, no final report and no sign-off verdict.
+
+Run 07
+------
+
+Run 07 is a clean checkout of commit 8be88e1, with its own build folder, started by ``make signoff`` on 6 threads.
+Synthesis (the same netlist as run 06, by its hash), floorplan and placement ran as in run 06. Its tree stage,
+the first with the earlier recall FIFO read clocks, started its setup repair from -104.9 ps on 797 endpoints and
+left -17.3 ps on 32 endpoints (TNS -0.18 ns), worst on a broadcast base copy in the state sets, against run 06's
+-42.3 ps on the sequencer's adder. It was stopped in global routing so that run 06's detailed routing had the
+memory, and restarted at its route stage from commit c81b633 when run 06 was stopped.
 
 What the next round must fix
 ----------------------------
@@ -86,3 +120,9 @@ What the next round must fix
   nearly all of global routing's overflow, and routing needed all 30 iterations to clear it. Moving the pair off
   the corridor's axis, or widening the corridor, is the change to judge at global route.
 - Clock: the recall FIFO read clocks (done in commit 8be88e1).
+- Pins: the floorplan should place pins on their tracks; the route stage now moves them (commit e960f69).
+- Detailed routing: 38,917 violations after the first iteration, about 40 minutes an iteration at 8 threads, and
+  up to 42 GB. The stock flow writes its violation report every fifth iteration, so none exists: the next attempt
+  should write one after the first, to show where the violations are. M2, which global routing filled to 58%, is
+  the first suspect.
+- Time: no timing ECO stage exists yet for the last violations on the routed database.

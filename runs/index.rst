@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Timing is at the slow corner in ``func`` mode, with wires estimated from
 placement and ideal clocks, from our own STA on the run's ``3_place.odb``. Overflow is global placement's final
-density overflow; no run has reached global or detailed routing, so there is no routing overflow or DRC count yet.
+density overflow, except in the global route rows, where it is global routing's. No run has finished detailed
+routing, so there is no DRC count yet.
 
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold WNS   Overflow  Std cells  Core util
@@ -25,14 +26,17 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                                                                           (flow)
 06   28a369e    clock tree   -42.3 ps       (flow, both    -0.10 (flow)   +10.0 ps
                              clocks)                                      (flow)
+06   28a369e    global       -35.2 ps       (flow, both    -3.15 (flow)   +10.0 ps   0 (GRT)
+                route        clocks)                                      (flow)
+07   28a369e    clock tree   -17.3 ps       (flow, both    -0.18 (flow)
+                             clocks)
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
-``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05). Run 06
-is the next full pass, on the RTL of commit 28a369e. Its placement and clock tree stages are recorded here, from the
-flow's own repair reports, and its record follows when it reaches the end. After its tree, our STA (wires on M5, no
-derates) put the register and macro clock arrivals at 284 to 337 ps on ``clk_smp`` and 275 to 337 ps on
-``clk_core``, and the repair left ten endpoints in the sequencer (``u_sequencer.target_plain``) at up to -42.3 ps.
+``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05),
+``06_full_pass.rst`` (runs 06 and 07). Rows of runs 06 and 07 after placement come from the flow's own repair
+reports. Run 06's detailed routing was stopped in its second iteration with 20,255 violations, so neither run has
+a routed database yet.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,
