@@ -113,6 +113,17 @@ left -17.3 ps on 32 endpoints (TNS -0.18 ns), worst on a broadcast base copy in 
 -42.3 ps on the sequencer's adder. It was stopped in global routing so that run 06's detailed routing had the
 memory, and restarted at its route stage from commit c81b633 when run 06 was stopped.
 
+With its tree-stage database standing in for the final one (``-D results=`` on a copy), the logic checks pass::
+
+    PASS  size         2 of 2 items passed, 126 s
+    PASS  structure    6 of 6 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 447 s
+    PASS  crossings    9 of 9 items passed, 479 s
+    PASS  gatesim      24 of 24 items passed, 722 s
+    PASS  rtl          6 of 6 items passed, 948 s
+
+``signoff run --early`` on its ``3_place.odb`` passed (lock, placement, exceptions, constrained, sdc).
+
 What the next round must fix
 ----------------------------
 

@@ -16,10 +16,11 @@ filling the south.
 
 ## Targets and results
 
-The design is not signed off. Run 06 is the first pass to reach detailed routing: the RTL of commit 28a369e through
-the flow up to commit e960f69, on 8 threads. Its detailed routing first stopped on off-track north pins (DRT-0206);
-the route stage now moves every pin onto its track first, and the second attempt is the one recorded in
-`runs/06_full_pass.rst`. No whole `signoff run` exists yet.
+The design is not signed off, and no whole `signoff run` exists yet. Run 06 is the first pass to reach detailed
+routing: the RTL of commit 28a369e through the flow up to commit e960f69, on 8 threads. Its detailed routing first
+stopped on off-track north pins (DRT-0206). The route stage now moves every pin onto its track first, and the second
+attempt was stopped in its second iteration (`runs/06_full_pass.rst`). Run 07, a clean checkout with earlier recall
+FIFO read clocks, is in its route stage.
 
 Function figures come from `signoff run --only` on the commits named. Layout figures come from run 06 unless the
 row says otherwise.
@@ -30,8 +31,8 @@ row says otherwise.
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency`, 986c7d0 |
 | Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency`, 986c7d0 |
 | Bench | every run passes | 17 of 17 items pass | `signoff --only bench`, 986c7d0 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 96.3% of branches | `signoff --only coverage`, d9cc119 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, d9cc119 |
+| Coverage | 90% of lines and branches | 98.7% of lines, 96.6% of branches | `signoff --only coverage`, 986c7d0 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, 986c7d0 |
 | Recall protocol | no error | 1.8 M and 0.4 M states, no error | `make model` |
 | Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | run 06 |
 | Starting utilization | 56% | 56.0% | run 06 |
@@ -40,10 +41,10 @@ row says otherwise.
 | Insertion delay | 350 ps per fast domain | 337 ps on both, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 06, our STA on `4_cts.odb` |
 | Skew | 80 ps per fast domain | 53 ps (`clk_smp`), 62 ps (`clk_core`), estimated as above | run 06, our STA on `4_cts.odb` |
 | SLVT share | 28% of cells | 10.2% of 144,000 cells after the tree | run 05, `checks/slvt_share.py` on `4_cts.odb` |
-| Routing | M2 to M7, no overflow, clean | global routing: no overflow after 30 iterations, 30.8% of resources; detailed routing running | run 06 |
+| Routing | M2 to M7, no overflow, clean | global routing: no overflow after 30 iterations, 30.8% of resources; detailed routing stopped in its second iteration | run 06 |
 | Static IR drop | 3% per rail | not measured | |
 | Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's mode stood at -35.2 ps (434 endpoints) | run 06 |
-| Logic checks | pass | equiv, structure and crossings pass on run 05's tree-stage netlist; gatesim passes (24 of 24) on the synthesized netlist of 28a369e | runs 05 and 06, `signoff --only` |
+| Logic checks | pass | size, equiv, rtl, structure, crossings and gatesim (24 of 24) pass with run 07's tree-stage database standing in for the final one | run 07, `signoff --only` |
 | DRC, LVS | clean | not run (no GDS yet) | |
 
 ## State
@@ -72,12 +73,14 @@ Closed:
 
 Open:
 
-- The full pass: detailed routing of run 06 is running; fill, GDS, the whole `signoff run` and the own checks on
-  the final database have not run. No check is known to fail, so `signoff/pending` is absent.
+- The full pass: no run has finished detailed routing, so there is no GDS, no whole `signoff run` and no own check
+  on a final database. Run 06's detailed routing was stopped in its second iteration (38,917 violations after the
+  first, 40 minutes an iteration at 8 threads and up to 42 GB), and the machine went to run 07. No check is known
+  to fail, so `signoff/pending` is absent.
 - Setup after global routing: -35.2 ps in the flow's mode on run 06, worst on the sequencer's target adder, fed by
   the recall FIFO's read port. The clock stage now takes that port's clocks one tree level earlier (commit
-  8be88e1). Run 07, a clean checkout of that commit, left -17.3 ps after its tree instead of run 06's -42.3 ps, and
-  was stopped there so that run 06's detailed routing had the memory (it peaks at 40 GB).
+  8be88e1). Run 07, a clean checkout of that commit, left -17.3 ps after its tree instead of run 06's -42.3 ps. Its
+  route stage is running.
 - Global routing needed all 30 congestion iterations (40 minutes) to clear overflow in the corridor between banks 1
   and 2, which the recall FIFO pair closes at its south end (`runs/06_full_pass.rst`).
 - No timing ECO stage exists yet for the last violations on the routed database.
