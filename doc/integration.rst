@@ -7,8 +7,8 @@ south, so the two 264-bit buses run straight across the block. The scheduler's g
 use the middle of the north edge, and the scan pins the south edge.
 
 Figures marked run 03 come from the placed database of run 03, whose record is the timing round on the sample path.
-Run 06 is the full pass to GDS on the RTL of commit 28a369e. Lines that read *to be filled from run 06* wait for
-its results.
+Figures marked run 06 come from that run's placed database, the RTL of commit 28a369e. No run has finished
+detailed routing yet, so lines that read *to be filled from a routed run* wait for the first final database.
 
 Outline
 -------
@@ -22,13 +22,13 @@ The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synt
 the block is about 1.7 times the plan's area, and the die cost of the eight copies rises with it.
 
 =============================== ===================================== =====================================
-Item                            Run 03 (placed)                       Run 06 (final)
+Item                            Run 03 (placed)                       Final database
 =============================== ===================================== =====================================
-Die                             255.150 x 170.100 um                  *to be filled from run 06*
-Core                            250.830 x 165.780 um at (2.16, 2.16)  *to be filled from run 06*
-Starting utilization            55.9%                                 *to be filled from run 06*
+Die                             255.150 x 170.100 um                  *to be filled from a routed run*
+Core                            250.830 x 165.780 um at (2.16, 2.16)  *to be filled from a routed run*
+Starting utilization            55.9%                                 *to be filled from a routed run*
 Signal routing                  M2 to M7                              M2 to M7
-Supply pins                     M7, 23 VDD and 24 VSS straps          *to be filled from run 06*
+Supply pins                     M7, 23 VDD and 24 VSS straps          *to be filled from a routed run*
 Highest layer used              M7                                    M7
 =============================== ===================================== =====================================
 
@@ -169,9 +169,9 @@ insertion delay of each clock pin as its clock tree path, and the top balances i
 ============ =================== ===================================== =====================================
 Clock        Limit               Insertion delay, SS                   Skew
 ============ =================== ===================================== =====================================
-clk_smp      350 ps, skew 80 ps  *to be filled from run 06*            *to be filled from run 06*
-clk_core     350 ps, skew 80 ps  *to be filled from run 06*            *to be filled from run 06*
-scan_clk     none                *to be filled from run 06*            *to be filled from run 06*
+clk_smp      350 ps, skew 80 ps  *to be filled from a routed run*      *to be filled from a routed run*
+clk_core     350 ps, skew 80 ps  *to be filled from a routed run*      *to be filled from a routed run*
+scan_clk     none                *to be filled from a routed run*      *to be filled from a routed run*
 ============ =================== ===================================== =====================================
 
 Resets
@@ -194,8 +194,8 @@ inverted output, so every stage inverts, and a chain of odd length gives out the
 ========== ========== ============================ ============================
 Chains     Domain     Length, run 03               Length, run 06
 ========== ========== ============================ ============================
-0 to 11    clk_smp    908 or 909 flops             *to be filled from run 06*
-12 to 15   clk_core   847 or 848 flops             *to be filled from run 06*
+0 to 11    clk_smp    908 or 909 flops             949 or 950 flops
+12 to 15   clk_core   847 or 848 flops             847 or 848 flops
 ========== ========== ============================ ============================
 
 The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test session, and ``scan_en`` on
@@ -213,7 +213,7 @@ The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test 
   mode would open every clock gate of the logic, and ``scan_en`` low first would start another capture.
 
 The testbench's capture run, on the RTL, checks the two pulses in each domain and clean entry and exit. A shift
-through every chain on the final netlist is *to be filled from run 06*.
+through every chain on the final netlist is *to be filled from a routed run*.
 
 Limits the top inherits
 -----------------------
@@ -224,15 +224,15 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       *to be filled from run 06*
+Static IR drop per rail             3% from the block's M7 pins       *to be filled from a routed run*
 SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), run 06
-                                                                      *to be filled from run 06*
+                                                                      *to be filled from a routed run*
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              *to be filled from run 06*
-Setup and hold slack, three modes   0 or better at SS and FF          *to be filled from run 06*
-Crossings and asynchronous inputs   at most 884 ps                    *to be filled from run 06*
-Routing                             signals M2 to M7, supply pins M7  *to be filled from run 06*
+Block power, ``func``               none                              *to be filled from a routed run*
+Setup and hold slack, three modes   0 or better at SS and FF          *to be filled from a routed run*
+Crossings and asynchronous inputs   at most 884 ps                    *to be filled from a routed run*
+Routing                             signals M2 to M7, supply pins M7  *to be filled from a routed run*
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its
@@ -278,4 +278,4 @@ Notes on the views:
 
 The script was proved on run 03's placed database, where the parasitics are estimated from placement and the clocks
 are ideal. Every view but the GDS was written, and the GDS step failed as it should on a database without layout. The
-views of run 06 are *to be filled from run 06*.
+views of a final database have not been written yet.
