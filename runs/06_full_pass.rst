@@ -122,7 +122,13 @@ With its tree-stage database standing in for the final one (``-D results=`` on a
     PASS  gatesim      24 of 24 items passed, 722 s
     PASS  rtl          6 of 6 items passed, 948 s
 
-``signoff run --early`` on its ``3_place.odb`` passed (lock, placement, exceptions, constrained, sdc).
+``signoff run --early`` on its ``3_place.odb`` passed (lock, placement, exceptions, constrained, sdc). The own
+checks that read a database passed on its ``4_cts.odb``, each with its own result file::
+
+    PASS scan_shift 16           (998 shift cycles in Icarus, 512 s)
+    PASS slvt_share 10.9%        (15,623 SLVT cells)
+    PASS utilization 56.0%       (59.9% after the tree)
+    PASS outline 255.150x170.100um
 
 What the next round must fix
 ----------------------------

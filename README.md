@@ -35,12 +35,13 @@ row says otherwise.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, 986c7d0 |
 | Recall protocol | no error | 1.8 M and 0.4 M states, no error | `make model` |
 | Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | run 06 |
-| Starting utilization | 56% | 56.0% | run 06 |
+| Starting utilization | 56% | 56.0%; 59.9% after the tree | runs 06 and 07, `checks/utilization.py` |
 | Aspect ratio | 3:2, long side west to east | 255.150 x 170.100 um die, the frozen outline | run 06 |
 | Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized | run 06 |
 | Insertion delay | 350 ps per fast domain | 337 ps on both, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 06, our STA on `4_cts.odb` |
 | Skew | 80 ps per fast domain | 53 ps (`clk_smp`), 62 ps (`clk_core`), estimated as above | run 06, our STA on `4_cts.odb` |
-| SLVT share | 28% of cells | 10.2% of 144,000 cells after the tree | run 05, `checks/slvt_share.py` on `4_cts.odb` |
+| SLVT share | 28% of cells | 10.9% (15,623 cells) after the tree | run 07, `checks/slvt_share.py` on `4_cts.odb` |
+| Scan shift | every chain | 16 chains shift through on the tree-stage netlist | run 07, `checks/scan_shift.py` on `4_cts.odb` |
 | Routing | M2 to M7, no overflow, clean | global routing: no overflow after 30 iterations, 30.8% of resources; detailed routing stopped in its second iteration | run 06 |
 | Static IR drop | 3% per rail | not measured | |
 | Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's mode stood at -35.2 ps (434 endpoints) | run 06 |
