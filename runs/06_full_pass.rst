@@ -113,6 +113,16 @@ left -17.3 ps on 32 endpoints (TNS -0.18 ns), worst on a broadcast base copy in 
 -42.3 ps on the sequencer's adder. It was stopped in global routing so that run 06's detailed routing had the
 memory, and restarted at its route stage from commit c81b633 when run 06 was stopped.
 
+Its global routing needed 18 extra iterations (25 minutes) and ended with no overflow at 30.8% of the resources,
+M2 again at 58%. The setup repair after it started from -39.7 ps (run 06: -45.6 ps) and left -25.7 ps on 406
+endpoints (TNS -2.51 ns), worst on a broadcast base copy in the state sets, and hold repair inserted 374 buffers::
+
+       0* | ... | -39.702 |   -11615.7 |   -16550.4 |   1265 | u_sample_path.lane_array.lane_slice\[37\].s2_ram...
+    final | ... | -25.672 |    -1662.9 |    -2513.2 |    406 | u_sample_path.state_sets.broadcast\[0\].broadcast_base_cop...
+
+The sequencer's adder is no longer among the worst paths. Its detailed routing had begun when this record was
+written, and was not expected to finish before the machine was needed again.
+
 With its tree-stage database standing in for the final one (``-D results=`` on a copy), the logic checks pass::
 
     PASS  size         2 of 2 items passed, 126 s
@@ -142,4 +152,5 @@ What the next round must fix
   up to 42 GB. The stock flow writes its violation report every fifth iteration, so none exists: the next attempt
   should write one after the first, to show where the violations are. M2, which global routing filled to 58%, is
   the first suspect.
-- Time: no timing ECO stage exists yet for the last violations on the routed database.
+- Time: no timing ECO stage exists yet for the last violations on the routed database. After global routing,
+  run 07's worst paths are the state sets' broadcast copies, at -25.7 ps.

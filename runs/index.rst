@@ -30,6 +30,8 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 route        clocks)                                      (flow)
 07   28a369e    clock tree   -17.3 ps       (flow, both    -0.18 (flow)
                              clocks)
+07   28a369e    global       -25.7 ps       (flow, both    -2.51 (flow)   +10.0 ps   0 (GRT)
+                route        clocks)                                      (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),

@@ -8,9 +8,9 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr, run 05](doc/layout_place.png)
+![Placed kuduro_bmr, run 07](doc/layout_place.png)
 
-The picture is the placed database of run 05: the eight `fakeram_256x64` of the record store along the north edge as
+The picture is the placed database of run 07: the eight `fakeram_256x64` of the record store along the north edge as
 face-to-face pairs, the two `fakeregfile_64x64` of the recall FIFO under them at the centre, and the sample path
 filling the south.
 
@@ -20,7 +20,7 @@ The design is not signed off, and no whole `signoff run` exists yet. Run 06 is t
 routing: the RTL of commit 28a369e through the flow up to commit e960f69, on 8 threads. Its detailed routing first
 stopped on off-track north pins (DRT-0206). The route stage now moves every pin onto its track first, and the second
 attempt was stopped in its second iteration (`runs/06_full_pass.rst`). Run 07, a clean checkout with earlier recall
-FIFO read clocks, is in its route stage.
+FIFO read clocks, reached -25.7 ps after global routing, and its detailed routing was not finished.
 
 Function figures come from `signoff run --only` on the commits named. Layout figures come from run 06 unless the
 row says otherwise.
@@ -42,9 +42,9 @@ row says otherwise.
 | Skew | 80 ps per fast domain | 53 ps (`clk_smp`), 62 ps (`clk_core`), estimated as above | run 06, our STA on `4_cts.odb` |
 | SLVT share | 28% of cells | 10.9% (15,623 cells) after the tree | run 07, `checks/slvt_share.py` on `4_cts.odb` |
 | Scan shift | every chain | 16 chains shift through on the tree-stage netlist | run 07, `checks/scan_shift.py` on `4_cts.odb` |
-| Routing | M2 to M7, no overflow, clean | global routing: no overflow after 30 iterations, 30.8% of resources; detailed routing stopped in its second iteration | run 06 |
+| Routing | M2 to M7, no overflow, clean | global routing: no overflow after 18 extra iterations, 30.8% of resources; detailed routing not finished (run 06 stopped in its second iteration) | runs 06 and 07 |
 | Static IR drop | 3% per rail | not measured | |
-| Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing the flow's mode stood at -35.2 ps (434 endpoints) | run 06 |
+| Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing and its repair the flow's mode stood at -25.7 ps (406 endpoints, TNS -2.51 ns) | run 07 (run 06: -35.2 ps) |
 | Logic checks | pass | size, equiv, rtl, structure, crossings and gatesim (24 of 24) pass with run 07's tree-stage database standing in for the final one | run 07, `signoff --only` |
 | DRC, LVS | clean | not run (no GDS yet) | |
 
@@ -78,12 +78,12 @@ Open:
   on a final database. Run 06's detailed routing was stopped in its second iteration (38,917 violations after the
   first, 40 minutes an iteration at 8 threads and up to 42 GB), and the machine went to run 07. No check is known
   to fail, so `signoff/pending` is absent.
-- Setup after global routing: -35.2 ps in the flow's mode on run 06, worst on the sequencer's target adder, fed by
-  the recall FIFO's read port. The clock stage now takes that port's clocks one tree level earlier (commit
-  8be88e1). Run 07, a clean checkout of that commit, left -17.3 ps after its tree instead of run 06's -42.3 ps. Its
-  route stage is running.
-- Global routing needed all 30 congestion iterations (40 minutes) to clear overflow in the corridor between banks 1
-  and 2, which the recall FIFO pair closes at its south end (`runs/06_full_pass.rst`).
+- Setup after global routing: run 06 stood at -35.2 ps in the flow's mode, worst on the sequencer's target adder,
+  fed by the recall FIFO's read port. The clock stage now takes that port's clocks one tree level earlier (commit
+  8be88e1). Run 07, a clean checkout of that commit, left -17.3 ps after its tree and -25.7 ps (406 endpoints)
+  after global routing, worst on the state sets' broadcast copies. Its detailed routing was not finished.
+- Global routing needed 30 congestion iterations in run 06 and 18 in run 07 to clear overflow in the corridor
+  between banks 1 and 2, which the recall FIFO pair closes at its south end (`runs/06_full_pass.rst`).
 - No timing ECO stage exists yet for the last violations on the routed database.
 - The pins are placed off their tracks by up to 24 nm and moved onto them only before detailed routing. The
   floorplan should place them there.
@@ -128,8 +128,8 @@ views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner) under
 Other targets: `make model` runs the Murphi models (about four minutes, outside CI), `make cases` regenerates the
 bench cases from the reference model, `make fit-table` regenerates the fit table package, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route` and `make final` run the flow stages, and `make image`
-and `make image-final` redraw `doc/layout_place.png` and `doc/layout_final.png` from the placed and the final
-database. Results go under `build/`. A stage reruns when the content
+redraws `doc/layout_place.png` from the placed database. `make image-final` draws `doc/layout_final.png` with its
+wires from the final database, which no run has reached yet. Results go under `build/`. A stage reruns when the content
 of its inputs changes.
 
 ## Tools
