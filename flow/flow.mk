@@ -18,6 +18,10 @@ FLOW_CORRIDOR = 14
 FLOW_NORTH_HEIGHT = 62
 FLOW_STRIP_GAP = 2
 FLOW_FIFO_CHANNEL = 6
+
+# Detailed routing stops after this many iterations and hands its leftover violations to sign-off, which lists
+# them. At 140,000 cells an early iteration takes 25 to 40 minutes, so the stock 64 do not fit a working day.
+FLOW_DRT_ITERATIONS = 8
 FLOW_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 FLOW_ROOT := $(CURDIR)
@@ -38,7 +42,7 @@ FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
 FLOW_CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
 FLOW_CTS_HASH := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH))
 FLOW_ROUTE_INPUTS := flow/route.tcl flow/route_detail.tcl
-FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH))
+FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(FLOW_DRT_ITERATIONS))
 FLOW_FINAL_INPUTS :=
 FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH))
 
@@ -50,7 +54,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   KBMR_ROOT=$(FLOW_ROOT) KBMR_VERILOG="$(abspath $(FLOW_RTL))" \
   KBMR_DIE_AREA="$(KBMR_DIE_AREA)" KBMR_CORE_AREA="$(KBMR_CORE_AREA)" \
   KBMR_BANK_CHANNEL=$(FLOW_BANK_CHANNEL) KBMR_CORRIDOR=$(FLOW_CORRIDOR) KBMR_NORTH_HEIGHT=$(FLOW_NORTH_HEIGHT) \
-  KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) \
+  KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) KBMR_DRT_ITERATIONS=$(FLOW_DRT_ITERATIONS) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth floorplan place cts route final check-floorplan

@@ -46,3 +46,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "route: $moved pins moved onto tracks"
+
+# ITERATIONS AND REPORTS
+# The stock flow writes its violation report every fifth iteration. Here it is written after each one, so that a
+# run shows where its violations lie from the first iteration on, and detailed routing ends after the flow's
+# iteration count (FLOW_DRT_ITERATIONS in flow/flow.mk).
+set ::env(DETAILED_ROUTE_ARGS) \
+  "-droute_end_iter $::env(KBMR_DRT_ITERATIONS) -drc_report_iter_step 1 -verbose 1"
+puts "route: detailed routing for at most $::env(KBMR_DRT_ITERATIONS) iterations"
