@@ -20,8 +20,8 @@ FLOW_STRIP_GAP = 2
 FLOW_FIFO_CHANNEL = 6
 
 # Detailed routing stops after this many iterations and hands its leftover violations to sign-off, which lists
-# them. At 140,000 cells an early iteration takes 25 to 40 minutes, so the stock 64 do not fit a working day. Later iterations, which reroute only round the violations left, are
-# much shorter.
+# them. At 140,000 cells an early iteration takes 25 to 40 minutes, so the stock 64 do not fit a working day.
+# Later iterations, which reroute only round the violations left, are much shorter.
 FLOW_DRT_ITERATIONS = 12
 FLOW_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
