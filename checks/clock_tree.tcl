@@ -24,7 +24,7 @@ set ::clock_tree_built 1
 read_sdc $::env(KBMR_ROOT)/constraints/kuduro_bmr.sdc
 
 # Insertion delay and skew are the tree's nominal figures at the corner, so the on-chip variation derates are set aside
-reset_timing_derate
+unset_timing_derate
 sta::find_timing_cmd 1
 
 # Clock pins below a controller's mux, through repeaters, the tree's dummy loads and clock gates. Anything else that
