@@ -3,26 +3,26 @@ Runs
 
 Each row is a run that decided something. Timing is at the slow corner in ``func`` mode, with wires estimated from
 placement and ideal clocks, from our own STA on the run's ``3_place.odb``. Overflow is global placement's final
-density overflow, except in the global route rows, where it is global routing's. No run has finished detailed
-routing, so there is no DRC count yet.
+density overflow, except in the global route rows, where it is global routing's. DRC is the detailed router's
+count of violations at its end.
 
-==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
-Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold WNS   Overflow  Std cells  Core util
-==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
-01   4f9022e    synthesis                                                                      140,816
+==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
+Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold WNS   Overflow  DRC       Std cells  Core util
+==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
+01   4f9022e    synthesis                                                                                140,816
                 (44 lanes)
-02a  4f9022e    placement    -210.7 ps      +5.9 ps        -63.9          -9.0 ps    0.197     154,212    60.3%
+02a  4f9022e    placement    -210.7 ps      +5.9 ps        -63.9          -9.0 ps    0.197               154,212    60.3%
                 (44 lanes)
-02b  3bd3e38    placement    -136.2 ps      -93.7 ps       -79.0          -8.9 ps    0.195     147,023    58% to 59%
+02b  3bd3e38    placement    -136.2 ps      -93.7 ps       -79.0          -8.9 ps    0.195               147,023    58% to 59%
                 (22 lanes)
-03   c818f8e    placement    -57.1 ps       +13.4 ps       -1.78          +12.2 ps   0.194     144,479    55.9% start
-04   1ec5d8d    placement    -232.1 ps      -38.2 ps                                  0.192                55.9% start
-05   3e20653    placement    -4.3 ps        +34.2 ps       -0.03 (flow)   -9.5 ps    0.194     139,050    55.7% start
+03   c818f8e    placement    -57.1 ps       +13.4 ps       -1.78          +12.2 ps   0.194               144,479    55.9% start
+04   1ec5d8d    placement    -232.1 ps      -38.2 ps                                  0.192                          55.9% start
+05   3e20653    placement    -4.3 ps        +34.2 ps       -0.03 (flow)   -9.5 ps    0.194               139,050    55.7% start
                                                                           (flow)
 05   3e20653    global       -44.7 ps       (repair                                   0 (GRT)
                 route        (flow, repair  stopped)
                              stopped)
-06   28a369e    placement    -4.3 ps (flow)                -0.03 (flow)   -8.9 ps    0.195                56.0% start
+06   28a369e    placement    -4.3 ps (flow)                -0.03 (flow)   -8.9 ps    0.195                          56.0% start
                                                                           (flow)
 06   28a369e    clock tree   -42.3 ps       (flow, both    -0.10 (flow)   +10.0 ps
                              clocks)                                      (flow)
@@ -32,15 +32,21 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                              clocks)
 07   28a369e    global       -25.7 ps       (flow, both    -2.51 (flow)   +10.0 ps   0 (GRT)
                 route        clocks)                                      (flow)
-==== ========== ============ ============== ============== ============== ========== ========= ========== ==========
+08   28a369e    global       -25.7 ps       (flow, both    -2.51 (flow)   +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+08   28a369e    final        -53.0 ps       +14.2 ps       -2.49 (func,   -4.8 ps              0 (DRT)   150,543    60.3%
+                (signoff)    (func, SS)     (func, SS)     SS)            (shift, FF)
+==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
 ``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05),
-``06_full_pass.rst`` (runs 06 and 07). Rows of runs 06 and 07 after placement come from the flow's own repair
-reports. Run 06's detailed routing was stopped in its second iteration with 20,255 violations, so neither run has
-a routed database yet.
+``06_full_pass.rst`` (runs 06 and 07), ``08_routed_pass.rst`` (run 08). Rows of runs 06 to 08 after placement
+come from the flow's own repair reports, except run 08's final row, which is the whole sign-off run on its final
+database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,
-where it is the synthesized count. Run 05's second row is the timing repair after global routing in the flow's
-mode, with global-route parasitics, when the run was stopped; its overflow is global routing's.
+where it is the synthesized count, and run 08's final row, which leaves out fill and decap cells. Run 05's second
+row is the timing repair after global routing in the flow's mode, with global-route parasitics, when the run was
+stopped; its overflow is global routing's.
