@@ -7,8 +7,9 @@ south, so the two 264-bit buses run straight across the block. The scheduler's g
 use the middle of the north edge, and the scan pins the south edge.
 
 Figures marked run 03 come from the placed database of run 03, whose record is the timing round on the sample path.
-Figures marked run 06 come from that run's placed database, the RTL of commit 28a369e. No run has finished
-detailed routing yet, so lines that read *to be filled from a routed run* wait for the first final database.
+Figures marked run 06 come from that run's placed database, the RTL of commit 28a369e. Figures marked run 08 come
+from the final database of run 08, the same RTL through the flow of commit a0a3751, and its whole sign-off run. The
+block is not signed off, and the misses are listed where they touch the top.
 
 Outline
 -------
@@ -22,13 +23,13 @@ The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synt
 the block is about 1.7 times the plan's area, and the die cost of the eight copies rises with it.
 
 =============================== ===================================== =====================================
-Item                            Run 03 (placed)                       Final database
+Item                            Run 03 (placed)                       Run 08 (final)
 =============================== ===================================== =====================================
-Die                             255.150 x 170.100 um                  *to be filled from a routed run*
-Core                            250.830 x 165.780 um at (2.16, 2.16)  *to be filled from a routed run*
-Starting utilization            55.9%                                 *to be filled from a routed run*
+Die                             255.150 x 170.100 um                  255.150 x 170.100 um
+Core                            250.830 x 165.780 um at (2.16, 2.16)  250.830 x 165.780 um at (2.16, 2.16)
+Starting utilization            55.9%                                 56.0%, and 60.3% final
 Signal routing                  M2 to M7                              M2 to M7
-Supply pins                     M7, 23 VDD and 24 VSS straps          *to be filled from a routed run*
+Supply pins                     M7, 23 VDD and 24 VSS straps          M7, 23 VDD and 24 VSS straps
 Highest layer used              M7                                    M7
 =============================== ===================================== =====================================
 
@@ -167,12 +168,17 @@ Each fast domain has its clock controller (one clock gate and one mux) at the ce
 insertion delay of each clock pin as its clock tree path, and the top balances its tree to it.
 
 ============ =================== ===================================== =====================================
-Clock        Limit               Insertion delay, SS                   Skew
+Clock        Limit               Insertion delay, SS and FF (run 08)   Skew, SS and FF (run 08)
 ============ =================== ===================================== =====================================
-clk_smp      350 ps, skew 80 ps  *to be filled from a routed run*      *to be filled from a routed run*
-clk_core     350 ps, skew 80 ps  *to be filled from a routed run*      *to be filled from a routed run*
-scan_clk     none                *to be filled from a routed run*      *to be filled from a routed run*
+clk_smp      350 ps, skew 80 ps  406.8 ps (missed), 249.4 ps           61.3 ps, 44.0 ps
+clk_core     350 ps, skew 80 ps  393.2 ps (missed), 254.6 ps           68.1 ps, 65.3 ps
+scan_clk     none                not measured                          not measured
 ============ =================== ===================================== =====================================
+
+The figures are the latest clock arrival at a register or macro pin below each controller, from the clock pin's
+edge with the assumed BUFx2 driver included, on the final SPEF without derates (``checks/clock_tree.py``). Both
+domains miss the limit at SS, so the delay that the timing models give is the one the top must balance to until a
+later run meets it.
 
 Resets
 ------
@@ -213,7 +219,7 @@ The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test 
   mode would open every clock gate of the logic, and ``scan_en`` low first would start another capture.
 
 The testbench's capture run, on the RTL, checks the two pulses in each domain and clean entry and exit. A shift
-through every chain on the final netlist is *to be filled from a routed run*.
+through every chain on run 08's final netlist passes (``checks/scan_shift.py``).
 
 Limits the top inherits
 -----------------------
@@ -224,15 +230,21 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       *to be filled from a routed run*
-SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), run 06
-                                                                      *to be filled from a routed run*
+Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 08)
+SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 12.1%
+                                                                      final (run 08)
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              *to be filled from a routed run*
-Setup and hold slack, three modes   0 or better at SS and FF          *to be filled from a routed run*
-Crossings and asynchronous inputs   at most 884 ps                    *to be filled from a routed run*
-Routing                             signals M2 to M7, supply pins M7  *to be filled from a routed run*
+Block power, ``func``               none                              122.7 mW at TT (run 08), an estimate,
+                                                                      with the macros' assumed power
+Setup and hold slack, three modes   0 or better at SS and FF          missed (run 08): setup -53.0 ps
+                                                                      at SS in func and capture; in
+                                                                      shift -1.415 ns on the reset-gated
+                                                                      outputs and -4.8 ps hold at FF
+Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 08);
+                                                                      in shift, see setup above
+Routing                             signals M2 to M7, supply pins M7  met, detailed routing clean, drc
+                                                                      and lvs pass (run 08)
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its

@@ -8,45 +8,51 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr, run 07](doc/layout_place.png)
+![Routed kuduro_bmr, run 08](doc/layout_final.png)
 
-The picture is the placed database of run 07: the eight `fakeram_256x64` of the record store along the north edge as
+The picture is the final database of run 08: the eight `fakeram_256x64` of the record store along the north edge as
 face-to-face pairs, the two `fakeregfile_64x64` of the recall FIFO under them at the centre, and the sample path
-filling the south.
+filling the south, with its routing on M2 to M7. `doc/layout_place.png` shows run 07's placement without wires.
 
 ## Targets and results
 
-The design is not signed off, and no whole `signoff run` exists yet. Run 06 is the first pass to reach detailed
-routing: the RTL of commit 28a369e through the flow up to commit e960f69, on 8 threads. Its detailed routing first
-stopped on off-track north pins (DRT-0206). The route stage now moves every pin onto its track first, and the second
-attempt was stopped in its second iteration (`runs/06_full_pass.rst`). Run 07, a clean checkout with earlier recall
-FIFO read clocks, reached -25.7 ps after global routing, and its detailed routing was not finished.
+The design is not signed off. Run 08 (`runs/08_routed_pass.rst`) is the first to reach GDS and a whole `signoff
+run`: a clean build of commit a0a3751 (RTL of commit 28a369e), 8 threads up to the tree and 12 in the route stage.
+Its verdict is SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail), from a run that began before the
+list of open items existed, with the misses below in `signoff/pending`: setup at SS, slew on data and clock pins, the
+scan ports' buffers, the reset-gated outputs in shift and one scan hold path, and among the own checks the insertion
+delay.
 
-Function figures come from `signoff run --only` on the commits named. Layout figures come from run 06 unless the
-row says otherwise.
+Figures come from run 08's `signoff run --record` (`runs/signoff.csv`) and `make -k checks` on its final database,
+unless the row names another source. Function figures are the same as on commit 986c7d0, whose RTL this is.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload`, 986c7d0 |
-| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency`, 986c7d0 |
-| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency`, 986c7d0 |
-| Bench | every run passes | 17 of 17 items pass | `signoff --only bench`, 986c7d0 |
-| Coverage | 90% of lines and branches | 98.7% of lines, 96.6% of branches | `signoff --only coverage`, 986c7d0 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants`, 986c7d0 |
+| Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
+| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
+| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency` |
+| Bench | every run passes | 17 of 17 items pass, and gatesim 24 of 24 on the final netlist | signoff |
+| Coverage | 90% of lines and branches | 98.7% of lines, 96.6% of branches | signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | Recall protocol | no error | 1.8 M and 0.4 M states, no error | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | run 06 |
-| Starting utilization | 56% | 56.0%; 59.9% after the tree | runs 06 and 07, `checks/utilization.py` |
-| Aspect ratio | 3:2, long side west to east | 255.150 x 170.100 um die, the frozen outline | run 06 |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized | run 06 |
-| Insertion delay | 350 ps per fast domain | 337 ps on both, estimated at the tree stage (wires on M5, no derates); not measured after routing | run 06, our STA on `4_cts.odb` |
-| Skew | 80 ps per fast domain | 53 ps (`clk_smp`), 62 ps (`clk_core`), estimated as above | run 06, our STA on `4_cts.odb` |
-| SLVT share | 28% of cells | 10.9% (15,623 cells) after the tree | run 07, `checks/slvt_share.py` on `4_cts.odb` |
-| Scan shift | every chain | 16 chains shift through on the tree-stage netlist | run 07, `checks/scan_shift.py` on `4_cts.odb` |
-| Routing | M2 to M7, no overflow, clean | global routing: no overflow after 18 extra iterations, 30.8% of resources; detailed routing not finished (run 06 stopped in its second iteration) | runs 06 and 07 |
-| Static IR drop | 3% per rail | not measured | |
-| Timing after routing, every mode, SS and FF | no negative slack | not measured; after global routing and its repair the flow's mode stood at -25.7 ps (406 endpoints, TNS -2.51 ns) | run 07 (run 06: -35.2 ps) |
-| Logic checks | pass | size, equiv, rtl, structure, crossings and gatesim (24 of 24) pass with run 07's tree-stage database standing in for the final one | run 07, `signoff --only` |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | flow's place gate |
+| Starting utilization | 56% | 56.0%; 60.3% final | `checks/utilization.py` |
+| Aspect ratio | 3:2, long side west to east | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py` |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized, 144,138 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Setup and hold, three modes, SS and FF | no negative slack | **missed**: setup -53.0 ps at SS in func and capture (182 endpoints, TNS -2.49 ns); in shift the reset-gated outputs -1.415 ns and hold at `scan_in[13]` -4.8 ps | signoff slack |
+| Slew | Liberty's 0.32 ns | **missed**: 154 pins over at SS (worst 0.4235 ns), 27 at TT, 28 at FF | signoff electrical |
+| Port buffers | every port | **missed**: 15 scan ports without a buffer | signoff electrical |
+| Insertion delay | 350 ps per fast domain | **missed**: 406.8 ps (`clk_smp`), 393.2 ps (`clk_core`) at SS; 249.4 and 254.6 ps at FF | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 61.3 and 68.1 ps at SS, 44.0 and 65.3 ps at FF | `checks/clock_tree.py` |
+| SLVT share | 28% of cells | 12.1% (17,458 cells) | `checks/slvt_share.py` |
+| Scan shift | every chain | 16 chains shift through on the final netlist | `checks/scan_shift.py` |
+| Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
+| Routing | M2 to M7, no overflow, clean | no overflow after 18 congestion iterations; detailed routing clean after 7 iterations | flow; signoff routing |
+| Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS, with the macros' assumed power | signoff ir |
+| Clock slew | 60 ps at TT | **missed**: 75.0 ps at 51 of 14,808 clock pins | signoff clocks |
+| Power, `func` | none | 122.7 mW at TT, an estimate (macro views without power data) | signoff power |
+| DRC, LVS | clean | drc and lvs pass (drc on 94 of 468 windows; the kit's macros are black boxes) | signoff |
+| Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
 
 ## State
 
@@ -64,34 +70,35 @@ Closed:
   `signoff`, with coverage and mutants above their bars and in CI. One mutant survives, the reset value of the
   preamble pattern register, which is never read before a start reloads it; a k-induction proof on a copy of the
   state sets shows this, and is not part of the repository.
-- Constraints for the three modes; the flow through placement with its gate, and `signoff run --early` passing on
-  the placed database; placement within 5% of both periods.
-- The flow's stages to GDS (`make final`) with `make signoff`, which runs the whole `signoff` and the project's own
-  checks.
+- Constraints for the three modes, the flow through placement with its gate, and `signoff run --early` passing on
+  the placed database.
+- The flow's stages to GDS (`make final`), and `make signoff`, which runs the whole `signoff` and the own checks.
+  Run 08 took them from an empty build folder to a GDS that passes drc and lvs, with detailed routing clean.
+- Hand-off views of run 08's final database (`make handoff`), and the integration notes' pin table from it.
 - Own checks (`checks/`, `make checks`): scan shift through every chain on the netlist, a four-state run in which no
   control output is unknown after reset, capture pulses per domain, SLVT share, utilization and outline, insertion
-  delay and skew at each corner. Each is seen to fail on a bad input in `tests/checks`, which CI runs.
+  delay and skew at each corner. Each is seen to fail on a bad input in `tests/checks`, which CI runs. The clock
+  tree check first ran on a database in run 08, where it stopped on a command OpenROAD lacks; it is mended.
 
-Open:
+Open (each in `signoff/pending`, the own check as `clock_tree`):
 
-- The full pass: no run has finished detailed routing, so there is no GDS, no whole `signoff run` and no own check
-  on a final database. Run 06's detailed routing was stopped in its second iteration (38,917 violations after the
-  first, 40 minutes an iteration at 8 threads and up to 42 GB), and the machine went to run 07. No check is known
-  to fail, so `signoff/pending` is absent.
-- Setup after global routing: run 06 stood at -35.2 ps in the flow's mode, worst on the sequencer's target adder,
-  fed by the recall FIFO's read port. The clock stage now takes that port's clocks one tree level earlier (commit
-  8be88e1). Run 07, a clean checkout of that commit, left -17.3 ps after its tree and -25.7 ps (406 endpoints)
-  after global routing, worst on the state sets' broadcast copies. Its detailed routing was not finished.
-- Global routing needed 30 congestion iterations in run 06 and 18 in run 07 to clear overflow in the corridor
-  between banks 1 and 2, which the recall FIFO pair closes at its south end (`runs/06_full_pass.rst`).
-- No timing ECO stage exists yet for the last violations on the routed database.
-- The pins are placed off their tracks by up to 24 nm and moved onto them only before detailed routing. The
-  floorplan should place them there.
-- Insertion delay is 337 ps in run 06's tree-stage estimate against 350 ps, a small margin for the routed wires.
+- Insertion delay at SS is 57 and 43 ps over the limit. On `clk_smp` the port's assumed BUFx2 driver takes 97 ps
+  into the wire to the tree's root at the controller. A clock buffer at each clock pin is the next change.
+- Setup at SS: -53.0 ps on 182 endpoints, and slew over 0.32 ns on 154 pins. The flow repairs both on global-route
+  parasitics only. A timing and slew repair stage on the routed database is drafted outside the flow and has been
+  tried only on a small design.
+- The scan ports have no buffers, since the scan stage adds them after the flow buffers its ports. This also leaves
+  `scan_in[13]` straight on a synchronizer's first stage, the one hold miss (-4.8 ps at FF in shift).
+- In shift, the reset-gated outputs (`smp_out_valid`, `smp_out_start`, `rpt_valid`, `gnt_ready`) meet signoff's
+  0.884 ns bound on an asynchronous input together with the tester's 2 ns output strobe, which no path can meet.
+  The shift budget of these ports or the gating must change.
+- Floorplan: global routing needs 18 congestion iterations for the centre corridor, which the recall FIFO pair
+  closes. A wider corridor with pins on tracks halved the overflow at placement (branch `floorplan-corridor`,
+  `runs/08_routed_pass.rst`), and is not yet routed.
 - The design is about 2.8 times the 50,000-cell estimate (139,050 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
-- Global placement ends in its routability loop without reaching its target, and its overflow stays near 0.19.
-- CI takes about an hour with the flow through placement, against an aim of 20 minutes.
+- Detailed routing needs 45 GB at 12 threads, so nothing else heavy fits beside it on a 48 GB machine.
+- CI takes about 50 minutes with the flow through placement, against an aim of 20 minutes.
 
 ## Layout of the repository
 
@@ -129,7 +136,7 @@ Other targets: `make model` runs the Murphi models (about four minutes, outside 
 bench cases from the reference model, `make fit-table` regenerates the fit table package, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route` and `make final` run the flow stages, and `make image`
 redraws `doc/layout_place.png` from the placed database. `make image-final` draws `doc/layout_final.png` with its
-wires from the final database, which no run has reached yet. Results go under `build/`. A stage reruns when the content
+wires from the final database. Results go under `build/`. A stage reruns when the content
 of its inputs changes.
 
 ## Tools
