@@ -150,7 +150,7 @@ What the next round must fix
 - Clock: a clock buffer at each clock pin, and the controller's cells and the tree's root placed together, to
   bring insertion delay under 350 ps at SS. Then the latency balancing's delay buffers on ``clk_core``.
 - Time: a timing and slew repair on the routed database, as a stage of the flow, for the -53 ps at SS and the 154
-  slew pins. A draft exists and has been tried only on a small design.
+  slew pins.
 - Scan: buffers on the scan ports in the scan stage, which also mends the hold miss at ``scan_in[13]``.
 - Clock slew: a slew target for the tree's leaves that holds 60 ps at TT.
 - Shift: the reset gating of the valid outputs against the shift output budget.

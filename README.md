@@ -85,8 +85,7 @@ Open (each in `signoff/pending`, the own check as `clock_tree`):
 - Insertion delay at SS is 57 and 43 ps over the limit. On `clk_smp` the port's assumed BUFx2 driver takes 97 ps
   into the wire to the tree's root at the controller. A clock buffer at each clock pin is the next change.
 - Setup at SS: -53.0 ps on 182 endpoints, and slew over 0.32 ns on 154 pins. The flow repairs both on global-route
-  parasitics only. A timing and slew repair stage on the routed database is drafted outside the flow and has been
-  tried only on a small design.
+  parasitics only, and has no repair stage on the routed database yet.
 - The scan ports have no buffers, since the scan stage adds them after the flow buffers its ports. This also leaves
   `scan_in[13]` straight on a synchronizer's first stage, the one hold miss (-4.8 ps at FF in shift).
 - In shift, the reset-gated outputs (`smp_out_valid`, `smp_out_start`, `rpt_valid`, `gnt_ready`) meet signoff's
