@@ -59,7 +59,15 @@ row of ``signoff/pending``::
                (the same in shift and capture)
 
 ``clk_core`` meets setup at SS by 14.2 ps, and hold in ``func`` at FF holds by 1.3 ps. The pending list was written
-after this run had started, so a second whole run judged the same database with it: the second run had not finished when this record was written.
+after this run had started, so a second whole run judged the same database with it. It took 47 minutes, matched
+every miss to its row, and its record check held the figures to those of the first::
+
+    OPEN  electrical   9 of 19 items passed
+    OPEN  slack        55 of 63 items passed
+    OPEN  clocks       18 of 21 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN kuduro_bmr (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults
 
 The causes, as far as the reports show them:
 

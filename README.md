@@ -18,13 +18,13 @@ filling the south, with its routing on M2 to M7. `doc/layout_place.png` shows ru
 
 The design is not signed off. Run 08 (`runs/08_routed_pass.rst`) is the first to reach GDS and a whole `signoff
 run`: a clean build of commit a0a3751 (RTL of commit 28a369e), 8 threads up to the tree and 12 in the route stage.
-Its verdict is SIGNOFF FAIL (25 checks pass; slack, clocks and electrical fail), from a run that began before the
-list of open items existed, with the misses below in `signoff/pending`: setup at SS, slew on data and clock pins, the
-scan ports' buffers, the reset-gated outputs in shift and one scan hold path, and among the own checks the insertion
-delay.
+Its verdict is SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical are open. The misses stand in
+`signoff/pending`: setup at SS, slew on data and clock pins, the scan ports' buffers, the reset-gated outputs in
+shift and one scan hold path, and among the own checks the insertion delay.
 
-Figures come from run 08's `signoff run --record` (`runs/signoff.csv`) and `make -k checks` on its final database,
-unless the row names another source. Function figures are the same as on commit 986c7d0, whose RTL this is.
+Figures come from run 08's two whole `signoff run`s (the first with `--record`, which wrote `runs/signoff.csv`, the
+second with the open items listed) and from `make -k checks` on its final database, unless the row names another
+source. Function figures are the same as on commit 986c7d0, whose RTL this is.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
