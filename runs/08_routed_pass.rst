@@ -152,11 +152,37 @@ Pins off their track                721               0
 The overflow left lies where the pair reaches into the lane region. The change is kept on the branch
 ``floorplan-corridor`` and has not been taken through the tree or detailed routing.
 
+Clock trial for the next round
+------------------------------
+
+A second trial reran the tree stage on run 08's placement with a BUFx12f placed by each functional clock pin,
+added after the tree, and each controller's mux held beside its clock gate. Both tree databases were measured with
+``checks/clock_tree.py`` on wires from a global routing, which read well above the final SPEF's figures, so only the
+difference counts:
+
+========= ========= ==================== ====================
+Corner    Domain    Run 08, latest/skew  Trial, latest/skew
+========= ========= ==================== ====================
+slow      clk_smp   472.6 / 69.3 ps      417.7 / 66.6 ps
+slow      clk_core  595.6 / 167.3 ps     540.9 / 172.5 ps
+fast      clk_smp   298.7 / 56.5 ps      291.4 / 54.2 ps
+fast      clk_core  406.1 / 150.7 ps     417.3 / 175.5 ps
+========= ========= ==================== ====================
+
+The tree stage's setup result was unchanged (-17.3 ps, 32 endpoints), with 49 more hold buffers. The port buffer
+saves the BUFx2's 97 ps, but the 137 um wire from the pin to the tree's root then costs 74 ps at the root's input,
+so the net gain is 55 ps at SS and about none at FF. Holding the mux at its gate only moved the long wire behind
+the mux. On ``clk_core`` the latency balancing puts three delay buffers ahead of the register tree, and one leaf
+buffer drives 58 fF over 50 sinks with a 318 ps slew at its registers. The change was not kept: the long wire needs
+a repeater or a controller nearer its pin, and ``clk_core`` needs its leaf clustering and the balancing between
+its gated and free branches looked at.
+
 What the next round must fix
 ----------------------------
 
-- Clock: a clock buffer at each clock pin, and the controller's cells and the tree's root placed together, to
-  bring insertion delay under 350 ps at SS. Then the latency balancing's delay buffers on ``clk_core``.
+- Clock: insertion delay at SS, by a buffered wire from each clock pin to its controller (the trial above gained
+  55 ps with a pin buffer alone), and on ``clk_core`` by the leaf clustering and the latency balancing's delay
+  buffers.
 - Time: a timing and slew repair on the routed database, as a stage of the flow, for the -53 ps at SS and the 154
   slew pins.
 - Scan: buffers on the scan ports in the scan stage, which also mends the hold miss at ``scan_in[13]``.

@@ -83,7 +83,8 @@ Closed:
 Open (each in `signoff/pending`, the own check as `clock_tree`):
 
 - Insertion delay at SS is 57 and 43 ps over the limit. On `clk_smp` the port's assumed BUFx2 driver takes 97 ps
-  into the wire to the tree's root at the controller. A clock buffer at each clock pin is the next change.
+  into the wire to the tree's root at the controller. A trial with a buffer at each clock pin gained 55 ps at SS on
+  the tree database, not enough alone (`runs/08_routed_pass.rst`).
 - Setup at SS: -53.0 ps on 182 endpoints, and slew over 0.32 ns on 154 pins. The flow repairs both on global-route
   parasitics only, and has no repair stage on the routed database yet.
 - The scan ports have no buffers, since the scan stage adds them after the flow buffers its ports. This also leaves
