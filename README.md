@@ -38,7 +38,7 @@ source. Function figures are the same as on commit 986c7d0, whose RTL this is.
 | Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | flow's place gate |
 | Starting utilization | 56% | 56.0%; 60.3% final | `checks/utilization.py` |
 | Aspect ratio | 3:2, long side west to east | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py` |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,050 synthesized, 144,138 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 138,623 synthesized (`synth_cells`), 144,138 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
 | Setup and hold, three modes, SS and FF | no negative slack | **missed**: setup -53.0 ps at SS in func and capture (182 endpoints, TNS -2.49 ns); in shift the reset-gated outputs -1.415 ns and hold at `scan_in[13]` -4.8 ps | signoff slack |
 | Slew | Liberty's 0.32 ns | **missed**: 154 pins over at SS (worst 0.4235 ns), 27 at TT, 28 at FF | signoff electrical |
 | Port buffers | every port | **missed**: 15 scan ports without a buffer | signoff electrical |
@@ -95,7 +95,7 @@ Open (each in `signoff/pending`, the own check as `clock_tree`):
 - Floorplan: global routing needs 18 congestion iterations for the centre corridor, which the recall FIFO pair
   closes. A wider corridor with pins on tracks halved the overflow at placement (branch `floorplan-corridor`,
   `runs/08_routed_pass.rst`), and is not yet routed.
-- The design is about 2.8 times the 50,000-cell estimate (139,050 synthesized cells). The locked planned size of
+- The design is about 2.8 times the 50,000-cell estimate (138,623 synthesized cells in run 08). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
 - Detailed routing needs 45 GB at 12 threads, so nothing else heavy fits beside it on a 48 GB machine.
 - CI takes about 50 minutes with the flow through placement, against an aim of 20 minutes.
