@@ -95,8 +95,8 @@ Open (each in `signoff/pending`, the own check as `clock_tree`):
 - Floorplan: global routing needs 18 congestion iterations for the centre corridor, which the recall FIFO pair
   closes. A wider corridor with pins on tracks halved the overflow at placement (branch `floorplan-corridor`,
   `runs/08_routed_pass.rst`), and is not yet routed.
-- The design is about 2.8 times the 50,000-cell estimate (138,623 synthesized cells in run 08). The locked planned size of
-  100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
+- The design is about 2.8 times the 50,000-cell estimate (138,623 synthesized cells in run 08). The locked planned
+  size of 100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
 - Detailed routing needs 45 GB at 12 threads, so nothing else heavy fits beside it on a 48 GB machine.
 - CI takes about 50 minutes with the flow through placement, against an aim of 20 minutes.
 
