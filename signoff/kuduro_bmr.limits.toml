@@ -64,3 +64,17 @@ load_ff = 5
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 44
+
+# Outline frozen at RTL freeze: 255.150 x 170.100 um, 3:2 along the sample path at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43401
+
+[[goal]]
+figure = "bench_loop_latency_cycles"
+max = 12
+
+# 6 clk_core cycles (1.286 ns) plus 6 clk_smp cycles (0.884 ns), port to port
+[[goal]]
+figure = "bench_grant_ready_ns"
+max = 13.02
