@@ -6,9 +6,9 @@ PHYS_OUTLINE ?= doc/integration.rst
 PHYS_WORK ?= build/physchecks
 PHYS_THREADS ?= 3
 
-.PHONY: phys-checks check-slvt-share check-utilization check-clock-tree check-outline
+.PHONY: phys-checks check-slvt-share check-utilization check-clock-tree check-outline check-capture-exceptions
 
-phys-checks: check-slvt-share check-utilization check-clock-tree check-outline
+phys-checks: check-slvt-share check-utilization check-clock-tree check-outline check-capture-exceptions
 
 check-slvt-share: final
 	$(PYTHON) checks/slvt_share.py --odb $(PHYS_ODB) --work $(PHYS_WORK) --result build/checks/slvt_share.txt
@@ -24,3 +24,7 @@ check-clock-tree: final
 
 check-outline: final
 	$(PYTHON) checks/outline.py $(PHYS_OUTLINE) --odb $(PHYS_ODB) --work $(PHYS_WORK) --result build/checks/outline.txt
+
+check-capture-exceptions: final
+	$(PYTHON) checks/capture_exceptions.py --odb $(PHYS_ODB) --work $(PHYS_WORK) \
+	  --result build/checks/capture_exceptions.txt

@@ -96,10 +96,8 @@ if {$mode ne "shift"} {
 }
 
 # RESETS
-set_input_delay -clock clk_smp 0 [get_ports rst_smp_n]
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-
-# The raw resets are asynchronous and reach only reset synchronizers. The bound keeps their wires within one sample period.
+# The raw resets are asynchronous and get no input delay, so the timer gives them no launching clock. They reach the
+# reset synchronizers and the gates on four outputs, and the bound keeps their wires within one sample period.
 set_max_delay 884 -ignore_clock_latency -from [get_ports {rst_smp_n rst_core_n}]
 # Reset assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {rst_smp_n rst_core_n}]
@@ -109,6 +107,13 @@ set_false_path -hold -from [get_ports {rst_smp_n rst_core_n}]
 # what its output budget leaves of one sample period.
 set_max_delay 884 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {gnt_ready rpt_valid}]
 set_max_delay 884 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_ports {smp_out_valid smp_out_start}]
+
+# The tester holds both resets released through shift. Their gates then pass the port registers alone, which stay timed
+# against scan_clk, and the synchronizers' reset pins are constant. The bound above, which no path can meet against
+# the 2 ns strobe, applies in func and capture only.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {rst_smp_n rst_core_n}]
+}
 
 # CLOCK DOMAIN CROSSINGS
 # Gray pointers, reset requests and FIFO words cross between the asynchronous sample and core clocks through
@@ -133,10 +138,14 @@ if {$scanning} {
   # The tester holds the chain inputs outside shift
   set_case_analysis 0 $scan_inputs
 
-  set_output_delay -clock clk_smp 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-  set_output_delay -clock clk_core 0 [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-  # The chains' last bits are read by the tester only in shift
-  set_false_path -to $scan_outputs
+  # Each chain ends on a register of one domain, which drives its scan_out pin in every mode. Outside shift that path
+  # stays timed against the domain's clock, with the 400 ps budget of the sample outputs on every chain.
+  set sample_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+  set core_chain_outputs [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+  set_output_delay {*}$sample_clock -max 400 $sample_chain_outputs
+  set_output_delay {*}$sample_clock -min 0 $sample_chain_outputs
+  set_output_delay {*}$core_clock -max 400 $core_chain_outputs
+  set_output_delay {*}$core_clock -min 0 $core_chain_outputs
 }
 
 # STATIC TEST INPUTS

@@ -48,6 +48,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The chains' last registers drive scan_out in every mode. Outside shift they are timed against their own domain
+# clock with the budget of the sample outputs.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.4]
+
 # MACROS
 # The kit's views serve layout and timing. The models are our own, since the kit's regfile model has other ports
 # and its RAM model ORs every write into the old word.
