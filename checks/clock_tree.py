@@ -16,6 +16,9 @@ DOMAINS = ("clk_smp", "clk_core")
 INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
 
+# The specification's budget at SS for each segment of the path from the port to a sink
+BUDGETS = {"port": 65.0, "controller": 45.0, "trunk": 30.0, "tree": 190.0}
+
 USAGE = """%(prog)s (--odb DATABASE [--spef SPEF] | --reports REPORT...) [--result FILE]
 
 Insertion delay and skew of clk_smp and clk_core in the func mode, at every corner of flow/config.mk, one OpenROAD
@@ -79,7 +82,8 @@ def measure(odb, spef, work, threads):
 
 
 def read_report(path):
-    facts = {"domains": {}, "ports": {}, "sinks": [], "ahead": [], "macros": [], "parasitics": None, "end": False}
+    facts = {"domains": {}, "ports": {}, "sinks": [], "ahead": [], "macros": [], "traces": {}, "parasitics": None,
+             "end": False}
     for line in open(path):
         fields = line.split()
         if not fields:
@@ -97,6 +101,14 @@ def read_report(path):
             facts["sinks"].append(dict(zip(("clock", "kind", "pin", "master", "arrival"), fields[1:])))
         elif fields[0] == "ahead" and len(fields) == 6 and re.fullmatch(ARRIVAL, fields[4]) and fields[5].isdigit():
             facts["ahead"].append(dict(zip(("clock", "pin", "master", "arrival", "partners"), fields[1:])))
+        elif fields[0] == "trace" and len(fields) == 5 and fields[2] in ("latest", "earliest") and fields[4].isdigit():
+            facts["traces"][(fields[1], fields[2])] = {"sink": fields[3], "count": int(fields[4]), "hops": []}
+        elif (fields[0] == "hop" and len(fields) == 11 and (fields[1], fields[2]) in facts["traces"]
+              and fields[3].isdigit() and fields[5] in ("port", "input", "output")
+              and re.fullmatch(r"-|\d+", fields[7]) and re.fullmatch(ARRIVAL, fields[8])
+              and re.fullmatch(r"\d+(\.\d+)?", fields[9]) and re.fullmatch(ARRIVAL, fields[10])):
+            facts["traces"][(fields[1], fields[2])]["hops"].append(
+                dict(zip(("index", "pin", "role", "master", "fanout", "load", "slew", "arrival"), fields[3:])))
         elif fields[0] == "macro" and len(fields) == 2:
             facts["macros"].append(fields[1])
         elif fields[0] == "end" and len(fields) == 1:
@@ -106,6 +118,78 @@ def read_report(path):
     if "corner" not in facts or facts["parasitics"] is None or not facts["end"]:
         raise CheckError(f"{path} lacks its corner, parasitics or end line")
     return facts
+
+
+def segments(trace, clock, mux):
+    """Stages of a traced clock path, each a row of segment, from, to, master, fanout, load, slew and delay."""
+    hops = trace["hops"]
+    where = f"the path to {trace['sink']}"
+    if not hops or len(hops) != trace["count"] or [int(hop["index"]) for hop in hops] != list(range(len(hops))):
+        raise CheckError(f"{where} was not traced ({len(hops)} of {trace['count']} pins)")
+    if hops[0]["role"] != "port" or hops[0]["pin"] != clock or hops[-1]["pin"] != trace["sink"]:
+        raise CheckError(f"{where} does not run from the port {clock} to the sink")
+    missing = [hop["pin"] for hop in hops if hop["arrival"] == "-"]
+    if missing:
+        raise CheckError(f"{where} has no arrival at {missing[0]}")
+    pins = [hop["pin"] for hop in hops]
+    controller = mux.rsplit(".u_clock_mux", 1)[0]
+    gate, output = f"{controller}.u_icg.u_icg/CLK", f"{mux}/Y"
+    if gate not in pins or output not in pins or pins.index(gate) > pins.index(output):
+        raise CheckError(f"{where} does not pass {gate} and then {output}")
+
+    def row(segment, start, end, driver):
+        delay = float(hops[end]["arrival"]) - float(hops[start]["arrival"])
+        return [segment, pins[start], pins[end], driver["master"], driver["fanout"], driver["load"], hops[end]["slew"],
+                delay]
+
+    rows = []
+    level = 0
+    start = 0
+    while start < len(hops) - 1:
+        hop = hops[start]
+        if hop["role"] == "port":
+            driver, end = hop, start + 1
+        elif hop["role"] == "input" and start + 2 < len(hops) and hops[start + 1]["role"] == "output":
+            driver, end = hops[start + 1], start + 2
+        else:
+            raise CheckError(f"{where} breaks at {hop['pin']}")
+        if hops[end]["role"] == "output":
+            raise CheckError(f"{where} breaks at {hops[end]['pin']}")
+
+        # The mux's output wire starts the trunk, which runs through single loads to the first branching cell
+        if end <= pins.index(gate):
+            rows.append(row("port", start, end, driver))
+        elif driver["pin"] == output:
+            rows.append(row("controller", start, start + 1, dict(driver, fanout="-", load="-")))
+            rows.append(row("trunk", start + 1, end, dict(driver, master="wire")))
+        elif end <= pins.index(output):
+            rows.append(row("controller", start, end, driver))
+        elif level == 0 and driver["fanout"] == "1":
+            rows.append(row("trunk", start, end, driver))
+        else:
+            level += 1
+            rows.append(row(f"level {level}", start, end, driver))
+        start = end
+    return rows
+
+
+def segment_totals(rows):
+    totals = {}
+    for row in rows:
+        name = "tree" if row[0].startswith("level") else row[0]
+        totals[name] = totals.get(name, 0.0) + row[7]
+    return [(name, totals.get(name, 0.0)) for name in BUDGETS]
+
+
+def table(header, rows, left):
+    """Columns padded to their widest cell, text to the left and the last figures to the right."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    lines = []
+    for cells in [header] + rows:
+        text = "  ".join(str(cell).ljust(width) if index < left else str(cell).rjust(width)
+                         for index, (cell, width) in enumerate(zip(cells, widths)))
+        lines.append("  " + text.rstrip())
+    return lines
 
 
 def judge(reports):
@@ -120,6 +204,7 @@ def judge(reports):
     body.append(f"{'corner':8}{'domain':10}{'registers':>10}{'macros':>8}{'earliest':>10}{'latest':>10}{'skew':>10}"
                 "  (ps)")
     details = []
+    segment_rows = []
     for facts in reports:
         corner = facts["corner"]
         if facts["parasitics"] == "global_routing":
@@ -161,11 +246,40 @@ def judge(reports):
 
             earliest, latest = min(arrivals), max(arrivals)
             skew = latest[0] - earliest[0]
+
+            # Segments to the latest and earliest sinks. Only the totals are judged, and a segment over its budget is
+            # listed as a finding.
+            named = {"latest": latest[1], "earliest": earliest[1]}
+            for which, (arrival, _) in (("latest", latest), ("earliest", earliest)):
+                trace = facts["traces"].get((clock, which))
+                try:
+                    if trace is None:
+                        raise CheckError(f"the path to the {which} sink was not traced")
+                    rows = segments(trace, clock, mux)
+                    traced = float(trace["hops"][-1]["arrival"]) - start
+                    if abs(traced - arrival) > 0.05:
+                        raise CheckError(f"the traced path ends at {traced:.1f} ps, the {which} sink at "
+                                         f"{arrival:.1f} ps")
+                except CheckError as error:
+                    failures.append(f"{corner} {clock}: {error}")
+                    continue
+                named[which] = trace["sink"]
+                segment_rows.append(f"{corner} {clock}, {which} sink {trace['sink']} at {arrival:.1f} ps")
+                segment_rows += table(["segment", "from", "to", "master", "fanout", "load fF", "slew ps", "delay ps"],
+                                      [row[:7] + [f"{row[7]:.1f}"] for row in rows], 4)
+                totals = segment_totals(rows)
+                segment_rows += table(["segment", "delay ps", "budget ps"],
+                                      [[name, f"{delay:.1f}", f"{BUDGETS[name]:.0f}" if corner == "slow" else "-"]
+                                       for name, delay in totals], 1)
+                for name, delay in totals:
+                    if corner == "slow" and which == "latest" and delay > BUDGETS[name]:
+                        details.append(f"{corner} {clock}: {name} {delay:.1f} ps over its budget of "
+                                       f"{BUDGETS[name]:.0f} ps")
             worst_insertion = max(worst_insertion, latest[0])
             worst_skew = max(worst_skew, skew)
             body.append(f"{corner:8}{clock:10}{registers:10}{len(macros):8}{earliest[0]:10.1f}{latest[0]:10.1f}"
                         f"{skew:10.1f}")
-            details.append(f"{corner} {clock}: latest {latest[1]}, earliest {earliest[1]}")
+            details.append(f"{corner} {clock}: latest {named['latest']}, earliest {named['earliest']}")
             if latest[0] > INSERTION_LIMIT:
                 failures.append(f"{corner} {clock}: insertion delay {latest[0]:.1f} ps above {INSERTION_LIMIT:.0f} ps")
             if skew > SKEW_LIMIT:
@@ -185,7 +299,7 @@ def judge(reports):
         unclocked = sorted(set(facts["macros"]) - clocked_macros)
         if unclocked:
             failures.append(f"{corner}: macros {' '.join(unclocked[:3])} have no clock pin on a fast domain's tree")
-    return body + details, f"{worst_insertion:.0f}ps/{worst_skew:.0f}ps", failures
+    return body + details + segment_rows, f"{worst_insertion:.0f}ps/{worst_skew:.0f}ps", failures
 
 
 def main():

@@ -11,7 +11,7 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
   read_spef $::env(CLOCK_TREE_SPEF)
   puts $out "parasitics spef $::env(CLOCK_TREE_SPEF)"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(KBMR_ROOT)/flow/set_rc.tcl
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -allow_congestion
   estimate_parasitics -global_routing
@@ -57,21 +57,63 @@ proc tree_sinks {root} {
   return $sinks
 }
 
-# Latest arrival of the clock's rising edge at a pin, in ps from the clock's edge
+# Latest arrival of the clock's rising edge at a pin, in ps from the clock's edge. Both transitions at the pin are
+# read, so that an inverting stage on the way keeps its arrival.
 proc latest_rise {pin clock} {
+  set path [latest_path $pin $clock]
+  if {$path eq ""} {
+    return "-"
+  }
+  return [format %.1f [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]]
+}
+
+proc latest_path {pin clock} {
   set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $clock} {
-      set arrival [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
+  foreach transition {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> source] && $source eq $clock} {
+        if {$latest eq "" || [$path arrival] > [$latest arrival]} {
+          set latest $path
+        }
       }
     }
+    $paths finish
   }
-  $paths finish
-  return [expr {$latest eq "" ? "-" : [format %.1f $latest]}]
+  return $latest
+}
+
+# Pins of the clock's latest path from the port to a sink, each with its arrival, and for the port and each cell
+# output the fanout and load of the net that it drives
+proc trace_path {out clock which sink} {
+  set pins {}
+  set path [latest_path $sink $clock]
+  if {$path ne ""} {
+    set pins [lreverse [$path pins]]
+  }
+  puts $out "trace $clock $which [get_full_name $sink] [llength $pins]"
+  set index 0
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      set role port
+      set master port
+    } else {
+      set role [expr {[get_property $pin direction] eq "output" ? "output" : "input"}]
+      set master [get_property [$pin instance] ref_name]
+    }
+    set fanout -
+    set load -
+    if {$role ne "input" && $index + 1 < [llength $pins]} {
+      set net [get_nets -of_objects [lindex $pins [expr {$index + 1}]]]
+      set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      set load [format %.2f [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]]
+    }
+    set slew [format %.1f [get_property $pin slew_max]]
+    puts $out "hop $clock $which $index [get_full_name $pin] $role $master $fanout $load $slew\
+      [latest_rise $pin $clock]"
+    incr index
+  }
 }
 
 # Number of the given instances that a register exchanges data with, through logic alone
@@ -101,10 +143,29 @@ foreach clock {clk_smp clk_core} {
   puts $out "domain $clock [get_full_name $mux]"
   puts $out "port $clock [latest_rise [sta::find_pin $clock] $clock]"
   set below {}
+  set latest ""
+  set earliest ""
   foreach {kind pin} [tree_sinks [get_pins -of_objects $mux -filter "direction == output"]] {
     set name [get_full_name $pin]
+    set arrival [latest_rise $pin $clock]
     dict set below [get_full_name [$pin instance]] 1
-    puts $out "sink $clock $kind $name [get_property [$pin instance] ref_name] [latest_rise $pin $clock]"
+    puts $out "sink $clock $kind $name [get_property [$pin instance] ref_name] $arrival"
+    if {$kind in {register macro} && $arrival ne "-"} {
+      if {$latest eq "" || $arrival > [lindex $latest 1]} {
+        set latest [list $pin $arrival]
+      }
+      if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+        set earliest [list $pin $arrival]
+      }
+    }
+  }
+
+  # SEGMENTS TO THE LATEST AND EARLIEST SINKS
+  foreach which {latest earliest} {
+    set sink [set $which]
+    if {$sink ne ""} {
+      trace_path $out $clock $which [lindex $sink 0]
+    }
   }
 
   # Registers on the clock ahead of the controller's gate are no sinks of the tree, which holds only while they

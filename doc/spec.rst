@@ -285,14 +285,39 @@ placement, one domain per chain, so no chain needs a lockup latch.
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-============================================ =========
-Part                                         Budget
-============================================ =========
-controller ICG and mux at SS                 75 ps
-tree below the controller                    260 ps
-spare                                        15 ps
-Limit per fast domain, controller included   350 ps
-============================================ =========
+Insertion delay counts from the clock's edge at the port to the clock pin of each register and SRAM, with the
+delay of the port's driving cell (BUFx2 in the constraints) included. The limit of 350 ps per fast domain at SS is
+split along that path into four segments, each with its own budget:
+
+===================== ================================= ================================= ======
+Segment               From                              To                                Budget
+===================== ================================= ================================= ======
+port to controller    clock port                        clock pin of the controller's ICG 65 ps
+controller            clock pin of the ICG              output of the controller's mux    45 ps
+trunk                 output of the mux                 input of the first branching cell 30 ps
+tree                  input of the first branching cell register and SRAM clock pins      190 ps
+spare                                                                                     20 ps
+limit per fast domain                                                                     350 ps
+===================== ================================= ================================= ======
+
+The budgets apply at SS without derates, on the path to the latest sink. The trunk runs through cells with a single
+load (repeaters and delay buffers) and ends where the clock first branches. The tree counts every level below that
+point, functional clock gates included. Only the total is a limit, so a segment over its budget is a finding for the
+tree script rather than a failure.
+
+We derived the budgets from the SLVT cells and loads measured on run 08 at SS:
+
+- Port to controller: with a pin buffer placed at the pin, the driving cell sees a few fF and takes about 25 ps,
+  against 97 ps into the 25 fF wire to the centre. The pin buffer and one repeater (BUFx12f) carry the clock about
+  130 um to the controller at 15 to 26 ps a stage, which gives 65 ps.
+- Controller: with the ICG beside the mux, the ICG took 19 ps and the mux 25 ps on ``clk_smp``, so we allow 45 ps.
+  On ``clk_core`` the 8.9 fF between them and a mux driving two branches gave 69 ps.
+- Trunk: the controller sits at the centre of its domain, so the mux drives the root directly or through one
+  repeater, and latency balancing adds no delay buffers here.
+- Tree: ``clk_smp`` has 11,401 registers, which four levels serve with a fanout of about 7 at the three upper levels
+  and 35 at the leaves. A BUFx8 level driving 28 fF to 6 or 8 loads took 43 to 48 ps and a BUFx12f leaf driving 45 fF
+  to 50 registers took 50 ps, wire included. Three levels of 45 ps and a leaf of 50 ps give 185 ps, rounded to
+  190 ps.
 
 Skew is at most 80 ps per fast domain. The controller sits at the centre of its domain, the trunk runs on M6 and M7,
 and clock wires are estimated on M5. The controller and clock buffers may be SLVT while flops stay LVT. Functional
