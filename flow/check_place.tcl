@@ -116,7 +116,7 @@ if {$mode eq "flow"} {
 
 # Slack at placement, with wires estimated from the placement
 if {$mode eq "flow"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(KBMR_ROOT)/flow/set_rc.tcl
   estimate_parasitics -placement
   report_worst_slack -max
   report_tns -max

@@ -67,7 +67,7 @@ if {$view eq "parasitics"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $output
   } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(KBMR_ROOT)/flow/set_rc.tcl
     estimate_parasitics -placement -spef_file $output
   }
   puts "handoff: parasitics of $routed routed nets written for $corners"
