@@ -128,7 +128,8 @@ proc scan_stitch {} {
         lappend order [lindex $member 0]
       }
 
-      # The chain's last flop drives scan_out, which a synchronizer's first stage must not
+      # A synchronizer's first stage must neither drive scan_out nor take scan_in straight from its port, where
+      # run 08 missed hold in shift
       set last [expr {[llength $order] - 1}]
       while {$last > 0 && [dict exists $first_stages [[lindex $order $last] getName]]} {
         incr last -1
@@ -137,6 +138,14 @@ proc scan_stitch {} {
         error "scan: chain [expr {$first + $slice}] has only synchronizer first stages"
       }
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+      set head 0
+      while {$head < [llength $order] - 2 && [dict exists $first_stages [[lindex $order $head] getName]]} {
+        incr head
+      }
+      if {[dict exists $first_stages [[lindex $order $head] getName]]} {
+        error "scan: chain [expr {$first + $slice}] has no flop to begin on"
+      }
+      set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
 
       set chain [expr {$first + $slice}]
       scan_connect_chain $block $chain $order
@@ -147,12 +156,17 @@ proc scan_stitch {} {
 }
 
 proc scan_connect_chain {block chain order} {
-  # scan_in enters through its port buffer where the flow gave it one
+  # scan_in enters through its port buffer where the flow gave it one, and through a new one otherwise
   set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set buffered 0
   foreach iterm [$input getITerms] {
     if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
       set input [[[$iterm getInst] findITerm Y] getNet]
+      set buffered 1
     }
+  }
+  if {!$buffered} {
+    set input [scan_port_buffer $block "scan_in\[$chain\]" input]
   }
   [[lindex $order 0] findITerm SI] connect $input
   for {set index 1} {$index < [llength $order]} {incr index} {
@@ -177,6 +191,7 @@ proc scan_connect_chain {block chain order} {
   } else {
     $port disconnect
     $port connect $last
+    scan_port_buffer $block "scan_out\[$chain\]" output
   }
 
   set tie [scan_driver $net]
@@ -195,4 +210,36 @@ proc scan_driver {net} {
     }
   }
   return ""
+}
+
+# The flow buffers its ports before the chains exist, so a scan port that had no load then gets its buffer here,
+# beside its pin. Returns the net on the logic side.
+proc scan_port_buffer {block port_name direction} {
+  set bterm [$block findBTerm $port_name]
+  set outer [$bterm getNet]
+  set suffix [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_port_buffer_$suffix"]
+  set inner [odb::dbNet_create $block "scan_port_net_$suffix"]
+  if {$direction eq "input"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
