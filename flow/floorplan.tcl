@@ -32,9 +32,9 @@ proc macros_of {block master} {
 
 # BANK ROW
 # Each bank is a face-to-face pair along the north edge: the left macro is mirrored, so the pins of both face the
-# channel between them, which holds that bank's control. The pairs stand evenly spaced, two at each side of a centre
-# corridor that takes the grant and report wires from the north pins down to the logic strip. A narrow core packs
-# them back to back and leaves the corridor alone.
+# channel between them, which holds that bank's control. The pairs stand two at each side of a centre corridor that
+# takes the grant and report wires from the north pins down to the logic strip, and the rest of the row is shared
+# evenly between the other gaps. A narrow core packs them back to back and leaves the corridor alone.
 set rams [macros_of $block fakeram_256x64]
 if {[llength $rams] != 8} {
   error "floorplan: expected 8 fakeram_256x64, found [llength $rams]"
@@ -49,7 +49,19 @@ set free [expr {$core_right - $core_left - 4 * $pair_width - 0.216}]
 if {$free < $::env(KBMR_CORRIDOR)} {
   error "floorplan: corridor of $free um is narrower than $::env(KBMR_CORRIDOR) um"
 }
-set corridor [expr {max($::env(KBMR_CORRIDOR), $free / 4)}]
+
+set regfiles [macros_of $block fakeregfile_64x64]
+if {[llength $regfiles] != 2} {
+  error "floorplan: expected 2 fakeregfile_64x64, found [llength $regfiles]"
+}
+set regfile_master [[$block findInst [lindex $regfiles 0]] getMaster]
+set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
+set fifo_channel $::env(KBMR_FIFO_CHANNEL)
+
+# The corridor clears the FIFO pair at its foot by one bank channel on each side, so that its wires reach the logic
+# strip beside the pair on every layer instead of crossing the inner bank macros on M6
+set corridor [expr {min($free, max($::env(KBMR_CORRIDOR), 2 * $regfile_width + $fifo_channel + 2 * $bank_channel))}]
 set gap [expr {($free - $corridor) / 3}]
 
 set bank_channels {}
@@ -64,15 +76,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # RECALL FIFO PAIR
-# The two register files face each other at the centre of the logic strip, under the corridor and above the sequencer
-set regfiles [macros_of $block fakeregfile_64x64]
-if {[llength $regfiles] != 2} {
-  error "floorplan: expected 2 fakeregfile_64x64, found [llength $regfiles]"
-}
-set regfile_master [[$block findInst [lindex $regfiles 0]] getMaster]
-set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
-set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-set fifo_channel $::env(KBMR_FIFO_CHANNEL)
+# The two register files face each other at the centre of the logic strip, at the corridor's foot and above the
+# sequencer
 set centre [expr {($core_left + $core_right) / 2}]
 set fifo_left [expr {$centre - $regfile_width - $fifo_channel / 2.0}]
 set fifo_top [expr {$ram_bottom - $::env(KBMR_STRIP_GAP)}]
@@ -97,11 +102,30 @@ set north_height $::env(KBMR_NORTH_HEIGHT)
 set south_top [expr {$core_top - $north_height}]
 set lane_pitch [expr {($south_top - $core_bottom) / 45.0}]
 
+# Every pin centre goes to the nearest track of its layer, since detailed routing cannot reach an M5 pin whose centre
+# lies off its track
+proc place_edge_pin {name layer x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  if {[$tech_layer getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+    set x [expr {($origin + round(($x * $dbu - $origin) / $step) * $step) / double($dbu)}]
+    set size {0.024 0.240}
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+    set y [expr {($origin + round(($y * $dbu - $origin) / $step) * $step) / double($dbu)}]
+    set size {0.240 0.024}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+
 proc pin_column {names x bottom pitch} {
   set spacing [expr {$pitch / [llength $names]}]
   set y [expr {$bottom + $spacing / 2}]
   foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.240 0.024}
+    place_edge_pin $name M4 $x $y
     set y [expr {$y + $spacing}]
   }
 }
@@ -109,7 +133,7 @@ proc pin_column {names x bottom pitch} {
 proc pin_row {names y left spacing} {
   set x $left
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.240}
+    place_edge_pin $name M5 $x $y
     set x [expr {$x + $spacing}]
   }
 }
@@ -133,8 +157,7 @@ pin_column [concat smp_in_valid smp_in_frame [bus_bits smp_in_frame_lane 0 5] [b
 
 # The sample clock enters between lanes 21 and 22, level with the centre of its registers, which shortens the wire
 # ahead of the clock controller by about 40 um
-place_pin -pin_name clk_smp -layer M4 -location [list $pin_inset [expr {$core_bottom + 22 * $lane_pitch}]] \
-  -pin_size {0.240 0.024}
+place_edge_pin clk_smp M4 $pin_inset [expr {$core_bottom + 22 * $lane_pitch}]
 pin_column [concat smp_out_valid smp_out_start [bus_bits smp_out_start_lane 0 5] [bus_bits smp_out_onu_id 0 9]] \
   [expr {$die_right - $pin_inset}] $control_bottom $lane_pitch
 
@@ -154,6 +177,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
   pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_inset $x $south_spacing
 }
 pin_row {scan_clk scan_mode scan_en scan_capture_sel} $pin_inset [expr {$centre - 1.5 * $south_spacing}] $south_spacing
+
+# Two pins of one edge on the same track stop the floorplan
+set pin_tracks [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set key [list [$layer getName] [$box yMin] [expr {[$box xMin] + [$box xMax]}]]
+      } else {
+        set key [list [$layer getName] [$box xMin] [expr {[$box yMin] + [$box yMax]}]]
+      }
+      if {[dict exists $pin_tracks $key]} {
+        error "floorplan: [$bterm getName] and [dict get $pin_tracks $key] share a track"
+      }
+      dict set pin_tracks $key [$bterm getName]
+    }
+  }
+}
 
 # SCAN FLOPS
 scan_swap_flops
