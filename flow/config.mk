@@ -28,6 +28,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# WIRES
+# Layer RC from the extraction rules and run 08's routed database, for every stage's estimates
+export LAYER_PARASITICS_FILE = $(KBMR_ROOT)/flow/set_rc.tcl
+
 # FLOORPLAN
 export DIE_AREA = $(KBMR_DIE_AREA)
 export CORE_AREA = $(KBMR_CORE_AREA)
@@ -41,16 +45,18 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(KBMR_ROOT)/flow/place.tcl
 export POST_DETAIL_PLACE_TCL = $(KBMR_ROOT)/flow/place_detail.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired 10 ps past zero at placement, tree and global route. The layer RC of flow/set_rc.tcl matches the
+# extraction only in the mean, and on run 08 single long nets and leaf skew still took 23 ps beyond its estimate.
+export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# flow/cts.tcl takes the SRAM and register file clock pins off their nets before the tree is built, and
-# flow/cts_post.tcl hangs them on the register tree, sources the constraints again with the tree built, repairs
-# timing and legalizes. SLVT buffers keep the insertion delay inside its budget with the controller in front.
+# flow/cts.tcl shapes the tree (CTS_ARGS) and takes the SRAM and register file clock pins off their nets before it
+# is built. flow/cts_post.tcl puts a buffer at each clock pin, hangs the macros on the register tree, sources the
+# constraints again with the tree built, repairs timing and legalizes.
 export PRE_CTS_TCL = $(KBMR_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(KBMR_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

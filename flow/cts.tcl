@@ -1,11 +1,14 @@
-# CLUSTERS
-# Clusters of up to 50 registers within 60 um take a level off the sample clock's tree, which the tree builder
-# otherwise made of 540 clusters of 10. The stage reads these after this file.
-set ::env(CTS_CLUSTER_SIZE) 50
-set ::env(CTS_CLUSTER_DIAMETER) 60
+# TREE SHAPE
+# Clusters of up to 40 registers within 40 um, each on a BUFx16f, hold the leaf slew under the 60 ps that the clock
+# pins allow at TT. Run 08's clusters of 50 within 60 um on BUFx12f reached 75 ps on 51 pins. The levels above are
+# built from the two strongest SLVT buffers alone, which drive a level in 15 to 20 ps where BUFx8 took 26 to 33.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_SL]
 
 # CLOCK WIRES
-# The platform estimates clock wires at the M1 to M3 resistance, but the tree is routed from M4 up
+# The tree is routed from M4 up, so its wires are estimated at M5's RC rather than the mean of all layers
 set_wire_rc -clock -layer M5
 
 # MACRO CLOCK PINS
@@ -70,6 +73,21 @@ proc domain_sink_centre {net} {
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# FUNCTIONAL CLOCK GATES
+# The tree builder balances the registers behind the report queue's and writeback buffer's gates against the free
+# registers of the core clock. Behind the RTL's ICGx1 in RVT that took two delay buffers of 20 ps on the free side in
+# run 08, so the gates take the SLVT ICGx4.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match u_clock_ctrl_* [$inst getName]]} {
+    $inst swapMaster $strong_gate
+    incr swapped
+  }
+}
+puts "cts: $swapped functional clock gates take ICGx4_ASAP7_75t_SL"
+
 foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
   set mux [$block findInst $controller.u_clock_mux.u_mux]
   set gate [$block findInst $controller.u_icg.u_icg]
@@ -89,3 +107,36 @@ foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
   puts "cts: $controller moves to ([expr {$x / $units}], [expr {$y / $units}]) um, the centre of $count registers"
 }
 detailed_placement
+
+# Where the centre falls on a macro, legalizing moves the gate and the mux apart (36 um on run 08's core clock).
+# The mux and its select inverter go beside the gate, and only they move in the second legalization.
+foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
+  set gate [$block findInst $controller.u_icg.u_icg]
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  foreach name [list $controller.u_clock_mux.u_mux $controller.u_clock_mux.u_select_invert] {
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *u_clock_mux.u_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
+  lassign [[$block findInst $controller.u_icg.u_icg] getLocation] gate_x gate_y
+  lassign [[$block findInst $controller.u_clock_mux.u_mux] getLocation] mux_x mux_y
+  set apart [expr {(abs($gate_x - $mux_x) + abs($gate_y - $mux_y)) / double($units)}]
+  puts "cts: $controller gate and mux [format %.1f $apart] um apart"
+  if {$apart > 10} {
+    error "cts: $controller gate and mux stand $apart um apart"
+  }
+}

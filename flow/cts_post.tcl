@@ -1,7 +1,8 @@
 # MACRO CLOCK PINS
 # Each macro clock pin gets a buffer of its own beside it, driven from the net that feeds the nearest leaf buffer
 # of its tree, so that the macro is clocked with the registers around it. Hung on a leaf net instead, the pins'
-# load and wire came 30 to 50 ps after that leaf's registers.
+# load and wire came 30 to 50 ps after that leaf's registers. The buffer is a BUFx12f, since a BUFx4f took 55 ps into
+# the SRAM's clock pin and made it the core clock's latest sink.
 proc tree_leaf_drivers {root} {
   set drivers {}
   set queue [list $root]
@@ -42,8 +43,9 @@ proc tree_leaf_drivers {root} {
 set early_pins {rclk}
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
-set early_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set units [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set early_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set joined 0
 foreach entry $::kbmr_macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -96,6 +98,87 @@ foreach entry $::kbmr_macro_clock_pins {
 }
 if {$joined != 12} {
   error "cts: $joined of 12 macro clock pins joined the register tree"
+}
+
+# CLOCK PINS
+# On run 08 the port's assumed driver took 97 ps at SS into the wire from the pin to the root buffer at the
+# controller, and the root net's tree added two buffers in series ahead of the gate. A BUFx16f at each clock pin now
+# drives that wire, and the chain between the port and the controller's gate is removed, so that the pin buffer and
+# its repeaters drive the gate. The registers ahead of the gate keep their own delay chain.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+}
+
+set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set core_box [$block getCoreArea]
+foreach {port controller} {clk_smp u_clock_ctrl_smp clk_core u_clock_ctrl_core} {
+  set port_net [[$block findBTerm $port] getNet]
+  set gate_pin [[$block findInst $controller.u_icg.u_icg] findITerm CLK]
+
+  set chain {}
+  set net [$gate_pin getNet]
+  while {[$net getName] ne [$port_net getName]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: [$net getName] between $port and its controller's gate has no buffer as driver"
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $pin_master clkbuf_pin_$port]
+  set trunk [odb::dbNet_create $block clknet_pin_$port]
+  $trunk setSigType CLOCK
+  move_loads $port_net $trunk
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $trunk
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    move_loads $output $trunk
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {max([$core_box xMin], min([$core_box xMax] - [$pin_master getWidth], [$box xMin]))}]
+  set y [expr {max([$core_box yMin], min([$core_box yMax] - [$pin_master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # Repeaters at most 75 um apart keep the edge at the gate sharp. Unrepeated, the 135 um from the sample clock's
+  # pin to its controller gave a 100 ps edge at the gate's clock pin at SS on run 08's placement.
+  lassign [[$block findInst $controller.u_icg.u_icg] getLocation] gate_x gate_y
+  set length [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($units)}]
+  set repeaters [expr {int(ceil($length / 75.0)) - 1}]
+  set feed $trunk
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set repeater [odb::dbInst_create $block $pin_master clkbuf_pin_${port}_$index]
+    set next [odb::dbNet_create $block clknet_pin_${port}_$index]
+    $next setSigType CLOCK
+    move_loads $feed $next
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $next
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    $repeater setLocation [expr {round($x + ($gate_x - $x) * $fraction)}] [expr {round($y + ($gate_y - $y) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set feed $next
+  }
+  puts "cts: $port drives clkbuf_pin_$port at ([expr {$x / $units}], [expr {$y / $units}]) um and\
+    $repeaters repeaters over [format %.0f $length] um to its controller, [llength $chain] root buffers removed"
 }
 global_connect
 
