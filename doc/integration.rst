@@ -255,39 +255,150 @@ data. A top that finds them higher must tell us, because the block's drop then c
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database (``build/flow/results/asap7/kuduro_bmr/base/6_final.odb``)
-into ``build/handoff/``. Each view is written in an OpenROAD session of its own, so ``make -j3 handoff`` builds three
-at a time.
+``make handoff`` builds the views of one routed database into ``build/handoff/``. By default this is the flow's final
+database, ``6_final.odb`` under ``FLOW_DIR`` (``build/flow`` unless given, as in ``FLOW_DIR=build/flow09``), and make
+brings the flow up to date first. ``HANDOFF_DB`` names another database, which is then taken as it stands, with its
+GDS beside it under the same name. ``HANDOFF_DIR`` moves the output. Each view is written in an OpenROAD session of
+its own, so ``make -j3 handoff`` builds three at a time, and a session that fails leaves no view behind.
 
-================================================= =================================================================
+================================================= ================================================================
 File under ``build/handoff/``                     Contents
-================================================= =================================================================
-``kuduro_bmr.gds``                                the layout, a copy of the flow's ``6_final.gds``
-``kuduro_bmr.lef``                                abstract with the outline, the pins, and M1 to M7 blocked over it
-``kuduro_bmr.v``                                  netlist without taps, fill and decap cells
+================================================= ================================================================
+``kuduro_bmr.gds``                                the layout, a copy of the database's GDS
+``kuduro_bmr.lef``                                abstract with the outline, the signal pins, the supply pins on
+                                                  M7, and M1 to M7 blocked over the outline
+``kuduro_bmr.v``                                  routed netlist without taps, fill and decap cells
 ``kuduro_bmr_pins.rst``                           the pin order table of this database
 ``spef/kuduro_bmr_CORNER.spef``                   parasitics at ``slow`` and ``fast``
 ``sdc/kuduro_bmr_MODE.sdc``                       constraints of ``func``, ``shift`` and ``capture``
+``models/kuduro_bmr_MODE.sdc``                    the constraints that the models are written from
 ``lib/kuduro_bmr_MODE_CORNER.lib``                timing model of each mode at each corner
-``models/kuduro_bmr_MODE.sdc``                    the constraints that the models were written from
+``checks/abstract.txt``                           the abstract compared with the layout
+``checks/arcs.rst``                               model arcs against flat timing (``make handoff-arcs``)
 ``logs/``                                         one log for each session
-================================================= =================================================================
+================================================= ================================================================
 
 Notes on the views:
 
 * The constraints are written by sourcing ``constraints/kuduro_bmr.sdc`` with ``SIGNOFF_MODE`` set, with both corners
   loaded, and resolved by ``write_sdc``. Each port budget then names the register nearest the mean clock arrival.
 * The corner ``slow`` is SS at 0.63 V and 100 C, and ``fast`` is FF at 0.77 V and 0 C.
-* Each timing model is written with one corner loaded. With several loaded, the fast model would get the slow
-  corner's clock-to-output delays and hide hold misses at the top.
-* The models are written from the mode's constraints without ``set_driving_cell``, because ``write_timing_model``
-  counts a driving cell on a clock port into every arc. The top applies its own drivers.
-* ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation, and the top
-  applies its own 5% to the block's arcs. On run 03's database, a model written with the derates and one written
-  with them at 1.0 came out identical, while the timer's arrival at ``smp_out_data[0]`` was 123.1 ps and 117.2 ps.
+* Each timing model is written in a session with its own corner alone loaded. With several loaded, the fast model
+  would get the slow corner's clock-to-output delays and hide hold misses at the top.
+* ``write_timing_model`` counts a driving cell on a clock port into every arc, so the models are written from
+  ``models/kuduro_bmr_MODE.sdc``. Make generates that file in the build folder from the mode's constraints by deleting
+  every ``set_driving_cell`` line, and fails if one is left. It is not committed. The top applies its own drivers.
+* A model gives each input one setup and one hold value against each clock, the worst over the registers that the
+  input reaches, and each output its clock-to-output delay as a table over the load. The clock pins carry their
+  insertion delay as clock tree paths, and their input capacitance, which is the port net's wire and pins:
+  ``clk_smp`` 25.2 fF, ``clk_core`` 14.1 fF and ``scan_clk`` 15.5 fF at SS, and up to 1 fF more at FF (run 08).
+* ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation. The table
+  below gives what that leaves out.
 * The kit has one set of extraction rules, so the two SPEF files hold the same parasitics. They are kept per corner so
   that the top reads them by corner.
 
-The script was proved on run 03's placed database, where the parasitics are estimated from placement and the clocks
-are ideal. Every view but the GDS was written, and the GDS step failed as it should on a database without layout. The
-views of a final database have not been written yet.
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Every view of run 08's final database was written and checked. ``make handoff`` runs the first two checks, and
+``make handoff-arcs`` the others. Each fails on a missing or unreadable view.
+
+=================== ============================================================ ===================================
+View                Checked against                                              Result (run 08)
+=================== ============================================================ ===================================
+GDS                 the database's GDS, byte for byte (``cmp``)                  equal
+LEF                 read back by OpenROAD beside the database                    outline equal to the die, 731
+                    (``tools/handoff_abstract.tcl``): outline, every pin shape   signal pins equal and on track,
+                    and its layer, each signal pin's centre on a track of its    VDD and VSS with 47 shapes on M7
+                    layer, supply pins on M7 alone, M1 to M7 blocked over the    alone, M1 to M7 blocked
+                    outline
+Netlist             read and linked by OpenSTA, its ports against the pins of    731 ports, equal in all six
+                    every model                                                  models
+SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 159
+                                                                                 clock tree dummy loads, whose
+                                                                                 outputs are open
+SDC                 the models' constraints, read by OpenROAD in the model       read without error
+                    sessions, and those of ``func`` and ``shift`` by OpenSTA
+                    with the netlist and SPEF. The mode constraints differ from
+                    them only in the deleted driving cells.
+Liberty             read by OpenSTA, one cell ``kuduro_bmr`` whose pins are the  all six read, clock pins with
+                    netlist's ports and VDD and VSS, clock pins with a           their capacitance
+                    capacitance
+Liberty, arcs       flat timing of the netlist and SPEF, below                   within 2.4 ps without derates
+=================== ============================================================ ===================================
+
+The abstract check was seen to fail on a copy of the abstract with one pin moved by 10 nm and the M3 blockage
+removed, and the arc comparison on a missing model, on a model without the ``clk_core`` setup arcs and on a model
+with a renamed pin.
+
+Model arcs against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/handoff_arcs.py`` compares a few port arcs of the models with flat timing of the same views. OpenSTA reads the
+netlist, the corner's SPEF and the mode's model constraints, with the budget of each compared port replaced by a zero
+delay at its clock's edge. The flat setup value is the data arrival from the port, less the clock's arrival at the
+register, plus the register's setup time, and the hold value the reverse plus the hold time, each the worst over the
+registers that the port reaches, as ``write_timing_model`` measures them. Clock to output is the arrival at the pin
+with the constraints' 5 fF load, and the model's table is read at 5 fF. For each clock the script takes the three
+worst setup arcs at SS, the two worst hold arcs at FF, and the three latest outputs at SS and again at FF. It fails if
+a view or any of these arcs is missing.
+
+"Flat" is timed with the derates at 1.0, as the models are written. "Flat with OCV" keeps the constraints' 5%, late at
+SS and early at FF. Each difference is the model's value less the flat one. ``make handoff-arcs HANDOFF_RUN='run NN'``
+writes the table to ``checks/arcs.rst``, and the one below is run 08's, as that file gives it.
+
+===== ======== =============== ====== ===================== ====== ====== ========== ============= ==========
+Mode  Clock    Arc             Corner Port                  Model  Flat   Difference Flat with OCV Difference
+===== ======== =============== ====== ===================== ====== ====== ========== ============= ==========
+func  clk_smp  setup           SS     ``smp_in_data[37]``   -110.3 -110.3 +0.0       -88.7         -21.6
+func  clk_smp  setup           SS     ``smp_in_data[32]``   -110.4 -110.4 +0.0       -88.9         -21.5
+func  clk_smp  setup           SS     ``smp_in_data[33]``   -111.4 -111.4 +0.0       -89.8         -21.6
+func  clk_smp  hold            FF     ``smp_in_data[66]``   146.0  146.0  +0.0       158.6         -12.6
+func  clk_smp  hold            FF     ``smp_in_data[62]``   146.0  146.0  +0.0       158.6         -12.6
+func  clk_smp  clock to output SS     ``smp_out_data[171]`` 495.8  497.3  -1.5       522.2         -26.4
+func  clk_smp  clock to output SS     ``smp_out_data[196]`` 491.2  492.1  -0.9       516.7         -25.5
+func  clk_smp  clock to output SS     ``smp_out_data[184]`` 489.0  490.2  -1.2       514.7         -25.7
+func  clk_smp  clock to output FF     ``smp_out_data[171]`` 288.2  289.1  -0.9       265.8         +22.4
+func  clk_smp  clock to output FF     ``smp_out_data[196]`` 288.4  288.9  -0.5       265.4         +23.0
+func  clk_smp  clock to output FF     ``smp_out_data[184]`` 287.6  288.3  -0.7       264.8         +22.8
+func  clk_core setup           SS     ``rpt_ready``         198.5  198.5  +0.0       237.4         -38.9
+func  clk_core setup           SS     ``gnt_data[20]``      -40.2  -40.2  +0.0       -14.6         -25.6
+func  clk_core setup           SS     ``gnt_data[23]``      -42.7  -42.7  +0.0       -17.2         -25.5
+func  clk_core hold            FF     ``rpt_ready``         137.9  137.9  +0.0       153.3         -15.4
+func  clk_core hold            FF     ``gnt_data[54]``      137.2  137.2  +0.0       151.1         -13.9
+func  clk_core clock to output SS     ``rpt_data[2]``       621.4  623.8  -2.4       655.0         -33.6
+func  clk_core clock to output SS     ``rpt_data[30]``      615.8  618.0  -2.2       648.9         -33.1
+func  clk_core clock to output SS     ``rpt_data[36]``      613.5  614.8  -1.3       645.6         -32.1
+func  clk_core clock to output FF     ``rpt_data[2]``       359.2  360.4  -1.2       329.1         +30.1
+func  clk_core clock to output FF     ``rpt_data[30]``      357.6  358.8  -1.2       328.1         +29.5
+func  clk_core clock to output FF     ``rpt_data[36]``      357.4  358.1  -0.7       327.1         +30.3
+shift scan_clk setup           SS     ``rpt_ready``         221.2  221.2  +0.0       258.9         -37.7
+shift scan_clk setup           SS     ``gnt_data[20]``      -17.5  -17.5  +0.0       6.9           -24.4
+shift scan_clk setup           SS     ``gnt_data[23]``      -20.0  -20.0  +0.0       4.4           -24.4
+shift scan_clk hold            FF     ``scan_in[13]``       166.0  166.0  +0.0       175.7         -9.7
+shift scan_clk hold            FF     ``scan_in[14]``       149.1  149.1  +0.0       159.5         -10.4
+shift scan_clk clock to output SS     ``rpt_data[2]``       598.8  601.2  -2.4       631.2         -32.4
+shift scan_clk clock to output SS     ``rpt_data[30]``      593.2  595.4  -2.2       625.2         -32.0
+shift scan_clk clock to output SS     ``rpt_data[36]``      590.8  592.2  -1.4       621.8         -31.0
+shift scan_clk clock to output FF     ``rpt_data[2]``       349.8  351.0  -1.2       320.0         +29.8
+shift scan_clk clock to output FF     ``rpt_data[30]``      348.2  349.4  -1.2       319.1         +29.1
+shift scan_clk clock to output FF     ``rpt_data[36]``      348.0  348.7  -0.7       318.1         +29.9
+===== ======== =============== ====== ===================== ====== ====== ========== ============= ==========
+
+Values in ps from the views of run 08, written by tools/handoff_arcs.py.
+
+Every compared arc starts or ends at a flop (the session logs under ``checks/arcs/`` name the registers), and none
+passes through an SRAM or register file, so no figure in the table rests on the macros' typical-only views. A model
+arc that passed a macro would be an estimate, since the model takes the macro's typical view at both corners without
+the 10% that sign-off adds.
+
+* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 2.4 ps early in the
+  model, because the flat timing also drives the port net's own wire and pin capacitance (0.7 fF on these pins),
+  which the model's load axis leaves out.
+* The fast models carry the fast corner's own clock to output, 288 ps against 496 ps at SS on ``smp_out_data``, so
+  the one-corner sessions work as intended.
+* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 22 to 39 ps larger and the
+  hold values 10 to 15 ps larger than the models give, the clock to output is 25 to 34 ps later at SS, and at FF the
+  early arrival is 22 to 30 ps sooner than the model's. ``write_timing_model`` keeps only the late arrival at each
+  corner. A cell delay derate at the top scales the models' clock-to-output tables but not their setup and hold
+  values, so the top must add the setup and hold differences of this table as margin at the block's ports.

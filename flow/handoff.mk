@@ -1,22 +1,22 @@
 # HAND-OFF VIEWS
 # Each view is written in an OpenROAD session of its own, the timing views one corner a session, so make -j3
-# handoff builds three at a time. The views follow the final stage's stamp. HANDOFF_RESULTS, HANDOFF_STAGE and
-# HANDOFF_SOURCE point them at another database (a placed one gets estimated parasitics and ideal clocks).
+# handoff builds three at a time. By default the views follow the flow's final stage and its stamp. HANDOFF_DB names
+# another database, taken as it stands with its GDS beside it. A placed one gets estimated parasitics and ideal
+# clocks, and stops at the GDS.
 ifndef FLOW_RESULTS
 $(error flow/handoff.mk reads the flow's results and stamps: include flow/flow.mk first)
 endif
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
-HANDOFF_STAGE ?= 6_final
-HANDOFF_SOURCE ?= $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH)
+HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_SOURCE ?= $(if $(filter file,$(origin HANDOFF_DB)),$(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH),$(HANDOFF_DB))
 HANDOFF_THREADS ?= 1
 HANDOFF_RUN ?=
 
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow fast
-HANDOFF_DB = $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
-HANDOFF_CLOCK_TREE = $(if $(filter 1_% 2_% 3_%,$(HANDOFF_STAGE)),0,1)
+HANDOFF_GDS = $(HANDOFF_DB:.odb=.gds)
+HANDOFF_CLOCK_TREE = $(if $(filter 1_% 2_% 3_%,$(notdir $(HANDOFF_DB))),0,1)
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/kuduro_bmr.gds $(HANDOFF_DIR)/kuduro_bmr.lef $(HANDOFF_DIR)/kuduro_bmr.v \
   $(HANDOFF_DIR)/kuduro_bmr_pins.rst \
@@ -31,21 +31,32 @@ handoff_session = mkdir -p $(HANDOFF_DIR)/logs $(dir $@) && \
   openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl \
   > /dev/null || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: handoff pin-order
+.PHONY: handoff handoff-arcs pin-order
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checks/abstract.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
 
 # LAYOUT
 $(HANDOFF_DIR)/kuduro_bmr.gds: $(HANDOFF_SOURCE)
-	@test -f $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds || { echo "handoff: no $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds"; exit 1; }
+	@test -f $(HANDOFF_GDS) || { echo "handoff: no $(HANDOFF_GDS)"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds $@
+	cp $(HANDOFF_GDS) $@.part
+	cmp $(HANDOFF_GDS) $@.part
+	mv $@.part $@
 
 $(HANDOFF_DIR)/kuduro_bmr.lef $(HANDOFF_DIR)/kuduro_bmr.v &: $(HANDOFF_SOURCE) flow/handoff.tcl
 	$(call handoff_session,abstract,HANDOFF_VIEW=abstract HANDOFF_CORNERS=slow HANDOFF_OUTPUT=$(HANDOFF_DIR)/kuduro_bmr.part)
 	mv $(HANDOFF_DIR)/kuduro_bmr.part.lef $(HANDOFF_DIR)/kuduro_bmr.lef
 	mv $(HANDOFF_DIR)/kuduro_bmr.part.v $(HANDOFF_DIR)/kuduro_bmr.v
+
+# The abstract is read back beside the database that it was written from, and its outline, pins, tracks and
+# blockages are compared with the layout
+$(HANDOFF_DIR)/checks/abstract.txt: $(HANDOFF_DIR)/kuduro_bmr.lef tools/handoff_abstract.tcl
+	mkdir -p $(dir $@)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$< HANDOFF_OUTPUT=$@.part \
+	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/logs/check_abstract.log \
+	  tools/handoff_abstract.tcl > /dev/null || { tail -n 20 $(HANDOFF_DIR)/logs/check_abstract.log; exit 1; }
+	mv $@.part $@
 
 # PIN ORDER
 # pin-order rewrites the committed table from the same database, and names the run that made it
@@ -86,3 +97,17 @@ $(HANDOFF_DIR)/lib/kuduro_bmr_$(1)_$(2).lib: $(HANDOFF_DIR)/models/kuduro_bmr_$(
 	mv $$@.part $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# ARC COMPARISON
+# A few port arcs of each model against flat timing of the netlist and SPEF under the same constraints, one corner a
+# session. HANDOFF_ARC_JOBS sessions run side by side, each on one thread.
+HANDOFF_ARC_MODES ?= func shift
+HANDOFF_ARC_JOBS ?= 1
+
+handoff-arcs: $(HANDOFF_DIR)/checks/arcs.rst
+
+$(HANDOFF_DIR)/checks/arcs.rst: $(HANDOFF_VIEWS) tools/handoff_arcs.py tools/handoff_arcs.tcl
+	mkdir -p $(dir $@)
+	$(FLOW_PYTHON) tools/handoff_arcs.py $(HANDOFF_DIR) --modes $(HANDOFF_ARC_MODES) --jobs $(HANDOFF_ARC_JOBS) \
+	  --output $@.part $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
+	mv $@.part $@
