@@ -14,27 +14,16 @@ module capture_pulses;
   wire  core_clock;
 
   // CONTROLLERS
-  // Wired as in the top level: select 0 captures clk_smp, select 1 captures clk_core
-  kbmr_clock_ctrl #(
-    .CAPTURE_CODE (1'b0)
-  ) u_clock_ctrl_smp (
-    .functional_clock (clk_smp),
-    .scan_clock       (scan_clk),
-    .scan_mode        (scan_mode),
-    .scan_en          (scan_en),
-    .scan_capture_sel (scan_capture_sel),
-    .domain_clock     (smp_clock)
-  );
-
-  kbmr_clock_ctrl #(
-    .CAPTURE_CODE (1'b1)
-  ) u_clock_ctrl_core (
-    .functional_clock (clk_core),
-    .scan_clock       (scan_clk),
-    .scan_mode        (scan_mode),
-    .scan_en          (scan_en),
-    .scan_capture_sel (scan_capture_sel),
-    .domain_clock     (core_clock)
+  // The two controllers as they stand in the netlist, with the buffers between them and the clock ports
+  clock_controllers u_controllers (
+    .clk_smp           (clk_smp),
+    .clk_core          (clk_core),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_capture_sel  (scan_capture_sel),
+    .domain_clock_smp  (smp_clock),
+    .domain_clock_core (core_clock)
   );
 
   // FUNCTIONAL CLOCKS

@@ -12,5 +12,5 @@ check-scan-shift: final
 check-xprop:
 	$(PYTHON) checks/xprop.py --work $(SIM_WORK)/xprop --result build/checks/xprop.txt
 
-check-capture-pulses:
-	$(PYTHON) checks/capture_pulses.py --work $(SIM_WORK)/capture_pulses --result build/checks/capture_pulses.txt
+check-capture-pulses: final
+	$(PYTHON) checks/capture_pulses.py --odb $(SIM_ODB) --work $(SIM_WORK)/capture_pulses --result build/checks/capture_pulses.txt
