@@ -29,6 +29,7 @@ coverage:
 
 -include model/model.mk
 -include flow/flow.mk
+include flow/ci.mk
 include flow/handoff.mk
 include checks/checks.mk
 
@@ -36,21 +37,16 @@ include checks/checks.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
 
-# The function checks and the flow through placement run side by side
+# The tests, the function checks and the flow through global placement run side by side (flow/ci.mk)
 ci:
-	$(PYTHON) -m pytest -q tests/refmodel tests/flow tests/checks
-	$(MAKE) -j2 ci-function early
-
-.PHONY: ci-function
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(MAKE) -j10 test ci-function ci-coverage ci-mutants ci-check ci-early
 
 # FULL SIGN-OFF
 # Every stage to GDS, the whole signoff run and the project's own checks. A failing signoff check or own check
 # does not stop the others, and the target fails at the end if any of them failed.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_DIR)/results/asap7/kuduro_bmr/base --out build/signoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -218,8 +218,9 @@ The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test 
 * To leave test, lower ``scan_mode`` and ``scan_en`` together with ``scan_clk`` low. ``scan_en`` high in functional
   mode would open every clock gate of the logic, and ``scan_en`` low first would start another capture.
 
-The testbench's capture run, on the RTL, checks the two pulses in each domain and clean entry and exit. A shift
-through every chain on run 08's final netlist passes (``checks/scan_shift.py``).
+The testbench's capture run checks the two pulses in each domain and clean entry and exit on the RTL, and
+``checks/capture_pulses.py`` checks the same on the clock controllers as they stand in the final netlist, pin
+buffers and repeaters included. A shift through every chain on the final netlist passes (``checks/scan_shift.py``).
 
 Limits the top inherits
 -----------------------

@@ -5,6 +5,12 @@ FLOW_THREADS ?= 8
 FLOW_PYTHON ?= python3
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Once the tree is built, repair may size the scan flops. Run 08's worst path began on an SDFHx1 driving 29 fF at a
+# 377 ps edge, which no stage could upsize while every scan flop was barred. Placement keeps them barred, since
+# there each resized flop made the timer recompute the unbuffered clock net's 11,000 loads, and global placement's
+# first repair had not ended after 17 minutes (3 minutes in run 08).
+FLOW_DONT_USE_SIZED = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
 # The die is the frozen outline of the integration notes (Frozen outline). It was sized at RTL freeze for 56%
 # starting utilization at 3:2, and the floorplan checks hold each synthesis to that figure.
 FLOW_DIE = 255.150 170.100
@@ -36,16 +42,18 @@ flow_hash = $(shell { echo $(2); cat /dev/null $(1); } | sha256sum | cut -c1-16)
 
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) constraints/kuduro_bmr.sdc flow/config.mk
 FLOW_SYNTH_HASH := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL))
-FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py
+FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py flow/set_rc.tcl
 FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(FLOW_DIE))
 FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
 FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
 FLOW_CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
-FLOW_CTS_HASH := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH))
+FLOW_CTS_HASH := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH) $(FLOW_DONT_USE_SIZED))
 FLOW_ROUTE_INPUTS := flow/route.tcl flow/route_detail.tcl
 FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(FLOW_DRT_ITERATIONS))
+FLOW_REPAIR_INPUTS := flow/repair_route.tcl
+FLOW_REPAIR_HASH := $(call flow_hash,$(FLOW_REPAIR_INPUTS),$(FLOW_ROUTE_HASH))
 FLOW_FINAL_INPUTS :=
-FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH))
+FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_REPAIR_HASH))
 
 FLOW_SIZE := $(FLOW_WORK)/core_size.mk
 -include $(FLOW_SIZE)
@@ -56,15 +64,23 @@ FLOW_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   KBMR_DIE_AREA="$(KBMR_DIE_AREA)" KBMR_CORE_AREA="$(KBMR_CORE_AREA)" \
   KBMR_BANK_CHANNEL=$(FLOW_BANK_CHANNEL) KBMR_CORRIDOR=$(FLOW_CORRIDOR) KBMR_NORTH_HEIGHT=$(FLOW_NORTH_HEIGHT) \
   KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) KBMR_DRT_ITERATIONS=$(FLOW_DRT_ITERATIONS) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_STAGE_DONT_USE)"
 
-.PHONY: synth floorplan place cts route final check-floorplan
+.PHONY: synth floorplan place cts route repair final check-floorplan
+
+# Each stage takes its own list of barred cells, which make would otherwise hand down from the stage that asked for it
+FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE)
+$(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH) $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH) \
+  $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE)
+$(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH) $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH) $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH) \
+  $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE_SIZED)
 
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
 cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
 route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+repair: $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
 final: $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH)
 
 # A stage clears its own stamp and those of every later stage
@@ -72,13 +88,13 @@ flow_clear = rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)
 
 $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH):
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
-	$(call flow_clear,synth floorplan place cts route final)
+	$(call flow_clear,synth floorplan place cts route repair final)
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) synth
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
-	$(call flow_clear,floorplan place cts route final)
+	$(call flow_clear,floorplan place cts route repair final)
 	$(FLOW_PYTHON) flow/size_core.py $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt $(FLOW_SIZE) \
 	  --die $(FLOW_DIE) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
 	  --corridor $(FLOW_CORRIDOR) --lef $(FLOW_MACRO_LEFS)
@@ -86,7 +102,7 @@ $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYN
 	touch $@
 
 $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
-	$(call flow_clear,place cts route final)
+	$(call flow_clear,place cts route repair final)
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
 	status=0; pids=""; \
@@ -102,19 +118,28 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPL
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
-	$(call flow_clear,cts route final)
+	$(call flow_clear,cts route repair final)
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS) do-cts
 	touch $@
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
-	$(call flow_clear,route final)
+	$(call flow_clear,route repair final)
 	$(FLOW_ORFS) clean_route
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/route_detail.tcl \
 	  $(FLOW_ORFS) do-route
 	touch $@
 
-$(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+# The routed database is extracted in a session of its own, because extraction rewrites the wires that the repair
+# session keeps for detailed routing (flow/repair_route.tcl)
+$(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+	$(call flow_clear,repair final)
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_4_*
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_extract KBMR_REPAIR_STEP=extract
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair KBMR_REPAIR_STEP=repair
+	touch $@
+
+$(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
 	$(call flow_clear,final)
 	$(FLOW_ORFS) clean_finish
 	$(FLOW_ORFS) do-finish
@@ -136,7 +161,7 @@ flow-do-floorplan:
 # LAYOUT PICTURES
 # doc/layout_place.png and doc/layout_final.png are committed; these targets remake them from the placed and the
 # final database
-.PHONY: image image-final
+.PHONY: image image-final image-units
 image: place
 	QT_QPA_PLATFORM=offscreen KBMR_ROOT=$(FLOW_ROOT) KBMR_IMAGE_DB=$(FLOW_RESULTS)/3_place.odb \
 	  KBMR_IMAGE=$(FLOW_WORK)/layout_place.png openroad -exit -no_init $(FLOW_ROOT)/flow/layout_image.tcl
@@ -146,3 +171,8 @@ image-final: final
 	QT_QPA_PLATFORM=offscreen KBMR_ROOT=$(FLOW_ROOT) KBMR_IMAGE_DB=$(FLOW_RESULTS)/6_final.odb KBMR_IMAGE_WIRES=1 \
 	  KBMR_IMAGE=$(FLOW_WORK)/layout_final.png openroad -exit -no_init $(FLOW_ROOT)/flow/layout_image.tcl
 	convert $(FLOW_WORK)/layout_final.png -resize 800x -colors 32 PNG8:doc/layout_final.png
+
+# doc/layout_units.png, the README's picture: placed cells coloured by unit, macros outlined
+image-units: place
+	KBMR_IMAGE_DB=$(FLOW_RESULTS)/3_place.odb KBMR_IMAGE=doc/layout_units.png \
+	  openroad -python -exit $(FLOW_ROOT)/flow/layout_units.py
