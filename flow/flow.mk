@@ -53,7 +53,16 @@ FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(FLOW
 FLOW_REPAIR_INPUTS := flow/repair_route.tcl
 FLOW_REPAIR_HASH := $(call flow_hash,$(FLOW_REPAIR_INPUTS),$(FLOW_ROUTE_HASH))
 FLOW_FINAL_INPUTS :=
+
+# With FLOW_REPAIR = 0 the final stage reads the route stage's database, for a run whose repair is judged apart
+FLOW_REPAIR ?= 1
+ifeq ($(FLOW_REPAIR),1)
 FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_REPAIR_HASH))
+FLOW_FINAL_AFTER := $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
+else
+FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH) unrepaired)
+FLOW_FINAL_AFTER := $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+endif
 
 FLOW_SIZE := $(FLOW_WORK)/core_size.mk
 -include $(FLOW_SIZE)
@@ -139,7 +148,7 @@ $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HAS
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair KBMR_REPAIR_STEP=repair
 	touch $@
 
-$(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
+$(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_FINAL_AFTER)
 	$(call flow_clear,final)
 	$(FLOW_ORFS) clean_finish
 	$(FLOW_ORFS) do-finish

@@ -80,12 +80,10 @@ set ::env(SKIP_PIN_SWAP) 1
 
 # REPAIR
 # Nets that repair leaves alone keep their extracted parasitics, and changed and new nets get placement estimates.
-# The global router's incremental mode is opened ahead of repair, since it gives guides only to the nets that it
-# sees created or changed. Buffer removal is left out, because merging two nets' routes stops (GRT-0703) on routes
-# that were read back from guides.
-# repair_timing would take its parasitics from global routing on a routed design, but the global routes that the
-# route stage's guides give cannot be traced (RSZ-0074, and a crash in repair_design), so that switch is held off
-# for the repair.
+# repair_timing would switch to global-route parasitics on a routed design, but the global routes read back from
+# the route stage's guides cannot be traced (RSZ-0074, and a crash in repair_design), so the switch is held off.
+# The global router's incremental mode is opened first, since it gives guides only to the nets that it sees created
+# or changed. Buffer removal is left out, because merging two nets' routes stops (GRT-0703) on those routes.
 log_cmd remove_fillers
 set original [cell_state $block]
 log_cmd global_route -start_incremental
@@ -152,25 +150,37 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
-# Every net on a new, resized, moved or reconnected cell loses its wires and is routed again. The global router
-# also takes the wires off every net that it saw change, threshold voltage swaps included, so the wires of nets
-# that need no new routing are copied first and put back after it, which keeps the clock nets of swapped
-# registers as the route stage left them.
+# Every net of a new, removed, resized or moved cell loses its wires and is routed again, and so does every net
+# that gained or lost a pin. The global router also takes the wires off every other net that it saw change,
+# threshold voltage swaps included, so the remaining nets of changed cells are copied first and get their wires
+# back after it. That keeps the clock nets of repaired registers as the route stage left them.
 set rerouted [dict create]
 set kept [dict create]
-dict for {name record} [cell_state $block] {
-  if {![dict exists $original $name]
-      || [lreplace [dict get $original $name] 1 1] ne [lreplace $record 1 1]} {
+set current [cell_state $block]
+dict for {name record} $original {
+  if {![dict exists $current $name]} {
     foreach net [lindex $record 4] {
       dict set rerouted $net 1
     }
-    if {[dict exists $original $name]} {
-      foreach net [lindex [dict get $original $name] 4] {
-        dict set rerouted $net 1
-      }
-    }
-  } elseif {[lindex [dict get $original $name] 1] ne [lindex $record 1]} {
+  }
+}
+dict for {name record} $current {
+  if {![dict exists $original $name]} {
     foreach net [lindex $record 4] {
+      dict set rerouted $net 1
+    }
+    continue
+  }
+  set previous [dict get $original $name]
+  if {$previous eq $record} {
+    continue
+  }
+  set nets [concat [lindex $previous 4] [lindex $record 4]]
+  foreach net $nets {
+    if {[lindex $previous 0] ne [lindex $record 0] || [lrange $previous 2 3] ne [lrange $record 2 3]
+        || $net ni [lindex $previous 4] || $net ni [lindex $record 4]} {
+      dict set rerouted $net 1
+    } else {
       dict set kept $net 1
     }
   }
@@ -203,7 +213,7 @@ dict for {name copy} $copies {
     odb::dbWire_destroy $copy
   }
 }
-puts "repair: wires of [dict size $copies] nets on swapped cells kept"
+puts "repair: wires of [dict size $copies] nets on changed cells kept"
 
 set unguided {}
 foreach name [dict keys $rerouted] {

@@ -122,22 +122,24 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the reference-model, floorplan-check and own-check tests, then side by side `signoff run
-signoff/kuduro_bmr.toml --only lock,design,bench,coverage,mutants` and the flow through global and detailed
-placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro, an unconnected supply or a floorplan or scan target missed), and then `signoff run --early` on the placed
-database.
+It runs side by side the reference-model, flow and own-check tests, three function runs of `signoff run
+signoff/kuduro_bmr.toml` (lock, design and bench; coverage; mutants), and the flow through global placement
+(`make place-global`, `flow/ci.mk`). The global placement is legalized, and then the placement gates (which fail on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a
+floorplan or scan target missed) and `signoff run --early` judge it.
 
-`make signoff` builds every stage to GDS (`make final`), runs the whole `signoff run signoff/kuduro_bmr.toml` and
-then the own checks (`make checks`), and fails if either fails. It takes hours. `make handoff` writes the hand-off
-views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty per mode and corner) under `build/handoff/`.
+`make signoff` builds every stage to GDS (`make final`), runs the whole `signoff run signoff/kuduro_bmr.toml` on
+the results of `FLOW_DIR` (default `build/flow`) and then the own checks (`make checks`), and fails if either
+fails. It takes hours. `make handoff` writes the hand-off views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty
+per mode and corner) under `build/handoff/`, and `make handoff-arcs` compares the models' port arcs with flat
+timing of the same database.
 
+The flow's stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair` (the
+repair on the extracted routed database) and `make final`. A stage reruns when the content of its inputs changes.
 Other targets: `make model` runs the Murphi models (about four minutes, outside CI), `make cases` regenerates the
-bench cases from the reference model, `make fit-table` regenerates the fit table package, `make synth`,
-`make floorplan`, `make place`, `make cts`, `make route` and `make final` run the flow stages, and `make image`
-redraws `doc/layout_place.png` from the placed database. `make image-final` draws `doc/layout_final.png` with its
-wires from the final database. Results go under `build/`. A stage reruns when the content
-of its inputs changes.
+bench cases from the reference model, `make fit-table` regenerates the fit table package, `make image-units` draws
+`doc/layout_units.png` from the placed database, and `make image-final` draws `doc/layout_final.png` with its wires
+from the final database. Results go under `build/`.
 
 ## Tools
 
