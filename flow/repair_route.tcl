@@ -69,11 +69,12 @@ proc cell_state {block} {
 set before [report_figures before $::env(RESULTS_DIR)/5_4_routed.spef]
 
 # CLOCK CONTROLLERS
-# The shift constraints cut one input of each controller's mux by name, so the controllers are neither resized nor
-# buffered, and no repair swaps pins
+# The shift constraints cut one input of each controller's mux by name, so no repair swaps pins. The controllers'
+# cells stay free, as in the route stage: on run 09's database, repair_design buffered the scan select net and
+# stopped (RSZ-3006) on the dont_touch mux among its loads.
 foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
   foreach name [list $controller.u_icg.u_icg $controller.u_clock_mux.u_mux $controller.u_clock_mux.u_select_invert] {
-    set_dont_touch [get_cells $name]
+    [$block findInst $name] setDoNotTouch 0
   }
 }
 set ::env(SKIP_PIN_SWAP) 1
