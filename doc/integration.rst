@@ -80,21 +80,23 @@ Macros
 
 The record store's eight ``fakeram_256x64`` (16.72 x 42.00 um) stand along the north edge of the core as four
 face-to-face pairs, one pair a bank, each with a 10 um channel for the bank's control between the two macros. A
-corridor at the centre takes the grant and report wires from the north pins down to the logic strip. The recall
-FIFO's two ``fakeregfile_64x64`` (8.36 x 28.00 um) face each other across a 6 um channel at the centre, below the
-bank row. ``flow/floorplan.tcl`` places them from the core's size, so the positions move with the die.
+corridor at the centre, 42.7 um wide, takes the grant and report wires from the north pins down to the logic strip
+and clears the FIFO pair below it by one bank channel on each side. The recall FIFO's two ``fakeregfile_64x64``
+(8.36 x 28.00 um) face each other across a 6 um channel at the centre, below the bank row. ``flow/floorplan.tcl``
+places them from the core's size, so the positions move with the die.
 
 ==================== ==================== =========== ================================ ================
 Macros               Master               Orientation x from the die's west edge (um)  y (um)
 ==================== ==================== =========== ================================ ================
-bank 0 pair          fakeram_256x64       MY, R0      11.772 to 55.222                 125.904 to 167.904
-bank 1 pair          fakeram_256x64       MY, R0      74.466 to 117.862                125.904 to 167.904
-bank 2 pair          fakeram_256x64       MY, R0      137.106 to 180.556               125.904 to 167.904
-bank 3 pair          fakeram_256x64       MY, R0      199.746 to 243.196               125.904 to 167.904
+bank 0 pair          fakeram_256x64       MY, R0      7.884 to 51.334                  125.904 to 167.904
+bank 1 pair          fakeram_256x64       MY, R0      62.694 to 106.144                125.904 to 167.904
+bank 2 pair          fakeram_256x64       MY, R0      148.878 to 192.274               125.904 to 167.904
+bank 3 pair          fakeram_256x64       MY, R0      203.688 to 247.138               125.904 to 167.904
 recall FIFO pair     fakeregfile_64x64    MY, R0      116.262 to 138.986               95.904 to 123.904
 ==================== ==================== =========== ================================ ================
 
-These positions are those of runs 03 and 06, whose dies are equal. The left macro of each pair is mirrored (MY).
+These positions are those of run 09 on the frozen die. Runs 03 to 08 had a corridor of 19.2 um, and the inner bank
+macros overhung the FIFO pair by 1.6 um. The left macro of each pair is mirrored (MY).
 
 What the top must respect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,17 +170,18 @@ Each fast domain has its clock controller (one clock gate and one mux) at the ce
 insertion delay of each clock pin as its clock tree path, and the top balances its tree to it.
 
 ============ =================== ===================================== =====================================
-Clock        Limit               Insertion delay, SS and FF (run 08)   Skew, SS and FF (run 08)
+Clock        Limit               Insertion delay, SS and FF (run 09)   Skew, SS and FF (run 09)
 ============ =================== ===================================== =====================================
-clk_smp      350 ps, skew 80 ps  406.8 ps (missed), 249.4 ps           61.3 ps, 44.0 ps
-clk_core     350 ps, skew 80 ps  393.2 ps (missed), 254.6 ps           68.1 ps, 65.3 ps
+clk_smp      350 ps, skew 80 ps  318.2 ps, 217.1 ps                    34.8 ps, 24.1 ps
+clk_core     350 ps, skew 80 ps  306.5 ps, 207.4 ps                    48.5 ps, 46.3 ps
 scan_clk     none                not measured                          not measured
 ============ =================== ===================================== =====================================
 
 The figures are the latest clock arrival at a register or macro pin below each controller, from the clock pin's
-edge with the assumed BUFx2 driver included, on the final SPEF without derates (``checks/clock_tree.py``). Both
-domains miss the limit at SS, so the delay that the timing models give is the one the top must balance to until a
-later run meets it.
+edge with the assumed BUFx2 driver included, on the final SPEF without derates (``checks/clock_tree.py``). A
+BUFx16f stands at each clock pin, with one repeater on the 143 um to the sample clock's controller, so the clock
+pins' input capacitance is that of the buffer and a short wire. Run 08, without them, missed the limit at SS (406.8
+and 393.2 ps).
 
 Resets
 ------
@@ -231,21 +234,20 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 08)
-SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 12.1%
-                                                                      final (run 08)
+Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 09)
+SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 12.6%
+                                                                      final (run 09)
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              122.7 mW at TT (run 08), an estimate,
+Block power, ``func``               none                              124.1 mW at TT (run 09), an estimate,
                                                                       with the macros' assumed power
-Setup and hold slack, three modes   0 or better at SS and FF          missed (run 08): setup -53.0 ps
-                                                                      at SS in func and capture; in
-                                                                      shift -1.415 ns on the reset-gated
-                                                                      outputs and -4.8 ps hold at FF
-Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 08);
-                                                                      in shift, see setup above
+Setup and hold slack, three modes   0 or better at SS and FF          missed (run 09): setup -67.1 ps at
+                                                                      SS in func and capture on the SRAM
+                                                                      write data of ``clk_core``; shift
+                                                                      and hold met
+Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 09)
 Routing                             signals M2 to M7, supply pins M7  met, detailed routing clean, drc
-                                                                      and lvs pass (run 08)
+                                                                      and lvs pass (run 09)
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its

@@ -36,6 +36,12 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 route        (flow)         clocks)                       (flow)
 08   28a369e    final        -53.0 ps       +14.2 ps       -2.49 (func,   -4.8 ps              0 (DRT)   150,543    60.3%
                 (signoff)    (func, SS)     (func, SS)     SS)            (shift, FF)
+09   28a369e    placement    -3.7 ps (flow)                -0.005 (flow)  -1.3 ps    0.193                          56.0% start
+                                                                          (flow)
+09   28a369e    clock tree   +0.3 ps        (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+09   28a369e    global       -6.4 ps        (flow, both    -0.02 (flow)   +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),

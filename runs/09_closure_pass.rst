@@ -1,0 +1,134 @@
+Closure pass
+============
+
+Run 09 is the first build with every class of run 08's misses worked at its cause. It is a build of commit
+@COMMIT@ (RTL of commit 28a369e, unchanged) in ``build/flow09`` by ``make ... FLOW_DIR=build/flow09``, 8 threads up
+to the tree and 12 in the route stage, followed by ``signoff run`` on its final database and ``make -k checks``.
+The changes against run 08:
+
+- Clock: a BUFx16f at each clock pin with repeaters at most 75 um apart to the controller's gate, the root net's
+  chain of two buffers removed, the mux legalized beside its gate, tree levels from BUFx16f and BUFx12f alone,
+  leaf clusters of 40 registers within 40 um on BUFx16f, the 16 functional clock gates in ICGx4 SLVT and a
+  BUFx12f at each macro clock pin.
+- Wires: layer RC from the extraction rules (``flow/set_rc.tcl``), setup repaired 10 ps past zero, and the scan
+  flops free to be sized once the tree is built.
+- A repair stage on the routed database with extracted parasitics (``flow/repair_route.tcl``), between routing and
+  the final stage.
+- Scan: a buffer at every scan port, and no chain begins or ends on a synchronizer's first stage.
+- Constraints: the resets unclocked and held released in shift, and ``scan_out`` timed outside shift.
+- Floorplan: the centre corridor widened to clear the recall FIFO pair, pins on their tracks, and the fit unit's
+  start-lane table spread after global placement.
+
+Clock trials on run 08's placement
+----------------------------------
+
+Two trials built only the tree stage on run 08's placed database, in a copy of the repository. Insertion delay is
+read at SS without derates, with placement parasitics and clock wires at M5's RC, by the clock tree check's Tcl, so
+the figures compare with each other and with run 08's own tree database under the same estimate, not with
+sign-off's extracted figures (run 08 read 406.8 and 393.2 ps there).
+
+============================ ============ ============ ============ ============ ==============
+Tree database                clk_smp      clk_smp      clk_core     clk_core     Slowest clock
+                             latest (ps)  skew (ps)    latest (ps)  skew (ps)    edge, SS (ps)
+============================ ============ ============ ============ ============ ==============
+run 08                       438.7        56.1         395.6        57.0         69.0
+trial A: pin buffer, BUFx16f 306.6        33.6         339.4        55.4
+levels, clusters of 40
+trial B: A with ICGx4 gates  306.6        31.8         316.7        52.0         52.0
+and BUFx12f macro buffers
+============================ ============ ============ ============ ============ ==============
+
+In trial A the port segment of ``clk_smp`` fell from 139 to 64 ps (pin buffer input 10 ps, wire to the gate
+31 ps), and the tree's levels took 24 to 32 ps each against 26 to 50 ps. ``clk_core`` still carried two delay
+buffers and a root buffer (60 ps) that balanced its free registers against those behind the 16 functional gates,
+and its latest sink was an SRAM behind a BUFx4f that took 51 ps. Trial B gave the gates SLVT ICGx4 cells, which
+took the tree builder's delay buffers on that path away, and the macro pins BUFx12f. The gate of ``clk_smp`` saw a
+100 ps edge at the end of 135 um of unrepeated wire, so the flow adds one repeater there; that was not tried
+before run 09.
+
+Layer RC against the extraction
+-------------------------------
+
+Sign-off's SS extraction of run 08 is OpenRCX with the platform's rules, byte for byte the flow's own
+``6_final.spef``. A least-squares fit of every net's extracted R and C against its routed length per layer
+(``tools/rc_compare.py``) gave the rules' resistance within 0.3% on every layer, 13 to 55% below the platform's
+M2 to M4 values, and capacitance from 0.88 (M2) to 1.29 (M7) of the platform's. On run 08's routed database, in
+``func`` at SS with the constraints' derates:
+
+================================================ ========== =========== ======================
+Parasitics                                       WNS (ps)   TNS (ns)    Pins over 0.32 ns
+================================================ ========== =========== ======================
+global-route estimate, platform RC               -25.8      -2.536      0
+global-route estimate, ``flow/set_rc.tcl``       -30.4      -2.714      52
+extracted (sign-off SS)                          -53.0      -2.491      154
+================================================ ========== =========== ======================
+
+The new RC closes a fifth of the gap. Of the 39 ps left on the worst path, 21 ps is one net, an SDFHx1 driving
+120 um of M6 and M7 (27.8 fF extracted, 23.3 estimated), and 17 ps is skew between two leaf branches, which a layer
+RC cannot reach. The 154 slew pins sit on 42 nets of 120 to 240 um whose coupling the estimate misses by 12%.
+Both are the repair stage's work on the extracted database.
+
+Congestion south-west of the FIFO pair
+--------------------------------------
+
+Run 08's densest M2 tile (x 114.0 to 119.7, y 84.4 to 90.1 um, 0.89 of M2 with M4 at 0.99 and M6 at 1.00) held
+161 cells of the fit unit's start-lane table, about 2,000 AO and OA cells at 40 pins per um2 of cell area, against
+22 to 28 for every other unit. Placement packed them at the ordinary 54%, which gave 20.9 pins per um2 against
+15.6 for the south region, under layers already full of wires going round the FIFO pair. The table is now spread by
+a quarter about its centre after global placement. The 18 congestion iterations themselves were spent beside the
+FIFO pair (636 of 708 overflows at iteration 5), where bank 1's tracked macro overhung register file A by 1.6 um;
+the wider corridor removes that overhang.
+
+Placement, tree and global routing
+----------------------------------
+
+Synthesis gave 138,633 cells (run 08: 138,623). A first placement attempt let repair size the scan flops, and
+global placement's first timing-driven repair had not ended after 17 minutes (3 minutes in run 08): each resized
+flop made the timer recompute the unbuffered clock net's 11,000 loads. It was stopped, and the flops stay barred up
+to the tree. The placement gate was clean in all four modes, with -3.7 ps of setup and -1.3 ps of hold in the
+flow's own mode (run 08: -4.3 and -8.9 ps).
+
+The tree stage put the pin buffer and one repeater over 143 um on ``clk_smp`` and none over 71 um on ``clk_core``,
+with the gates and muxes 2.1 and 1.6 um apart::
+
+    cts: clk_smp drives clkbuf_pin_clk_smp at (2, 52) um and 1 repeaters over 143 um to its controller, 2 root buffers removed
+    cts: clk_core drives clkbuf_pin_clk_core at (127, 167) um and 0 repeaters over 71 um to its controller, 2 root buffers removed
+
+Its repair started from -28.6 ps on 805 endpoints (run 08: -104.9 ps on 797) and ended at +0.3 ps (run 08:
+-17.3 ps), with 3,366 hold buffers (3,509). With placement parasitics at SS the latest sinks were at 321.6 ps
+(``clk_smp``) and 325.2 ps (``clk_core``), skew 29.9 and 52.8 ps.
+
+Global routing needed 10 congestion iterations (run 08: 18). The congested gcells after the fifth and tenth were
+28 and 1, against 465 and 151 in run 08, and the route used 28.6% of the resources (30.8%). Its repair started from
+-27.5 ps on 1,293 endpoints (run 08: -39.7 ps, TNS -11.6 ns) and ended at -6.4 ps with TNS -0.02 ns (run 08:
+-25.7 ps, -2.51 ns). The stage took 39 minutes (58).
+
+Detailed routing
+----------------
+
+With 12 threads, detailed routing was clean after its seventh iteration, in 64 minutes, at a peak of 44.9 GB::
+
+    iteration     0        1       2       3     4     5     6
+    violations    38,667   4,047   2,637   52    3     3     0
+    minutes       17.9     21.2    11.9    4.9   0.3   0.0   0.8
+
+The wider corridor did not change detailed routing's course or its memory (run 08: 39,954 violations after the
+first iteration, 66 minutes, 44.6 GB).
+
+Insertion delay after routing
+-----------------------------
+
+``checks/clock_tree.py`` on run 09's final database, with its SPEF, at SS and without derates, per segment on the
+path to the latest sink (run 08 in brackets, the specification's budgets in the last column)::
+
+    segment       clk_smp (ps)      clk_core (ps)     budget (ps)
+    port          81.2  (139.2)     38.2  (90.0)      65
+    controller    51.9  (43.7)      77.4  (69.2)      45
+    trunk          0.3  (0.2)       31.3  (53.1)      30
+    tree         184.8  (223.7)    159.6  (180.9)     190
+    total        318.2  (406.8)    306.5  (393.2)     350
+
+Skew is 34.8 and 48.5 ps at SS (61.3 and 68.1), and at FF the latest sinks are at 217.1 and 207.4 ps, skew 24.1
+and 46.3 ps. The check passes. The ``clk_smp`` port segment is still 16 ps over its budget, since the pin buffer,
+its repeater and the wire to the gate take 81 ps over 143 um. On ``clk_core`` the controller is 32 ps over: its mux
+(AO22x2) drives 12 fF into two branches at a 78 ps edge, and the trunk still carries one root buffer of 26 ps.

@@ -8,25 +8,28 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Routed kuduro_bmr, run 08](doc/layout_final.png)
+![Placed kuduro_bmr by unit, run 09](doc/layout_units.png)
 
-The picture is the final database of run 08: the eight `fakeram_256x64` of the record store along the north edge as
-face-to-face pairs, the two `fakeregfile_64x64` of the recall FIFO under them at the centre, and the sample path
-filling the south, with its routing on M2 to M7. `doc/layout_place.png` shows run 07's placement without wires.
+The picture is run 09's placement, each cell coloured by the unit that it belongs to or feeds: the eight
+`fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between and
+below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
+the south from the sample pins on the west edge to the outputs on the east, the fit and loop under the FIFO pair,
+and the trees at the east. `doc/layout_final.png` shows the routed database.
 
 ## Targets and results
 
-The design is not signed off. Run 08 (`runs/08_routed_pass.rst`) is the first to reach GDS and a whole `signoff
-run`: a clean build of commit a0a3751 (RTL of commit 28a369e), 8 threads up to the tree and 12 in the route stage.
-Its verdict is SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical are open. The misses stand in
-`signoff/pending`: setup at SS, slew on data and clock pins, the scan ports' buffers, the reset-gated outputs in
-shift and one scan hold path, and among the own checks the insertion delay.
+The design is not signed off. The release run is run 09 (`runs/09_closure_pass.rst`): a build of commit 8d3eea2
+(RTL of commit 28a369e) from an empty build folder, 8 threads up to the tree and 12 in the route stage, with the
+final stage taken from the route stage's database (`FLOW_REPAIR=0`), then `signoff run --record` and `make -k
+checks` on its final database. Its verdict was SIGNOFF FAIL with 24 checks passing. Slack and electrical failed on
+the misses below, and clocks, slack and electrical also on four rows of `signoff/pending` that run 08 had left and
+that run 09 no longer fails, which are now removed. Goals failed on the die area: the locked goal of at most 43,401
+um2 is 0.015 um2 below the frozen outline that it names, so it stands in `signoff/pending` as a misstated limit. No
+second whole run was made with the updated list. The misses are setup at SS on the record store's SRAM write data
+(`clk_core`) and slew on data pins. Every own check passes, the insertion delay among them. The bench, coverage and
+mutant figures come from the same whole run.
 
-Figures come from run 08's two whole `signoff run`s (the first with `--record`, which wrote `runs/signoff.csv`, the
-second with the open items listed) and from `make -k checks` on its final database, unless the row names another
-source. Function figures are the same as on commit 986c7d0, whose RTL this is.
-
-| Target | Limit | Result | Source |
+| Target | Limit | Result (run 09 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
@@ -34,24 +37,25 @@ source. Function figures are the same as on commit 986c7d0, whose RTL this is.
 | Bench | every run passes | 17 of 17 items pass, and gatesim 24 of 24 on the final netlist | signoff |
 | Coverage | 90% of lines and branches | 98.7% of lines, 96.6% of branches | signoff |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
-| Recall protocol | no error | 1.8 M and 0.4 M states, no error | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -4.3 ps in the flow's mode (met) | flow's place gate |
-| Starting utilization | 56% | 56.0%; 60.3% final | `checks/utilization.py` |
-| Aspect ratio | 3:2, long side west to east | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py` |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 138,623 synthesized (`synth_cells`), 144,138 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
-| Setup and hold, three modes, SS and FF | no negative slack | **missed**: setup -53.0 ps at SS in func and capture (182 endpoints, TNS -2.49 ns); in shift the reset-gated outputs -1.415 ns and hold at `scan_in[13]` -4.8 ps | signoff slack |
-| Slew | Liberty's 0.32 ns | **missed**: 154 pins over at SS (worst 0.4235 ns), 27 at TT, 28 at FF | signoff electrical |
-| Port buffers | every port | **missed**: 15 scan ports without a buffer | signoff electrical |
-| Insertion delay | 350 ps per fast domain | **missed**: 406.8 ps (`clk_smp`), 393.2 ps (`clk_core`) at SS; 249.4 and 254.6 ps at FF | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | 61.3 and 68.1 ps at SS, 44.0 and 65.3 ps at FF | `checks/clock_tree.py` |
-| SLVT share | 28% of cells | 12.1% (17,458 cells) | `checks/slvt_share.py` |
+| Recall protocol | no error | 1.8 M and 0.4 M states, no error (on commit 986c7d0, whose models and RTL these are) | `make model` |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -3.7 ps in the flow's mode (met) | flow's place gate |
+| Starting utilization | 56% | 56.0%; 59.9% final | `checks/utilization.py` |
+| Aspect ratio, outline | 3:2, long side west to east; at most 43,401 um2 | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py`; signoff goals |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 138,633 synthesized (`synth_cells`), 142,148 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Setup and hold, three modes, SS and FF | no negative slack | **missed**: setup -67.1 ps at SS in func and capture, 50 endpoints (TNS -1.14 ns), all SRAM write data on `clk_core`; `clk_smp` and shift met | signoff slack |
+| Slew | Liberty's 0.32 ns | **missed**: 234 pins over at SS (worst 0.392 ns), 120 at TT, 121 at FF | signoff electrical |
+| Port buffers | every port | met | signoff electrical |
+| Insertion delay | 350 ps per fast domain | 318.2 ps (`clk_smp`), 306.5 ps (`clk_core`) at SS; 217.1 and 207.4 ps at FF | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 34.8 and 48.5 ps at SS, 24.1 and 46.3 ps at FF | `checks/clock_tree.py` |
+| SLVT share | at most 28% of cells | 12.6% | `checks/slvt_share.py` |
 | Scan shift | every chain | 16 chains shift through on the final netlist | `checks/scan_shift.py` |
-| Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
-| Routing | M2 to M7, no overflow, clean | no overflow after 18 congestion iterations; detailed routing clean after 7 iterations | flow; signoff routing |
+| Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass on the final netlist's clock controllers; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
+| Capture-mode exceptions | none inside a clock domain | 9 exceptions, none inside a domain | `checks/capture_exceptions.py` |
+| Routing | M2 to M7, no overflow, clean | no overflow after 10 congestion iterations; detailed routing clean after 7 iterations | flow; signoff routing |
 | Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS, with the macros' assumed power | signoff ir |
-| Clock slew | 60 ps at TT | **missed**: 75.0 ps at 51 of 14,808 clock pins | signoff clocks |
-| Power, `func` | none | 122.7 mW at TT, an estimate (macro views without power data) | signoff power |
-| DRC, LVS | clean | drc and lvs pass (drc on 94 of 468 windows; the kit's macros are black boxes) | signoff |
+| Clock slew | 60 ps at TT | 58.5 ps at TT, none of 14,808 clock pins over | signoff clocks |
+| Power, `func` | none | 124.1 mW at TT, an estimate (macro views without power data) | signoff power |
+| DRC, LVS | clean | drc and lvs pass (the kit's macros are black boxes) | signoff |
 | Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
 
 ## State
@@ -70,35 +74,32 @@ Closed:
   `signoff`, with coverage and mutants above their bars and in CI. One mutant survives, the reset value of the
   preamble pattern register, which is never read before a start reloads it; a k-induction proof on a copy of the
   state sets shows this, and is not part of the repository.
-- Constraints for the three modes, the flow through placement with its gate, and `signoff run --early` passing on
-  the placed database.
-- The flow's stages to GDS (`make final`), and `make signoff`, which runs the whole `signoff` and the own checks.
-  Run 08 took them from an empty build folder to a GDS that passes drc and lvs, with detailed routing clean.
-- Hand-off views of run 08's final database (`make handoff`), and the integration notes' pin table from it.
-- Own checks (`checks/`, `make checks`): scan shift through every chain on the netlist, a four-state run in which no
-  control output is unknown after reset, capture pulses per domain, SLVT share, utilization and outline, insertion
-  delay and skew at each corner. Each is seen to fail on a bad input in `tests/checks`, which CI runs. The clock
-  tree check first ran on a database in run 08, where it stopped on a command OpenROAD lacks; it is mended.
+- Constraints for the three modes. The resets are asynchronous inputs, held released in shift, and every
+  capture-mode exception crosses between the domains or starts at an asynchronous or static input.
+- The flow's stages to GDS and `make signoff`. Run 09 took them from an empty build folder to a GDS that passes drc
+  and lvs, with global routing free of overflow after 10 iterations and detailed routing clean.
+- The clock trees: a buffer and a repeater from each clock pin to its controller, SLVT levels and leaf clusters of
+  40, within the insertion delay and skew limits at both corners.
+- Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
+- Hand-off views of the final database (`make handoff`), checked against the layout and flat timing
+  (`make handoff-arcs`), and the integration notes' pin and macro tables from run 09.
+- Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 
-Open (each in `signoff/pending`, the own check as `clock_tree`):
+Open (each in `signoff/pending`):
 
-- Insertion delay at SS is 57 and 43 ps over the limit. On `clk_smp` the port's assumed BUFx2 driver takes 97 ps
-  into the wire to the tree's root at the controller. A trial with a buffer at each clock pin gained 55 ps at SS on
-  the tree database, not enough alone (`runs/08_routed_pass.rst`).
-- Setup at SS: -53.0 ps on 182 endpoints, and slew over 0.32 ns on 154 pins. The flow repairs both on global-route
-  parasitics only, and has no repair stage on the routed database yet.
-- The scan ports have no buffers, since the scan stage adds them after the flow buffers its ports. This also leaves
-  `scan_in[13]` straight on a synchronizer's first stage, the one hold miss (-4.8 ps at FF in shift).
-- In shift, the reset-gated outputs (`smp_out_valid`, `smp_out_start`, `rpt_valid`, `gnt_ready`) meet signoff's
-  0.884 ns bound on an asynchronous input together with the tester's 2 ns output strobe, which no path can meet.
-  The shift budget of these ports or the gating must change.
-- Floorplan: global routing needs 18 congestion iterations for the centre corridor, which the recall FIFO pair
-  closes. A wider corridor with pins on tracks halved the overflow at placement (branch `floorplan-corridor`,
-  `runs/08_routed_pass.rst`), and is not yet routed.
-- The design is about 2.8 times the 50,000-cell estimate (138,623 synthesized cells in run 08). The locked planned
-  size of 100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
-- Detailed routing needs 45 GB at 12 threads, so nothing else heavy fits beside it on a 48 GB machine.
-- CI takes about 50 minutes with the flow through placement, against an aim of 20 minutes.
+- Setup at SS: -67.1 ps on 50 SRAM write-data pins of `clk_core` (TNS -1.14 ns). The write data leaves the
+  writeback buffer through a chain of six buffers of 35 to 83 loads each, behind the entry pointer, and three hold
+  buffers sit on the same path ahead of the SRAM pin, the last driving 17 fF in 112 ps. The flow repairs setup after
+  global routing only on the worst tenth of its endpoints, which were all on `clk_smp`. `clk_smp` itself is within
+  4 ps of closure in the flow's own figures.
+- Slew over 0.32 ns on 234 pins at SS on the extracted wires.
+- The repair stage on the routed database (`make repair`) is in the flow and was run on run 09's routed database
+  as a trial after its sign-off (`runs/09_closure_pass.rst`). @REPAIRTRIAL@
+- The design is about 2.8 times the 50,000-cell estimate (138,633 synthesized cells). The locked planned size of
+  100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
+- Detailed routing needs 45 GB at 12 threads, and the repair stage's detailed routing as much, so nothing else heavy
+  fits beside either on a 48 GB machine.
+- CI takes about 25 minutes by estimate with the flow through global placement, against an aim of 20 minutes.
 
 ## Layout of the repository
 
