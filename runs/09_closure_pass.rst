@@ -132,3 +132,79 @@ Skew is 34.8 and 48.5 ps at SS (61.3 and 68.1), and at FF the latest sinks are a
 and 46.3 ps. The check passes. The ``clk_smp`` port segment is still 16 ps over its budget, since the pin buffer,
 its repeater and the wire to the gate take 81 ps over 143 um. On ``clk_core`` the controller is 32 ps over: its mux
 (AO22x2) drives 12 fF into two branches at a 78 ps edge, and the trunk still carries one root buffer of 26 ps.
+
+Sign-off
+--------
+
+The final stage ran from the route stage's database (``FLOW_REPAIR=0``), so that a whole sign-off verdict came
+before the repair stage's first run on a routed database of this size. The whole run (``signoff run --record
+-j 11``) took 33 minutes. Its verdict::
+
+    SIGNOFF FAIL kuduro_bmr (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+Layout and logic pass: lvs, drc (0 violations, 44,961 markers in the rules that stock blocks break), routing,
+ir (2.47% on VDD, 2.06% on VSS), grid, placement, parasitics, equiv, rtl, structure, crossings, sdc, constrained,
+exceptions, gatesim (24 of 24), bench (17 of 17), coverage, mutants and power (124.1 mW). The failures::
+
+    FAIL  slack        58 of 62 items passed
+          fail setup/func/SS: -0.067112 ns, u_core.u_record_store.u_writeback_buffer.oldest[1]/QN to
+               u_core.u_record_store.gen_bank[2].u_tracked.u_macro/wd_in[46]; 50 of 30326 endpoints miss,
+               by 1.142 ns in all                                             (the same in capture)
+          fail pending/output_setup/shift/*: nothing fails under the pending row ...: remove the row
+          fail pending/hold/shift/*: nothing fails under the pending row ...: remove the row
+    FAIL  electrical   10 of 20 items passed
+          fail slew/func/SS: 234 pins over; worst _183232_/A 0.3924 ns (at most 0.32)
+          fail slew/func/TT: 120 pins over ...   fail slew/func/FF: 121 pins over ...   (the same in shift and capture)
+          fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+    FAIL  clocks       21 of 22 items passed
+          fail pending/slew/*/TT: nothing fails under the pending row ...: remove the row
+    FAIL  goals        3 of 4 items passed
+          fail die_area_um2: 43401 (at most 43401)
+
+Four of run 08's misses are gone: the reset-gated outputs and the scan hold in shift, the scan port buffers, and the
+clock slew at TT (58.5 ps, at most 60). Their rows are removed. Shift meets setup by 381 ps and hold by 0.7 ps at FF,
+``func`` holds by 0.7 ps at FF. The die area goal of at most 43,401 um2 is 0.015 um2 below the frozen outline that it
+names (255.150 x 170.100 um, 43,401.015 um2), which the floorplan keeps exactly; it stands in ``signoff/pending``
+as a misstated limit. No second whole run was made with the updated list, so the verdict with it is not shown.
+
+Setup on ``clk_smp`` now misses by 3.7 ps at most (our STA on the same SPEF and constraints; run 08: -53.0 ps), and
+``clk_core``, which met by 14.2 ps in run 08, misses by 67.1 ps on 50 SRAM write-data pins. The worst path::
+
+    clock at the launching register                           301.4 ps
+    u_core.u_record_store.u_writeback_buffer.oldest[1]/QN      77.1 ps
+    place25279 ... place25271  six buffers, 35 to 83 loads,
+                               edges of 120 to 183 ps         778.0 ps
+    four logic cells                                          202.9 ps
+    hold26964, hold26965, hold26966 (BUFx2, 17 fF last)       179.5 ps
+    wire to the SRAM pin                                       21.8 ps
+    arrives 1560.8 ps, required 1493.7 ps (SRAM setup 50 ps, uncertainty 35 ps)
+
+The write-data mux's select is buffered as a chain instead of a tree, and hold buffers sit on the same paths ahead
+of the SRAM pins. The repair after global routing worked only on its worst tenth of the endpoints
+(``TNS_END_PERCENT = 10``), all on ``clk_smp``. The SRAM clock pins, which the tree stage now drives through
+BUFx12f, arrive 34 ps before the writeback buffer's clock, so these paths lost that much. Slew misses grew from 154
+to 234 pins at SS.
+
+Before and after
+----------------
+
+================================= ============================== ==============================
+Figure (sign-off unless named)    Run 08                         Run 09
+================================= ============================== ==============================
+Setup, func SS                    -53.0 ps, 182 endpoints,       -67.1 ps, 50 endpoints,
+                                  TNS -2.49 ns                   TNS -1.14 ns
+Setup, ``clk_smp`` (our STA)      -53.0 ps                       -3.7 ps
+Shift output setup, SS            -1.415 ns                      met
+Hold, shift FF                    -4.8 ps                        met (+0.7 ps)
+Slew pins over 0.32 ns, SS        154                            234
+Port buffers                      15 ports without               met
+Clock slew, TT                    75.0 ps, 51 pins over          58.5 ps, none over
+Insertion delay, SS               406.8 and 393.2 ps             318.2 and 306.5 ps
+Skew, SS                          61.3 and 68.1 ps               34.8 and 48.5 ps
+Global routing                    18 iterations, 58 min stage    10 iterations, 39 min stage
+Detailed routing                  66 min, 44.6 GB                64 min, 44.9 GB
+Static IR drop                    2.47%, 2.06%                   2.47%, 2.06%
+Power, func TT                    122.7 mW                       124.1 mW
+Final cells without fill          144,138                        142,148
+================================= ============================== ==============================

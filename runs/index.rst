@@ -42,17 +42,21 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                              (flow)         clocks)                       (flow)
 09   28a369e    global       -6.4 ps        (flow, both    -0.02 (flow)   +10.0 ps   0 (GRT)
                 route        (flow)         clocks)                       (flow)
+09   28a369e    final        -3.7 ps (func, -67.1 ps       -1.14 (func,   +0.7 ps              0 (DRT)   148,638    59.9%
+                (signoff)    SS, our STA)   (func, SS)     SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
 ``03_timing_round.rst`` (runs 02b and 03), ``04_select_fanout.rst`` (run 04), ``05_full_pass.rst`` (run 05),
-``06_full_pass.rst`` (runs 06 and 07), ``08_routed_pass.rst`` (run 08). Rows of runs 06 to 08 after placement
-come from the flow's own repair reports, except run 08's final row, which is the whole sign-off run on its final
-database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+``06_full_pass.rst`` (runs 06 and 07), ``08_routed_pass.rst`` (run 08), ``09_closure_pass.rst`` (run 09 and its
+clock and repair trials). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08 and 09, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,
-where it is the synthesized count, and run 08's final row, which leaves out fill and decap cells. Run 05's second
+where it is the synthesized count, and the final rows of runs 08 and 09, which leave out fill and decap cells. Run
+09's ``clk_smp`` figure in its final row is our STA on the flow's SPEF with the sign-off constraints, since sign-off
+reports the worst path of all clocks. Run 05's second
 row is the timing repair after global routing in the flow's mode, with global-route parasitics, when the run was
 stopped; its overflow is global routing's.
