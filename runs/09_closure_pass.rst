@@ -138,7 +138,7 @@ Sign-off
 
 The final stage ran from the route stage's database (``FLOW_REPAIR=0``), so that a whole sign-off verdict came
 before the repair stage's first run on a routed database of this size. The whole run (``signoff run --record
--j 11``) took 33 minutes. Its verdict::
+-j 11``) took 31 minutes. Its verdict::
 
     SIGNOFF FAIL kuduro_bmr (not signed off): 24 passed; failed: slack, clocks, electrical, goals; not applicable:
     frozen, antenna, rebuilt, levels, faults, record

@@ -94,12 +94,22 @@ Open (each in `signoff/pending`):
   4 ps of closure in the flow's own figures.
 - Slew over 0.32 ns on 234 pins at SS on the extracted wires.
 - The repair stage on the routed database (`make repair`) is in the flow and was run on run 09's routed database
-  as a trial after its sign-off (`runs/09_closure_pass.rst`). @REPAIRTRIAL@
+  as a trial after its sign-off (`runs/09_closure_pass.rst`).
 - The design is about 2.8 times the 50,000-cell estimate (138,633 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
 - Detailed routing needs 45 GB at 12 threads, and the repair stage's detailed routing as much, so nothing else heavy
   fits beside either on a 48 GB machine.
 - CI takes about 25 minutes by estimate with the flow through global placement, against an aim of 20 minutes.
+
+## Release 1.0
+
+Release 1.0 is handed to chip integration from run 09's final database, which is not signed off: its whole
+`signoff run` gave SIGNOFF FAIL, with setup at SS on `clk_core`'s SRAM write data (-67.1 ps), slew on 234 data pins
+at SS and the misstated die area goal open, and every own check passing. The hand-off views (`make handoff`) are
+GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each mode and Liberty per mode at SS and FF, built from
+that database and checked as the integration notes say. `doc/release.rst` gives the build, the stage times and how
+to rebuild the release (`make signoff FLOW_REPAIR=0 FLOW_DIR=build/flow09`, then `make handoff` with the same
+settings).
 
 ## Layout of the repository
 
