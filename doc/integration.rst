@@ -8,8 +8,10 @@ use the middle of the north edge, and the scan pins the south edge.
 
 Figures marked run 03 come from the placed database of run 03, whose record is the timing round on the sample path.
 Figures marked run 06 come from that run's placed database, the RTL of commit 28a369e. Figures marked run 08 come
-from the final database of run 08, the same RTL through the flow of commit a0a3751, and its whole sign-off run. The
-block is not signed off, and the misses are listed where they touch the top.
+from the final database of run 08, the same RTL through the flow of commit a0a3751, and its whole sign-off run.
+Figures marked run 09 come from the final database of run 09, the same RTL through the flow of commit 8d3eea2, its
+whole sign-off run and its hand-off views, which are those of release 1.0. The block is not signed off, and the
+misses are listed where they touch the top.
 
 Outline
 -------
@@ -294,7 +296,8 @@ Notes on the views:
 * A model gives each input one setup and one hold value against each clock, the worst over the registers that the
   input reaches, and each output its clock-to-output delay as a table over the load. The clock pins carry their
   insertion delay as clock tree paths, and their input capacitance, which is the port net's wire and pins:
-  ``clk_smp`` 25.2 fF, ``clk_core`` 14.1 fF and ``scan_clk`` 15.5 fF at SS, and up to 1 fF more at FF (run 08).
+  ``clk_smp`` 2.5 fF and ``clk_core`` 2.6 fF, the input of each pin's BUFx16f and its short wire, and ``scan_clk``
+  14.3 fF at SS, and up to 0.5 fF more at FF (run 09). Run 08, without the pin buffers, gave 25.2 and 14.1 fF.
 * ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation. The table
   below gives what that leaves out.
 * The kit has one set of extraction rules, so the two SPEF files hold the same parasitics. They are kept per corner so
@@ -303,11 +306,11 @@ Notes on the views:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Every view of run 08's final database was written and checked. ``make handoff`` runs the first two checks, and
+Every view of run 09's final database was written and checked. ``make handoff`` runs the first two checks, and
 ``make handoff-arcs`` the others. Each fails on a missing or unreadable view.
 
 =================== ============================================================ ===================================
-View                Checked against                                              Result (run 08)
+View                Checked against                                              Result (run 09)
 =================== ============================================================ ===================================
 GDS                 the database's GDS, byte for byte (``cmp``)                  equal
 LEF                 read back by OpenROAD beside the database                    outline equal to the die, 731
@@ -317,7 +320,7 @@ LEF                 read back by OpenROAD beside the database                   
                     outline
 Netlist             read and linked by OpenSTA, its ports against the pins of    731 ports, equal in all six
                     every model                                                  models
-SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 159
+SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 230
                                                                                  clock tree dummy loads, whose
                                                                                  outputs are open
 SDC                 the models' constraints, read by OpenROAD in the model       read without error
@@ -327,7 +330,7 @@ SDC                 the models' constraints, read by OpenROAD in the model      
 Liberty             read by OpenSTA, one cell ``kuduro_bmr`` whose pins are the  all six read, clock pins with
                     netlist's ports and VDD and VSS, clock pins with a           their capacitance
                     capacitance
-Liberty, arcs       flat timing of the netlist and SPEF, below                   within 2.4 ps without derates
+Liberty, arcs       flat timing of the netlist and SPEF, below                   within 3.9 ps without derates
 =================== ============================================================ ===================================
 
 The abstract check was seen to fail on a copy of the abstract with one pin moved by 10 nm and the M3 blockage
@@ -348,60 +351,60 @@ a view or any of these arcs is missing.
 
 "Flat" is timed with the derates at 1.0, as the models are written. "Flat with OCV" keeps the constraints' 5%, late at
 SS and early at FF. Each difference is the model's value less the flat one. ``make handoff-arcs HANDOFF_RUN='run NN'``
-writes the table to ``checks/arcs.rst``, and the one below is run 08's, as that file gives it.
+writes the table to ``checks/arcs.rst``, and the one below is run 09's, as that file gives it.
 
 ===== ======== =============== ====== ===================== ====== ====== ========== ============= ==========
 Mode  Clock    Arc             Corner Port                  Model  Flat   Difference Flat with OCV Difference
 ===== ======== =============== ====== ===================== ====== ====== ========== ============= ==========
-func  clk_smp  setup           SS     ``smp_in_data[37]``   -110.3 -110.3 +0.0       -88.7         -21.6
-func  clk_smp  setup           SS     ``smp_in_data[32]``   -110.4 -110.4 +0.0       -88.9         -21.5
-func  clk_smp  setup           SS     ``smp_in_data[33]``   -111.4 -111.4 +0.0       -89.8         -21.6
-func  clk_smp  hold            FF     ``smp_in_data[66]``   146.0  146.0  +0.0       158.6         -12.6
-func  clk_smp  hold            FF     ``smp_in_data[62]``   146.0  146.0  +0.0       158.6         -12.6
-func  clk_smp  clock to output SS     ``smp_out_data[171]`` 495.8  497.3  -1.5       522.2         -26.4
-func  clk_smp  clock to output SS     ``smp_out_data[196]`` 491.2  492.1  -0.9       516.7         -25.5
-func  clk_smp  clock to output SS     ``smp_out_data[184]`` 489.0  490.2  -1.2       514.7         -25.7
-func  clk_smp  clock to output FF     ``smp_out_data[171]`` 288.2  289.1  -0.9       265.8         +22.4
-func  clk_smp  clock to output FF     ``smp_out_data[196]`` 288.4  288.9  -0.5       265.4         +23.0
-func  clk_smp  clock to output FF     ``smp_out_data[184]`` 287.6  288.3  -0.7       264.8         +22.8
-func  clk_core setup           SS     ``rpt_ready``         198.5  198.5  +0.0       237.4         -38.9
-func  clk_core setup           SS     ``gnt_data[20]``      -40.2  -40.2  +0.0       -14.6         -25.6
-func  clk_core setup           SS     ``gnt_data[23]``      -42.7  -42.7  +0.0       -17.2         -25.5
-func  clk_core hold            FF     ``rpt_ready``         137.9  137.9  +0.0       153.3         -15.4
-func  clk_core hold            FF     ``gnt_data[54]``      137.2  137.2  +0.0       151.1         -13.9
-func  clk_core clock to output SS     ``rpt_data[2]``       621.4  623.8  -2.4       655.0         -33.6
-func  clk_core clock to output SS     ``rpt_data[30]``      615.8  618.0  -2.2       648.9         -33.1
-func  clk_core clock to output SS     ``rpt_data[36]``      613.5  614.8  -1.3       645.6         -32.1
-func  clk_core clock to output FF     ``rpt_data[2]``       359.2  360.4  -1.2       329.1         +30.1
-func  clk_core clock to output FF     ``rpt_data[30]``      357.6  358.8  -1.2       328.1         +29.5
-func  clk_core clock to output FF     ``rpt_data[36]``      357.4  358.1  -0.7       327.1         +30.3
-shift scan_clk setup           SS     ``rpt_ready``         221.2  221.2  +0.0       258.9         -37.7
-shift scan_clk setup           SS     ``gnt_data[20]``      -17.5  -17.5  +0.0       6.9           -24.4
-shift scan_clk setup           SS     ``gnt_data[23]``      -20.0  -20.0  +0.0       4.4           -24.4
-shift scan_clk hold            FF     ``scan_in[13]``       166.0  166.0  +0.0       175.7         -9.7
-shift scan_clk hold            FF     ``scan_in[14]``       149.1  149.1  +0.0       159.5         -10.4
-shift scan_clk clock to output SS     ``rpt_data[2]``       598.8  601.2  -2.4       631.2         -32.4
-shift scan_clk clock to output SS     ``rpt_data[30]``      593.2  595.4  -2.2       625.2         -32.0
-shift scan_clk clock to output SS     ``rpt_data[36]``      590.8  592.2  -1.4       621.8         -31.0
-shift scan_clk clock to output FF     ``rpt_data[2]``       349.8  351.0  -1.2       320.0         +29.8
-shift scan_clk clock to output FF     ``rpt_data[30]``      348.2  349.4  -1.2       319.1         +29.1
-shift scan_clk clock to output FF     ``rpt_data[36]``      348.0  348.7  -0.7       318.1         +29.9
+func  clk_smp  setup           SS     ``smp_in_data[190]``  -102.9 -102.9 +0.0       -81.7         -21.2
+func  clk_smp  setup           SS     ``smp_in_data[192]``  -104.2 -104.2 +0.0       -83.1         -21.1
+func  clk_smp  setup           SS     ``smp_in_data[259]``  -104.2 -104.2 +0.0       -82.7         -21.5
+func  clk_smp  hold            FF     ``smp_in_data[96]``   154.9  154.9  +0.0       168.1         -13.2
+func  clk_smp  hold            FF     ``smp_in_data[104]``  153.9  153.9  +0.0       167.0         -13.1
+func  clk_smp  clock to output SS     ``smp_out_data[197]`` 470.9  474.8  -3.9       498.5         -27.6
+func  clk_smp  clock to output SS     ``smp_out_data[195]`` 470.9  473.0  -2.1       496.6         -25.7
+func  clk_smp  clock to output SS     ``smp_out_data[183]`` 469.8  470.8  -1.0       494.3         -24.5
+func  clk_smp  clock to output FF     ``smp_out_data[197]`` 282.9  284.9  -2.0       259.1         +23.8
+func  clk_smp  clock to output FF     ``smp_out_data[195]`` 284.2  285.4  -1.2       259.1         +25.1
+func  clk_smp  clock to output FF     ``smp_out_data[183]`` 283.6  284.2  -0.6       257.9         +25.7
+func  clk_core setup           SS     ``rpt_ready``         270.9  270.9  +0.0       308.9         -38.0
+func  clk_core setup           SS     ``gnt_data[0]``       -49.8  -49.8  +0.0       -26.8         -23.0
+func  clk_core setup           SS     ``gnt_data[40]``      -53.6  -53.6  +0.0       -30.7         -22.9
+func  clk_core hold            FF     ``gnt_data[29]``      121.6  121.6  +0.0       134.8         -13.2
+func  clk_core hold            FF     ``gnt_data[16]``      120.8  120.8  +0.0       133.5         -12.7
+func  clk_core clock to output SS     ``scan_out[14]``      539.2  540.3  -1.1       567.3         -28.1
+func  clk_core clock to output SS     ``scan_out[15]``      501.0  501.8  -0.8       526.9         -25.9
+func  clk_core clock to output SS     ``gnt_ready``         488.8  490.2  -1.4       514.7         -25.9
+func  clk_core clock to output FF     ``scan_out[14]``      313.7  314.3  -0.6       286.4         +27.3
+func  clk_core clock to output FF     ``scan_out[15]``      308.6  309.2  -0.6       276.7         +31.9
+func  clk_core clock to output FF     ``gnt_ready``         292.5  293.4  -0.9       262.6         +29.9
+shift scan_clk setup           SS     ``rpt_ready``         281.6  281.6  +0.0       319.1         -37.5
+shift scan_clk setup           SS     ``gnt_data[0]``       -39.0  -39.0  +0.0       -16.6         -22.4
+shift scan_clk setup           SS     ``gnt_data[40]``      -42.8  -42.8  +0.0       -20.5         -22.3
+shift scan_clk hold            FF     ``smp_in_data[96]``   123.6  123.6  +0.0       135.2         -11.6
+shift scan_clk hold            FF     ``smp_in_data[104]``  122.6  122.6  +0.0       134.2         -11.6
+shift scan_clk clock to output SS     ``scan_out[14]``      529.1  530.1  -1.0       556.7         -27.6
+shift scan_clk clock to output SS     ``scan_out[15]``      490.8  491.7  -0.9       516.3         -25.5
+shift scan_clk clock to output SS     ``gnt_ready``         478.7  480.0  -1.3       504.0         -25.3
+shift scan_clk clock to output FF     ``scan_out[14]``      313.1  313.8  -0.7       285.5         +27.6
+shift scan_clk clock to output FF     ``scan_out[15]``      308.1  308.7  -0.6       275.8         +32.3
+shift scan_clk clock to output FF     ``gnt_ready``         291.9  292.8  -0.9       261.7         +30.2
 ===== ======== =============== ====== ===================== ====== ====== ========== ============= ==========
 
-Values in ps from the views of run 08, written by tools/handoff_arcs.py.
+Values in ps from the views of run 09, written by tools/handoff_arcs.py.
 
 Every compared arc starts or ends at a flop (the session logs under ``checks/arcs/`` name the registers), and none
 passes through an SRAM or register file, so no figure in the table rests on the macros' typical-only views. A model
 arc that passed a macro would be an estimate, since the model takes the macro's typical view at both corners without
 the 10% that sign-off adds.
 
-* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 2.4 ps early in the
+* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.6 to 3.9 ps early in the
   model, because the flat timing also drives the port net's own wire and pin capacitance (0.7 fF on these pins),
   which the model's load axis leaves out.
-* The fast models carry the fast corner's own clock to output, 288 ps against 496 ps at SS on ``smp_out_data``, so
+* The fast models carry the fast corner's own clock to output, 283 ps against 471 ps at SS on ``smp_out_data``, so
   the one-corner sessions work as intended.
-* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 22 to 39 ps larger and the
-  hold values 10 to 15 ps larger than the models give, the clock to output is 25 to 34 ps later at SS, and at FF the
-  early arrival is 22 to 30 ps sooner than the model's. ``write_timing_model`` keeps only the late arrival at each
+* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 21 to 38 ps larger and the
+  hold values 12 to 14 ps larger than the models give, the clock to output is 25 to 28 ps later at SS, and at FF the
+  early arrival is 24 to 33 ps sooner than the model's. ``write_timing_model`` keeps only the late arrival at each
   corner. A cell delay derate at the top scales the models' clock-to-output tables but not their setup and hold
   values, so the top must add the setup and hold differences of this table as margin at the block's ports.
