@@ -25,11 +25,11 @@ The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synt
 the block is about 1.7 times the plan's area, and the die cost of the eight copies rises with it.
 
 =============================== ===================================== =====================================
-Item                            Run 03 (placed)                       Run 08 (final)
+Item                            Run 03 (placed)                       Run 09 (final)
 =============================== ===================================== =====================================
 Die                             255.150 x 170.100 um                  255.150 x 170.100 um
 Core                            250.830 x 165.780 um at (2.16, 2.16)  250.830 x 165.780 um at (2.16, 2.16)
-Starting utilization            55.9%                                 56.0%, and 60.3% final
+Starting utilization            55.9%                                 56.0%, and 59.9% final
 Signal routing                  M2 to M7                              M2 to M7
 Supply pins                     M7, 23 VDD and 24 VSS straps          M7, 23 VDD and 24 VSS straps
 Highest layer used              M7                                    M7
@@ -203,7 +203,7 @@ position after global placement, one domain per chain, so no chain needs a locku
 inverted output, so every stage inverts, and a chain of odd length gives out the inverse of what it was given.
 
 ========== ========== ============================ ============================
-Chains     Domain     Length, run 03               Length, run 06
+Chains     Domain     Length, run 03               Length, runs 06 to 09
 ========== ========== ============================ ============================
 0 to 11    clk_smp    908 or 909 flops             949 or 950 flops
 12 to 15   clk_core   847 or 848 flops             847 or 848 flops
