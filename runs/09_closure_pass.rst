@@ -208,3 +208,59 @@ Static IR drop                    2.47%, 2.06%                   2.47%, 2.06%
 Power, func TT                    122.7 mW                       124.1 mW
 Final cells without fill          144,138                        142,148
 ================================= ============================== ==============================
+
+Repair stage trial
+------------------
+
+The repair stage (``make repair``) ran on a copy of run 09's routed database in ``build/flow09r``, at 12 threads,
+after the sign-off run. Its first attempt stopped at once with RSZ-3006: repair_design buffered the scan select net,
+and the controllers' muxes among its loads were dont_touch. The stage now leaves those cells free, as the route
+stage does, and keeps pin swaps off (commit fa6cd5c).
+
+On the stage's own extraction, which reads exactly as sign-off's did (-67.1 ps and 234 slew pins at SS), the repair
+took, with changed nets estimated from placement::
+
+    repair: before, slow corner: setup -67.1 ps (TNS -1142.4 ps), hold 8.9 ps (TNS 0.0 ps), 234 slew pins
+    repair: before, fast corner: setup 232.8 ps (TNS 0.0 ps), hold 0.6 ps (TNS 0.0 ps), 121 slew pins
+    repair_design: 76 slew violations, 66 buffers in 76 nets, 5 cells resized           (42 s)
+    repair_timing -setup: -67.1 ps to +0.5 ps, 8 cells resized, 3 buffers               (64 s)
+    repair_timing -hold: 325 endpoints, 344 hold buffers, +10.0 ps                      (28 s)
+    repair: 413 cells added, 6 resized, 7 swapped to another threshold voltage, 0 removed
+    repair: 842 nets to route again, 0 of them without guides
+
+The setup repair's first two resizes took the SRAM write-data paths from -67.1 to -18.3 ps. Legalization moved new and resized cells by at most 9.2 um. Detailed routing of the 842 nets
+started over the whole die and needed 40 to 42 GB, as a full routing does: its first iteration left 2,543
+violations, its second 325, and in the third it stopped on a pin without access point (DRT-1231) on
+``broadcast_base_copy[24]``, whose net the stage routed again from its first iteration, 2,885 and then 661
+violations.
+From there it converged to 315 violations after its fourth iteration and stayed there up to the cap of 12
+iterations. The stage then filled, wrote its database and extracted it again::
+
+    repair: after, slow corner: setup -16.3 ps (TNS -97.1 ps), hold 23.7 ps (TNS 0.0 ps), 16 slew pins
+    repair: after, fast corner: setup 232.8 ps (TNS 0.0 ps), hold 7.1 ps (TNS 0.0 ps), 11 slew pins
+    repair: 315 routing violations left
+
+The 315 are 195 metal spacing, 42 end-of-line keep-out, 38 shorts, 29 cut spacing, 10 end-of-line spacing and one
+cut short, and the first of them lie on clock nets (a writeback entry's gated clock, the core clock's delay chain
+against VDD and VSS), whose wires the stage keeps and puts back after the incremental global routing. Their cause
+was not analysed further. The trial ran from the stage's shell, which a memory guard stopped at 21:25 while the
+OpenROAD session went on to its end, so ``make`` recorded the stage as failed, and no final stage or sign-off ran on
+its database.
+
+============================== =============================== ===============================
+Extracted, SS unless named     Before the repair stage         After it (trial)
+============================== =============================== ===============================
+Setup                          -67.1 ps, TNS -1.14 ns          -16.3 ps, TNS -0.10 ns
+Hold, SS and FF                +8.9 and +0.6 ps                +23.7 and +7.1 ps
+Slew pins over 0.32 ns, SS, FF 234, 121                        16, 11
+Routing violations             0                               315
+============================== =============================== ===============================
+
+The stage closes most of the timing and slew that the flow's estimates miss, but its detailed routing leaves the
+database unroutable as it stands, and takes as long and as much memory as the route stage's. The next round puts
+the extracted repair's setup and slew fixes into the route stage's own repair instead (all endpoints rather than the
+worst tenth, and hold buffers kept off the SRAM write-data paths), or routes the changed nets on a database whose
+kept wires are checked first.
+
+What was not run: a second whole sign-off with the updated open items, sign-off on the repaired database, and the
+Murphi models (unchanged since commit 986c7d0).

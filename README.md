@@ -85,16 +85,20 @@ Closed:
   (`make handoff-arcs`), and the integration notes' pin and macro tables from run 09.
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 
-Open (each in `signoff/pending`):
+Open (the first three in `signoff/pending`):
 
 - Setup at SS: -67.1 ps on 50 SRAM write-data pins of `clk_core` (TNS -1.14 ns). The write data leaves the
   writeback buffer through a chain of six buffers of 35 to 83 loads each, behind the entry pointer, and three hold
   buffers sit on the same path ahead of the SRAM pin, the last driving 17 fF in 112 ps. The flow repairs setup after
-  global routing only on the worst tenth of its endpoints, which were all on `clk_smp`. `clk_smp` itself is within
-  4 ps of closure in the flow's own figures.
+  global routing only on the worst tenth of its endpoints, which were all on `clk_smp`. `clk_smp` itself misses by
+  3.7 ps at most (our STA on the same extraction).
 - Slew over 0.32 ns on 234 pins at SS on the extracted wires.
-- The repair stage on the routed database (`make repair`) is in the flow and was run on run 09's routed database
-  as a trial after its sign-off (`runs/09_closure_pass.rst`).
+- The die area goal: the locked 43,401 um2 is 0.015 um2 below the frozen outline that it names, which the
+  floorplan keeps exactly, so the limit misstates the requirement.
+- The repair stage on the routed database (`make repair`) is in the flow and ran on a copy of run 09's routed
+  database as a trial after its sign-off (`runs/09_closure_pass.rst`). On its own extraction it took setup at SS
+  from -67.1 to -16.3 ps and the slew misses from 234 to 16 pins, but its detailed routing of 842 changed nets stayed
+  at 315 violations, the first of them on clock nets whose wires it keeps, so its database was not taken further.
 - The design is about 2.8 times the 50,000-cell estimate (138,633 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
 - Detailed routing needs 45 GB at 12 threads, and the repair stage's detailed routing as much, so nothing else heavy
