@@ -35,7 +35,7 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
 08   28a369e    global       -25.7 ps       (flow, both    -2.51 (flow)   +10.0 ps   0 (GRT)
                 route        (flow)         clocks)                       (flow)
 08   28a369e    final        -53.0 ps       +14.2 ps       -2.49 (func,   -4.8 ps              0 (DRT)   150,543    60.3%
-                (signoff)    (func, SS)     (func, SS)     SS)            (shift, FF)
+                (signoff)    (func, SS)     (func, SS)     SS)            (shift FF)
 09   28a369e    placement    -3.7 ps (flow)                -0.005 (flow)  -1.3 ps    0.193                          56.0% start
                                                                           (flow)
 09   28a369e    clock tree   +0.3 ps        (flow, both    0.0 (flow)     +10.0 ps
@@ -44,6 +44,9 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 route        (flow)         clocks)                       (flow)
 09   28a369e    final        -3.7 ps (func, -67.1 ps       -1.14 (func,   +0.7 ps              0 (DRT)   148,638    59.9%
                 (signoff)    SS, our STA)   (func, SS)     SS)            (func, FF)
+09r  28a369e    repair       -16.3 ps       (both          -0.10 (flow,   +7.1 ps              315 (DRT)
+                trial        (flow, SS,     clocks)        SS)            (flow, FF)
+                             extracted)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -57,6 +60,7 @@ Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own re
 ``worst slack min -8.97``. Std cells counts placed instances other than macros, taps included, except for run 05,
 where it is the synthesized count, and the final rows of runs 08 and 09, which leave out fill and decap cells. Run
 09's ``clk_smp`` figure in its final row is our STA on the flow's SPEF with the sign-off constraints, since sign-off
-reports the worst path of all clocks. Run 05's second
+reports the worst path of all clocks. Row 09r is the repair stage's trial on a copy of run 09's routed
+database, from the stage's own extraction, with no sign-off run on it. Run 05's second
 row is the timing repair after global routing in the flow's mode, with global-route parasitics, when the run was
 stopped; its overflow is global routing's.
