@@ -78,8 +78,8 @@ Closed:
   capture-mode exception crosses between the domains or starts at an asynchronous or static input.
 - The flow's stages to GDS and `make signoff`. Run 09 took them from an empty build folder to a GDS that passes drc
   and lvs, with global routing free of overflow after 10 iterations and detailed routing clean.
-- The clock trees: a buffer and a repeater from each clock pin to its controller, SLVT levels and leaf clusters of
-  40, within the insertion delay and skew limits at both corners.
+- The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
+  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
 - Hand-off views of the final database (`make handoff`), checked against the layout and flat timing
   (`make handoff-arcs`), and the integration notes' pin and macro tables from run 09.
