@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTION ONLY
-# OpenRCX reorders the wires that it reads and does not keep their geometry exactly (OpenROAD issue 11471), so a
+# OpenRCX reorders the wires that it reads and does not keep their geometry exactly, so a
 # routed database that is extracted in the repair session would carry new spacing and short violations into
 # detailed routing. The routed database is therefore extracted in a session of its own (KBMR_REPAIR_STEP=extract)
 # ahead of the repair session.
