@@ -140,14 +140,17 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
 	touch $@
 
 # The routed database is extracted in a session of its own, because extraction rewrites the wires that the repair
-# session keeps for detailed routing (flow/repair_route.tcl)
+# session keeps for detailed routing, and each round's detailed routing runs in a session of its own, without the
+# repair session's parasitics (flow/repair_route.tcl)
 $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	$(call flow_clear,repair final)
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_4_* \
 	  $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_5_*
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_extract KBMR_REPAIR_STEP=extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair KBMR_REPAIR_STEP=repair
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_route KBMR_REPAIR_STEP=repair_route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_eco KBMR_REPAIR_STEP=eco
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_route KBMR_REPAIR_STEP=eco_route
 	touch $@
 
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_FINAL_AFTER)
