@@ -14,22 +14,21 @@ The picture is run 09's placement, each cell coloured by the unit that it belong
 `fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between and
 below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
 the south from the sample pins on the west edge to the outputs on the east, the fit and loop under the FIFO pair,
-and the trees at the east. `doc/layout_final.png` shows the routed database.
+and the trees at the east. `doc/layout_final.png` shows run 11's routed database.
 
 ## Targets and results
 
-The design is not signed off. The last whole run is run 10e (`runs/10_closure_pass.rst`). Run 10 built commit
-72bc274 (RTL of commit c530ef7) from an empty build folder, 8 threads up to the tree and 12 from the route stage
-on, with the repair stage's repair round. Run 10e took run 10's repaired database, in a copy of its folder, through
-the repair stage's ECO round of commit d312e36, the final stage's recipe, `signoff run --record` and `make -k
-checks`. Its verdict was SIGNOFF OPEN with 26 checks passing, because both failures lie under a row of
-`signoff/pending`. Setup and hold are met in every mode at every corner. Two items are open: one data pin is over
-the slew limit at SS, and the die area goal fails because its locked limit of 43,401 um2 is 0.015 um2 below the
-frozen outline that it names. Every own check passes. The bench, coverage and mutant figures come from the same
-whole run. Run 10, the whole run before it, gave SIGNOFF OPEN with setup at SS 6.9 ps short on 6 endpoints and 2
-slew pins. The release handed to chip integration is still release 1.0, from run 09 (below).
+The design is not signed off. The last whole run is run 11 (`runs/11_closure_pass.rst`), `make final` at commit
+b07a753 (RTL of commit c530ef7), 12 threads, in a copy of run 10's build folder: make kept run 10's results up to
+the routed database, since no input of those stages changed after run 10's commit 72bc274, and ran the repair
+stage (its repair and ECO rounds) and the final stage, followed by `signoff run --record` and `make -k checks`. Its
+verdict was SIGNOFF OPEN with 27 checks passing. The one open item is the die area goal, whose locked limit of
+43,401 um2 is 0.015 um2 below the frozen outline that it names (`signoff/pending`); every other check passes,
+setup, hold and slew included, at every corner and mode. Every own check passes. The bench, coverage and mutant
+figures come from the same whole run. Run 10e, the whole run before it, gave SIGNOFF OPEN with one pin over the
+slew limit at SS. The release handed to chip integration is still release 1.0, from run 09 (below).
 
-| Target | Limit | Result (run 10e unless named) | Source |
+| Target | Limit | Result (run 11 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
@@ -41,20 +40,20 @@ slew pins. The release handed to chip integration is still release 1.0, from run
 | Setup at placement | -44 ps and -64 ps (5% of each period) | -3.0 ps in the flow's mode (met) | flow's place gate |
 | Starting utilization | 56% | 56.0%; 60.4% final | `checks/utilization.py` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401 um2 | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,178 synthesized (`synth_cells`), 144,932 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
-| Setup and hold, three modes, SS and FF | no negative slack | met: setup +2.2 ps at SS, hold +8.5 ps at FF (run 10: setup -6.9 ps on 6 endpoints) | signoff slack |
-| Slew | Liberty's 0.32 ns | **missed**: 1 pin over at SS (0.327 ns), none at TT and FF, at the far end of a 144 um wire (run 10: 2 pins, 0.364 ns) | signoff electrical |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,178 synthesized (`synth_cells`), 144,937 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Setup and hold, three modes, SS and FF | no negative slack | met: setup +3.7 ps at SS, hold +8.6 ps at FF (run 10: setup -6.9 ps on 6 endpoints) | signoff slack |
+| Slew | Liberty's 0.32 ns | met: worst 0.290 ns at SS, 0.275 ns at TT, 0.283 ns at FF (run 10e: 1 pin over at SS, 0.327 ns) | signoff electrical |
 | Port buffers | every port | met | signoff electrical |
-| Insertion delay | 350 ps per fast domain | 323.1 ps (`clk_smp`), 312.0 ps (`clk_core`) at SS; 225.5 and 214.7 ps at FF | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | 43.5 and 60.5 ps at SS, 36.8 and 57.5 ps at FF | `checks/clock_tree.py` |
+| Insertion delay | 350 ps per fast domain | 323.8 ps (`clk_smp`), 309.8 ps (`clk_core`) at SS; 226.4 and 212.5 ps at FF | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 44.2 and 59.4 ps at SS, 38.0 and 56.2 ps at FF | `checks/clock_tree.py` |
 | SLVT share | at most 28% of cells | 12.7% | `checks/slvt_share.py` |
 | Scan shift | every chain | 16 chains shift through on the final netlist | `checks/scan_shift.py` |
 | Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass on the final netlist's clock controllers; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
 | Capture-mode exceptions | none inside a clock domain | 9 exceptions, none inside a domain | `checks/capture_exceptions.py` |
-| Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and again in the repair stage | flow; signoff routing |
+| Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and in each of the repair stage's two rounds | flow; signoff routing |
 | Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS, with the macros' assumed power | signoff ir |
-| Clock slew | 60 ps at TT | 50.5 ps at TT, none of 14,832 clock pins over | signoff clocks |
-| Power, `func` | none | 124.9 mW at TT, an estimate (macro views without power data) | signoff power |
+| Clock slew | 60 ps at TT | 48.8 ps at TT, none of 14,832 clock pins over | signoff clocks |
+| Power, `func` | none | 125.0 mW at TT, an estimate (macro views without power data) | signoff power |
 | DRC, LVS | clean | drc and lvs pass (the kit's macros are black boxes) | signoff |
 | Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
 
@@ -81,8 +80,9 @@ Closed:
   routed the whole design again from its guides, clean after 7 iterations.
 - Setup on the SRAM write data (run 09: -67.1 ps on 50 pins), by a copy of the writeback buffer's entry pointer for
   each byte of the drain word.
-- Setup and hold at every corner and mode, by the repair stage's two rounds on the extracted routed database
-  (run 10e).
+- Setup and hold at every corner and mode, by the repair stage's two rounds on the extracted routed database, and
+  slew at every corner, by the ECO round's repeaters for each net with pins over 90% of the limit on the extracted
+  wires (run 11).
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
@@ -90,21 +90,22 @@ Closed:
   (`make handoff-arcs`), and the integration notes' pin and macro tables from run 09.
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 
-Open (the first two in `signoff/pending`):
+Open (the first in `signoff/pending`):
 
-- Slew over 0.32 ns on 1 pin at SS (0.327 ns), the data pin of a lane-2 stage-3 register that global placement put
-  144 um east of its driver. The ECO round gave the two pins of that group that were over in run 10 a repeater
-  halfway along, and this third one went over after its repairs and routing, which no later pass checked.
 - The die area goal: the locked 43,401 um2 is 0.015 um2 below the frozen outline that it names, which the
-  floorplan keeps exactly, so the limit misstates the requirement.
-- Run 10e is not a build from an empty folder at one commit: the ECO round ran on a copy of run 10's repaired
-  database, from the script of commit d312e36. A build of that commit runs both rounds in its repair stage.
+  floorplan keeps exactly, so the limit misstates the requirement. It is the only item between run 11 and SIGNOFF
+  PASS.
+- Run 11 is not a build from an empty folder: its stages up to the routed database are run 10's (commit 72bc274,
+  whose inputs to those stages equal b07a753's), and only the repair and final stages ran at b07a753. A build from
+  an empty folder takes about 4.5 hours on this machine.
 - The design is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
-- Detailed routing needs 45 GB at 12 threads in the route stage, and 47.7 GB in the repair stage's ECO round, which
-  also holds both corners' parasitics, so nothing else heavy fits beside it on a 48 GB machine. Each of the repair
-  stage's two rounds routes the whole design again and takes about an hour (55 and 62 minutes on runs 10 and 10e).
-- CI passed on commit 1aa0325 in 19 minutes (1,138 s), within the aim of 20 minutes with little to spare.
+- Detailed routing needs 44 to 45 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
+  so nothing else heavy fits beside it on a 48 GB machine. Each round routes the whole design again: the repair
+  stage took 117 minutes on run 11.
+- The hand-off views of release 1.0 are from run 09, which misses setup and slew; no release has been made from
+  run 11.
+- CI passed on commit 31845a0 in 20 minutes (1,202 s), at the aim of 20 minutes with nothing to spare.
 
 ## Release 1.0
 
