@@ -1,12 +1,78 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 hands ``kuduro_bmr`` to chip integration from the final database of run 11. The block is not signed off:
+the whole ``signoff run`` on that database gave SIGNOFF OPEN with 27 checks passing, and its one open item is the die
+area goal, whose locked limit of 43,401 um2 is 0.015 um2 below the frozen outline that it names (``signoff/pending``).
+Setup, hold, slew and every other check that sign-off makes pass, and so does every own check
+(``runs/11_closure_pass.rst``).
+
+Build
+~~~~~
+
+Run 11 is the repair and final stages of commit b07a753 on run 10's routed database, which run 10 built from an
+empty folder at commit 72bc274. No input of synthesis, floorplan, placement, tree or route changed between the two
+commits, nor of any stage between b07a753 and the release commit. The same database is rebuilt from a clean
+checkout of the release commit by::
+
+    make cts FLOW_THREADS=8 FLOW_DIR=build/flow11
+    make signoff FLOW_THREADS=12 FLOW_DIR=build/flow11
+    make handoff FLOW_DIR=build/flow11
+    make handoff-arcs FLOW_DIR=build/flow11 HANDOFF_RUN='run 11'
+
+The thread counts are those of runs 10 and 11, since routing and repair repeat exactly only at a fixed count. This
+rebuild from an empty folder was not run at the release commit. Stage times, from runs 10 and 11:
+
+=================================== ==========
+Stage                               Minutes
+=================================== ==========
+synthesis                           9
+floorplan and placement             20
+clock tree                          18
+global routing, its repair and      78
+detailed routing
+repair stage, two rounds (run 11)   117
+final stage and GDS (run 11)        7
+whole ``signoff run`` (run 11)      31
+own checks, beside sign-off         11
+hand-off views (``make -j3``)       7
+view checks (4 sessions)            3
+=================================== ==========
+
+Verdict and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ==================================================================================
+Item                          Figure (run 11)
+============================= ==================================================================================
+Setup, SS                     +3.7 ps in func and capture, +377 ps in shift
+Hold, FF                      +8.6 ps in every mode
+Slew                          none over 0.32 ns; worst 0.290 ns at SS, 0.275 ns at TT, 0.283 ns at FF
+Clock tree                    insertion delay 323.8 and 309.8 ps at SS, skew 44.2 and 59.4 ps, clock slew 48.8 ps
+                              at TT
+Die area goal                 open: 43,401.015 um2 against a locked 43,401 um2, the frozen outline itself
+Supply pin shapes             open: 35 of the 47 M7 supply pin shapes stand 16 or 32 nm off their straps, moved
+                              by the route stage's step that puts pins on tracks; drc and lvs pass (integration
+                              notes, pins)
+============================= ==================================================================================
+
+The hand-off views are those listed below, written and checked as the integration notes say: the abstract equals
+the layout (731 signal pins on their tracks, supply pins on M7 alone), the netlist's ports equal the pins of all six
+models, the SPEF reads back with every driver annotated except 258 clock tree dummy loads, and the models' port arcs
+match flat timing within 1.8 ps without derates.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``kuduro_bmr`` to chip integration from the final database of run 09. The block is not signed
 off. The whole ``signoff run`` on that database gave SIGNOFF FAIL with 24 checks passing, and every own check
 passed (``runs/09_closure_pass.rst``).
 
 Build
------
+~~~~~
 
 Run 09 is a build of commit 8d3eea2 (RTL of commit 28a369e) from an empty build folder, with the final stage taken
 from the route stage's database. The same database is rebuilt from a clean checkout of the release commit by::
@@ -34,7 +100,7 @@ own checks, beside sign-off         11
 =================================== ==========
 
 Verdict and open items
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ============================= ==================================================================================
 Item                          Figure (run 09)
@@ -50,7 +116,7 @@ shift, capture pulses on the final netlist, unknowns after reset, capture-mode e
 and outline.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes the GDS, the LEF abstract, the routed netlist, SPEF at the slow and fast corners, the SDC of
 each mode and Liberty per mode at SS and FF under ``build/handoff/``. The integration notes give what each view was

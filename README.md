@@ -26,7 +26,7 @@ verdict was SIGNOFF OPEN with 27 checks passing. The one open item is the die ar
 43,401 um2 is 0.015 um2 below the frozen outline that it names (`signoff/pending`); every other check passes,
 setup, hold and slew included, at every corner and mode. Every own check passes. The bench, coverage and mutant
 figures come from the same whole run. Run 10e, the whole run before it, gave SIGNOFF OPEN with one pin over the
-slew limit at SS. The release handed to chip integration is still release 1.0, from run 09 (below).
+slew limit at SS. The release handed to chip integration is release 1.1, from run 11 (below).
 
 | Target | Limit | Result (run 11 unless named) | Source |
 |---|---|---|---|
@@ -86,8 +86,9 @@ Closed:
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
-- Hand-off views of the final database (`make handoff`), checked against the layout and flat timing
-  (`make handoff-arcs`), and the integration notes' pin and macro tables from run 09.
+- Hand-off views of run 11's final database (`make handoff`, release 1.1), checked against the layout and flat
+  timing (`make handoff-arcs`), and the integration notes' pin table from run 09's placed database, whose signal
+  pins and macros stand where run 11's do.
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 
 Open (the first in `signoff/pending`):
@@ -95,6 +96,10 @@ Open (the first in `signoff/pending`):
 - The die area goal: the locked 43,401 um2 is 0.015 um2 below the frozen outline that it names, which the
   floorplan keeps exactly, so the limit misstates the requirement. It is the only item between run 11 and SIGNOFF
   PASS.
+- Supply pin shapes: the route stage's step that moves pins onto routing tracks (`flow/route_detail.tcl`) also
+  moves the M7 supply pins, so in run 11's final database, its LEF and its GDS, 35 of the 47 supply pin shapes stand
+  16 or 32 nm off their straps (each still overlaps its strap by at least 0.512 of 0.544 um; drc and lvs pass). The
+  integration notes give the straps' own positions. Release 1.1 carries this; the fix changes the route stage.
 - Run 11 is not a build from an empty folder: its stages up to the routed database are run 10's (commit 72bc274,
   whose inputs to those stages equal b07a753's), and only the repair and final stages ran at b07a753. A build from
   an empty folder takes about 4.5 hours on this machine.
@@ -103,19 +108,21 @@ Open (the first in `signoff/pending`):
 - Detailed routing needs 44 to 45 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
   so nothing else heavy fits beside it on a 48 GB machine. Each round routes the whole design again: the repair
   stage took 117 minutes on run 11.
-- The hand-off views of release 1.0 are from run 09, which misses setup and slew; no release has been made from
-  run 11.
 - CI passed on commit 31845a0 in 20 minutes (1,202 s), at the aim of 20 minutes with nothing to spare.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is handed to chip integration from run 09's final database, which is not signed off: its whole
-`signoff run` gave SIGNOFF FAIL, with setup at SS on `clk_core`'s SRAM write data (-67.1 ps), slew on 234 data pins
-at SS and the misstated die area goal open, and every own check passing. The hand-off views (`make handoff`) are
-GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each mode and Liberty per mode at SS and FF, built from
-that database and checked as the integration notes say. `doc/release.rst` gives the build, the stage times and how
-to rebuild the release (`make signoff FLOW_REPAIR=0 FLOW_DIR=build/flow09`, then `make handoff` with the same
-settings).
+Release 1.1 is handed to chip integration from run 11's final database. It is not signed off, since the die area
+goal stays open on its misstated limit, and every other check of the whole `signoff run` and every own check pass.
+The hand-off views (`make handoff`) are GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each mode and
+Liberty per mode at SS and FF, built from that database and checked as the integration notes say (`make
+handoff-arcs`: the models' port arcs within 1.8 ps of flat timing without derates). `doc/release.rst` gives the
+build, the stage times and how to rebuild the release from a clean checkout (`make cts FLOW_THREADS=8
+FLOW_DIR=build/flow11`, then `make signoff FLOW_THREADS=12` and `make handoff` with the same folder); that rebuild
+was not run at the release commit.
+
+Release 1.0, from run 09's final database, missed setup at SS on `clk_core`'s SRAM write data (-67.1 ps) and slew
+on 234 data pins, besides the misstated die area goal. `doc/release.rst` keeps its record.
 
 ## Layout of the repository
 
