@@ -15,8 +15,9 @@ Build
 
 Run 11 is the repair and final stages of commit b07a753 on run 10's routed database, which run 10 built from an
 empty folder at commit 72bc274. No input of synthesis, floorplan, placement, tree or route changed between the two
-commits, nor of any stage between b07a753 and the release commit. The same database is rebuilt from a clean
-checkout of the release commit by::
+commits, nor of any stage between b07a753 and the release commit, 76bccd5. The commit after it changes the route
+stage (supply pins, below), so the same database is rebuilt from a clean checkout of 76bccd5, not of a later
+commit, by::
 
     make cts FLOW_THREADS=8 FLOW_DIR=build/flow11
     make signoff FLOW_THREADS=12 FLOW_DIR=build/flow11
@@ -56,7 +57,8 @@ Clock tree                    insertion delay 323.8 and 309.8 ps at SS, skew 44.
 Die area goal                 open: 43,401.015 um2 against a locked 43,401 um2, the frozen outline itself
 Supply pin shapes             open: 35 of the 47 M7 supply pin shapes stand 16 or 32 nm off their straps, moved
                               by the route stage's step that puts pins on tracks; drc and lvs pass (integration
-                              notes, pins)
+                              notes, pins). The route stage leaves them alone from the commit after the
+                              release on, which no run has built yet.
 ============================= ==================================================================================
 
 The hand-off views are those listed below, written and checked as the integration notes say: the abstract equals

@@ -1,11 +1,16 @@
 # PINS ON TRACKS
 # The floorplan spaces the pins from the core's size, which leaves their centres up to 24 nm off the routing
 # tracks of their layer. Detailed routing of run 06 reached 69 of the north edge's M5 pins off their centre and
-# stopped on their nets (DRT-0206). Each pin moves along its edge to the nearest track before detailed routing.
+# stopped on their nets (DRT-0206). Each signal pin moves along its edge to the nearest track before detailed
+# routing. The supply pins stay on their straps, which the router does not reach: runs 09 to 11 moved 35 of their
+# 47 shapes 16 or 32 nm off the straps' metal.
 set block [ord::get_db_block]
 set moved 0
 set taken [dict create]
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]

@@ -99,7 +99,10 @@ Open (the first in `signoff/pending`):
 - Supply pin shapes: the route stage's step that moves pins onto routing tracks (`flow/route_detail.tcl`) also
   moves the M7 supply pins, so in run 11's final database, its LEF and its GDS, 35 of the 47 supply pin shapes stand
   16 or 32 nm off their straps (each still overlaps its strap by at least 0.512 of 0.544 um; drc and lvs pass). The
-  integration notes give the straps' own positions. Release 1.1 carries this; the fix changes the route stage.
+  integration notes give the straps' own positions. Release 1.1 carries this. The route stage now leaves supply pins
+  alone (a scratch session on run 11's tree database: 0 of 47 supply pin shapes off their straps, against 35 in the
+  route stage of run 11, and no signal pin moved in either); no build has run through it yet, so the README's
+  figures are from the route stage before the fix.
 - Run 11 is not a build from an empty folder: its stages up to the routed database are run 10's (commit 72bc274,
   whose inputs to those stages equal b07a753's), and only the repair and final stages ran at b07a753. A build from
   an empty folder takes about 4.5 hours on this machine.
@@ -117,7 +120,7 @@ goal stays open on its misstated limit, and every other check of the whole `sign
 The hand-off views (`make handoff`) are GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each mode and
 Liberty per mode at SS and FF, built from that database and checked as the integration notes say (`make
 handoff-arcs`: the models' port arcs within 1.8 ps of flat timing without derates). `doc/release.rst` gives the
-build, the stage times and how to rebuild the release from a clean checkout (`make cts FLOW_THREADS=8
+build, the stage times and how to rebuild the release from a clean checkout of its commit, 76bccd5 (`make cts FLOW_THREADS=8
 FLOW_DIR=build/flow11`, then `make signoff FLOW_THREADS=12` and `make handoff` with the same folder); that rebuild
 was not run at the release commit.
 
