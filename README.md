@@ -107,7 +107,7 @@ Open (the first in `signoff/pending`):
   whose inputs to those stages equal b07a753's), and only the repair and final stages ran at b07a753. A build from
   an empty folder takes about 4.5 hours on this machine.
 - The design is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells). The locked planned size of
-  100,000 allows 150,000, so the size check passes, but the die is twice the plan's.
+  100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
 - Detailed routing needs 44 to 45 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
   so nothing else heavy fits beside it on a 48 GB machine. Each round routes the whole design again: the repair
   stage took 117 minutes on run 11.
