@@ -14,8 +14,9 @@ fit-table:
 cases:
 	$(PYTHON) tools/gen_cases.py
 
+# The tests that read a placed database run in CI after global placement (ci-test-placed)
 test:
-	$(PYTHON) -m pytest -q tests/refmodel tests/flow tests/checks
+	$(PYTHON) -m pytest -q -m "not placed" tests/refmodel tests/flow tests/checks
 
 # FUNCTION
 function:
@@ -39,7 +40,7 @@ early: place
 
 # The tests, the function checks and the flow through global placement run side by side (flow/ci.mk)
 ci:
-	$(MAKE) -j10 test ci-function ci-coverage ci-mutants ci-check ci-early
+	$(MAKE) -j10 test ci-function ci-coverage ci-mutants ci-check ci-test-placed ci-early
 
 # FULL SIGN-OFF
 # Every stage to GDS, the whole signoff run and the project's own checks. A failing signoff check or own check

@@ -15,7 +15,7 @@ FLOW_GLOBAL_INPUTS := flow/place.tcl flow/ci_place.tcl
 FLOW_GLOBAL_HASH := $(call flow_hash,$(FLOW_GLOBAL_INPUTS),$(FLOW_FLOORPLAN_HASH))
 FLOW_GLOBAL_STAMP := $(FLOW_STAMPS)/place-global-$(FLOW_GLOBAL_HASH)
 
-.PHONY: place-global ci-function ci-coverage ci-mutants ci-check ci-early $(addprefix ci-check-,$(CI_CHECK_MODES))
+.PHONY: place-global ci-function ci-coverage ci-mutants ci-check ci-test-placed ci-early $(addprefix ci-check-,$(CI_CHECK_MODES))
 
 place-global: $(FLOW_GLOBAL_STAMP)
 
@@ -44,6 +44,10 @@ $(addprefix ci-check-,$(CI_CHECK_MODES)): ci-check-%: $(FLOW_GLOBAL_STAMP)
 	  $(FLOW_ROOT)/flow/check_place.tcl > $(FLOW_CI)/check_$*.out 2>&1 || status=1; \
 	grep -h "^check:" $(FLOW_CI)/check_$*.log; \
 	exit $$status
+
+# OWN CHECK TESTS ON THE PLACED DATABASE
+ci-test-placed: $(FLOW_GLOBAL_STAMP)
+	KBMR_PLACED_DB=$(FLOW_CI)/3_place.odb $(PYTHON) -m pytest -q -m placed tests/checks
 
 # EARLY SIGN-OFF
 # Its port audits run one mode after another whatever -j is, so this run, about nine minutes, ends CI

@@ -7,7 +7,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SCRIPT = os.path.join(ROOT, "checks", "capture_exceptions.py")
 SDC = os.path.join(ROOT, "constraints", "kuduro_bmr.sdc")
-PLACED = os.path.join(ROOT, "build", "flow", "results", "asap7", "kuduro_bmr", "base", "3_place.odb")
+PLACED = os.environ.get("KBMR_PLACED_DB", "")
 
 REPORT = """clock\tclk_smp\tclk_smp
 clock\tclk_core\tclk_core
@@ -59,19 +59,25 @@ def test_missing_database_fails(tmp_path):
     assert code == 1 and "no database" in verdict, verdict
 
 
-@pytest.mark.skipif(not os.path.exists(PLACED), reason="no placed database")
+def placed_database():
+    if not os.path.isfile(PLACED):
+        pytest.fail(f"no placed database in KBMR_PLACED_DB ({PLACED or 'unset'})")
+    return PLACED
+
+
+@pytest.mark.placed
 def test_openroad_error_fails(tmp_path):
     sdc = tmp_path / "broken.sdc"
     sdc.write_text("create_clocks -name clk_smp -period 884 [get_ports clk_smp]\n")
-    code, verdict = run(tmp_path, ["--odb", PLACED, "--sdc", str(sdc)])
+    code, verdict = run(tmp_path, ["--odb", placed_database(), "--sdc", str(sdc)])
     assert code == 1 and "openroad failed" in verdict, verdict
 
 
 # A false path inside clk_smp, added to the committed constraints and read on the placed database
-@pytest.mark.skipif(not os.path.exists(PLACED), reason="no placed database")
+@pytest.mark.placed
 def test_false_path_inside_a_domain_fails(tmp_path):
     sdc = tmp_path / "inside.sdc"
     sdc.write_text(open(SDC).read() + "\nset_false_path -from [get_clocks clk_smp] -to [get_clocks clk_smp]\n")
-    code, verdict = run(tmp_path, ["--odb", PLACED, "--sdc", str(sdc)])
+    code, verdict = run(tmp_path, ["--odb", placed_database(), "--sdc", str(sdc)])
     assert code == 1
     assert "set_false_path from clk_smp to clk_smp inside clk_smp" in verdict, verdict

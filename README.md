@@ -153,7 +153,8 @@ It runs side by side the reference-model, flow and own-check tests, three functi
 signoff/kuduro_bmr.toml` (lock, design and bench; coverage; mutants), and the flow through global placement
 (`make place-global`, `flow/ci.mk`). The global placement is legalized, and then the placement gates (which fail on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a
-floorplan or scan target missed) and `signoff run --early` judge it.
+floorplan or scan target missed) and `signoff run --early` judge it. The two tests of the capture exception check
+that read a placed database (marked `placed`) run on that legalized database, and fail if it is missing.
 
 `make signoff` builds every stage to GDS (`make final`), runs the whole `signoff run signoff/kuduro_bmr.toml` on
 the results of `FLOW_DIR` (default `build/flow`) and then the own checks (`make checks`), and fails if either
