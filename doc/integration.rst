@@ -136,6 +136,8 @@ shapes stand 16 or 32 nm east or west of their M7 straps, which stay where the t
 still overlaps its 0.544 um strap by at least 0.512 um, so drc and lvs pass, and release 1.1's LEF and GDS give the
 pin shapes as they stand. A top that drops vias onto these pins must keep them within the strap's own metal, which
 the table gives. The fix, leaving supply pins out of that step, changes the route stage and was not in run 11.
+Run 13, built with the fix, has all 47 supply pin shapes on their straps; it is not released, since it misses setup
+by 1.9 ps at SS on one endpoint.
 
 Clocks and port budgets
 -----------------------

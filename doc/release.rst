@@ -58,7 +58,8 @@ Die area goal                 open: 43,401.015 um2 against a locked 43,401 um2, 
 Supply pin shapes             open: 35 of the 47 M7 supply pin shapes stand 16 or 32 nm off their straps, moved
                               by the route stage's step that puts pins on tracks; drc and lvs pass (integration
                               notes, pins). The route stage leaves them alone from the commit after the
-                              release on, which no run has built yet.
+                              release on; run 13, built so, has all 47 on their straps and is not released,
+                              since it misses setup by 1.9 ps at SS (``runs/13_clean_build.rst``).
 ============================= ==================================================================================
 
 The hand-off views are those listed below, written and checked as the integration notes say: the abstract equals
