@@ -52,13 +52,19 @@ FLOW_ROUTE_INPUTS := flow/route.tcl flow/route_detail.tcl
 FLOW_ROUTE_HASH := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(FLOW_DRT_ITERATIONS))
 FLOW_REPAIR_INPUTS := flow/repair_route.tcl
 FLOW_REPAIR_HASH := $(call flow_hash,$(FLOW_REPAIR_INPUTS),$(FLOW_ROUTE_HASH))
+# The threshold voltage ECO swaps cells of the paths under this setup slack at the slow corner, in ps. On run 13 the
+# flow's extraction read the worst endpoint 2.1 ps better than sign-off did, and sign-off read 12 more endpoints
+# within 7 ps of zero.
+FLOW_SWAP_SETUP_MARGIN = 15
+FLOW_SWAP_INPUTS := flow/eco_swap.tcl
+FLOW_SWAP_HASH := $(call flow_hash,$(FLOW_SWAP_INPUTS),$(FLOW_REPAIR_HASH) $(FLOW_SWAP_SETUP_MARGIN))
 FLOW_FINAL_INPUTS :=
 
 # With FLOW_REPAIR = 0 the final stage reads the route stage's database, for a run whose repair is judged apart
 FLOW_REPAIR ?= 1
 ifeq ($(FLOW_REPAIR),1)
-FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_REPAIR_HASH))
-FLOW_FINAL_AFTER := $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
+FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_SWAP_HASH))
+FLOW_FINAL_AFTER := $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH)
 else
 FLOW_FINAL_HASH := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH) unrepaired)
 FLOW_FINAL_AFTER := $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
@@ -75,14 +81,14 @@ FLOW_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) KBMR_DRT_ITERATIONS=$(FLOW_DRT_ITERATIONS) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_STAGE_DONT_USE)"
 
-.PHONY: synth floorplan place cts route repair final check-floorplan
+.PHONY: synth floorplan place cts route repair swap final check-floorplan
 
 # Each stage takes its own list of barred cells, which make would otherwise hand down from the stage that asked for it
 FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE)
 $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH) $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH) \
   $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE)
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH) $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH) $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH) \
-  $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE_SIZED)
+  $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH) $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE_SIZED)
 
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
@@ -90,6 +96,7 @@ place: $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
 cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
 route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 repair: $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
+swap: $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH)
 final: $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH)
 
 # A stage clears its own stamp and those of every later stage
@@ -97,13 +104,13 @@ flow_clear = rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)
 
 $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH):
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
-	$(call flow_clear,synth floorplan place cts route repair final)
+	$(call flow_clear,synth floorplan place cts route repair swap final)
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) synth
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
-	$(call flow_clear,floorplan place cts route repair final)
+	$(call flow_clear,floorplan place cts route repair swap final)
 	$(FLOW_PYTHON) flow/size_core.py $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt $(FLOW_SIZE) \
 	  --die $(FLOW_DIE) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
 	  --corridor $(FLOW_CORRIDOR) --lef $(FLOW_MACRO_LEFS)
@@ -111,7 +118,7 @@ $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYN
 	touch $@
 
 $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
-	$(call flow_clear,place cts route repair final)
+	$(call flow_clear,place cts route repair swap final)
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
 	status=0; pids=""; \
@@ -127,13 +134,13 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPL
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
-	$(call flow_clear,cts route repair final)
+	$(call flow_clear,cts route repair swap final)
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS) do-cts
 	touch $@
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
-	$(call flow_clear,route repair final)
+	$(call flow_clear,route repair swap final)
 	$(FLOW_ORFS) clean_route
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/route_detail.tcl \
 	  $(FLOW_ORFS) do-route
@@ -143,14 +150,27 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
 # session keeps for detailed routing, and each round's detailed routing runs in a session of its own, without the
 # repair session's parasitics (flow/repair_route.tcl)
 $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
-	$(call flow_clear,repair final)
-	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_4_* \
+	$(call flow_clear,repair swap final)
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_4_* \
 	  $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_5_*
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_extract KBMR_REPAIR_STEP=extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair KBMR_REPAIR_STEP=repair
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_route KBMR_REPAIR_STEP=repair_route
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_eco KBMR_REPAIR_STEP=eco
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_route KBMR_REPAIR_STEP=eco_route
+	touch $@
+
+# The swap stage keeps the repair stage's database as 5_6_repaired.odb and writes its own as 5_route.odb. A repair
+# stage that runs again removes 5_6_repaired.odb, so the copy is always of the present repair result.
+$(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH): $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
+	$(call flow_clear,swap final)
+	test -f $(FLOW_RESULTS)/5_6_repaired.odb || { cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_6_copy.odb && \
+	  mv $(FLOW_RESULTS)/5_6_copy.odb $(FLOW_RESULTS)/5_6_repaired.odb; }
+	rm -f $(FLOW_RESULTS)/5_6_routed.spef $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_6_*
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_extract KBMR_SWAP_STEP=extract \
+	  KBMR_SWAP_SETUP_MARGIN=$(FLOW_SWAP_SETUP_MARGIN)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_swap KBMR_SWAP_STEP=swap \
+	  KBMR_SWAP_SETUP_MARGIN=$(FLOW_SWAP_SETUP_MARGIN)
 	touch $@
 
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_FINAL_AFTER)
