@@ -172,7 +172,8 @@ per mode and corner) under `build/handoff/`, and `make handoff-arcs` compares th
 timing of the same database.
 
 The flow's stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair` (the
-repair on the extracted routed database) and `make final`. A stage reruns when the content of its inputs changes.
+repair on the extracted routed database), `make swap` (threshold voltage swaps on the extracted routed database,
+which keep every wire) and `make final`. A stage reruns when the content of its inputs changes.
 Other targets: `make model` runs the Murphi models (about four minutes, outside CI), `make cases` regenerates the
 bench cases from the reference model, `make fit-table` regenerates the fit table package, `make image-units` draws
 `doc/layout_units.png` from the placed database, and `make image-final` draws `doc/layout_final.png` with its wires
