@@ -173,6 +173,27 @@ $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH): $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
 	  KBMR_SWAP_SETUP_MARGIN=$(FLOW_SWAP_SETUP_MARGIN)
 	touch $@
 
+# SWAP STAGE PROBES
+# Runs the swap stage on copies of its inputs with one bad move each (flow/swap_probe.tcl). The resize and move
+# probes pass when the stage stops at its swap-in-place check, the hold probe when the hold guard reverts its swaps.
+FLOW_PROBES := $(FLOW_WORK)/swap_probe
+.PHONY: swap-probe
+swap-probe: FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE_SIZED)
+swap-probe: $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH)
+	set -e; for probe in resize move hold; do \
+	  folder=$(FLOW_PROBES)/$$probe; rm -rf $$folder; mkdir -p $$folder; \
+	  cp $(FLOW_RESULTS)/5_6_repaired.odb $(FLOW_RESULTS)/5_6_routed.spef $(FLOW_RESULTS)/5_route.sdc $$folder/; \
+	  $(FLOW_ORFS) run RESULTS_DIR=$$folder REPORTS_DIR=$$folder LOG_DIR=$$folder RUN_SCRIPT=$(FLOW_ROOT)/flow/swap_probe.tcl \
+	    RUN_LOG_NAME_STEM=probe KBMR_SWAP_STEP=swap KBMR_SWAP_PROBE=$$probe \
+	    KBMR_SWAP_SETUP_MARGIN=$(FLOW_SWAP_SETUP_MARGIN) > /dev/null 2>&1 || true; \
+	done; \
+	grep -q "which is no threshold voltage swap" $(FLOW_PROBES)/resize/probe.log; \
+	grep -q "which is no threshold voltage swap" $(FLOW_PROBES)/move/probe.log; \
+	grep -q "swap probe: [1-9][0-9]* cells of the worst hold path" $(FLOW_PROBES)/hold/probe.log; \
+	grep -q "swap: [1-9][0-9]* swaps reverted for hold" $(FLOW_PROBES)/hold/probe.log; \
+	test -f $(FLOW_PROBES)/hold/5_route.odb; \
+	grep -h "swap probe:\|swap:.*\(no threshold voltage swap\|reverted\|after\)" $(FLOW_PROBES)/*/probe.log
+
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_FINAL_AFTER)
 	$(call flow_clear,final)
 	$(FLOW_ORFS) clean_finish
