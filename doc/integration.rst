@@ -12,8 +12,10 @@ from the final database of run 08, the same RTL through the flow of commit a0a37
 Figures marked run 09 come from the final database of run 09, the same RTL through the flow of commit 8d3eea2, its
 whole sign-off run and its hand-off views, which are those of release 1.0. Figures marked run 11 come from the final
 database of run 11, the RTL of commit c530ef7 through the flow of commit b07a753, its whole sign-off run and its
-hand-off views, which are those of release 1.1. The block is not signed off: run 11's one open item is the die area
-goal, whose locked limit misstates the frozen outline, and every other check passes.
+hand-off views, which are those of release 1.1. Figures marked run 15 come from the final database of run 15, the
+same RTL through the flow of commit 00762db built from an empty folder, its whole sign-off run and its hand-off
+views, which are those of release 1.2. The block is not signed off: run 15's one open item, as run 11's, is the die
+area goal, whose locked limit misstates the frozen outline, and every other check passes.
 
 Outline
 -------
@@ -27,7 +29,7 @@ The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synt
 the block is about 1.7 times the plan's area, and the die cost of the eight copies rises with it.
 
 =============================== ===================================== =====================================
-Item                            Run 03 (placed)                       Run 11 (final)
+Item                            Run 03 (placed)                       Run 15 (final)
 =============================== ===================================== =====================================
 Die                             255.150 x 170.100 um                  255.150 x 170.100 um
 Core                            250.830 x 165.780 um at (2.16, 2.16)  250.830 x 165.780 um at (2.16, 2.16)
@@ -129,15 +131,13 @@ HANDOFF_RUN='run NN'`` writes it again from a final database.
 
 .. include:: integration_pins.rst
 
-In the final database the signal pins stand as the table gives them, and the supply pins do not. The route stage
-moves every pin shape onto the nearest routing track of its layer (``flow/route_detail.tcl``), and in runs 09 to 11
-that step took the supply pins too: in run 11's final database 17 of the 23 VDD pin shapes and 18 of the 24 VSS pin
-shapes stand 16 or 32 nm east or west of their M7 straps, which stay where the table gives them. Each pin shape
-still overlaps its 0.544 um strap by at least 0.512 um, so drc and lvs pass, and release 1.1's LEF and GDS give the
-pin shapes as they stand. A top that drops vias onto these pins must keep them within the strap's own metal, which
-the table gives. The fix, leaving supply pins out of that step, changes the route stage and was not in run 11.
-Run 13, built with the fix, has all 47 supply pin shapes on their straps; it is not released, since it misses setup
-by 1.9 ps at SS on one endpoint.
+In the final database the signal pins and the supply pins stand as the table gives them. The route stage moves
+every signal pin shape onto the nearest routing track of its layer (``flow/route_detail.tcl``) and leaves the
+supply pins on their M7 straps. In runs 09 to 11 that step took the supply pins too: in run 11's final database,
+and so in release 1.1's LEF and GDS, 17 of the 23 VDD pin shapes and 18 of the 24 VSS pin shapes stand 16 or 32 nm
+east or west of their straps, each still overlapping its 0.544 um strap by at least 0.512 um. A top that keeps
+release 1.1 must drop its vias within the strap's own metal, which the table gives. In run 15's final database,
+that of release 1.2, all 47 supply pin shapes stand on their straps.
 
 Clocks and port budgets
 -----------------------
@@ -184,10 +184,10 @@ Each fast domain has its clock controller (one clock gate and one mux) at the ce
 insertion delay of each clock pin as its clock tree path, and the top balances its tree to it.
 
 ============ =================== ===================================== =====================================
-Clock        Limit               Insertion delay, SS and FF (run 11)   Skew, SS and FF (run 11)
+Clock        Limit               Insertion delay, SS and FF (run 15)   Skew, SS and FF (run 15)
 ============ =================== ===================================== =====================================
-clk_smp      350 ps, skew 80 ps  323.8 ps, 226.4 ps                    44.2 ps, 38.0 ps
-clk_core     350 ps, skew 80 ps  309.8 ps, 212.5 ps                    59.4 ps, 56.2 ps
+clk_smp      350 ps, skew 80 ps  323.9 ps, 225.8 ps                    43.7 ps, 36.8 ps
+clk_core     350 ps, skew 80 ps  311.2 ps, 213.9 ps                    60.3 ps, 57.5 ps
 scan_clk     none                not measured                          not measured
 ============ =================== ===================================== =====================================
 
@@ -248,20 +248,21 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 11)
+Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 15)
 SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 12.7%
-                                                                      final (run 11)
+                                                                      final (run 15)
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              125.0 mW at TT (run 11), an estimate,
+Block power, ``func``               none                              124.9 mW at TT (run 15), an estimate,
                                                                       with the macros' assumed power
-Setup and hold slack, three modes   0 or better at SS and FF          met (run 11): setup +3.7 ps at SS in
-                                                                      func and capture, +377 ps in shift;
-                                                                      hold +8.6 ps at FF in every mode
-Slew                                0.32 ns at every corner           met (run 11): worst 0.290 ns at SS
-Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 11)
+Setup and hold slack, three modes   0 or better at SS and FF          met (run 15): setup +11.1 ps at SS
+                                                                      in func and capture, +370.6 ps in
+                                                                      shift; hold +7.5 ps at FF in every
+                                                                      mode
+Slew                                0.32 ns at every corner           met (run 15): worst 0.293 ns at SS
+Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 15)
 Routing                             signals M2 to M7, supply pins M7  met, detailed routing clean, drc
-                                                                      and lvs pass (run 11)
+                                                                      and lvs pass (run 15)
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its
@@ -309,7 +310,7 @@ Notes on the views:
   input reaches, and each output its clock-to-output delay as a table over the load. The clock pins carry their
   insertion delay as clock tree paths, and their input capacitance, which is the port net's wire and pins:
   ``clk_smp`` 2.5 fF and ``clk_core`` 2.6 fF, the input of each pin's BUFx16f and its short wire, and ``scan_clk``
-  15.9 fF at SS, and 0.5 fF more at FF (run 11; run 09 gave 2.5, 2.6 and 14.3 fF). Run 08, without the pin
+  15.9 fF at SS, and 0.5 fF more at FF (runs 11 and 15; run 09 gave 2.5, 2.6 and 14.3 fF). Run 08, without the pin
   buffers, gave 25.2 and 14.1 fF.
 * ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation. The table
   below gives what that leaves out.
@@ -319,12 +320,13 @@ Notes on the views:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Every view of run 11's final database was written and checked (release 1.1), as those of run 09 were (release 1.0).
+Every view of run 15's final database was written and checked (release 1.2), as those of run 11 (release 1.1) and
+run 09 (release 1.0) were.
 ``make handoff`` runs the first two checks, and ``make handoff-arcs`` the others. Each fails on a missing or
 unreadable view.
 
 =================== ============================================================ ===================================
-View                Checked against                                              Result (run 11)
+View                Checked against                                              Result (run 15)
 =================== ============================================================ ===================================
 GDS                 the database's GDS, byte for byte (``cmp``)                  equal
 LEF                 read back by OpenROAD beside the database                    outline equal to the die, 731
@@ -344,7 +346,7 @@ SDC                 the models' constraints, read by OpenROAD in the model      
 Liberty             read by OpenSTA, one cell ``kuduro_bmr`` whose pins are the  all six read, clock pins with
                     netlist's ports and VDD and VSS, clock pins with a           their capacitance
                     capacitance
-Liberty, arcs       flat timing of the netlist and SPEF, below                   within 1.8 ps without derates
+Liberty, arcs       flat timing of the netlist and SPEF, below                   within 1.7 ps without derates
 =================== ============================================================ ===================================
 
 The abstract check was seen to fail on a copy of the abstract with one pin moved by 10 nm and the M3 blockage
@@ -365,57 +367,57 @@ a view or any of these arcs is missing.
 
 "Flat" is timed with the derates at 1.0, as the models are written. "Flat with OCV" keeps the constraints' 5%, late at
 SS and early at FF. Each difference is the model's value less the flat one. ``make handoff-arcs HANDOFF_RUN='run NN'``
-writes the table to ``checks/arcs.rst``, and the one below is run 11's, as that file gives it.
+writes the table to ``checks/arcs.rst``, and the one below is run 15's, as that file gives it.
 
-===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
-Mode  Clock    Arc             Corner Port                     Model Flat  Difference Flat with OCV Difference
-===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
-func  clk_smp  setup           SS     ``smp_in_data[29]``      -63.9 -63.9 +0.0       -39.5         -24.4
-func  clk_smp  setup           SS     ``smp_in_data[27]``      -64.1 -64.1 +0.0       -39.6         -24.5
-func  clk_smp  setup           SS     ``smp_in_data[24]``      -64.1 -64.1 +0.0       -39.7         -24.4
-func  clk_smp  hold            FF     ``smp_in_data[263]``     145.0 145.0 +0.0       157.3         -12.3
-func  clk_smp  hold            FF     ``smp_in_frame_lane[1]`` 144.6 144.6 +0.0       157.4         -12.8
-func  clk_smp  clock to output SS     ``scan_out[1]``          482.1 482.8 -0.7       506.9         -24.8
-func  clk_smp  clock to output SS     ``scan_out[9]``          458.9 459.8 -0.9       482.8         -23.9
-func  clk_smp  clock to output SS     ``scan_out[7]``          451.7 452.5 -0.8       475.1         -23.4
-func  clk_smp  clock to output FF     ``scan_out[1]``          301.3 301.8 -0.5       268.1         +33.2
-func  clk_smp  clock to output FF     ``scan_out[9]``          280.6 281.2 -0.6       252.2         +28.4
-func  clk_smp  clock to output FF     ``scan_out[7]``          282.4 282.9 -0.5       256.3         +26.1
-func  clk_core setup           SS     ``rpt_ready``            270.6 270.6 +0.0       306.5         -35.9
-func  clk_core setup           SS     ``gnt_data[54]``         -56.1 -56.1 +0.0       -35.9         -20.2
-func  clk_core setup           SS     ``gnt_data[39]``         -65.5 -65.5 +0.0       -45.3         -20.2
-func  clk_core hold            FF     ``gnt_data[13]``         116.7 116.7 +0.0       128.0         -11.3
-func  clk_core hold            FF     ``gnt_data[10]``         114.8 114.8 +0.0       126.2         -11.4
-func  clk_core clock to output SS     ``rpt_valid``            566.7 567.9 -1.2       596.3         -29.6
-func  clk_core clock to output SS     ``rpt_data[50]``         542.8 544.6 -1.8       571.8         -29.0
-func  clk_core clock to output SS     ``rpt_data[63]``         535.8 537.0 -1.2       563.8         -28.0
-func  clk_core clock to output FF     ``rpt_valid``            340.1 340.8 -0.7       305.2         +34.9
-func  clk_core clock to output FF     ``rpt_data[50]``         316.8 317.8 -1.0       288.0         +28.8
-func  clk_core clock to output FF     ``rpt_data[63]``         313.9 314.6 -0.7       285.2         +28.7
-shift scan_clk setup           SS     ``rpt_ready``            277.6 277.6 +0.0       313.2         -35.6
-shift scan_clk setup           SS     ``smp_in_data[29]``      -18.2 -18.2 +0.0       4.0           -22.2
-shift scan_clk setup           SS     ``smp_in_data[27]``      -18.3 -18.3 +0.0       3.8           -22.1
-shift scan_clk hold            FF     ``gnt_data[13]``         119.7 119.7 +0.0       131.1         -11.4
-shift scan_clk hold            FF     ``gnt_data[10]``         117.8 117.8 +0.0       129.3         -11.5
-shift scan_clk clock to output SS     ``rpt_valid``            560.5 561.7 -1.2       589.8         -29.3
-shift scan_clk clock to output SS     ``rpt_data[50]``         536.6 538.4 -1.8       565.3         -28.7
-shift scan_clk clock to output SS     ``rpt_data[63]``         529.6 530.8 -1.2       557.3         -27.7
-shift scan_clk clock to output FF     ``rpt_valid``            343.1 343.7 -0.6       307.5         +35.6
-shift scan_clk clock to output FF     ``rpt_data[50]``         319.8 320.8 -1.0       290.3         +29.5
-shift scan_clk clock to output FF     ``rpt_data[63]``         316.9 317.5 -0.6       287.5         +29.4
-===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
+===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
+Mode  Clock    Arc             Corner Port                 Model Flat  Difference Flat with OCV Difference
+===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
+func  clk_smp  setup           SS     ``smp_in_data[29]``  -64.2 -64.2 +0.0       -39.7         -24.5
+func  clk_smp  setup           SS     ``smp_in_data[27]``  -64.3 -64.3 +0.0       -39.8         -24.5
+func  clk_smp  setup           SS     ``smp_in_data[24]``  -64.5 -64.5 +0.0       -40.0         -24.5
+func  clk_smp  hold            FF     ``smp_in_data[256]`` 145.5 145.5 +0.0       157.9         -12.4
+func  clk_smp  hold            FF     ``smp_in_data[258]`` 144.5 144.5 +0.0       157.0         -12.5
+func  clk_smp  clock to output SS     ``scan_out[1]``      481.7 482.4 -0.7       506.5         -24.8
+func  clk_smp  clock to output SS     ``scan_out[9]``      460.1 461.0 -0.9       484.1         -24.0
+func  clk_smp  clock to output SS     ``scan_out[7]``      449.5 450.4 -0.9       472.9         -23.4
+func  clk_smp  clock to output FF     ``scan_out[1]``      300.1 300.6 -0.5       267.1         +33.0
+func  clk_smp  clock to output FF     ``scan_out[9]``      281.2 281.9 -0.7       252.9         +28.3
+func  clk_smp  clock to output FF     ``scan_out[7]``      281.1 281.6 -0.5       255.2         +25.9
+func  clk_core setup           SS     ``rpt_ready``        265.3 265.3 +0.0       301.7         -36.4
+func  clk_core setup           SS     ``gnt_data[54]``     -57.1 -57.1 +0.0       -36.9         -20.2
+func  clk_core setup           SS     ``gnt_data[39]``     -64.4 -64.4 +0.0       -44.3         -20.1
+func  clk_core hold            FF     ``gnt_data[13]``     115.7 115.7 +0.0       127.0         -11.3
+func  clk_core hold            FF     ``gnt_data[12]``     114.0 114.0 +0.0       125.3         -11.3
+func  clk_core clock to output SS     ``rpt_valid``        567.9 569.1 -1.2       597.6         -29.7
+func  clk_core clock to output SS     ``rpt_data[50]``     544.0 545.7 -1.7       573.0         -29.0
+func  clk_core clock to output SS     ``rpt_data[63]``     537.5 538.6 -1.1       565.6         -28.1
+func  clk_core clock to output FF     ``rpt_valid``        341.6 342.2 -0.6       306.4         +35.2
+func  clk_core clock to output FF     ``rpt_data[50]``     318.2 319.1 -0.9       289.1         +29.1
+func  clk_core clock to output FF     ``rpt_data[63]``     315.5 316.2 -0.7       286.5         +29.0
+shift scan_clk setup           SS     ``rpt_ready``        272.8 272.8 +0.0       308.8         -36.0
+shift scan_clk setup           SS     ``scan_in[0]``       -18.4 -18.4 +0.0       4.4           -22.8
+shift scan_clk setup           SS     ``smp_in_data[29]``  -18.5 -18.5 +0.0       3.7           -22.2
+shift scan_clk hold            FF     ``gnt_data[13]``     118.5 118.5 +0.0       129.8         -11.3
+shift scan_clk hold            FF     ``smp_in_data[256]`` 117.5 117.5 +0.0       128.5         -11.0
+shift scan_clk clock to output SS     ``rpt_valid``        561.2 562.4 -1.2       590.5         -29.3
+shift scan_clk clock to output SS     ``rpt_data[50]``     537.3 539.0 -1.7       565.9         -28.6
+shift scan_clk clock to output SS     ``rpt_data[63]``     530.7 531.9 -1.2       558.5         -27.8
+shift scan_clk clock to output FF     ``rpt_valid``        344.3 344.9 -0.6       308.5         +35.8
+shift scan_clk clock to output FF     ``rpt_data[50]``     320.9 321.9 -1.0       291.2         +29.7
+shift scan_clk clock to output FF     ``rpt_data[63]``     318.2 318.9 -0.7       288.6         +29.6
+===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
 
-Values in ps from the views of run 11, written by tools/handoff_arcs.py.
+Values in ps from the views of run 15, written by tools/handoff_arcs.py.
 
 Every compared arc starts or ends at a flop (the session logs under ``checks/arcs/`` name the registers), and none
 passes through an SRAM or register file, so no figure in the table rests on the macros' typical-only views. A model
 arc that passed a macro would be an estimate, since the model takes the macro's typical view at both corners without
 the 10% that sign-off adds.
 
-* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 1.8 ps early in the
+* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 1.7 ps early in the
   model, because the flat timing also drives the port net's own wire and pin capacitance, which the model's load
   axis leaves out. Run 09's views gave 0.6 to 3.9 ps.
-* The fast models carry the fast corner's own clock to output, 340 ps against 567 ps at SS on ``rpt_valid``, so
+* The fast models carry the fast corner's own clock to output, 342 ps against 568 ps at SS on ``rpt_valid``, so
   the one-corner sessions work as intended.
 * The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 20 to 36 ps larger and the hold
   values 11 to 13 ps larger than the models give, the clock to output is 23 to 30 ps later at SS, and at FF the early

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 hands ``kuduro_bmr`` to chip integration from the final database of run 15, a build from an empty folder
+at commit 00762db. The block is not signed off:
+the whole ``signoff run`` on that database gave SIGNOFF OPEN with 27 checks passing, and its one open item is the die
+area goal, whose locked limit of 43,401 um2 is 0.015 um2 below the frozen outline that it names (``signoff/pending``).
+Setup, hold, slew and every other check that sign-off makes pass, and so does every own check
+(``runs/15_clean_build.rst``). Over release 1.1 it carries the supply pins on their M7 straps and the swap stage.
+
+Build
+~~~~~
+
+Run 15 was built from a clean checkout of commit 00762db. The release commit changes no stage's input after it, and
+its stage stamps match run 15's, so ``make final`` on run 15's folder has nothing to do.
+The same database is rebuilt from a clean checkout of the release commit by::
+
+    make cts FLOW_THREADS=8 FLOW_DIR=build/flow15
+    make signoff FLOW_THREADS=12 FLOW_DIR=build/flow15
+    make handoff FLOW_DIR=build/flow15
+    make handoff-arcs FLOW_DIR=build/flow15 HANDOFF_RUN='run 15'
+
+The thread counts are pinned, since routing and repair repeat exactly only at a fixed count. Stage times in run 15,
+from the logs' file times:
+
+=================================== ==========
+Stage                               Minutes
+=================================== ==========
+synthesis                           7
+floorplan                           1
+placement and its gates             16
+clock tree                          15
+global routing and its repair       44
+detailed routing                    55
+repair stage, two rounds            105
+swap stage                          7
+final stage and GDS                 5
+whole ``signoff run``               24
+own checks, after sign-off          9
+hand-off views (``make -j3``)       7
+=================================== ==========
+
+Verdict and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ==================================================================================
+Item                          Figure (run 15)
+============================= ==================================================================================
+Setup, SS                     +11.1 ps in func and capture, +370.6 ps in shift
+Hold, FF                      +7.5 ps in every mode
+Slew                          none over 0.32 ns; worst 0.293 ns at SS, 0.277 ns at TT, 0.279 ns at FF
+Clock tree                    insertion delay 323.9 and 311.2 ps at SS, skew 43.7 and 60.3 ps, clock slew 49.5 ps
+                              at TT
+Supply pin shapes             all 47 on their M7 straps
+Die area goal                 open: 43,401.015 um2 against a locked 43,401 um2, the frozen outline itself
+Swap stage hold guard         open: it misses swapped cells whose names carry brackets (``make swap-probe``
+                              fails); in run 15 it had nothing to revert
+============================= ==================================================================================
+
+The hand-off views are those listed in the integration notes, written and checked as they say. The abstract equals the layout (731 signal pins on their tracks, 47 supply pin shapes on M7 alone), the netlist's
+ports equal the pins of all six models, the SPEF reads back with every driver annotated except 258 clock tree dummy
+loads, and the models' port arcs match flat timing within 1.7 ps without derates.
+
 Release 1.1
 -----------
 

@@ -42,10 +42,10 @@ proc repair_timing {args} {
         if {[$pin is_top_level_port]} {
           continue
         }
-        set name [get_full_name [$pin instance]]
-        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        set instance [$pin instance]
+        set master [get_property $instance ref_name]
         if {[regsub {_(L|R)$} $master {_SL} faster] && [get_lib_cells -quiet */$faster] ne ""} {
-          replace_cell $name $faster
+          replace_cell [get_full_name $instance] $faster
           incr cells
         }
       }

@@ -11,8 +11,8 @@ kuduro_bmr,exceptions,20
 kuduro_bmr,hold_slack_ns,0.007491
 kuduro_bmr,max_delays_ns,0.884
 kuduro_bmr,period_ns,0.884
-kuduro_bmr,power_mw,124.942
-kuduro_bmr,setup_slack_ns,-0.001902
+kuduro_bmr,power_mw,124.946
+kuduro_bmr,setup_slack_ns,0.01113
 kuduro_bmr,synth_cells,139178
 kuduro_bmr,timed_endpoints,92266
 kuduro_bmr,wire_length_um,853896

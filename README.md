@@ -14,21 +14,21 @@ The picture is run 09's placement, each cell coloured by the unit that it belong
 `fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between and
 below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
 the south from the sample pins on the west edge to the outputs on the east, the fit and loop under the FIFO pair,
-and the trees at the east. `doc/layout_final.png` shows run 13's routed database.
+and the trees at the east. `doc/layout_final.png` shows run 15's routed database.
 
 ## Targets and results
 
-The design is not signed off. The last whole run is run 13 (`runs/13_clean_build.rst`), a build from an empty
-folder at commit 67bc488 (RTL of commit c530ef7): `make cts FLOW_THREADS=8` and `make final FLOW_THREADS=12`,
-followed by `signoff run --record` and `make -k checks`. Its verdict was SIGNOFF FAIL with 26 checks passing: one
-endpoint misses setup at SS in func and capture by 1.9 ps (`rpt_ready` to `u_core.rpt_data[56]`), and the die area
-goal stays open on its locked limit of 43,401 um2, 0.015 um2 below the frozen outline that it names. Both stand in
-`signoff/pending`. Every other check passes, hold and slew included, at every corner and mode, and every own check
-passes. The bench, coverage and mutant figures come from the same whole run. Run 11, the whole run before it, gave
-SIGNOFF OPEN with the die area goal alone open, on run 10's stages up to the routed database. The release handed
-to chip integration is release 1.1, from run 11 (below).
+The design is not signed off. The last whole run is run 15 (`runs/15_clean_build.rst`), a build from an empty
+folder on a clean checkout of commit 00762db (RTL of commit c530ef7): `make cts FLOW_THREADS=8` and `make signoff
+FLOW_THREADS=12`, which builds to GDS and runs the whole `signoff run` and `make -k checks`, followed by a second
+whole `signoff run --record` on the same database once the two setup rows had left `signoff/pending`. That second
+run's verdict is SIGNOFF OPEN with 27 checks passing. The die area goal stays open on its locked limit of 43,401 um2, 0.015 um2 below
+the frozen outline that it names, and is the one row in `signoff/pending`. Setup, hold and slew are met at every
+corner and mode, and every own check passes. The first sign-off run of `make signoff` gave SIGNOFF FAIL, on its
+stale setup rows and on a routing tile killed for lack of memory while the second run was started beside it. The
+release handed to chip integration is release 1.2, from run 15 (below).
 
-| Target | Limit | Result (run 13 unless named) | Source |
+| Target | Limit | Result (run 15 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
@@ -41,7 +41,7 @@ to chip integration is release 1.1, from run 11 (below).
 | Starting utilization | 56% | 56.0%; 60.4% final | `checks/utilization.py` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401 um2 | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py`; signoff goals |
 | Cells | about 50,000 (estimate); locked planned size 100,000 | 139,178 synthesized (`synth_cells`), 144,933 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
-| Setup and hold, three modes, SS and FF | no negative slack | setup missed by 1.9 ps at SS on one endpoint in func and capture, +370.6 ps in shift; hold +7.5 ps at FF (run 11: setup +3.7 ps, hold +8.6 ps) | signoff slack |
+| Setup and hold, three modes, SS and FF | no negative slack | met: setup +11.1 ps at SS in func and capture, +370.6 ps in shift; hold +7.5 ps at FF (run 13: setup -1.9 ps on one endpoint) | signoff slack |
 | Slew | Liberty's 0.32 ns | met: worst 0.293 ns at SS, 0.277 ns at TT, 0.279 ns at FF (run 10e: 1 pin over at SS, 0.327 ns) | signoff electrical |
 | Port buffers | every port | met | signoff electrical |
 | Insertion delay | 350 ps per fast domain | 323.9 ps (`clk_smp`), 311.2 ps (`clk_core`) at SS; 225.8 and 213.9 ps at FF | `checks/clock_tree.py` |
@@ -50,7 +50,7 @@ to chip integration is release 1.1, from run 11 (below).
 | Scan shift | every chain | 16 chains shift through on the final netlist | `checks/scan_shift.py` |
 | Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass on the final netlist's clock controllers; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
 | Capture-mode exceptions | none inside a clock domain | 9 exceptions, none inside a domain | `checks/capture_exceptions.py` |
-| Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and in each of the repair stage's two rounds | flow; signoff routing |
+| Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and in each of the repair stage's two rounds; the swap stage keeps every wire | flow; signoff routing |
 | Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS, with the macros' assumed power | signoff ir |
 | Clock slew | 60 ps at TT | 49.5 ps at TT, none of 14,842 clock pins over | signoff clocks |
 | Power, `func` | none | 124.9 mW at TT, an estimate (macro views without power data) | signoff power |
@@ -75,66 +75,66 @@ Closed:
   state sets shows this, and is not part of the repository.
 - Constraints for the three modes. The resets are asynchronous inputs, held released in shift, and every
   capture-mode exception crosses between the domains or starts at an asynchronous or static input.
-- The flow's stages to GDS and `make signoff`. Runs 10 and 13 took them from an empty build folder to a GDS that
-  passes drc and lvs, with global routing free of overflow after 6 iterations and detailed routing clean, and each
+- The flow's stages to GDS and `make signoff`. Runs 10, 13 and 15 took them from an empty build folder to a GDS
+  that passes drc and lvs, with global routing free of overflow after 6 iterations and detailed routing clean, and each
   round of the repair stage routed the whole design again from its guides, clean after 7 iterations.
 - Supply pins: the route stage moves signal pins onto routing tracks and leaves the supply pins on their M7 straps
-  (commit 9775b72). In run 13's route and final databases all 47 supply pin shapes stand on their straps (a scratch
-  OpenROAD session that compares each pin shape with its net's M7 strap wires), against 35 of 47 off by 16 or 32 nm
-  in run 11, whose release 1.1 carries them so.
+  (commit 9775b72). In the final databases of runs 13 and 15 all 47 supply pin shapes stand on their straps (a
+  scratch OpenROAD session that compares each pin shape with its net's M7 strap wires), against 35 of 47 off by 16
+  or 32 nm in run 11, whose release 1.1 carries them so. Release 1.2 carries them on their straps.
 - Setup on the SRAM write data (run 09: -67.1 ps on 50 pins), by a copy of the writeback buffer's entry pointer for
   each byte of the drain word.
 - Hold at every corner and mode, by the repair stage's two rounds on the extracted routed database, and slew at
   every corner, by the ECO round's repeaters for each net with pins over 90% of the limit on the extracted wires
-  (runs 11 and 13). Setup was met in run 11 (+3.7 ps at SS) and is open again in run 13 (below).
+  (runs 11, 13 and 15).
+- Setup at SS in every mode, by the swap stage (`make swap`, `flow/eco_swap.tcl`), which moves cells of the paths
+  under 15 ps of setup slack to a faster threshold voltage on the extracted routed database. The three threshold
+  voltages of a cell share one layout, so every wire stays as routed. In run 15 it took the flow's worst setup
+  slack at SS from +0.2 to +13.3 ps with 51 swaps and none reverted for hold, and sign-off reads +11.1 ps (run 13,
+  without it: -1.9 ps).
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
-- Hand-off views of run 11's final database (`make handoff`, release 1.1), checked against the layout and flat
+- Hand-off views of run 15's final database (`make handoff`, release 1.2), checked against the layout and flat
   timing (`make handoff-arcs`), and the integration notes' pin table from run 09's placed database, whose signal
   pins and macros stand where run 11's do.
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 
-Open (the first two in `signoff/pending`):
+Open (the first in `signoff/pending`):
 
 - The die area goal: the locked 43,401 um2 is 0.015 um2 below the frozen outline that it names, which the
   floorplan keeps exactly, so the limit misstates the requirement.
-- Setup at SS in func and capture, run 13: -1.9 ps on one endpoint, `rpt_ready` through three hold buffers (118 ps
-  at SS) to `u_core.rpt_data[56]`. The repair stage's ECO round repairs setup 10 ps past zero and then routes every
-  net again, which left +0.2 ps in the flow's own extraction and -1.9 ps in sign-off's (run 11: +3.7 ps). The next
-  run's changes, not run yet: the ECO round routes only the nets that it changed, and a last scripted step on the
-  routed database swaps the threshold voltage of cells on paths under a small margin, which keeps every footprint
-  and needs no routing.
-- Release 1.1's supply pin shapes: 35 of its 47 M7 supply pin shapes stand 16 or 32 nm off their straps (each
-  still overlaps its strap by at least 0.512 of 0.544 um; drc and lvs pass), and the integration notes give the
-  straps' own positions. Run 13 has them on their straps, but is not released, since it misses setup.
-- A build from an empty folder takes about 4.5 hours on this machine (run 13: 4 hours 4 minutes to GDS, then 28
-  minutes of sign-off).
+- The swap stage's hold guard misses swapped cells whose names carry brackets, since it matches the timer's names
+  against the database's, which escape the brackets. `make swap-probe` shows it and fails: on run 15's database a
+  probe that swaps three cells of the worst hold path to SLVT has one swap reverted and two kept, and the stage's last
+  check then stops it with hold at 2.8 ps, under its floor of 7.5 ps, and writes no database. The stage cannot hand
+  on a hold miss, but it stops where it should mend. In run 15 no swap touched a hold path under its floor. The fix
+  changes a stage input, so it waits for the next build, to keep release 1.2 the database of its own build.
+- The repair stage's ECO round still routes every net again after it repairs, which spends about 10 ps of its
+  margin (runs 11 and 13) and 48 minutes. Routing only the nets that it changed was planned after run 13 and not
+  done, and the swap stage now makes up the loss.
+- A build from an empty folder takes about 4.5 hours on this machine (run 15: 4 hours 16 minutes to GDS, then
+  24 minutes of sign-off and 9 of own checks).
 - The design is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
 - Detailed routing needs 43 to 45 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
-  so nothing else heavy fits beside it on a 48 GB machine. Each round routes the whole design again: the repair
-  stage took 108 minutes on run 13.
-- CI passed on commit 31845a0 in 20 minutes (1,202 s), at the aim of 20 minutes with nothing to spare.
+  so nothing else heavy fits beside it on a 48 GB machine. The repair stage took 105 minutes in run 15.
+- CI passed on commit 0e15611 in 21 minutes (1,263 s), a minute over the aim of 20.
 
 ## Releases
 
-Release 1.1 is handed to chip integration from run 11's final database. It is not signed off, since the die area
+Release 1.2 is handed to chip integration from run 15's final database. It is not signed off, since the die area
 goal stays open on its misstated limit, and every other check of the whole `signoff run` and every own check pass.
-The hand-off views (`make handoff`) are GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each mode and
-Liberty per mode at SS and FF, built from that database and checked as the integration notes say (`make
-handoff-arcs`: the models' port arcs within 1.8 ps of flat timing without derates). `doc/release.rst` gives the
-build, the stage times and how to rebuild the release from a clean checkout of its commit, 76bccd5 (`make cts FLOW_THREADS=8
-FLOW_DIR=build/flow11`, then `make signoff FLOW_THREADS=12` and `make handoff` with the same folder); that rebuild
-was not run at the release commit.
+Over release 1.1 it carries setup with a margin (+11.1 ps at SS against +3.7 ps) and the supply pins on their M7
+straps. The hand-off views (`make handoff`) are GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each
+mode and Liberty per mode at SS and FF, built from that database and checked as the integration notes say (`make
+handoff-arcs`: the models' port arcs within 1.7 ps of flat timing without derates). `doc/release.rst` gives the
+build, the stage times and how to rebuild the release from a clean checkout of its commit.
 
-Run 13's final database, built after release 1.1 with the supply pins on their straps, is not released, since it
-misses setup by 1.9 ps at SS. Its hand-off views were built and checked in the build folder (`make handoff`, `make
-handoff-arcs`: the abstract equals the layout, with 731 signal pins on their tracks and 47 supply pin shapes on M7),
-and are not handed off.
-
-Release 1.0, from run 09's final database, missed setup at SS on `clk_core`'s SRAM write data (-67.1 ps) and slew
-on 234 data pins, besides the misstated die area goal. `doc/release.rst` keeps its record.
+Release 1.1, from run 11, carries 35 of its 47 M7 supply pin shapes 16 or 32 nm off their straps, each still
+overlapping its strap by at least 0.512 of 0.544 um. Release 1.0, from run 09's final database, missed setup at SS
+on `clk_core`'s SRAM write data (-67.1 ps) and slew on 234 data pins, besides the misstated die area goal.
+`doc/release.rst` keeps the record of both.
 
 ## Layout of the repository
 
@@ -177,7 +177,8 @@ which keep every wire) and `make final`. A stage reruns when the content of its 
 Other targets: `make model` runs the Murphi models (about four minutes, outside CI), `make cases` regenerates the
 bench cases from the reference model, `make fit-table` regenerates the fit table package, `make image-units` draws
 `doc/layout_units.png` from the placed database, and `make image-final` draws `doc/layout_final.png` with its wires
-from the final database. Results go under `build/`.
+from the final database. `make swap-probe` runs the swap stage on copies of its inputs with a bad move each, and
+fails at present on the hold guard's miss listed above. Results go under `build/`.
 
 ## Tools
 
