@@ -14,8 +14,9 @@ Setup, hold, slew and every other check that sign-off makes pass, and so does ev
 Build
 ~~~~~
 
-Run 15 was built from a clean checkout of commit 00762db. The release commit changes no stage's input after it, and
-its stage stamps match run 15's, so ``make final`` on run 15's folder has nothing to do.
+Run 15 was built from a clean checkout of commit 00762db. The release commit, 8dbd01a, changes no stage's input after
+it. The commit after the release changes the swap stage's script (the hold guard's fix), so the same database is
+rebuilt from a clean checkout of 8dbd01a, not of a later commit.
 The same database is rebuilt from a clean checkout of the release commit by::
 
     make cts FLOW_THREADS=8 FLOW_DIR=build/flow15
@@ -56,8 +57,8 @@ Clock tree                    insertion delay 323.9 and 311.2 ps at SS, skew 43.
                               at TT
 Supply pin shapes             all 47 on their M7 straps
 Die area goal                 open: 43,401.015 um2 against a locked 43,401 um2, the frozen outline itself
-Swap stage hold guard         open: it misses swapped cells whose names carry brackets (``make swap-probe``
-                              fails); in run 15 it had nothing to revert
+Swap stage hold guard         the release's script misses swapped cells whose names carry brackets; in run 15
+                              it had nothing to revert. Fixed after the release (``runs/15_clean_build.rst``)
 ============================= ==================================================================================
 
 The hand-off views are those listed in the integration notes, written and checked as they say. The abstract equals the layout (731 signal pins on their tracks, 47 supply pin shapes on M7 alone), the netlist's

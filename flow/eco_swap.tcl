@@ -153,7 +153,8 @@ for {set round 1} {1} {incr round} {
         if {[$pin is_top_level_port]} {
           continue
         }
-        set name [get_full_name [$pin instance]]
+        # The database escapes brackets in a name and the timer does not, so the name is taken from the database
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
         if {[dict exists $swapped $name]} {
           dict set culprits $name 1
         }

@@ -174,15 +174,21 @@ $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH): $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
 	touch $@
 
 # SWAP STAGE PROBES
-# Runs the swap stage on copies of its inputs with one bad move each (flow/swap_probe.tcl). The resize and move
-# probes pass when the stage stops at its swap-in-place check, the hold probe when the hold guard reverts its swaps.
+# Runs the swap stage on copies of the repair stage's database with one bad move each (flow/swap_probe.tcl). The
+# resize and move probes pass when the stage stops at its swap-in-place check, the hold probe when the hold guard
+# reverts its swaps. The probes need only the repair stage, so a changed swap script is probed without a rebuild.
 FLOW_PROBES := $(FLOW_WORK)/swap_probe
+FLOW_REPAIRED = $(firstword $(wildcard $(FLOW_RESULTS)/5_6_repaired.odb) $(FLOW_RESULTS)/5_route.odb)
 .PHONY: swap-probe
 swap-probe: FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE_SIZED)
-swap-probe: $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH)
-	set -e; for probe in resize move hold; do \
-	  folder=$(FLOW_PROBES)/$$probe; rm -rf $$folder; mkdir -p $$folder; \
-	  cp $(FLOW_RESULTS)/5_6_repaired.odb $(FLOW_RESULTS)/5_6_routed.spef $(FLOW_RESULTS)/5_route.sdc $$folder/; \
+swap-probe: $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH)
+	set -e; rm -rf $(FLOW_PROBES); mkdir -p $(FLOW_PROBES)/extract; \
+	cp $(FLOW_REPAIRED) $(FLOW_PROBES)/extract/5_6_repaired.odb; cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_PROBES)/extract/; \
+	$(FLOW_ORFS) run RESULTS_DIR=$(FLOW_PROBES)/extract REPORTS_DIR=$(FLOW_PROBES)/extract LOG_DIR=$(FLOW_PROBES)/extract \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=extract KBMR_SWAP_STEP=extract \
+	  KBMR_SWAP_SETUP_MARGIN=$(FLOW_SWAP_SETUP_MARGIN) > /dev/null 2>&1; \
+	for probe in resize move hold; do \
+	  folder=$(FLOW_PROBES)/$$probe; mkdir -p $$folder; cp $(FLOW_PROBES)/extract/* $$folder/; \
 	  $(FLOW_ORFS) run RESULTS_DIR=$$folder REPORTS_DIR=$$folder LOG_DIR=$$folder RUN_SCRIPT=$(FLOW_ROOT)/flow/swap_probe.tcl \
 	    RUN_LOG_NAME_STEM=probe KBMR_SWAP_STEP=swap KBMR_SWAP_PROBE=$$probe \
 	    KBMR_SWAP_SETUP_MARGIN=$(FLOW_SWAP_SETUP_MARGIN) > /dev/null 2>&1 || true; \

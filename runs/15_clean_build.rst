@@ -162,15 +162,31 @@ reverted one of the three swaps (``hold29512``) and kept two, and the stage's la
 database written. The guard matches the timer's instance names against the database's, and the two differ for a
 name with brackets (``gen_entry[7]`` in the timer, ``gen_entry\[7\]`` in the database, read in a scratch session on
 run 15's final database). A swapped cell with such a name, as most registers have, is never reverted for hold. That
-explains the two kept swaps if their names carry brackets, as the launching register of the worst hold path at FF in
-sign-off does (``word_slope[0][24]``). The probe does not print their names, so this was not read. The
+explains the two kept swaps: the rerun below reverts them, and both are registers with brackets in their names. The
 stage still cannot write a database with hold under its floor, but it stops instead of mending it. In run 15 no swap
 brought a hold path under its floor (hold +25.1 and +7.5 ps before and after), so the guard had nothing to revert.
+
+The guard now takes each name from the database (commit after 8dbd01a). ``make swap-probe`` then depends on the
+repair stage alone and extracts its own copy, so that a changed swap script is probed without a rebuild. Its first
+form depended on the swap stage, and its start with the changed script cleared the swap and final stamps of run
+15's folder, and the swap stage's extraction and reports, before it was stopped. The databases, GDS and logs of run
+15 were kept. Rerun on run 15's repaired database with the fix::
+
+    swap probe: 3 cells of the worst hold path at the fast corner swapped to SLVT
+    replace_cell u_core.u_record_store.u_writeback_buffer.gen_entry\[3\].stored\[53\]$_DFF_P_ SDFHx1_ASAP7_75t_L
+    replace_cell hold29512 BUFx2_ASAP7_75t_R
+    replace_cell u_core.u_record_store.u_writeback_buffer.gen_entry\[2\].stored\[52\]$_DFF_P_ SDFHx1_ASAP7_75t_L
+    swap: hold round 1, 3 swaps reverted
+    swap: 3 swaps reverted for hold, 0 kept
+    swap: after, slow corner: setup 0.2 ps (TNS 0.0 ps), hold 25.1 ps (TNS 0.0 ps)
+    swap: after, fast corner: setup 221.5 ps (TNS 0.0 ps), hold 7.5 ps (TNS 0.0 ps)
+
+The resize and move probes stop as before, and ``make swap-probe`` passes.
 
 Not checked
 -----------
 
-- The hold guard's name match above is a listed miss, and ``make swap-probe`` fails on it. The fix changes the swap
-  stage, and was not made, so that release 1.2 stays the database of its build.
+- Run 15 and release 1.2 carry the swap stage before the hold guard's fix. No whole build has run the fixed
+  stage.
 - Only the swap stage was rebuilt with a new script against run 13. The ECO round still routes every net again.
 - The drc check's deck ran on 94 of the die's 468 windows, as in every run.

@@ -92,6 +92,12 @@ Closed:
   voltages of a cell share one layout, so every wire stays as routed. In run 15 it took the flow's worst setup
   slack at SS from +0.2 to +13.3 ps with 51 swaps and none reverted for hold, and sign-off reads +11.1 ps (run 13,
   without it: -1.9 ps).
+- The swap stage's guards, each seen to act on a bad input (`make swap-probe` on run 15's repaired database): a
+  resize and a move stop at the swap-in-place check, and a swap of three cells on the worst hold path to SLVT is
+  reverted by the hold guard, all three, with hold back at +7.5 ps at FF. The hold
+  guard first missed swapped cells whose names carry brackets, which the database escapes and the timer does not, and now takes each name from the
+  database. Run 15 and release 1.2 were built with the earlier script, whose guard had nothing to revert there; the
+  next build runs the swap stage again with the fix.
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
@@ -104,12 +110,6 @@ Open (the first in `signoff/pending`):
 
 - The die area goal: the locked 43,401 um2 is 0.015 um2 below the frozen outline that it names, which the
   floorplan keeps exactly, so the limit misstates the requirement.
-- The swap stage's hold guard misses swapped cells whose names carry brackets, since it matches the timer's names
-  against the database's, which escape the brackets. `make swap-probe` shows it and fails: on run 15's database a
-  probe that swaps three cells of the worst hold path to SLVT has one swap reverted and two kept, and the stage's last
-  check then stops it with hold at 2.8 ps, under its floor of 7.5 ps, and writes no database. The stage cannot hand
-  on a hold miss, but it stops where it should mend. In run 15 no swap touched a hold path under its floor. The fix
-  changes a stage input, so it waits for the next build, to keep release 1.2 the database of its own build.
 - The repair stage's ECO round still routes every net again after it repairs, which spends about 10 ps of its
   margin (runs 11 and 13) and 48 minutes. Routing only the nets that it changed was planned after run 13 and not
   done, and the swap stage now makes up the loss.
@@ -177,8 +177,8 @@ which keep every wire) and `make final`. A stage reruns when the content of its 
 Other targets: `make model` runs the Murphi models (about four minutes, outside CI), `make cases` regenerates the
 bench cases from the reference model, `make fit-table` regenerates the fit table package, `make image-units` draws
 `doc/layout_units.png` from the placed database, and `make image-final` draws `doc/layout_final.png` with its wires
-from the final database. `make swap-probe` runs the swap stage on copies of its inputs with a bad move each, and
-fails at present on the hold guard's miss listed above. Results go under `build/`.
+from the final database. `make swap-probe` runs the swap stage on copies of the repair stage's database with a bad
+move each. Results go under `build/`.
 
 ## Tools
 
