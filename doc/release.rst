@@ -58,7 +58,9 @@ Clock tree                    insertion delay 323.9 and 311.2 ps at SS, skew 43.
 Supply pin shapes             all 47 on their M7 straps
 Die area goal                 open: 43,401.015 um2 against a locked 43,401 um2, the frozen outline itself
 Swap stage hold guard         the release's script misses swapped cells whose names carry brackets; in run 15
-                              it had nothing to revert. Fixed after the release (``runs/15_clean_build.rst``)
+                              it had nothing to revert. Fixed after the release (``runs/15_clean_build.rst``).
+                              Run 16 built the fixed script from an empty folder, and its final netlist and DEF
+                              are byte for byte run 15's (``runs/16_clean_build.rst``)
 ============================= ==================================================================================
 
 The hand-off views are those listed in the integration notes, written and checked as they say. The abstract equals the layout (731 signal pins on their tracks, 47 supply pin shapes on M7 alone), the netlist's

@@ -83,6 +83,12 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
 15   c530ef7    final        +11.1 ps       (both          0.0 (func,     +7.5 ps              0 (DRT)   144,933    60.4%
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
+16   c530ef7    ECO round    +0.2 ps        (flow, both    0.0 (flow,     +7.5 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+16   c530ef7    swap         +13.3 ps       (flow, both    0.0 (flow,     +7.5 ps
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+16   c530ef7    final        +11.1 ps       (both          0.0 (func,     +7.5 ps              0 (DRT)   144,933    60.4%
+                (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -92,8 +98,9 @@ clock and repair trials), ``10_closure_pass.rst`` (run 10, its ECO round 10e and
 database), ``11_closure_pass.rst`` (run 11, the repair stage of commit b07a753 on run 10's routed database), ``13_clean_build.rst`` (run 13, a build from an empty folder at commit 67bc488; run 12, the same build at
 commit b4cbe34, was lost with its machine before sign-off). ``14_swap_eco.rst`` (run 14, the swap stage of commit b9bc5f2 on
 run 13's repaired database; its sign-off run was lost with its machine). ``15_clean_build.rst`` (run 15, a build from an empty
-folder at commit 00762db with the swap stage, and release 1.2). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
-the final rows of runs 08, 09, 10, 10e, 11, 13 and 15, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+folder at commit 00762db with the swap stage, and release 1.2). ``16_clean_build.rst`` (run 16, the same build at
+commit d433100 with the swap stage's hold guard fixed, and a probe of routing only the changed nets). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08, 09, 10, 10e, 11, 13, 15 and 16, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave

@@ -18,17 +18,16 @@ and the trees at the east. `doc/layout_final.png` shows run 15's routed database
 
 ## Targets and results
 
-The design is not signed off. The last whole run is run 15 (`runs/15_clean_build.rst`), a build from an empty
-folder on a clean checkout of commit 00762db (RTL of commit c530ef7): `make cts FLOW_THREADS=8` and `make signoff
-FLOW_THREADS=12`, which builds to GDS and runs the whole `signoff run` and `make -k checks`, followed by a second
-whole `signoff run --record` on the same database once the two setup rows had left `signoff/pending`. That second
-run's verdict is SIGNOFF OPEN with 27 checks passing. The die area goal stays open on its locked limit of 43,401 um2, 0.015 um2 below
-the frozen outline that it names, and is the one row in `signoff/pending`. Setup, hold and slew are met at every
-corner and mode, and every own check passes. The first sign-off run of `make signoff` gave SIGNOFF FAIL, on its
-stale setup rows and on a routing tile killed for lack of memory while the second run was started beside it. The
-release handed to chip integration is release 1.2, from run 15 (below).
+The design is not signed off. The last whole run is run 16 (`runs/16_clean_build.rst`), a build from an empty
+folder on a clean checkout of commit d433100 (RTL of commit c530ef7): `make cts FLOW_THREADS=8` and `make signoff
+FLOW_THREADS=12`, which builds to GDS and runs the whole `signoff run` and `make -k checks`. That one sign-off run's
+verdict is SIGNOFF OPEN with 27 checks passing. The die area goal stays open on its locked limit of 43,401 um2,
+0.015 um2 below the frozen outline that it names, and is the one row in `signoff/pending`. Setup, hold and slew are
+met at every corner and mode, and every own check passes. Run 16 repeats run 15 stage for stage, and its swap stage,
+the first built with the hold guard's fix, makes the same 51 swaps. The release handed to chip integration is
+release 1.2, from run 15 (below).
 
-| Target | Limit | Result (run 15 unless named) | Source |
+| Target | Limit | Result (run 16 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
@@ -75,11 +74,11 @@ Closed:
   state sets shows this, and is not part of the repository.
 - Constraints for the three modes. The resets are asynchronous inputs, held released in shift, and every
   capture-mode exception crosses between the domains or starts at an asynchronous or static input.
-- The flow's stages to GDS and `make signoff`. Runs 10, 13 and 15 took them from an empty build folder to a GDS
+- The flow's stages to GDS and `make signoff`. Runs 10, 13, 15 and 16 took them from an empty build folder to a GDS
   that passes drc and lvs, with global routing free of overflow after 6 iterations and detailed routing clean, and each
   round of the repair stage routed the whole design again from its guides, clean after 7 iterations.
 - Supply pins: the route stage moves signal pins onto routing tracks and leaves the supply pins on their M7 straps
-  (commit 9775b72). In the final databases of runs 13 and 15 all 47 supply pin shapes stand on their straps (a
+  (commit 9775b72). In the final databases of runs 13, 15 and 16 all 47 supply pin shapes stand on their straps (a
   scratch OpenROAD session that compares each pin shape with its net's M7 strap wires), against 35 of 47 off by 16
   or 32 nm in run 11, whose release 1.1 carries them so. Release 1.2 carries them on their straps.
 - Setup on the SRAM write data (run 09: -67.1 ps on 50 pins), by a copy of the writeback buffer's entry pointer for
@@ -95,9 +94,9 @@ Closed:
 - The swap stage's guards, each seen to act on a bad input (`make swap-probe` on run 15's repaired database): a
   resize and a move stop at the swap-in-place check, and a swap of three cells on the worst hold path to SLVT is
   reverted by the hold guard, all three, with hold back at +7.5 ps at FF. The hold
-  guard first missed swapped cells whose names carry brackets, which the database escapes and the timer does not, and now takes each name from the
-  database. Run 15 and release 1.2 were built with the earlier script, whose guard had nothing to revert there; the
-  next build runs the swap stage again with the fix.
+  guard first missed swapped cells whose names carry brackets, which the database escapes and the timer does not, and
+  now takes each name from the database. Run 15 and release 1.2 were built with the earlier script, whose guard had
+  nothing to revert there. Run 16 built the fixed stage, which made the same 51 swaps and reverted none.
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
@@ -111,15 +110,17 @@ Open (the first in `signoff/pending`):
 - The die area goal: the locked 43,401 um2 is 0.015 um2 below the frozen outline that it names, which the
   floorplan keeps exactly, so the limit misstates the requirement.
 - The repair stage's ECO round still routes every net again after it repairs, which spends about 10 ps of its
-  margin (runs 11 and 13) and 48 minutes. Routing only the nets that it changed was planned after run 13 and not
-  done, and the swap stage now makes up the loss.
-- A build from an empty folder takes about 4.5 hours on this machine (run 15: 4 hours 16 minutes to GDS, then
-  24 minutes of sign-off and 9 of own checks).
+  margin (runs 11 and 13) and 48 to 64 minutes. The swap stage now makes up the loss. A probe that routed only the
+  changed nets of run 15's ECO round still swept the whole die in its first iteration and held 39.9 GB at 4 threads,
+  so it was stopped there (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
+- A build from an empty folder takes 4.5 to 5.5 hours on this machine (run 16: 5 hours 3 minutes to GDS, then
+  28 minutes of sign-off and 7 of own checks).
 - The design is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
-- Detailed routing needs 43 to 45 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
-  so nothing else heavy fits beside it on a 48 GB machine. The repair stage took 105 minutes in run 15.
-- CI passed on commit 0e15611 in 21 minutes (1,263 s), a minute over the aim of 20.
+- Detailed routing needs 44 to 46 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
+  so nothing else heavy fits beside it on a 48 GB machine. The repair stage took 124 minutes in run 16 (105 in
+  run 15).
+- CI passed on commit d433100 in 22 minutes (1,314 s), two minutes over the aim of 20.
 
 ## Releases
 
