@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and the
-plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan
+Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
+each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
+show. A second review of the plan
 followed (cases C1 to C5). The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 

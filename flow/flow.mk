@@ -1,7 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
-FLOW_THREADS ?= 8
+# Thread counts are pinned per stage, since detailed routing and the repair rounds repeat exactly only at a fixed
+# count: 8 through the clock tree and 12 from global routing on, the counts of the signed-off release. FLOW_THREADS
+# on make's command line sets every stage to one count, for trials and for CI's early stages; a database built so is
+# not the release's.
+FLOW_THREADS_PLACE = 8
+FLOW_THREADS_ROUTE = 12
+ifdef FLOW_THREADS
+FLOW_THREADS_PLACE := $(FLOW_THREADS)
+FLOW_THREADS_ROUTE := $(FLOW_THREADS)
+endif
 FLOW_PYTHON ?= python3
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -79,7 +88,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   KBMR_DIE_AREA="$(KBMR_DIE_AREA)" KBMR_CORE_AREA="$(KBMR_CORE_AREA)" \
   KBMR_BANK_CHANNEL=$(FLOW_BANK_CHANNEL) KBMR_CORRIDOR=$(FLOW_CORRIDOR) KBMR_NORTH_HEIGHT=$(FLOW_NORTH_HEIGHT) \
   KBMR_STRIP_GAP=$(FLOW_STRIP_GAP) KBMR_FIFO_CHANNEL=$(FLOW_FIFO_CHANNEL) KBMR_DRT_ITERATIONS=$(FLOW_DRT_ITERATIONS) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_STAGE_DONT_USE)"
+  NUM_CORES=$(FLOW_STAGE_THREADS) DONT_USE_CELLS="$(FLOW_STAGE_DONT_USE)"
 
 .PHONY: synth floorplan place cts route repair swap final check-floorplan
 
@@ -89,6 +98,13 @@ $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH) $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLA
   $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE)
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH) $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH) $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH) \
   $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH) $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): FLOW_STAGE_DONT_USE = $(FLOW_DONT_USE_SIZED)
+
+# Each stage takes its own thread count in the same way. The floorplan stage's inner make takes the default.
+FLOW_STAGE_THREADS = $(FLOW_THREADS_PLACE)
+$(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH) $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH) \
+  $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH) $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): FLOW_STAGE_THREADS = $(FLOW_THREADS_PLACE)
+$(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH) $(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH) $(FLOW_STAMPS)/swap-$(FLOW_SWAP_HASH) \
+  $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH) swap-probe: FLOW_STAGE_THREADS = $(FLOW_THREADS_ROUTE)
 
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)

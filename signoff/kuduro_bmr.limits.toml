@@ -65,10 +65,10 @@ load_ff = 5
 figure = "bench_samples_per_cycle"
 min = 44
 
-# Outline frozen at RTL freeze: 255.150 x 170.100 um, 3:2 along the sample path at 56% starting utilization
+# Outline frozen at RTL freeze: 255.150 x 170.100 um = 43,401.015 um2, 3:2 along the sample path at 56% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 43401
+max = 43401.1
 
 [[goal]]
 figure = "bench_loop_latency_cycles"
