@@ -14,8 +14,10 @@ whole sign-off run and its hand-off views, which are those of release 1.0. Figur
 database of run 11, the RTL of commit c530ef7 through the flow of commit b07a753, its whole sign-off run and its
 hand-off views, which are those of release 1.1. Figures marked run 15 come from the final database of run 15, the
 same RTL through the flow of commit 00762db built from an empty folder, its whole sign-off run and its hand-off
-views, which are those of release 1.2. The block is not signed off: run 15's one open item, as run 11's, is the die
-area goal, whose locked limit misstates the frozen outline, and every other check passes.
+views, which are those of release 1.2. Figures marked run 17 come from the final database of run 17, the same RTL
+through the flow of commit 7e23756 built from an empty folder by one ``make signoff``, its whole sign-off run and its
+hand-off views, which are those of release 1.3. Run 17's netlist and DEF equal run 15's byte for byte. The block is
+signed off: run 17's sign-off run gave SIGNOFF PASS, and every own check passed.
 
 Outline
 -------
@@ -137,7 +139,7 @@ supply pins on their M7 straps. In runs 09 to 11 that step took the supply pins 
 and so in release 1.1's LEF and GDS, 17 of the 23 VDD pin shapes and 18 of the 24 VSS pin shapes stand 16 or 32 nm
 east or west of their straps, each still overlapping its 0.544 um strap by at least 0.512 um. A top that keeps
 release 1.1 must drop its vias within the strap's own metal, which the table gives. In run 15's final database,
-that of release 1.2, all 47 supply pin shapes stand on their straps.
+that of release 1.2, and in run 17's, that of release 1.3, all 47 supply pin shapes stand on their straps.
 
 Clocks and port budgets
 -----------------------
@@ -184,7 +186,7 @@ Each fast domain has its clock controller (one clock gate and one mux) at the ce
 insertion delay of each clock pin as its clock tree path, and the top balances its tree to it.
 
 ============ =================== ===================================== =====================================
-Clock        Limit               Insertion delay, SS and FF (run 15)   Skew, SS and FF (run 15)
+Clock        Limit               Insertion delay, SS and FF (run 17)   Skew, SS and FF (run 17)
 ============ =================== ===================================== =====================================
 clk_smp      350 ps, skew 80 ps  323.9 ps, 225.8 ps                    43.7 ps, 36.8 ps
 clk_core     350 ps, skew 80 ps  311.2 ps, 213.9 ps                    60.3 ps, 57.5 ps
@@ -248,21 +250,21 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 15)
+Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 17)
 SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 12.7%
-                                                                      final (run 15)
+                                                                      final (run 17)
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              124.9 mW at TT (run 15), an estimate,
+Block power, ``func``               none                              124.9 mW at TT (run 17), an estimate,
                                                                       with the macros' assumed power
-Setup and hold slack, three modes   0 or better at SS and FF          met (run 15): setup +11.1 ps at SS
+Setup and hold slack, three modes   0 or better at SS and FF          met (run 17): setup +11.1 ps at SS
                                                                       in func and capture, +370.6 ps in
                                                                       shift; hold +7.5 ps at FF in every
                                                                       mode
-Slew                                0.32 ns at every corner           met (run 15): worst 0.293 ns at SS
-Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 15)
+Slew                                0.32 ns at every corner           met (run 17): worst 0.293 ns at SS
+Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 17)
 Routing                             signals M2 to M7, supply pins M7  met, detailed routing clean, drc
-                                                                      and lvs pass (run 15)
+                                                                      and lvs pass (run 17)
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its
@@ -320,13 +322,14 @@ Notes on the views:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Every view of run 15's final database was written and checked (release 1.2), as those of run 11 (release 1.1) and
-run 09 (release 1.0) were.
+Every view of run 17's final database was written and checked (release 1.3), as those of run 15 (release 1.2), run 11
+(release 1.1) and run 09 (release 1.0) were. Run 17's views equal run 15's file for file, apart from the date in
+each SPEF's header and the GDS's header.
 ``make handoff`` runs the first two checks, and ``make handoff-arcs`` the others. Each fails on a missing or
 unreadable view.
 
 =================== ============================================================ ===================================
-View                Checked against                                              Result (run 15)
+View                Checked against                                              Result (run 17)
 =================== ============================================================ ===================================
 GDS                 the database's GDS, byte for byte (``cmp``)                  equal
 LEF                 read back by OpenROAD beside the database                    outline equal to the die, 731
@@ -367,7 +370,7 @@ a view or any of these arcs is missing.
 
 "Flat" is timed with the derates at 1.0, as the models are written. "Flat with OCV" keeps the constraints' 5%, late at
 SS and early at FF. Each difference is the model's value less the flat one. ``make handoff-arcs HANDOFF_RUN='run NN'``
-writes the table to ``checks/arcs.rst``, and the one below is run 15's, as that file gives it.
+writes the table to ``checks/arcs.rst``, and the one below is run 17's, as that file gives it.
 
 ===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
 Mode  Clock    Arc             Corner Port                 Model Flat  Difference Flat with OCV Difference
@@ -407,7 +410,7 @@ shift scan_clk clock to output FF     ``rpt_data[50]``     320.9 321.9 -1.0     
 shift scan_clk clock to output FF     ``rpt_data[63]``     318.2 318.9 -0.7       288.6         +29.6
 ===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
 
-Values in ps from the views of run 15, written by tools/handoff_arcs.py.
+Values in ps from the views of run 17, written by tools/handoff_arcs.py.
 
 Every compared arc starts or ends at a flop (the session logs under ``checks/arcs/`` name the registers), and none
 passes through an SRAM or register file, so no figure in the table rests on the macros' typical-only views. A model

@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 hands ``kuduro_bmr`` to chip integration from the final database of run 17, and is the first release
+that is signed off. Run 17 is one ``make signoff`` on a clean checkout of commit 7e23756 with an empty build folder.
+The whole ``signoff run`` inside it gave SIGNOFF PASS with 29 checks passing, every own check passed, and
+``signoff run --release`` on the same results gave SIGNOFF PASS as well (``runs/17_release.rst``). Its final netlist and
+DEF are byte for byte those of runs 15 and 16, so the layout is release 1.2's; what changed is the locked die area
+goal, which the frozen outline now meets, and the build, which one command now repeats.
+
+Build
+~~~~~
+
+The commit that records the release changes no input of any stage after 7e23756. The release is rebuilt from a
+clean checkout of commit 7e23756, with an empty build folder, by::
+
+    make signoff
+    signoff run signoff/kuduro_bmr.toml --release -D results=build/flow/results/asap7/kuduro_bmr/base \
+      --out build/signoff_release
+    make handoff
+    make handoff-arcs HANDOFF_RUN='run 17'
+
+``flow/flow.mk`` pins each stage's thread count, 8 through the clock tree and 12 from global routing on, since
+detailed routing and the repair rounds repeat exactly only at a fixed count; the release's database is built only at
+those counts. Detailed routing held up to 44.6 GB of the machine's 47 GB in run 17 (45.6 GB in run 16), so a
+rebuild needs that much free memory, with nothing else heavy beside it. Stage times in run 17, from the logs' file
+times:
+
+=================================== ==========
+Stage                               Minutes
+=================================== ==========
+synthesis                           7
+floorplan                           2
+placement and its gates             20
+clock tree                          21
+global routing and its repair       33
+detailed routing                    44
+repair stage, two rounds            121
+swap stage                          10
+final stage and GDS                 7
+whole ``signoff run``               30
+own checks, after sign-off          8
+``signoff run --release``           31
+hand-off views (``make handoff``)   8
+view checks (``make handoff-arcs``) 5
+=================================== ==========
+
+Verdict
+~~~~~~~
+
+============================= ==================================================================================
+Item                          Figure (run 17)
+============================= ==================================================================================
+Sign-off, whole run           SIGNOFF PASS, 29 checks passing (lock, goals and record among them)
+Sign-off, ``--release``       SIGNOFF PASS as well
+Own checks                    all 8 pass
+Setup, SS                     +11.1 ps in func and capture, +370.6 ps in shift
+Hold, FF                      +7.5 ps in every mode
+Slew                          none over 0.32 ns; worst 0.293 ns at SS, 0.277 ns at TT, 0.279 ns at FF
+Clock tree                    insertion delay 323.9 and 311.2 ps at SS, skew 43.7 and 60.3 ps, clock slew 49.5 ps
+                              at TT
+IR drop                       2.47% on VDD, 2.06% on VSS, with the macros' assumed power
+Power, func                   124.9 mW at TT, an estimate
+Die area goal                 met: 43,401.015 um2 against at most 43,401.1 um2
+Supply pin shapes             all 47 on their M7 straps
+============================= ==================================================================================
+
+The hand-off views are those listed in the integration notes, written and checked as they say. The abstract equals the layout (731 signal pins on their
+tracks, 47 supply pin shapes on M7 alone), the netlist's ports equal the pins of all six models, the SPEF reads back
+with every driver annotated except 258 clock tree dummy loads, and the models' port arcs match flat timing within
+1.7 ps without derates. Every view equals release 1.2's file for file, apart from the date in each SPEF's header and
+the GDS's header.
+
 Release 1.2
 -----------
 

@@ -89,6 +89,8 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
 16   c530ef7    final        +11.1 ps       (both          0.0 (func,     +7.5 ps              0 (DRT)   144,933    60.4%
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
+17   c530ef7    final        +11.1 ps       (both          0.0 (func,     +7.5 ps              0 (DRT)   144,933    60.4%
+                (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -99,8 +101,10 @@ database), ``11_closure_pass.rst`` (run 11, the repair stage of commit b07a753 o
 commit b4cbe34, was lost with its machine before sign-off). ``14_swap_eco.rst`` (run 14, the swap stage of commit b9bc5f2 on
 run 13's repaired database; its sign-off run was lost with its machine). ``15_clean_build.rst`` (run 15, a build from an empty
 folder at commit 00762db with the swap stage, and release 1.2). ``16_clean_build.rst`` (run 16, the same build at
-commit d433100 with the swap stage's hold guard fixed, and a probe of routing only the changed nets). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
-the final rows of runs 08, 09, 10, 10e, 11, 13, 15 and 16, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+commit d433100 with the swap stage's hold guard fixed, and a probe of routing only the changed nets). ``17_release.rst``
+(run 17, one ``make signoff`` from an empty folder at commit 7e23756 with the thread counts pinned, SIGNOFF PASS,
+and release 1.3). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16 and 17, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave

@@ -8,27 +8,27 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr by unit, run 09](doc/layout_units.png)
+![Placed kuduro_bmr by unit, run 17](doc/layout_units.png)
 
-The picture is run 09's placement, each cell coloured by the unit that it belongs to or feeds: the eight
-`fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between and
-below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
-the south from the sample pins on the west edge to the outputs on the east, the fit and loop under the FIFO pair,
-and the trees at the east. `doc/layout_final.png` shows run 15's routed database.
+The picture is run 17's placement (drawn by the command of `make image-units`), each cell coloured by the unit that it belongs to or feeds:
+the eight `fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between
+and below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
+the south from the sample pins on the west edge to the outputs on the east, the sequencer at the west under the
+record store control, the fit and loop in the middle under the FIFO pair, and the trees at the east.
+`doc/layout_final.png` shows run 17's routed database.
 
 ## Targets and results
 
-The design is not signed off. The last whole run is run 16 (`runs/16_clean_build.rst`), a build from an empty
-folder on a clean checkout of commit d433100 (RTL of commit c530ef7): `make cts FLOW_THREADS=8` and `make signoff
-FLOW_THREADS=12`, which builds to GDS and runs the whole `signoff run` and `make -k checks`. That one sign-off run's
-verdict is SIGNOFF OPEN with 27 checks passing. Its one open item was the die area goal, whose locked limit of 43,401
-um2 lay 0.015 um2 below the frozen outline that it names. The locked limits now bound it at 43,401.1 um2, which the
-frozen outline meets, and `signoff/pending` is empty; the next whole run builds this commit. Setup, hold and slew are
-met at every corner and mode, and every own check passes. Run 16 repeats run 15 stage for stage, and its swap stage,
-the first built with the hold guard's fix, makes the same 51 swaps. The release handed to chip integration is
-release 1.2, from run 15 (below).
+The design is signed off. Run 17 (`runs/17_release.rst`) is one `make signoff` on a clean checkout of commit
+7e23756 (RTL of commit c530ef7) with an empty build folder, which builds every stage to GDS at the pinned thread
+counts and runs the whole `signoff run` and `make -k checks`. That one sign-off run gave SIGNOFF PASS with 29 checks
+passing (lock, goals and record among them), every own check passed, and `signoff run --release` on the same
+results gave SIGNOFF PASS as well. Setup, hold and slew are met at every corner and mode. Run 17's final netlist and DEF
+are byte for byte those of runs 15 and 16. Its database is release 1.3 (below), the first signed-off release. The
+figures below hold for the pinned thread counts (8 through the tree, 12 from global routing on) and the stage
+inputs of commit 7e23756, which no later commit changes.
 
-| Target | Limit | Result (run 16 unless named) | Source |
+| Target | Limit | Result (run 17 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
@@ -51,6 +51,7 @@ release 1.2, from run 15 (below).
 | Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass on the final netlist's clock controllers; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
 | Capture-mode exceptions | none inside a clock domain | 9 exceptions, none inside a domain | `checks/capture_exceptions.py` |
 | Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and in each of the repair stage's two rounds; the swap stage keeps every wire | flow; signoff routing |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; `--release`: SIGNOFF PASS | signoff |
 | Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS, with the macros' assumed power | signoff ir |
 | Clock slew | 60 ps at TT | 49.5 ps at TT, none of 14,842 clock pins over | signoff clocks |
 | Power, `func` | none | 124.9 mW at TT, an estimate (macro views without power data) | signoff power |
@@ -101,9 +102,12 @@ Closed:
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
-- Hand-off views of run 15's final database (`make handoff`, release 1.2), checked against the layout and flat
+- Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder (run 17), and
+  SIGNOFF PASS as well from `signoff run --release` on the same results. Each stage's thread count is pinned in
+  `flow/flow.mk`, and run 17's logs show each stage at its pinned count.
+- Hand-off views of run 17's final database (`make handoff`, release 1.3), checked against the layout and flat
   timing (`make handoff-arcs`), and the integration notes' pin table from run 09's placed database, whose signal
-  pins and macros stand where run 11's do.
+  pins and macros stand where run 17's do.
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 
 Open (`signoff/pending` is empty):
@@ -112,24 +116,34 @@ Open (`signoff/pending` is empty):
   margin (runs 11 and 13) and 48 to 64 minutes. The swap stage now makes up the loss. A probe that routed only the
   changed nets of run 15's ECO round still swept the whole die in its first iteration and held 39.9 GB at 4 threads,
   so it was stopped there (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
-- A build from an empty folder takes 4.5 to 5.5 hours on this machine (run 16: 5 hours 3 minutes to GDS, then
-  28 minutes of sign-off and 7 of own checks).
+- A build from an empty folder takes 4.5 to 5 hours on this machine (run 17: 4 hours 26 minutes to GDS, then
+  30 minutes of sign-off and 8 of own checks; run 16: 5 hours 3 minutes to GDS).
 - The design is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
-- Detailed routing needs 44 to 46 GB at 12 threads, in the route stage and in each of the repair stage's rounds,
-  so nothing else heavy fits beside it on a 48 GB machine. The repair stage took 124 minutes in run 16 (105 in
-  run 15).
-- CI passed on commit d433100 in 22 minutes (1,314 s), two minutes over the aim of 20.
+- Detailed routing needs 44 to 46 GB at 12 threads, in the route stage and in each of the repair stage's rounds
+  (run 17: 43.7, 44.6 and 44.1 GB; run 16: 45.6, 44.1 and 44.0 GB), so nothing else heavy fits beside it on a 48 GB
+  machine. The repair stage took 121 minutes in run 17 (124 in run 16).
+- CI passed on commit d3b155c in 18 minutes (1,072 s), within the aim of 20; on commit d433100 it took 22 minutes.
 
 ## Releases
 
-Release 1.2 is handed to chip integration from run 15's final database. It is not signed off, since the die area
-goal stays open on its misstated limit, and every other check of the whole `signoff run` and every own check pass.
+Release 1.3 is handed to chip integration from run 17's final database, and is the first signed-off release: the
+whole `signoff run` inside one `make signoff` on a clean checkout of commit 7e23756 gave SIGNOFF PASS, every own
+check passed, and `signoff run --release` gave SIGNOFF PASS as well. Its netlist and DEF are release 1.2's byte for byte.
+It is rebuilt from a clean checkout of 7e23756 with an empty build folder by `make signoff`, then `signoff run
+signoff/kuduro_bmr.toml --release -D results=build/flow/results/asap7/kuduro_bmr/base --out build/signoff_release`,
+`make handoff` and `make handoff-arcs HANDOFF_RUN='run 17'`. The build took 4 hours 26 minutes to GDS in run 17, and
+detailed routing held up to 44.6 GB of the machine's 47 GB (45.6 GB in run 16), so a rebuild needs that much free
+memory with nothing else heavy beside it. The hand-off views are those listed below for release 1.2, written from
+run 17's database and checked in the same way. `doc/release.rst` gives the stage times and the verdicts.
+
+Release 1.2 was handed to chip integration from run 15's final database. It is not signed off, since the die area
+goal was then open on its misstated limit; every other check of the whole `signoff run` and every own check passed.
 Over release 1.1 it carries setup with a margin (+11.1 ps at SS against +3.7 ps) and the supply pins on their M7
 straps. The hand-off views (`make handoff`) are GDS, LEF, the routed netlist, SPEF at SS and FF, the SDC of each
 mode and Liberty per mode at SS and FF, built from that database and checked as the integration notes say (`make
 handoff-arcs`: the models' port arcs within 1.7 ps of flat timing without derates). `doc/release.rst` gives the
-build, the stage times and how to rebuild the release from a clean checkout of its commit.
+build, the stage times and how to rebuild each release from a clean checkout of its commit.
 
 Release 1.1, from run 11, carries 35 of its 47 M7 supply pin shapes 16 or 32 nm off their straps, each still
 overlapping its strap by at least 0.512 of 0.544 um. Release 1.0, from run 09's final database, missed setup at SS
