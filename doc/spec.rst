@@ -36,11 +36,12 @@ Stage    Work
 ======== ==================================================================================
 S0       port registers for data, valid and the frame mark
 D1, D2   delay registers for data and valid; the sequencer places the burst start meanwhile
-S1       per-lane select of state set A or B by the registered boundary mask, x - O, upper part of the ramp
-         w_k = Bi + k*S with the carries of its lower 11 bits
-S2       difference x - O - (w_k >>> 11) and three times it, for the radix-4 multiply
-S3, S4   12 x 12 gain multiply, partial products in S3 and their sum in S4
-S5       saturate, slice, error, round and saturate to six bits
+S1       per-lane select of state set A or B by the registered boundary mask, x - O less the upper part of the
+         ramp w_k = Bi + k*S, and the carries of its lower 11 bits
+S2       difference x - O - (w_k >>> 11), saturated to 12 bits
+S3       12 x 12 gain multiply in seven radix-4 Booth rows, and the product's upper 15 bits
+S4       saturate to 12 bits
+S5       slice, error, round and saturate to six bits
 S6       output registers at the east pins
 ======== ==================================================================================
 

@@ -97,30 +97,20 @@ module kbmr_lane_array #(
 
     logic signed [5:0]  sample;
     logic signed [9:0]  offset;
-    logic signed [11:0] centered;
     logic signed [21:0] base;
     logic signed [11:0] slope;
     logic signed [22:0] step;
     logic [13:0]        ramp_low;
-    logic signed [11:0] ramp_high;
-    logic signed [11:0] s2_centered;
-    logic signed [11:0] s2_ramp;
+    logic signed [12:0] centered_high;
+    logic signed [12:0] s2_centered_high;
     logic [2:0]         s2_ramp_carry;
 
-    logic signed [13:0] difference;
-    logic signed [15:0] triple;
+    logic signed [12:0] difference;
     logic signed [11:0] s3_difference;
-    logic signed [13:0] s3_triple;
-
     logic [11:0]        s3_gain;
-    logic signed [18:0] product_low;
-    logic signed [18:0] product_high;
-    logic signed [18:0] s4_product_low;
-    logic signed [18:0] s4_product_high;
 
-    logic signed [24:0] product;
     logic signed [14:0] scaled;
-    logic signed [14:0] slice_scaled;
+    logic signed [14:0] s4_scaled;
     logic signed [11:0] slice_level;
 
     logic signed [5:0]  level_low;
@@ -128,8 +118,8 @@ module kbmr_lane_array #(
     logic signed [6:0]  level_sum;
     logic               above_threshold;
     logic               decision_high;
-    logic signed [12:0] error_high;
-    logic signed [12:0] error_low;
+    logic signed [5:0]  level;
+    logic signed [12:0] error;
     logic signed [12:0] level_wide;
     logic signed [7:0]  rounded;
     logic signed [5:0]  corrected;
@@ -139,89 +129,71 @@ module kbmr_lane_array #(
     logic               result_track;
 
     // S1 select, offset and split ramp
-    // We sum the ramp w = Bi + k*S in two parts, the bits from 11 up of each term and the carry count out of bits
-    // 0 to 10. S2 subtracts both, which is w >>> 11. That lies within 1067, so the 12-bit part does not wrap.
+    // The ramp w = Bi + k*S is summed in two parts, the bits from 11 up of each term and the carry count out of bits
+    // 0 to 10, so that w >>> 11 is the upper sum plus the carry count. The upper sum is taken from x - O in the same
+    // adder. It lies within 2610, so the 13-bit result does not wrap.
     assign sample = s1_data[lane*6 +: 6];
     assign offset = lane_select[lane] ? broadcast_offset[GROUP*20 + 10 +: 10] : broadcast_offset[GROUP*20 +: 10];
-    assign centered = (12'(sample) <<< 5) - 12'(offset);
-
     assign base = lane_select[lane] ? broadcast_base[GROUP*44 + 22 +: 22] : broadcast_base[GROUP*44 +: 22];
     assign slope = lane_select[lane] ? broadcast_slope[GROUP*24 + 12 +: 12] : broadcast_slope[GROUP*24 +: 12];
 
     always_comb begin
       ramp_low = 14'(base[10:0]);
-      ramp_high = 12'(signed'(base[21:11]));
+      centered_high = (13'(sample) <<< 5) - 13'(offset) - 13'(signed'(base[21:11]));
       step = '0;
       for (int position = 0; position < 6; position++) begin
         if (LANE_BITS[position]) begin
           step = 23'(slope) <<< position;
           ramp_low = ramp_low + 14'(step[10:0]);
-          ramp_high = ramp_high + step[22:11];
+          centered_high = centered_high - 13'(signed'(step[22:11]));
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      s2_centered <= centered;
-      s2_ramp <= ramp_high;
+      s2_centered_high <= centered_high;
       s2_ramp_carry <= ramp_low[13:11];
       s2_select <= lane_select[lane];
       s2_flags <= {lane_track[lane], lane_known[lane], lane_known_high[lane]};
     end
 
-    // S2 ramp removal and the triple for the multiply
-    // The triple is summed from the operands beside the difference, and its limits are three times those of sat12.
-    assign difference = 14'(s2_centered) - 14'(s2_ramp) - 14'(s2_ramp_carry);
-    assign triple = 16'(s2_centered) + (16'(s2_centered) <<< 1) - 16'(s2_ramp) - (16'(s2_ramp) <<< 1)
-                  - 16'(s2_ramp_carry) - (16'(s2_ramp_carry) <<< 1);
+    // S2 ramp carry and saturation
+    assign difference = s2_centered_high - 13'(s2_ramp_carry);
 
     always_ff @(posedge clk) begin
       s3_difference <= saturate_12(difference);
-      s3_triple <= saturate_triple(triple);
       s3_gain <= s2_select ? s2_gain[GROUP][23:12] : s2_gain[GROUP][11:0];
       s3_select <= s2_select;
       s3_flags <= s2_flags;
     end
 
-    // S3 gain, two partial products of three base-4 rows each
-    assign product_low = 19'(gain_row(s3_gain[1:0], s3_difference, s3_triple))
-                       + (19'(gain_row(s3_gain[3:2], s3_difference, s3_triple)) <<< 2)
-                       + (19'(gain_row(s3_gain[5:4], s3_difference, s3_triple)) <<< 4);
-    assign product_high = 19'(gain_row(s3_gain[7:6], s3_difference, s3_triple))
-                        + (19'(gain_row(s3_gain[9:8], s3_difference, s3_triple)) <<< 2)
-                        + (19'(gain_row(s3_gain[11:10], s3_difference, s3_triple)) <<< 4);
+    // S3 gain multiply and scaling
+    assign scaled = 15'(gain_product(s3_gain, s3_difference) >>> 10);
 
     always_ff @(posedge clk) begin
-      s4_product_low <= product_low;
-      s4_product_high <= product_high;
+      s4_scaled <= scaled;
       s4_select <= s3_select;
       s4_flags <= s3_flags;
     end
 
-    // S4 product sum and scaling
-    assign product = (25'(s4_product_high) <<< 6) + 25'(s4_product_low);
-    assign scaled = 15'(product >>> 10);
-
+    // S4 saturation
     always_ff @(posedge clk) begin
-      slice_scaled <= scaled;
+      slice_level <= saturate_scaled(s4_scaled);
       slice_select <= s4_select;
       slice_flags <= s4_flags;
     end
 
-    // S5 saturation, slice, error and output rounding
-    assign slice_level = saturate_scaled(slice_scaled);
-
+    // S5 slice, error and output rounding
     assign level_low = slice_select ? broadcast_level_low[GROUP*12 + 6 +: 6] : broadcast_level_low[GROUP*12 +: 6];
     assign level_high = slice_select ? broadcast_level_high[GROUP*12 + 6 +: 6] : broadcast_level_high[GROUP*12 +: 6];
     assign level_sum = slice_select ? broadcast_level_sum[GROUP*14 + 7 +: 7] : broadcast_level_sum[GROUP*14 +: 7];
 
-    // The threshold lies inside the saturation range, so the compare takes the value before saturation
-    assign above_threshold = signed'(slice_scaled[14:4]) >= 11'(level_sum);
+    // The threshold (L0 + L1) << 4 lies inside the saturation range, so the saturated value compares the same
+    assign above_threshold = signed'(slice_level[11:4]) >= 8'(level_sum);
     assign decision_high = slice_flags[1] ? slice_flags[0] : above_threshold;
 
-    // Both errors in parallel, and an and-or select that the synthesis does not fold into one subtractor
-    assign error_high = 13'(slice_level) - (13'(level_high) <<< 5);
-    assign error_low = 13'(slice_level) - (13'(level_low) <<< 5);
+    assign level = decision_high ? level_high : level_low;
+    assign error = 13'(slice_level) - (13'(level) <<< 5);
 
     assign level_wide = 13'(slice_level) + 13'sd16;
     assign rounded = 8'(level_wide >>> 5);
@@ -229,7 +201,7 @@ module kbmr_lane_array #(
 
     always_ff @(posedge clk) begin
       result_sample <= corrected;
-      result_error <= (error_high & {13{decision_high}}) | (error_low & {13{~decision_high}});
+      result_error <= error;
       result_decision_high <= decision_high;
       result_track <= slice_flags[2];
     end
@@ -240,36 +212,45 @@ module kbmr_lane_array #(
     assign s5_track[lane] = result_track;
   end
 
-  // MULTIPLY ROW
-  function automatic logic signed [13:0] gain_row(input logic [1:0] digit, input logic signed [11:0] value,
-                                                  input logic signed [13:0] value_triple);
-    case (digit)
-      2'd0: return '0;
-      2'd1: return 14'(value);
-      2'd2: return 14'(value) <<< 1;
-      default: return value_triple;
-    endcase
+  // GAIN MULTIPLY
+  // Radix-4 Booth rows of the unsigned gain, seven digits with the last one 0 or 1. Each row enters the sum with its
+  // sign bit inverted and the sign extensions folded into one constant, and a negative row adds its one at the row's
+  // lowest bit. The sum is taken modulo 2^25, which holds G * u exactly.
+  localparam logic [24:0] ROW_SIGNS = 25'h1556000;
+
+  function automatic logic signed [24:0] gain_product(input logic [11:0] gain, input logic signed [11:0] value);
+    logic [13:0] gain_bits;
+    logic [2:0]  digit;
+    logic        negative;
+    logic [13:0] magnitude;
+    logic [13:0] row;
+    logic [24:0] sum;
+
+    gain_bits = {1'b0, gain, 1'b0};
+    sum = ROW_SIGNS;
+    for (int index = 0; index < 7; index++) begin
+      digit = index < 6 ? gain_bits[2*index +: 3] : {2'b00, gain_bits[12]};
+      negative = digit[2];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 14'(value);
+        3'b011, 3'b100: magnitude = 14'(value) <<< 1;
+        default: magnitude = '0;
+      endcase
+      row = magnitude ^ {14{negative}};
+      sum = sum + (25'({~row[13], row[12:0]}) << (2*index)) + (25'(negative) << (2*index));
+    end
+    return signed'(sum);
   endfunction
 
   // SATURATION
-  function automatic logic signed [11:0] saturate_12(input logic signed [13:0] value);
-    if (value > 14'sd2047) begin
+  function automatic logic signed [11:0] saturate_12(input logic signed [12:0] value);
+    if (value > 13'sd2047) begin
       return 12'sd2047;
     end
-    if (value < -14'sd2048) begin
+    if (value < -13'sd2048) begin
       return -12'sd2048;
     end
     return value[11:0];
-  endfunction
-
-  function automatic logic signed [13:0] saturate_triple(input logic signed [15:0] value);
-    if (value > 16'sd6141) begin
-      return 14'sd6141;
-    end
-    if (value < -16'sd6144) begin
-      return -14'sd6144;
-    end
-    return value[13:0];
   endfunction
 
   function automatic logic signed [11:0] saturate_scaled(input logic signed [14:0] value);
