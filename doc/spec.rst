@@ -392,4 +392,9 @@ Commit      Change and reason
 c530ef7     Each byte of the write-back buffer's drain word selects its entry with a kept copy of the oldest
             pointer. Run 09's sign-off missed setup at SS by 67.1 ps on the tracked banks' write data, where the
             single pointer was buffered as a chain of six buffers over 80 um.
+057fc9c     The gain multiply is one sum of seven radix-4 Booth rows of the gain in S3, without the triple operand
+            and the partial products' registers, S4 saturates, S5 compares the saturated value with the threshold,
+            and S1 takes x - O into the ramp's upper adder. In run 18's area measurement the multiply rows and the
+            triple operand were 55% of the lane array. Every output bit of the lane array is kept, as
+            ``checks/lane_equivalence.py`` shows. A variant with release 1.3's S1 adders placed worse in run 18.
 =========== =====================================================================================================
