@@ -22,39 +22,44 @@ signed off: run 17's sign-off run gave SIGNOFF PASS, and every own check passed.
 Outline
 -------
 
-The block is a rectangle of 3:2 with its long side west to east, along the sample path. The die was sized at RTL
-freeze so that cells and macros fill 56% of the core at the start of placement. Run 03 synthesized 17,157 um2 of cells and 6,086 um2 of macros, which asks for a core of
-41,506 um2. With a margin of 2.16 um between die and core, a 3:2 die of that core is 169.95 um tall, rounded up to two
-rows at 170.10 um. The core is then 250.83 x 165.78 um, and the starting utilization 55.9%.
+The block is a rectangle of 3:2 with its long side west to east, along the sample path. Release 1.3 and the
+releases before it have the outline frozen at RTL freeze, 255.150 x 170.100 um. It was sized so that cells and
+macros fill 56% of the core at the start of placement: run 03 synthesized 17,157 um2 of cells and 6,086 um2 of
+macros, which asks for a core of 41,506 um2, and with a margin of 2.16 um between die and core a 3:2 die of that core
+is 169.95 um tall, rounded up to two rows at 170.10 um.
 
-The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells, so
-the block is about 1.7 times the plan's area, and the die cost of the eight copies rises with it.
+The area pass of run 18 synthesizes to 15,787.2 um2 of cells. The same rule gives the outline of the derivative that
+is to become release 2.0: 247.050 x 164.700 um (40,689.1 um2, 6.2% less), a core of 242.730 x 160.380 um at (2.16,
+2.16) and a starting utilization of 56.2%. Among the 3:2 dies on the site and row grid, the next larger one gives
+55.8%. The edge of every pin and the pin order stay as they are. This outline has been placed (run 18) but not yet
+routed or signed off.
+
+The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells for
+release 1.3 and 127,500 after the area pass, so the block is still about 1.6 times the plan's area.
 
 =============================== ===================================== =====================================
-Item                            Run 03 (placed)                       Run 15 (final)
+Item                            Release 1.3 (run 17, final)           Area pass (run 18, placed)
 =============================== ===================================== =====================================
-Die                             255.150 x 170.100 um                  255.150 x 170.100 um
-Core                            250.830 x 165.780 um at (2.16, 2.16)  250.830 x 165.780 um at (2.16, 2.16)
-Starting utilization            55.9%                                 56.0%, and 60.4% final
+Die                             255.150 x 170.100 um                  247.050 x 164.700 um
+Core                            250.830 x 165.780 um at (2.16, 2.16)  242.730 x 160.380 um at (2.16, 2.16)
+Starting utilization            56.0%, and 60.4% final                56.2%
 Signal routing                  M2 to M7                              M2 to M7
-Supply pins                     M7, 23 VDD and 24 VSS straps          M7, 23 VDD and 24 VSS straps
-Highest layer used              M7                                    M7
+Supply pins                     M7, 23 VDD and 24 VSS straps          not yet built
 =============================== ===================================== =====================================
 
-Frozen outline
-~~~~~~~~~~~~~~
+Outline and pin edges
+~~~~~~~~~~~~~~~~~~~~~
 
-The outline below is fixed at RTL freeze. The die is the one that the RTL of commit 28a369e gives in run 06, and
-the edge of every port follows the plan's data flow. The flow takes the die as an input (``FLOW_DIE`` in
-``flow/flow.mk``) and fits the core inside it, ``checks/utilization.py`` holds the starting utilization of each
-synthesis to 56% within a point, and ``checks/outline.py`` holds each final database to this table. Before this,
-the flow sized the die from each synthesis, which moved it from 255.960 x 170.640 um (run 05) to this one for a
-change of two gates.
+The table below holds the outline that the flow builds now and the edge of every port, which follows the plan's
+data flow. The flow takes the die as an input (``FLOW_DIE`` in ``flow/flow.mk``) and fits the core inside it,
+``checks/utilization.py`` holds the starting utilization of each synthesis to 56% within a point, and
+``checks/outline.py`` holds each final database to this table. Release 1.3 is built from commit 7e23756, whose table
+gives its die of 255.150 x 170.100.
 
 ==================================== ======================
 Port                                 Edge
 ==================================== ======================
-die                                  255.150 x 170.100
+die                                  247.050 x 164.700
 ``smp_in_data[263:0]``               west
 ``smp_in_valid``                     west
 ``smp_in_frame``                     west

@@ -20,9 +20,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # first repair had not ended after 17 minutes (3 minutes in run 08).
 FLOW_DONT_USE_SIZED = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
-# The die is the frozen outline of the integration notes (Frozen outline). It was sized at RTL freeze for 56%
-# starting utilization at 3:2, and the floorplan checks hold each synthesis to that figure.
-FLOW_DIE = 255.150 170.100
+# The die is the outline of the integration notes (Outline and pin edges), sized for 56% starting utilization at
+# 3:2 from the area pass's synthesis. Release 1.3 was built on the outline frozen at RTL freeze, 255.150 x 170.100.
+# The floorplan checks hold each synthesis to that figure.
+FLOW_DIE = 247.050 164.700
 FLOW_UTILIZATION = 56
 
 # Floorplan figures in um: die to core margin, the channel inside each bank pair,
