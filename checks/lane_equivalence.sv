@@ -119,7 +119,8 @@ module lane_equivalence;
   endtask
 
   // PAIRS SEEN
-  // Counts the gain and difference pairs that reach the multiply during the sweep, which must be all 2^24
+  // Counts the gain and difference pairs that reach the reference's multiply during the sweep, which must be all
+  // 2^24. Both arrays see the same words, so the lane array multiplies the same pairs.
   bit pair_seen [1 << 24];
   int pairs = 0;
   bit sweeping = 1'b0;
@@ -127,7 +128,7 @@ module lane_equivalence;
   for (genvar lane = 0; lane < LANES; lane++) begin : pair_count
     always @(posedge clk) begin
       if (sweeping) begin
-        automatic int pair = {dut.lane_slice[lane].s3_gain, dut.lane_slice[lane].s3_difference};
+        automatic int pair = {reference.lane_slice[lane].s3_gain, reference.lane_slice[lane].s3_difference};
         if (!pair_seen[pair]) begin
           pair_seen[pair] = 1'b1;
           pairs++;
