@@ -91,6 +91,17 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 17   c530ef7    final        +11.1 ps       (both          0.0 (func,     +7.5 ps              0 (DRT)   144,933    60.4%
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
+18   057fc9c    synthesis                                                                                127,555
+18   057fc9c    placement    -4.45 ps                      -0.025 (flow)  +0.22 ps   0.193                          56.1% start
+                             (flow)                                       (flow)
+18   057fc9c    clock tree   +5.0 ps        (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+18   057fc9c    global       -6.0 ps        (flow, both    -0.14 (flow)   +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+18b  variant b  placement    -5.00 ps                      -0.063 (flow)  -0.33 ps   0.193                          56.2% start
+                             (flow)                                       (flow)
+18c  variant c  placement    -6.22 ps                      -0.054 (flow)  -0.70 ps   0.193                          55.9% start
+                             (flow)                                       (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -103,7 +114,8 @@ run 13's repaired database; its sign-off run was lost with its machine). ``15_cl
 folder at commit 00762db with the swap stage, and release 1.2). ``16_clean_build.rst`` (run 16, the same build at
 commit d433100 with the swap stage's hold guard fixed, and a probe of routing only the changed nets). ``17_release.rst``
 (run 17, one ``make signoff`` from an empty folder at commit 7e23756 with the thread counts pinned, SIGNOFF PASS,
-and release 1.3). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commit 057fc9c on the outline of 247.050 x
+164.700 um through global routing, and its variants b and c, which are not committed). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16 and 17, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 

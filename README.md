@@ -26,7 +26,8 @@ passing (lock, goals and record among them), every own check passed, and `signof
 results gave SIGNOFF PASS as well. Setup, hold and slew are met at every corner and mode. Run 17's final netlist and DEF
 are byte for byte those of runs 15 and 16. Its database is release 1.3 (below), the first signed-off release. The
 figures below hold for the pinned thread counts (8 through the tree, 12 from global routing on) and the stage
-inputs of commit 7e23756, which no later commit changes.
+inputs of commit 7e23756. Later commits change the lane arithmetic and the outline (the area pass, below), so
+`make signoff` at the present commit builds that derivative, which is not yet signed off.
 
 | Target | Limit | Result (run 17 unless named) | Source |
 |---|---|---|---|
@@ -58,12 +59,42 @@ inputs of commit 7e23756, which no later commit changes.
 | DRC, LVS | clean | drc and lvs pass (the kit's macros are black boxes) | signoff |
 | Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
 
+## Area pass, toward release 2.0
+
+Eight copies of the block sit on the chip, so we measured where its area goes and changed how the lanes compute
+without changing what they compute (`runs/18_area_pass.rst`). The gain multiply is now one sum of seven radix-4
+Booth rows in S3, the triple operand and the partial products' registers are gone, and a lane holds 104 flops
+instead of 155 (commit 057fc9c). `checks/lane_equivalence.py` simulates the lane array beside release 1.3's and
+finds every output bit equal over all 2^24 gain and difference pairs and a million random words. The bench,
+coverage and mutants pass with release 1.3's figures. The outline shrinks with the area, at the same 3:2 and 56%.
+
+![Placed kuduro_bmr by unit after the area pass, run 18](doc/layout_area_pass.png)
+
+| Figure | Release 1.3 (run 17) | Area pass (run 18) |
+|---|---|---|
+| Synthesized standard cells | 139,178 | 127,555 |
+| Synthesized cell area | 17,198.1 um2 | 15,769.1 um2 (-8.3%) |
+| Flops before the scan swap | 14,832 | 12,765 |
+| Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) |
+| Starting utilization | 56.0% | 56.1% |
+| Setup at placement, flow mode | -3.0 ps | -4.45 ps |
+| Placement gates | clean | clean in all four modes |
+| Setup after global routing's repair, flow mode | -0.3 ps (run 10, same RTL as 1.3) | -6.0 ps, no overflow |
+
+The aim of 15% less cell area is not reached. The multiply is 48% of the lane array and is what limits the figure.
+Mapping its full adders to the kit's FAx1 reaches -17.6%, but the mapper then sees no timing through those cells
+and the netlist misses setup by 817 ps at synthesis. Radix-8 rows with a shared 3G and other multiplier forms save
+nothing. The new design has been placed, given its clock tree and routed globally, in scratch build folders at the
+pinned thread counts. Detailed routing, the repair and swap stages and sign-off have not run on it, and the targets
+table above remains release 1.3's. After global routing the lanes' S3, where the whole multiply now sits, and S1
+are the worst paths, about 6 ps behind the release at the same point (`runs/18_area_pass.rst`).
+
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with two changes since, 28a369e and
-c530ef7, whose reasons (the gate-level bench, run 09's setup miss on the SRAM write data) are listed there. The outline, the edge of every pin and the pin order are in
-`doc/integration.rst`, and the flow takes the frozen die as an input. Later RTL changes need a reason from a report,
-a review or a failing test.
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with three changes since, 28a369e,
+c530ef7 and 057fc9c, whose reasons (the gate-level bench, run 09's setup miss on the SRAM write data, run 18's area
+measurement) are listed there. The outline, the edge of every pin and the pin order are in `doc/integration.rst`,
+and the flow takes the die as an input. Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -109,6 +140,8 @@ Closed:
   timing (`make handoff-arcs`), and the integration notes' pin table from run 09's placed database, whose signal
   pins and macros stand where run 17's do.
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
+- The lane equivalence check (`make check-lane-equivalence`, in CI): the lane array against release 1.3's over all
+  2^24 gain and difference pairs and a million random words, every output bit equal.
 
 Open (`signoff/pending` is empty):
 
@@ -118,12 +151,17 @@ Open (`signoff/pending` is empty):
   so it was stopped there (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
 - A build from an empty folder takes 4.5 to 5 hours on this machine (run 17: 4 hours 26 minutes to GDS, then
   30 minutes of sign-off and 8 of own checks; run 16: 5 hours 3 minutes to GDS).
-- The design is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells). The locked planned size of
+- Release 1.3 is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells), and the area pass 2.6 times (127,555). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
 - Detailed routing needs 44 to 46 GB at 12 threads, in the route stage and in each of the repair stage's rounds
   (run 17: 43.7, 44.6 and 44.1 GB; run 16: 45.6, 44.1 and 44.0 GB), so nothing else heavy fits beside it on a 48 GB
   machine. The repair stage took 121 minutes in run 17 (124 in run 16).
-- CI passed on commit d3b155c in 18 minutes (1,072 s), within the aim of 20; on commit d433100 it took 22 minutes.
+- The area pass (run 18) reaches 8.3% less synthesized cell area, against the aim of 15%. Three further attempts
+  (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
+  figures, and the multiply, 48% of the lane array, is what limits it.
+- The area pass on its outline of 247.050 x 164.700 um has not been detailed-routed, repaired or signed off, so
+  release 2.0 does not exist yet. Its detailed routing memory is not known.
+- CI passed on commit 1057745 in 23 minutes (1,364 s); the aim is 20.
 
 ## Releases
 
