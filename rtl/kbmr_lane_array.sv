@@ -109,8 +109,13 @@ module kbmr_lane_array #(
     logic signed [11:0] s3_difference;
     logic [11:0]        s3_gain;
 
+    logic [24:0]        product_sum;
+    logic [24:0]        product_carry;
+    logic [10:0]        product_low;
+    logic [14:0]        s4_product_sum;
+    logic [14:0]        s4_product_carry;
+    logic               s4_product_low_carry;
     logic signed [14:0] scaled;
-    logic signed [14:0] s4_scaled;
     logic signed [11:0] slice_level;
 
     logic signed [5:0]  level_low;
@@ -167,18 +172,24 @@ module kbmr_lane_array #(
       s3_flags <= s2_flags;
     end
 
-    // S3 gain multiply and scaling
-    assign scaled = 15'(gain_product(s3_gain, s3_difference) >>> 10);
+    // S3 gain multiply, to a sum and carry pair
+    // Only the carry out of the product's lower ten bits goes on, so S4 adds the upper 15 bits of the pair.
+    assign {product_carry, product_sum} = gain_product(s3_gain, s3_difference);
+    assign product_low = 11'(product_sum[9:0]) + 11'(product_carry[9:0]);
 
     always_ff @(posedge clk) begin
-      s4_scaled <= scaled;
+      s4_product_sum <= product_sum[24:10];
+      s4_product_carry <= product_carry[24:10];
+      s4_product_low_carry <= product_low[10];
       s4_select <= s3_select;
       s4_flags <= s3_flags;
     end
 
-    // S4 saturation
+    // S4 product sum and saturation
+    assign scaled = s4_product_sum + s4_product_carry + 15'(s4_product_low_carry);
+
     always_ff @(posedge clk) begin
-      slice_level <= saturate_scaled(s4_scaled);
+      slice_level <= saturate_scaled(scaled);
       slice_select <= s4_select;
       slice_flags <= s4_flags;
     end
@@ -215,19 +226,23 @@ module kbmr_lane_array #(
   // GAIN MULTIPLY
   // Radix-4 Booth rows of the unsigned gain, seven digits with the last one 0 or 1. Each row enters the sum with its
   // sign bit inverted and the sign extensions folded into one constant, and a negative row adds its one at the row's
-  // lowest bit. The sum is taken modulo 2^25, which holds G * u exactly.
+  // lowest bit. Carry-save adders take the nine operands to a sum and carry pair, whose total modulo 2^25 is G * u
+  // exactly.
   localparam logic [24:0] ROW_SIGNS = 25'h1556000;
 
-  function automatic logic signed [24:0] gain_product(input logic [11:0] gain, input logic signed [11:0] value);
+  function automatic logic [49:0] gain_product(input logic [11:0] gain, input logic signed [11:0] value);
     logic [13:0] gain_bits;
     logic [2:0]  digit;
     logic        negative;
     logic [13:0] magnitude;
     logic [13:0] row;
+    logic [24:0] operand [9];
     logic [24:0] sum;
+    logic [24:0] carry;
 
     gain_bits = {1'b0, gain, 1'b0};
-    sum = ROW_SIGNS;
+    operand[7] = '0;
+    operand[8] = ROW_SIGNS;
     for (int index = 0; index < 7; index++) begin
       digit = index < 6 ? gain_bits[2*index +: 3] : {2'b00, gain_bits[12]};
       negative = digit[2];
@@ -237,9 +252,27 @@ module kbmr_lane_array #(
         default: magnitude = '0;
       endcase
       row = magnitude ^ {14{negative}};
-      sum = sum + (25'({~row[13], row[12:0]}) << (2*index)) + (25'(negative) << (2*index));
+      operand[index] = 25'({~row[13], row[12:0]}) << (2*index);
+      operand[7][2*index] = negative;
     end
-    return signed'(sum);
+
+    // Nine operands to six, four, three and two
+    for (int group = 0; group < 3; group++) begin
+      {operand[2*group + 1], operand[2*group]} = carry_save(operand[3*group], operand[3*group + 1],
+                                                            operand[3*group + 2]);
+    end
+    {operand[1], operand[0]} = carry_save(operand[0], operand[1], operand[2]);
+    {operand[3], operand[2]} = carry_save(operand[3], operand[4], operand[5]);
+    {operand[1], operand[0]} = carry_save(operand[0], operand[1], operand[2]);
+    {carry, sum} = carry_save(operand[0], operand[1], operand[3]);
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [49:0] carry_save(input logic [24:0] first, input logic [24:0] second,
+                                             input logic [24:0] third);
+    logic [24:0] majority;
+    majority = (first & second) | (first & third) | (second & third);
+    return {majority[23:0], 1'b0, first ^ second ^ third};
   endfunction
 
   // SATURATION
