@@ -28,23 +28,23 @@ macros fill 56% of the core at the start of placement: run 03 synthesized 17,157
 macros, which asks for a core of 41,506 um2, and with a margin of 2.16 um between die and core a 3:2 die of that core
 is 169.95 um tall, rounded up to two rows at 170.10 um.
 
-The area pass of run 18 synthesizes to 15,787.2 um2 of cells. The same rule gives the outline of the derivative that
-is to become release 2.0: 247.050 x 164.700 um (40,689.1 um2, 6.2% less), a core of 242.730 x 160.380 um at (2.16,
-2.16) and a starting utilization of 56.2%. Among the 3:2 dies on the site and row grid, the next larger one gives
-55.8%. The edge of every pin and the pin order stay as they are. This outline has been placed (run 18) but not yet
-routed or signed off.
+The area pass of run 18 (commit 00c0eb1) synthesizes to 15,782.3 um2 of cells. The same rule gives the outline of
+the derivative that is to become release 2.0: 247.050 x 164.700 um (40,689.1 um2, 6.2% less), a core of 242.730 x
+160.380 um at (2.16, 2.16) and a starting utilization of 56.2%. Among the 3:2 dies on the site and row grid, the next
+larger one gives 55.8%. The edge of every pin and the pin order stay as they are. This outline has been placed and
+routed globally (run 18), but not yet routed in detail or signed off.
 
 The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells for
-release 1.3 and 127,500 after the area pass, so the block is still about 1.6 times the plan's area.
+release 1.3 and 126,500 after the area pass, so the block is still about 1.6 times the plan's area.
 
 =============================== ===================================== =====================================
-Item                            Release 1.3 (run 17, final)           Area pass (run 18, placed)
+Item                            Release 1.3 (run 17, final)           Area pass (run 18, 00c0eb1, placed)
 =============================== ===================================== =====================================
 Die                             255.150 x 170.100 um                  247.050 x 164.700 um
 Core                            250.830 x 165.780 um at (2.16, 2.16)  242.730 x 160.380 um at (2.16, 2.16)
 Starting utilization            56.0%, and 60.4% final                56.2%
 Signal routing                  M2 to M7                              M2 to M7
-Supply pins                     M7, 23 VDD and 24 VSS straps          not yet built
+Supply pins                     M7, 23 VDD and 24 VSS straps          on M7 straps, not yet checked
 =============================== ===================================== =====================================
 
 Outline and pin edges

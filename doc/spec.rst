@@ -39,8 +39,9 @@ D1, D2   delay registers for data and valid; the sequencer places the burst star
 S1       per-lane select of state set A or B by the registered boundary mask, x - O less the upper part of the
          ramp w_k = Bi + k*S, and the carries of its lower 11 bits
 S2       difference x - O - (w_k >>> 11), saturated to 12 bits
-S3       12 x 12 gain multiply in seven radix-4 Booth rows, and the product's upper 15 bits
-S4       saturate to 12 bits
+S3       12 x 12 gain multiply in seven radix-4 Booth rows, to a carry-save pair of the product's upper 15
+         bits and the carry out of its lower ten
+S4       sum of the pair, saturated to 12 bits
 S5       slice, error, round and saturate to six bits
 S6       output registers at the east pins
 ======== ==================================================================================
@@ -397,4 +398,7 @@ c530ef7     Each byte of the write-back buffer's drain word selects its entry wi
             and S1 takes x - O into the ramp's upper adder. In run 18's area measurement the multiply rows and the
             triple operand were 55% of the lane array. Every output bit of the lane array is kept, as
             ``checks/lane_equivalence.py`` shows. A variant with release 1.3's S1 adders placed worse in run 18.
+00c0eb1     S3 ends with the product as a carry-save pair and S4 adds it before it saturates, 16 more flops a lane.
+            In run 18 the whole multiply in S3 and S1 were the worst paths after global routing (-6.0 ps), and
+            with the product's carry-propagate adder in S4 placement repair ended at +0.2 ps instead of -8.0 ps.
 =========== =====================================================================================================

@@ -79,7 +79,8 @@ missing file, and ``tests/checks/test_lane_equivalence.py`` keeps the first and 
 The bench, coverage and mutants ran again on the new RTL (``signoff run --only lock,design,bench``, ``--only
 coverage``, ``--only mutants``): 3 of 3 items pass with the same figures (44 samples a cycle, 3,410 cycles, loop
 latency 10, grant to ready 9.274 ns), coverage is 98.7% of lines and 96.7% of branches, and mutants 30 of 30 and 19
-of 20, the same survivor as before.
+of 20, the same survivor as before. On commit 00c0eb1 they ran again with the same figures, except coverage at 98.8% of
+lines.
 
 Synthesis
 ---------
@@ -89,10 +90,10 @@ Synthesis                          Std cells    Std cell      Flops        Note
                                                 area, um2
 ================================== ============ ============= ============ =====================================
 release 1.3 (7e23756)              139,178      17,198.1      14,832
-area pass (057fc9c, HEAD)          127,555      15,769.1      12,765       -8.3%
+area pass (057fc9c)                127,555      15,769.1      12,765       -8.3%
 variant b, release 1.3's S1        127,544      15,787.2      13,248       -8.2%
 variant c, Booth digits in S2      124,419      15,665.2      13,029       -8.9%
-variant d, S3 ends in carry-save   126,466      15,782.3      13,557       -8.2%
+00c0eb1 (HEAD), S3 in carry-save   126,466      15,782.3      13,557       -8.2%
 057fc9c with FAx1 full adders      114,157      14,166.0      12,763       -17.6%, -816.9 ps at synthesis
 057fc9c with Brent-Kung carries    125,918      15,573.3      12,765       -9.4%, not taken
 057fc9c with ABC's area script     150,865      17,643.2      12,765       +2.6%
@@ -100,13 +101,14 @@ variant d, S3 ends in carry-save   126,466      15,782.3      13,557       -8.2%
 
 Variant b keeps release 1.3's S1 adders, with x - O and the ramp's upper part in registers of their own. Variant c
 forms the seven Booth digits of the gain in S2 and registers them (19 bits) in place of the gain (12 bits), so that
-S3 starts from the row selects. Variant d ends S3 with the product as a carry-save pair of its upper 15 bits and
+S3 starts from the row selects. Commit 00c0eb1 ends S3 with the product as a carry-save pair of its upper 15 bits and
 the carry out of its lower ten (31 flops instead of 15), and S4 adds the pair before it saturates, which takes the
-product's carry-propagate adder out of S3. All three pass the lane equivalence check. None is committed, and each
-was placed on the new outline beside the pass (below).
+product's carry-propagate adder out of S3. All three pass the lane equivalence check, and each was placed on the new
+outline beside 057fc9c (below). Variants b and c are not committed. Commit 00c0eb1 placed best and is the design
+that the flow now builds; a lane holds 120 flops, against 155 in release 1.3.
 
-The aim was 15% below the release's cell area. The pass reaches 8.3%, and three further attempts at the rest were
-made and measured:
+The aim was 15% below the release's cell area. The pass reaches 8.3% in 057fc9c and 8.2% in 00c0eb1, and three
+further attempts at the rest were made and measured:
 
 - Full adders mapped to the kit's FAx1 (0.204 um2, against 0.45 um2 for the two XNOR2 and the MAJ that ABC uses)
   by an adder map after extract_fa. The area falls 17.6%, but ABC sees each FAx1 as a box whose output arrives at
@@ -125,7 +127,7 @@ adder of the block, whose release closed with 11.1 ps of setup. They are not tak
 
 What limits the figure is the multiply: 3,929 um2, 48% of the lane array and 25% of the block. Its full adders are
 mapped as XNOR2x2 and MAJx2, since the flow bars the kit's sub-x1 cells and FAx1 defeats the mapper's timing. The
-remaining flops (12,765, 3,722 um2 before the scan swap) are the next largest item.
+remaining flops (13,557 in 00c0eb1, 3,953 um2 before the scan swap) are the next largest item.
 
 Outline and placement
 ---------------------
@@ -137,27 +139,46 @@ outlines, m = 305 gives 56.15% and m = 306 gives 55.78%, so we take m = 305: 247
 places the bank row, the FIFO pair, the corridor and the pins from the core's edges, so it needed no change, and the
 bank row leaves 68.75 um for the corridor and gaps. Both variants give the same die.
 
-================================ ============== ================== ================== ==================
-Figure                           Release 1.3    Area pass          Variant b          Variant c
-                                 (run 17)       (057fc9c)
-================================ ============== ================== ================== ==================
-Starting utilization             56.0%          56.1%              56.2%              55.9%
-Global placement overflow        0.193          0.193              0.193              0.193
-Repair after detailed placement                 -85.2 to -8.0 ps   -111.8 to -5.1 ps  -102.4 to -6.5 ps
-Setup at placement, flow mode    -3.0 ps        -4.45 ps           -5.00 ps           -6.22 ps
-TNS at placement, flow mode                     -24.6 ps           -62.6 ps           -54.3 ps
-Hold at placement, flow mode                    +0.22 ps           -0.33 ps           -0.70 ps
-Placement gates                  clean          clean, 4 modes     clean, 4 modes     clean, 4 modes
-================================ ============== ================== ================== ==================
+=============================== ============ ================ ================ ================ ================
+Figure                          Release 1.3  057fc9c          Variant b        Variant c        00c0eb1 (HEAD)
+                                (run 17)
+=============================== ============ ================ ================ ================ ================
+Starting utilization            56.0%        56.1%            56.2%            55.9%            56.2%
+Global placement overflow       0.193        0.193            0.193            0.193            0.195
+Repair after detailed placement              -85.2 to -8.0    -111.8 to -5.1   -102.4 to -6.5   -63.0 to +0.2
+                                             ps, 755 ends     ps, 910 ends     ps, 801 ends     ps, 342 ends
+Setup at placement, flow mode   -3.0 ps      -4.45 ps         -5.00 ps         -6.22 ps         -1.40 ps
+TNS at placement, flow mode                  -24.6 ps         -62.6 ps         -54.3 ps         -3.2 ps
+Hold at placement, flow mode                 +0.22 ps         -0.33 ps         -0.70 ps         -0.05 ps
+Placement gates                 clean        clean, 4 modes   clean, 4 modes   clean, 4 modes   clean, 4 modes
+=============================== ============ ================ ================ ================ ================
 
 The setup and hold rows are the placement gate's own STA in the flow's mode. The repair row is the flow's
-repair after detailed placement, from its first to its last line. Its worst endpoints were the broadcast copies in
-the state sets at the start and S1, S3 and the tracking trees on the way.
+repair after detailed placement, from its first to its last line, with the count of endpoints under its margin at
+the start. Its worst endpoints were the broadcast copies in the state sets at the start and S1, S3 and the tracking
+trees on the way. In 00c0eb1 the repair started from less than half of the failing endpoints, and the placement
+stage took 21 minutes from the floorplan's end to the gates, where 057fc9c's took 26.
 
 Clock tree and global routing
 -----------------------------
 
-The pass went on through the clock tree and global routing at the pinned thread counts.
+Commits 057fc9c and 00c0eb1 went on through the clock tree and global routing at the pinned thread counts.
+
+================================ ======================== ========================
+Figure                           057fc9c                  00c0eb1 (HEAD)
+================================ ======================== ========================
+Tree stage repair, setup         -30.4 ps to +5.0 ps      -24.0 ps to +3.9 ps
+Hold buffers                     3,162                    3,243
+Tree stage time                  29.5 min                 13.3 min
+Global routing stage time        43 min, 5.4 GB           25 min, 4.9 GB
+Global routing wire              968,226 um               959,311 um
+Global routing repair, setup     -26.1 ps to -6.0 ps      -28.6 ps to +0.8 ps
+Global routing overflow          0 after 9 iterations     0 after 6 iterations
+================================ ======================== ========================
+
+00c0eb1's repair after global routing started on 673 endpoints with the fit unit worst, and ended with two endpoints
+inside its 10 ps margin (the sequencer's ``target_plain``), no lane among the worst, and hold at +10.0 ps. Run 10,
+on the release's RTL, ended the same repair at -0.3 ps. The rest of this section is 057fc9c's.
 
 - Clock tree: the tree stage's repair (29.5 minutes, against 21 in run 17) ended setup at +5.0 ps against its
   10 ps margin with one endpoint inside it, and inserted 3,162 hold buffers, ending hold at +10.0 ps.

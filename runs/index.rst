@@ -102,6 +102,13 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                              (flow)                                       (flow)
 18c  variant c  placement    -6.22 ps                      -0.054 (flow)  -0.70 ps   0.193                          55.9% start
                              (flow)                                       (flow)
+18   00c0eb1    synthesis                                                                                126,466
+18   00c0eb1    placement    -1.40 ps                      -0.003 (flow)  -0.05 ps   0.195                          56.2% start
+                             (flow)                                       (flow)
+18   00c0eb1    clock tree   +3.9 ps        (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+18   00c0eb1    global       +0.8 ps        (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -114,8 +121,8 @@ run 13's repaired database; its sign-off run was lost with its machine). ``15_cl
 folder at commit 00762db with the swap stage, and release 1.2). ``16_clean_build.rst`` (run 16, the same build at
 commit d433100 with the swap stage's hold guard fixed, and a probe of routing only the changed nets). ``17_release.rst``
 (run 17, one ``make signoff`` from an empty folder at commit 7e23756 with the thread counts pinned, SIGNOFF PASS,
-and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commit 057fc9c on the outline of 247.050 x
-164.700 um through global routing, and its variants b and c, which are not committed). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commits 057fc9c and 00c0eb1 on the outline of
+247.050 x 164.700 um through global routing, and variants b and c, which are not committed). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16 and 17, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 

@@ -63,37 +63,38 @@ inputs of commit 7e23756. Later commits change the lane arithmetic and the outli
 
 Eight copies of the block sit on the chip, so we measured where its area goes and changed how the lanes compute
 without changing what they compute (`runs/18_area_pass.rst`). The gain multiply is now one sum of seven radix-4
-Booth rows in S3, the triple operand and the partial products' registers are gone, and a lane holds 104 flops
-instead of 155 (commit 057fc9c). `checks/lane_equivalence.py` simulates the lane array beside release 1.3's and
+Booth rows in S3 that leaves it as a carry-save pair, the triple operand is gone, and a lane holds 120 flops
+instead of 155 (commits 057fc9c and 00c0eb1). `checks/lane_equivalence.py` simulates the lane array beside release 1.3's and
 finds every output bit equal over all 2^24 gain and difference pairs and a million random words. The bench,
 coverage and mutants pass with release 1.3's figures. The outline shrinks with the area, at the same 3:2 and 56%.
 
-![Placed kuduro_bmr by unit after the area pass, run 18](doc/layout_area_pass.png)
+![Placed kuduro_bmr by unit after the area pass, run 18, commit 00c0eb1](doc/layout_area_pass.png)
 
-| Figure | Release 1.3 (run 17) | Area pass (run 18) |
+| Figure | Release 1.3 (run 17) | Area pass (run 18, commit 00c0eb1) |
 |---|---|---|
-| Synthesized standard cells | 139,178 | 127,555 |
-| Synthesized cell area | 17,198.1 um2 | 15,769.1 um2 (-8.3%) |
-| Flops before the scan swap | 14,832 | 12,765 |
+| Synthesized standard cells | 139,178 | 126,466 |
+| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) |
+| Flops before the scan swap | 14,832 | 13,557 |
 | Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) |
-| Starting utilization | 56.0% | 56.1% |
-| Setup at placement, flow mode | -3.0 ps | -4.45 ps |
+| Starting utilization | 56.0% | 56.2% |
+| Setup at placement, flow mode | -3.0 ps | -1.40 ps |
 | Placement gates | clean | clean in all four modes |
-| Setup after global routing's repair, flow mode | -0.3 ps (run 10, same RTL as 1.3) | -6.0 ps, no overflow |
+| Setup after global routing's repair, flow mode | -0.3 ps (run 10, same RTL as 1.3) | +0.8 ps, no overflow after 6 iterations |
 
 The aim of 15% less cell area is not reached. The multiply is 48% of the lane array and is what limits the figure.
 Mapping its full adders to the kit's FAx1 reaches -17.6%, but the mapper then sees no timing through those cells
 and the netlist misses setup by 817 ps at synthesis. Radix-8 rows with a shared 3G and other multiplier forms save
 nothing. The new design has been placed, given its clock tree and routed globally, in scratch build folders at the
 pinned thread counts. Detailed routing, the repair and swap stages and sign-off have not run on it, and the targets
-table above remains release 1.3's. After global routing the lanes' S3, where the whole multiply now sits, and S1
-are the worst paths, about 6 ps behind the release at the same point (`runs/18_area_pass.rst`).
+table above remains release 1.3's. Commit 057fc9c, with the whole multiply in S3, ended global routing's repair at
+-6.0 ps with S3 and S1 of the lanes worst, so 00c0eb1 moved the product's carry-propagate adder to S4
+(`runs/18_area_pass.rst`).
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with three changes since, 28a369e,
-c530ef7 and 057fc9c, whose reasons (the gate-level bench, run 09's setup miss on the SRAM write data, run 18's area
-measurement) are listed there. The outline, the edge of every pin and the pin order are in `doc/integration.rst`,
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with four changes since, 28a369e,
+c530ef7, 057fc9c and 00c0eb1, whose reasons (the gate-level bench, run 09's setup miss on the SRAM write data, run
+18's area measurement and its placements) are listed there. The outline, the edge of every pin and the pin order are in `doc/integration.rst`,
 and the flow takes the die as an input. Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
@@ -151,12 +152,12 @@ Open (`signoff/pending` is empty):
   so it was stopped there (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
 - A build from an empty folder takes 4.5 to 5 hours on this machine (run 17: 4 hours 26 minutes to GDS, then
   30 minutes of sign-off and 8 of own checks; run 16: 5 hours 3 minutes to GDS).
-- Release 1.3 is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells), and the area pass 2.6 times (127,555). The locked planned size of
+- Release 1.3 is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells), and the area pass 2.5 times (126,466). The locked planned size of
   100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
 - Detailed routing needs 44 to 46 GB at 12 threads, in the route stage and in each of the repair stage's rounds
   (run 17: 43.7, 44.6 and 44.1 GB; run 16: 45.6, 44.1 and 44.0 GB), so nothing else heavy fits beside it on a 48 GB
   machine. The repair stage took 121 minutes in run 17 (124 in run 16).
-- The area pass (run 18) reaches 8.3% less synthesized cell area, against the aim of 15%. Three further attempts
+- The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it.
 - The area pass on its outline of 247.050 x 164.700 um has not been detailed-routed, repaired or signed off, so
