@@ -162,7 +162,8 @@ Open (`signoff/pending` is empty):
   figures, and the multiply, 48% of the lane array, is what limits it.
 - The area pass on its outline of 247.050 x 164.700 um has not been detailed-routed, repaired or signed off, so
   release 2.0 does not exist yet. Its detailed routing memory is not known.
-- CI passed on commit 1057745 in 23 minutes (1,364 s); the aim is 20.
+- CI passed on commit 1057745 in 23 minutes (1,364 s); the aim is 20. `make ci` on a clean clone of commit 779fcb3
+  with an empty HOME passed here in 22 minutes, the lane equivalence check included.
 
 ## Releases
 
