@@ -44,10 +44,14 @@ ci:
 
 # FULL SIGN-OFF
 # Every stage to GDS, the whole signoff run and the project's own checks. A failing signoff check or own check
-# does not stop the others, and the target fails at the end if any of them failed.
+# does not stop the others, and the target fails at the end if any of them failed. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv, for the first build of a design whose figures moved.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_DIR)/results/asap7/kuduro_bmr/base --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -D results=$(FLOW_DIR)/results/asap7/kuduro_bmr/base --out build/signoff \
+	  || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

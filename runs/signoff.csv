@@ -3,16 +3,3 @@ kuduro_bmr,bench_cycles,3410
 kuduro_bmr,bench_grant_ready_ns,9.274
 kuduro_bmr,bench_loop_latency_cycles,10
 kuduro_bmr,bench_samples_per_cycle,44
-kuduro_bmr,cell_area_um2,19049.4
-kuduro_bmr,core_area_um2,41582.6
-kuduro_bmr,die_area_um2,43401
-kuduro_bmr,excepted_endpoints,468
-kuduro_bmr,exceptions,20
-kuduro_bmr,hold_slack_ns,0.007491
-kuduro_bmr,max_delays_ns,0.884
-kuduro_bmr,period_ns,0.884
-kuduro_bmr,power_mw,124.946
-kuduro_bmr,setup_slack_ns,0.01113
-kuduro_bmr,synth_cells,139178
-kuduro_bmr,timed_endpoints,92266
-kuduro_bmr,wire_length_um,853896
