@@ -16,8 +16,12 @@ hand-off views, which are those of release 1.1. Figures marked run 15 come from 
 same RTL through the flow of commit 00762db built from an empty folder, its whole sign-off run and its hand-off
 views, which are those of release 1.2. Figures marked run 17 come from the final database of run 17, the same RTL
 through the flow of commit 7e23756 built from an empty folder by one ``make signoff``, its whole sign-off run and its
-hand-off views, which are those of release 1.3. Run 17's netlist and DEF equal run 15's byte for byte. The block is
-signed off: run 17's sign-off run gave SIGNOFF PASS, and every own check passed.
+hand-off views, which are those of release 1.3. Run 17's netlist and DEF equal run 15's byte for byte. Figures marked
+run 19 come from the final database of run 19, the area pass (RTL of commit 00c0eb1) on the smaller outline through
+the flow of commit 8f87af9 built from an empty folder by one ``make signoff``, its whole sign-off run and its hand-off
+views, which are those of release 2.0. Release 2.0 is what these notes describe where a figure names no run;
+releases 1.3 and earlier keep the outline, macro positions and pin table that the notes of their own commits give.
+Both releases are signed off: the sign-off runs of runs 17 and 19 gave SIGNOFF PASS, and every own check passed.
 
 Outline
 -------
@@ -29,22 +33,21 @@ macros, which asks for a core of 41,506 um2, and with a margin of 2.16 um betwee
 is 169.95 um tall, rounded up to two rows at 170.10 um.
 
 The area pass of run 18 (commit 00c0eb1) synthesizes to 15,782.3 um2 of cells. The same rule gives the outline of
-the derivative that is to become release 2.0: 247.050 x 164.700 um (40,689.1 um2, 6.2% less), a core of 242.730 x
-160.380 um at (2.16, 2.16) and a starting utilization of 56.2%. Among the 3:2 dies on the site and row grid, the next
-larger one gives 55.8%. The edge of every pin and the pin order stay as they are. This outline has been placed and
-routed globally (run 18), but not yet routed in detail or signed off.
+release 2.0: 247.050 x 164.700 um (40,689.1 um2, 6.2% less), a core of 242.730 x 160.380 um at (2.16, 2.16) and a
+starting utilization of 56.2%. Among the 3:2 dies on the site and row grid, the next larger one gives 55.8%. The edge
+of every pin and the pin order stay as they are. Run 19 signed it off.
 
 The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells for
-release 1.3 and 126,500 after the area pass, so the block is still about 1.6 times the plan's area.
+release 1.3 and 126,500 for release 2.0, so the block is still about 1.6 times the plan's area.
 
 =============================== ===================================== =====================================
-Item                            Release 1.3 (run 17, final)           Area pass (run 18, 00c0eb1, placed)
+Item                            Release 1.3 (run 17, final)           Release 2.0 (run 19, final)
 =============================== ===================================== =====================================
 Die                             255.150 x 170.100 um                  247.050 x 164.700 um
 Core                            250.830 x 165.780 um at (2.16, 2.16)  242.730 x 160.380 um at (2.16, 2.16)
-Starting utilization            56.0%, and 60.4% final                56.2%
+Starting utilization            56.0%, and 60.4% final                56.2%, and 60.0% final
 Signal routing                  M2 to M7                              M2 to M7
-Supply pins                     M7, 23 VDD and 24 VSS straps          on M7 straps, not yet checked
+Supply pins                     M7, 23 VDD and 24 VSS straps          M7, 23 VDD and 23 VSS straps
 =============================== ===================================== =====================================
 
 Outline and pin edges
@@ -101,14 +104,16 @@ places them from the core's size, so the positions move with the die.
 ==================== ==================== =========== ================================ ================
 Macros               Master               Orientation x from the die's west edge (um)  y (um)
 ==================== ==================== =========== ================================ ================
-bank 0 pair          fakeram_256x64       MY, R0      7.884 to 51.334                  125.904 to 167.904
-bank 1 pair          fakeram_256x64       MY, R0      62.694 to 106.144                125.904 to 167.904
-bank 2 pair          fakeram_256x64       MY, R0      148.878 to 192.274               125.904 to 167.904
-bank 3 pair          fakeram_256x64       MY, R0      203.688 to 247.138               125.904 to 167.904
-recall FIFO pair     fakeregfile_64x64    MY, R0      116.262 to 138.986               95.904 to 123.904
+bank 0 pair          fakeram_256x64       MY, R0      6.534 to 49.984                  120.528 to 162.528
+bank 1 pair          fakeram_256x64       MY, R0      58.644 to 102.094                120.528 to 162.528
+bank 2 pair          fakeram_256x64       MY, R0      144.828 to 188.224               120.528 to 162.528
+bank 3 pair          fakeram_256x64       MY, R0      196.938 to 240.388               120.528 to 162.528
+recall FIFO pair     fakeregfile_64x64    MY, R0      112.212 to 134.936               90.528 to 118.528
 ==================== ==================== =========== ================================ ================
 
-These positions are those of runs 09 to 11 on the frozen die. Runs 03 to 08 had a corridor of 19.2 um, and the inner
+These positions are those of run 19 on the outline of release 2.0, whose corridor is 42.7 um wide as before. On
+the frozen die of release 1.3 and of runs 09 to 17 the bank row stood at y 125.904 to 167.904 um and the FIFO pair
+at x 116.262 to 138.986 um. Runs 03 to 08 had a corridor of 19.2 um, and the inner
 bank macros overhung the FIFO pair by 1.6 um. The left macro of each pair is mirrored (MY).
 
 What the top must respect
@@ -118,7 +123,7 @@ What the top must respect
   on M1 to M7 across it. M8 and M9 above the block belong to the top.
 * The block's supply pins are its M7 straps, running north to south over the core's height at a pitch of 10.8 um.
   The top's M8 straps cross them and connect through V7. The block has nothing above M7.
-* West and east pins are on M4 at 0.384 um pitch along 101 um of edge, north and south pins on M5. The PHY's outputs
+* West and east pins are on M4 at 0.364 um pitch along 96 um of edge (release 1.3: 0.384 um along 101 um), north and south pins on M5. The PHY's outputs
   and the equalizer's inputs should follow the same lane order and pitch, so that each lane enters straight on M4.
 * The top keeps a placement halo round the block so that its router reaches the pins. We plan 2 um, the same as the
   block's own margin between die and core. This is not yet tried at a top.
@@ -133,7 +138,8 @@ outputs on the east edge, six pins a lane with lane 0 at the south, and the word
 and report pins are in the centre of the north edge. Each scan chain's pin pair sits under the slice of the die that
 the chain runs through. The table below is generated by ``tools/pin_order.py`` from a placed or routed database.
 It lists the ports along each edge in order, with consecutive bits of one bus in one row. The table is written
-from run 09's placed database, and run 11's placed database gives the same table. ``make pin-order
+from run 19's final database, that of release 2.0; release 1.3's table, at the pitch of its larger die, is that of
+commit 7e23756. ``make pin-order
 HANDOFF_RUN='run NN'`` writes it again from a final database.
 
 .. include:: integration_pins.rst
@@ -144,7 +150,9 @@ supply pins on their M7 straps. In runs 09 to 11 that step took the supply pins 
 and so in release 1.1's LEF and GDS, 17 of the 23 VDD pin shapes and 18 of the 24 VSS pin shapes stand 16 or 32 nm
 east or west of their straps, each still overlapping its 0.544 um strap by at least 0.512 um. A top that keeps
 release 1.1 must drop its vias within the strap's own metal, which the table gives. In run 15's final database,
-that of release 1.2, and in run 17's, that of release 1.3, all 47 supply pin shapes stand on their straps.
+that of release 1.2, and in run 17's, that of release 1.3, all 47 supply pin shapes stand on their straps, and in
+run 19's, that of release 2.0, all 46 (a scratch OpenROAD session that compares each pin shape with its net's M7
+strap wires).
 
 Clocks and port budgets
 -----------------------
@@ -191,12 +199,15 @@ Each fast domain has its clock controller (one clock gate and one mux) at the ce
 insertion delay of each clock pin as its clock tree path, and the top balances its tree to it.
 
 ============ =================== ===================================== =====================================
-Clock        Limit               Insertion delay, SS and FF (run 17)   Skew, SS and FF (run 17)
+Clock        Limit               Insertion delay, SS and FF (run 19)   Skew, SS and FF (run 19)
 ============ =================== ===================================== =====================================
-clk_smp      350 ps, skew 80 ps  323.9 ps, 225.8 ps                    43.7 ps, 36.8 ps
-clk_core     350 ps, skew 80 ps  311.2 ps, 213.9 ps                    60.3 ps, 57.5 ps
+clk_smp      350 ps, skew 80 ps  299.5 ps, 204.3 ps                    37.3 ps, 27.8 ps
+clk_core     350 ps, skew 80 ps  297.0 ps, 200.0 ps                    49.2 ps, 48.4 ps
 scan_clk     none                not measured                          not measured
 ============ =================== ===================================== =====================================
+
+Release 1.3 (run 17) gave 323.9 and 311.2 ps at SS, with 43.7 and 60.3 ps of skew. In both, each controller's own 8
+registers ahead of its gate are left out of the skew; in run 19 they see the clock at up to 335.2 ps at SS.
 
 The figures are the latest clock arrival at a register or macro pin below each controller, from the clock pin's
 edge with the assumed BUFx2 driver included, on the final SPEF without derates (``checks/clock_tree.py``). A
@@ -221,12 +232,13 @@ flops, which run on the ungated functional clocks. The flow swaps the flops afte
 position after global placement, one domain per chain, so no chain needs a lockup latch. The SDFH has only an
 inverted output, so every stage inverts, and a chain of odd length gives out the inverse of what it was given.
 
-========== ========== ============================ ============================
-Chains     Domain     Length, run 03               Length, runs 06 to 09
-========== ========== ============================ ============================
-0 to 11    clk_smp    908 or 909 flops             949 or 950 flops
-12 to 15   clk_core   847 or 848 flops             847 or 848 flops
-========== ========== ============================ ============================
+========== ========== ==================== ==================== ====================
+Chains     Domain     Length, run 03       Length, runs 06 to   Length, run 19
+                                           09                   (release 2.0)
+========== ========== ==================== ==================== ====================
+0 to 11    clk_smp    908 or 909 flops     949 or 950 flops     843 or 844 flops
+12 to 15   clk_core   847 or 848 flops     847 or 848 flops     853 or 854 flops
+========== ========== ==================== ==================== ====================
 
 The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test session, and ``scan_en`` on
 ``scan_clk``. The functional clocks must run at their pins throughout test, since the clock controllers run on them.
@@ -255,21 +267,21 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 17)
-SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 12.7%
-                                                                      final (run 17)
+Static IR drop per rail             3% from the block's M7 pins       2.16% VDD, 2.25% VSS (run 19)
+SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 9.6%
+                                                                      final (run 19)
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              124.9 mW at TT (run 17), an estimate,
+Block power, ``func``               none                              115.9 mW at TT (run 19), an estimate,
                                                                       with the macros' assumed power
-Setup and hold slack, three modes   0 or better at SS and FF          met (run 17): setup +11.1 ps at SS
-                                                                      in func and capture, +370.6 ps in
-                                                                      shift; hold +7.5 ps at FF in every
+Setup and hold slack, three modes   0 or better at SS and FF          met (run 19): setup +11.6 ps at SS
+                                                                      in func and capture, +353.2 ps in
+                                                                      shift; hold +8.8 ps at FF in every
                                                                       mode
-Slew                                0.32 ns at every corner           met (run 17): worst 0.293 ns at SS
-Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 17)
+Slew                                0.32 ns at every corner           met (run 19): worst 0.296 ns at SS
+Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 19)
 Routing                             signals M2 to M7, supply pins M7  met, detailed routing clean, drc
-                                                                      and lvs pass (run 17)
+                                                                      and lvs pass (run 19)
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its
@@ -317,7 +329,8 @@ Notes on the views:
   input reaches, and each output its clock-to-output delay as a table over the load. The clock pins carry their
   insertion delay as clock tree paths, and their input capacitance, which is the port net's wire and pins:
   ``clk_smp`` 2.5 fF and ``clk_core`` 2.6 fF, the input of each pin's BUFx16f and its short wire, and ``scan_clk``
-  15.9 fF at SS, and 0.5 fF more at FF (runs 11 and 15; run 09 gave 2.5, 2.6 and 14.3 fF). Run 08, without the pin
+  14.4 fF at SS, and 0.5 fF more at FF (run 19; runs 11 and 15 gave 2.5, 2.6 and 15.9 fF, run 09 2.5, 2.6 and
+  14.3 fF). Run 08, without the pin
   buffers, gave 25.2 and 14.1 fF.
 * ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation. The table
   below gives what that leaves out.
@@ -327,24 +340,23 @@ Notes on the views:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Every view of run 17's final database was written and checked (release 1.3), as those of run 15 (release 1.2), run 11
-(release 1.1) and run 09 (release 1.0) were. Run 17's views equal run 15's file for file, apart from the date in
-each SPEF's header and the GDS's header.
+Every view of run 19's final database was written and checked (release 2.0), as those of run 17 (release 1.3), run 15
+(release 1.2), run 11 (release 1.1) and run 09 (release 1.0) were.
 ``make handoff`` runs the first two checks, and ``make handoff-arcs`` the others. Each fails on a missing or
 unreadable view.
 
 =================== ============================================================ ===================================
-View                Checked against                                              Result (run 17)
+View                Checked against                                              Result (run 19)
 =================== ============================================================ ===================================
 GDS                 the database's GDS, byte for byte (``cmp``)                  equal
 LEF                 read back by OpenROAD beside the database                    outline equal to the die, 731
                     (``tools/handoff_abstract.tcl``): outline, every pin shape   signal pins equal and on track,
-                    and its layer, each signal pin's centre on a track of its    VDD and VSS with 47 shapes on M7
+                    and its layer, each signal pin's centre on a track of its    VDD and VSS with 46 shapes on M7
                     layer, supply pins on M7 alone, M1 to M7 blocked over the    alone, M1 to M7 blocked
                     outline
 Netlist             read and linked by OpenSTA, its ports against the pins of    731 ports, equal in all six
                     every model                                                  models
-SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 258
+SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 210
                                                                                  clock tree dummy loads, whose
                                                                                  outputs are open
 SDC                 the models' constraints, read by OpenROAD in the model       read without error
@@ -354,7 +366,7 @@ SDC                 the models' constraints, read by OpenROAD in the model      
 Liberty             read by OpenSTA, one cell ``kuduro_bmr`` whose pins are the  all six read, clock pins with
                     netlist's ports and VDD and VSS, clock pins with a           their capacitance
                     capacitance
-Liberty, arcs       flat timing of the netlist and SPEF, below                   within 1.7 ps without derates
+Liberty, arcs       flat timing of the netlist and SPEF, below                   within 6.6 ps without derates
 =================== ============================================================ ===================================
 
 The abstract check was seen to fail on a copy of the abstract with one pin moved by 10 nm and the M3 blockage
@@ -375,61 +387,61 @@ a view or any of these arcs is missing.
 
 "Flat" is timed with the derates at 1.0, as the models are written. "Flat with OCV" keeps the constraints' 5%, late at
 SS and early at FF. Each difference is the model's value less the flat one. ``make handoff-arcs HANDOFF_RUN='run NN'``
-writes the table to ``checks/arcs.rst``, and the one below is run 17's, as that file gives it.
+writes the table to ``checks/arcs.rst``, and the one below is run 19's, as that file gives it.
 
-===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
-Mode  Clock    Arc             Corner Port                 Model Flat  Difference Flat with OCV Difference
-===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
-func  clk_smp  setup           SS     ``smp_in_data[29]``  -64.2 -64.2 +0.0       -39.7         -24.5
-func  clk_smp  setup           SS     ``smp_in_data[27]``  -64.3 -64.3 +0.0       -39.8         -24.5
-func  clk_smp  setup           SS     ``smp_in_data[24]``  -64.5 -64.5 +0.0       -40.0         -24.5
-func  clk_smp  hold            FF     ``smp_in_data[256]`` 145.5 145.5 +0.0       157.9         -12.4
-func  clk_smp  hold            FF     ``smp_in_data[258]`` 144.5 144.5 +0.0       157.0         -12.5
-func  clk_smp  clock to output SS     ``scan_out[1]``      481.7 482.4 -0.7       506.5         -24.8
-func  clk_smp  clock to output SS     ``scan_out[9]``      460.1 461.0 -0.9       484.1         -24.0
-func  clk_smp  clock to output SS     ``scan_out[7]``      449.5 450.4 -0.9       472.9         -23.4
-func  clk_smp  clock to output FF     ``scan_out[1]``      300.1 300.6 -0.5       267.1         +33.0
-func  clk_smp  clock to output FF     ``scan_out[9]``      281.2 281.9 -0.7       252.9         +28.3
-func  clk_smp  clock to output FF     ``scan_out[7]``      281.1 281.6 -0.5       255.2         +25.9
-func  clk_core setup           SS     ``rpt_ready``        265.3 265.3 +0.0       301.7         -36.4
-func  clk_core setup           SS     ``gnt_data[54]``     -57.1 -57.1 +0.0       -36.9         -20.2
-func  clk_core setup           SS     ``gnt_data[39]``     -64.4 -64.4 +0.0       -44.3         -20.1
-func  clk_core hold            FF     ``gnt_data[13]``     115.7 115.7 +0.0       127.0         -11.3
-func  clk_core hold            FF     ``gnt_data[12]``     114.0 114.0 +0.0       125.3         -11.3
-func  clk_core clock to output SS     ``rpt_valid``        567.9 569.1 -1.2       597.6         -29.7
-func  clk_core clock to output SS     ``rpt_data[50]``     544.0 545.7 -1.7       573.0         -29.0
-func  clk_core clock to output SS     ``rpt_data[63]``     537.5 538.6 -1.1       565.6         -28.1
-func  clk_core clock to output FF     ``rpt_valid``        341.6 342.2 -0.6       306.4         +35.2
-func  clk_core clock to output FF     ``rpt_data[50]``     318.2 319.1 -0.9       289.1         +29.1
-func  clk_core clock to output FF     ``rpt_data[63]``     315.5 316.2 -0.7       286.5         +29.0
-shift scan_clk setup           SS     ``rpt_ready``        272.8 272.8 +0.0       308.8         -36.0
-shift scan_clk setup           SS     ``scan_in[0]``       -18.4 -18.4 +0.0       4.4           -22.8
-shift scan_clk setup           SS     ``smp_in_data[29]``  -18.5 -18.5 +0.0       3.7           -22.2
-shift scan_clk hold            FF     ``gnt_data[13]``     118.5 118.5 +0.0       129.8         -11.3
-shift scan_clk hold            FF     ``smp_in_data[256]`` 117.5 117.5 +0.0       128.5         -11.0
-shift scan_clk clock to output SS     ``rpt_valid``        561.2 562.4 -1.2       590.5         -29.3
-shift scan_clk clock to output SS     ``rpt_data[50]``     537.3 539.0 -1.7       565.9         -28.6
-shift scan_clk clock to output SS     ``rpt_data[63]``     530.7 531.9 -1.2       558.5         -27.8
-shift scan_clk clock to output FF     ``rpt_valid``        344.3 344.9 -0.6       308.5         +35.8
-shift scan_clk clock to output FF     ``rpt_data[50]``     320.9 321.9 -1.0       291.2         +29.7
-shift scan_clk clock to output FF     ``rpt_data[63]``     318.2 318.9 -0.7       288.6         +29.6
-===== ======== =============== ====== ==================== ===== ===== ========== ============= ==========
+===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
+Mode  Clock    Arc             Corner Port                     Model Flat  Difference Flat with OCV Difference
+===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
+func  clk_smp  setup           SS     ``smp_in_frame_lane[5]`` -79.3 -79.3 +0.0       -58.6         -20.7
+func  clk_smp  setup           SS     ``smp_in_frame_num[2]``  -82.5 -82.5 +0.0       -61.8         -20.7
+func  clk_smp  setup           SS     ``smp_in_data[250]``     -82.8 -82.8 +0.0       -61.9         -20.9
+func  clk_smp  hold            FF     ``smp_in_data[138]``     134.5 134.5 +0.0       146.6         -12.1
+func  clk_smp  hold            FF     ``smp_in_data[112]``     133.5 133.5 +0.0       145.7         -12.2
+func  clk_smp  clock to output SS     ``scan_out[1]``          470.0 470.7 -0.7       494.2         -24.2
+func  clk_smp  clock to output SS     ``smp_out_valid``        452.4 453.6 -1.2       476.3         -23.9
+func  clk_smp  clock to output SS     ``smp_out_start``        450.6 451.7 -1.1       474.3         -23.7
+func  clk_smp  clock to output FF     ``scan_out[1]``          284.7 285.2 -0.5       253.7         +31.0
+func  clk_smp  clock to output FF     ``smp_out_valid``        274.7 275.3 -0.6       249.4         +25.3
+func  clk_smp  clock to output FF     ``smp_out_start``        273.8 274.5 -0.7       248.6         +25.2
+func  clk_core setup           SS     ``rpt_ready``            172.7 172.7 +0.0       204.4         -31.7
+func  clk_core setup           SS     ``gnt_data[16]``         -47.9 -47.9 +0.0       -26.0         -21.9
+func  clk_core setup           SS     ``gnt_data[55]``         -48.2 -48.2 +0.0       -26.6         -21.6
+func  clk_core hold            FF     ``rpt_ready``            129.8 129.8 +0.0       142.0         -12.2
+func  clk_core hold            FF     ``gnt_data[13]``         112.8 112.8 +0.0       125.4         -12.6
+func  clk_core clock to output SS     ``rpt_valid``            635.8 637.7 -1.9       669.6         -33.8
+func  clk_core clock to output SS     ``rpt_data[62]``         516.7 521.4 -4.7       547.5         -30.8
+func  clk_core clock to output SS     ``rpt_data[30]``         503.3 509.9 -6.6       535.4         -32.1
+func  clk_core clock to output FF     ``rpt_valid``            401.5 402.6 -1.1       353.5         +48.0
+func  clk_core clock to output FF     ``rpt_data[62]``         302.4 304.8 -2.4       275.5         +26.9
+func  clk_core clock to output FF     ``rpt_data[30]``         302.2 306.5 -4.3       277.6         +24.6
+shift scan_clk setup           SS     ``rpt_ready``            182.0 182.0 +0.0       213.3         -31.3
+shift scan_clk setup           SS     ``scan_in[5]``           -37.9 -37.9 +0.0       -16.9         -21.0
+shift scan_clk setup           SS     ``gnt_data[16]``         -38.6 -38.6 +0.0       -17.1         -21.5
+shift scan_clk hold            FF     ``rpt_ready``            131.5 131.5 +0.0       143.8         -12.3
+shift scan_clk hold            FF     ``smp_in_data[138]``     116.4 116.4 +0.0       127.6         -11.2
+shift scan_clk clock to output SS     ``rpt_valid``            627.3 629.2 -1.9       660.7         -33.4
+shift scan_clk clock to output SS     ``rpt_data[62]``         508.2 512.9 -4.7       538.5         -30.3
+shift scan_clk clock to output SS     ``rpt_data[30]``         494.8 501.4 -6.6       526.5         -31.7
+shift scan_clk clock to output FF     ``rpt_valid``            403.2 404.3 -1.1       354.6         +48.6
+shift scan_clk clock to output FF     ``rpt_data[62]``         304.1 306.5 -2.4       276.5         +27.6
+shift scan_clk clock to output FF     ``rpt_data[30]``         303.9 308.2 -4.3       278.7         +25.2
+===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
 
-Values in ps from the views of run 17, written by tools/handoff_arcs.py.
+Values in ps from the views of run 19, written by tools/handoff_arcs.py.
 
 Every compared arc starts or ends at a flop (the session logs under ``checks/arcs/`` name the registers), and none
 passes through an SRAM or register file, so no figure in the table rests on the macros' typical-only views. A model
 arc that passed a macro would be an estimate, since the model takes the macro's typical view at both corners without
 the 10% that sign-off adds.
 
-* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 1.7 ps early in the
+* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 6.6 ps early in the
   model, because the flat timing also drives the port net's own wire and pin capacitance, which the model's load
-  axis leaves out. Run 09's views gave 0.6 to 3.9 ps.
-* The fast models carry the fast corner's own clock to output, 342 ps against 568 ps at SS on ``rpt_valid``, so
+  axis leaves out; the largest differences are on ``rpt_data`` pins. Run 17's views gave 0.5 to 1.7 ps, run 09's 0.6 to 3.9 ps.
+* The fast models carry the fast corner's own clock to output, 402 ps against 636 ps at SS on ``rpt_valid``, so
   the one-corner sessions work as intended.
-* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 20 to 36 ps larger and the hold
-  values 11 to 13 ps larger than the models give, the clock to output is 23 to 30 ps later at SS, and at FF the early
-  arrival is 26 to 36 ps sooner than the model's (run 09: 21 to 38, 12 to 14, 25 to 28 and 24 to 33 ps).
+* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 21 to 32 ps larger and the hold
+  values 11 to 13 ps larger than the models give, the clock to output is 24 to 34 ps later at SS, and at FF the early
+  arrival is 25 to 49 ps sooner than the model's (run 17: 20 to 36, 11 to 13, 23 to 30 and 26 to 36 ps).
   ``write_timing_model`` keeps only the late arrival at each corner. A cell delay derate at the top scales the models'
   clock-to-output tables but not their setup and hold values, so the top must add the setup and hold differences of
   this table as margin at the block's ports.

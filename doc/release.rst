@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 hands ``kuduro_bmr`` to chip integration from the final database of run 19, on the smaller outline of
+the area pass: the lanes compute the same bits as release 1.3's with 8.2% less synthesized cell area, on a die of
+247.050 x 164.700 um (6.2% less). Run 19 is one ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+8f87af9 with an empty build folder (``runs/19_release_2_0.rst``). The whole ``signoff run`` inside it gave SIGNOFF PASS with 28 checks passing and the record written,
+every own check passed, and ``signoff run --release`` on the same results gave SIGNOFF PASS with 29 checks passing,
+the record check among them.
+
+Build
+~~~~~
+
+The release is rebuilt from a clean checkout of commit 8f87af9, with an empty build folder, by::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/kuduro_bmr.toml --release -D results=build/flow/results/asap7/kuduro_bmr/base \
+      --out build/signoff_release
+    make handoff
+    make handoff-arcs HANDOFF_RUN='run 19'
+
+A checkout of a later commit holds run 19's figures in ``runs/signoff.csv``, so plain ``make signoff`` there
+compares with them instead of recording. ``flow/flow.mk`` pins each stage's thread count, 8 through the clock tree
+and 12 from global routing on; the release's database is built only at those counts. Detailed routing held up to
+41.6 GB of the machine's 47 GB in run 19, so a rebuild needs that much free memory, with nothing else heavy beside it.
+
+Release 2.0 beside release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================== ============================ =================================
+Figure                                          Release 1.3 (run 17)         Release 2.0 (run 19)
+=============================================== ============================ =================================
+Synthesized standard cells                      139,178                      126,466 (-9.1%)
+Synthesized cell area                           17,198.1 um2                 15,782.3 um2 (-8.2%)
+Final cell area, without fill, tap and decap    19,049.4 um2, 144,933 cells  17,276.6 um2 (-9.3%), 129,644
+                                                                             cells
+Die                                             255.150 x 170.100 um         247.050 x 164.700 um (-6.2%)
+Utilization, start and final                    56.0%, 60.4%                 56.2%, 60.0%
+Power, ``func``, TT (estimate)                  124.9 mW                     115.9 mW (-7.3%)
+Worst setup, SS                                 +11.1 ps                     +11.6 ps
+Worst hold, FF                                  +7.5 ps                      +8.8 ps
+Insertion delay, SS, ``clk_smp`` / ``clk_core`` 323.9 / 311.2 ps             299.5 / 297.0 ps
+Skew, SS, ``clk_smp`` / ``clk_core``            43.7 / 60.3 ps               37.3 / 49.2 ps
+Static IR drop, VDD / VSS                       2.47% / 2.06%                2.16% / 2.25%
+SLVT share                                      12.7%                        9.6%
+Wire                                            853,896 um                   744,455 um (-12.8%)
+Build to GDS                                    4 h 26 min                   4 h 18 min
+Sign-off run, own checks                        30 min, 8 min                22 min, 9 min
+Detailed routing peak (route, two repair        43.7, 44.6, 44.1 GB          41.1, 41.6, 41.5 GB
+rounds)
+=============================================== ============================ =================================
+
+The hand-off views are those listed in the integration notes, written from run 19's final database and checked as
+they say: the abstract equals the layout (731 signal pins on their tracks, 46 supply pin shapes on M7 alone, all on
+their straps), the netlist's ports equal the pins of all six models, the SPEF reads back with every driver annotated
+except 210 clock tree dummy loads, and the models' port arcs match flat timing within 6.6 ps without derates.
+
+Stage times in run 19, from the logs' file times:
+
+=================================== ==========
+Stage                               Minutes
+=================================== ==========
+synthesis                           6
+floorplan                           1
+placement and its gates             18
+clock tree                          14
+global routing and its repair       28
+detailed routing                    55
+repair stage, two rounds            122
+swap stage                          7
+final stage and GDS                 7
+whole ``signoff run``               22
+own checks, after sign-off          9
+``signoff run --release``           20
+hand-off views (``make handoff``)   7
+view checks (``make handoff-arcs``) 5
+=================================== ==========
+
 Release 1.3
 -----------
 

@@ -109,6 +109,14 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                              (flow)         clocks)                       (flow)
 18   00c0eb1    global       +0.8 ps        (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
                 route        (flow)         clocks)                       (flow)
+19   00c0eb1    repair       -21.8 ps       (flow, both    -0.053 (flow,  +6.9 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+19   00c0eb1    ECO round    +8.5 ps        (flow, both    0.0 (flow,     +8.8 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+19   00c0eb1    swap         +11.6 ps       (flow, both    0.0 (flow,     +8.8 ps
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+19   00c0eb1    final        +11.6 ps       (both          0.0 (func,     +8.8 ps              0 (DRT)   129,644    60.0%
+                (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -122,8 +130,10 @@ folder at commit 00762db with the swap stage, and release 1.2). ``16_clean_build
 commit d433100 with the swap stage's hold guard fixed, and a probe of routing only the changed nets). ``17_release.rst``
 (run 17, one ``make signoff`` from an empty folder at commit 7e23756 with the thread counts pinned, SIGNOFF PASS,
 and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commits 057fc9c and 00c0eb1 on the outline of
-247.050 x 164.700 um through global routing, and variants b and c, which are not committed). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
-the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16 and 17, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+247.050 x 164.700 um through global routing, and variants b and c, which are not committed). ``19_release_2_0.rst``
+(run 19, one ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at commit 8f87af9, SIGNOFF PASS, release
+2.0, and two probes of detailed routing's memory). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17 and 19, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave

@@ -8,87 +8,91 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr by unit, run 17](doc/layout_units.png)
+![Placed kuduro_bmr by unit, run 19, release 2.0](doc/layout_units.png)
 
-The picture is run 17's placement (drawn by the command of `make image-units`), each cell coloured by the unit that it belongs to or feeds:
+The picture is run 19's placement (drawn by the command of `make image-units`), each cell coloured by the unit that it belongs to or feeds:
 the eight `fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between
 and below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
 the south from the sample pins on the west edge to the outputs on the east, the sequencer at the west under the
 record store control, the fit and loop in the middle under the FIFO pair, and the trees at the east.
-`doc/layout_final.png` shows run 17's routed database.
+`doc/layout_final.png` shows run 19's routed database.
 
 ## Targets and results
 
-The design is signed off. Run 17 (`runs/17_release.rst`) is one `make signoff` on a clean checkout of commit
-7e23756 (RTL of commit c530ef7) with an empty build folder, which builds every stage to GDS at the pinned thread
-counts and runs the whole `signoff run` and `make -k checks`. That one sign-off run gave SIGNOFF PASS with 29 checks
-passing (lock, goals and record among them), every own check passed, and `signoff run --release` on the same
-results gave SIGNOFF PASS as well. Setup, hold and slew are met at every corner and mode. Run 17's final netlist and DEF
-are byte for byte those of runs 15 and 16. Its database is release 1.3 (below), the first signed-off release. The
-figures below hold for the pinned thread counts (8 through the tree, 12 from global routing on) and the stage
-inputs of commit 7e23756. Later commits change the lane arithmetic and the outline (the area pass, below), so
-`make signoff` at the present commit builds that derivative, which is not yet signed off.
+The design is signed off as release 2.0. Run 19 (`runs/19_release_2_0.rst`) is one `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 8f87af9 (RTL of commit 00c0eb1, the area pass, on the outline
+of 247.050 x 164.700 um) with an empty build folder, which builds every stage to GDS at the pinned thread counts and
+runs the whole `signoff run` and `make -k checks`. That one sign-off run gave SIGNOFF PASS with 28 checks passing
+and the record written (the area pass moved the recorded figures), every own check passed, and `signoff run --release` on
+the same results, which compares its figures with that record, gave SIGNOFF PASS as well, with the record check passing all 19 figures. Setup, hold and slew are met at every
+corner and mode. The figures below hold for the pinned thread counts (8 through the tree, 12 from global routing
+on) and the stage inputs of commit 8f87af9. Release 1.3 (run 17, commit 7e23756) stays signed off and buildable
+from its own commit; the two stand side by side below.
 
-| Target | Limit | Result (run 17 unless named) | Source |
+| Target | Limit | Result (run 19 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
 | Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency` |
 | Bench | every run passes | 17 of 17 items pass, and gatesim 24 of 24 on the final netlist | signoff |
-| Coverage | 90% of lines and branches | 98.7% of lines, 96.6% of branches | signoff |
+| Coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | signoff |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
-| Recall protocol | no error | 1.8 M and 0.4 M states, no error (on commit 986c7d0, whose models and RTL these are) | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -3.0 ps in the flow's mode (met) | flow's place gate |
-| Starting utilization | 56% | 56.0%; 60.4% final | `checks/utilization.py` |
-| Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 255.150 x 170.100 um die, the frozen outline | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 139,178 synthesized (`synth_cells`), 144,933 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
-| Setup and hold, three modes, SS and FF | no negative slack | met: setup +11.1 ps at SS in func and capture, +370.6 ps in shift; hold +7.5 ps at FF (run 13: setup -1.9 ps on one endpoint) | signoff slack |
-| Slew | Liberty's 0.32 ns | met: worst 0.293 ns at SS, 0.277 ns at TT, 0.279 ns at FF (run 10e: 1 pin over at SS, 0.327 ns) | signoff electrical |
+| Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
+| Recall protocol | no error | 1.8 M and 0.4 M states, no error (on commit 986c7d0, whose models and RTL these are; the area pass leaves the recall path as it is) | `make model` |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.40 ps in the flow's mode (met) | flow's place gate |
+| Starting utilization | 56% | 56.2%; 60.0% final | `checks/utilization.py` |
+| Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 247.050 x 164.700 um die (40,689.1 um2) | `checks/outline.py`; signoff goals |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Setup and hold, three modes, SS and FF | no negative slack | met: setup +11.6 ps at SS in func and capture, +353.2 ps in shift; hold +8.8 ps at FF in every mode | signoff slack |
+| Slew | Liberty's 0.32 ns | met: worst 0.296 ns at SS, 0.287 ns at TT, 0.298 ns at FF | signoff electrical |
 | Port buffers | every port | met | signoff electrical |
-| Insertion delay | 350 ps per fast domain | 323.9 ps (`clk_smp`), 311.2 ps (`clk_core`) at SS; 225.8 and 213.9 ps at FF | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | 43.7 and 60.3 ps at SS, 36.8 and 57.5 ps at FF | `checks/clock_tree.py` |
-| SLVT share | at most 28% of cells | 12.7% | `checks/slvt_share.py` |
+| Insertion delay | 350 ps per fast domain | 299.5 ps (`clk_smp`), 297.0 ps (`clk_core`) at SS; 204.3 and 200.0 ps at FF (the controllers' own 8 registers a domain, ahead of the gate: up to 335.2 ps) | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 37.3 and 49.2 ps at SS, 27.8 and 48.4 ps at FF | `checks/clock_tree.py` |
+| SLVT share | at most 28% of cells | 9.6% | `checks/slvt_share.py` |
 | Scan shift | every chain | 16 chains shift through on the final netlist | `checks/scan_shift.py` |
 | Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass on the final netlist's clock controllers; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
 | Capture-mode exceptions | none inside a clock domain | 9 exceptions, none inside a domain | `checks/capture_exceptions.py` |
 | Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and in each of the repair stage's two rounds; the swap stage keeps every wire | flow; signoff routing |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing; `--release`: SIGNOFF PASS | signoff |
-| Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS, with the macros' assumed power | signoff ir |
-| Clock slew | 60 ps at TT | 49.5 ps at TT, none of 14,842 clock pins over | signoff clocks |
-| Power, `func` | none | 124.9 mW at TT, an estimate (macro views without power data) | signoff power |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing and the record written; `--release`: SIGNOFF PASS | signoff |
+| Static IR drop | 3% per rail | 2.16% on VDD, 2.25% on VSS, with the macros' assumed power | signoff ir |
+| Clock slew | 60 ps at TT | 54.3 ps at TT, none of 13,557 clock pins over | signoff clocks |
+| Power, `func` | none | 115.9 mW at TT, an estimate (macro views without power data) | signoff power |
 | DRC, LVS | clean | drc and lvs pass (the kit's macros are black boxes) | signoff |
 | Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
 
-## Area pass, toward release 2.0
+## Release 2.0 beside release 1.3
 
 Eight copies of the block sit on the chip, so we measured where its area goes and changed how the lanes compute
 without changing what they compute (`runs/18_area_pass.rst`). The gain multiply is now one sum of seven radix-4
 Booth rows in S3 that leaves it as a carry-save pair, the triple operand is gone, and a lane holds 120 flops
-instead of 155 (commits 057fc9c and 00c0eb1). `checks/lane_equivalence.py` simulates the lane array beside release 1.3's and
-finds every output bit equal over all 2^24 gain and difference pairs and a million random words. The bench,
-coverage and mutants pass with release 1.3's figures. The outline shrinks with the area, at the same 3:2 and 56%.
+instead of 155 (commits 057fc9c and 00c0eb1). `checks/lane_equivalence.py` simulates the lane array beside release
+1.3's and finds every output bit equal over all 2^24 gain and difference pairs and a million random words. The
+bench, coverage and mutants pass with release 1.3's figures. The outline shrinks with the area, at the same 3:2 and
+56%, with every pin on the same edge in the same order.
 
-![Placed kuduro_bmr by unit after the area pass, run 18, commit 00c0eb1](doc/layout_area_pass.png)
-
-| Figure | Release 1.3 (run 17) | Area pass (run 18, commit 00c0eb1) |
+| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) |
 |---|---|---|
-| Synthesized standard cells | 139,178 | 126,466 |
+| Synthesized standard cells | 139,178 | 126,466 (-9.1%) |
 | Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) |
-| Flops before the scan swap | 14,832 | 13,557 |
+| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells |
 | Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) |
-| Starting utilization | 56.0% | 56.2% |
-| Setup at placement, flow mode | -3.0 ps | -1.40 ps |
-| Placement gates | clean | clean in all four modes |
-| Setup after global routing's repair, flow mode | -0.3 ps (run 10, same RTL as 1.3) | +0.8 ps, no overflow after 6 iterations |
+| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% |
+| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) |
+| Worst setup, SS | +11.1 ps | +11.6 ps |
+| Worst hold, FF | +7.5 ps | +8.8 ps |
+| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps |
+| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps |
+| Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% |
+| SLVT share | 12.7% | 9.6% |
+| Wire | 853,896 um | 744,455 um (-12.8%) |
+| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min |
+| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB |
+| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) |
 
-The aim of 15% less cell area is not reached. The multiply is 48% of the lane array and is what limits the figure.
-Mapping its full adders to the kit's FAx1 reaches -17.6%, but the mapper then sees no timing through those cells
-and the netlist misses setup by 817 ps at synthesis. Radix-8 rows with a shared 3G and other multiplier forms save
-nothing. The new design has been placed, given its clock tree and routed globally, in scratch build folders at the
-pinned thread counts. Detailed routing, the repair and swap stages and sign-off have not run on it, and the targets
-table above remains release 1.3's. Commit 057fc9c, with the whole multiply in S3, ended global routing's repair at
--6.0 ps with S3 and S1 of the lanes worst, so 00c0eb1 moved the product's carry-propagate adder to S4
-(`runs/18_area_pass.rst`).
+The aim of 15% less cell area is not reached: the area pass gives 8.2% less synthesized cell area. The multiply is
+48% of the lane array and is what limits the figure. Mapping its full adders to the kit's FAx1 reaches -17.6%, but
+the mapper then sees no timing through those cells and the netlist misses setup by 817 ps at synthesis. Radix-8
+rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pass.rst`).
 
 ## State
 
@@ -112,9 +116,10 @@ Closed:
   that passes drc and lvs, with global routing free of overflow after 6 iterations and detailed routing clean, and each
   round of the repair stage routed the whole design again from its guides, clean after 7 iterations.
 - Supply pins: the route stage moves signal pins onto routing tracks and leaves the supply pins on their M7 straps
-  (commit 9775b72). In the final databases of runs 13, 15 and 16 all 47 supply pin shapes stand on their straps (a
-  scratch OpenROAD session that compares each pin shape with its net's M7 strap wires), against 35 of 47 off by 16
-  or 32 nm in run 11, whose release 1.1 carries them so. Release 1.2 carries them on their straps.
+  (commit 9775b72). In the final databases of runs 13, 15 and 16 all 47 supply pin shapes stand on their straps, and
+  in run 19's all 46 (a scratch OpenROAD session that compares each pin shape with its net's M7 strap wires, and
+  flags a pin shape moved by 100 nm), against 35 of 47 off by 16 or 32 nm in run 11, whose release 1.1 carries them
+  so. Releases 1.2, 1.3 and 2.0 carry them on their straps.
 - Setup on the SRAM write data (run 09: -67.1 ps on 50 pins), by a copy of the writeback buffer's entry pointer for
   each byte of the drain word.
 - Hold at every corner and mode, by the repair stage's two rounds on the extracted routed database, and slew at
@@ -134,38 +139,52 @@ Closed:
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
-- Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder (run 17), and
-  SIGNOFF PASS as well from `signoff run --release` on the same results. Each stage's thread count is pinned in
-  `flow/flow.mk`, and run 17's logs show each stage at its pinned count.
-- Hand-off views of run 17's final database (`make handoff`, release 1.3), checked against the layout and flat
-  timing (`make handoff-arcs`), and the integration notes' pin table from run 09's placed database, whose signal
-  pins and macros stand where run 17's do.
+- Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder, for release 1.3
+  (run 17) and for release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from `signoff run
+  --release` on the same results. Each stage's thread count is pinned in `flow/flow.mk`, and the logs of runs 17 and
+  19 show each stage at its pinned count.
+- Hand-off views of run 19's final database (`make handoff`, release 2.0), checked against the layout and flat
+  timing (`make handoff-arcs`), and the integration notes' pin table from the same database (`make pin-order`).
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 - The lane equivalence check (`make check-lane-equivalence`, in CI): the lane array against release 1.3's over all
   2^24 gain and difference pairs and a million random words, every output bit equal.
 
 Open (`signoff/pending` is empty):
 
-- The repair stage's ECO round still routes every net again after it repairs, which spends about 10 ps of its
-  margin (runs 11 and 13) and 48 to 64 minutes. The swap stage now makes up the loss. A probe that routed only the
+- The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
+  in the ECO round (runs 11 and 13) and 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted),
+  and 48 to 64 minutes a round. The swap stage now makes up the loss. A probe that routed only the
   changed nets of run 15's ECO round still swept the whole die in its first iteration and held 39.9 GB at 4 threads,
   so it was stopped there (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
-- A build from an empty folder takes 4.5 to 5 hours on this machine (run 17: 4 hours 26 minutes to GDS, then
-  30 minutes of sign-off and 8 of own checks; run 16: 5 hours 3 minutes to GDS).
-- Release 1.3 is about 2.8 times the 50,000-cell estimate (139,178 synthesized cells), and the area pass 2.5 times (126,466). The locked planned size of
-  100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the plan's area.
-- Detailed routing needs 44 to 46 GB at 12 threads, in the route stage and in each of the repair stage's rounds
-  (run 17: 43.7, 44.6 and 44.1 GB; run 16: 45.6, 44.1 and 44.0 GB), so nothing else heavy fits beside it on a 48 GB
-  machine. The repair stage took 121 minutes in run 17 (124 in run 16).
+- A build from an empty folder takes 4.5 to 5 hours on this machine (run 19: 4 hours 18 minutes to GDS, then
+  22 minutes of sign-off and 9 of own checks; run 17: 4 hours 26 minutes to GDS).
+- Release 2.0 is about 2.5 times the 50,000-cell estimate (126,466 synthesized cells; release 1.3: 139,178). The
+  locked planned size of 100,000 allows 150,000, so the size check passes, but the core is about 1.6 times the
+  plan's area.
+- Detailed routing still needs more than 40 GB at 12 threads: 41.1 GB in the route stage and 41.6 and 41.5 GB in
+  the repair stage's rounds of run 19 (run 17: 43.7, 44.6 and 44.1 GB), so nothing else heavy fits beside it on a
+  48 GB machine. The router's own figures put 4.2 GB in the design, pin access, guides and track assignment, and
+  the rest in the first iteration's batches of workers; a probe with the C library's heap held to two arenas rose by
+  the same 9.4 GB to 10% of that iteration, so the memory is in use, and no option of `detailed_route` sets the
+  batch (`runs/19_release_2_0.rst`). The repair stage took 122 minutes in run 19.
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it.
-- The area pass on its outline of 247.050 x 164.700 um has not been detailed-routed, repaired or signed off, so
-  release 2.0 does not exist yet. Its detailed routing memory is not known.
 - CI passed on commit 1057745 in 23 minutes (1,364 s); the aim is 20. `make ci` on a clean clone of commit 779fcb3
   with an empty HOME passed here in 22 minutes, the lane equivalence check included.
 
 ## Releases
+
+Release 2.0 is handed to chip integration from run 19's final database: the area pass on its outline of 247.050 x
+164.700 um, the same lane outputs bit for bit as release 1.3. The whole `signoff run` inside one `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 8f87af9 gave SIGNOFF PASS, every own check passed, and `signoff
+run --release` gave SIGNOFF PASS. It is rebuilt from a clean checkout of 8f87af9 with an empty build folder by
+`make signoff SIGNOFF_ARGS=--record`, then `signoff run signoff/kuduro_bmr.toml --release -D
+results=build/flow/results/asap7/kuduro_bmr/base --out build/signoff_release`, `make handoff` and `make handoff-arcs
+HANDOFF_RUN='run 19'`. The build took 4 hours 18 minutes to GDS, and detailed routing held up to 41.6 GB of the
+machine's 47 GB, so a rebuild needs that much free memory with nothing else heavy beside it. The hand-off views are
+those listed below for release 1.2, written from run 19's database and checked in the same way, and the integration
+notes give its outline, pin table and views. `doc/release.rst` gives the stage times and the verdicts.
 
 Release 1.3 is handed to chip integration from run 17's final database, and is the first signed-off release: the
 whole `signoff run` inside one `make signoff` on a clean checkout of commit 7e23756 gave SIGNOFF PASS, every own
@@ -221,7 +240,9 @@ that read a placed database (marked `placed`) run on that legalized database, an
 
 `make signoff` builds every stage to GDS (`make final`), runs the whole `signoff run signoff/kuduro_bmr.toml` on
 the results of `FLOW_DIR` (default `build/flow`) and then the own checks (`make checks`), and fails if either
-fails. It takes hours. `make handoff` writes the hand-off views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty
+fails. It takes hours. `make signoff SIGNOFF_ARGS=--record` has the sign-off run write its figures to
+`runs/signoff.csv` instead of comparing them, for the first build of a design whose figures moved, as in run 19;
+the file is then committed. `make handoff` writes the hand-off views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty
 per mode and corner) under `build/handoff/`, and `make handoff-arcs` compares the models' port arcs with flat
 timing of the same database.
 
