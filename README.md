@@ -170,8 +170,8 @@ Open (`signoff/pending` is empty):
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it.
-- CI passed on commit 1057745 in 23 minutes (1,364 s); the aim is 20. `make ci` on a clean clone of commit 779fcb3
-  with an empty HOME passed here in 22 minutes, the lane equivalence check included.
+- CI: the last result on record is a pass on 1057745 in 1,364 s; the aim is 20 minutes. `make ci` on a clean clone
+  of commit 0c41d77 with an empty HOME passed here in 21 minutes (1,281 s), the lane equivalence check included.
 
 ## Releases
 
