@@ -122,7 +122,8 @@ ignored may hold any value.
 * for one cycle when a recall meets a write-back buffer drain that has priority on the same bank.
 
 Configuration packets are never held. A configuration write completes on its second beat, and a read completes in the
-cycle it is taken, or either is rejected and counted. Grants behind a configuration packet therefore never wait for it.
+cycle it reaches the head, or either is rejected and counted. A packet taken behind a held grant before ``gnt_ready``
+falls waits with it, in stream order. Grants behind a configuration packet therefore never wait for it.
 
 Record
 ------
@@ -140,7 +141,7 @@ Bits   Field   Meaning
 51:42  O       offset, signed, 1/32 LSB
 41:28  B       wander base, signed, 1/256 LSB, the ramp at the burst's first sample
 27:16  S       wander slope, signed, 2^-16 LSB per sample
-15:0   words   valid words in the last burst, saturating at 65535
+15:0   words   valid words holding at least one sample of the last burst, saturating at 65535
 ====== ======= ================================================================
 
 Configured word
@@ -190,6 +191,8 @@ Code  Meaning
 4     configuration write rejected
 5     configuration read rejected
 ===== ======================================================================
+
+Configuration read data reports carry code 0. Reports leave in the order in which they entered the queue.
 
 The report queue holds eight reports. Burst and error reports may fill seven; the eighth is kept for configuration
 read data. A burst or error report that finds seven in use is dropped and counted. A rejected configuration packet
@@ -251,9 +254,9 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 ============================== =================================================================================
 Event                          Outcome
 ============================== =================================================================================
-``rst_core_n`` asserted        ``gnt_ready`` and ``rpt_valid`` fall at once. The outstanding queue, the write-back buffer and the report queue are emptied; pending reports are lost. Both crossing FIFOs are emptied on both sides. The sample side drops the grants it had not started; a running burst is finished with its state, but its write-back is discarded.
+``rst_core_n`` asserted        ``gnt_ready`` and ``rpt_valid`` fall at once. The outstanding queue, the write-back buffer and the report queue are emptied; pending reports are lost, and the dropped and rejected counts restart at 0. Both crossing FIFOs are emptied on both sides. The sample side drops the grants it had not started; a running burst is finished with its state, but its write-back is discarded.
 ``rst_core_n`` released        The store writes the default record to all 1,024 ONUs in 256 cycles, with ``gnt_ready`` low. ``gnt_ready`` rises once the sweep and the FIFO flush are done: with the sample side idle, its port register rises on the 259th ``clk_core`` edge after the release (two synchronizer edges, 256 sweep cycles and the port register). A beat offered in the first cycle with ``gnt_ready`` high is taken.
-``rst_smp_n`` asserted         ``smp_out_valid`` and ``smp_out_start`` are 0 while it is applied. Both crossing FIFOs are emptied on both sides, ``gnt_ready`` falls, and the core empties its outstanding queue, so no grant waits for a write-back that will not come. The refinement of bursts in flight is lost; the records keep their last written-back state. The assertion reaches the core through a synchronizer and the flush handshake, up to seven ``clk_core`` cycles later, or up to nine when it follows the release of the previous reset within a few cycles, since the new request first waits for the old acknowledgement to fall; grants taken in that window, and every grant without a report, are lost without a report.
+``rst_smp_n`` asserted         ``smp_out_valid`` and ``smp_out_start`` are 0 while it is applied. Words in the pipeline are lost. Both crossing FIFOs are emptied on both sides, ``gnt_ready`` falls, and the core empties its outstanding queue, so no grant waits for a write-back that will not come. The refinement of bursts in flight is lost; the records keep their last written-back state. The assertion reaches the core through a synchronizer and the flush handshake, up to seven ``clk_core`` cycles later, or up to nine when it follows the release of the previous reset within a few cycles, since the new request first waits for the old acknowledgement to fall; grants taken in that window, and every grant without a report, are lost without a report.
 ``rst_smp_n`` released         Words are corrected with the default state until the first burst. No burst starts before the first frame mark. ``gnt_ready`` rises once the flush is done on both sides, and a grant taken in the first cycle after is served from the next mark on.
 ============================== =================================================================================
 

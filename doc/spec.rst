@@ -135,18 +135,25 @@ L0. Over the tracked lanes of the preamble three sums are accumulated:
 The residual is modelled as e = a0 + a1*t + a2*sgn, and a = M^-1 * A, where M is the sum of v*v^T over the summed
 samples with v = (1, t, sgn). M depends on which samples were summed, that is on the start lane, the rate and the
 tracked lanes, so its inverse is tabulated for each rate and start lane by a generator run at build time for the
-chosen ``TRACK_LANES``. The generator fails if any of the 88 matrices is singular. a0 and a2 come out in 1/32 LSB
-and a1 in 2^-16 LSB per sample.
+chosen ``TRACK_LANES``. The generator fails if any of the 88 matrices is singular. A0 and A2 are in 1/32 LSB, and
+a0 and a2 come out in 1/32 LSB and a1 in 2^-16 LSB per sample.
+
+Row i of the table holds m_ij = round(Minv_ij * s_i * 2^h_i), a 20-bit signed entry rounded to nearest with halves
+up, where s = (1, 2^11, 1) and h_i is the largest shift for which every entry of row i, over both rates and all 44
+start lanes, fits in 20 bits (h = 21, 16, 23 for 22 tracked lanes and 23, 17, 24 for 44). The products and their sum
+are exact, and a_i = (m_i0 * A0 + m_i1 * A1 + m_i2 * A2) >>> h_i rounds toward minus infinity, so a0, a1 and a2
+follow exactly from the sums.
 
 The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) from one iterative reciprocal unit:
 
 * D1 = (L1 - L0) << 4 plus a2, limited to between (L1 - L0) << 3 and (L1 - L0) << 5
-* G := sat12((G * ((L1 - L0) << 4) * recip(D1)) >> 24)
+* G := min(4095, (G * ((L1 - L0) << 4) * recip(D1)) >> 24)
 * r2 = recip(max(G, 256)), computed when the set is loaded, before the preamble ends
 * O := sat10(O + ((a0 * r2) >>> 14))
 * dS = (a1 * r2) >>> 14, S := sat12(S + dS), Bi := sat22(Bi + dS * t0)
 
-The loop starts when the fit lands, or at the start word when the fit is off. The fit's latency is fixed. The sums
+The loop starts when the fit lands, or at the start word when the fit is off. After a fit its first update comes
+from the word in S1 in the cycle after the landing. The fit's latency is fixed. The sums
 of the last preamble word are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree
 stages), in cycle c + 8 for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and the levels in
 that cycle, and lands sixteen cycles later, at the end of cycle c + 24, with the base step taken from t0 of the
@@ -163,7 +170,7 @@ Bursts and the boundary word
 
 The sequencer reads the next grant and its state from the recall FIFO well before the burst. The core has already
 divided the offset by 44, spread over the cycles of the recall, so the FIFO carries the quotient and the remainder. At the mark of the grant's frame it places the start word and lane, two cycles
-before that word reaches S1. In the next cycle it computes the aligned base (B << 8) - start_lane * S, so that the
+before that word reaches S1. In the next cycle it computes the aligned base sat22((B << 8) - start_lane * S), so that the
 ramp equals the stored base at the start lane, and the 44-bit thermometer mask. The boundary word then needs only the
 registered mask and a two-way select in each lane. Lanes before the start lane use the old set and the rest the new
 one. The sets A and B alternate between bursts, and a set is loaded only when it is free.
