@@ -100,15 +100,12 @@ module kbmr_sequencer (
   logic        load_target;
   logic        load_now;
   logic        loaded;
-  logic        base_ready;
+  logic        settled;
   logic        last_started_set;
   logic        flush_wanted;
 
   // ALIGNED BASE
-  logic signed [11:0] load_slope;
-  logic signed [13:0] load_slope_3;
   logic signed [23:0] record_base;
-  logic signed [23:0] remainder_base;
   logic [21:0]        base_mark;
   logic [21:0]        base_placed;
 
@@ -222,9 +219,9 @@ module kbmr_sequencer (
   always_ff @(posedge clk) begin
     if (clear || take) begin
       loaded <= 1'b0;
-      base_ready <= 1'b0;
+      settled <= 1'b0;
     end else begin
-      base_ready <= loaded;
+      settled <= grant_aged;
       if (load_now) begin
         loaded <= 1'b1;
       end
@@ -238,7 +235,6 @@ module kbmr_sequencer (
       load_fields <= '0;
       load_copy <= 1'b0;
       load_length <= '0;
-      load_slope_3 <= '0;
     end else begin
       load_valid <= load_now;
       if (load_now) begin
@@ -246,7 +242,6 @@ module kbmr_sequencer (
         load_fields <= {source_fields, grant_config};
         load_copy <= ~source_filled;
         load_length <= 23'(grant_length);
-        load_slope_3 <= 14'(signed'(source_fields[11:0])) + (14'(signed'(source_fields[11:0])) <<< 1);
       end
     end
   end
@@ -291,30 +286,77 @@ module kbmr_sequencer (
     end
   endfunction
 
-  assign load_slope = signed'(load_fields[27:16]);
+  // 3:2 compressor
+  function automatic logic [23:0] compress_sum(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+    return first ^ second ^ third;
+  endfunction
+
+  function automatic logic [23:0] compress_carry(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // (B << 8) - (remainder + lane) * S for a start in the mark word, with +6 in the value passed in for the six
+  // inverted rows. The remainder's rows are summed while the lane's are selected, so the mark lane passes one more
+  // carry-save row than a single lane would.
+  function automatic logic signed [23:0] minus_mark_slope(input logic signed [23:0] value_plus_6,
+                                                          input logic [5:0] remainder, input logic [5:0] lane,
+                                                          input logic signed [11:0] slope,
+                                                          input logic signed [13:0] slope_3);
+    logic [23:0] remainder_partial [3];
+    logic [23:0] lane_partial [3];
+    logic [23:0] first_sum;
+    logic [23:0] first_carry;
+    logic [23:0] second_sum;
+    logic [23:0] second_carry;
+    logic [23:0] lane_sum;
+    logic [23:0] lane_carry;
+    logic [23:0] third_sum;
+    logic [23:0] third_carry;
+    for (int digit = 0; digit < 3; digit++) begin
+      remainder_partial[digit] = ~(slope_multiple(remainder[2 * digit +: 2], slope, slope_3) <<< (2 * digit));
+      lane_partial[digit] = ~(slope_multiple(lane[2 * digit +: 2], slope, slope_3) <<< (2 * digit));
+    end
+
+    // remainder rows
+    first_sum = compress_sum(value_plus_6, remainder_partial[0], remainder_partial[1]);
+    first_carry = compress_carry(value_plus_6, remainder_partial[0], remainder_partial[1]);
+    second_sum = compress_sum(first_sum, first_carry, remainder_partial[2]);
+    second_carry = compress_carry(first_sum, first_carry, remainder_partial[2]);
+
+    // lane rows
+    lane_sum = compress_sum(lane_partial[0], lane_partial[1], lane_partial[2]);
+    lane_carry = compress_carry(lane_partial[0], lane_partial[1], lane_partial[2]);
+    third_sum = compress_sum(second_sum, second_carry, lane_sum);
+    third_carry = compress_carry(second_sum, second_carry, lane_sum);
+    minus_mark_slope = compress_sum(third_sum, third_carry, lane_carry) + compress_carry(third_sum, third_carry, lane_carry);
+  endfunction
+
   assign record_base = {{2{load_fields[41]}}, load_fields[41:28], 8'd3};
 
-  // Base at the remainder for a start in the mark word, ready one cycle after the load
-  always_ff @(posedge clk) begin
-    remainder_base <= minus_lane_slope(record_base, grant_remainder, load_slope, load_slope_3) + 24'sd3;
-  end
-
-  // The two bases that can leave in the cycle of the fire each take their own copy of the slope
+  // The mark base takes the source as it stands in the cycle before the mark, so that a source filled by the
+  // capture that frees the target set is in time for a mark two cycles after that capture.
+  logic signed [23:0] mark_record_base;
   logic signed [11:0] mark_slope;
   logic signed [13:0] mark_slope_3;
+
+  always_ff @(posedge clk) begin
+    mark_record_base <= {{2{source_fields[25]}}, source_fields[25:12], 8'd6};
+    mark_slope <= signed'(source_fields[11:0]);
+    mark_slope_3 <= 14'(signed'(source_fields[11:0])) + (14'(signed'(source_fields[11:0])) <<< 1);
+  end
+
+  // The placed base takes its own copy of the slope at the load
   logic signed [11:0] placed_slope;
   logic signed [13:0] placed_slope_3;
 
   always_ff @(posedge clk) begin
     if (load_now) begin
-      mark_slope <= signed'(source_fields[11:0]);
-      mark_slope_3 <= 14'(signed'(source_fields[11:0])) + (14'(signed'(source_fields[11:0])) <<< 1);
       placed_slope <= signed'(source_fields[11:0]);
       placed_slope_3 <= 14'(signed'(source_fields[11:0])) + (14'(signed'(source_fields[11:0])) <<< 1);
     end
   end
 
-  assign base_mark = saturate_base(minus_lane_slope(remainder_base, s0_frame_lane, mark_slope, mark_slope_3));
+  assign base_mark = saturate_base(minus_mark_slope(mark_record_base, grant_remainder, s0_frame_lane, mark_slope, mark_slope_3));
   assign base_placed = saturate_base(minus_lane_slope(record_base, placed_lane, placed_slope, placed_slope_3));
 
   // WINDOW
@@ -349,8 +391,9 @@ module kbmr_sequencer (
   assign mark_start_lane = mark_carry ? (s0_frame_lane + remainder_wrap) : (s0_frame_lane + grant_remainder);
   assign at_mark = evaluate & mark_now & frame_current & grant_aged;
   assign mark_in_word = ~mark_carry & quotient_zero;
-  assign fire_now = at_mark & mark_in_word & loaded & base_ready;
-  assign mark_late = at_mark & mark_in_word & ~(loaded & base_ready);
+  // A start in the mark word needs its set loaded in an earlier cycle and its recall held for two cycles
+  assign fire_now = at_mark & mark_in_word & loaded & settled;
+  assign mark_late = at_mark & mark_in_word & ~(loaded & settled);
   assign place_at_mark = at_mark & ~mark_in_word;
 
   // PLACEMENT FROM THE STORED MARK
