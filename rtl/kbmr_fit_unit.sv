@@ -104,19 +104,10 @@ module kbmr_fit_unit
   logic               swing_too_high;
   logic [11:0]        swing_divisor;
 
-  logic               recip_start;
   logic               division_slot;
-  logic [11:0]        recip_divisor;
-  logic               recip_busy;
-  logic               recip_done;
-  logic [3:0]         recip_digit;
-  logic [21:0]        recip_quotient;
-  logic               division_for_load;
-  logic               division_set;
-  logic [1:0]         gain_pending;
+  logic [3:0]         swing_digit;
   logic [1:0][11:0]   gain_divisor;
-  logic               pending_set;
-  logic [1:0][16:0]   gain_reciprocal;
+  logic [21:0]        gain_quotient;
   logic [16:0]        fit_reciprocal;
 
   logic [43:0]        gain_sum;
@@ -473,80 +464,42 @@ module kbmr_fit_unit
     end
   end
 
-  // RECIPROCAL SCHEDULE
-  // The swing divisor always starts in c0 + 5 and aborts a gain reciprocal, which is then run again.
-  // A new preamble also aborts a swing division of the solve it replaces.
+  // RECIPROCALS
+  // The swing divisor and r2 have a unit each, so that a solve never waits for a division of the other set. The swing
+  // division starts in c0 + 5, and r2 of the solve's set starts with the sums and is read in c0 + 9. New sums restart
+  // both for their own solve.
   assign division_slot = phase[5] && !sums_valid;
-  assign pending_set = gain_pending[0] ? 1'b0 : 1'b1;
-  assign recip_start = division_slot || ((!recip_busy || (sums_valid && !division_for_load)) && |gain_pending);
 
-  always_comb begin
-    if (division_slot) begin
-      recip_divisor = swing_divisor;
-    end else begin
-      recip_divisor = gain_divisor[pending_set];
-    end
-  end
+  kbmr_reciprocal swing_reciprocal (
+    .clk      (clk),
+    .rst      (rst),
+    .start    (division_slot),
+    .divisor  (swing_divisor),
+    .busy     (),
+    .done     (),
+    .digit    (swing_digit),
+    .quotient ()
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      division_for_load <= 1'b0;
-      division_set <= 1'b0;
-    end else if (recip_start) begin
-      division_for_load <= !division_slot;
-      division_set <= pending_set;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gain_pending <= '0;
-    end else begin
-      for (int index = 0; index < 2; index++) begin
-        if (gain_load_valid && gain_load_set == 1'(index)) begin
-          gain_pending[index] <= 1'b1;
-        end else if (division_slot && recip_busy && division_for_load && division_set == 1'(index)) begin
-          gain_pending[index] <= 1'b1;
-        end else if (recip_start && !division_slot && pending_set == 1'(index)) begin
-          gain_pending[index] <= 1'b0;
-        end
-      end
-    end
-  end
-
+  // r2 divides by G as the set holds it at its start word
   always_ff @(posedge clk) begin
     if (gain_load_valid) begin
       gain_divisor[gain_load_set] <= (gain_load < 12'd256) ? 12'd256 : gain_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gain_reciprocal <= '0;
-    end else if (recip_done && division_for_load) begin
-      gain_reciprocal[division_set] <= recip_quotient[16:0];
-    end
-  end
-
-  kbmr_reciprocal reciprocal (
+  kbmr_reciprocal gain_reciprocal (
     .clk      (clk),
     .rst      (rst),
-    .start    (recip_start),
-    .divisor  (recip_divisor),
-    .busy     (recip_busy),
-    .done     (recip_done),
-    .digit    (recip_digit),
-    .quotient (recip_quotient)
+    .start    (sums_valid),
+    .divisor  (gain_divisor[sums_set]),
+    .busy     (),
+    .done     (),
+    .digit    (),
+    .quotient (gain_quotient)
   );
 
-  // A reciprocal finishing in c0 + 9 is taken as it is written
-  always_comb begin
-    if (recip_done && division_for_load && division_set == fit_set_held) begin
-      fit_reciprocal = recip_quotient[16:0];
-    end else begin
-      fit_reciprocal = gain_reciprocal[fit_set_held];
-    end
-  end
+  assign fit_reciprocal = gain_quotient[16:0];
 
   // GAIN
   // The swing reciprocal leaves the divider one octal digit a cycle from c0 + 7 to c0 + 13 and is multiplied into G * H at once.
@@ -564,13 +517,13 @@ module kbmr_fit_unit
       held_sum = gain_sum << 3;
       held_carry = gain_carry << 3;
     end
-    case (recip_digit[3:2])
+    case (swing_digit[3:2])
       2'd0: high_term = '0;
       2'd1: high_term = 44'(gain_swing) << 2;
       2'd2: high_term = 44'(gain_swing) << 3;
       default: high_term = 44'(gain_swing_triple) << 2;
     endcase
-    case (recip_digit[1:0])
+    case (swing_digit[1:0])
       2'd0: low_term = '0;
       2'd1: low_term = 44'(gain_swing);
       2'd2: low_term = 44'(gain_swing) << 1;
