@@ -22,7 +22,8 @@ LOOP_LATENCY = 10
 CAPTURE_DELAY = 12
 
 # SEQUENCER TIMING, clk_smp cycles; a recall's state is ready in the cycle it is taken
-MARK_START_DELAY = 2      # a start in the mark word needs its set loaded this long before the mark
+MARK_START_DELAY = 2      # a start in the mark word needs its recall ready this long before the mark
+CAPTURE_TO_START = 2      # a start needs its set captured this long before the start word is at S0
 CHECK_DELAY = 1           # a placement from the stored mark is checked against the word at S0 this much later
 FIRE_TO_TAKE = 2          # the next recall's state is ready this long after a start leaves S0
 DROP_TO_TAKE = 3          # and this long after the decision to drop a late grant
@@ -538,7 +539,11 @@ class SampleSide:
         if target.burst is not None and not target.burst.captured:
             raise ModelError(f"cycle {cycle}: set {set_index} loaded before its burst was captured")
         if target.burst is not None:
-            self.note_margin("set_free_margin", cycle - target.burst.capture_cycle)
+            margin = cycle - target.burst.capture_cycle
+            if margin < CAPTURE_TO_START:
+                raise ModelError(f"cycle {cycle}: set {set_index} captured {margin} cycles before the start word, "
+                                 f"fewer than {CAPTURE_TO_START}")
+            self.note_margin("set_free_margin", margin)
 
         burst = Burst(recall, set_index, start_word, start_lane, load_cycle=cycle)
         burst.start_cycle = cycle + S0_TO_S1
