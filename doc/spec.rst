@@ -138,11 +138,11 @@ tracked lanes, so its inverse is tabulated for each rate and start lane by a gen
 chosen ``TRACK_LANES``. The generator fails if any of the 88 matrices is singular. a0 and a2 come out in 1/32 LSB
 and a1 in 2^-16 LSB per sample.
 
-The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) from one iterative reciprocal unit:
+The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) from an iterative reciprocal unit:
 
 * D1 = (L1 - L0) << 4 plus a2, limited to between (L1 - L0) << 3 and (L1 - L0) << 5
 * G := sat12((G * ((L1 - L0) << 4) * recip(D1)) >> 24)
-* r2 = recip(max(G, 256)), computed when the set is loaded, before the preamble ends
+* r2 = recip(max(G, 256)), for G as the set holds it at the start word
 * O := sat10(O + ((a0 * r2) >>> 14))
 * dS = (a1 * r2) >>> 14, S := sat12(S + dS), Bi := sat22(Bi + dS * t0)
 
@@ -150,13 +150,15 @@ The loop starts when the fit lands, or at the start word when the fit is off. Th
 of the last preamble word are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree
 stages), in cycle c + 8 for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and the levels in
 that cycle, and lands sixteen cycles later, at the end of cycle c + 24, with the base step taken from t0 of the
-landing cycle. When a burst is forwarded by copy, the fit lands the same G, O and S on both sets and adds the same
-base step to both, and a fit wins over a loop update in the same cycle. Each set takes one saturating sum per field
-and cycle.
+landing cycle. D1 and r2 are divided on two reciprocal units, both started from the solve's own sums, so that
+neither waits for a division of the other set. When a burst is forwarded by copy, the fit lands the same G, O and S
+on both sets and adds the same base step to both, and a fit wins over a loop update in the same cycle. Each set
+takes one saturating sum per field and cycle.
 
 New sums that arrive at most 14 cycles after the sums of a running solve for the other set abandon that solve. The
-abandoned burst keeps its state and is captured without a fit. Only a grant stream that cuts a burst short can cause
-that. With bursts of 16 words two preambles end at least 16 cycles apart, so legal traffic never abandons a fit.
+abandoned burst keeps its state and is captured without a fit. This happens when the next start cuts a burst short,
+up to about 15 words after its start, which the interface allows. Every solve that is not abandoned lands at c + 24
+with the r2 of its own set.
 
 Bursts and the boundary word
 ----------------------------
@@ -169,8 +171,21 @@ registered mask and a two-way select in each lane. Lanes before the start lane u
 one. The sets A and B alternate between bursts, and a set is loaded only when it is free.
 
 Bursts are at least 16 words long, which is longer than the loop latency, so burst N+2 never reuses a set that
-burst N's updates still land on. A set is captured 12 cycles after its burst's last word, or one cycle after its fit
-lands if that is later. At capture the base is stored as B = sat14(Bi >>> 8).
+burst N's updates still land on. A set is captured 12 cycles after its burst's last word is in S1, or one cycle
+after its fit lands if that is later. For a burst that the next start cuts, the start word counts as its last word.
+At capture the base is stored as B = sat14(Bi >>> 8).
+
+A start is served if the set it needs was captured at least two cycles before the start word is at S0, whether it
+is placed from a stored mark or falls in its mark word. For a start in the mark word the sequencer takes the aligned
+base from the recall's tracked fields as they stand in the cycle before the mark, so that fields which the freeing
+capture writes to the ring are in time.
+
+When burst N+1 runs for at least 16 words, burst N+2 finds its set in time. Burst N ends at the latest in the start
+word of burst N+1, so it is captured at most 12 cycles after that word is in S1, two cycles before the start word of
+burst N+2 can be at S0. A fit of burst N lands before that, because its last preamble word is at least 15 words
+before that of burst N+1 unless the sums of burst N+1 abandon it. The exception is a burst N+1 without a fit that
+cuts burst N within about 14 words of its start. The fit of burst N can then land up to 13 cycles later, and burst
+N+2 is dropped as late if its set is still busy.
 
 The sequencer keeps the final tracked fields of the last four bursts in a ring, in recall order. A grant forwarded at
 distance 2 to 4 takes its tracked fields from the ring and its configured fields from the recall. At distance 1 the
@@ -184,7 +199,8 @@ The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the referenc
 =================================================================== ======
 Step                                                                Cycles
 =================================================================== ======
-set loaded ahead of a mark that places a start in the mark word     2
+set captured ahead of the start word at S0                          2
+state ready ahead of a mark that places a start in the mark word    2
 placement from a stored mark, checked against the word at S0        1
 next grant ready after a start leaves S0                            2
 next grant ready after a drop decision                              3
@@ -401,4 +417,11 @@ c530ef7     Each byte of the write-back buffer's drain word selects its entry wi
 00c0eb1     S3 ends with the product as a carry-save pair and S4 adds it before it saturates, 16 more flops a lane.
             In run 18 the whole multiply in S3 and S1 were the worst paths after global routing (-6.0 ps), and
             with the product's carry-propagate adder in S4 placement repair ended at +0.2 ps instead of -8.0 ps.
+ab2ca5c     A start in its frame's mark word takes its aligned base from the recall's tracked fields of the cycle
+            before the mark and needs its set loaded only one cycle ahead. A start in the mark word 16 words after
+            the last word of the burst two before it, as after a 16-word burst, was dropped as late, because that
+            set is free only in the cycle after the capture.
+4c00251     r2 is divided on a reciprocal unit of its own, started by the solve's sums. After a burst cut short 6 to
+            16 words after its start, the next fit read a stale r2, since the swing divisions of both solves
+            aborted its division.
 =========== =====================================================================================================
