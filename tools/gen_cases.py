@@ -18,6 +18,8 @@ TRACK_LANES = 22          # the value of kuduro_bmr's parameter, chosen from the
 TAIL_CYCLES = 200
 FRAME_SAMPLES = 11311
 GRANT_AHEAD_CYCLES = 120
+TRACKING_ONUS = range(896, 912)     # long single bursts whose levels the bench checks itself
+TRACKING_SAMPLES = 12000
 
 TIMING_VARIANTS = [
     model.Timing(),
@@ -262,8 +264,37 @@ def fit_lanes():
             length = 18 * LANES + rng.randint(0, 43)
             scenario.burst(onu, start, length, channel)
             start += length + rng.randint(LANES, 2 * LANES)
+    start = fit_after_cut(scenario, start)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 60, IDLE_CYCLES + 60 + start // LANES)
     return scenario
+
+
+def fit_after_cut(scenario, start):
+    """ONU b's preamble ends a few words after ONU a's and abandons a's fit; b's own fit must still land.
+
+    b's stored word has gain 731 and slope 600 against an input of gain 1 and offset -1 LSB. An earlier fit
+    with gain 1600 comes first in every other round, so that a stale reciprocal would differ from b's own.
+    """
+    rng = scenario.rng
+    for distance in range(4, 21):
+        cut, cutting, earlier = 300 + distance, 330 + distance, 360 + distance
+        scenario.configure(cut, fit=1, preset=0, offer=None)
+        scenario.configure(cutting, fit=1, preset=0, offer=None)
+        scenario.packet(model.config_write_beats(cutting, True, model.pack_tracked(731, 0, 0, 600, 0)), None)
+        # a is cut after a few words, so the burst before it must be captured before b takes its set
+        start = (start // LANES + 20) * LANES
+        if distance % 2:
+            scenario.configure(earlier, fit=1, preset=0, offer=None)
+            scenario.packet(model.config_write_beats(earlier, True, model.pack_tracked(1600, 0, 0, 0, 0)), None)
+            scenario.burst(earlier, start + 5, 20 * LANES, Channel(gain=0.64, offset=2.0, noise=0.3), ahead=200)
+            start += 40 * LANES
+        lane_cut = rng.randrange(LANES)
+        lane_cutting = rng.randrange(LANES)
+        scenario.burst(cut, start + lane_cut, 30 * LANES, Channel(noise=0.3), ahead=200)
+        scenario.burst(cutting, start + distance * LANES + lane_cutting, 20 * LANES, Channel(offset=-1.0, noise=0.3),
+                       ahead=200)
+        start += (distance + 20) * LANES
+    return start
 
 
 def onu_config():
@@ -286,8 +317,32 @@ def onu_config():
         length = rng.randint(20 * LANES, 30 * LANES)
         scenario.burst(onu, start, length, channel, ahead=150)
         start += length + rng.randint(2, 60)
+    start = long_bursts(scenario, start + 10 * LANES)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50, IDLE_CYCLES + 50 + start // LANES)
     return scenario
+
+
+def long_bursts(scenario, start):
+    """One ONU a burst, each starting from a tracked word that matches its channel unless the fit runs."""
+    settings = [
+        # preset, fit, rate, gain, offset, levels
+        (2, 0, 0, 0.75, -2.0, (-12, 12)),
+        (1, 0, 0, 0.75, -2.0, (-12, 12)),
+        (3, 0, 0, 0.75, -2.0, (-12, 12)),
+        (1, 0, 0, 0.75, 3.0, (-12, 12)),
+        (2, 0, 0, 1.25, -2.0, (-12, 12)),
+        (3, 1, 1, 1.02, 0.0, (-12, 12)),
+        (3, 1, 1, 1.02, 0.0, (-16, 16)),
+        (1, 0, 0, 0.75, 3.0, (-16, 16)),
+        (2, 1, 0, 0.75, -2.0, (-12, 12)),
+    ]
+    for onu, (preset, fit, rate, gain, offset, levels) in zip(TRACKING_ONUS, settings):
+        tracked = model.pack_tracked(1024 if fit else round(1024 / gain), 0 if fit else round(32 * offset), 0, 0, 0)
+        scenario.packet(model.config_write_beats(onu, True, tracked), None)
+        scenario.configure(onu, level0=levels[0], level1=levels[1], rate=rate, fit=fit, preset=preset, offer=None)
+        scenario.burst(onu, start, TRACKING_SAMPLES, Channel(gain=gain, offset=offset, noise=0.3), ahead=200)
+        start += TRACKING_SAMPLES + scenario.rng.randint(4 * LANES, 8 * LANES)
+    return start
 
 
 def forwarding():
@@ -337,8 +392,48 @@ def forwarding():
         length = stretch * minimum + (rng.randint(0, 20) if index % 3 else 0)
         scenario.burst(onu, start, length, channel(onu), ahead=100)
         start += (5 * LANES if cut else length) + rng.randint(1, 30)
+    # the refused grants above are offered 150 words after their start, and every later offer comes after them
+    start = copy_after_capture(scenario, start + 360 * LANES)
+    start = start_in_mark_word(scenario, start)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50, IDLE_CYCLES + 50 + start // LANES)
     return scenario
+
+
+def copy_after_capture(scenario, start):
+    """A second burst of ONU a, taken while the first runs, then ONU b far from its stored word at its end."""
+    rng = scenario.rng
+    for round_, (gap, overlap) in enumerate([(20, 0), (30, 2), (40, 1)]):
+        first, other = 46 + round_, 49 + round_
+        scenario.configure(first, fit=0, preset=1, offer=None)
+        scenario.configure(other, fit=0, preset=2, offer=None)
+        scenario.packet(model.config_write_beats(other, True, model.pack_tracked(1300, 150, 0, 0, 0)), None)
+        own = random_channel(rng, 0.6)
+        length = 20 * LANES
+        second = start + length + gap * LANES
+        scenario.burst(first, start, length, own, ahead=200)
+        scenario.burst(first, second, length, own, ahead=200 + (second - start) // LANES)
+        scenario.burst(other, second + length - overlap * LANES, length, random_channel(rng, 0.3), ahead=200)
+        third = second + 2 * length + 30 * LANES
+        scenario.burst(first, third, length, own, ahead=200)
+        start = third + length + 40 * LANES
+    return start
+
+
+def start_in_mark_word(scenario, start):
+    """Bursts A and B of 16 words end where C starts, in the mark word of C's frame (A longer and cut once)."""
+    rng = scenario.rng
+    marks = scenario.marks(start + 4 * FRAME_SAMPLES)
+    chosen = [sample for _, sample in marks if sample // LANES - 32 >= start // LANES + 1][:2]
+    for round_, (mark, extra, length_a) in enumerate(zip(chosen, (0, 17), (16 * LANES, 30 * LANES))):
+        word, lane = divmod(mark, LANES)
+        lane = min(lane + extra, LANES - 1)
+        first = (word - 32) * LANES + lane
+        onus = [52 + 3 * round_ + index for index in range(3)]
+        scenario.burst(onus[0], first, length_a, random_channel(rng, 0.5), ahead=200)
+        scenario.burst(onus[1], first + 16 * LANES, 16 * LANES, random_channel(rng, 0.5), ahead=216)
+        scenario.burst(onus[2], first + 32 * LANES, 16 * LANES, random_channel(rng, 0.5), ahead=232)
+        start = first + 48 * LANES
+    return start + 20 * LANES
 
 
 def config_outstanding():
