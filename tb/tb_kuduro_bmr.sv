@@ -15,6 +15,17 @@ module tb_kuduro_bmr;
   localparam int OUTSTANDING_DEPTH = 72;
   localparam int PORT_TO_PORT_CYCLES = 8;
 
+  // LONG BURSTS: MEAN |SAMPLE - DECIDED LEVEL| PER WINDOW AFTER SETTLING
+  localparam int  TRACKING_ONU_FIRST = 896;
+  localparam int  TRACKING_ONU_LAST = 911;
+  localparam int  TRACKING_SETTLE_SAMPLES = 2000;
+  localparam int  TRACKING_WINDOW_SAMPLES = 1000;
+  localparam real TRACKING_ERROR_LIMIT_LSB = 1.0;
+
+  // FIT AFTER A CUT BURST: OFFSET RESIDUAL AND STORED SLOPE REMOVED
+  localparam int FIT_OFFSET_TOLERANCE = 4;  // 1/32 LSB
+  localparam int FIT_SLOPE_LIMIT = 60;      // 2^-16 LSB per sample
+
   // CASE FILE SIZES
   localparam int MAX_CASE_LINES = 65536;
   localparam int MAX_CASE_BEATS = 16384;
@@ -137,6 +148,12 @@ module tb_kuduro_bmr;
     longint      start_sample;
     fate_t       fate;
     bit          clean;            // written-back word known (clean levels, default state)
+    bit          distorted;        // output differs from the input from its start to the next start
+    int          residual;         // LSB added to every sample of the burst
+    int          cut_by;           // plan whose start cuts this burst short, if served
+    int          cut_words;        // valid words of this burst when cut
+    bit          fit_check;        // written-back O and S must show the fit's correction
+    int          fit_offset;       // expected O, 1/32 LSB
     bit          report_dropped;   // report finds the report queue full
     bit          started;
     bit          reported;
@@ -270,13 +287,15 @@ module tb_kuduro_bmr;
     end else begin
       upper = next_random() % 2 == 1;
     end
-    value = upper ? plans[plan].level1 : plans[plan].level0;
+    value = (upper ? plans[plan].level1 : plans[plan].level0) + plans[plan].residual;
 
     if (plan == step_plan && index >= step_word) begin
       value = value + step_size;
     end
     return 6'(value);
   endfunction
+
+  bit      word_distorted = 1'b0;  // the last word made holds samples corrected with a distorted state
 
   // The burst that owns a sample is the one with the latest start at or before it
   function automatic input_word_t make_word(int index);
@@ -323,6 +342,11 @@ module tb_kuduro_bmr;
       end
       word.data[6 * lane +: 6] = sample_value(owner, sample, index);
     end
+
+    word_distorted = earlier >= 0 && plans[earlier].distorted;
+    foreach (starting[candidate]) begin
+      word_distorted |= plans[starting[candidate]].distorted;
+    end
     return word;
   endfunction
 
@@ -365,7 +389,7 @@ module tb_kuduro_bmr;
       end else begin
         if (!(gap_every > 0 && in_count >= gap_from && in_count < gap_to && drive_cycle % gap_every == 0)) begin
           word = make_word(in_count);
-          check = !(in_count >= unchecked_from && in_count < unchecked_to);
+          check = !(in_count >= unchecked_from && in_count < unchecked_to) && !word_distorted;
         end
         drive_cycle++;
       end
@@ -397,9 +421,14 @@ module tb_kuduro_bmr;
     in_count = 0;
     out_count = 0;
     current_onu = 0;
+    unplanned_state = 1'b0;
     last_capture_index = -1;
     stream++;
   endtask
+
+  // After a start that no plan expects, the state of the following words is unknown up to the next planned start
+  bit      unplanned_state = 1'b0;
+  int      unplanned_onus[$];
 
   task automatic check_directed_output();
     captured_t expected;
@@ -407,6 +436,9 @@ module tb_kuduro_bmr;
     bit        expect_start;
 
     expected = in_words.pop_front();
+    if (unplanned_state) begin
+      expected.check = 1'b0;
+    end
 
     // A lost input word is reported once, and the comparison goes on from the next one
     if (expected.check && smp_out_data !== expected.data && in_words.size() > 0 && in_words[0].check &&
@@ -446,13 +478,33 @@ module tb_kuduro_bmr;
         plans[plan].started = 1'b1;
         current_onu = plans[plan].onu;
       end
+      unplanned_state = 1'b0;
     end else begin
+      if (smp_out_start === 1'b1) begin
+        unplanned_state = 1'b1;
+        unplanned_onus.push_back(int'(smp_out_onu_id));
+      end
       if (smp_out_start !== 1'b0 || smp_out_onu_id !== 10'(current_onu)) begin
         fail($sformatf("output word %0d: start %b lane %0d onu %0d, expected no start and onu %0d",
                        out_count, smp_out_start, smp_out_start_lane, smp_out_onu_id, current_onu));
         current_onu = int'(smp_out_onu_id);
       end
     end
+  endtask
+
+  // A wrong state spoils every word up to the next start, so after the first differing word the others are
+  // counted and reported once, and a later burst still shows its own result
+  int      case_run_first = -1;
+  int      case_run_last = -1;
+  int      case_run_words = 0;
+
+  task automatic end_case_run();
+    if (case_run_words > 0) begin
+      fail($sformatf("output words %0d to %0d: %0d more words differ after word %0d", case_run_first + 1,
+                     case_run_last, case_run_words, case_run_first));
+    end
+    case_run_first = -1;
+    case_run_words = 0;
   endtask
 
   task automatic check_case_output();
@@ -462,8 +514,17 @@ module tb_kuduro_bmr;
       return;
     end
     expected = output_word_t'(case_out[out_count][280:0]);
+    if (expected.start) begin
+      end_case_run();
+    end
     if (smp_out_start !== expected.start || smp_out_onu_id !== expected.onu_id ||
         (expected.start && smp_out_start_lane !== expected.start_lane) || smp_out_data !== expected.data) begin
+      if (case_run_first >= 0) begin
+        case_run_words++;
+        case_run_last = out_count;
+        return;
+      end
+      case_run_first = out_count;
       fail($sformatf("output word %0d: start %b lane %0d onu %0d data %h, expected start %b lane %0d onu %0d data %h",
                      out_count, smp_out_start, smp_out_start_lane, smp_out_onu_id, smp_out_data,
                      expected.start, expected.start_lane, expected.onu_id, expected.data));
@@ -499,11 +560,123 @@ module tb_kuduro_bmr;
     end
   endtask
 
+  // ------------------------------------------------------------------------------------------
+  // LONG BURSTS IN CASES: CORRECTED SAMPLES STAY NEAR THE LEVELS
+  // ------------------------------------------------------------------------------------------
+
+  // Levels and lengths of the tracking ONUs, as the case's packet stream configures and grants them
+  int          case_level0[int];
+  int          case_level1[int];
+  int          case_length[int];
+  bit          case_write_pending = 1'b0;
+  logic [63:0] case_write_head;
+
+  int          tracking_onu = -1;
+  int          tracking_sample = 0;
+  int          tracking_sum = 0;
+  int          tracking_windows = 0;
+  real         tracking_worst = 0.0;
+  int          tracking_worst_from = 0;
+  string       tracking_means = "";
+
+  function automatic bit tracking_onu_range(int onu);
+    return onu >= TRACKING_ONU_FIRST && onu <= TRACKING_ONU_LAST;
+  endfunction
+
+  task automatic note_case_packet(logic [63:0] data);
+    int onu;
+    if (case_write_pending) begin
+      case_write_pending = 1'b0;
+      onu = int'(case_write_head[61:52]);
+      if (case_write_head[51] == WORD_CONFIGURED) begin
+        case_level0[onu] = signed_field(data[63:58]);
+        case_level1[onu] = signed_field(data[57:52]);
+      end
+    end else if (data[63:62] == TYPE_WRITE) begin
+      case_write_pending = 1'b1;
+      case_write_head = data;
+    end else if (data[63:62] == TYPE_GRANT) begin
+      case_length[int'(data[61:52])] = int'(data[23:1]);
+    end
+  endtask
+
+  task automatic track_sample(logic [5:0] sample);
+    int value;
+    int level0;
+    int level1;
+    int level;
+    real mean;
+
+    if (tracking_sample >= case_length[tracking_onu]) begin
+      return;
+    end
+    if (tracking_sample >= TRACKING_SETTLE_SAMPLES) begin
+      level0 = case_level0.exists(tracking_onu) ? case_level0[tracking_onu] : -16;
+      level1 = case_level1.exists(tracking_onu) ? case_level1[tracking_onu] : 16;
+      value = signed_field(sample);
+      level = 2 * value >= level0 + level1 ? level1 : level0;
+      tracking_sum += value > level ? value - level : level - value;
+      if ((tracking_sample - TRACKING_SETTLE_SAMPLES + 1) % TRACKING_WINDOW_SAMPLES == 0) begin
+        mean = real'(tracking_sum) / real'(TRACKING_WINDOW_SAMPLES);
+        tracking_means = {tracking_means, $sformatf(" %0.2f", mean)};
+        if (mean > tracking_worst) begin
+          tracking_worst = mean;
+          tracking_worst_from = tracking_sample + 1 - TRACKING_WINDOW_SAMPLES;
+        end
+        tracking_sum = 0;
+        tracking_windows++;
+      end
+    end
+    tracking_sample++;
+  endtask
+
+  task automatic finish_tracking();
+    if (tracking_onu < 0) begin
+      return;
+    end
+    $display("note: ONU %0d: mean |sample - level| per %0d samples from sample %0d:%0s LSB", tracking_onu,
+             TRACKING_WINDOW_SAMPLES, TRACKING_SETTLE_SAMPLES, tracking_means);
+    if (tracking_windows == 0) begin
+      fail($sformatf("ONU %0d: burst too short for one window of %0d samples after %0d", tracking_onu,
+                     TRACKING_WINDOW_SAMPLES, TRACKING_SETTLE_SAMPLES));
+    end else if (tracking_worst > TRACKING_ERROR_LIMIT_LSB) begin
+      fail($sformatf("ONU %0d: mean |sample - level| %0.2f LSB over samples %0d to %0d, limit %0.2f LSB (windows:%0s)",
+                     tracking_onu, tracking_worst, tracking_worst_from,
+                     tracking_worst_from + TRACKING_WINDOW_SAMPLES - 1, TRACKING_ERROR_LIMIT_LSB, tracking_means));
+    end
+    tracking_onu = -1;
+  endtask
+
+  // A burst of a tracking ONU is followed from its start lane to its length or the next start
+  task automatic track_levels();
+    int first_lane;
+    first_lane = 0;
+    if (smp_out_start === 1'b1) begin
+      for (int lane = 0; lane < int'(smp_out_start_lane) && tracking_onu >= 0; lane++) begin
+        track_sample(smp_out_data[6 * lane +: 6]);
+      end
+      finish_tracking();
+      if (tracking_onu_range(int'(smp_out_onu_id)) && case_length.exists(int'(smp_out_onu_id))) begin
+        tracking_onu = int'(smp_out_onu_id);
+        tracking_sample = 0;
+        tracking_sum = 0;
+        tracking_windows = 0;
+        tracking_worst = 0.0;
+        tracking_means = "";
+      end
+      first_lane = int'(smp_out_start_lane);
+    end
+    for (int lane = first_lane; lane < LANES && tracking_onu >= 0; lane++) begin
+      track_sample(smp_out_data[6 * lane +: 6]);
+    end
+  endtask
+
   task automatic check_output();
     valid_outputs++;
     check_latency();
     if (case_mode) begin
       check_case_output();
+      track_levels();
       if (in_words.size() > 0) begin
         void'(in_words.pop_front());
       end
@@ -618,7 +791,9 @@ module tb_kuduro_bmr;
         grants_accepted++;
         plans[beat.plan].accepted = 1'b1;
         plans[beat.plan].accept_time = $realtime;
-        completions.push_back(beat.plan);
+        if (plans[beat.plan].fate != FATE_CANCELLED) begin
+          completions.push_back(beat.plan);
+        end
       end
       BEAT_REFUSED: begin
         expect_immediate(report_header(KIND_ERROR, int'(beat.data[61:52]), beat.code), beat.data,
@@ -651,13 +826,23 @@ module tb_kuduro_bmr;
                          config_beat(TYPE_WRITE, beat.onu, beat.word),
                          $sformatf("rejected write of ONU %0d word %0d", beat.onu, beat.word));
       end
+      BEAT_RAW: begin
+        note_case_packet(beat.data);
+      end
       default: begin
       end
     endcase
   endtask
 
+  function automatic int expected_words(int plan);
+    if (plans[plan].cut_by >= 0 && plans[plans[plan].cut_by].started) begin
+      return plans[plan].cut_words;
+    end
+    return burst_words(plans[plan].start_lane, plans[plan].length);
+  endfunction
+
   function automatic logic [63:0] expected_tracked(int plan);
-    return tracked_word(1024, 0, 0, 0, burst_words(plans[plan].start_lane, plans[plan].length));
+    return tracked_word(1024, 0, 0, 0, expected_words(plan));
   endfunction
 
   task automatic check_completion(logic [63:0] header, logic [63:0] body);
@@ -717,6 +902,22 @@ module tb_kuduro_bmr;
     if ((header & ~64'h0000_FFFF_0000_0000) !== expected_header || (body & body_mask) !== (expected_body & body_mask)) begin
       fail($sformatf("report for ONU %0d (%0s): %h %h, expected %h %h (body mask %h)", plans[plan].onu,
                      served ? "burst" : "late grant", header, body, expected_header, expected_body, body_mask));
+    end
+    if (served && plans[plan].fit_check) begin
+      check_fit(plan, body);
+    end
+  endtask
+
+  // With the loop stopped, O and S of the write-back are those that the fit landed
+  task automatic check_fit(int plan, logic [63:0] body);
+    int offset;
+    int slope;
+    offset = int'(signed'(body[51:42]));
+    slope = int'(signed'(body[27:16]));
+    if (offset < plans[plan].fit_offset - FIT_OFFSET_TOLERANCE || offset > plans[plan].fit_offset + FIT_OFFSET_TOLERANCE ||
+        slope < -FIT_SLOPE_LIMIT || slope > FIT_SLOPE_LIMIT) begin
+      fail($sformatf("ONU %0d after its fit: O %0d S %0d, expected O %0d +- %0d and |S| <= %0d", plans[plan].onu,
+                     offset, slope, plans[plan].fit_offset, FIT_OFFSET_TOLERANCE, FIT_SLOPE_LIMIT));
     end
   endtask
 
@@ -871,6 +1072,12 @@ module tb_kuduro_bmr;
     plan.start_sample = longint'(start_word) * LANES + start_lane;
     plan.fate = fate;
     plan.clean = 1'b1;
+    plan.distorted = 1'b0;
+    plan.residual = 0;
+    plan.cut_by = -1;
+    plan.cut_words = 0;
+    plan.fit_check = 1'b0;
+    plan.fit_offset = 0;
     plan.report_dropped = 1'b0;
     plan.started = 1'b0;
     plan.reported = 1'b0;
@@ -927,6 +1134,25 @@ module tb_kuduro_bmr;
   function automatic int plan_late(int onu, int frame, int offset, int length, longint offer);
     int plan;
     plan = new_plan(onu, frame, offset, length, -1, 0, FATE_LATE);
+    queue_beat(plans[plan].grant, offer, BEAT_GRANT, plan, onu, 1'b0, 4'd0);
+    return plan;
+  endfunction
+
+  function automatic int started_count(int indices[$]);
+    int count;
+    count = 0;
+    foreach (indices[index]) begin
+      count += int'(plans[indices[index]].started);
+    end
+    return count;
+  endfunction
+
+  // A grant that a reset of the sample side must lose without a burst or a report
+  function automatic int plan_lost(int onu, int frame, int offset, int length, longint offer);
+    int plan;
+    plan = new_plan(onu, frame, offset, length, -1, 0, FATE_CANCELLED);
+    plans[plan].reported = 1'b1;
+    plans[plan].discarded = 1'b1;
     queue_beat(plans[plan].grant, offer, BEAT_GRANT, plan, onu, 1'b0, 4'd0);
     return plan;
   endfunction
@@ -1246,6 +1472,8 @@ module tb_kuduro_bmr;
       idle_cycles++;
     end
     repeat (200) @(posedge clk_smp);
+    finish_tracking();
+    end_case_run();
 
     if (out_count != case_out_count) begin
       fail($sformatf("%0d output words, smp_out.hex holds %0d", out_count, case_out_count));
@@ -1544,6 +1772,111 @@ module tb_kuduro_bmr;
     $display("note: %0d of %0d grants offered at a short reset were taken before the core saw it", lost_early,
              SHORT_RESET_TRIALS);
     wait_quiet(1000, "reset_smp");
+
+    reset_with_grants_offered();
+    reset_while_held();
+  endtask
+
+  task automatic note_unplanned(string what);
+    string onus;
+    onus = "";
+    foreach (unplanned_onus[index]) begin
+      onus = {onus, $sformatf(" %0d", unplanned_onus[index])};
+    end
+    $display("note: %0s: %0d unplanned starts%0s", what, unplanned_onus.size(), onus == "" ? "" : {", ONUs", onus});
+    unplanned_onus.delete();
+  endtask
+
+  // A long burst of ONU 60 runs, four other ONUs are recalled behind it, and the next grant of ONU 60 finds it
+  // five recalls back, so it is held. The reset of the sample side comes while it is held. Neither the held
+  // grant nor the four recalled grants may start or report after the flush, even when their frame's mark comes.
+  task automatic reset_while_held();
+    int mark_word;
+    int held;
+    int waiting[$];
+
+    mark_word = in_count + 20;
+    plan_mark(mark_word, 6, 28);
+    void'(plan_burst(60, mark_word, mark_word + 30, 9, 200 * LANES, FATE_SERVED, 0));
+    for (int index = 0; index < 4; index++) begin
+      waiting.push_back(plan_lost(61 + index, 29, LANES * (20 + 20 * index) + 5 * index, MIN_LENGTH, 0));
+    end
+    held = plan_lost(60, 29, LANES * 100 + 17, MIN_LENGTH, 0);
+    wait_accepted(held, 200, "reset_smp held");
+    repeat (8) begin
+      @(posedge clk_core);
+      if (gnt_ready !== 1'b0) begin
+        fail("reset_smp held: gnt_ready high after the second grant of ONU 60, which must be held");
+      end
+    end
+    wait_words(mark_word + 60);
+
+    reset_sample_side(4);
+    plan_mark(10, 2, 29);
+    void'(plan_burst(65, 10, 140, 21, MIN_LENGTH, FATE_SERVED, 0));
+    void'(plan_burst(60, 10, 160, 4, MIN_LENGTH, FATE_SERVED, 0));
+    repeat (8) @(posedge clk_smp);
+    release_sample_side();
+    wait_words(200);
+    wait_quiet(1000, "reset_smp held");
+    note_unplanned("reset_smp held");
+  endtask
+
+  // Grants offered from the assertion of rst_smp_n on are taken until the core sees the reset, and are lost.
+  // A configured-word write and a read taken among them still complete after the flush.
+  localparam int WINDOW_GRANTS = 8;
+
+  task automatic reset_with_grants_offered();
+    int          lost[$];
+    int          taken;
+    int          core_edges;
+    logic [63:0] written;
+
+    written = configured_word(-14, 18, 1'b0, 1'b1, 3);
+    smp_edge_then_settle();
+    rst_smp_n = 1'b0;
+    smp_run = 1'b0;
+    unplanned_onus.delete();
+    lost.push_back(plan_lost(70, 26, LANES * 30 + 1, MIN_LENGTH, 0));
+    lost.push_back(plan_lost(71, 26, LANES * 50 + 3, MIN_LENGTH, 0));
+    queue_write(79, WORD_CONFIGURED, written, 0);
+    queue_read(79, WORD_CONFIGURED, 0);
+    for (int index = 2; index < WINDOW_GRANTS; index++) begin
+      lost.push_back(plan_lost(70 + index, 26, LANES * (30 + 20 * index) + 3 * index, MIN_LENGTH, 0));
+    end
+
+    core_edges = 0;
+    while (gnt_ready === 1'b1 && core_edges < 10) begin
+      @(posedge clk_core);
+      core_edges++;
+    end
+    if (gnt_ready !== 1'b0) begin
+      fail("reset_smp window: gnt_ready still high 10 clk_core cycles after rst_smp_n fell");
+    end
+
+    // Grants not taken by now would be served after the flush, so they leave the stream
+    for (int index = beats.size() - 1; index >= 0; index--) begin
+      if (beats[index].kind == BEAT_GRANT && plans[beats[index].plan].fate == FATE_CANCELLED) begin
+        beats.delete(index);
+      end
+    end
+    taken = 0;
+    foreach (lost[index]) begin
+      taken += int'(plans[lost[index]].accepted);
+    end
+    $display("note: %0d grants taken between rst_smp_n and the fall of gnt_ready %0d clk_core edges later", taken,
+             core_edges);
+    if (taken == 0) begin
+      fail("reset_smp window: no grant taken between rst_smp_n and the fall of gnt_ready");
+    end
+
+    repeat (4) @(posedge clk_smp);
+    plan_mark(10, 5, 26);
+    release_sample_side();
+    wait_words(30 + 20 * WINDOW_GRANTS + 40);
+    wait_quiet(1000, "reset_smp window");
+    read_and_wait(79, WORD_CONFIGURED, "reset_smp window");
+    note_unplanned("reset_smp window");
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1639,6 +1972,112 @@ module tb_kuduro_bmr;
       end
       wait_quiet(1000, "frame_late return");
     end
+
+    start_in_mark_word();
+    timely_behind_late();
+  endtask
+
+  // Bursts A and B of 16 words each end where the next starts, and C starts in the mark word of its frame, in
+  // the lane where B ends, with the mark at or before that lane. In the last rounds A is longer and B cuts it
+  // short at 16 words.
+  typedef struct {
+    int  lane;
+    int  mark_lane;
+    bit  long_first;
+  } mark_round_t;
+
+  task automatic start_in_mark_word();
+    mark_round_t rounds[$];
+    int          mark_word;
+    int          word;
+    int          frame;
+    int          onu;
+    int          plan_first;
+    int          plan_second;
+    int          mark_starts[$];
+
+    rounds = '{'{1, 1, 1'b0}, '{10, 4, 1'b0}, '{22, 22, 1'b0}, '{33, 0, 1'b0}, '{43, 40, 1'b0},
+               '{5, 5, 1'b1}, '{17, 9, 1'b1}, '{43, 43, 1'b1}};
+    frame = 2;
+    mark_word = in_count + 30;
+    plan_mark(mark_word, 20, frame);
+    word = in_count + 220;
+    foreach (rounds[round]) begin
+      onu = 820 + 3 * round;
+      plan_first = plan_burst(onu, mark_word, word, rounds[round].lane, rounds[round].long_first ? 30 * LANES : MIN_LENGTH,
+                              FATE_SERVED, word - 200);
+      plan_second = plan_burst(onu + 1, mark_word, word + 16, rounds[round].lane, MIN_LENGTH, FATE_SERVED, word - 200);
+      plans[plan_first].cut_by = plan_second;
+      plans[plan_first].cut_words = burst_words(rounds[round].lane, MIN_LENGTH);
+      frame++;
+      mark_word = word + 32;
+      plan_mark(mark_word, rounds[round].mark_lane, frame);
+      mark_starts.push_back(plan_burst(onu + 2, mark_word, word + 32, rounds[round].lane, MIN_LENGTH, FATE_SERVED,
+                                       word - 200));
+      word += 50;
+    end
+    wait_words(word + 20);
+    wait_quiet(1000, "frame_late mark word");
+    $display("note: %0d of %0d starts in the mark word after two 16-word bursts served", started_count(mark_starts),
+             mark_starts.size());
+  endtask
+
+  // Grants a and b of 16 words, two grants whose start has passed, then c where b ends or up to three words
+  // later, all sent 200 words ahead. Late grants take ring slots but no time, and c must still be served. In the
+  // held rounds a grant of a's ONU follows, five recalls after a, so it is held until a's write-back. Every
+  // other held round has the two late grants last among the four recalls between, after c.
+  localparam int TIMELY_ROUNDS = 12;
+  localparam int HELD_ROUNDS = 4;
+
+  task automatic timely_behind_late();
+    int mark_word;
+    int word;
+    int lane;
+    int onu;
+    int frame;
+    int held;
+    int behind[$];
+    int held_plans[$];
+    bit lates_last;
+
+    frame = 12;
+    mark_word = in_count + 10;
+    plan_mark(mark_word, 3, frame);
+    word = in_count + 220;
+    for (int round = 0; round < TIMELY_ROUNDS + HELD_ROUNDS; round++) begin
+      onu = 912 + 5 * round;
+      lane = (13 * round + 2) % LANES;
+      void'(plan_burst(onu, mark_word, word, lane, MIN_LENGTH, FATE_SERVED, word - 200));
+      void'(plan_burst(onu + 1, mark_word, word + 16, lane, MIN_LENGTH, FATE_SERVED, word - 200));
+      lates_last = round >= TIMELY_ROUNDS && round % 2 == 1;
+      if (!lates_last) begin
+        void'(plan_late(onu + 2, frame, 0, MIN_LENGTH, word - 200));
+        void'(plan_late(onu + 3, frame, LANES, MIN_LENGTH, word - 200));
+      end
+      behind.push_back(plan_burst(onu + 4, mark_word, word + 32 + round % 4,
+                                  round % 4 == 0 ? lane : (lane + 7 * round) % LANES, MIN_LENGTH, FATE_SERVED,
+                                  word - 200));
+      if (lates_last) begin
+        void'(plan_late(onu + 2, frame, 0, MIN_LENGTH, word - 200));
+        void'(plan_late(onu + 3, frame, LANES, MIN_LENGTH, word - 200));
+      end
+      if (round >= TIMELY_ROUNDS) begin
+        // a's write-back and the recall of the held grant take about 38 words from a's end
+        held = plan_burst(onu, mark_word, word + 54 + round % 4, lane, MIN_LENGTH, FATE_SERVED, word - 200);
+        held_plans.push_back(held);
+        wait_accepted(held, 2000, "frame_late held");
+        repeat (4) @(posedge clk_core);
+        if (gnt_ready !== 1'b0) begin
+          fail($sformatf("frame_late held: grant of ONU %0d taken five recalls after its last one, but not held", onu));
+        end
+        word += 60;
+      end
+      word += 60;
+    end
+    wait_words(word + 20);
+    wait_quiet(1000, "frame_late timely");
+    $display("note: %0d of %0d grants behind or among two late grants served, %0d of %0d held grants served",
+             started_count(behind), behind.size(), started_count(held_plans), held_plans.size());
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1798,6 +2237,109 @@ module tb_kuduro_bmr;
     $display("FIGURE grant_ready_ns %0.3f", worst_lead);
     $display("note: grant to state ready limit %0.3f ns", limit);
     wait_quiet(1000, "latency");
+
+    copy_after_capture();
+    fit_after_cut();
+  endtask
+
+  // Configured word and tracked word of an ONU, taken before any grant of it is planned
+  task automatic configure_onu(int onu, logic [63:0] configured, logic [63:0] tracked = DEFAULT_TRACKED);
+    queue_write(onu, WORD_CONFIGURED, configured, 0);
+    if (tracked !== DEFAULT_TRACKED) begin
+      queue_write(onu, WORD_TRACKED, tracked, 0);
+    end
+  endtask
+
+  // The second grant of ONU a is taken while a's first burst runs, and starts 20 to 40 words after it, once the
+  // first set has been captured. ONU b, whose stored offset is 300/32 LSB off its input, starts where the second
+  // burst ends or up to two words before. Both bursts of a see clean levels from the default state, so both
+  // write-backs and a's third burst must show that state, whatever b's loop does.
+  task automatic copy_after_capture();
+    int gaps[3] = '{20, 30, 40};
+    int overlaps[3] = '{0, 2, 1};
+    int word;
+    int first;
+    int second;
+    int plan_second;
+    int other;
+    int third;
+
+    for (int round = 0; round < 3; round++) begin
+      configure_onu(720 + round, configured_word(-16, 16, 1'b0, 1'b0, 1));
+      configure_onu(730 + round, configured_word(-16, 16, 1'b0, 1'b0, 2), tracked_word(1024, 300, 0, 0, 0));
+    end
+    wait_quiet(1000, "latency copy");
+
+    word = in_count + 220;
+    for (int round = 0; round < 3; round++) begin
+      first = word;
+      second = first + 20 + gaps[round];
+      void'(plan_burst(720 + round, 10, first, 5, 20 * LANES, FATE_SERVED, first - 200));
+      plan_second = plan_burst(720 + round, 10, second, 5, 20 * LANES, FATE_SERVED, first - 200);
+      other = plan_burst(730 + round, 10, second + 20 - overlaps[round], 5, 20 * LANES, FATE_SERVED, first - 200);
+      plans[plan_second].cut_by = other;
+      plans[plan_second].cut_words = 21 - overlaps[round];
+      plans[other].clean = 1'b0;
+      plans[other].distorted = 1'b1;
+      // The third burst's output is not compared word by word, so that a wrong start shows once, in its report
+      third = plan_burst(720 + round, 10, second + 70, 5, 20 * LANES, FATE_SERVED, first - 200);
+      plans[third].distorted = 1'b1;
+      word = second + 110;
+    end
+    wait_words(word + 20);
+    wait_quiet(1000, "latency copy");
+  endtask
+
+  // ONU a (fit 1) is cut short by ONU b (fit 1) 1 to 20 words after its start, so b's preamble may abandon a's
+  // fit. The loop is stopped, so b's write-back holds the O and S that its fit landed. b's stored word has gain
+  // 731 or 1400 and slope 600 against an input at the levels less 1 LSB, so the fit must take O to -32 and S to
+  // about 0. The gain alternates, and every other round an earlier fit at gain 1600 comes first, so that a stale
+  // reciprocal always differs from b's own. Below four words b is dropped or served, as the sequencer's timing
+  // decides, and a runs on when it is dropped.
+  task automatic fit_after_cut();
+    int word;
+    int cut;
+    int cutting;
+    int earlier;
+    int lane_cut;
+    int lane_cutting;
+
+    for (int distance = 1; distance <= 20; distance++) begin
+      configure_onu(740 + distance, configured_word(-16, 16, 1'b0, 1'b1, 0));
+      configure_onu(770 + distance, configured_word(-16, 16, 1'b0, 1'b1, 0),
+                    tracked_word(distance % 2 == 1 ? 731 : 1400, 0, 0, 600, 0));
+      if (distance % 2 == 1) begin
+        configure_onu(800 + distance, configured_word(-16, 16, 1'b0, 1'b1, 0), tracked_word(1600, 0, 0, 0, 0));
+      end
+    end
+    wait_quiet(2000, "latency fit");
+
+    word = in_count + 220;
+    for (int distance = 1; distance <= 20; distance++) begin
+      if (distance % 2 == 1) begin
+        earlier = plan_burst(800 + distance, 10, word, 9, 20 * LANES, FATE_SERVED, word - 200);
+        plans[earlier].clean = 1'b0;
+        plans[earlier].distorted = 1'b1;
+        word += 40;
+      end
+
+      // a keeps its whole preamble ahead of the cut
+      lane_cut = distance <= 2 ? 0 : (7 * distance) % LANES;
+      lane_cutting = distance <= 2 ? 30 : (13 * distance + 5) % LANES;
+      cut = plan_burst(740 + distance, 10, word, lane_cut, 30 * LANES, FATE_SERVED, word - 200);
+      cutting = plan_burst(770 + distance, 10, word + distance, lane_cutting, 20 * LANES,
+                           distance < 4 ? FATE_EITHER : FATE_SERVED, word - 200);
+      plans[cut].cut_by = cutting;
+      plans[cut].cut_words = distance + (lane_cutting > 0 ? 1 : 0);
+      plans[cutting].clean = 1'b0;
+      plans[cutting].distorted = 1'b1;
+      plans[cutting].residual = -1;
+      plans[cutting].fit_check = 1'b1;
+      plans[cutting].fit_offset = -32;
+      word += distance + 40;
+    end
+    wait_words(word + 20);
+    wait_quiet(2000, "latency fit");
   endtask
 
   // ------------------------------------------------------------------------------------------
