@@ -40,7 +40,7 @@ early: place
 
 # The tests, the function checks and the flow through global placement run side by side (flow/ci.mk)
 ci:
-	$(MAKE) -j10 test ci-function ci-coverage ci-mutants ci-check ci-test-placed ci-early check-lane-equivalence
+	$(MAKE) -j10 test ci-function ci-coverage ci-mutants ci-check ci-floorplan ci-test-placed ci-early check-lane-equivalence
 
 # FULL SIGN-OFF
 # Every stage to GDS, the whole signoff run and the project's own checks. A failing signoff check or own check

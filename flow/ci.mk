@@ -15,7 +15,8 @@ FLOW_GLOBAL_INPUTS := flow/place.tcl flow/ci_place.tcl
 FLOW_GLOBAL_HASH := $(call flow_hash,$(FLOW_GLOBAL_INPUTS),$(FLOW_FLOORPLAN_HASH))
 FLOW_GLOBAL_STAMP := $(FLOW_STAMPS)/place-global-$(FLOW_GLOBAL_HASH)
 
-.PHONY: place-global ci-function ci-coverage ci-mutants ci-check ci-test-placed ci-early $(addprefix ci-check-,$(CI_CHECK_MODES))
+.PHONY: place-global ci-function ci-coverage ci-mutants ci-check ci-floorplan ci-test-placed ci-early \
+  $(addprefix ci-check-,$(CI_CHECK_MODES))
 
 place-global: $(FLOW_GLOBAL_STAMP)
 
@@ -44,6 +45,10 @@ $(addprefix ci-check-,$(CI_CHECK_MODES)): ci-check-%: $(FLOW_GLOBAL_STAMP)
 	  $(FLOW_ROOT)/flow/check_place.tcl > $(FLOW_CI)/check_$*.out 2>&1 || status=1; \
 	grep -h "^check:" $(FLOW_CI)/check_$*.log; \
 	exit $$status
+
+# FLOORPLAN AND SCAN TARGETS
+ci-floorplan: $(FLOW_GLOBAL_STAMP)
+	$(PYTHON) tests/flow/check_floorplan.py --database $(FLOW_CI)/3_place.odb --synth-stat $(FLOW_SYNTH_STAT)
 
 # OWN CHECK TESTS ON THE PLACED DATABASE
 ci-test-placed: $(FLOW_GLOBAL_STAMP)

@@ -228,8 +228,10 @@ $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_FINAL_AFTER)
 flow-orfs-%:
 	$(FLOW_ORFS) $*
 
+# The floorplan and scan targets on the placement stage's database
+FLOW_SYNTH_STAT := $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt
 check-floorplan: place
-	$(FLOW_PYTHON) tests/flow/check_floorplan.py $(FLOW_RESULTS)
+	$(FLOW_PYTHON) tests/flow/check_floorplan.py --database $(FLOW_RESULTS)/3_place.odb --synth-stat $(FLOW_SYNTH_STAT)
 
 .PHONY: flow-do-floorplan
 flow-do-floorplan:

@@ -5,10 +5,14 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 TOLERANCE = 0.06
+
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+import size_core  # noqa: E402
 
 
 def make_settings(path):
@@ -24,6 +28,10 @@ def make_settings(path):
 def flow_settings():
     settings = make_settings(os.path.join(ROOT, "flow", "flow.mk"))
     settings.update(make_settings(os.path.join(ROOT, "flow", "config.mk")))
+    with open(os.path.join(ROOT, "signoff", "kuduro_bmr.limits.toml"), "rb") as limits:
+        routing = tomllib.load(limits)["routing"]
+    settings["LIMIT_TOP_LAYER"] = routing["top_layer"]
+    settings["LIMIT_TOP_SUPPLY_LAYER"] = routing["top_supply_layer"]
     return settings
 
 
@@ -84,9 +92,15 @@ def judge(facts, settings, synth_area=None):
             fail(f"FIFO pair is {left['orient']}, {right['orient']}, not MY, R0")
         if abs((left["box"][0] + right["box"][2]) / 2 - centre) > 0.5:
             fail("FIFO pair is not at the centre of the core")
+        fifo_gap = right["box"][0] - left["box"][2]
+        if abs(fifo_gap - float(settings["FLOW_FIFO_CHANNEL"])) > TOLERANCE:
+            fail(f"FIFO pair faces a channel of {fifo_gap:.2f} um, not {settings['FLOW_FIFO_CHANNEL']}")
+
+        # Macros stand on the 0.048 um track pitch in y, so the gap may be one pitch off
         bank_bottom = min(ram["box"][1] for ram in rams)
-        if left["box"][3] > bank_bottom or right["box"][3] > bank_bottom:
-            fail("FIFO pair is not under the bank row")
+        strip_gap = bank_bottom - max(left["box"][3], right["box"][3])
+        if abs(strip_gap - float(settings["FLOW_STRIP_GAP"])) > TOLERANCE:
+            fail(f"FIFO pair stands {strip_gap:.2f} um under the bank row, not {settings['FLOW_STRIP_GAP']}")
         if left["box"][3] < core_y1 - float(settings["FLOW_NORTH_HEIGHT"]):
             fail("FIFO pair top lies below the north region")
 
@@ -111,6 +125,7 @@ def judge(facts, settings, synth_area=None):
         width_bound = (core_x1 - core_x0) <= row_width
         if abs(start - target) > 2 and not (start < target and width_bound):
             fail(f"starting utilization is {start:.1f}%, not {target:.0f}%")
+        print(f"check_floorplan: starting utilization {start:.1f}%")
     placed = 100 * (facts["cell_area"] + macro_area) / core_area
     print(f"check_floorplan: placed utilization {placed:.1f}% ({facts['cells']} cells)")
 
@@ -147,17 +162,24 @@ def judge(facts, settings, synth_area=None):
                 fail(f"{prefix} lane {lane} is not south of lane {lane + 1}")
 
     # ROUTING LAYERS
-    if settings.get("MAX_ROUTING_LAYER") != "M7":
-        fail(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not M7")
     layers = {f"M{n}": n for n in range(1, 10)}
+    top = settings["LIMIT_TOP_LAYER"]
+    lowest = settings.get("MIN_ROUTING_LAYER")
+    highest = settings.get("MAX_ROUTING_LAYER")
+    if highest != top:
+        fail(f"MAX_ROUTING_LAYER is {highest}, not {top}")
+    if lowest not in layers or layers[lowest] > layers[top]:
+        fail(f"MIN_ROUTING_LAYER is {lowest}, not a layer from M1 to {top}")
+        lowest = "M1"
     for pin in facts["pins"]:
-        if layers.get(pin["layer"], 99) > 7:
-            fail(f"pin {pin['name']} is on {pin['layer']}, above M7")
-        if pin["supply"] and pin["layer"] != "M7":
-            fail(f"supply pin {pin['name']} is on {pin['layer']}, not M7")
+        if pin["supply"]:
+            if pin["layer"] != settings["LIMIT_TOP_SUPPLY_LAYER"]:
+                fail(f"supply pin {pin['name']} is on {pin['layer']}, not {settings['LIMIT_TOP_SUPPLY_LAYER']}")
+        elif not layers[lowest] <= layers.get(pin["layer"], 99) <= layers[top]:
+            fail(f"pin {pin['name']} is on {pin['layer']}, outside {lowest} to {top}")
     for layer in facts["supply_layers"]:
-        if layers.get(layer, 99) > 7:
-            fail(f"supply wires on {layer}, above M7")
+        if layers.get(layer, 99) > layers[top]:
+            fail(f"supply wires on {layer}, above {top}")
 
     # SCAN CHAINS
     chains = facts["chains"]
@@ -172,12 +194,15 @@ def judge(facts, settings, synth_area=None):
         domains = {domain(clock) for clock in chain["clocks"]}
         if domains != {wanted}:
             fail(f"chain {number} holds registers of {sorted(domains)}, not only clk_{wanted}")
+        if any(domain(source) not in ("unknown", wanted) for source in chain["first_sources"]):
+            fail(f"chain {number} starts on a synchronizer's first stage")
         if any(domain(source) not in ("unknown", wanted) for source in chain["last_sources"]):
             fail(f"chain {number} ends on a synchronizer's first stage")
         lengths[wanted].append(chain["length"])
     for name, values in lengths.items():
         if values and max(values) - min(values) > 1:
             fail(f"clk_{name} chains are unbalanced, lengths {min(values)} to {max(values)}")
+    print("check_floorplan: chain lengths " + " ".join(f"{chain['chain']}:{chain['length']}" for chain in chains))
     stitched = sum(chain["length"] for chain in chains)
     if stitched != facts["scan_flops"]:
         fail(f"chains hold {stitched} of {facts['scan_flops']} scan flops")
@@ -185,24 +210,20 @@ def judge(facts, settings, synth_area=None):
     return failures
 
 
-def synthesized_area(results):
-    stat = os.path.join(results.replace("/results/", "/reports/"), "synth_stat.txt")
-    area = 0.0
-    for line in open(stat):
-        match = re.match(r"\s+(\d+)\s+([\d.Ee+]+)\s+(\S+ASAP7\S*)\s*$", line)
-        if match:
-            area += float(match.group(2))
-    return area
+def synthesized_area(stat):
+    cells = size_core.synthesized_cells(stat)
+    return sum(area for name, (count, area) in cells.items() if "ASAP7" in name)
 
 
-def dump(results, facts_path, settings):
+def dump(database, facts_path, settings):
     environment = dict(os.environ)
     environment["PLATFORM_DIR"] = os.path.join(FLOW_HOME, "platforms", "asap7")
-    environment["CHECK_ODB"] = os.path.join(results, "3_place.odb")
+    environment["CHECK_ODB"] = database
     environment["CHECK_FACTS"] = facts_path
-    environment["CHECK_HALO"] = settings["MACRO_ROWS_HALO_X"]
+    environment["CHECK_HALO_X"] = settings["MACRO_ROWS_HALO_X"]
+    environment["CHECK_HALO_Y"] = settings["MACRO_ROWS_HALO_Y"]
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "dump_floorplan.tcl")
-    run = subprocess.run(["openroad", "-exit", "-no_init", script], env=environment,
+    run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", script], env=environment,
                          capture_output=True, text=True, timeout=1800)
     if run.returncode != 0 or not os.path.exists(facts_path):
         sys.exit(f"check_floorplan: the dump failed\n{run.stdout[-3000:]}\n{run.stderr[-3000:]}")
@@ -210,7 +231,8 @@ def dump(results, facts_path, settings):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("results", nargs="?", help="the flow's results folder, holding 3_place.odb")
+    parser.add_argument("--database", help="a placed database with its scan chains stitched")
+    parser.add_argument("--synth-stat", help="the synthesis report that sized the core")
     parser.add_argument("--facts", help="judge these facts instead of dumping a database")
     parser.add_argument("--synth-area", type=float, help="synthesized cell area for --facts")
     args = parser.parse_args()
@@ -219,14 +241,14 @@ def main():
     if args.facts:
         facts = json.load(open(args.facts))
         synth_area = args.synth_area
-    elif args.results:
+    elif args.database and args.synth_stat:
+        synth_area = synthesized_area(args.synth_stat)
         with tempfile.TemporaryDirectory() as folder:
             facts_path = os.path.join(folder, "facts.json")
-            dump(args.results, facts_path, settings)
+            dump(args.database, facts_path, settings)
             facts = json.load(open(facts_path))
-        synth_area = synthesized_area(args.results)
     else:
-        parser.error("give a results folder or --facts")
+        parser.error("give --database and --synth-stat, or --facts")
 
     failures = judge(facts, settings, synth_area)
     for failure in failures:

@@ -166,13 +166,14 @@ puts $out "\"macros\": \[[join $macros ,\n]\],"
 puts $out "\"cell_area\": [format %.3f $cell_area], \"cells\": $cells, \"scan_flops\": $scan_flops,"
 
 # Standard cells inside a macro's halo
-set halo [expr {round($::env(CHECK_HALO) * $dbu)}]
+set halo_x [expr {round($::env(CHECK_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(CHECK_HALO_Y) * $dbu)}]
 set intruders 0
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set b [$inst getBBox]
-    lappend macro_boxes [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+    lappend macro_boxes [list [expr {[$b xMin] - $halo_x}] [expr {[$b yMin] - $halo_y}] [expr {[$b xMax] + $halo_x}] [expr {[$b yMax] + $halo_y}]]
   }
 }
 foreach inst [$block getInsts] {
@@ -224,11 +225,13 @@ set chains {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lassign [trace_chain $chain] flops complete
   set clocks [lmap flop $flops {quoted [clock_source $flop]}]
+  set first_sources {}
   set last_sources {}
   if {[llength $flops]} {
+    set first_sources [lmap c [source_clocks [lindex $flops 0]] {quoted $c}]
     set last_sources [lmap c [source_clocks [lindex $flops end]] {quoted $c}]
   }
-  lappend chains "\{\"chain\": $chain, \"complete\": [expr {$complete ? "true" : "false"}], \"length\": [llength $flops], \"clocks\": \[[join [lsort -unique $clocks] ,]\], \"last_sources\": \[[join $last_sources ,]\]\}"
+  lappend chains "\{\"chain\": $chain, \"complete\": [expr {$complete ? "true" : "false"}], \"length\": [llength $flops], \"clocks\": \[[join [lsort -unique $clocks] ,]\], \"first_sources\": \[[join $first_sources ,]\], \"last_sources\": \[[join $last_sources ,]\]\}"
 }
 puts $out "\"chains\": \[[join $chains ,\n]\]"
 puts $out "\}"
