@@ -114,7 +114,9 @@ if {$mode eq "flow"} {
   }
 }
 
-# Slack at placement, with wires estimated from the placement
+# SLACK AT PLACEMENT
+# Wires are estimated from the placement. KBMR_SETUP_LIMITS pairs clocks with the worst setup slack in ps that their
+# path groups may have, and without it the slack is only reported.
 if {$mode eq "flow"} {
   source $::env(KBMR_ROOT)/flow/set_rc.tcl
   estimate_parasitics -placement
@@ -122,6 +124,23 @@ if {$mode eq "flow"} {
   report_tns -max
   report_worst_slack -min
   report_tns -min
+
+  set limits [expr {[info exists ::env(KBMR_SETUP_LIMITS)] ? $::env(KBMR_SETUP_LIMITS) : {}}]
+  foreach clock [lsort -unique [concat [lmap object [get_clocks *] {get_property $object name}] [dict keys $limits]]] {
+    set ends [find_timing_paths -path_delay max -path_group $clock -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      fail "no setup path ends on $clock"
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {![dict exists $limits $clock]} {
+      puts "check: worst setup slack on $clock [format %.2f $slack] ps"
+    } elseif {$slack < [dict get $limits $clock]} {
+      fail "worst setup slack on $clock is [format %.2f $slack] ps, below the limit of [dict get $limits $clock] ps"
+    } else {
+      puts "check: worst setup slack on $clock [format %.2f $slack] ps, limit [dict get $limits $clock] ps"
+    }
+  }
 }
 
 if {$failures} {

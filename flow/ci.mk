@@ -34,7 +34,8 @@ $(FLOW_GLOBAL_STAMP): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
 	touch $@
 
 # PLACEMENT GATES
-# One session for each mode, as in the placement stage
+# One session for each mode, as in the placement stage. This database has had no setup repair, so its slack is
+# reported and held to none of the placement stage's limits.
 ci-check: $(addprefix ci-check-,$(CI_CHECK_MODES))
 
 $(addprefix ci-check-,$(CI_CHECK_MODES)): ci-check-%: $(FLOW_GLOBAL_STAMP)
@@ -50,9 +51,9 @@ $(addprefix ci-check-,$(CI_CHECK_MODES)): ci-check-%: $(FLOW_GLOBAL_STAMP)
 ci-floorplan: $(FLOW_GLOBAL_STAMP)
 	$(PYTHON) tests/flow/check_floorplan.py --database $(FLOW_CI)/3_place.odb --synth-stat $(FLOW_SYNTH_STAT)
 
-# OWN CHECK TESTS ON THE PLACED DATABASE
+# TESTS ON THE PLACED DATABASE
 ci-test-placed: $(FLOW_GLOBAL_STAMP)
-	KBMR_PLACED_DB=$(FLOW_CI)/3_place.odb $(PYTHON) -m pytest -q -m placed tests/checks
+	KBMR_PLACED_DB=$(FLOW_CI)/3_place.odb $(PYTHON) -m pytest -q -m placed tests/checks tests/flow
 
 # EARLY SIGN-OFF
 # Its port audits run one mode after another whatever -j is, so this run, about nine minutes, ends CI

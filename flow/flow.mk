@@ -55,7 +55,9 @@ FLOW_SYNTH_HASH := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL))
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py flow/set_rc.tcl
 FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(FLOW_DIE))
 FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
-FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH))
+# The place gate fails below these worst setup slacks in ps, 5% of each functional period
+FLOW_PLACE_SETUP_LIMITS = clk_smp -44 clk_core -64
+FLOW_PLACE_HASH := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH) $(FLOW_PLACE_SETUP_LIMITS))
 FLOW_CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
 FLOW_CTS_HASH := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH) $(FLOW_DONT_USE_SIZED))
 FLOW_ROUTE_INPUTS := flow/route.tcl flow/route_detail.tcl
@@ -142,7 +144,7 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPL
 	for mode in flow func shift capture; do \
 	  ( if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 KBMR_ROOT=$(FLOW_ROOT) KBMR_RESULTS=$(FLOW_RESULTS) \
-	      openroad -exit -no_init -threads 2 -log $(FLOW_LOGS)/3_check_$$mode.log \
+	      KBMR_SETUP_LIMITS="$(FLOW_PLACE_SETUP_LIMITS)" openroad -exit -no_init -threads 2 -log $(FLOW_LOGS)/3_check_$$mode.log \
 	      $(FLOW_ROOT)/flow/check_place.tcl > $(FLOW_LOGS)/3_check_$$mode.out 2>&1 ) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
