@@ -39,7 +39,7 @@ from its own commit; the two stand side by side below.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
 | Recall protocol | no error | 1.8 M and 0.4 M states, no error (on commit 986c7d0, whose models and RTL these are; the area pass leaves the recall path as it is) | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.40 ps in the flow's mode (met) | flow's place gate |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.40 ps in the flow's mode (met) | placement stage's gate |
 | Starting utilization | 56% | 56.2%; 60.0% final | `checks/utilization.py` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 247.050 x 164.700 um die (40,689.1 um2) | `checks/outline.py`; signoff goals |
 | Cells | about 50,000 (estimate); locked planned size 100,000 | 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
@@ -172,6 +172,8 @@ Open (`signoff/pending` is empty):
   figures, and the multiply, 48% of the lane array, is what limits it.
 - CI: the last result on record is a pass on 1057745 in 1,364 s; the aim is 20 minutes. `make ci` on a clean clone
   of commit 0c41d77 with an empty HOME passed here in 21 minutes (1,281 s), the lane equivalence check included.
+  The floorplan and scan target check (6 s) and the placement gate's test (2 minutes 20 s) were added later and
+  run beside the nine minutes of `signoff run --early`. `make ci` as a whole has not been timed with them.
 
 ## Releases
 
@@ -233,10 +235,29 @@ The test command, which CI runs on a clean checkout, is
 
 It runs side by side the reference-model, flow and own-check tests, three function runs of `signoff run
 signoff/kuduro_bmr.toml` (lock, design and bench; coverage; mutants), and the flow through global placement
-(`make place-global`, `flow/ci.mk`). The global placement is legalized, and then the placement gates (which fail on
-an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a
-floorplan or scan target missed) and `signoff run --early` judge it. The two tests of the capture exception check
-that read a placed database (marked `placed`) run on that legalized database, and fail if it is missing.
+(`make place-global`, `flow/ci.mk`). The global placement, with its scan chains stitched, is legalized, and then
+three checks judge it side by side:
+
+- the placement gates (`flow/check_place.tcl`), which fail on an unconstrained endpoint, a constraint that matches
+  nothing, an illegal macro or an unconnected supply;
+- the floorplan and scan target check (`make ci-floorplan`, `tests/flow/check_floorplan.py`), which fails on a
+  starting utilization more than 2 points off 56%, a macro out of its place (the bank row on the core's north edge
+  around its corridor, the FIFO pair centred 2 um under it, each pair mirrored to face its channel, MY and R0, of
+  10 or 6 um), a macro channel without its soft blockage, a cell inside a macro halo, a pin on the wrong edge or out
+  of lane order, a chain missing, incomplete, mixing domains or more than one flop longer than another of its
+  domain, a scan flop left out, a chain that starts or ends on a synchronizer's first stage, a routing layer range
+  in the flow's settings that does not end at M7, a signal pin outside that range, or a supply pin off M7;
+- `signoff run --early`.
+
+The tests that read a placed database (marked `placed`) run on that legalized database, and fail if it is missing.
+They include the capture exception check's two and one that runs the placement gate with a setup limit that no path
+can meet. `make check-floorplan` runs the floorplan and scan target check on the placement stage's database.
+
+The placement stage's gate also fails when the worst setup slack in the flow's mode, with wires estimated from the
+placement, is below -44 ps on `clk_smp` or -64 ps on `clk_core` (5% of each period), after the stage's own setup
+repair. CI's legalized global placement has no timing repair. Built at 4 threads from commit 0fbbfe1, it reads
+-63.8 ps on `clk_smp` and +36.5 ps on `clk_core`, where the placement stage reads -1.40 and +52.7 ps, so CI
+reports its slack and holds it to no limit.
 
 `make signoff` builds every stage to GDS (`make final`), runs the whole `signoff run signoff/kuduro_bmr.toml` on
 the results of `FLOW_DIR` (default `build/flow`) and then the own checks (`make checks`), and fails if either
