@@ -693,7 +693,9 @@ class SampleSide:
                 raise ModelError(f"cycle {cycle}: copy start of ONU {burst.recall.onu} while set "
                                  f"{burst.copy_from} is not the current set")
             target.set_tracked(previous.tracked())
-            previous.mirror = (target, cycle)
+            # a source captured before the start word takes no more updates, so nothing is mirrored
+            if not previous.burst.captured:
+                previous.mirror = (target, cycle)
             if not self.choices.copy_reciprocal_at_load:
                 target.reciprocal = recip(max(target.gain, 256))
         target.t0 = -burst.start_lane
@@ -852,8 +854,20 @@ class SampleSide:
             for slot, content in enumerate(self.ring):
                 if content == ["wait", set_index]:
                     self.ring[slot] = list(filled)
+            # rule 4: the copy is decided when the set is loaded, so a capture after the load leaves a copy
             if self.pending is not None and self.pending.source == ["wait", set_index]:
-                self.pending.source = list(filled)
+                loaded = self.set_load_cycle()
+                if loaded is None or cycle < loaded:
+                    self.pending.source = list(filled)
+
+    def set_load_cycle(self):
+        """First cycle in which the pending recall's set holds it: a cycle after the take, once the set is free."""
+        previous = self.sets[self.next_set].burst
+        if previous is None:
+            return self.pending.take_cycle + 1
+        if not previous.captured:
+            return None
+        return max(self.pending.take_cycle, previous.capture_cycle) + 1
 
     def push_completion(self, cycle, return_space):
         """Rule 6: completions leave in slot order, each once its slot is filled."""

@@ -474,8 +474,10 @@ module kbmr_state_sets #(
           words[set] <= '0;
         end
 
+        // The copy is decided at the load, but its source may be captured before the start word. Its updates are
+        // over then, and a mirror left on would take those of the next burst loaded into that set.
         if (base_hit[set] & copy[set]) begin
-          mirror[set] <= 1'b1;
+          mirror[set] <= busy[OTHER];
         end
 
         if (start_hit[set]) begin
