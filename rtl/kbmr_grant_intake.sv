@@ -78,6 +78,7 @@ module kbmr_grant_intake (
   logic        grant_refused;
   logic        grant_wait;
   logic        grant_go;
+  logic        grant_lost;
   logic        write_rejected;
   logic        completion_same;
   logic        read_rejected;
@@ -103,9 +104,13 @@ module kbmr_grant_intake (
   // Lengths of 2^22 samples or more do not fit the recall FIFO's length field
   assign grant_refused = (head_length < MINIMUM_LENGTH) || head_length[22];
 
-  assign grant_wait = search_held || queue_full || !recall_space || smp_reset_active;
+  assign grant_wait = search_held || queue_full || !recall_space;
 
   assign grant_go = !grant_refused && !grant_wait;
+
+  // A grant that reaches the head while the sample side flushes is lost without a report, like the recalls that
+  // the flush empties. Waiting would recall it once the outstanding queue is empty.
+  assign grant_lost = !grant_refused && smp_reset_active;
 
   // CONFIGURATION DECISION
   // The ONU of a completion retiring in this cycle still counts as outstanding.
@@ -118,7 +123,7 @@ module kbmr_grant_intake (
     take = 1'b0;
     if (head_complete && !sweep_active && !access_wait) begin
       if (head_type == TYPE_GRANT) begin
-        take = grant_refused || grant_go;
+        take = grant_refused || grant_go || grant_lost;
       end else begin
         take = 1'b1;
       end
@@ -132,7 +137,7 @@ module kbmr_grant_intake (
     end
   end
 
-  assign append_valid = take && (head_type == TYPE_GRANT) && !grant_refused;
+  assign append_valid = take && (head_type == TYPE_GRANT) && !grant_refused && !grant_lost;
   assign append_onu = head_onu;
 
   assign config_insert_valid = take && (head_type == TYPE_WRITE) && head_tracked && !write_rejected;
@@ -201,8 +206,8 @@ module kbmr_grant_intake (
       if (take) begin
         case (head_type)
           TYPE_GRANT: begin
-            op_valid <= 1'b1;
-            op_recall <= !grant_refused;
+            op_valid <= !grant_lost;
+            op_recall <= !grant_refused && !grant_lost;
             op_error <= grant_refused;
           end
           TYPE_WRITE: begin
