@@ -42,6 +42,7 @@ RECALL_FIFO_DEPTH = 64
 RETURN_FIFO_DEPTH = 4
 OUTSTANDING_LIMIT = 72
 FORWARD_DISTANCE = 4
+RING_SLOTS = 8            # twice the forwarding window, so late grants leave slots for the recalls behind them
 WRITEBACK_ENTRIES = 8
 WRITEBACK_PRIORITY = 4
 REPORT_ENTRIES = 8
@@ -407,8 +408,8 @@ class SampleSide:
         self.take_allowed = 0
         self.recalls = []
         self.taken = 0
-        self.ring = [None] * FORWARD_DISTANCE
-        self.ring_onu = [None] * FORWARD_DISTANCE
+        self.ring = [None] * RING_SLOTS
+        self.ring_onu = [None] * RING_SLOTS
         self.scheduled = {}
         self.completions = deque()
         self.updates = {}
@@ -464,15 +465,15 @@ class SampleSide:
             self.valid_count += 1
 
     def ring_free(self, cycle):
-        if self.taken < FORWARD_DISTANCE:
+        if self.taken < RING_SLOTS:
             return True
-        previous = self.recalls[self.taken - FORWARD_DISTANCE]
+        previous = self.recalls[self.taken - RING_SLOTS]
         return previous.push_cycle is not None and previous.push_cycle <= cycle - PUSH_TO_TAKE
 
     def take(self, recall, cycle):
-        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 4."""
+        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 8."""
         recall.index = self.taken
-        recall.slot = self.taken % FORWARD_DISTANCE
+        recall.slot = self.taken % RING_SLOTS
         self.taken += 1
         self.recalls.append(recall)
         self.completions.append(recall)
@@ -480,7 +481,7 @@ class SampleSide:
             f = recall.fields
             recall.source = ["fields", (f["gain"], f["offset"], f["base"], f["slope"])]
         else:
-            slot = (recall.index - recall.distance) % FORWARD_DISTANCE
+            slot = (recall.index - recall.distance) % RING_SLOTS
             if recall.distance > FORWARD_DISTANCE or recall.index < recall.distance or self.ring[slot] is None:
                 raise ModelError(f"cycle {cycle}: ONU {recall.onu} forwarded at distance {recall.distance} "
                                  f"from an empty ring slot")

@@ -1,20 +1,20 @@
-// Ring of the last four recalls in order, with their final tracked words and in-order completions.
+// Ring of the last eight recalls in order, with their final tracked words and in-order completions.
 module kbmr_ring (
   input  logic        clk,
   input  logic        rst,
   output logic        alloc_ready,
-  output logic [1:0]  alloc_index,
+  output logic [2:0]  alloc_index,
   input  logic        alloc_valid,
   input  logic [9:0]  alloc_onu,
-  input  logic [1:0]  read_index,
+  input  logic [2:0]  read_index,
   output logic        read_filled,
   output logic        read_set,
   output logic [47:0] read_fields,
   input  logic        start_valid,
-  input  logic [1:0]  start_index,
+  input  logic [2:0]  start_index,
   input  logic        start_set,
   input  logic        drop_valid,
-  input  logic [1:0]  drop_index,
+  input  logic [2:0]  drop_index,
   input  logic        drop_filled,
   input  logic        drop_set,
   input  logic [47:0] drop_fields,
@@ -26,16 +26,18 @@ module kbmr_ring (
   output logic [75:0] return_entry
 );
 
+  localparam int SLOTS = 8;
+
   // A slot holds either its word (filled) or a mark that it waits for the capture of set A or B (marked)
-  logic [1:0]  alloc_pointer;
-  logic [1:0]  push_pointer;
-  logic        waiting [4];
-  logic        filled [4];
-  logic        marked [4];
-  logic        mark_set [4];
-  logic        late [4];
-  logic [9:0]  onu [4];
-  logic [63:0] word [4];
+  logic [2:0]  alloc_pointer;
+  logic [2:0]  push_pointer;
+  logic        waiting [SLOTS];
+  logic        filled [SLOTS];
+  logic        marked [SLOTS];
+  logic        mark_set [SLOTS];
+  logic        late [SLOTS];
+  logic [9:0]  onu [SLOTS];
+  logic [63:0] word [SLOTS];
   logic        owner_valid [2];
   logic        fill_valid;
 
@@ -56,12 +58,12 @@ module kbmr_ring (
   assign fill_valid = capture_valid & owner_valid[capture_set];
 
   // ALLOCATION
-  // A slot is reused once its completion has gone
+  // A slot is reused once its completion has gone. Forwarding reaches four recalls back and the ring holds eight,
+  // so late grants, which take slots without taking time, leave room for the recalls behind them.
   assign alloc_index = alloc_pointer;
   assign alloc_ready = ~waiting[alloc_pointer];
 
-  // The read port passes a fill of this cycle through, so a load in the capture cycle sees the filled slot. Any
-  // other read gives the slot's word, which at distance 4 is the word of the slot just taken, no longer marked filled.
+  // The read port passes a fill of this cycle through, so a load in the capture cycle sees the filled slot
   logic read_fill_now;
 
   assign read_fill_now = fill_valid & marked[read_index] & (mark_set[read_index] == capture_set);
@@ -79,10 +81,10 @@ module kbmr_ring (
       push_pointer <= '0;
     end else begin
       if (alloc_valid) begin
-        alloc_pointer <= alloc_pointer + 2'd1;
+        alloc_pointer <= alloc_pointer + 3'd1;
       end
       if (return_push) begin
-        push_pointer <= push_pointer + 2'd1;
+        push_pointer <= push_pointer + 3'd1;
       end
     end
   end
@@ -90,7 +92,7 @@ module kbmr_ring (
   // SLOTS
   // A dropped recall takes its source as it stood in the cycle before, and a capture in this cycle fills it as any
   // other mark
-  for (genvar slot = 0; slot < 4; slot++) begin : slots
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
     logic        alloc_hit;
     logic        start_hit;
     logic        drop_hit;
@@ -101,10 +103,10 @@ module kbmr_ring (
     logic [63:0] next_word;
     logic        fill_hit;
 
-    assign alloc_hit = alloc_valid & (alloc_pointer == 2'(slot));
-    assign start_hit = start_valid & (start_index == 2'(slot));
-    assign drop_hit = drop_valid & (drop_index == 2'(slot));
-    assign push_hit = return_push & (push_pointer == 2'(slot));
+    assign alloc_hit = alloc_valid & (alloc_pointer == 3'(slot));
+    assign start_hit = start_valid & (start_index == 3'(slot));
+    assign drop_hit = drop_valid & (drop_index == 3'(slot));
+    assign push_hit = return_push & (push_pointer == 3'(slot));
 
     always_comb begin
       next_filled = filled[slot];

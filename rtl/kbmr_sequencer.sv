@@ -78,14 +78,13 @@ module kbmr_sequencer (
   logic [5:0]  remainder_wrap;
   logic [6:0]  carry_limit;
   logic [21:0] grant_length;
-  logic [1:0]  grant_slot;
+  logic [2:0]  grant_slot;
   logic [15:0] grant_config;
   logic [47:0] grant_fields;
 
   // SOURCE OF THE TRACKED FIELDS
-  logic [1:0]  source_index;
+  logic [2:0]  source_index;
   logic        source_recalled;
-  logic        source_four_back;
   logic        ring_read_filled;
   logic        ring_read_set;
   logic        drop_source_filled;
@@ -94,7 +93,6 @@ module kbmr_sequencer (
   logic [47:0] ring_read_fields;
   logic        source_filled;
   logic [47:0] source_fields;
-  logic        source_own_fields;
 
   // LOAD
   logic        load_target;
@@ -160,7 +158,7 @@ module kbmr_sequencer (
   assign head_distance = recall_head_b[2:0];
 
   logic ring_alloc_ready;
-  logic [1:0] ring_alloc_index;
+  logic [2:0] ring_alloc_index;
 
   assign take = ~clear & ~grant_valid & ~recall_empty & ring_alloc_ready;
   assign recall_pop = take;
@@ -179,9 +177,8 @@ module kbmr_sequencer (
       grant_slot <= ring_alloc_index;
       grant_config <= recall_head_a[15:0];
       grant_fields <= recall_head_a[63:16];
-      source_index <= ring_alloc_index - head_distance[1:0];
+      source_index <= ring_alloc_index - head_distance;
       source_recalled <= (head_distance == 3'd0) | (head_distance > 3'd4);
-      source_four_back <= (head_distance == 3'd4);
     end
   end
 
@@ -200,10 +197,8 @@ module kbmr_sequencer (
   end
 
   // SOURCE
-  // The source slot is fixed when the recall is taken and read live, so a capture that fills it is seen at once.
-  // At distance 4 the source is the slot just taken, whose word stays until this recall is started or dropped.
-  assign source_own_fields = source_recalled | source_four_back;
-  assign source_filled = source_own_fields | ring_read_filled;
+  // The source slot is fixed when the recall is taken and read live, so a capture that fills it is seen at once
+  assign source_filled = source_recalled | ring_read_filled;
   assign source_fields = source_recalled ? grant_fields : ring_read_fields;
 
   // A dropped recall's slot takes its source as it stood in the cycle of the decision
@@ -494,7 +489,7 @@ module kbmr_sequencer (
   // The ring marks the started slot a cycle after the fire, off the fire's path. Nothing reads that slot meanwhile,
   // since the next recall is taken at the earliest in that cycle and its set's capture comes far later.
   logic       ring_start;
-  logic [1:0] ring_start_slot;
+  logic [2:0] ring_start_slot;
 
   always_ff @(posedge clk) begin
     if (clear) begin
