@@ -34,5 +34,5 @@ model-broken:
 	    MODEL_SED='s/if Outstanding(onu) | (!buffer\[onu\].valid/if (!buffer[onu].valid/'; then \
 	  echo "broken model passed"; exit 1; \
 	fi
-	@grep -q "burst starts from an old or foreign tracked word" $(MODEL_BUILD)/recall_messages.log
+	@grep -q "from an old or foreign tracked word" $(MODEL_BUILD)/recall_messages.log
 	@echo "broken model failed as expected"

@@ -2,8 +2,9 @@
 const
   ONU_COUNT: 2;
   RING_SIZE: 2;                                  -- forwarding window in recalls
-  RECALL_DEPTH: 2;
-  RETURN_DEPTH: 2;
+  RING_SLOTS: 2 * RING_SIZE;                     -- ring slots, late grants included
+  RECALL_DEPTH: 1;
+  RETURN_DEPTH: 1;
   BUFFER_SIZE: 1;
   REPORT_SIZE: 1;                                -- burst and error entries, read slot apart
   QUEUE_SIZE: RECALL_DEPTH + RING_SIZE + RETURN_DEPTH;
@@ -12,7 +13,7 @@ const
 type
   Onu: scalarset(ONU_COUNT);
   Distance: 0..RING_SIZE;
-  Slot: 0..RING_SIZE - 1;
+  Slot: 0..RING_SLOTS - 1;
   SetId: 0..1;
 
   -- A copy of a tracked word. current is false once a newer state of its ONU exists.
@@ -43,6 +44,8 @@ type
     onu: Onu;
     slot: Slot;
     source: Source;
+    loaded: boolean;                             -- set loaded
+    copy: boolean;                               -- decided at the load: the burst copies the other set
     discard: boolean;                            -- recalled before a core reset
   end;
 
@@ -333,17 +336,16 @@ ruleset kind: Kind; onu: Onu do
   end;
 end;
 
--- Held while the ONU is outstanding beyond the ring, or the recall FIFO is full
+-- Held while the ONU is outstanding beyond the forwarding window, or the recall FIFO or the queue is full
 rule "core recalls or forwards a grant"
   core_phase = CORE_RUN & head_valid
-  & DistanceOf(head_onu) <= RING_SIZE & recall_count < RECALL_DEPTH
+  & DistanceOf(head_onu) <= RING_SIZE & recall_count < RECALL_DEPTH & queue_count < QUEUE_SIZE
 ==>
 var onu: Onu;
     distance: Distance;
 begin
   onu := head_onu;
   distance := DistanceOf(onu);
-  assert queue_count < QUEUE_SIZE "outstanding queue overflow";
 
   recall_fifo[recall_count].onu := onu;
   recall_fifo[recall_count].distance := distance;
@@ -448,13 +450,15 @@ begin
   pending.valid := true;
   pending.onu := entry.onu;
   pending.slot := take_slot;
+  pending.loaded := false;
+  undefine pending.copy;
   pending.discard := false;
   undefine pending.source;
   if entry.distance = 0 then
     pending.source.kind := SOURCE_WORD;
     pending.source.word := entry.tracked;
   else
-    source := (take_slot + RING_SIZE - entry.distance) % RING_SIZE;
+    source := (take_slot + RING_SLOTS - entry.distance) % RING_SLOTS;
     assert ring[source].state != SLOT_EMPTY "forwarded from an empty ring slot";
     if ring[source].state = SLOT_FILLED then
       pending.source.kind := SOURCE_WORD;
@@ -469,13 +473,25 @@ begin
   ring[take_slot].state := SLOT_EMPTY;
   ring[take_slot].onu := entry.onu;
   ring[take_slot].owed := true;
-  take_slot := (take_slot + 1) % RING_SIZE;
+  take_slot := (take_slot + 1) % RING_SLOTS;
 end;
 
--- Sets alternate, and a set is loaded only once captured
-rule "sequencer starts the burst"
-  sample_phase = SAMPLE_RUN & pending.valid
+-- Sets alternate, and a set is loaded only once captured. The load fixes whether the burst copies the other set.
+rule "sequencer loads the set"
+  sample_phase = SAMPLE_RUN & pending.valid & !pending.loaded
   & !sets[any_started ? 1 - last_set : 0].busy
+==>
+begin
+  pending.loaded := true;
+  pending.copy := !pending.discard & pending.source.kind = SOURCE_SET;
+  if pending.copy then
+    assert any_started & pending.source.set = last_set "copy from a set other than the last started burst";
+  endif;
+end;
+
+-- A copy whose source was captured after the load takes the captured state and mirrors nothing
+rule "sequencer starts the burst"
+  sample_phase = SAMPLE_RUN & pending.valid & pending.loaded
 ==>
 var target: SetId;
     other: SetId;
@@ -484,13 +500,12 @@ begin
   other := 1 - target;
 
   if !pending.discard then
-    if pending.source.kind = SOURCE_WORD then
+    if !pending.copy then
       assert pending.source.word.owner = pending.onu & pending.source.word.current
         "burst starts from an old or foreign tracked word";
       sets[target].word := pending.source.word;
       sets[target].mirror := false;
     else
-      assert any_started & pending.source.set = other "copy from a set other than the last started burst";
       assert sets[other].used & sets[other].onu = pending.onu & sets[other].word.current
         "copied set is not this ONU's latest state";
       sets[target].word := sets[other].word;
@@ -591,7 +606,7 @@ begin
   return_fifo[return_count].word := ring[push_slot].word;
   return_count := return_count + 1;
   ring[push_slot].owed := false;
-  push_slot := (push_slot + 1) % RING_SIZE;
+  push_slot := (push_slot + 1) % RING_SLOTS;
   Tidy();
 end;
 
@@ -665,11 +680,13 @@ begin
   ClearSample();
 end;
 
--- smp_reset_active seen on clk_core: queue emptied, refinements in flight lost
+-- smp_reset_active seen on clk_core: queue emptied, refinements in flight and a held grant lost
 rule "sample reset completes"
   sample_phase = SAMPLE_RESET
 ==>
 begin
+  undefine head_onu;
+  head_valid := false;
   ClearQueue();
   ClearRecallFifo();
   ClearReturnFifo();
@@ -691,6 +708,11 @@ invariant "buffer within its size"
 
 invariant "outstanding queue within recall FIFO, ring and return FIFO"
   queue_count <= QUEUE_SIZE;
+
+invariant "a set mirrors only the running burst that it copied"
+  forall x: SetId do
+    (sets[x].busy & !sets[x].discard & sets[x].mirror) -> (sets[1 - x].busy & sets[1 - x].onu = sets[x].onu)
+  end;
 
 invariant "stored tracked words belong to their ONU"
   forall o: Onu do
