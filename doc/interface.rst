@@ -117,7 +117,8 @@ ignored may hold any value.
 
 * during ``rst_core_n``, from the instant it asserts, and during the 256-cycle sweep that follows it;
 * from a reset of either side until both crossing FIFOs have been emptied on both sides;
-* while the recall FIFO is full;
+* while the recall FIFO is full, or while 72 grants have been recalled or forwarded without their write-back, which
+  late grants waiting behind a running burst can cause before the FIFO is full;
 * while a grant is held (below);
 * for one cycle when a recall meets a write-back buffer drain that has priority on the same bank.
 

@@ -18,8 +18,9 @@ a message that a state does not expect fails an assertion. It contains:
   writes of the configured and the tracked word, and configuration reads
 - the outstanding queue in recall order, the distance search and the hold of a grant whose ONU is outstanding
   beyond the ring or whose recall FIFO is full
-- the recall FIFO, the sequencer with its pending grant, the two state sets, the ring and its in-order completion
-  pointer, late grants dropped by the sequencer, captures, and the return FIFO
+- the recall FIFO, the sequencer with its pending grant, the load of its set (where a copy is decided) and its
+  start, the two state sets, the ring of twice the forwarding window and its in-order completion pointer, late grants
+  dropped by the sequencer, captures, and the return FIFO
 - the core's pop of the return FIFO, the write-back buffer searched by ONU, drains to macro T and the report queue
   with its read slot and drops
 - ``rst_core_n`` and ``rst_smp_n`` alone, each in two steps: the domain's own reset, then the other domain seeing
@@ -34,11 +35,13 @@ which is what the mirrored updates of design review finding R11 give.
 Properties:
 
 - ownership: every burst starts, and every late grant is written back, from its own ONU's current word. For a copy
-  load the other set must hold the last started burst of the same ONU
+  load the other set must hold the last started burst of the same ONU, and a set mirrors only the running burst of
+  its own ONU that it copied
 - order: every write-back matches the head of the outstanding queue, and the ring never forwards from an empty slot
 - data: an ONU with nothing outstanding has its current word stored (buffer if pending, else macro T), and a
   tracked-word read of such an ONU returns it
-- size: the outstanding queue never exceeds recall FIFO, ring and return FIFO together
+- size: the outstanding queue holds the recall FIFO, the forwarding window and the return FIFO, as in the design
+  (64 + 4 + 4), and a grant is held while it is full
 - deadlock: no state without an enabled rule, and from every state a quiescent state is reachable (rumur
   ``liveness``). The grant stream always has room to send, so the second check is the one that catches a held grant
   that is never released. Each run allows one reset, so that this check cannot escape a stuck state through a reset.
@@ -88,17 +91,17 @@ and a buffer that reaches its priority level.
      - 4, 256
      - not modelled
      - 2, 2
-   * - ring (forwarding window)
-     - 4
-     - 2
+   * - forwarding window, ring slots
+     - 4, 8
+     - 2, 4
      - not modelled
    * - recall FIFO, return FIFO
      - 64, 4
-     - 2, 2
+     - 1, 1
      - not modelled
    * - outstanding queue
      - 72
-     - 6
+     - 4
      - 3
    * - write-back buffer, priority level
      - 8, 4
@@ -121,29 +124,35 @@ Runs of ``make model`` with 2 threads (rumur v2025.02.02, ``--deadlock-detection
      - time
      - result
    * - recall_messages
-     - 1,842,896
-     - 17,357,104
-     - 60 s
+     - 4,756,526
+     - 45,853,374
+     - 136 s
      - No error found
    * - recall_pipeline
      - 395,782
      - 16,240,436
-     - 148 s
+     - 106 s
      - No error found
 
 The message model at three ONUs with a buffer of two and FIFOs of one entry ran clean at 350,492 states in 10 s.
 With FIFOs of two entries it had explored 8.8 million states without finishing when it was stopped at five minutes,
-so we keep two ONUs. Times vary with the load on the machine (an earlier run of the same two models took 65 s and
-133 s).
+so we keep two ONUs. With the ring at twice the window and a separate load step, FIFOs of two entries had explored
+20.7 million states without finishing at five minutes, and a ring of three slots with those FIFOs took 302 s for 9.4
+million states, so both FIFOs of the message model have one entry. Times vary with the load on the machine.
 ``make model-broken`` runs the message model with the outstanding check of the tracked-word write removed by a
-``sed`` edit. The model target then fails with "burst starts from an old or foreign tracked word", as it must.
+``sed`` edit. The model target then fails with "late grant written back from an old or foreign tracked word" (or
+the same error for a burst start, depending on the search order), as it must. A variant that sets the mirror at every
+copy fails the mirror invariant at 2,623 states.
 
 What the models leave out
 -------------------------
 
 - Time on the sample side. Whether a grant is late, when a burst ends and when it is captured are free choices.
   Only the two facts the sequencer relies on are kept: a set is loaded only once captured, and captures come in
-  burst order.
+  burst order. The models therefore show that eight ring slots keep order and data, not that a grant behind late
+  grants reaches the sequencer before its start. The reference model checks that timing.
+- More than one recall waiting in the recall FIFO, or more than one completion in the return FIFO, in the message
+  model.
 - The datapath, the fit and the loop. A burst's refinement is one new word at capture.
 - Report contents. Codes, counts and beat order are not checked, only that a report is queued or dropped and that
   reports never block the return FIFO.
@@ -153,7 +162,8 @@ What the models leave out
 - Overlapping resets, and more than one reset per run.
 - The registered ``gnt_ready``. Both models let the core refuse a packet in the cycle it decides to, so the RTL needs
   a skid entry behind the intake register.
-- A full outstanding queue in the pipeline model holds the intake. In the design the recall FIFO fills first.
+- The skid entries of the intake. A full outstanding queue holds the intake in both models, as in the design, where
+  it can fill before the recall FIFO.
 - Sizes. Four banks, 72 queue entries and a buffer of 8 are argued from the rules below, not explored.
 
 Rules decided
@@ -164,19 +174,21 @@ RTL must follow.
 
 #. Distances count recalls written to the recall FIFO, late grants included. Short, reserved and configuration
    packets are not recalls. A grant is held while its ONU is outstanding more than four recalls back or while the
-   recall FIFO is full. The search uses the queue as it was at the start of the cycle. A grant that finds its ONU
+   recall FIFO or the outstanding queue is full. The search uses the queue as it was at the start of the cycle. A grant that finds its ONU
    retiring in the same cycle is forwarded, which is correct because that recall's ring slot is still intact.
 #. The ring is also the sequencer's completion queue. Each recall takes the next slot when the sequencer takes it
-   from the FIFO, and a slot is taken only after its previous completion was pushed into the return FIFO. The queue
-   therefore never holds more than 64 + 4 + 4 = 72 entries.
+   from the FIFO, and a slot is taken only after its previous completion was pushed into the return FIFO. Late grants
+   take slots without taking time, so the ring has eight slots, twice the forwarding window (counterexample 15). The
+   sample side can then hold eight recalls without completion, so the outstanding queue of 72 entries can fill before
+   the recall FIFO, and it holds the intake while it is full.
 #. The sequencer resolves a recall's source when it takes the recall. Distance 0 gives the recalled fields. Distance
-   d gives slot (n - d) mod 4, read before slot n is rewritten, since at distance 4 it is the same slot. A slot holds
-   either fields or a mark that it waits for the capture of set A or B.
+   d gives slot (n - d) mod 8. A slot holds either fields or a mark that it waits for the capture of set A or B.
 #. A burst is loaded by copy (``load_copy``, with the mirrored updates of R11) exactly when its source slot still
    waits for a set. That set is then always the other set, holding the last started burst. In every other case the
    set loads the slot's fields, at distance 1 as well. This replaces "distance 1 copies the other set", which is
    wrong after a late grant (counterexample 1), and it also covers distances 2 to 4 when the recalls between were
-   late.
+   late. The copy is decided when the set is loaded, and a source captured between the load and the start word is
+   copied with nothing mirrored (counterexample 14).
 #. A late grant's slot holds its source: the recalled fields at distance 0, else a copy of the source slot, which
    may be a mark that waits for a set. A capture fills every slot that waits for its set. The late grant's completion
    (code 1, the slot's tracked word) is pushed in recall order once its slot is filled.
@@ -206,15 +218,16 @@ RTL must follow.
 #. After ``rst_smp_n`` the core keeps its own count of the recall FIFO until ``smp_reset_active`` arrives, then empties
    the outstanding queue and both FIFO ends. Every grant without a report at that point is lost without a report,
    including grants taken between the assertion of ``rst_smp_n`` and ``smp_reset_active``. If the core took the
-   FIFO for empty at once, the queue would overflow (counterexample 9).
+   FIFO for empty at once, the queue would overflow (counterexample 9). A grant that reaches the head of the intake
+   while ``smp_reset_active`` is high is dropped, held grants included (counterexample 16).
 #. On ``core_reset_active`` the sequencer drops its pending grant, clears the ring and its pointers, and marks the
    bursts still running so that their captures fill no slot and push no completion.
 
 Counterexamples
 ---------------
 
-Each was found during development, by the model or by a variant with one rule changed, and each is to become a
-testbench case. ONUs a and b differ in their tracked words (set by tracked-word writes first), so that a wrong source
+Each was found during development, by the model, by a variant with one rule changed or in the RTL, and each is to
+become a testbench case. ONUs a and b differ in their tracked words (set by tracked-word writes first), so that a wrong source
 shows at ``smp_out_data`` and in the burst reports. "Late" means a grant whose frame and offset are already past when
 the sequencer takes it. "Long" means a burst long enough to be still running when the next grant is taken.
 
@@ -259,6 +272,17 @@ the sequencer takes it. "Long" means a burst long enough to be still running whe
 #. Access in the first cycle after the sweep. ``rst_core_n``, then a grant in the first cycle ``gnt_ready`` is high
    for an ONU in row 255. Expected: the default record. With ``gnt_ready`` released one row early the grant read the
    old word.
+#. Copy whose source is captured before the start word. Grant a (fit off), then a again at distance 1, starting 20
+   to 40 words after the first burst ends, so that its set is loaded by copy while the first burst runs and the first
+   set is captured before the second start. Then grant b (fit off, preset 2, a tracked word far from its input) where
+   the second burst of a ends or a few words before. Expected: a's second report holds its own final state, not b's.
+   With the mirror set at every copy, b's updates landed in a's set (the mirror invariant in the model).
+#. Late grants ahead of a timely grant. Grants a and b of 704 samples back to back, two late grants, then c where b
+   ends or up to three words later, all sent about 200 words before a's start. Expected: c is served. With four ring
+   slots c waited for a's completion and was dropped as late. Found with the reference model, which keeps time.
+#. Held grant at ``rst_smp_n``. Grant a (long), grants of four other ONUs, a again (held), then ``rst_smp_n`` for a
+   few cycles while it is held. Expected: no burst and no report for the held grant or the grants taken behind it.
+   With the wait kept through the flush, they were recalled and served.
 
 Running
 -------

@@ -172,12 +172,19 @@ Bursts are at least 16 words long, which is longer than the loop latency, so bur
 burst N's updates still land on. A set is captured 12 cycles after its burst's last word, or one cycle after its fit
 lands if that is later. At capture the base is stored as B = sat14(Bi >>> 8).
 
-The sequencer keeps the final tracked fields of the last four bursts in a ring, in recall order. A grant forwarded at
-distance 2 to 4 takes its tracked fields from the ring and its configured fields from the recall. At distance 1 the
-earlier burst may still be running or draining. The new set then copies G, O, S and Bi from the old set at the start
-word, so the ramp simply continues, and every update that lands on the old set afterwards lands on the new set too.
+The sequencer keeps the final tracked fields of the last eight recalls in a ring, in recall order, and a grant is
+forwarded from up to four recalls back. A forwarded grant takes its tracked fields from the ring and its configured
+fields from the recall. If its source burst is still running or draining when its set is loaded (at distance 1, or
+further back after late grants), the new set instead copies G, O, S and Bi from the old set at the start word, so
+the ramp simply continues, and every update that lands on the old set afterwards lands on the new set too, until the
+old set is captured. The copy is decided at the load. When the old set is captured between the load and the start
+word, the new set copies its final state and mirrors nothing, because no update follows a capture.
+
 A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
-completion in order, so the distances that the core counts stay right.
+completion in order, so the distances that the core counts stay right. A slot is taken again only after its previous
+completion has been pushed. Late grants take slots without taking time, so the ring holds twice the forwarding
+window. A grant reaches the sequencer after its start only if six or more of the seven recalls between it and the
+recall eight back are late grants.
 
 The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the reference model can follow it:
 
@@ -219,14 +226,17 @@ Ordering rules
 ~~~~~~~~~~~~~~
 
 * An outstanding queue, in recall order, keeps the ONU-ID of every burst from its recall to the arrival of its
-  write-back, at most 72 entries (64 in the FIFO, up to four in the ring and sets, and the drain). Write-backs arrive
-  in recall order, dropped grants included.
+  write-back. It has 72 entries, and a grant is held while it is full. The recall FIFO holds 64 recalls and the sample
+  side up to eight without their completion, plus the return FIFO, so the queue fills before the FIFO only when late
+  grants wait behind a running burst. Write-backs arrive in recall order, dropped grants included.
 * Every grant reads the configured word from its bank. A grant whose ONU is not outstanding also reads the tracked
   word, from the write-back buffer if it is pending there, else from its bank.
 * A grant whose ONU is outstanding within the last four recalls is forwarded, tagged with that distance.
 * A grant whose ONU is outstanding further back is held, with ``gnt_ready`` low, until that ONU's last write-back
-  arrives. Grants behind it wait in order. With bursts of at least 16 words, four bursts span more than the
-  write-back and recall time, so a held grant is never late.
+  arrives. Grants behind it wait in order. The held grant then reaches the sequencer 33 words after the last word of
+  that burst and must start a few words later, so it is never late when at least three of the four recalls between
+  are bursts of at least 16 words. The core counts late grants in its distances, so behind two or more late grants among those
+  four a held grant can be late, and is then dropped with its error report.
 * The write-back buffer holds eight tracked words, searched by ONU-ID. It drains to macro T on cycles with no recall
   to that bank, and takes priority once it holds four.
 * A configured-word write takes effect from the next grant of that ONU. A tracked-word write to an ONU that is not
@@ -266,6 +276,9 @@ After ``rst_core_n`` the store writes the default record to all 1,024 entries, f
 ``gnt_ready`` low. A reset of either domain alone empties both crossing FIFOs on both sides through synchronized
 reset requests, and the other domain drops what it had in flight. After ``rst_smp_n`` alone the core also empties the
 outstanding queue, so that no ONU waits for a write-back that will not come. The refinement of those bursts is lost.
+A grant that reaches the head of the intake while the core flushes is lost without a report as well, held grants
+included, because the outstanding bursts that it would be forwarded from or held for are forgotten. A grant refused
+for its length keeps its error report, and configuration packets complete in stream order.
 ``gnt_ready`` stays low from the synchronized assertion of either reset until the flush has completed on both sides,
 and ``gnt_ready`` and ``rpt_valid`` are forced low by the raw ``rst_core_n`` after their port registers. That gate is
 a bounded path with a written timing reason.
@@ -401,4 +414,13 @@ c530ef7     Each byte of the write-back buffer's drain word selects its entry wi
 00c0eb1     S3 ends with the product as a carry-save pair and S4 adds it before it saturates, 16 more flops a lane.
             In run 18 the whole multiply in S3 and S1 were the worst paths after global routing (-6.0 ps), and
             with the product's carry-propagate adder in S4 placement repair ended at +0.2 ps instead of -8.0 ps.
+5e948be     A burst loaded by copy mirrors its source set's updates only if that set is still busy at the copy. A
+            source captured between the load and the start word left the mirror on, and the next burst loaded into
+            that set, of another ONU, wrote its loop and fit updates into the copy and its write-back.
+75f3a9d     A grant at the head of the intake while ``smp_reset_active`` is high is dropped without a report. A grant
+            held for an outstanding ONU, and grants in the skid entries behind it, waited through the flush and were
+            then recalled and served.
+d7ca84f     The ring has eight slots behind the forwarding window of four, and the sequencer's slot indices are three
+            bits wide. With four slots, a grant starting 16 words after a burst's end, behind two late grants,
+            waited for that burst's completion and was dropped as late.
 =========== =====================================================================================================
