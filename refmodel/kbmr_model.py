@@ -43,6 +43,7 @@ RECALL_FIFO_DEPTH = 64
 RETURN_FIFO_DEPTH = 4
 OUTSTANDING_LIMIT = 72
 FORWARD_DISTANCE = 4
+RING_SLOTS = 8            # twice the forwarding window, so late grants leave slots for the recalls behind them
 WRITEBACK_ENTRIES = 8
 WRITEBACK_PRIORITY = 4
 REPORT_ENTRIES = 8
@@ -408,8 +409,8 @@ class SampleSide:
         self.take_allowed = 0
         self.recalls = []
         self.taken = 0
-        self.ring = [None] * FORWARD_DISTANCE
-        self.ring_onu = [None] * FORWARD_DISTANCE
+        self.ring = [None] * RING_SLOTS
+        self.ring_onu = [None] * RING_SLOTS
         self.scheduled = {}
         self.completions = deque()
         self.updates = {}
@@ -465,15 +466,15 @@ class SampleSide:
             self.valid_count += 1
 
     def ring_free(self, cycle):
-        if self.taken < FORWARD_DISTANCE:
+        if self.taken < RING_SLOTS:
             return True
-        previous = self.recalls[self.taken - FORWARD_DISTANCE]
+        previous = self.recalls[self.taken - RING_SLOTS]
         return previous.push_cycle is not None and previous.push_cycle <= cycle - PUSH_TO_TAKE
 
     def take(self, recall, cycle):
-        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 4."""
+        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 8."""
         recall.index = self.taken
-        recall.slot = self.taken % FORWARD_DISTANCE
+        recall.slot = self.taken % RING_SLOTS
         self.taken += 1
         self.recalls.append(recall)
         self.completions.append(recall)
@@ -481,7 +482,7 @@ class SampleSide:
             f = recall.fields
             recall.source = ["fields", (f["gain"], f["offset"], f["base"], f["slope"])]
         else:
-            slot = (recall.index - recall.distance) % FORWARD_DISTANCE
+            slot = (recall.index - recall.distance) % RING_SLOTS
             if recall.distance > FORWARD_DISTANCE or recall.index < recall.distance or self.ring[slot] is None:
                 raise ModelError(f"cycle {cycle}: ONU {recall.onu} forwarded at distance {recall.distance} "
                                  f"from an empty ring slot")
@@ -698,7 +699,9 @@ class SampleSide:
                 raise ModelError(f"cycle {cycle}: copy start of ONU {burst.recall.onu} while set "
                                  f"{burst.copy_from} is not the current set")
             target.set_tracked(previous.tracked())
-            previous.mirror = (target, cycle)
+            # a source captured before the start word takes no more updates, so nothing is mirrored
+            if not previous.burst.captured:
+                previous.mirror = (target, cycle)
             if not self.choices.copy_reciprocal_at_load:
                 target.reciprocal = recip(max(target.gain, 256))
         target.t0 = -burst.start_lane
@@ -857,8 +860,20 @@ class SampleSide:
             for slot, content in enumerate(self.ring):
                 if content == ["wait", set_index]:
                     self.ring[slot] = list(filled)
+            # rule 4: the copy is decided when the set is loaded, so a capture after the load leaves a copy
             if self.pending is not None and self.pending.source == ["wait", set_index]:
-                self.pending.source = list(filled)
+                loaded = self.set_load_cycle()
+                if loaded is None or cycle < loaded:
+                    self.pending.source = list(filled)
+
+    def set_load_cycle(self):
+        """First cycle in which the pending recall's set holds it: a cycle after the take, once the set is free."""
+        previous = self.sets[self.next_set].burst
+        if previous is None:
+            return self.pending.take_cycle + 1
+        if not previous.captured:
+            return None
+        return max(self.pending.take_cycle, previous.capture_cycle) + 1
 
     def push_completion(self, cycle, return_space):
         """Rule 6: completions leave in slot order, each once its slot is filled."""
