@@ -46,7 +46,8 @@ WRITEBACK_ENTRIES = 8
 WRITEBACK_PRIORITY = 4
 REPORT_ENTRIES = 8
 
-LOOP_PRESETS = {1: (12, 16, 10, 16), 2: (10, 14, 9, 15), 3: (14, 18, 12, 18)}
+# kg, ko, kb, ks
+LOOP_PRESETS = {1: (12, 16, 10, 12), 2: (10, 16, 10, 11), 3: (14, 17, 11, 13)}
 
 # REPORT KINDS AND CODES
 KIND_BURST = 0
@@ -153,19 +154,36 @@ def lane_error(corrected, level0, level1, known=None):
     return (1 if high else -1), corrected - (level << 5)
 
 
-def loop_step(state, sums, preset, base_step=0):
-    """One loop update of a state set (G, O, Bi, S) from tree sums (E0, E1, Eg).
+def shift_with_remainder(value, shift, remainder):
+    """value + remainder >>> shift, and the bits below the shift as the next remainder."""
+    total = value + (remainder & ((1 << shift) - 1))
+    return total >> shift, total & ((1 << shift) - 1)
+
+
+def loop_steps(sums, preset, remainders=(0, 0, 0)):
+    """Steps of G, O, Bi and S from one word's tree sums (E0, E1, Eg), and the set's next remainders.
+
+    The gain, offset and slope steps are well under one step of their fields per word, so the set keeps what each
+    shift dropped and adds it to its next sum. Remainder bits at or above the shift are ignored.
+    """
+    e0, _, eg = sums
+    kg, ko, kb, ks = LOOP_PRESETS[preset]
+    gain_step, gain_remainder = shift_with_remainder(-eg, kg, remainders[0])
+    offset_step, offset_remainder = shift_with_remainder(e0, ko, remainders[1])
+    slope_step, slope_remainder = shift_with_remainder(e0, ks, remainders[2])
+    steps = (gain_step, offset_step, (e0 << 11) >> kb, slope_step)
+    return steps, (gain_remainder, offset_remainder, slope_remainder)
+
+
+def loop_step(state, sums, preset, remainders=(0, 0, 0), base_step=0):
+    """One loop update of a state set (G, O, Bi, S), and the set's next remainders.
 
     base_step is the ramp advance of the same cycle, added in the same saturating sum.
     """
     gain, offset, base, slope = state
-    e0, e1, eg = sums
-    kg, ko, kb, ks = LOOP_PRESETS[preset]
-    gain = clamp(gain - (eg >> kg), 0, 4095)
-    offset = sat(offset + (e0 >> ko), 10)
-    base = sat(base + base_step + ((e0 << 11) >> kb), 22)
-    slope = sat(slope + ((e1 << 5) >> ks), 12)
-    return gain, offset, base, slope
+    (gain_step, offset_step, base_loop, slope_step), remainders = loop_steps(sums, preset, remainders)
+    return (clamp(gain + gain_step, 0, 4095), sat(offset + offset_step, 10), sat(base + base_step + base_loop, 22),
+            sat(slope + slope_step, 12)), remainders
 
 
 def fit_solution(track_lanes, rate, start_lane, sums, level0, level1, fit_table=None):
@@ -412,6 +430,7 @@ class SampleSide:
         self.scheduled = {}
         self.completions = deque()
         self.updates = {}
+        self.loop_remainders = [(0, 0, 0), (0, 0, 0)]
         self.fit_reads = {}
         self.events = []
         self.checks = {"set_free_margin": None, "ring_waits": 0, "schedule_margin": None}
@@ -677,7 +696,9 @@ class SampleSide:
                 self.add_update(active.fit_cycle, self.current_set, ("fit", active))
 
         if current.tracking and current.preset != 0:
-            self.add_update(cycle + LOOP_LATENCY - 1, self.current_set, ("loop", tuple(track), current.preset))
+            steps, self.loop_remainders[self.current_set] = loop_steps(
+                track, current.preset, self.loop_remainders[self.current_set])
+            self.add_update(cycle + LOOP_LATENCY - 1, self.current_set, ("loop", steps))
 
         if advance:
             self.add_update(cycle, self.current_set, ("advance",))
@@ -793,13 +814,11 @@ class SampleSide:
                 slope = fit["slope"]
                 base += fit["base_step"]
             else:
-                for _, sums, preset in loops:
-                    e0, e1, eg = sums
-                    kg, ko, kb, ks = LOOP_PRESETS[preset]
-                    gain = clamp(gain - (eg >> kg), 0, 4095)
-                    offset += e0 >> ko
-                    base += (e0 << 11) >> kb
-                    slope += (e1 << 5) >> ks
+                for _, (gain_step, offset_step, base_step, slope_step) in loops:
+                    gain = clamp(gain + gain_step, 0, 4095)
+                    offset += offset_step
+                    base += base_step
+                    slope += slope_step
 
             state.gain = gain
             state.offset = sat(offset, 10)

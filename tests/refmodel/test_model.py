@@ -1,3 +1,4 @@
+import random
 import sys
 from pathlib import Path
 
@@ -45,10 +46,16 @@ def test_lane_arithmetic_by_hand():
 
 
 def test_loop_step_by_hand():
-    # preset 1 shifts (12, 16, 10, 16): -16896 >>> 12 = -5, >>> 16 = -1, << 11 >>> 10 = -33792,
-    # (-363264 << 5) >>> 16 = floor(-177.4) = -178
-    state = model.loop_step((1024, 0, 0, 0), (-16896, -363264, -16896), 1)
-    assert state == (1029, -1, -33792, -178)
+    # preset 1 shifts (12, 16, 10, 12): 16896 >>> 12 = 4 rest 512, -16896 >>> 16 = -1 rest 48640,
+    # << 11 >>> 10 = -33792, -16896 >>> 12 = -5 rest 3584; E1 is not used
+    state, remainders = model.loop_step((1024, 0, 0, 0), (-16896, -363264, -16896), 1)
+    assert state == (1028, -1, -33792, -5)
+    assert remainders == (512, 48640, 3584)
+
+    # the remainders carry into the next word: 512 + 3584 = 4096 gives one more gain step
+    state, remainders = model.loop_step(state, (-3584, 0, -3584), 1, remainders)
+    assert state == (1029, -1, -33792 - 7168, -5)
+    assert remainders == (0, 45056, 0)
 
 
 def test_tracked_lanes_agree_with_fit_table():
@@ -319,7 +326,77 @@ def test_case_check_rejects_a_wrong_output(tmp_path):
 
 
 def test_loop_gain_saturates_at_both_ends():
-    high = model.loop_step((4095, 0, 0, 0), (0, 0, -512 << 10), 2)
+    high, _ = model.loop_step((4095, 0, 0, 0), (0, 0, -512 << 10), 2)
     assert high[0] == 4095
-    low = model.loop_step((3, 0, 0, 0), (0, 0, 512 << 10), 2)
+    low, _ = model.loop_step((3, 0, 0, 0), (0, 0, 512 << 10), 2)
     assert low[0] == 0
+
+
+# TRACKING LOOP ON LONG BURSTS
+def tracked_burst(samples, track_lanes=22, preset=1, gain=1.0, offset=0.0, noise=0.3, fit=0, rate=0, seed=1):
+    """Errors of every output sample of one burst against the level that was sent, in LSB.
+
+    The configured word matches the input (G = 1024 / gain, O = 32 * offset) unless the fit is on, which starts
+    from G = 1024 and O = 0. Symbols are random after the preamble.
+    """
+    rng = random.Random(seed)
+    level0, level1 = -12, 12
+    tracked = (1024, 0) if fit else (round(1024 / gain), round(32 * offset))
+    recall = make_recall(0, 44 * 10, length=samples, level0=level0, level1=level1, rate=rate, fit=fit,
+                         preset=preset)
+    recall.fields.update(gain=tracked[0], offset=tracked[1])
+    side = model.SampleSide(track_lanes)
+    side.fifo.append(recall)
+    words = [word(valid=0), word(valid=0), word(frame=1)] + [word() for _ in range(9)]
+    levels = []
+    for t in range(samples):
+        if fit and t < model.PREAMBLE:
+            high = model.preamble_high(t, rate)
+        elif rate and t % 2:
+            high = levels[-1] == level1
+        else:
+            high = rng.random() < 0.5
+        levels.append(level1 if high else level0)
+    for first in range(0, samples, model.LANES):
+        values = [gain * level + offset + rng.gauss(0.0, noise) for level in levels[first:first + model.LANES]]
+        values += [0.0] * (model.LANES - len(values))
+        words.append(model.InputWord(1, 0, 0, 0, [max(-32, min(31, round(v))) for v in values]))
+    words += [word(valid=0) for _ in range(20)]
+    for cycle, entry in enumerate(words):
+        side.step(cycle, entry)
+    outputs = side.outputs[10:]
+    return side, [outputs[t // model.LANES].lanes[t % model.LANES] - levels[t] for t in range(samples)]
+
+
+def block_means(errors, size=1000):
+    blocks = [errors[first:first + size] for first in range(0, len(errors), size)]
+    return [sum(abs(e) for e in b) / len(b) for b in blocks], [sum(b) / len(b) for b in blocks]
+
+
+@pytest.mark.parametrize("track_lanes", [22, 44])
+@pytest.mark.parametrize("preset", [1, 2, 3])
+def test_loop_holds_the_levels(preset, track_lanes):
+    # the inputs of the loop's stability finding: gain 0.75 and 1.25 with offsets of -2 and +3 LSB, and a
+    # configured word that already matches them; 0.3 LSB of noise, and 0.02 LSB where rounding removes it
+    channels = [(48000, 0.75, -2.0, 0.3), (12000, 0.75, 3.0, 0.3), (12000, 1.25, -2.0, 0.3), (12000, 0.75, -2.0, 0.02)]
+    for samples, gain, offset, noise in channels:
+        _, errors = tracked_burst(samples, track_lanes, preset, gain, offset, noise)
+        absolute, signed = block_means(errors)
+        case = (samples, gain, offset, noise)
+        assert max(absolute) <= 0.15, (case, absolute)
+        assert max(abs(m) for m in signed) <= 0.05, (case, signed)
+
+
+@pytest.mark.parametrize("track_lanes, seed, slope_error, peaks, settled",
+                         [(22, 10, 167, (4.5, 4.5, 7.5), (21000, 11000, 24000)),
+                          (44, 2, 245, (4.5, 4.5, 7.0), (20000, 9000, 23000))])
+@pytest.mark.parametrize("preset", [1, 2, 3])
+def test_loop_settles_after_a_fit(preset, track_lanes, seed, slope_error, peaks, settled):
+    # gain 1.02 at 25G with 0.3 LSB of noise, where the fit leaves a slope error near its own spread
+    side, errors = tracked_burst(48000, track_lanes, preset, gain=1.02, fit=1, rate=1, seed=seed)
+    assert side.recalls[0].burst.fit_result["a"][1] == slope_error
+    absolute, signed = block_means(errors)
+    assert max(abs(m) for m in signed) <= peaks[preset - 1], signed
+    late = settled[preset - 1] // 1000
+    assert max(abs(m) for m in signed[late:]) <= 0.25, signed
+    assert max(absolute[late:]) <= 0.3, absolute
