@@ -85,29 +85,33 @@ residue modulo 4 is present and an alternating preamble at 50G stays solvable. V
 lanes in order. Only lanes inside the current burst's samples feed the trees, and in a start word only the new
 burst's lanes do, so that one word's sums belong to one burst.
 
-The loop is second order in the wander and first order in gain and offset. The loop preset of the configured word
-selects the shifts. The trees sum up to 44 lanes, so the shifts are large: with the ten-cycle loop delay the DC
-correction per word must stay well under 0.14 of the mean error, and preset 2, the fastest, applies about 0.09.
+The loop is second order in the wander and first order in gain. E0 drives the offset and the base directly and
+the slope through an integral path, and the ramp then integrates the slope into the base, so that a wander ramp is
+followed without a lag. Eg drives the gain. E1 feeds only the fit. The loop preset of the configured word selects
+the shifts.
 
 ======= ====== ====== ====== ======
 Preset  kg     ko     kb     ks
 ======= ====== ====== ====== ======
 0       off    off    off    off
-1       12     16     10     16
-2       10     14     9      15
-3       14     18     12     18
+1       12     16     10     12
+2       10     16     10     11
+3       14     17     11     13
 ======= ====== ====== ====== ======
 
 For each valid word in the burst the loop applies
 
-* G := G - (Eg >>> kg), limited to 0 to 4095
-* O := sat10(O + (E0 >>> ko))
+* (dG, rg) = step(-Eg, kg, rg), G := G + dG, limited to 0 to 4095
+* (dO, ro) = step(E0, ko, ro), O := sat10(O + dO)
 * Bi := sat22(Bi + ((E0 << 11) >>> kb))
-* S := sat12(S + ((E1 << 5) >>> ks))
+* (dS, rs) = step(E0, ks, rs), S := sat12(S + dS)
 
-and the ramp advances Bi := Bi + 44*S and t0 := t0 + 44 on every valid word whose lane 43 belongs to the burst, with S
-taken before that cycle's update. Updates are tagged with their set and land on it even after the next burst has
-taken the lanes.
+where step(x, k, r) gives (x + (r mod 2^k)) >>> k and the sum's low k bits as the new remainder. Each set keeps
+its own remainders rg, ro and rs, which reset clears and which carry over from one burst of the set to the next.
+The steps are far below one unit of their fields per word, and a plain floor would walk G and O one unit a word
+whenever the sum is negative. The remainders make each step's mean exactly the sum over 2^k. The ramp advances
+Bi := Bi + 44*S and t0 := t0 + 44 on every valid word whose lane 43 belongs to the burst, with S taken before that
+cycle's update. Updates are tagged with their set and land on it even after the next burst has taken the lanes.
 
 The loop latency, from a word in S1 to the first word in S1 that uses its update, is ten cycles:
 
@@ -120,6 +124,55 @@ loop filter                     1
 broadcast to the lane groups    1
 Total (limit 12)                10
 =============================== ======
+
+Loop stability
+~~~~~~~~~~~~~~
+
+With N tracked lanes, g = G/1024 and the input-referred DC error d at the tracked lanes' mean lane m (21.5 for 22
+and for 44 lanes), one word gives E0 = N*g*d in 1/32 LSB. Per word the offset and base then move by Kp*d and the
+ramp's step 44*S by Ki*d, with
+
+* Kp = N*g*(2^-ko + 2^-kb)
+* Ki = 44*N*g*2^-(ks + 11)
+
+An update from the word in S1 at cycle c first reaches the word in S1 at cycle c + 10, so d follows
+
+   z^9 (z - 1)^2 + (Kp + m*Ki/44)(z - 1) + Ki = 0
+
+and the loop is stable when every root lies inside the unit circle. We hold a phase margin of at least 45 degrees
+and a gain margin of at least 2 on the open loop L(z) = ((Kp + m*Ki/44)(z - 1) + Ki) / (z^9 (z - 1)^2) for
+N*g from 16 to 64. That covers 22 lanes for G from 745 to 2978 and 44 lanes for G from 372 to 1489. Both gains scale
+with N*g, so the delay sets the upper end and the damping the lower one.
+
+======= ============= ============= ============== ============== ==============
+Preset  Phase margin  Gain margin   At N*g = 11    At N*g = 22    At N*g = 88
+        over 16..64   over 16..64
+======= ============= ============= ============== ============== ==============
+1       51 degrees    2.5           60 degrees     65 degrees     39 degrees
+2       46 degrees    2.5           45 degrees     53 degrees     35 degrees
+3       55 degrees    5.1           49 degrees     60 degrees     59 degrees
+======= ============= ============= ============== ============== ==============
+
+The gain path is first order. A gain error x gives Eg = 16*N*(L1 - L0)*a*x, where a is the input's gain, so its
+loop gain is N*a*(L1 - L0)/2^(kg + 6). A six-bit input bounds a*(L1 - L0) by 63, which gives at most 0.042 at
+preset 2 and 44 lanes, a phase margin above 65 degrees. With L0 + L1 not zero a gain error also moves E0, but an
+offset error leaves Eg at zero on balanced data, so the coupling runs one way and does not change the roots.
+
+Loop residual and settling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the configured word matching the input, random symbols and 0.3 LSB of Gaussian noise before the six-bit
+rounding, the mean of |out - level| stays within 0.15 LSB and the mean signed error within 0.05 LSB in every
+1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input gains 0.75 and
+1.25 and offsets from -2 to +3 LSB. With 0.02 LSB of noise the output sits on the levels.
+
+After a fit the settling is set by the slope error that the fit leaves. At 0.3 LSB of noise that error spreads by
+about 280 units of S at 22 lanes and 170 at 44. Per 100 units of slope error the mean error peaks at about 2.6 LSB at
+presets 1 and 2 and 4.2 LSB at preset 3 with 22 lanes, and at 1.7 and 2.6 LSB with 44 lanes. It is back within
+0.25 LSB about 10,000 samples after the fit at preset 2, 20,000 at preset 1 and 23,000 at preset 3. A slope error
+that takes the samples past the decision threshold before the loop acts leaves the loop on wrong decisions for the
+rest of the burst. With 22 lanes and levels of -12 and 12 that happens above about 430 units at presets 1 and 2 and
+above about 300 units at preset 3.
 
 Preamble fit
 ~~~~~~~~~~~~
@@ -401,4 +454,8 @@ c530ef7     Each byte of the write-back buffer's drain word selects its entry wi
 00c0eb1     S3 ends with the product as a carry-save pair and S4 adds it before it saturates, 16 more flops a lane.
             In run 18 the whole multiply in S3 and S1 were the worst paths after global routing (-6.0 ps), and
             with the product's carry-propagate adder in S4 placement repair ended at +0.2 ps instead of -8.0 ps.
+eb5ba48     The loop filter takes the slope step from E0 and keeps a remainder of the gain, offset and slope steps per
+            set, with the presets' new shifts. The slope step from E1 gave the loop a damping of 0.15 and a phase
+            margin below zero at the ten-cycle latency, so a matched ONU's samples left the levels at presets 1 and
+            2, as the model's long-burst loop tests show.
 =========== =====================================================================================================
