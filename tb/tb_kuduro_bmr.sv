@@ -290,7 +290,7 @@ module tb_kuduro_bmr;
     value = (upper ? plans[plan].level1 : plans[plan].level0) + plans[plan].residual;
 
     if (plan == step_plan && index >= step_word) begin
-      value = value + step_size;
+      value = plans[plan].level0 + step_size;
     end
     return 6'(value);
   endfunction
@@ -2147,16 +2147,17 @@ module tb_kuduro_bmr;
     reset_both();
     plan_mark(10, 4, 1);
 
-    // Loop: every sample of a long burst steps up by 14 LSB from word 90, so each lane errs by 14 LSB.
-    // With 22 tracked lanes one update at preset 1 moves the ramp by less than half an LSB, so the ONU runs
-    // at preset 2, where the first update alone changes every lane. The first output word that differs
-    // from its input then shows the first update, counted in words (one per cycle).
-    queue_write(600, WORD_CONFIGURED, configured_word(-16, 16, 1'b0, 1'b1, 2), 0);
+    // Loop: from word 90 every sample of a long burst sits 27 LSB above the lower level of -28, so each
+    // lane errs by 27 LSB. The first update then moves the ramp by more than half an LSB and changes every
+    // lane, so the first output word that differs from its input shows it, counted in words (one per cycle).
+    queue_write(600, WORD_CONFIGURED, configured_word(-28, 28, 1'b0, 1'b0, 2), 0);
     plan = plan_burst(600, 10, 40, 0, 100 * LANES, FATE_SERVED, 0);
     plans[plan].clean = 1'b0;
+    plans[plan].level0 = -28;
+    plans[plan].level1 = 28;
     step_plan = plan;
     step_word = 90;
-    step_size = 14;
+    step_size = 27;
     unchecked_from = 90;
     unchecked_to = 181;
     void'(plan_burst(605, 10, 180, 0, MIN_LENGTH, FATE_SERVED, 0));
