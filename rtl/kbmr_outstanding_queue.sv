@@ -4,9 +4,9 @@ module kbmr_outstanding_queue (
   input  logic       rst,
   input  logic       flush,               // empties the queue while high
   input  logic [9:0] search_onu,
-  output logic [2:0] search_distance,     // most recent match within the last four recalls, 0 if none
+  output logic [2:0] search_distance,     // most recent match within the last seven recalls, 0 if none
   output logic       search_outstanding,  // any match
-  output logic       search_held,         // matches only further back than four recalls
+  output logic       search_held,         // matches only further back than seven recalls
   output logic       full,
   input  logic       append_valid,
   input  logic [9:0] append_onu,
@@ -16,16 +16,17 @@ module kbmr_outstanding_queue (
   localparam int DEPTH = 72;
   localparam int POINTER_BITS = 7;
   localparam int COUNT_BITS = 7;
+  localparam int WINDOW = 7;
 
   logic [9:0]              entry_onu [DEPTH];
   logic [DEPTH-1:0]        entry_valid;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] head;
   logic [COUNT_BITS-1:0]   count;
-  logic [9:0]              recent_onu [4];   // index 0 is the last recall
+  logic [9:0]              recent_onu [WINDOW];   // index 0 is the last recall
 
   logic [DEPTH-1:0]        entry_match;
-  logic [3:0]              recent_match;
+  logic [WINDOW-1:0]       recent_match;
   logic                    retire_taken;
 
   // SEARCH
@@ -35,30 +36,25 @@ module kbmr_outstanding_queue (
     end
   end
 
-  // The last four recalls are outstanding while the count reaches them, and they are exactly the last four
+  // The last seven recalls are outstanding while the count reaches them, and they are exactly the last seven
   // entries of the queue, so their own copy gives the distance without a rotating search.
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < WINDOW; index++) begin
       recent_match[index] = (count > COUNT_BITS'(index)) && (recent_onu[index] == search_onu);
     end
   end
 
   always_comb begin
-    if (recent_match[0]) begin
-      search_distance = 3'd1;
-    end else if (recent_match[1]) begin
-      search_distance = 3'd2;
-    end else if (recent_match[2]) begin
-      search_distance = 3'd3;
-    end else if (recent_match[3]) begin
-      search_distance = 3'd4;
-    end else begin
-      search_distance = 3'd0;
+    search_distance = 3'd0;
+    for (int index = WINDOW - 1; index >= 0; index--) begin
+      if (recent_match[index]) begin
+        search_distance = 3'(index + 1);
+      end
     end
   end
 
   assign search_outstanding = |entry_match;
-  assign search_held = search_outstanding && (recent_match == 4'b0000);
+  assign search_held = search_outstanding && (recent_match == '0);
   assign full = (count == COUNT_BITS'(DEPTH));
   assign retire_taken = retire_valid && (count != '0);
 
@@ -72,9 +68,9 @@ module kbmr_outstanding_queue (
   always_ff @(posedge clk) begin
     if (append_valid) begin
       recent_onu[0] <= append_onu;
-      recent_onu[1] <= recent_onu[0];
-      recent_onu[2] <= recent_onu[1];
-      recent_onu[3] <= recent_onu[2];
+      for (int index = 1; index < WINDOW; index++) begin
+        recent_onu[index] <= recent_onu[index - 1];
+      end
     end
   end
 

@@ -58,8 +58,9 @@ module kbmr_ring (
   assign fill_valid = capture_valid & owner_valid[capture_set];
 
   // ALLOCATION
-  // A slot is reused once its completion has gone. Forwarding reaches four recalls back and the ring holds eight,
-  // so late grants, which take slots without taking time, leave room for the recalls behind them.
+  // A slot is reused once its completion has gone. Forwarding reaches seven recalls back in eight slots, so a
+  // recall never reads the slot that it takes, and a source seven back is taken again only after the recall has
+  // left the sequencer.
   assign alloc_index = alloc_pointer;
   assign alloc_ready = ~waiting[alloc_pointer];
 

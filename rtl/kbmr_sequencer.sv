@@ -175,7 +175,7 @@ module kbmr_sequencer (
       grant_config <= recall_head_a[15:0];
       grant_fields <= recall_head_a[63:16];
       source_index <= ring_alloc_index - head_distance;
-      source_recalled <= (head_distance == 3'd0) | (head_distance > 3'd4);
+      source_recalled <= (head_distance == 3'd0);
     end
   end
 
