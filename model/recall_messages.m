@@ -1,8 +1,8 @@
 -- SIZES
 const
   ONU_COUNT: 2;
-  RING_SIZE: 2;                                  -- forwarding window in recalls
-  RING_SLOTS: 2 * RING_SIZE;                     -- ring slots, late grants included
+  RING_SLOTS: 3;                                 -- ring slots, late grants included
+  RING_SIZE: RING_SLOTS - 1;                     -- forwarding window in recalls
   RECALL_DEPTH: 1;
   RETURN_DEPTH: 1;
   BUFFER_SIZE: 1;
