@@ -17,10 +17,10 @@ a message that a state does not expect fails an assertion. It contains:
 - the grant stream with grants (recalled, forwarded with a distance, held), short and reserved grants, configuration
   writes of the configured and the tracked word, and configuration reads
 - the outstanding queue in recall order, the distance search and the hold of a grant whose ONU is outstanding
-  beyond the ring or whose recall FIFO is full
+  beyond the forwarding window or whose recall FIFO is full
 - the recall FIFO, the sequencer with its pending grant, the load of its set (where a copy is decided) and its
-  start, the two state sets, the ring of twice the forwarding window and its in-order completion pointer, late grants
-  dropped by the sequencer, captures, and the return FIFO
+  start, the two state sets, the ring with its in-order completion pointer and forwarding from up to one recall less
+  than its slots, late grants dropped by the sequencer, captures, and the return FIFO
 - the core's pop of the return FIFO, the write-back buffer searched by ONU, drains to macro T and the report queue
   with its read slot and drops
 - ``rst_core_n`` and ``rst_smp_n`` alone, each in two steps: the domain's own reset, then the other domain seeing
@@ -40,8 +40,8 @@ Properties:
 - order: every write-back matches the head of the outstanding queue, and the ring never forwards from an empty slot
 - data: an ONU with nothing outstanding has its current word stored (buffer if pending, else macro T), and a
   tracked-word read of such an ONU returns it
-- size: the outstanding queue holds the recall FIFO, the forwarding window and the return FIFO, as in the design
-  (64 + 4 + 4), and a grant is held while it is full
+- size: the outstanding queue holds the recall FIFO, the forwarding window and the return FIFO, and a grant is held
+  while it is full
 - deadlock: no state without an enabled rule, and from every state a quiescent state is reachable (rumur
   ``liveness``). The grant stream always has room to send, so the second check is the one that catches a held grant
   that is never released. Each run allows one reset, so that this check cannot escape a stuck state through a reset.
@@ -72,9 +72,9 @@ and from every state the pipeline, buffer and queue can empty (``liveness``).
 Sizes and results
 -----------------
 
-Both models are at the smallest size at which requests collide: two grants of one ONU within the ring, one further
-back (held), a late grant between them, a write-back in the same cycle as a recall, a tracked-word write or a drain,
-and a buffer that reaches its priority level.
+Both models are at the smallest size at which requests collide: two grants of one ONU within the forwarding window,
+one further back (held), a late grant between them, a write-back in the same cycle as a recall, a tracked-word write
+or a drain, and a buffer that reaches its priority level.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -92,8 +92,8 @@ and a buffer that reaches its priority level.
      - not modelled
      - 2, 2
    * - forwarding window, ring slots
-     - 4, 8
-     - 2, 4
+     - 7, 8
+     - 2, 3
      - not modelled
    * - recall FIFO, return FIFO
      - 64, 4
@@ -124,9 +124,9 @@ Runs of ``make model`` with 2 threads (rumur v2025.02.02, ``--deadlock-detection
      - time
      - result
    * - recall_messages
-     - 4,756,526
-     - 45,853,374
-     - 136 s
+     - 1,745,750
+     - 16,668,072
+     - 47 s
      - No error found
    * - recall_pipeline
      - 395,782
@@ -138,7 +138,10 @@ The message model at three ONUs with a buffer of two and FIFOs of one entry ran 
 With FIFOs of two entries it had explored 8.8 million states without finishing when it was stopped at five minutes,
 so we keep two ONUs. With the ring at twice the window and a separate load step, FIFOs of two entries had explored
 20.7 million states without finishing at five minutes, and a ring of three slots with those FIFOs took 302 s for 9.4
-million states, so both FIFOs of the message model have one entry. Times vary with the load on the machine.
+million states, so both FIFOs of the message model have one entry. With the forwarding window one less than the
+ring, as in the design, four slots and a window of three ran clean at 9,962,606 states but took 321 s, so the model
+has three slots and a window of two. It still checks forwarding from the slot next to the one being taken, which
+is what a window of one less than the ring adds. Times vary with the load on the machine.
 ``make model-broken`` runs the message model with the outstanding check of the tracked-word write removed by a
 ``sed`` edit. The model target then fails with "late grant written back from an old or foreign tracked word" (or
 the same error for a burst start, depending on the search order), as it must. A variant that sets the mirror at every
@@ -173,20 +176,24 @@ The specification leaves some rules open, and the models showed a few of the pla
 RTL must follow.
 
 #. Distances count recalls written to the recall FIFO, late grants included. Short, reserved and configuration
-   packets are not recalls. A grant is held while its ONU is outstanding more than four recalls back or while the
+   packets are not recalls. A grant is held while its ONU is outstanding more than seven recalls back or while the
    recall FIFO or the outstanding queue is full. The search uses the queue as it was at the start of the cycle. A grant that finds its ONU
    retiring in the same cycle is forwarded, which is correct because that recall's ring slot is still intact.
 #. The ring is also the sequencer's completion queue. Each recall takes the next slot when the sequencer takes it
    from the FIFO, and a slot is taken only after its previous completion was pushed into the return FIFO. Late grants
-   take slots without taking time, so the ring has eight slots, twice the forwarding window (counterexample 15). The
+   take slots without taking time, so the ring has eight slots (counterexample 15). Forwarding reaches seven of
+   them, so a grant behind late grants is held only when its ONU is outstanding eight or more recalls back
+   (counterexample 17). The
    sample side can then hold eight recalls without completion, so the outstanding queue of 72 entries can fill before
    the recall FIFO, and it holds the intake while it is full.
 #. The sequencer resolves a recall's source when it takes the recall. Distance 0 gives the recalled fields. Distance
-   d gives slot (n - d) mod 8. A slot holds either fields or a mark that it waits for the capture of set A or B.
+   d, from 1 to 7, gives slot (n - d) mod 8, never the slot that the recall takes. At distance 7 that is the next
+   slot to be taken, which no recall takes before this one has left the sequencer. A slot holds either fields or a
+   mark that it waits for the capture of set A or B.
 #. A burst is loaded by copy (``load_copy``, with the mirrored updates of R11) exactly when its source slot still
    waits for a set. That set is then always the other set, holding the last started burst. In every other case the
    set loads the slot's fields, at distance 1 as well. This replaces "distance 1 copies the other set", which is
-   wrong after a late grant (counterexample 1), and it also covers distances 2 to 4 when the recalls between were
+   wrong after a late grant (counterexample 1), and it also covers distances 2 to 7 when the recalls between were
    late. The copy is decided when the set is loaded, and a source captured between the load and the start word is
    copied with nothing mirrored (counterexample 14).
 #. A late grant's slot holds its source: the recalled fields at distance 0, else a copy of the source slot, which
@@ -280,9 +287,15 @@ the sequencer takes it. "Long" means a burst long enough to be still running whe
 #. Late grants ahead of a timely grant. Grants a and b of 704 samples back to back, two late grants, then c where b
    ends or up to three words later, all sent about 200 words before a's start. Expected: c is served. With four ring
    slots c waited for a's completion and was dropped as late. Found with the reference model, which keeps time.
-#. Held grant at ``rst_smp_n``. Grant a (long), grants of four other ONUs, a again (held), then ``rst_smp_n`` for a
+#. Held grant at ``rst_smp_n``. Grant a (long), grants of seven other ONUs, a again (held), then ``rst_smp_n`` for a
    few cycles while it is held. Expected: no burst and no report for the held grant or the grants taken behind it.
    With the wait kept through the flush, they were recalled and served.
+#. Held grant behind late grants. Grant a (long), then grants such that a is outstanding five to seven recalls back
+   with two to four late grants among them, then a again, starting 16 to 40 words after a's burst ends. Expected: the
+   last grant is forwarded and served. With forwarding up to four recalls back it was held until a's write-back,
+   reached the sequencer 33 cycles after a's last word and was dropped as late in 203 of 285 such streams. Found with
+   the reference model, which keeps time. Eight recalls back a grant is still held, and the specification gives the
+   condition under which it can then be late.
 
 Running
 -------

@@ -248,7 +248,7 @@ cuts burst N within about 14 words of its start. The fit of burst N can then lan
 N+2 is dropped as late if its set is still busy.
 
 The sequencer keeps the final tracked fields of the last eight recalls in a ring, in recall order, and a grant is
-forwarded from up to four recalls back. A forwarded grant takes its tracked fields from the ring and its configured
+forwarded from up to seven recalls back. A forwarded grant takes its tracked fields from the ring and its configured
 fields from the recall. If its source burst is still running or draining when its set is loaded (at distance 1, or
 further back after late grants), the new set instead copies G, O, S and Bi from the old set at the start word, so
 the ramp simply continues, and every update that lands on the old set afterwards lands on the new set too, until the
@@ -257,9 +257,9 @@ word, the new set copies its final state and mirrors nothing, because no update 
 
 A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
 completion in order, so the distances that the core counts stay right. A slot is taken again only after its previous
-completion has been pushed. Late grants take slots without taking time, so the ring holds twice the forwarding
-window. A grant reaches the sequencer after its start only if six or more of the seven recalls between it and the
-recall eight back are late grants.
+completion has been pushed. A recall at distance d reads slot (n - d) mod 8, which for d up to 7 is never the slot
+that it takes. Late grants take slots without taking time, and a grant reaches the sequencer after its start only if
+six or more of the seven recalls between it and the recall eight back are late grants.
 
 The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the reference model can follow it:
 
@@ -291,7 +291,7 @@ and macro B the grant.
 Macro   Word
 ======= ====================================================================================================
 A       63:52 G, 51:42 O, 41:28 B, 27:16 S, 15:10 L0, 9:4 L1, 3 rate, 2 fit, 1:0 preset
-B       63:54 ONU-ID, 53:49 frame, 48:31 offset / 44, 30:25 offset mod 44, 24:3 length, 2:0 distance (0 recalled, 1 to 4 forwarded)
+B       63:54 ONU-ID, 53:49 frame, 48:31 offset / 44, 30:25 offset mod 44, 24:3 length, 2:0 distance (0 recalled, 1 to 7 forwarded)
 ======= ====================================================================================================
 
 Refined tracked words and completions return through a four-entry flop FIFO with Gray pointers. Each entry holds a
@@ -307,12 +307,18 @@ Ordering rules
   grants wait behind a running burst. Write-backs arrive in recall order, dropped grants included.
 * Every grant reads the configured word from its bank. A grant whose ONU is not outstanding also reads the tracked
   word, from the write-back buffer if it is pending there, else from its bank.
-* A grant whose ONU is outstanding within the last four recalls is forwarded, tagged with that distance.
+* A grant whose ONU is outstanding within the last seven recalls is forwarded, tagged with that distance. Seven is
+  the most that the three-bit distance field and the eight ring slots allow.
 * A grant whose ONU is outstanding further back is held, with ``gnt_ready`` low, until that ONU's last write-back
-  arrives. Grants behind it wait in order. The held grant then reaches the sequencer 33 words after the last word of
-  that burst and must start a few words later, so it is never late when at least three of the four recalls between
-  are bursts of at least 16 words. The core counts late grants in its distances, so behind two or more late grants among those
-  four a held grant can be late, and is then dropped with its error report.
+  arrives. Grants behind it wait in order. The held grant then reaches the sequencer 33 or 34 cycles after the last
+  word of that burst is in S1, and it is served when its start word comes 38 or more words after that last word (37
+  at most phases of the two clocks). At least seven recalls lie between the two, so a held grant is never late when
+  three of them are bursts that run 16 words or more.
+* The core counts late grants in its distances, so a held grant can still be late, and is then dropped with its
+  error report. This needs five or more of the seven recalls between to be late grants or bursts that the next start
+  cuts below 16 words, and a start 37 or fewer words after the last word of the burst it waits for. For example, grants
+  a (long), five late grants, b and c of 16 words from the end of a's burst, then a starting 32 to 36 words after
+  a's last word: the last grant is held and dropped.
 * The write-back buffer holds eight tracked words, searched by ONU-ID. It drains to macro T on cycles with no recall
   to that bank, and takes priority once it holds four.
 * A configured-word write takes effect from the next grant of that ONU. A tracked-word write to an ONU that is not
@@ -510,4 +516,8 @@ eb5ba48     The loop filter takes the slope step from E0 and keeps a remainder o
             set, with the presets' new shifts. The slope step from E1 gave the loop a damping of 0.15 and a phase
             margin below zero at the ten-cycle latency, so a matched ONU's samples left the levels at presets 1 and
             2, as the model's long-burst loop tests show.
+c110147     The outstanding queue forwards a grant whose ONU is outstanding up to seven recalls back, and the
+            sequencer reads slot (n - d) mod 8 for every distance from 1 to 7. A grant held for an ONU outstanding
+            five recalls back, with two late grants among the four between and two 16-word bursts, reached the
+            sequencer after its start and was dropped as late.
 =========== =====================================================================================================
