@@ -4,7 +4,8 @@ Design review
 Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
 each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
 show. A second review of the plan
-followed (cases C1 to C5). The table keeps each failing case, its severity, the fix, and the test or run that covers
+followed (cases C1 to C5). Cases D1 to D6 were found in the design after release 2.0, and their fixes change the
+tracking loop, the ring and the forwarding window. The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 
 First review
@@ -23,8 +24,8 @@ First review
      - ONUs 1, 2, 1, 2 with 25-word bursts. Grant 3 is held for burst 1's write-back, which lands about 33 words after
        its end, so burst 3 starts about 8 words before its state arrives.
      - serious
-     - The sequencer keeps the final tracked fields of the last four bursts. A grant whose ONU is outstanding within
-       four recalls is forwarded with its distance. Only farther ones are held. Bursts are at least 16 words.
+     - The sequencer keeps the final tracked fields of the last eight bursts. A grant whose ONU is outstanding within
+       seven recalls is forwarded with its distance. Only farther ones are held. Bursts are at least 16 words.
      - bench ``forwarding``; ``recall_messages.m``
    * - R2
      - One ONU alone, every grant chained. A configuration write to its levels never reaches a burst, because
@@ -150,3 +151,54 @@ Second review
      - serious
      - Two delay registers between the port register and S1, outside the tracking loop.
      - bench ``frame_late``
+
+Design after release 2.0
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One ONU with a matched tracked word at preset 2, gain 0.75, offset -2 LSB and 0.3 LSB of noise. The mean error
+       grows from 0.2 to 19 LSB over 12,000 samples, because the slope step from E1 answers an offset error with the
+       sum of the lane indices and leaves the loop a damping of 0.15 at the ten-cycle latency.
+     - serious
+     - The slope integrates E0, each set keeps the remainders of its gain, offset and slope steps, and the presets'
+       shifts hold a phase margin of 45 degrees for N*g from 16 to 64.
+     - model tests ``test_loop_holds_the_levels`` and ``test_loop_settles_after_a_fit``; bench ``onu_config``
+   * - D2
+     - A second grant of ONU a loaded by copy after the first burst's set was captured keeps mirroring that set, and
+       reports the updates of the next burst loaded into it.
+     - serious
+     - The copy mirrors its source only while the source set is busy.
+     - ``recall_messages.m``; bench ``forwarding``, ``latency``
+   * - D3
+     - A start in its frame's mark word 16 words after the last word of the burst two before it is dropped as late,
+       because its set is free only in the cycle after the capture.
+     - serious
+     - A mark-word start takes its aligned base from the recall's fields of the cycle before the mark.
+     - bench ``frame_late``, ``forwarding``
+   * - D4
+     - A grant held for an outstanding ONU, or waiting in the skid entries, at ``rst_smp_n`` is recalled and served
+       after the flush.
+     - serious
+     - A grant at the head of the intake while ``smp_reset_active`` is high is dropped without a report.
+     - ``recall_messages.m``; bench ``reset_smp``
+   * - D5
+     - A timely grant behind two late grants, or held five recalls back behind late grants, reaches the sequencer
+       after its start and is dropped as late.
+     - serious
+     - Eight ring slots, and forwarding at distance 1 to 7. A held grant is late only when five or more of the
+       recalls between are late grants or bursts cut below 16 words.
+     - bench ``frame_late``
+   * - D6
+     - A fit after a burst cut 6 to 15 words after its start reads a stale r2, and leaves O and S unchanged.
+     - serious
+     - r2 has a reciprocal unit of its own, started by the solve's sums.
+     - bench ``fit_lanes``, ``latency``

@@ -191,7 +191,8 @@ RTL must follow.
    slot to be taken, which no recall takes before this one has left the sequencer. A slot holds either fields or a
    mark that it waits for the capture of set A or B.
 #. A burst is loaded by copy (``load_copy``, with the mirrored updates of R11) exactly when its source slot still
-   waits for a set. That set is then always the other set, holding the last started burst. In every other case the
+   waits for a set in the cycle its own set is loaded, one cycle after the sequencer takes the recall or later if
+   the set is not yet free. That set is then always the other set, holding the last started burst. In every other case the
    set loads the slot's fields, at distance 1 as well. This replaces "distance 1 copies the other set", which is
    wrong after a late grant (counterexample 1), and it also covers distances 2 to 7 when the recalls between were
    late. The copy is decided when the set is loaded, and a source captured between the load and the start word is

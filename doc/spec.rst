@@ -162,7 +162,7 @@ Loop residual and settling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the configured word matching the input, random symbols and 0.3 LSB of Gaussian noise before the six-bit
-rounding, the mean of |out - level| stays within 0.15 LSB and the mean signed error within 0.05 LSB in every
+rounding, the mean absolute error against the levels stays within 0.15 LSB and the mean signed error within 0.05 LSB in every
 1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input gains 0.75 and
 1.25 and offsets from -2 to +3 LSB. With 0.02 LSB of noise the output sits on the levels.
 
