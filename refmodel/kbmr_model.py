@@ -842,12 +842,15 @@ class SampleSide:
                                              self.fit_table)
         gain = burst.fit_state[0]
         swing = state.level1 - state.level0
-        slope_step = (a1 * state.reciprocal) >> 14
+        offset_term, slope_term = gen_fit_table.state_terms(self.track_lanes, state.rate, burst.start_lane,
+                                                            burst.fit_state[2], self.fit_table)
+        slope_step = ((a1 * state.reciprocal) >> 14) - slope_term
         burst.fit_landed = True
-        burst.fit_result = {"a": (a0, a1, a2), "divisor": divisor, "sums": tuple(burst.preamble_sums)}
+        burst.fit_result = {"a": (a0, a1, a2), "divisor": divisor, "sums": tuple(burst.preamble_sums),
+                            "slope_step": slope_step}
         return {
             "gain": clamp((gain * (swing << 4) * recip(divisor)) >> 24, 0, 4095),
-            "offset_step": (a0 * state.reciprocal) >> 14,
+            "offset_step": ((a0 * state.reciprocal) >> 14) - offset_term,
             "slope_step": slope_step,
             "base_step": slope_step * burst.fit_time,
         }

@@ -117,6 +117,19 @@ module kbmr_fit_unit
 
   logic signed [16:0] offset_step;
   logic signed [17:0] offset_total;
+
+  // terms of the stored slope, which centre the slope's prior on zero
+  logic signed [19:0] offset_column;
+  logic signed [19:0] slope_column;
+  logic signed [22:0] offset_chunk_low;
+  logic signed [22:0] offset_chunk_high;
+  logic signed [22:0] slope_chunk_low;
+  logic signed [22:0] slope_chunk_high;
+  logic signed [31:0] offset_term_product;
+  logic signed [31:0] slope_term_product;
+  logic signed [15:0] offset_term;
+  logic signed [15:0] slope_term;
+  logic signed [17:0] slope_removed;       // -4 * slope term less one, inverted into engine 1
   logic signed [22:0] slope_step;
   logic signed [22:0] slope_step_held;
   logic               slope_step_large;
@@ -321,8 +334,13 @@ module kbmr_fit_unit
     assign high_count = 2'(booth_negative(engine_digits[engine][0][24:22])) + 2'(booth_negative(engine_digits[engine][1][24:22])) + 2'(booth_negative(engine_digits[engine][2][24:22]));
     assign correction = {high_count, low_count};
 
+    // Engine 1 starts a1 * r2 from -4 times the slope term, which the next step's shift by 12 turns into the term
+    // at the weight of dS, so that dS comes out less the term without another adder
     always_comb begin
-      if (engine_clear[engine]) begin
+      if (engine_clear[engine] && engine == 1 && phase[10]) begin
+        held_sum = WIDTH'(correction);
+        held_carry = ~WIDTH'(slope_removed);
+      end else if (engine_clear[engine]) begin
         held_sum = WIDTH'(correction);
         held_carry = '0;
       end else if (engine_product[engine]) begin
@@ -553,6 +571,44 @@ module kbmr_fit_unit
     end
   end
 
+  // STORED SLOPE TERMS
+  // Entry 1 of rows 0 and 1 times S, three bits of S a cycle from the top, in c0 + 1 to c0 + 4
+  assign offset_column = rows_held[20 +: 20];
+  assign slope_column = rows_held[80 +: 20];
+
+  always_ff @(posedge clk) begin
+    if (phase[1]) begin
+      offset_chunk_high <= offset_column * signed'(slope_held[11:9]);
+      slope_chunk_high <= slope_column * signed'(slope_held[11:9]);
+    end else if (phase[2]) begin
+      offset_chunk_high <= offset_column * signed'({1'b0, slope_held[8:6]});
+      slope_chunk_high <= slope_column * signed'({1'b0, slope_held[8:6]});
+    end else if (phase[3]) begin
+      offset_chunk_high <= offset_column * signed'({1'b0, slope_held[5:3]});
+      slope_chunk_high <= slope_column * signed'({1'b0, slope_held[5:3]});
+    end else if (phase[4]) begin
+      offset_chunk_high <= offset_column * signed'({1'b0, slope_held[2:0]});
+      slope_chunk_high <= slope_column * signed'({1'b0, slope_held[2:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[2]) begin
+      offset_term_product <= 32'(offset_chunk_high);
+      slope_term_product <= 32'(slope_chunk_high);
+    end else if (phase[3] || phase[4] || phase[5]) begin
+      offset_term_product <= (offset_term_product <<< 3) + 32'(offset_chunk_high);
+      slope_term_product <= (slope_term_product <<< 3) + 32'(slope_chunk_high);
+    end
+    if (phase[6]) begin
+      offset_term <= 16'(offset_term_product >>> (SHIFT_ZERO - STATE_SHIFT));
+      slope_term <= 16'(slope_term_product >>> (SHIFT_ONE - STATE_SHIFT));
+    end
+    if (phase[7]) begin
+      slope_removed <= (18'(slope_term) <<< 2) - 18'sd1;
+    end
+  end
+
   // OFFSET
   always_ff @(posedge clk) begin
     if (phase[12]) begin
@@ -560,7 +616,7 @@ module kbmr_fit_unit
     end
   end
 
-  assign offset_total = 18'(offset_held) + 18'(offset_step);
+  assign offset_total = 18'(offset_held) + 18'(offset_step) - 18'(offset_term);
 
   always_ff @(posedge clk) begin
     if (rst) begin

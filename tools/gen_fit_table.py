@@ -13,10 +13,16 @@ TRACK_MAX = 44
 MANTISSA_BITS = 20
 ROW_SCALE = (1, 1 << 11, 1)
 
+# The slope's prior weight is 2^19 samples^2, (noise / slope spread)^2 for 0.42 LSB of noise against 38 units of S
+PRIOR_SHIFT = 19
+STATE_SHIFT = PRIOR_SHIFT - 11
+
 ERROR_MIN = -3040
 ERROR_MAX = 3071
 SUM_BITS = (19, 24, 19)
 RESULT_BITS = (14, 20, 13)
+TERM_BITS = 16
+SLOPE_MIN = -2048
 
 
 def tracked_lanes(track_lanes):
@@ -62,6 +68,13 @@ def normal_matrix(track_lanes, rate, start_lane):
     return matrix
 
 
+def prior_matrix(track_lanes, rate, start_lane):
+    """Normal matrix with the slope's prior weight added to its slope entry."""
+    matrix = normal_matrix(track_lanes, rate, start_lane)
+    matrix[1][1] += 1 << PRIOR_SHIFT
+    return matrix
+
+
 def determinant(m):
     return (m[0][0] * (m[1][1] * m[2][2] - m[1][2] * m[2][1])
             - m[0][1] * (m[1][0] * m[2][2] - m[1][2] * m[2][0])
@@ -93,7 +106,7 @@ def scaled_inverses(track_lanes):
             if determinant(matrix) == 0:
                 sys.exit(f"gen_fit_table: singular normal matrix for TRACK_LANES {track_lanes}, "
                          f"rate {rate}, start lane {start_lane}: {matrix}")
-            inverse = exact_inverse(matrix)
+            inverse = exact_inverse(prior_matrix(track_lanes, rate, start_lane))
             per_lane.append([[inverse[i][j] * ROW_SCALE[i] for j in range(3)] for i in range(3)])
         result.append(per_lane)
     return result
@@ -140,6 +153,17 @@ def fit_residuals(track_lanes, rate, start_lane, sums, fit_table=None):
                  for i in range(3))
 
 
+def state_terms(track_lanes, rate, start_lane, slope, fit_table=None):
+    """Offset and slope terms of the stored slope S that centre the slope's prior on zero, in the fit's units.
+
+    They are 2^PRIOR_SHIFT * Minv'_i1 * S / 2^11 for rows 0 and 1, from the table's own entries.
+    """
+    fit_table = fit_table or table(track_lanes)
+    rows = fit_table["mantissa"][rate][start_lane]
+    shifts = fit_table["shift"]
+    return tuple((rows[i][1] * slope) >> (shifts[i] - STATE_SHIFT) for i in range(2))
+
+
 def result_bound(track_lanes, fit_table):
     """Largest |a_i| over all tables and all errors in ERROR_MIN..ERROR_MAX."""
     bounds = [0, 0, 0]
@@ -168,6 +192,12 @@ def check_widths():
             sum_bound[0] = max(sum_bound[0], len(times) * max(-ERROR_MIN, ERROR_MAX))
             sum_bound[1] = max(sum_bound[1], sum(times) * max(-ERROR_MIN, ERROR_MAX))
         fit_table = table(track_lanes)
+        for rate in RATES:
+            for start_lane in range(LANES):
+                for i, term in enumerate(state_terms(track_lanes, rate, start_lane, SLOPE_MIN, fit_table)):
+                    if not -(1 << (TERM_BITS - 1)) <= term < 1 << (TERM_BITS - 1):
+                        sys.exit(f"gen_fit_table: stored slope term {i} of {term} exceeds {TERM_BITS} bits "
+                                 f"at TRACK_LANES {track_lanes}")
         for i, bound in enumerate(result_bound(track_lanes, fit_table)):
             if bound >= 1 << (RESULT_BITS[i] - 1):
                 sys.exit(f"gen_fit_table: a{i} bound {bound} exceeds {RESULT_BITS[i]} bits "
@@ -186,6 +216,7 @@ def format_package():
         "  // a_i = (m_i0 * A0 + m_i1 * A1 + m_i2 * A2) >>> row_shift(TRACK_LANES, i)",
         "  // a0 and a2 in 1/32 LSB, a1 in 2^-16 LSB per sample",
         f"  localparam int MANTISSA_BITS = {MANTISSA_BITS};",
+        f"  localparam int STATE_SHIFT = {STATE_SHIFT};",
         f"  localparam int SUM0_BITS = {SUM_BITS[0]};",
         f"  localparam int SUM1_BITS = {SUM_BITS[1]};",
         f"  localparam int SUM2_BITS = {SUM_BITS[2]};",

@@ -65,26 +65,46 @@ def test_tracked_lanes_agree_with_fit_table():
         assert model.tracked_lanes(count) == gen_fit_table.tracked_lanes(count)
 
 
+def preamble_sums(track_lanes, rate, start_lane, residual):
+    sums = [0, 0, 0]
+    for t in gen_fit_table.summed_times(track_lanes, start_lane):
+        sign = 1 if model.preamble_high(t, rate) else -1
+        error = residual(t, sign)
+        sums[0] += error
+        sums[1] += t * error
+        sums[2] += sign * error
+    return sums
+
+
 @pytest.mark.parametrize("track_lanes", [22, 44])
 @pytest.mark.parametrize("rate", [0, 1])
 def test_fit_recovers_known_residual(track_lanes, rate):
     table = gen_fit_table.table(track_lanes)
     for start_lane in (0, 17, 43):
-        sums = [0, 0, 0]
-        lanes = model.tracked_lanes(track_lanes)
-        for w in range(3):
-            for k in lanes:
-                t = 44 * w + k - start_lane
-                if 0 <= t < model.PREAMBLE:
-                    sign = 1 if model.preamble_high(t, rate) else -1
-                    error = 40 + 3 * t - 20 * sign
-                    sums[0] += error
-                    sums[1] += t * error
-                    sums[2] += sign * error
+        # offset and swing residuals come out whole, with no slope
+        sums = preamble_sums(track_lanes, rate, start_lane, lambda t, sign: 40 - 20 * sign)
         a0, a1, a2 = gen_fit_table.fit_residuals(track_lanes, rate, start_lane, sums, table)
-        assert abs(a0 - 40) <= 1
-        assert abs(a1 - 3 * 2048) <= 2
-        assert abs(a2 + 20) <= 1
+        assert abs(a0 - 40) <= 1 and abs(a1) <= 1 and abs(a2 + 20) <= 1
+
+        # with a slope the table solves the normal equations with the slope's prior weight exactly
+        sums = preamble_sums(track_lanes, rate, start_lane, lambda t, sign: 40 + 3 * t - 20 * sign)
+        inverse = gen_fit_table.exact_inverse(gen_fit_table.prior_matrix(track_lanes, rate, start_lane))
+        exact = [sum(inverse[i][j] * sums[j] for j in range(3)) * gen_fit_table.ROW_SCALE[i] for i in range(3)]
+        fitted = gen_fit_table.fit_residuals(track_lanes, rate, start_lane, sums, table)
+        assert all(abs(fitted[i] - exact[i]) <= 1 for i in range(3)), (fitted, exact)
+        assert 0 < fitted[1] < 3 * 2048 // 10
+
+
+def test_stored_slope_terms_by_hand():
+    # row 1 entry 1 is about 2^(h1 - 8) * 0.98, so the slope term takes back 98% of S, and the offset term is
+    # the stored slope's share of the offset at the preamble's centre
+    table = gen_fit_table.table(22)
+    rows = table["mantissa"][0][0]
+    offset_term, slope_term = gen_fit_table.state_terms(22, 0, 0, 600, table)
+    assert slope_term == (rows[1][1] * 600) >> (table["shift"][1] - 8)
+    assert 0.97 * 600 < slope_term < 600
+    assert offset_term == (rows[0][1] * 600) >> (table["shift"][0] - 8)
+    assert -15 < offset_term < 0
 
 
 # SEQUENCER
@@ -333,39 +353,48 @@ def test_loop_gain_saturates_at_both_ends():
 
 
 # TRACKING LOOP ON LONG BURSTS
-def tracked_burst(samples, track_lanes=22, preset=1, gain=1.0, offset=0.0, noise=0.3, fit=0, rate=0, seed=1):
+def tracked_burst(samples, track_lanes=22, preset=1, gain=1.0, offset=0.0, noise=0.3, fit=0, rate=0, seed=1,
+                  levels=(-12, 12), start_lane=0, slope=0.0, tracked=None, preamble=None):
     """Errors of every output sample of one burst against the level that was sent, in LSB.
 
     The configured word matches the input (G = 1024 / gain, O = 32 * offset) unless the fit is on, which starts
-    from G = 1024 and O = 0. Symbols are random after the preamble.
+    from G = 1024 and O = 0, or unless tracked gives G, O and S. The input's slope is in units of S. Symbols are
+    random after the preamble, whose known pattern is sent when the fit is on or preamble is set.
     """
     rng = random.Random(seed)
-    level0, level1 = -12, 12
-    tracked = (1024, 0) if fit else (round(1024 / gain), round(32 * offset))
-    recall = make_recall(0, 44 * 10, length=samples, level0=level0, level1=level1, rate=rate, fit=fit,
+    level0, level1 = levels
+    if tracked is None:
+        tracked = (1024, 0, 0) if fit else (round(1024 / gain), round(32 * offset), 0)
+    recall = make_recall(0, 44 * 10 + start_lane, length=samples, level0=level0, level1=level1, rate=rate, fit=fit,
                          preset=preset)
-    recall.fields.update(gain=tracked[0], offset=tracked[1])
+    recall.fields.update(gain=tracked[0], offset=tracked[1], slope=tracked[2])
     side = model.SampleSide(track_lanes)
     side.fifo.append(recall)
     words = [word(valid=0), word(valid=0), word(frame=1)] + [word() for _ in range(9)]
-    levels = []
+    sent = []
+    known = fit if preamble is None else preamble
     for t in range(samples):
-        if fit and t < model.PREAMBLE:
+        if known and t < model.PREAMBLE:
             high = model.preamble_high(t, rate)
         elif rate and t % 2:
-            high = levels[-1] == level1
+            high = sent[-1] == level1
         else:
             high = rng.random() < 0.5
-        levels.append(level1 if high else level0)
-    for first in range(0, samples, model.LANES):
-        values = [gain * level + offset + rng.gauss(0.0, noise) for level in levels[first:first + model.LANES]]
-        values += [0.0] * (model.LANES - len(values))
-        words.append(model.InputWord(1, 0, 0, 0, [max(-32, min(31, round(v))) for v in values]))
+        sent.append(level1 if high else level0)
+    values = [0.0] * start_lane
+    values += [gain * level + offset + slope * t / 65536 + rng.gauss(0.0, noise) for t, level in enumerate(sent)]
+    values += [0.0] * (-len(values) % model.LANES)
+    for first in range(0, len(values), model.LANES):
+        words.append(model.InputWord(1, 0, 0, 0, [max(-32, min(31, round(v))) for v in values[first:first + model.LANES]]))
     words += [word(valid=0) for _ in range(20)]
     for cycle, entry in enumerate(words):
         side.step(cycle, entry)
     outputs = side.outputs[10:]
-    return side, [outputs[t // model.LANES].lanes[t % model.LANES] - levels[t] for t in range(samples)]
+    errors = []
+    for t in range(samples):
+        position = start_lane + t
+        errors.append(outputs[position // model.LANES].lanes[position % model.LANES] - sent[t])
+    return side, errors
 
 
 def block_means(errors, size=1000):
@@ -387,16 +416,59 @@ def test_loop_holds_the_levels(preset, track_lanes):
         assert max(abs(m) for m in signed) <= 0.05, (case, signed)
 
 
-@pytest.mark.parametrize("track_lanes, seed, slope_error, peaks, settled",
-                         [(22, 10, 167, (4.5, 4.5, 7.5), (21000, 11000, 24000)),
-                          (44, 2, 245, (4.5, 4.5, 7.0), (20000, 9000, 23000))])
+@pytest.mark.parametrize("track_lanes, seed, slope_step", [(22, 10, 3), (44, 2, 9)])
 @pytest.mark.parametrize("preset", [1, 2, 3])
-def test_loop_settles_after_a_fit(preset, track_lanes, seed, slope_error, peaks, settled):
-    # gain 1.02 at 25G with 0.3 LSB of noise, where the fit leaves a slope error near its own spread
+def test_loop_settles_after_a_fit(preset, track_lanes, seed, slope_step):
+    # gain 1.02 at 25G with 0.3 LSB of noise and no wander, from G = 1024, O = 0 and S = 0
     side, errors = tracked_burst(48000, track_lanes, preset, gain=1.02, fit=1, rate=1, seed=seed)
-    assert side.recalls[0].burst.fit_result["a"][1] == slope_error
+    assert side.recalls[0].burst.fit_result["slope_step"] == slope_step
     absolute, signed = block_means(errors)
-    assert max(abs(m) for m in signed) <= peaks[preset - 1], signed
-    late = settled[preset - 1] // 1000
-    assert max(abs(m) for m in signed[late:]) <= 0.25, signed
-    assert max(absolute[late:]) <= 0.3, absolute
+    assert max(abs(m) for m in signed[2:]) <= 0.1, signed
+    assert max(absolute[2:]) <= 0.3, absolute
+
+
+def random_fit_burst(track_lanes, preset, seed, slope_range=0.0, samples=6000):
+    """One burst after a fit, and the same input with the configured word matched and the fit off."""
+    rng = random.Random(seed)
+    channel = dict(gain=rng.uniform(0.75, 1.25), offset=rng.uniform(-3.0, 3.0), levels=rng.choice([(-12, 12), (-16, 16)]),
+                   rate=rng.randrange(2), start_lane=rng.randrange(model.LANES),
+                   slope=rng.uniform(-slope_range, slope_range), seed=seed)
+    side, errors = tracked_burst(samples, track_lanes, preset, fit=1, **channel)
+    _, reference = tracked_burst(samples, track_lanes, preset, preamble=1, **channel)
+    slip = any(abs(e) >= channel["levels"][1] for e in errors[2000:])
+    return side.recalls[0].burst.fit_result["slope_step"], slip, block_means(errors)[0], block_means(reference)[0]
+
+
+@pytest.mark.parametrize("track_lanes", [22, 44])
+def test_fit_noise_never_slips(track_lanes):
+    # 30 bursts a preset with no wander at 0.3 LSB of noise: gains 0.75 to 1.25, offsets of +-3 LSB, levels 12 and
+    # 16, both rates and every start lane; a least-squares slope would spread by about 260 units of S at 22 lanes
+    steps = []
+    for preset in (1, 2, 3):
+        for seed in range(30):
+            step, slip, absolute, reference = random_fit_burst(track_lanes, preset, 100 * preset + seed)
+            steps.append(step)
+            assert not slip, (preset, seed)
+            excess = [a - r for a, r in zip(absolute[2:], reference[2:])]
+            assert max(excess) <= 0.8, (preset, seed, absolute, reference)
+    assert max(abs(step) for step in steps) <= 40
+    assert (sum(step * step for step in steps) / len(steps)) ** 0.5 <= 12
+
+
+def test_wander_within_range_never_slips():
+    # true slopes up to +-80 units of S, the most that a 12,000-sample burst of levels +-12 keeps within six bits
+    for preset in (1, 2, 3):
+        for seed in range(20):
+            _, slip, _, _ = random_fit_burst(22, preset, 1000 + 100 * preset + seed, slope_range=80.0)
+            assert not slip, (preset, seed)
+
+
+def test_fit_removes_a_stored_slope():
+    # a stored S of 600 against an input without wander, at the levels less 1 LSB and without noise, loop stopped
+    for gain in (731, 1400):
+        for start_lane in (0, 19, 43):
+            side, _ = tracked_burst(2000, 22, 0, gain=1.0, offset=-1.0, noise=0.0, fit=1, levels=(-16, 16),
+                                    start_lane=start_lane, tracked=(gain, 0, 600))
+            state = side.sets[0]
+            assert abs(state.offset + 32) <= 2, (gain, start_lane, state.offset)
+            assert abs(state.slope) <= 1, (gain, start_lane, state.slope)
