@@ -166,13 +166,36 @@ rounding, the mean of |out - level| stays within 0.15 LSB and the mean signed er
 1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input gains 0.75 and
 1.25 and offsets from -2 to +3 LSB. With 0.02 LSB of noise the output sits on the levels.
 
-After a fit the settling is set by the slope error that the fit leaves. At 0.3 LSB of noise that error spreads by
-about 280 units of S at 22 lanes and 170 at 44. Per 100 units of slope error the mean error peaks at about 2.6 LSB at
-presets 1 and 2 and 4.2 LSB at preset 3 with 22 lanes, and at 1.7 and 2.6 LSB with 44 lanes. It is back within
-0.25 LSB about 10,000 samples after the fit at preset 2, 20,000 at preset 1 and 23,000 at preset 3. A slope error
-that takes the samples past the decision threshold before the loop acts leaves the loop on wrong decisions for the
-rest of the burst. With 22 lanes and levels of -12 and 12 that happens above about 430 units at presets 1 and 2 and
-above about 300 units at preset 3.
+After a fit the settling is set by the slope error that the loop is left with. Per 100 units of slope error the
+mean error peaks at about 2.6 LSB at presets 1 and 2 and 4.2 LSB at preset 3 with 22 lanes, and at 1.7 and 2.6 LSB
+with 44 lanes. It is back within 0.25 LSB about 10,000 samples after the fit at preset 2, 20,000 at preset 1 and
+23,000 at preset 3. A slope error that takes the samples past the decision threshold before the loop acts leaves
+the loop on wrong decisions for the rest of the burst. With 22 lanes and levels of -12 and 12 that happens above
+about 430 units at presets 1 and 2 and above about 300 units at preset 3. A plain least-squares slope from the
+preamble spreads by about 260 units at 22 lanes and 185 at 44 at 0.3 LSB of noise, so the fit weighs its slope
+against a prior (see the preamble fit below) and leaves the slope to the loop.
+
+We measured the model over random bursts after a fit, 300 for each preset and lane count, with input gains from 0.75
+to 1.25, offsets from -3 to +3 LSB, levels of +-12 and +-16, both rates, every start lane and 0.3 LSB of noise:
+
+=============================================== ================= =================
+After a fit                                     22 lanes          44 lanes
+=============================================== ================= =================
+slope left by the fit, no wander (rms, largest) 5.3, 14 units     6.9, 20 units
+bursts on wrong decisions, no wander            0 of 900          0 of 900
+excess of mean |out - level| from sample 2,000  at most 0.70 LSB  at most 0.78 LSB
+bursts on wrong decisions, slope to +-80 units  0 of 900          0 of 900
+peak mean error, slope to +-80 units            2.5 LSB, 3.9 LSB  1.5 LSB, 2.6 LSB
+=============================================== ================= =================
+
+The excess is taken over the same input with the configured word matched and the fit off, in every 1,000 samples
+from sample 2,000. It comes from the few units of slope that the fit leaves while the loop removes them, and the
+six-bit rounding of the input can make it show as a whole LSB on one level. Without wander the mean |out - level|
+from sample 2,000 reached at most 1.01 LSB, at input gains near 0.8, where the matched word itself reads up to
+0.66 LSB. The peaks with wander are for
+presets 1 and 2, then preset 3. A wander slope is found by the loop within the burst, which then settles as above.
+Slopes of +-80 units (0.0012 LSB per sample) are the most that a 12,000-sample burst at levels of +-12 keeps within
+six bits. None of 200 bursts for each preset and lane count with slopes to +-128 units slipped.
 
 Preamble fit
 ~~~~~~~~~~~~
@@ -185,25 +208,43 @@ L0. Over the tracked lanes of the preamble three sums are accumulated:
 * A1 = sum of t*e, accumulated as t0*E0 + E1 for each word
 * A2 = sum of sgn*e
 
-The residual is modelled as e = a0 + a1*t + a2*sgn, and a = M^-1 * A, where M is the sum of v*v^T over the summed
-samples with v = (1, t, sgn). M depends on which samples were summed, that is on the start lane, the rate and the
-tracked lanes, so its inverse is tabulated for each rate and start lane by a generator run at build time for the
-chosen ``TRACK_LANES``. The generator fails if any of the 88 matrices is singular. A0 and A2 are in 1/32 LSB, and
-a0 and a2 come out in 1/32 LSB and a1 in 2^-16 LSB per sample.
+The residual is modelled as e = a0 + a1*t + a2*sgn, with v = (1, t, sgn) for each summed sample and M the sum of
+v*v^T. The slope is solved by least squares with a prior: the input's slope is taken to be zero with a spread of
+38 units of S, against 0.42 LSB of noise on each sample (0.3 LSB of Gaussian noise and the six-bit rounding). The
+prior adds W = (0.42 / (38 * 2^-16))^2, about 2^19 samples^2, to the slope entry of M, so that Mp = M + W at entry
+(1, 1), and
 
-Row i of the table holds m_ij = round(Minv_ij * s_i * 2^h_i), a 20-bit signed entry rounded to nearest with halves
+   a = Mp^-1 * A - W * Mp^-1 * (0, u, 0)
+
+where u = S*G/2^21 is the slope that the stored S already takes out, in a1's units before the scale below. The
+first term is the fit from the sums alone, which keeps about 2% of a preamble slope at 22 lanes and 4% at 44. The
+second term removes S in the same proportion, so the fitted slope of the input is near zero whatever S was stored,
+and the offset moves with it so that the fitted line keeps its value at the preamble's centre. A plain least-squares
+slope from 64 samples spreads by about 260 units at 22 lanes, and above 300 units the loop can be left on wrong
+decisions, so it must not be applied. A wander slope within the range above is instead found by the loop, and a stale S in the record is dropped
+by the fit.
+
+Mp depends on which samples were summed, that is on the start lane, the rate and the tracked lanes, so its inverse is
+tabulated for each rate and start lane by a generator run at build time for the chosen ``TRACK_LANES``. The generator
+fails if any of the 88 matrices M is singular. A0 and A2 are in 1/32 LSB, and a0 and a2 come out in 1/32 LSB and a1
+in 2^-16 LSB per sample.
+
+Row i of the table holds m_ij = round(Mpinv_ij * s_i * 2^h_i), a 20-bit signed entry rounded to nearest with halves
 up, where s = (1, 2^11, 1) and h_i is the largest shift for which every entry of row i, over both rates and all 44
-start lanes, fits in 20 bits (h = 21, 16, 23 for 22 tracked lanes and 23, 17, 24 for 44). The products and their sum
+start lanes, fits in 20 bits (h = 23, 22, 23 for 22 tracked lanes and 24, 22, 24 for 44). The products and their sum
 are exact, and a_i = (m_i0 * A0 + m_i1 * A1 + m_i2 * A2) >>> h_i rounds toward minus infinity, so a0, a1 and a2
-follow exactly from the sums.
+follow exactly from the sums. The stored-slope terms of rows 0 and 1 come from the same entries. Through r2 the gain
+drops out of them, and they are q_i = (m_i1 * S) >>> (h_i - 8) in the units of O and S. The term of row 2 is left
+out. It would move a2 by at most 2/32 LSB at G = 1024 and 7/32 LSB at the largest G and S, a gain error of 0.5% and
+1.8% at levels of +-12, which the gain loop removes.
 
 The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) from an iterative reciprocal unit:
 
 * D1 = (L1 - L0) << 4 plus a2, limited to between (L1 - L0) << 3 and (L1 - L0) << 5
 * G := min(4095, (G * ((L1 - L0) << 4) * recip(D1)) >> 24)
 * r2 = recip(max(G, 256)), for G as the set holds it at the start word
-* O := sat10(O + ((a0 * r2) >>> 14))
-* dS = (a1 * r2) >>> 14, S := sat12(S + dS), Bi := sat22(Bi + dS * t0)
+* O := sat10(O + ((a0 * r2) >>> 14) - q0)
+* dS = ((a1 * r2) >>> 14) - q1, S := sat12(S + dS), Bi := sat22(Bi + dS * t0)
 
 The loop starts when the fit lands, or at the start word when the fit is off. After a fit its first update comes
 from the word in S1 in the cycle after the landing. The fit's latency is fixed. The sums
@@ -510,4 +551,8 @@ eb5ba48     The loop filter takes the slope step from E0 and keeps a remainder o
             set, with the presets' new shifts. The slope step from E1 gave the loop a damping of 0.15 and a phase
             margin below zero at the ten-cycle latency, so a matched ONU's samples left the levels at presets 1 and
             2, as the model's long-burst loop tests show.
+8f9cb2a     The fit table holds the inverse of the normal matrix with the slope's prior weight, and the fit unit
+            takes the stored slope out of the offset and slope steps through entry 1 of rows 0 and 1. The plain
+            least-squares slope spread by about 260 units of S at 22 lanes, and bursts after a fit ended on wrong
+            decisions, as the bench's long bursts after a fit and the model's random post-fit bursts show.
 =========== =====================================================================================================
