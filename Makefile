@@ -9,7 +9,7 @@ all: place
 
 # REFERENCE MODEL AND CASES
 fit-table:
-	$(PYTHON) tools/gen_fit_table.py --write rtl/kbmr_fit_table_pkg.sv
+	$(PYTHON) tools/gen_fit_table.py --write
 
 cases:
 	$(PYTHON) tools/gen_cases.py
