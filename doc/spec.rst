@@ -162,8 +162,8 @@ Loop residual and settling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the configured word matching the input, random symbols and 0.3 LSB of Gaussian noise before the six-bit
-rounding, the mean absolute error against the levels stays within 0.15 LSB and the mean signed error within 0.05 LSB in every
-1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input gains 0.75 and
+rounding, the mean absolute error against the levels stays within 0.15 LSB and the mean signed error within
+0.05 LSB in every 1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input gains 0.75 and
 1.25 and offsets from -2 to +3 LSB. With 0.02 LSB of noise the output sits on the levels.
 
 After a fit the settling is set by the slope error that the loop is left with. Per 100 units of slope error the
@@ -183,17 +183,16 @@ After a fit                                     22 lanes          44 lanes
 =============================================== ================= =================
 slope left by the fit, no wander (rms, largest) 5.3, 14 units     6.9, 20 units
 bursts on wrong decisions, no wander            0 of 900          0 of 900
-excess of mean |out - level| from sample 2,000  at most 0.70 LSB  at most 0.78 LSB
+excess of mean absolute error from sample 2,000 at most 0.70 LSB  at most 0.78 LSB
 bursts on wrong decisions, slope to +-80 units  0 of 900          0 of 900
 peak mean error, slope to +-80 units            2.5 LSB, 3.9 LSB  1.5 LSB, 2.6 LSB
 =============================================== ================= =================
 
 The excess is taken over the same input with the configured word matched and the fit off, in every 1,000 samples
 from sample 2,000. It comes from the few units of slope that the fit leaves while the loop removes them, and the
-six-bit rounding of the input can make it show as a whole LSB on one level. Without wander the mean |out - level|
+six-bit rounding of the input can make it show as a whole LSB on one level. Without wander the mean absolute error
 from sample 2,000 reached at most 1.01 LSB, at input gains near 0.8, where the matched word itself reads up to
-0.66 LSB. The peaks with wander are for
-presets 1 and 2, then preset 3. A wander slope is found by the loop within the burst, which then settles as above.
+0.66 LSB. The peaks with wander are for presets 1 and 2, then preset 3. A wander slope is found by the loop within the burst, which then settles as above.
 Slopes of +-80 units (0.0012 LSB per sample) are the most that a 12,000-sample burst at levels of +-12 keeps within
 six bits. None of 200 bursts for each preset and lane count with slopes to +-128 units slipped.
 
@@ -221,8 +220,8 @@ first term is the fit from the sums alone, which keeps about 2% of a preamble sl
 second term removes S in the same proportion, so the fitted slope of the input is near zero whatever S was stored,
 and the offset moves with it so that the fitted line keeps its value at the preamble's centre. A plain least-squares
 slope from 64 samples spreads by about 260 units at 22 lanes, and above 300 units the loop can be left on wrong
-decisions, so it must not be applied. A wander slope within the range above is instead found by the loop, and a stale S in the record is dropped
-by the fit.
+decisions, so it must not be applied. A wander slope within the range given under Loop residual and settling is
+found by the loop instead, and a stale S in the record is dropped by the fit.
 
 Mp depends on which samples were summed, that is on the start lane, the rate and the tracked lanes, so its inverse is
 tabulated for each rate and start lane by a generator run at build time for the chosen ``TRACK_LANES``. The generator
@@ -247,9 +246,9 @@ The fit then updates the burst's state once, with recip(D) = floor(2^24 / D) fro
 * dS = ((a1 * r2) >>> 14) - q1, S := sat12(S + dS), Bi := sat22(Bi + dS * t0)
 
 The loop starts when the fit lands, or at the start word when the fit is off. After a fit its first update comes
-from the word in S1 in the cycle after the landing. The fit's latency is fixed. The sums
-of the last preamble word are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree
-stages), in cycle c + 8 for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and the levels in
+from the word in S1 in the cycle after the landing. The fit's latency is fixed. The sums of the last preamble word
+are accumulated eight cycles after that word is in S1 (five pipeline stages and three tree stages), in cycle c + 8
+for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and the levels in
 that cycle, and lands sixteen cycles later, at the end of cycle c + 24, with the base step taken from t0 of the
 landing cycle. D1 and r2 are divided on two reciprocal units, both started from the solve's own sums, so that
 neither waits for a division of the other set. When a burst is forwarded by copy, the fit lands the same G, O and S
