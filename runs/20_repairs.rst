@@ -1,0 +1,112 @@
+Repairs after release 2.0: bench, models and a trial placement
+================================================================
+
+Run 20 is the function sign-off of the repairs made after release 2.0 (design review cases D1 to D6), and a trial
+placement of their RTL. It is not a layout: the routed database and the sign-off of this RTL are still to be made.
+Every bench figure below is from ``signoff run signoff/kuduro_bmr.toml --only lock,design,bench`` (and
+``coverage``, ``mutants``) on the merged RTL, and the "before" lines are the same bench and cases run on the RTL of
+release 2.0 (commit 0fbbfe1's ``rtl/``), or on the RTL just before the repair where named.
+
+Faults and repairs
+------------------
+
+#. The tracking loop. The slope step from E1 answered an offset error with the sum of the tracked lane indices
+   (473), which left a damping of 0.15 and a phase margin below zero at the ten-cycle latency. The slope now
+   integrates E0, each set keeps the remainders of its gain, offset and slope steps, and the presets are
+   resized to a phase margin of at least 45 degrees for N*g from 16 to 64 (eb5ba48). A second fault showed in the
+   bench's long bursts after a fit: the least-squares slope from the preamble spreads by about 260 units of S, and
+   above about 300 to 430 units the loop is left on wrong decisions. The fit now weighs its slope against a prior
+   at zero slope and takes the stored slope out with it (8f9cb2a).
+#. A copy loaded after its source set was captured kept mirroring that set, so the next burst loaded into it wrote
+   its updates into the copy's write-back. The mirror is set only while the source is busy (5e948be).
+#. A start in its mark word 16 words after the burst two before it found its set still busy. The mark-word base
+   is now taken from the recall's fields of the cycle before the mark, so the set needs to be captured only two
+   cycles before the start word is at S0 (ab2ca5c).
+#. Grants in the intake's skid entries, or held for an outstanding ONU, waited through the ``rst_smp_n`` flush and
+   were then recalled. A grant at the intake's head is now dropped while ``smp_reset_active`` is high (75f3a9d).
+#. Late grants took ring slots without taking time, so a timely grant behind them waited for a slot's completion,
+   and a grant held five recalls back behind late grants reached the sequencer after its start. The ring has eight
+   slots (d7ca84f) and the core forwards up to seven recalls back (c110147).
+#. After a burst cut 6 to 15 words short, both swing divisions aborted the division of the next fit's r2, which
+   then read a stale value. r2 has a reciprocal unit of its own (4c00251).
+
+Bench before and after
+----------------------
+
+The same bench and cases on release 2.0's RTL fail in eight of twelve runs (9 of 17 items pass), for example::
+
+    run test=reset_smp: output word 60: start 1 lane 8 onu 71, expected no start and onu 0
+    run test=frame_late: output word 3104: start 0 lane 1 onu 821, expected the start of ONU 822 in lane 1
+    run test=latency: report for ONU 720 (burst): 2d00000000000000 402ff7ed8e610015,
+                      expected 2d00000000000000 4000000000000015
+
+and the tests of each fault, each first run on the RTL before its repair, read:
+
+======= ================================================================ ================================================
+Fault   Before                                                           After
+======= ================================================================ ================================================
+1       ONU 896: mean error 11.96 LSB over samples 7,000 to 7,999,       0.09 to 0.11 LSB in every 1,000 samples from
+        limit 1.00 LSB (release 2.0's loop)                              sample 2,000
+1, fit  ONU 901, preset 3 after a fit: 6.4 to 9.0 LSB for the whole      0.18 to 0.22 LSB (ONU 902: 0.25 to 0.29,
+        burst; ONU 902 7.2 to 10.0; ONU 904 4.0 LSB at sample 2,000      ONU 904: 0.08 to 0.14)
+        (eb5ba48's fit)
+2       ONU 720's second report carries the next ONU's updates           every report equal to the ONU's own state
+3       0 of 8 starts in the mark word served                            8 of 8
+4       ONU 71 starts after the flush, and its completion reports        no unplanned start, no report
+5       ONU 916 behind two late grants dropped (release 2.0's ring);     16 of 16 behind or among late grants served,
+        ONU 972 five recalls back dropped (d7ca84f's core)               2 of 2 five back, 2 of 2 held eight back
+6       ONU 776 after its fit: O -62, S -532, expected O -32 +- 4 and    within the bounds at every cut from 4 to 20
+        \|S\| <= 60                                                      words
+======= ================================================================ ================================================
+
+With every repair the bench passes 17 of 17 items, with ``bench_samples_per_cycle=44``,
+``bench_loop_latency_cycles=10`` and ``bench_grant_ready_ns=9.274``. The latency probe now steps every lane by 27
+LSB, because at the new presets one update from the old 14 LSB step moved the ramp by 0.3 LSB, changed no output
+bit, and the probe read 11. Coverage reads 98.4% of lines and 95.5% of branches. Mutants caught 28 of 30 and 19 of
+20 in control on the merged RTL. The two new survivors, a bit of the forwarding window's ONU copies and the
+acknowledgement guard of the sample side's reset request, are answered in the closing section.
+
+Models
+------
+
+The reference model follows every repair, and its tests hold the loop to the figures of the specification
+(sections Loop stability, and Loop residual and settling): a matched ONU within 0.15 LSB at every preset for 22 and
+44 lanes over 48,000-sample bursts, and no burst on wrong decisions in 900 random bursts after a fit for each lane
+count. Each of these tests failed on the loop or fit before its repair. ``make model`` on the merged RTL's models:
+
+=============== ============ ============== ====== ============
+Model           States       Rules fired    Time   Result
+=============== ============ ============== ====== ============
+recall_messages 1,745,750    16,668,072     50 s   no error
+recall_pipeline 395,782      16,240,436     110 s  no error
+=============== ============ ============== ====== ============
+
+Trial placement
+---------------
+
+``make place FLOW_THREADS=6`` on clean clones, outside the pinned thread counts, so the figures are a guide:
+
+=========== ================ ============ ================ ==================== ================
+RTL         Synthesized      Std area     Flow setup       Worst path           clk_core setup
+=========== ================ ============ ================ ==================== ================
+25c84b8     129,758 cells    16,034.8 um2 -16.03 ps        FIFO read to         +34.3 ps
+                                                           ``target_plain[18]``
+f5390c5     131,343 cells    16,257.5 um2 -3.84 ps         fit's base step to   +47.4 ps
+                                                           the broadcast base
+=========== ================ ============ ================ ==================== ================
+
+Standard cell area is the synthesized area without the ten macros. At 25c84b8 (every repair but the wider
+forwarding window and the fit's prior) the worst path is release 2.0's worst path: the recall FIFO's read data
+(240 ps from its clock) into the 20-bit sum ``word_count + head_quotient`` of the sequencer's target word, as an
+18-stage carry chain. At f5390c5, with every repair, it is the fit unit's registered base step into the set's
+broadcast copy of the base (-3.8 ps on three endpoints, -1.3 ps and better on two lane registers), with hold at
++0.13 ps. Both trials pass the placement gate's limit of -44 ps, and release 2.0's RTL read -1.40 ps at the pinned
+counts (run 18). The synthesized cells grow by 3.9% and their area by 3.0% over release 2.0 (126,466 cells,
+15,782.3 um2), from the ring's four more slots, the forwarding window's copies and the fit's second reciprocal
+unit. ``make check-floorplan`` on the f5390c5 placement passes: starting utilization 57.7%, placed 60.9% (136,519
+cells), chains of 890 and 891 flops on ``clk_smp`` and 860 and 861 on ``clk_core``.
+
+Open
+----
+
+OPENITEMS

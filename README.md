@@ -19,6 +19,12 @@ record store control, the fit and loop in the middle under the FIFO pair, and th
 
 ## Targets and results
 
+The RTL of this commit carries the repairs of section Repairs after release 2.0 (eight RTL commits, listed in
+`doc/spec.rst`, section RTL freeze). They are not laid out yet, so the layout figures in the table below are
+release 2.0's, from run 19 on the RTL of commit 00c0eb1. The function figures (bench, loop latency, grant to state
+ready, coverage, mutants, recall protocol) are of this commit's RTL, from run 20 (`runs/20_repairs.rst`), and so
+is the synthesized size in the Cells row. A new layout and its sign-off are open.
+
 The design is signed off as release 2.0. Run 19 (`runs/19_release_2_0.rst`) is one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 8f87af9 (RTL of commit 00c0eb1, the area pass, on the outline
 of 247.050 x 164.700 um) with an empty build folder, which builds every stage to GDS at the pinned thread counts and
@@ -32,17 +38,17 @@ from its own commit; the two stand side by side below.
 | Target | Limit | Result (run 19 unless named) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
-| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
-| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency` |
-| Bench | every run passes | 17 of 17 items pass, and gatesim 24 of 24 on the final netlist | signoff |
-| Coverage | 90% of lines and branches | 98.8% of lines, 96.7% of branches | signoff |
+| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`, run 20) | bench `latency` |
+| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`, run 20) | specification; bench `latency` |
+| Bench | every run passes | 17 of 17 items pass (run 20); gatesim 24 of 24 on release 2.0's final netlist (run 19) | signoff |
+| Coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches (run 20) | signoff |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
-| Recall protocol | no error | 1.8 M and 0.4 M states, no error (on commit 986c7d0, whose models and RTL these are; the area pass leaves the recall path as it is) | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.40 ps in the flow's mode (met) | placement stage's gate |
-| Starting utilization | 56% | 56.2%; 60.0% final | `checks/utilization.py` |
+| Recall protocol | no error | 1.7 M and 0.4 M states, no error (run 20) | `make model` |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | release 2.0: -1.40 ps in the flow's mode (met); this RTL: -3.84 ps (run 20 trial at 6 threads) | placement stage's gate |
+| Starting utilization | 56% | release 2.0: 56.2%, 60.0% final; this RTL: 57.7% on the same outline (run 20 trial) | `checks/utilization.py`; `make check-floorplan` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 247.050 x 164.700 um die (40,689.1 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | this RTL: 131,343 synthesized (run 20 trial); release 2.0: 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
 | Setup and hold, three modes, SS and FF | no negative slack | met: setup +11.6 ps at SS in func and capture, +353.2 ps in shift; hold +8.8 ps at FF in every mode | signoff slack |
 | Slew | Liberty's 0.32 ns | met: worst 0.296 ns at SS, 0.287 ns at TT, 0.298 ns at FF | signoff electrical |
 | Port buffers | every port | met | signoff electrical |
@@ -59,6 +65,26 @@ from its own commit; the two stand side by side below.
 | Power, `func` | none | 115.9 mW at TT, an estimate (macro views without power data) | signoff power |
 | DRC, LVS | clean | drc and lvs pass (the kit's macros are black boxes) | signoff |
 | Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
+
+## Repairs after release 2.0
+
+Six faults were found in the design after release 2.0. Each is mended at its cause in the RTL, the reference model
+and the documents, and each has a test in the bench that fails on release 2.0's RTL and passes now
+(`runs/20_repairs.rst`, `doc/design_review.rst`, cases D1 to D6).
+
+| Fault | Repair | Test |
+|---|---|---|
+| The tracking loop diverged at presets 1 and 2, and after a fit bursts ended on wrong decisions | The slope integrates E0, with new presets and per-set remainders; the fit weighs its slope against a prior | model loop and fit tests; bench `onu_config`, nine 12,000-sample bursts held to 1 LSB |
+| A copy loaded after its source was captured kept mirroring that set | the copy mirrors only a busy source | bench `latency`, `forwarding` |
+| A start in its mark word 16 words after the burst two before was dropped as late | the mark-word base is taken from the recall's fields of the cycle before the mark | bench `frame_late`, `forwarding` |
+| Grants held or waiting at `rst_smp_n` were served after the flush | grants at the intake's head are dropped while the flush is pending | bench `reset_smp` |
+| A timely grant behind late grants, or held behind them, was dropped as late | eight ring slots; forwarding up to seven recalls back | bench `frame_late` |
+| The fit after a burst cut 6 to 15 words short read a stale r2 | r2 has its own reciprocal unit | bench `latency`, `fit_lanes` |
+
+The corrected samples of a matched ONU now stay within 0.15 LSB of the levels on average at 0.3 LSB of input
+noise, at every preset and for 22 and 44 tracked lanes, and no random burst after a fit was left on wrong decisions
+in the model (`doc/spec.rst`, sections Loop stability and Loop residual and settling). A fit now leaves the slope
+to the loop and drops a stale slope from the record.
 
 ## Release 2.0 beside release 1.3
 
@@ -96,10 +122,12 @@ rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pas
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with four changes since, 28a369e,
-c530ef7, 057fc9c and 00c0eb1, whose reasons (the gate-level bench, run 09's setup miss on the SRAM write data, run
-18's area measurement and its placements) are listed there. The outline, the edge of every pin and the pin order are in `doc/integration.rst`,
-and the flow takes the die as an input. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twelve changes since, whose
+reasons are listed there: 28a369e, c530ef7, 057fc9c and 00c0eb1 (the gate-level bench, run 09's setup miss on the
+SRAM write data, run 18's area measurement and its placements), and the repairs after release 2.0, ab2ca5c,
+4c00251, 5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a and the failing tests that each answers. The outline,
+the edge of every pin and the pin order are in `doc/integration.rst`, and the flow takes the die as an input. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -151,6 +179,21 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
+- The layout of this commit's RTL, and its sign-off, are not made yet. Release 2.0 stays the signed-off layout, of
+  the RTL before the repairs. A trial placement of this RTL at 6 threads reads -3.84 ps of setup in the flow's mode
+  (the fit's base step into the sets' broadcast copy of the base), 131,343 synthesized cells (+3.9%) and a starting
+  utilization of 57.7% on the frozen outline (`runs/20_repairs.rst`).
+- A held grant can still be late. A grant is held when its ONU is outstanding eight or more recalls back, and it
+  reaches the sequencer 33 to 34 cycles after the last word of the burst it waits for. It is dropped as late when
+  it starts sooner than about 38 words after that word, which needs five or more of the seven recalls between to be
+  late grants or bursts cut below 16 words. Forwarding cannot reach further, because the ring has eight slots and
+  the distance field three bits (`doc/spec.rst`, Bursts and the boundary word).
+- A start can still be dropped as late when the burst before it had no fit and cut a fitted burst within about 14
+  words of that burst's start: the cut burst's fit lands up to 13 cycles later than its end allows, and its set is
+  captured after that (`doc/spec.rst`, Bursts and the boundary word). The reference model refuses such a case, and
+  no bench case holds one.
+- The reference model captures a burst that the next start cuts at lane 0 one cycle earlier than the RTL. The
+  specification gives the RTL's cycle. No case depends on it.
 - The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
   in the ECO round (runs 11 and 13) and 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted),
   and 48 to 64 minutes a round. The swap stage now makes up the loss. A probe that routed only the
