@@ -83,20 +83,22 @@ class Scenario:
     def packet(self, beats, offer):
         self.stream.append(("packet", beats, offer))
 
-    def burst(self, onu, start, length, channel, ahead=None):
+    def burst(self, onu, start, length, channel, ahead=None, rng=None):
+        rng = rng or self.rng
         level0, level1, rate, fit = self.configured.get(onu, (-16, 16, 0, 1))
         planned = PlannedBurst(onu, start, length, channel, level0, level1, rate, bool(fit))
         symbols = (length + 1) // (2 if rate else 1) + 1
-        planned.symbols = [self.rng.random() < 0.5 for _ in range(symbols)]
+        planned.symbols = [rng.random() < 0.5 for _ in range(symbols)]
         self.bursts.append(planned)
         self.stream.append(("grant", planned, ahead))
         return planned
 
-    def idle_cycles(self, fraction, first_word, last_word):
+    def idle_cycles(self, fraction, first_word, last_word, rng=None):
         """Mark a fraction of cycles as invalid words, spread at random."""
+        rng = rng or self.rng
         count = int((last_word - first_word) * fraction)
         for _ in range(count):
-            self.invalid.add(self.rng.randrange(first_word, last_word))
+            self.invalid.add(rng.randrange(first_word, last_word))
 
     # BUILD
     def build(self):
@@ -396,6 +398,8 @@ def forwarding():
     start = copy_after_capture(scenario, start + 360 * LANES)
     start = start_in_mark_word(scenario, start)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50, IDLE_CYCLES + 50 + start // LANES)
+    # the part below draws from its own generator, so the words and reports above stay as they were
+    bit_four_pairs(scenario, start + 20 * LANES, random.Random(41))
     return scenario
 
 
@@ -434,6 +438,31 @@ def start_in_mark_word(scenario, start):
         scenario.burst(onus[2], first + 32 * LANES, 16 * LANES, random_channel(rng, 0.5), ahead=232)
         start = first + 48 * LANES
     return start + 20 * LANES
+
+
+def bit_four_pairs(scenario, start, rng):
+    """ONU b follows ONU b + 16 by two to seven recalls and is not outstanding, so it must be recalled.
+
+    The two IDs differ only in bit 4. b's stored word is far from the final state of b + 16, so that a forward from
+    b + 16's burst would show in b's output and report.
+    """
+    minimum = model.MIN_GRANT_SAMPLES
+    first = start
+    filler = 400
+    for distance in range(2, 8):
+        own = 128 + 32 * (distance - 2)
+        scenario.configure(own, fit=0, preset=1, offer=None)
+        scenario.packet(model.config_write_beats(own, True, model.pack_tracked(1138, 48, 0, 0, 0)), None)
+        scenario.burst(own + 16, start, minimum, random_channel(rng, 0.6), ahead=100, rng=rng)
+        start += minimum + rng.randint(1, 30)
+        for _ in range(distance - 1):
+            scenario.burst(filler, start, minimum, random_channel(rng, 0.6), ahead=100, rng=rng)
+            filler += 1
+            start += minimum + rng.randint(1, 30)
+        scenario.burst(own, start, 20 * LANES, Channel(gain=0.9, offset=1.5, noise=0.3), ahead=100, rng=rng)
+        start += 60 * LANES
+    scenario.idle_cycles(0.02, IDLE_CYCLES + 50 + first // LANES, IDLE_CYCLES + 50 + start // LANES, rng)
+    return start
 
 
 def config_outstanding():
