@@ -1775,6 +1775,7 @@ module tb_kuduro_bmr;
 
     reset_with_grants_offered();
     reset_while_held();
+    reset_after_release();
   endtask
 
   task automatic note_unplanned(string what);
@@ -1877,6 +1878,139 @@ module tb_kuduro_bmr;
     wait_quiet(1000, "reset_smp window");
     read_and_wait(79, WORD_CONFIGURED, "reset_smp window");
     note_unplanned("reset_smp window");
+  endtask
+
+  // A second rst_smp_n follows the release of the first by one to six clk_smp cycles and a fraction, and lasts one
+  // or two, so it can come while the acknowledgement of the first flush is still high. Late grants are offered from
+  // the first reset on, and two bursts of the new stream from its word 12, when the core has surely seen the reset.
+  // A grant followed by gnt_ready low was taken before the core saw the second reset, at most ten clk_core edges
+  // after it with the port register, and is lost without a report. The others give their late reports or bursts.
+  localparam int RELEASE_GAPS = 6;
+  localparam int RELEASE_HOLDS = 2;
+  localparam int RELEASE_STEPS = 3;         // assertion moved in thirds of a clk_smp period
+  localparam int RELEASE_OFFER_WORD = 12;
+  localparam int RELEASE_LATES = 4;
+  localparam int RELEASE_REACH_EDGES = 10;
+  localparam int RELEASE_MARK_WORD = 70;
+
+  longint core_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  task automatic reset_after_release();
+    int     gap;
+    int     hold;
+    int     step;
+    bit     offered;
+    int     onu;
+    int     frame;
+    int     first;
+    int     taken_before;
+    int     taken_edge;
+    int     edges;
+    int     lost;
+    int     latest;
+    real    asserted_time;
+    longint asserted_cycle;
+
+    lost = 0;
+    latest = 0;
+    for (int trial = 0; trial < RELEASE_GAPS * RELEASE_HOLDS * RELEASE_STEPS; trial++) begin
+      step = trial % RELEASE_STEPS;
+      gap = 1 + (trial / RELEASE_STEPS) % RELEASE_GAPS;
+      hold = 1 + trial / (RELEASE_STEPS * RELEASE_GAPS);
+      onu = 100 + 6 * trial;
+      frame = 8 + trial % 16;
+
+      // First reset, late grants offered from here on
+      reset_sample_side(4);
+      first = plans.size();
+      for (int index = 0; index < RELEASE_LATES; index++) begin
+        void'(plan_late(onu + index, frame - 1, LANES * index, MIN_LENGTH, 0));
+      end
+      repeat (16) @(posedge clk_smp);
+      release_sample_side();
+
+      // Second reset, held for exactly hold clk_smp edges
+      repeat (gap) @(posedge clk_smp);
+      smp_edge_then_settle();
+      #(smp_period * step / RELEASE_STEPS);
+      rst_smp_n = 1'b0;
+      smp_run = 1'b0;
+      asserted_time = $realtime;
+      asserted_cycle = core_cycle;
+      repeat (hold - 1) @(posedge clk_smp);
+      release_sample_side();
+
+      // The new stream holds the late grants not yet taken and two bursts after its first mark
+      for (int index = first; index < plans.size(); index++) begin
+        if (!plans[index].accepted) begin
+          plans[index].stream = stream;
+          plans[index].fate = FATE_LATE;
+          plans[index].reported = 1'b0;
+          plans[index].discarded = 1'b0;
+        end
+      end
+      plan_mark(RELEASE_MARK_WORD, (7 * trial) % LANES, frame);
+      void'(plan_burst(onu + 4, RELEASE_MARK_WORD, RELEASE_MARK_WORD + 30, (5 * trial) % LANES, MIN_LENGTH,
+                       FATE_SERVED, RELEASE_OFFER_WORD));
+      void'(plan_burst(onu + 5, RELEASE_MARK_WORD, RELEASE_MARK_WORD + 50, (11 * trial + 3) % LANES, MIN_LENGTH,
+                       FATE_SERVED, RELEASE_OFFER_WORD));
+
+      // After the reach, gnt_ready rises once the flush is done and stays high
+      while (core_cycle < asserted_cycle + RELEASE_REACH_EDGES) begin
+        core_edge_then_settle();
+      end
+      edges = 0;
+      while (gnt_ready !== 1'b1 && edges < FLUSH_LIMIT_EDGES) begin
+        core_edge_then_settle();
+        edges++;
+      end
+      if (gnt_ready !== 1'b1) begin
+        fail($sformatf("reset after release %0d (gap %0d, step %0d, hold %0d): gnt_ready low %0d clk_core edges after the second reset",
+                       trial, gap, step, hold, RELEASE_REACH_EDGES + FLUSH_LIMIT_EDGES));
+      end
+      offered = gnt_valid;
+      taken_before = beats_accepted;
+      core_edge_then_settle();
+      if (offered && beats_accepted != taken_before + 1) begin
+        fail($sformatf("reset after release %0d (gap %0d, step %0d, hold %0d): %0d packets taken in the first cycle of gnt_ready",
+                       trial, gap, step, hold, beats_accepted - taken_before));
+      end
+      repeat (8) begin
+        core_edge_then_settle();
+        if (gnt_ready !== 1'b1) begin
+          fail($sformatf("reset after release %0d (gap %0d, step %0d, hold %0d): gnt_ready fell again after the flush",
+                         trial, gap, step, hold));
+        end
+      end
+
+      // Decided before the first mark, so that no start or report of these grants can have come yet
+      if (in_count >= RELEASE_MARK_WORD) begin
+        fail($sformatf("reset after release %0d: grants decided only at word %0d", trial, in_count));
+      end
+      for (int index = first; index < plans.size(); index++) begin
+        if (plans[index].accepted && plans[index].accept_time < last_ready_low) begin
+          taken_edge = $rtoi($floor((plans[index].accept_time - asserted_time) / core_period)) + 1;
+          if (taken_edge > RELEASE_REACH_EDGES) begin
+            fail($sformatf("reset after release %0d (gap %0d, step %0d, hold %0d): grant of ONU %0d taken on clk_core edge %0d after the second reset, then gnt_ready low",
+                           trial, gap, step, hold, plans[index].onu, taken_edge));
+          end
+          if (plans[index].fate != FATE_CANCELLED) begin
+            lose_grant(index);
+          end
+          latest = taken_edge > latest ? taken_edge : latest;
+          lost++;
+        end
+      end
+      wait_words(RELEASE_MARK_WORD + 80);
+      wait_quiet(1000, "reset_smp after release");
+    end
+    $display("note: %0d grants taken between two close resets of the sample side were lost, the last on clk_core edge %0d after the second",
+             lost, latest);
+    note_unplanned("reset_smp after release");
   endtask
 
   // ------------------------------------------------------------------------------------------
