@@ -59,12 +59,23 @@ Fault   Before                                                           After
         \|S\| <= 60                                                      words
 ======= ================================================================ ================================================
 
-With every repair the bench passes 17 of 17 items, with ``bench_samples_per_cycle=44``,
+On commit 4224ad7, with every repair and every new test, the bench passes 17 of 17 items, with ``bench_samples_per_cycle=44``,
 ``bench_loop_latency_cycles=10`` and ``bench_grant_ready_ns=9.274``. The latency probe now steps every lane by 27
 LSB, because at the new presets one update from the old 14 LSB step moved the ramp by 0.3 LSB, changed no output
-bit, and the probe read 11. Coverage reads 98.4% of lines and 95.5% of branches. Mutants caught 28 of 30 and 19 of
-20 in control on the merged RTL. The two new survivors, a bit of the forwarding window's ONU copies and the
-acknowledgement guard of the sample side's reset request, are answered in the closing section.
+bit, and the probe read 11. Coverage read 98.4% of lines and 95.5% of branches. Mutants first caught 28 of 30 and 19 of 20 in control on the
+merged RTL, with two new survivors besides the preamble pattern's reset value. On 4224ad7 they read 29 of 30 and 19
+of 20, with coverage unchanged:
+
+- bit 4 of the forwarding window's ONU copies stuck at 0 (``rtl/kbmr_outstanding_queue.sv``, line 72). The
+  forwarding case now has ONUs whose IDs differ only in bit 4, two to seven recalls apart, and the run fails on the
+  mutant (``output word 2869: start 1 lane 16 onu 288 data 3f4ccfcf...``).
+- the sample side's reset request no longer waiting for the old acknowledgement to fall
+  (``rtl/kbmr_reset_link.sv``, line 33). A new part of run ``reset_smp`` asserts a second ``rst_smp_n`` one to six
+  cycles after the release of the first, in 36 trials, and checks that every grant without a report is lost, that
+  ``gnt_ready`` rises once and that the next beat is taken. It fails on a request side whose pending flag is never
+  set, but passes with this mutant, which still survives. By our timing argument, not proved, the mutant only
+  brings the second request to the core earlier, within the nine ``clk_core`` cycles that the interface note
+  allows.
 
 Models
 ------
@@ -109,4 +120,14 @@ cells), chains of 890 and 891 flops on ``clk_smp`` and 860 and 861 on ``clk_core
 Open
 ----
 
-OPENITEMS
+- The layout of this RTL and its sign-off. Release 2.0 remains the signed-off layout, of the RTL before the
+  repairs.
+- A grant held eight or more recalls back can still be late when five or more of the seven recalls between are
+  late grants or bursts cut below 16 words, since it reaches the sequencer 33 to 34 cycles after the last word of
+  the burst it waits for.
+- A start can still find its set busy when the burst before it had no fit and cut a fitted burst within about 14
+  words of its start, because the cut burst's fit delays its capture by up to 13 cycles. The reference model
+  refuses such a case.
+- The reference model captures a burst cut at lane 0 one cycle earlier than the RTL, which the specification
+  follows. No case depends on it.
+- The trial placements ran at 6 threads, outside the pinned counts, and no stage after placement was run.

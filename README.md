@@ -22,8 +22,9 @@ record store control, the fit and loop in the middle under the FIFO pair, and th
 The RTL of this commit carries the repairs of section Repairs after release 2.0 (eight RTL commits, listed in
 `doc/spec.rst`, section RTL freeze). They are not laid out yet, so the layout figures in the table below are
 release 2.0's, from run 19 on the RTL of commit 00c0eb1. The function figures (bench, loop latency, grant to state
-ready, coverage, mutants, recall protocol) are of this commit's RTL, from run 20 (`runs/20_repairs.rst`), and so
-is the synthesized size in the Cells row. A new layout and its sign-off are open.
+ready, coverage, mutants, recall protocol) are of this RTL, from run 20 (`runs/20_repairs.rst`) on commit 4224ad7,
+whose RTL, bench and cases this commit carries. So are the synthesized size, utilization and placement slack
+marked "this RTL" (a trial at commit f5390c5, the same RTL). A new layout and its sign-off are open.
 
 The design is signed off as release 2.0. Run 19 (`runs/19_release_2_0.rst`) is one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 8f87af9 (RTL of commit 00c0eb1, the area pass, on the outline
@@ -42,7 +43,7 @@ from its own commit; the two stand side by side below.
 | Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`, run 20) | specification; bench `latency` |
 | Bench | every run passes | 17 of 17 items pass (run 20); gatesim 24 of 24 on release 2.0's final netlist (run 19) | signoff |
 | Coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches (run 20) | signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (run 20) | signoff |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
 | Recall protocol | no error | 1.7 M and 0.4 M states, no error (run 20) | `make model` |
 | Setup at placement | -44 ps and -64 ps (5% of each period) | release 2.0: -1.40 ps in the flow's mode (met); this RTL: -3.84 ps (run 20 trial at 6 threads) | placement stage's gate |
@@ -135,9 +136,14 @@ Closed:
   review's five cases settled in the design.
 - Two Murphi models of the recall protocol (`doc/recall_models.rst`, `make model`).
 - Full-size RTL, a bit-exact Python reference model and a self-checking testbench of twelve runs, all passing under
-  `signoff`, with coverage and mutants above their bars and in CI. One mutant survives, the reset value of the
-  preamble pattern register, which is never read before a start reloads it; a k-induction proof on a copy of the
-  state sets shows this, and is not part of the repository.
+  `signoff`, with coverage and mutants above their bars and in CI. Two mutants survive. One is the reset value of
+  the preamble pattern register, which is never read before a start reloads it; a k-induction proof on a copy of
+  the state sets shows this, and is not part of the repository. The other holds the sample side's reset request
+  from waiting for the old acknowledgement to fall (`rtl/kbmr_reset_link.sv`, line 33). A bench test of a second
+  `rst_smp_n` one to six cycles after the release of the first (run `reset_smp`) fails on a request that is never
+  set again, but passes with this mutant. By our timing argument, not proved, the mutant only brings the second
+  request to the core earlier, within the nine cycles that the interface note allows, and every grant without a
+  report is still lost.
 - Constraints for the three modes. The resets are asynchronous inputs, held released in shift, and every
   capture-mode exception crosses between the domains or starts at an asynchronous or static input.
 - The flow's stages to GDS and `make signoff`. Runs 10, 13, 15 and 16 took them from an empty build folder to a GDS
@@ -300,7 +306,8 @@ The placement stage's gate also fails when the worst setup slack in the flow's m
 placement, is below -44 ps on `clk_smp` or -64 ps on `clk_core` (5% of each period), after the stage's own setup
 repair. CI's legalized global placement has no timing repair. Built at 4 threads from commit 0fbbfe1, it reads
 -63.8 ps on `clk_smp` and +36.5 ps on `clk_core`, where the placement stage reads -1.40 and +52.7 ps, so CI
-reports its slack and holds it to no limit.
+reports its slack and holds it to no limit. With the repairs after release 2.0 (commit d89f186, 8 threads) CI's
+database reads -80.6 ps and +17.3 ps, and the floorplan and scan target check passes on it.
 
 `make signoff` builds every stage to GDS (`make final`), runs the whole `signoff run signoff/kuduro_bmr.toml` on
 the results of `FLOW_DIR` (default `build/flow`) and then the own checks (`make checks`), and fails if either
