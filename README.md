@@ -219,10 +219,9 @@ Open (`signoff/pending` is empty):
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it.
-- CI: the last result on record is a pass on 1057745 in 1,364 s; the aim is 20 minutes. `make ci` on a clean clone
-  of commit 0c41d77 with an empty HOME passed here in 21 minutes (1,281 s), the lane equivalence check included.
-  The floorplan and scan target check (6 s) and the placement gate's test (2 minutes 20 s) were added later and
-  run beside the nine minutes of `signoff run --early`. `make ci` as a whole has not been timed with them.
+- CI: the last result on record is a pass on 0fbbfe1 in 1,332 s; the aim is 20 minutes. `make ci` on a clean
+  clone of commit 2582b0d with an empty HOME passed here in 1,209 s, with the floorplan and scan target check and
+  the placement gate's test beside the nine minutes of `signoff run --early`.
 
 ## Releases
 
