@@ -754,10 +754,11 @@ class SampleSide:
         burst.cut = cut
         burst.end_cycle = cycle
         last = burst.last_cycle if burst.last_cycle is not None else cycle
-        capture = last + CAPTURE_DELAY
+
+        # the cutting start word counts as the last word, also when the cut is at lane 0
         if cut:
-            capture = max(capture, cycle + 1)
-        burst.capture_cycle = capture
+            last = cycle
+        burst.capture_cycle = last + CAPTURE_DELAY
         if burst.recall.fields["fit"] and burst.fit_cycle is None and not burst.fit_abandoned:
             raise ModelError(f"cycle {cycle}: burst of ONU {burst.recall.onu} ended inside its preamble")
 

@@ -80,10 +80,14 @@ of 20, with coverage unchanged:
 Models
 ------
 
-The reference model follows every repair, and its tests hold the loop to the figures of the specification
-(sections Loop stability, and Loop residual and settling): a matched ONU within 0.15 LSB at every preset for 22 and
-44 lanes over 48,000-sample bursts, and no burst on wrong decisions in 900 random bursts after a fit for each lane
-count. Each of these tests failed on the loop or fit before its repair. ``make model`` on the merged RTL's models:
+The reference model follows every repair. It also captured a burst that the next start cuts at lane 0 one cycle
+earlier than the RTL, which counts the cutting start word as the last word, as the specification says. It now
+counts that word too, and ``test_cut_burst_is_captured_from_the_start_word`` failed on the earlier model at lane 0
+(capture at cycle 75 against 76). No case moved.
+
+The model's tests hold the loop to the figures of the specification (sections Loop stability, and Loop residual
+and settling): a matched ONU within 0.15 LSB at every preset for 22 and 44 lanes over 48,000-sample bursts, and no
+burst on wrong decisions in 900 random bursts after a fit for each lane count. Each of these tests failed on the loop or fit before its repair. ``make model`` on the merged RTL's models:
 
 =============== ============ ============== ====== ============
 Model           States       Rules fired    Time   Result
@@ -128,6 +132,4 @@ Open
 - A start can still find its set busy when the burst before it had no fit and cut a fitted burst within about 14
   words of its start, because the cut burst's fit delays its capture by up to 13 cycles. The reference model
   refuses such a case.
-- The reference model captures a burst cut at lane 0 one cycle earlier than the RTL, which the specification
-  follows. No case depends on it.
 - The trial placements ran at 6 threads, outside the pinned counts, and no stage after placement was run.

@@ -237,6 +237,18 @@ def test_late_grant_behind_a_running_burst():
     assert second == first & ~0xFFFF
 
 
+@pytest.mark.parametrize("lane", [0, 17])
+def test_cut_burst_is_captured_from_the_start_word(lane):
+    # the cutting start word counts as the last word of the cut burst, also at lane 0
+    beats = [(0, model.grant_beat(5, 0, 44 * 40 + lane, 3 * model.MIN_GRANT_SAMPLES)),
+             (1, model.grant_beat(6, 0, 44 * 60 + lane, model.MIN_GRANT_SAMPLES))]
+    result = model.run_case(marked_words(200), beats)
+    side = result["block"].sample_side
+    cut, cutting = side.recalls[0].burst, side.recalls[1].burst
+    assert cut.cut
+    assert cut.capture_cycle == cutting.start_cycle + model.CAPTURE_DELAY
+
+
 @pytest.mark.parametrize("length, code", [(model.MAX_GRANT_SAMPLES, None), (model.MAX_GRANT_SAMPLES + 1, 2),
                                           (model.MIN_GRANT_SAMPLES - 1, 2), ((1 << 23) - 1, 2)])
 def test_grant_length_range(length, code):

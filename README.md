@@ -198,8 +198,6 @@ Open (`signoff/pending` is empty):
   words of that burst's start: the cut burst's fit lands up to 13 cycles later than its end allows, and its set is
   captured after that (`doc/spec.rst`, Bursts and the boundary word). The reference model refuses such a case, and
   no bench case holds one.
-- The reference model captures a burst that the next start cuts at lane 0 one cycle earlier than the RTL. The
-  specification gives the RTL's cycle. No case depends on it.
 - The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
   in the ECO round (runs 11 and 13) and 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted),
   and 48 to 64 minutes a round. The swap stage now makes up the loss. A probe that routed only the
