@@ -121,6 +121,31 @@ counts (run 18). The synthesized cells grow by 3.9% and their area by 3.0% over 
 unit. ``make check-floorplan`` on the f5390c5 placement passes: starting utilization 57.7%, placed 60.9% (136,519
 cells), chains of 890 and 891 flops on ``clk_smp`` and 860 and 861 on ``clk_core``.
 
+Stages at the pinned thread counts
+----------------------------------
+
+``make route`` on commit 8c750dd, whose flow inputs and RTL are those of f5390c5, at the pinned counts (8 through
+the tree, 12 from global routing), from an empty build folder:
+
+=================================== ===================================================================
+Stage                               Run 20 (release 2.0, run 19, in brackets)
+=================================== ===================================================================
+synthesis                           131,343 cells, 16,257.5 um2 of standard cells (126,466, 15,782.3)
+placement gates                     clean in all four modes; flow mode setup -3.84 ps, clk_core +47.4 ps,
+                                    TNS -12.3 ps, hold +0.13 ps (-1.40 ps)
+tree stage repair, setup            -30.8 ps on 698 endpoints to +10.1 ps; 3,866 hold buffers (-24.0 ps
+                                    on 477 to +3.9 ps; 3,243)
+global routing                      no overflow after 8 congestion iterations, 1,009,328 um of wire (6,
+                                    959,311 um)
+global routing repair, setup        -29.2 ps on 694 endpoints to +9.7 ps, 7 endpoints under the stage's
+                                    10 ps margin; hold +10.0 ps with 255 buffers (-28.6 ps to +0.8 ps)
+=================================== ===================================================================
+
+The placement reads the same slack as the trial at 6 threads. The whole run from synthesis to the end of global
+routing took 85 minutes, of which the tree stage took 20 and global routing 35. Detailed routing was
+started after global routing and was stopped unfinished at the end of the session, so no routed database, repair,
+swap or sign-off of this RTL exists yet.
+
 Open
 ----
 
@@ -132,4 +157,5 @@ Open
 - A start can still find its set busy when the burst before it had no fit and cut a fitted burst within about 14
   words of its start, because the cut burst's fit delays its capture by up to 13 cycles. The reference model
   refuses such a case.
-- The trial placements ran at 6 threads, outside the pinned counts, and no stage after placement was run.
+- The trial placements ran at 6 threads, outside the pinned counts. The run at the pinned counts reached global
+  routing; detailed routing was stopped unfinished.

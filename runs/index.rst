@@ -125,6 +125,10 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (trial)
 20   f5390c5    placement    -3.84 ps       +47.4 ps       -0.012 (flow)  +0.13 ps   0.195                          57.7% start
                 (trial)      (flow)         (flow)                        (flow)
+20   f5390c5    clock tree   +10.1 ps       (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+20   f5390c5    global       +9.7 ps        (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -141,7 +145,8 @@ and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commits 057fc9c
 247.050 x 164.700 um through global routing, and variants b and c, which are not committed). ``19_release_2_0.rst``
 (run 19, one ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at commit 8f87af9, SIGNOFF PASS, release
 2.0, and two probes of detailed routing's memory). ``20_repairs.rst`` (run 20, the function sign-off of the
-repairs after release 2.0 and two trial placements of their RTL at 6 threads). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+repairs after release 2.0, two trial placements of their RTL at 6 threads, and the stages to global routing at the
+pinned counts). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17 and 19, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 

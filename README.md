@@ -24,7 +24,8 @@ The RTL of this commit carries the repairs of section Repairs after release 2.0 
 release 2.0's, from run 19 on the RTL of commit 00c0eb1. The function figures (bench, loop latency, grant to state
 ready, coverage, mutants, recall protocol) are of this RTL, from run 20 (`runs/20_repairs.rst`) on commit 4224ad7,
 whose RTL, bench and cases this commit carries. So are the synthesized size, utilization and placement slack
-marked "this RTL" (a trial at commit f5390c5, the same RTL). A new layout and its sign-off are open.
+marked "this RTL" (run 20's stages to global routing at commit 8c750dd, the same RTL). A new layout and its
+sign-off are open.
 
 The design is signed off as release 2.0. Run 19 (`runs/19_release_2_0.rst`) is one `make signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 8f87af9 (RTL of commit 00c0eb1, the area pass, on the outline
@@ -46,10 +47,10 @@ from its own commit; the two stand side by side below.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (run 20) | signoff |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
 | Recall protocol | no error | 1.7 M and 0.4 M states, no error (run 20) | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | release 2.0: -1.40 ps in the flow's mode (met); this RTL: -3.84 ps (run 20 trial at 6 threads) | placement stage's gate |
-| Starting utilization | 56% | release 2.0: 56.2%, 60.0% final; this RTL: 57.7% on the same outline (run 20 trial) | `checks/utilization.py`; `make check-floorplan` |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | release 2.0: -1.40 ps in the flow's mode (met); this RTL: -3.84 ps (met, run 20) | placement stage's gate |
+| Starting utilization | 56% | release 2.0: 56.2%, 60.0% final; this RTL: 57.7% on the same outline (run 20) | `checks/utilization.py`; `make check-floorplan` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 247.050 x 164.700 um die (40,689.1 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | this RTL: 131,343 synthesized (run 20 trial); release 2.0: 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | this RTL: 131,343 synthesized (run 20); release 2.0: 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
 | Setup and hold, three modes, SS and FF | no negative slack | met: setup +11.6 ps at SS in func and capture, +353.2 ps in shift; hold +8.8 ps at FF in every mode | signoff slack |
 | Slew | Liberty's 0.32 ns | met: worst 0.296 ns at SS, 0.287 ns at TT, 0.298 ns at FF | signoff electrical |
 | Port buffers | every port | met | signoff electrical |
@@ -186,9 +187,11 @@ Closed:
 Open (`signoff/pending` is empty):
 
 - The layout of this commit's RTL, and its sign-off, are not made yet. Release 2.0 stays the signed-off layout, of
-  the RTL before the repairs. A trial placement of this RTL at 6 threads reads -3.84 ps of setup in the flow's mode
-  (the fit's base step into the sets' broadcast copy of the base), 131,343 synthesized cells (+3.9%) and a starting
-  utilization of 57.7% on the frozen outline (`runs/20_repairs.rst`).
+  the RTL before the repairs. Run 20 took this RTL through global routing at the pinned thread counts: 131,343
+  synthesized cells (+3.9%), a starting utilization of 57.7% on the frozen outline, -3.84 ps of setup at placement
+  in the flow's mode (the fit's base step into the sets' broadcast copy of the base), +10.1 ps after the tree
+  stage's repair, and no overflow after 8 congestion iterations with +9.7 ps after global routing's repair
+  (`runs/20_repairs.rst`). Detailed routing was stopped unfinished.
 - A held grant can still be late. A grant is held when its ONU is outstanding eight or more recalls back, and it
   reaches the sequencer 33 to 34 cycles after the last word of the burst it waits for. It is dropped as late when
   it starts sooner than about 38 words after that word, which needs five or more of the seven recalls between to be
