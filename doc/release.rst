@@ -1,6 +1,10 @@
 Releases
 ========
 
+Release 2.0 is the latest release. Run 21 laid out the repairs after release 2.0 on its outline, and is not a
+release: its sign-off run failed the ``rtl`` check, and its starting utilization of 57.7% misses the own check's
+56% within one point (``runs/21_repairs_layout.rst``).
+
 Release 2.0
 -----------
 

@@ -129,6 +129,14 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                              (flow)         clocks)                       (flow)
 20   f5390c5    global       +9.7 ps        (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
                 route        (flow)         clocks)                       (flow)
+21   b88f858    repair       +0.2 ps        (flow, both    0.0 (flow,     +6.8 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+21   b88f858    ECO round    +12.3 ps       (flow, both    0.0 (flow,     +7.3 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+21   b88f858    swap         +15.2 ps       (flow, both    0.0 (flow,     +7.3 ps
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+21   b88f858    final        +15.2 ps       (both          0.0 (func,     +7.3 ps              0 (DRT)   135,809    62.0%
+                (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -146,8 +154,9 @@ and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commits 057fc9c
 (run 19, one ``make signoff SIGNOFF_ARGS=--record`` from an empty folder at commit 8f87af9, SIGNOFF PASS, release
 2.0, and two probes of detailed routing's memory). ``20_repairs.rst`` (run 20, the function sign-off of the
 repairs after release 2.0, two trial placements of their RTL at 6 threads, and the stages to global routing at the
-pinned counts). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
-the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17 and 19, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+pinned counts). ``21_repairs_layout.rst`` (run 21, one ``make signoff SIGNOFF_ARGS=--record`` from an empty
+folder at commit b88f858, the layout of the repairs, whose sign-off run fails the ``rtl`` check). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19 and 21, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave

@@ -8,65 +8,62 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr by unit, run 19, release 2.0](doc/layout_units.png)
+![Placed kuduro_bmr by unit, run 21](doc/layout_units.png)
 
-The picture is run 19's placement (drawn by the command of `make image-units`), each cell coloured by the unit that it belongs to or feeds:
+The picture is run 21's placement (drawn by the command of `make image-units`), each cell coloured by the unit that it belongs to or feeds:
 the eight `fakeram_256x64` of the record store along the north edge as face-to-face pairs with their control between
 and below them, the recall FIFO's two `fakeregfile_64x64` at the foot of the centre corridor, the lane array filling
-the south from the sample pins on the west edge to the outputs on the east, the sequencer at the west under the
-record store control, the fit and loop in the middle under the FIFO pair, and the trees at the east.
-`doc/layout_final.png` shows run 19's routed database.
+the south from the sample pins on the west edge to the outputs on the east, the sequencer in a band from the west
+under the record store control, the fit and loop in the middle under the FIFO pair, and the trees at the east.
+`doc/layout_final.png` shows run 21's routed database.
 
 ## Targets and results
 
-The RTL of this commit carries the repairs of section Repairs after release 2.0 (eight RTL commits, listed in
-`doc/spec.rst`, section RTL freeze). They are not laid out yet, so the layout figures in the table below are
-release 2.0's, from run 19 on the RTL of commit 00c0eb1. The function figures (bench, loop latency, grant to state
-ready, coverage, mutants, recall protocol) are of this RTL, from run 20 (`runs/20_repairs.rst`) on commit 4224ad7,
-whose RTL, bench and cases this commit carries. So are the synthesized size, utilization and placement slack
-marked "this RTL" (run 20's stages to global routing at commit 8c750dd, the same RTL). A new layout and its
-sign-off are open.
+The signed-off design is still release 2.0 (run 19, commit 8f87af9), whose RTL is that before the repairs of section
+Repairs after release 2.0. This commit carries the repairs (eight RTL commits, listed in `doc/spec.rst`, section RTL
+freeze), and run 21 (`runs/21_repairs_layout.rst`) laid them out on release 2.0's outline: one `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit b88f858 with an empty build folder, which builds every stage to
+GDS at the pinned thread counts and runs the whole `signoff run` and `make -k checks`. That sign-off run gave SIGNOFF
+FAIL with 27 checks passing and the record written: every check passed but `rtl`, which compares the final netlist
+with the RTL and found 3,458 of 14,144 registers and the recall FIFO's two read enables not shown equal to the RTL.
+The bench on the final netlist (`gatesim`, 24 of 24) and the proof that the final netlist equals the synthesized one
+(`equiv`) pass. The cause is not yet found (section State, Open). Of the own checks (`make -k checks`), utilization
+fails: the repairs' synthesized area fills 57.7% of release 2.0's core at the start, against 56% within one point.
+Run 21 is therefore not released and not signed off. Setup, hold and slew are met at every corner and mode, and the
+other eight own checks pass. The figures below are run 21's, at the pinned thread counts (8 through the tree, 12 from
+global routing on) and the stage inputs of commit b88f858, whose RTL, bench and cases this commit carries. Releases
+2.0 and 1.3 (run 17, commit 7e23756) stay signed off and buildable from their own commits.
 
-The design is signed off as release 2.0. Run 19 (`runs/19_release_2_0.rst`) is one `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit 8f87af9 (RTL of commit 00c0eb1, the area pass, on the outline
-of 247.050 x 164.700 um) with an empty build folder, which builds every stage to GDS at the pinned thread counts and
-runs the whole `signoff run` and `make -k checks`. That one sign-off run gave SIGNOFF PASS with 28 checks passing
-and the record written (the area pass moved the recorded figures), every own check passed, and `signoff run --release` on
-the same results, which compares its figures with that record, gave SIGNOFF PASS as well, with the record check passing all 19 figures. Setup, hold and slew are met at every
-corner and mode. The figures below hold for the pinned thread counts (8 through the tree, 12 from global routing
-on) and the stage inputs of commit 8f87af9. Release 1.3 (run 17, commit 7e23756) stays signed off and buildable
-from its own commit; the two stand side by side below.
-
-| Target | Limit | Result (run 19 unless named) | Source |
+| Target | Limit | Result (run 21) | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
-| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`, run 20) | bench `latency` |
-| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`, run 20) | specification; bench `latency` |
-| Bench | every run passes | 17 of 17 items pass (run 20); gatesim 24 of 24 on release 2.0's final netlist (run 19) | signoff |
-| Coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches (run 20) | signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (run 20) | signoff |
+| Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
+| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency` |
+| Bench | every run passes | 17 of 17 items pass; gatesim 24 of 24 on the final netlist | signoff |
+| Coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors below) | signoff |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
-| Recall protocol | no error | 1.7 M and 0.4 M states, no error (run 20) | `make model` |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | release 2.0: -1.40 ps in the flow's mode (met); this RTL: -3.84 ps (met, run 20) | placement stage's gate |
-| Starting utilization | 56% | release 2.0: 56.2%, 60.0% final; this RTL: 57.7% on the same outline (run 20) | `checks/utilization.py`; `make check-floorplan` |
+| Recall protocol | no error | 1.7 M and 0.4 M states, no error (run 20, on this RTL) | `make model` |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -3.84 ps on `clk_smp` and +47.4 ps on `clk_core` in the flow's mode (met) | placement stage's gate |
+| Starting utilization | 56% | missed: 57.7% on release 2.0's outline, against the own check's 56% within one point; 62.0% final | `checks/utilization.py`; `make check-floorplan` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 247.050 x 164.700 um die (40,689.1 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | this RTL: 131,343 synthesized (run 20); release 2.0: 126,466 synthesized (`synth_cells`), 129,644 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
-| Setup and hold, three modes, SS and FF | no negative slack | met: setup +11.6 ps at SS in func and capture, +353.2 ps in shift; hold +8.8 ps at FF in every mode | signoff slack |
-| Slew | Liberty's 0.32 ns | met: worst 0.296 ns at SS, 0.287 ns at TT, 0.298 ns at FF | signoff electrical |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 131,333 synthesized (`synth_cells`; the synthesis report counts the ten macros too), 135,809 final without fill, tap and decap | signoff size; `checks/slvt_share.py` |
+| Setup and hold, three modes, SS and FF | no negative slack | met: setup +15.2 ps at SS in func and capture, +264.7 ps in shift; hold +7.3 ps at FF in every mode | signoff slack |
+| Slew | Liberty's 0.32 ns | met: worst 0.291 ns at SS, 0.282 ns at TT, 0.280 ns at FF | signoff electrical |
 | Port buffers | every port | met | signoff electrical |
-| Insertion delay | 350 ps per fast domain | 299.5 ps (`clk_smp`), 297.0 ps (`clk_core`) at SS; 204.3 and 200.0 ps at FF (the controllers' own 8 registers a domain, ahead of the gate: up to 335.2 ps) | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | 37.3 and 49.2 ps at SS, 27.8 and 48.4 ps at FF | `checks/clock_tree.py` |
-| SLVT share | at most 28% of cells | 9.6% | `checks/slvt_share.py` |
+| Insertion delay | 350 ps per fast domain | 312.4 ps (`clk_smp`), 305.9 ps (`clk_core`) at SS; 214.4 and 214.6 ps at FF. The controllers' own 8 registers a domain, ahead of the gate and left out by the check, see up to 355.0 ps at SS on `clk_smp` (open, below) | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 44.3 and 59.7 ps at SS, 35.3 and 60.2 ps at FF | `checks/clock_tree.py` |
+| SLVT share | at most 28% of cells | 10.4% | `checks/slvt_share.py` |
 | Scan shift | every chain | 16 chains shift through on the final netlist | `checks/scan_shift.py` |
 | Capture, unknowns | two pulses a period apart per domain; no unknown control output | pass on the final netlist's clock controllers; pass | `checks/capture_pulses.py`, `checks/xprop.py` |
 | Capture-mode exceptions | none inside a clock domain | 9 exceptions, none inside a domain | `checks/capture_exceptions.py` |
-| Routing | M2 to M7, no overflow, clean | no overflow after 6 congestion iterations; detailed routing clean after 7 iterations, in the route stage and in each of the repair stage's two rounds; the swap stage keeps every wire | flow; signoff routing |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing and the record written; `--release`: SIGNOFF PASS | signoff |
+| Routing | M2 to M7, no overflow, clean | no overflow after 8 congestion iterations; detailed routing clean after 8 iterations in the route stage and 7 in each of the repair stage's two rounds; the swap stage keeps every wire | flow; signoff routing |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `rtl` fails (registers and macro inputs not shown equal to the RTL), record written | signoff |
 | Static IR drop | 3% per rail | 2.16% on VDD, 2.25% on VSS, with the macros' assumed power | signoff ir |
-| Clock slew | 60 ps at TT | 54.3 ps at TT, none of 13,557 clock pins over | signoff clocks |
-| Power, `func` | none | 115.9 mW at TT, an estimate (macro views without power data) | signoff power |
+| Clock slew | 60 ps at TT | 50.5 ps at TT, none of 14,152 clock pins over | signoff clocks |
+| Power, `func` | none | 113.7 mW at TT, an estimate (macro views without power data) | signoff power |
 | DRC, LVS | clean | drc and lvs pass (the kit's macros are black boxes) | signoff |
-| Logic checks | pass | size, equiv, rtl, structure, crossings pass on the final database | signoff |
+| Logic checks | pass | size, equiv, structure, crossings pass on the final database; rtl fails (open) | signoff |
 
 ## Repairs after release 2.0
 
@@ -88,34 +85,37 @@ noise, at every preset and for 22 and 44 tracked lanes, and no random burst afte
 in the model (`doc/spec.rst`, sections Loop stability and Loop residual and settling). A fit now leaves the slope
 to the loop and drops a stale slope from the record.
 
-## Release 2.0 beside release 1.3
+## Releases side by side
 
 Eight copies of the block sit on the chip, so we measured where its area goes and changed how the lanes compute
 without changing what they compute (`runs/18_area_pass.rst`). The gain multiply is now one sum of seven radix-4
 Booth rows in S3 that leaves it as a carry-save pair, the triple operand is gone, and a lane holds 120 flops
 instead of 155 (commits 057fc9c and 00c0eb1). `checks/lane_equivalence.py` simulates the lane array beside release
 1.3's and finds every output bit equal over all 2^24 gain and difference pairs and a million random words. The
-bench, coverage and mutants pass with release 1.3's figures. The outline shrinks with the area, at the same 3:2 and
-56%, with every pin on the same edge in the same order.
+bench, coverage and mutants passed with release 1.3's figures. The outline shrank with the area, at the same 3:2 and
+56%, with every pin on the same edge in the same order: that is release 2.0. Run 21 lays out the repairs after
+release 2.0 on the same outline, and they add 3.0% of synthesized cell area (the ring's four more slots, the
+forwarding window's copies and the fit's second reciprocal unit). Run 21 is not signed off (section Targets and
+results).
 
-| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) |
-|---|---|---|
-| Synthesized standard cells | 139,178 | 126,466 (-9.1%) |
-| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) |
-| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells |
-| Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) |
-| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% |
-| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) |
-| Worst setup, SS | +11.1 ps | +11.6 ps |
-| Worst hold, FF | +7.5 ps | +8.8 ps |
-| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps |
-| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps |
-| Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% |
-| SLVT share | 12.7% | 9.6% |
-| Wire | 853,896 um | 744,455 um (-12.8%) |
-| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min |
-| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB |
-| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) |
+| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 21 (commit b88f858, not released) |
+|---|---|---|---|
+| Synthesized standard cells | 139,178 | 126,466 (-9.1%) | 131,333 (+3.8% over 2.0) |
+| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) | 16,257.5 um2 (+3.0%) |
+| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells | 18,032.6 um2 (+4.4%), 135,809 cells |
+| Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) | 247.050 x 164.700 um |
+| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% | 57.7%, 62.0% |
+| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) | 113.7 mW (-1.9%) |
+| Worst setup, SS | +11.1 ps | +11.6 ps | +15.2 ps |
+| Worst hold, FF | +7.5 ps | +8.8 ps | +7.3 ps |
+| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps | 312.4, 305.9 ps |
+| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps | 44.3, 59.7 ps |
+| Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% | 2.16%, 2.25% |
+| SLVT share | 12.7% | 9.6% | 10.4% |
+| Wire | 853,896 um | 744,455 um (-12.8%) | 780,779 um (+4.9%) |
+| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 3 h 53 min, 36 and 13 min |
+| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 41.2, 42.0, 42.3 GB |
+| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) | SIGNOFF FAIL (27 checks pass, `rtl` fails, record written); no release run |
 
 The aim of 15% less cell area is not reached: the area pass gives 8.2% less synthesized cell area. The multiply is
 48% of the lane array and is what limits the figure. Mapping its full adders to the kit's FAx1 reaches -17.6%, but
@@ -152,9 +152,9 @@ Closed:
   round of the repair stage routed the whole design again from its guides, clean after 7 iterations.
 - Supply pins: the route stage moves signal pins onto routing tracks and leaves the supply pins on their M7 straps
   (commit 9775b72). In the final databases of runs 13, 15 and 16 all 47 supply pin shapes stand on their straps, and
-  in run 19's all 46 (a scratch OpenROAD session that compares each pin shape with its net's M7 strap wires, and
-  flags a pin shape moved by 100 nm), against 35 of 47 off by 16 or 32 nm in run 11, whose release 1.1 carries them
-  so. Releases 1.2, 1.3 and 2.0 carry them on their straps.
+  in those of runs 19 and 21 all 46 (a scratch OpenROAD session that compares each pin shape with its net's M7
+  strap wires, and flags a pin shape moved by 100 nm), against 35 of 47 off by 16 or 32 nm in run 11, whose release
+  1.1 carries them so. Releases 1.2, 1.3 and 2.0 carry them on their straps, and so does run 21.
 - Setup on the SRAM write data (run 09: -67.1 ps on 50 pins), by a copy of the writeback buffer's entry pointer for
   each byte of the drain word.
 - Hold at every corner and mode, by the repair stage's two rounds on the extracted routed database, and slew at
@@ -175,23 +175,36 @@ Closed:
   levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
 - Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder, for release 1.3
-  (run 17) and for release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from `signoff run
-  --release` on the same results. Each stage's thread count is pinned in `flow/flow.mk`, and the logs of runs 17 and
-  19 show each stage at its pinned count.
+  (run 17) and release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from
+  `signoff run --release` on the same results. Each stage's thread count is pinned in `flow/flow.mk`, and the logs
+  of runs 17, 19 and 21 show each stage at its pinned count.
 - Hand-off views of run 19's final database (`make handoff`, release 2.0), checked against the layout and flat
-  timing (`make handoff-arcs`), and the integration notes' pin table from the same database (`make pin-order`).
+  timing (`make handoff-arcs`), and the integration notes' pin table (`make pin-order`), which run 21's final
+  database gives again unchanged.
+- The layout of the repairs after release 2.0 (run 21): every stage to GDS from an empty build folder at the pinned
+  thread counts, setup, hold and slew met at every corner and mode, drc and lvs passing, the floorplan and scan
+  target check passing on its placed database and eight of the nine own checks passing on its final database;
+  hand-off views written from it and checked (`make handoff`, `make handoff-arcs`). Its sign-off and its starting
+  utilization are open (below).
 - Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
 - The lane equivalence check (`make check-lane-equivalence`, in CI): the lane array against release 1.3's over all
   2^24 gain and difference pairs and a million random words, every output bit equal.
 
 Open (`signoff/pending` is empty):
 
-- The layout of this commit's RTL, and its sign-off, are not made yet. Release 2.0 stays the signed-off layout, of
-  the RTL before the repairs. Run 20 took this RTL through global routing at the pinned thread counts: 131,343
-  synthesized cells (+3.9%), a starting utilization of 57.7% on the frozen outline, -3.84 ps of setup at placement
-  in the flow's mode (the fit's base step into the sets' broadcast copy of the base), +10.1 ps after the tree
-  stage's repair, and no overflow after 8 congestion iterations with +9.7 ps after global routing's repair
-  (`runs/20_repairs.rst`). Detailed routing was stopped unfinished.
+- The sign-off of the repairs' layout. Run 21's sign-off run fails `rtl`: 3,458 of the 14,144 registers of the
+  final netlist, and the read enables of the recall FIFO's two register files, are not shown equal to the RTL
+  (651 found to differ, the ring's `word`, `filled` and `marked` among them, and 2,807 left without a partner),
+  while 621 registers of the RTL and 254 of the netlist have no partner at all. The final netlist equals the synthesized one (`equiv`) and passes the bench (`gatesim`), so the difference, or the failed matching, lies between the RTL and synthesis; the cause is not yet found. Release 2.0 passed the
+  same check. The next layout of this RTL waits for that cause.
+- Starting utilization of the repairs' RTL: 57.7% on release 2.0's outline (run 21), which the own check
+  `checks/utilization.py` fails against 56% within one point. The CI floorplan check allows two points and
+  passes. The repairs added 3.0% of synthesized cell area, and the outline was kept. A 3:2 die sized for 56% by
+  the rule of the area pass is about 250.3 x 166.9 um (56.2%, within the die area goal of 43,401.1 um2), which
+  moves every pin and needs a new layout.
+- In run 21 the sample clock controller's own 8 registers, ahead of its clock gate, see the clock at 351.8 to 355.0
+  ps at SS, above the 350 ps insertion delay limit. `checks/clock_tree.py` leaves them out of insertion delay and
+  skew, as it did in run 19, where they saw up to 335.2 ps; every register below the gate is within the limit.
 - A held grant can still be late. A grant is held when its ONU is outstanding eight or more recalls back, and it
   reaches the sequencer 33 to 34 cycles after the last word of the burst it waits for. It is dropped as late when
   it starts sooner than about 38 words after that word, which needs five or more of the seven recalls between to be
@@ -202,29 +215,34 @@ Open (`signoff/pending` is empty):
   captured after that (`doc/spec.rst`, Bursts and the boundary word). The reference model refuses such a case, and
   no bench case holds one.
 - The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
-  in the ECO round (runs 11 and 13) and 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted),
-  and 48 to 64 minutes a round. The swap stage now makes up the loss. A probe that routed only the
+  in the ECO round (runs 11 and 13), 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted)
+  and 10 ps in that of run 21 (+10.0 ps estimated, +0.2 ps extracted), and 48 to 64 minutes a round. The swap stage now makes up the loss. A probe that routed only the
   changed nets of run 15's ECO round still swept the whole die in its first iteration and held 39.9 GB at 4 threads,
   so it was stopped there (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
-- A build from an empty folder takes 4.5 to 5 hours on this machine (run 19: 4 hours 18 minutes to GDS, then
-  22 minutes of sign-off and 9 of own checks; run 17: 4 hours 26 minutes to GDS).
-- Release 2.0 is about 2.5 times the 50,000-cell estimate (126,466 synthesized cells; release 1.3: 139,178). The
+- A build from an empty folder takes 4.5 to 5 hours on this machine (run 21: 3 hours 53 minutes to GDS, then
+  36 minutes of sign-off and 13 of own checks; run 19: 4 hours 18 minutes to GDS).
+- Run 21 is about 2.6 times the 50,000-cell estimate (131,333 synthesized cells; release 2.0: 126,466; release
+  1.3: 139,178). The
   locked planned size of 100,000 allows 150,000, so the size check passes, but the core is about 1.6 times the
   plan's area.
-- Detailed routing still needs more than 40 GB at 12 threads: 41.1 GB in the route stage and 41.6 and 41.5 GB in
-  the repair stage's rounds of run 19 (run 17: 43.7, 44.6 and 44.1 GB), so nothing else heavy fits beside it on a
+- Detailed routing still needs more than 40 GB at 12 threads: 41.2 GB in the route stage and 42.0 and 42.3 GB in
+  the repair stage's rounds of run 21 (run 19: 41.1, 41.6 and 41.5 GB), so nothing else heavy fits beside it on a
   48 GB machine. The router's own figures put 4.2 GB in the design, pin access, guides and track assignment, and
   the rest in the first iteration's batches of workers; a probe with the C library's heap held to two arenas rose by
   the same 9.4 GB to 10% of that iteration, so the memory is in use, and no option of `detailed_route` sets the
-  batch (`runs/19_release_2_0.rst`). The repair stage took 122 minutes in run 19.
+  batch (`runs/19_release_2_0.rst`). The repair stage took 117 minutes in run 21.
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it.
-- CI: the last result on record is a pass on 0fbbfe1 in 1,332 s; the aim is 20 minutes. `make ci` on a clean
-  clone of commit 2582b0d with an empty HOME passed here in 1,209 s, with the floorplan and scan target check and
-  the placement gate's test beside the nine minutes of `signoff run --early`.
+- CI: the last result on record is a pass on b88f858 in 1,005 s, within the aim of 20 minutes, with the floorplan
+  and scan target check and the placement gate's test beside the nine minutes of `signoff run --early`. `make ci` on
+  a clean clone of commit 2582b0d with an empty HOME passed here in 1,209 s.
 
 ## Releases
+
+Run 21, the layout of the repairs after release 2.0, is not released, since its sign-off run failed the `rtl`
+check and its starting utilization misses 56% (section Targets and results). Release 2.0 carries the faults that the repairs mend (`doc/design_review.rst`,
+cases D1 to D6).
 
 Release 2.0 is handed to chip integration from run 19's final database: the area pass on its outline of 247.050 x
 164.700 um, the same lane outputs bit for bit as release 1.3. The whole `signoff run` inside one `make signoff
