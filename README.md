@@ -192,11 +192,16 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-- The sign-off of the repairs' layout. Run 21's sign-off run fails `rtl`: 3,458 of the 14,144 registers of the
-  final netlist, and the read enables of the recall FIFO's two register files, are not shown equal to the RTL
-  (651 found to differ, the ring's `word`, `filled` and `marked` among them, and 2,807 left without a partner),
-  while 621 registers of the RTL and 254 of the netlist have no partner at all. The final netlist equals the synthesized one (`equiv`) and passes the bench (`gatesim`), so the difference, or the failed matching, lies between the RTL and synthesis; the cause is not yet found. Release 2.0 passed the
-  same check. The next layout of this RTL waits for that cause.
+- The sign-off of the repairs' layout. Run 21's sign-off run fails `rtl`: 3,458 of the 14,144 registers of the final
+  netlist, and the read enables of the recall FIFO's two register files, are not shown equal to the RTL (651 found to
+  differ, the ring's `word`, `filled` and `marked` among them, and 2,807 left without a partner), while 621 registers
+  of the RTL and 254 of the netlist have no partner at all. The final netlist equals the synthesized one (`equiv`)
+  and passes the bench (`gatesim`). A scratch co-simulation of the RTL beside the synthesized netlist, comparing
+  every output and the ring's and recall FIFO's registers, saw no difference in the bench runs, 15 further generated
+  cases and 400,000 cycles of mutated grants with random resets; that is simulation, not a proof. The check fails
+  again at another seed. The cause is not found, and the check's fault is not shown, so no pending row is written
+  (`runs/21_repairs_layout.rst`, section The rtl check). Release 2.0 passed the same check. The next layout of this
+  RTL waits for that cause.
 - Starting utilization of the repairs' RTL: 57.7% on release 2.0's outline (run 21), which the own check
   `checks/utilization.py` fails against 56% within one point. The CI floorplan check allows two points and
   passes. The repairs added 3.0% of synthesized cell area, and the outline was kept. A 3:2 die sized for 56% by
