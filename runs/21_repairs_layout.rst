@@ -176,7 +176,10 @@ Three further runs, in scratch folders and not part of the repository, read it f
   ``owns_last_lane``), and registers of the same name on both sides, such as the state sets' ``window`` and
   ``end_mask``, are listed without a partner.
 
-So no difference between the RTL and the netlist has been seen, and the check's failure is not explained. It is
+The ring's next state depends on ``capture_valid`` and ``capture_set``, which come from the state sets'
+``draining``, ``drain_count`` and ``fit_pending`` (``rtl/kbmr_state_sets.sv``), and those registers are among the
+ones left without a partner; that the failure spreads from there is suspected, not shown. So no difference between
+the RTL and the netlist has been seen, and the check's failure is not explained. It is
 not shown to be the check's fault either, so ``signoff/pending`` holds no row for it. The next step is to find the
 repair commit between 8f87af9 and b88f858 with which the check first fails, each commit synthesized and checked on
 a database of its own.
