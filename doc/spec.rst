@@ -163,8 +163,14 @@ Loop residual and settling
 
 With the configured word matching the input, random symbols and 0.3 LSB of Gaussian noise before the six-bit
 rounding, the mean absolute error against the levels stays within 0.15 LSB and the mean signed error within
-0.05 LSB in every 1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input gains 0.75 and
-1.25 and offsets from -2 to +3 LSB. With 0.02 LSB of noise the output sits on the levels.
+0.05 LSB in every 1,000 samples of a 48,000-sample burst. This holds at every preset, for 22 and 44 lanes, at input
+gains 0.75 and 1.25 and at whole-LSB offsets from -2 to +3 LSB. With 0.02 LSB of noise at those offsets the output
+sits on the levels.
+
+Between whole-LSB offsets the six-bit rounding of the input alone can put a matched word up to 1 LSB off the levels.
+The loop nulls the mean error ahead of the output's rounding, so the rounded output can lean to one side. At 0.3 LSB
+of noise the loop then reads up to about 0.4 LSB more than the matched word, in mean absolute and in mean signed
+error alike. At 0.02 LSB of noise the first 1,000 samples can read up to 0.6 LSB at such offsets.
 
 After a fit the settling is set by the slope error that the loop is left with. Per 100 units of slope error the
 mean error peaks at about 2.6 LSB at presets 1 and 2 and 4.2 LSB at preset 3 with 22 lanes, and at 1.7 and 2.6 LSB
@@ -210,7 +216,7 @@ L0. Over the tracked lanes of the preamble three sums are accumulated:
 The residual is modelled as e = a0 + a1*t + a2*sgn, with v = (1, t, sgn) for each summed sample and M the sum of
 v*v^T. The slope is solved by least squares with a prior: the input's slope is taken to be zero with a spread of
 38 units of S, against 0.42 LSB of noise on each sample (0.3 LSB of Gaussian noise and the six-bit rounding). The
-prior adds W = (0.42 / (38 * 2^-16))^2, about 2^19 samples^2, to the slope entry of M, so that Mp = M + W at entry
+prior adds W = 2^19 samples^2, about (0.42 / (38 * 2^-16))^2, to the slope entry of M, so that Mp = M + W at entry
 (1, 1), and
 
    a = Mp^-1 * A - W * Mp^-1 * (0, u, 0)
@@ -252,7 +258,7 @@ for a last preamble word in S1 at cycle c. The fit reads the sums, G, O, S and t
 that cycle, and lands sixteen cycles later, at the end of cycle c + 24, with the base step taken from t0 of the
 landing cycle. D1 and r2 are divided on two reciprocal units, both started from the solve's own sums, so that
 neither waits for a division of the other set. When a burst is forwarded by copy, the fit lands the same G, O and S
-on both sets and adds the same base step to both, and a fit wins over a loop update in the same cycle. Each set
+on both sets and adds the same base step to both, and a fit wins over a loop update in the same cycle, whose remainders still advance. Each set
 takes one saturating sum per field and cycle.
 
 New sums that arrive at most 14 cycles after the sums of a running solve for the other set abandon that solve. The
@@ -275,13 +281,13 @@ burst N's updates still land on. A set is captured 12 cycles after its burst's l
 after its fit lands if that is later. For a burst that the next start cuts, the start word counts as its last word.
 At capture the base is stored as B = sat14(Bi >>> 8).
 
-A start is served if the set it needs was captured at least two cycles before the start word is at S0, whether it
+A start is served if the set it needs was captured at least one cycle before the start word is at S0, whether it
 is placed from a stored mark or falls in its mark word. For a start in the mark word the sequencer takes the aligned
 base from the recall's tracked fields as they stand in the cycle before the mark, so that fields which the freeing
 capture writes to the ring are in time.
 
 When burst N+1 runs for at least 16 words, burst N+2 finds its set in time. Burst N ends at the latest in the start
-word of burst N+1, so it is captured at most 12 cycles after that word is in S1, two cycles before the start word of
+word of burst N+1, so it is captured at most 12 cycles after that word is in S1, one cycle before the start word of
 burst N+2 can be at S0. A fit of burst N lands before that, because its last preamble word is at least 15 words
 before that of burst N+1 unless the sums of burst N+1 abandon it. The exception is a burst N+1 without a fit that
 cuts burst N within about 14 words of its start. The fit of burst N can then land up to 13 cycles later, and burst
@@ -306,7 +312,7 @@ The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the referenc
 =================================================================== ======
 Step                                                                Cycles
 =================================================================== ======
-set captured ahead of the start word at S0                          2
+set captured ahead of the start word at S0                          1
 state ready ahead of a mark that places a start in the mark word    2
 placement from a stored mark, checked against the word at S0        1
 next grant ready after a start leaves S0                            2

@@ -81,7 +81,9 @@ and the documents, and each has a test in the bench that fails on release 2.0's 
 | The fit after a burst cut 6 to 15 words short read a stale r2 | r2 has its own reciprocal unit | bench `latency`, `fit_lanes` |
 
 The corrected samples of a matched ONU now stay within 0.15 LSB of the levels on average at 0.3 LSB of input
-noise, at every preset and for 22 and 44 tracked lanes, and no random burst after a fit was left on wrong decisions
+noise and whole-LSB offsets, at every preset and for 22 and 44 tracked lanes. Between whole-LSB offsets the input's
+six-bit rounding can put even a matched word up to 1 LSB off the levels, and the loop reads up to about 0.4 LSB more
+than the matched word, mostly to one side. No random burst after a fit was left on wrong decisions
 in the model (`doc/spec.rst`, sections Loop stability and Loop residual and settling). A fit now leaves the slope
 to the loop and drops a stale slope from the record.
 
