@@ -46,9 +46,11 @@ S5       slice, error, round and saturate to six bits
 S6       output registers at the east pins
 ======== ==================================================================================
 
-A word therefore leaves the east edge eight cycles after it enters the port register. The two delay registers were
-added to the plan. Without them, a burst at offset 0 of a frame needs its mask before the frame mark that places it
-has arrived. They lie outside the tracking loop.
+A word therefore leaves the east edge eight cycles after it enters the port register. A word that is at S0 (in
+the port register) in cycle c is in S1 in cycle c + 2, when S1 works on the output of D2, and every cycle count of
+the sequencer below uses that convention. The two delay registers were added to the plan. Without them, a burst at
+offset 0 of a frame needs its mask before the frame mark that places it has arrived. They lie outside the tracking
+loop.
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
@@ -281,13 +283,13 @@ burst N's updates still land on. A set is captured 12 cycles after its burst's l
 after its fit lands if that is later. For a burst that the next start cuts, the start word counts as its last word.
 At capture the base is stored as B = sat14(Bi >>> 8).
 
-A start is served if the set it needs was captured at least one cycle before the start word is at S0, whether it
+A start is served if the set it needs was captured at least two cycles before the start word is at S0, whether it
 is placed from a stored mark or falls in its mark word. For a start in the mark word the sequencer takes the aligned
 base from the recall's tracked fields as they stand in the cycle before the mark, so that fields which the freeing
 capture writes to the ring are in time.
 
 When burst N+1 runs for at least 16 words, burst N+2 finds its set in time. Burst N ends at the latest in the start
-word of burst N+1, so it is captured at most 12 cycles after that word is in S1, one cycle before the start word of
+word of burst N+1, so it is captured at most 12 cycles after that word is in S1, two cycles before the start word of
 burst N+2 can be at S0. A fit of burst N lands before that, because its last preamble word is at least 15 words
 before that of burst N+1 unless the sums of burst N+1 abandon it. The exception is a burst N+1 without a fit that
 cuts burst N within about 14 words of its start. The fit of burst N can then land up to 13 cycles later, and burst
@@ -312,7 +314,7 @@ The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the referenc
 =================================================================== ======
 Step                                                                Cycles
 =================================================================== ======
-set captured ahead of the start word at S0                          1
+set captured ahead of the start word at S0                          2
 state ready ahead of a mark that places a start in the mark word    2
 placement from a stored mark, checked against the word at S0        1
 next grant ready after a start leaves S0                            2
