@@ -10,6 +10,7 @@ module kbmr_fit_unit
   // last preamble word out of the trees (c0 - 1), state read
   input  logic               state_read_valid,
   input  logic               state_read_set,
+  input  logic               state_read_generation,
 
   // preamble sums in the cycle they are accumulated (c0)
   input  logic               sums_valid,
@@ -33,10 +34,10 @@ module kbmr_fit_unit
   input  logic [1:0]         set_rate,
   input  logic [1:0][11:0]   set_time,         // t0, low 12 bits
   input  logic [1:0]         set_advance,      // t0 steps by 44 at the end of this cycle
+  input  logic [1:0]         set_generation,
 
   // landing
-  output logic               fit_valid,
-  output logic               fit_set,
+  output logic [1:0]         fit_land,         // set A low
   output logic [11:0]        fit_gain,
   output logic signed [9:0]  fit_offset,
   output logic signed [11:0] fit_slope,
@@ -55,9 +56,12 @@ module kbmr_fit_unit
   localparam int WIDTH = 46;
 
   // phase[k] is high in cycle c0 + k
-  logic [15:1]        phase;
+  logic [14:1]        phase;
   logic               running;
   logic               fit_set_held;
+  logic               read_generation;
+  logic               fit_generation;
+  logic               solve_live;
 
   logic [179:0]       table_rows;
   logic [119:0]       rows_held;
@@ -230,28 +234,42 @@ module kbmr_fit_unit
 
   // PHASES
   // A new preamble restarts the phases, and an unfinished solve of the other set is reported as abandoned.
-  assign running = |phase[14:1];
+  assign running = |phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
     end else if (sums_valid) begin
-      phase <= 15'b1;
+      phase <= 14'b1;
     end else begin
-      phase <= {phase[14:1], 1'b0};
+      phase <= {phase[13:1], 1'b0};
     end
   end
+
+  // The solve belongs to its set only while the set holds the same burst. After a forced capture the solve of the
+  // captured burst is neither landed nor reported as abandoned.
+  assign solve_live = (fit_generation == set_generation[fit_set_held]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fit_set_held <= 1'b0;
+      fit_generation <= 1'b0;
+      read_generation <= 1'b0;
       fit_abandon <= 1'b0;
       fit_abandon_set <= 1'b0;
+      fit_land <= '0;
     end else begin
-      fit_abandon <= sums_valid && running && (sums_set != fit_set_held);
+      fit_abandon <= sums_valid && running && (sums_set != fit_set_held) && solve_live;
       fit_abandon_set <= fit_set_held;
+      if (state_read_valid) begin
+        read_generation <= state_read_generation;
+      end
       if (sums_valid) begin
         fit_set_held <= sums_set;
+        fit_generation <= read_generation;
+      end
+      for (int set = 0; set < 2; set++) begin
+        fit_land[set] <= phase[14] && !sums_valid && (fit_set_held == 1'(set)) && solve_live;
       end
     end
   end
@@ -700,13 +718,9 @@ module kbmr_fit_unit
   assign base_product = add_split(product_sum, product_carry);
   assign base_step = add_split(step_sum, step_carry);
 
-  // Taken in every cycle without enable or reset, since the state sets read it only with fit_valid in c0 + 15
+  // Taken in every cycle without enable or reset, since the state sets read it only when the fit lands in c0 + 15
   always_ff @(posedge clk) begin
     fit_base_step <= advance_now ? base_step : base_product;
   end
-
-  // LANDING
-  assign fit_valid = phase[15];
-  assign fit_set = fit_set_held;
 
 endmodule

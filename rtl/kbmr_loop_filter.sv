@@ -5,13 +5,14 @@ module kbmr_loop_filter (
 
   input  logic               tree_update,
   input  logic               tree_set,
+  input  logic               tree_generation,
   input  logic [1:0]         tree_preset,
   input  logic [18:0]        tree_sum_error,
   input  logic [22:0]        tree_sum_lane_error,   // read by the fit only
   input  logic [18:0]        tree_sum_sign_error,
+  input  logic [1:0]         set_generation,
 
-  output logic               update_valid,
-  output logic               update_set,
+  output logic [1:0]         update_land,           // set A low
   output logic [9:0]         update_gain_step,
   output logic [10:0]        update_offset_step,
   output logic [24:0]        update_base_step,
@@ -109,13 +110,15 @@ module kbmr_loop_filter (
     endcase
   end
 
+  // An update lands only on the burst that its word belongs to. A forced capture flips the set's generation, so the
+  // updates still in flight for the captured burst do not reach the burst loaded next.
   always_ff @(posedge clk) begin
     if (rst) begin
-      update_valid <= 1'b0;
-      update_set <= 1'b0;
+      update_land <= '0;
     end else begin
-      update_valid <= tree_update & (tree_preset != 2'd0);
-      update_set <= tree_set;
+      for (int set = 0; set < 2; set++) begin
+        update_land[set] <= tree_update & (tree_preset != 2'd0) & (tree_set == 1'(set)) & (tree_generation == set_generation[set]);
+      end
     end
   end
 

@@ -21,6 +21,8 @@ module kbmr_sample_path #(
   input  logic           s1_start,
   input  logic [5:0]     s1_start_lane,
   input  logic [43:0]    s1_start_mask,
+  input  logic           force_capture,
+  input  logic           force_set,
   output logic [1:0]     set_free,
   output logic           capture_valid,
   output logic           capture_set,
@@ -28,7 +30,7 @@ module kbmr_sample_path #(
 );
 
   localparam int GROUPS = 4;
-  localparam int INFO_WIDTH = 16;
+  localparam int INFO_WIDTH = 17;
 
   // STATE SETS TO LANES
   logic [INFO_WIDTH-1:0]  s1_info;
@@ -57,14 +59,12 @@ module kbmr_sample_path #(
   logic [18:0]            tree_sum_sign_error;
 
   // LOOP AND FIT TO STATE SETS
-  logic                   update_valid;
-  logic                   update_set;
+  logic [1:0]             update_land;
   logic [9:0]             update_gain_step;
   logic [10:0]            update_offset_step;
   logic [24:0]            update_base_step;
   logic [15:0]            update_slope_step;
-  logic                   fit_valid;
-  logic                   fit_set;
+  logic [1:0]             fit_land;
   logic [11:0]            fit_gain;
   logic [9:0]             fit_offset;
   logic [11:0]            fit_slope;
@@ -82,6 +82,7 @@ module kbmr_sample_path #(
   logic [1:0]             set_rate;
   logic [23:0]            set_time;
   logic [1:0]             set_advance;
+  logic [1:0]             set_generation;
 
   kbmr_state_sets #(
     .GROUPS      (GROUPS),
@@ -101,18 +102,18 @@ module kbmr_sample_path #(
     .s1_start             (s1_start),
     .s1_start_lane        (s1_start_lane),
     .s1_start_mask        (s1_start_mask),
+    .force_capture        (force_capture),
+    .force_set            (force_set),
     .set_free             (set_free),
     .capture_valid        (capture_valid),
     .capture_set          (capture_set),
     .capture_word         (capture_word),
-    .update_valid         (update_valid),
-    .update_set           (update_set),
+    .update_land          (update_land),
     .update_gain_step     (update_gain_step),
     .update_offset_step   (update_offset_step),
     .update_base_step     (update_base_step),
     .update_slope_step    (update_slope_step),
-    .fit_valid            (fit_valid),
-    .fit_set              (fit_set),
+    .fit_land             (fit_land),
     .fit_gain             (fit_gain),
     .fit_offset           (fit_offset),
     .fit_slope            (fit_slope),
@@ -130,6 +131,7 @@ module kbmr_sample_path #(
     .set_rate             (set_rate),
     .set_time             (set_time),
     .set_advance          (set_advance),
+    .set_generation       (set_generation),
     .s1_info              (s1_info),
     .lane_select          (lane_select),
     .lane_track           (lane_track),
@@ -188,9 +190,10 @@ module kbmr_sample_path #(
     .tree_sum_sign_error  (tree_sum_sign_error)
   );
 
-  // Word information: time, last, first, preamble, preset, update, set, valid
+  // Word information: generation, time, last, first, preamble, preset, update, set, valid
   logic              tree_valid;
   logic              tree_set;
+  logic              tree_generation;
   logic              tree_update;
   logic [1:0]        tree_preset;
   logic              tree_preamble;
@@ -206,18 +209,20 @@ module kbmr_sample_path #(
   assign tree_first = tree_info[6];
   assign tree_last = tree_info[7];
   assign tree_time = tree_info[15:8];
+  assign tree_generation = tree_info[16];
 
   kbmr_loop_filter loop_filter (
     .clk                  (clk),
     .rst                  (rst),
     .tree_update          (tree_update),
     .tree_set             (tree_set),
+    .tree_generation      (tree_generation),
     .tree_preset          (tree_preset),
     .tree_sum_error       (tree_sum_error),
     .tree_sum_lane_error  (tree_sum_lane_error),
     .tree_sum_sign_error  (tree_sum_sign_error),
-    .update_valid         (update_valid),
-    .update_set           (update_set),
+    .set_generation       (set_generation),
+    .update_land          (update_land),
     .update_gain_step     (update_gain_step),
     .update_offset_step   (update_offset_step),
     .update_base_step     (update_base_step),
@@ -263,35 +268,36 @@ module kbmr_sample_path #(
   kbmr_fit_unit #(
     .TRACK_LANES (TRACK_LANES)
   ) fit_unit (
-    .clk              (clk),
-    .rst              (rst),
-    .state_read_valid (state_read_valid),
-    .state_read_set   (state_read_set),
-    .sums_valid       (sums_valid),
-    .sums_set         (sums_set),
-    .sums_start_lane  (sums_start_lane),
-    .sum_error        (sum_error),
-    .sum_time_error   (sum_time_error),
-    .sum_sign_error   (sum_sign_error),
-    .gain_load_valid  (gain_load_valid),
-    .gain_load_set    (gain_load_set),
-    .gain_load        (gain_load),
-    .set_gain         (set_gain),
-    .set_offset       (set_offset),
-    .set_slope        (set_slope),
-    .set_level_low    (set_level_low),
-    .set_level_high   (set_level_high),
-    .set_rate         (set_rate),
-    .set_time         (set_time),
-    .set_advance      (set_advance),
-    .fit_valid        (fit_valid),
-    .fit_set          (fit_set),
-    .fit_gain         (fit_gain),
-    .fit_offset       (fit_offset),
-    .fit_slope        (fit_slope),
-    .fit_base_step    (fit_base_step),
-    .fit_abandon      (fit_abandon),
-    .fit_abandon_set  (fit_abandon_set)
+    .clk                   (clk),
+    .rst                   (rst),
+    .state_read_valid      (state_read_valid),
+    .state_read_set        (state_read_set),
+    .state_read_generation (tree_generation),
+    .sums_valid            (sums_valid),
+    .sums_set              (sums_set),
+    .sums_start_lane       (sums_start_lane),
+    .sum_error             (sum_error),
+    .sum_time_error        (sum_time_error),
+    .sum_sign_error        (sum_sign_error),
+    .gain_load_valid       (gain_load_valid),
+    .gain_load_set         (gain_load_set),
+    .gain_load             (gain_load),
+    .set_gain              (set_gain),
+    .set_offset            (set_offset),
+    .set_slope             (set_slope),
+    .set_level_low         (set_level_low),
+    .set_level_high        (set_level_high),
+    .set_rate              (set_rate),
+    .set_time              (set_time),
+    .set_advance           (set_advance),
+    .set_generation        (set_generation),
+    .fit_land              (fit_land),
+    .fit_gain              (fit_gain),
+    .fit_offset            (fit_offset),
+    .fit_slope             (fit_slope),
+    .fit_base_step         (fit_base_step),
+    .fit_abandon           (fit_abandon),
+    .fit_abandon_set       (fit_abandon_set)
   );
 
 endmodule

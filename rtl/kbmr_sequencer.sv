@@ -27,6 +27,8 @@ module kbmr_sequencer (
   output logic [43:0] s1_start_mask,
   output logic [9:0]  s1_onu_id,
   input  logic [1:0]  set_free,
+  output logic        force_capture,
+  output logic        force_set,
   input  logic        capture_valid,
   input  logic        capture_set,
   input  logic [63:0] capture_word
@@ -454,6 +456,59 @@ module kbmr_sequencer (
       drop_pending <= drop_request;
     end
   end
+
+  // CAPTURE REQUEST
+  // A start whose set still drains the burst that the previous start cut, or waits for that burst's fit, has the
+  // set captured in the last cycle that serves it, two cycles before the start word can be at S0. The gap is the
+  // start word less the index of the word at S0. Until the start is placed it counts from the stored mark without
+  // the lane carry, and the carry comes from the stored mark lane.
+  logic [19:0] words_since_mark;
+  logic [19:0] gap_base;
+  logic [19:0] start_gap;
+  logic        gap_placed;
+  logic        quotient_two;
+  logic        placed_due;
+  logic        stored_due;
+  logic        mark_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      words_since_mark <= 20'(s0_valid);
+    end else if (mark_now) begin
+      words_since_mark <= 20'd1;
+    end else begin
+      words_since_mark <= words_since_mark + 20'(s0_valid);
+    end
+  end
+
+  // q - (words since the mark after this cycle), with the word of this cycle taken in as the carry
+  assign gap_base = mark_now ? 20'd1 : words_since_mark;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      start_gap <= 20'(head_quotient) + ~gap_base + 20'(!s0_valid || mark_now);
+      gap_placed <= 1'b0;
+      quotient_two <= (head_quotient == 18'd2);
+    end else if (place_at_mark) begin
+      start_gap <= 20'(grant_quotient) + 20'(mark_carry) - 20'd1;
+      gap_placed <= 1'b1;
+    end else if (place_stored) begin
+      start_gap <= start_gap + 20'(stored_carry) - 20'(s0_valid);
+      gap_placed <= 1'b1;
+    end else if (mark_now && !gap_placed) begin
+      start_gap <= 20'(grant_quotient) - 20'd1;
+    end else begin
+      start_gap <= start_gap - 20'(s0_valid);
+    end
+  end
+
+  // Due when the start word can be at S0 two cycles from now
+  assign placed_due = gap_placed & (checking | placed) & (s0_valid ? (start_gap == 20'd2) : (start_gap == 20'd1));
+  assign stored_due = place_stored & (s0_valid ? (start_gap == (stored_carry ? 20'd1 : 20'd2)) : (start_gap == (stored_carry ? 20'd0 : 20'd1)));
+  assign mark_due = place_at_mark & (mark_carry ? quotient_one : quotient_two);
+
+  assign force_capture = ~clear & grant_valid & ~loaded & ~drop_pending & ~set_free[load_target] & (placed_due | stored_due | mark_due);
+  assign force_set = load_target;
 
   // FLUSH
   // The flush frees a loaded set that will not start, and never meets a start on its way to S1

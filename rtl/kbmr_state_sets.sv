@@ -19,22 +19,22 @@ module kbmr_state_sets #(
   input  logic                     s1_start,
   input  logic [5:0]               s1_start_lane,
   input  logic [43:0]              s1_start_mask,
+  input  logic                     force_capture,     // the next start needs this set two cycles from now
+  input  logic                     force_set,
   output logic [1:0]               set_free,
   output logic                     capture_valid,
   output logic                     capture_set,
   output logic [63:0]              capture_word,
 
   // loop filter
-  input  logic                     update_valid,
-  input  logic                     update_set,
+  input  logic [1:0]               update_land,       // an update of the set's present burst, set A low
   input  logic [9:0]               update_gain_step,
   input  logic [10:0]              update_offset_step,
   input  logic [24:0]              update_base_step,
   input  logic [15:0]              update_slope_step,
 
   // fit
-  input  logic                     fit_valid,
-  input  logic                     fit_set,
+  input  logic [1:0]               fit_land,          // a fit of the set's present burst, set A low
   input  logic [11:0]              fit_gain,
   input  logic [9:0]               fit_offset,
   input  logic [11:0]              fit_slope,
@@ -52,6 +52,7 @@ module kbmr_state_sets #(
   output logic [1:0]               set_rate,
   output logic [23:0]              set_time,
   output logic [1:0]               set_advance,
+  output logic [1:0]               set_generation,    // flips at every capture
 
   // lane array, word in S1
   output logic [INFO_WIDTH-1:0]    s1_info,
@@ -102,6 +103,8 @@ module kbmr_state_sets #(
   logic [3:0]         drain_count [2];
   logic               mirror [2];          // also takes the other set's updates
   logic [15:0]        words [2];
+  logic [15:0]        words_next [2];
+  logic               generation [2];
 
   logic current_set;
   logic next_set;
@@ -164,7 +167,7 @@ module kbmr_state_sets #(
   assign word_last = ~start & word_preamble & (time_zero[current_set] >= 12'sd20);
   assign word_time = start ? -8'(s1_start_lane) : 8'(time_zero[current_set]);
 
-  assign s1_info = {word_time, word_last, word_first, word_preamble, preset[tag], word_update, tag, word_valid};
+  assign s1_info = {generation[tag], word_time, word_last, word_first, word_preamble, preset[tag], word_update, tag, word_valid};
 
   // EVENTS PER SET
   logic       load_hit [2];
@@ -176,6 +179,7 @@ module kbmr_state_sets #(
   logic       fit_own [2];
   logic       word_ends [2];
   logic       capture_due [2];
+  logic       capture_forced [2];
   logic       capture_hit [2];
   logic       flush_hit [2];
 
@@ -184,11 +188,15 @@ module kbmr_state_sets #(
     assign base_hit[set] = base_valid & (next_set == 1'(set));
     assign start_hit[set] = start & (next_set == 1'(set));
     assign advance[set] = start_hit[set] | (s1_valid & ~start & (current_set == 1'(set)) & active[set] & owns_last_lane[set]);
-    assign loop_hit[set] = update_valid & ((update_set == 1'(set)) | mirror[set]);
-    assign fit_own[set] = fit_valid & (fit_set == 1'(set));
-    assign fit_hit[set] = fit_own[set] | (fit_valid & mirror[set]);
+    assign loop_hit[set] = update_land[set] | (update_land[1 - set] & mirror[set]);
+    assign fit_own[set] = fit_land[set];
+    assign fit_hit[set] = fit_own[set] | (fit_land[1 - set] & mirror[set]);
     assign word_ends[set] = s1_valid & (current_set == 1'(set)) & active[set] & (start | ends_here[set]);
-    assign capture_due[set] = draining[set] & (drain_count[set] == 4'd0) & ~fit_pending[set];
+
+    // A start that needs this set two cycles from now takes it from a burst that still drains or waits for its
+    // fit. Updates and a fit of that burst that land later are dropped by the generation.
+    assign capture_forced[set] = force_capture & (force_set == 1'(set)) & busy[set] & (draining[set] | word_ends[set]);
+    assign capture_due[set] = (draining[set] & (drain_count[set] == 4'd0) & ~fit_pending[set]) | capture_forced[set];
     assign flush_hit[set] = flush & busy[set] & ~active[set] & ~draining[set] & ~start_hit[set];
   end
 
@@ -348,6 +356,8 @@ module kbmr_state_sets #(
   // BROADCAST REGISTERS
   // One copy per lane group, loaded like the master so the lanes see the same state. Synthesis merges registers
   // with equal inputs, so the copies read in S1 and S2 carry the keep attribute. The levels, read in S5, may merge.
+  // The levels are taken from the master at the start word, because a set can be loaded while the last words of its
+  // cut burst are still on their way to S5.
   for (genvar group = 0; group < GROUPS; group++) begin : broadcast
     logic [23:0] broadcast_gain_copy;
     logic [19:0] broadcast_offset_copy;
@@ -370,15 +380,15 @@ module kbmr_state_sets #(
         broadcast_level_high_copy <= {6'sd16, 6'sd16};
         broadcast_level_sum_copy <= '0;
       end else begin
-        if (load_hit[0]) begin
-          broadcast_level_low_copy[5:0] <= load_fields[15:10];
-          broadcast_level_high_copy[5:0] <= load_fields[9:4];
-          broadcast_level_sum_copy[6:0] <= 7'(signed'(load_fields[15:10])) + 7'(signed'(load_fields[9:4]));
+        if (start_hit[0]) begin
+          broadcast_level_low_copy[5:0] <= level_low[0];
+          broadcast_level_high_copy[5:0] <= level_high[0];
+          broadcast_level_sum_copy[6:0] <= 7'(level_low[0]) + 7'(level_high[0]);
         end
-        if (load_hit[1]) begin
-          broadcast_level_low_copy[11:6] <= load_fields[15:10];
-          broadcast_level_high_copy[11:6] <= load_fields[9:4];
-          broadcast_level_sum_copy[13:7] <= 7'(signed'(load_fields[15:10])) + 7'(signed'(load_fields[9:4]));
+        if (start_hit[1]) begin
+          broadcast_level_low_copy[11:6] <= level_low[1];
+          broadcast_level_high_copy[11:6] <= level_high[1];
+          broadcast_level_sum_copy[13:7] <= 7'(level_low[1]) + 7'(level_high[1]);
         end
       end
     end
@@ -435,6 +445,22 @@ module kbmr_state_sets #(
     end
   end
 
+  // WORD COUNT
+  // A forced capture can fall on the cutting start word, so the capture takes the count with that word in it
+  for (genvar set = 0; set < 2; set++) begin : set_words
+    always_comb begin
+      words_next[set] = words[set];
+      if (load_hit[set]) begin
+        words_next[set] = '0;
+      end
+      if (start_hit[set]) begin
+        words_next[set] = 16'd1;
+      end else if (s1_valid & (current_set == 1'(set)) & active[set] & ~(start & (s1_start_lane == 6'd0)) & (words[set] != 16'hffff)) begin
+        words_next[set] = words[set] + 16'd1;
+      end
+    end
+  end
+
   // BURST CONTROL
   for (genvar set = 0; set < 2; set++) begin : set_control
     localparam int OTHER = 1 - set;
@@ -457,6 +483,7 @@ module kbmr_state_sets #(
         drain_count[set] <= '0;
         mirror[set] <= 1'b0;
         words[set] <= '0;
+        generation[set] <= 1'b0;
       end else begin
         if (load_hit[set]) begin
           level_low[set] <= load_fields[15:10];
@@ -471,7 +498,6 @@ module kbmr_state_sets #(
           fit_pending[set] <= 1'b0;
           draining[set] <= 1'b0;
           mirror[set] <= 1'b0;
-          words[set] <= '0;
         end
 
         // The copy is decided at the load, but its source may be captured before the start word. Its updates are
@@ -484,10 +510,8 @@ module kbmr_state_sets #(
           active[set] <= 1'b1;
           pattern[set] <= start_pattern;
           tracking[set] <= ~fit_enable[set];
-          words[set] <= 16'd1;
-        end else if (s1_valid & (current_set == 1'(set)) & active[set] & ~(start & (s1_start_lane == 6'd0)) & (words[set] != 16'hffff)) begin
-          words[set] <= words[set] + 16'd1;
         end
+        words[set] <= words_next[set];
 
         if (word_ends[set]) begin
           active[set] <= 1'b0;
@@ -513,6 +537,11 @@ module kbmr_state_sets #(
         if (capture_hit[set] | flush_hit[set]) begin
           busy[set] <= 1'b0;
           draining[set] <= 1'b0;
+          fit_pending[set] <= 1'b0;
+        end
+
+        if (capture_hit[set]) begin
+          generation[set] <= ~generation[set];
         end
 
         if (capture_hit[OTHER]) begin
@@ -551,7 +580,7 @@ module kbmr_state_sets #(
     end else begin
       capture_valid <= capture_hit[0] | capture_hit[1];
       capture_set <= capture_select;
-      capture_word <= {gain[capture_select], offset[capture_select], capture_base, slope[capture_select], words[capture_select]};
+      capture_word <= {gain[capture_select], offset[capture_select], capture_base, slope[capture_select], words_next[capture_select]};
     end
   end
 
@@ -572,6 +601,7 @@ module kbmr_state_sets #(
   assign set_rate = {rate[1], rate[0]};
   assign set_time = {time_zero[1], time_zero[0]};
   assign set_advance = {advance[1], advance[0]};
+  assign set_generation = {generation[1], generation[0]};
 
   // HELPERS
   // Rate 0 is high on even burst times, rate 1 on even pairs; the first lane's time is -start_lane

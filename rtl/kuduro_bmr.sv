@@ -88,6 +88,8 @@ module kuduro_bmr #(
   logic [43:0]  s1_start_mask;
   logic [9:0]   s1_onu_id;
   logic [1:0]   set_free;
+  logic         force_capture;
+  logic         force_set;
   logic         set_flush;
   logic         capture_valid;
   logic         capture_set;
@@ -204,6 +206,8 @@ module kuduro_bmr #(
     .s1_start_lane (s1_start_lane),
     .s1_start_mask (s1_start_mask),
     .set_free      (set_free),
+    .force_capture (force_capture),
+    .force_set     (force_set),
     .capture_valid (capture_valid),
     .capture_set   (capture_set),
     .capture_word  (capture_word),
@@ -240,6 +244,8 @@ module kuduro_bmr #(
     .s1_start_mask     (s1_start_mask),
     .s1_onu_id         (s1_onu_id),
     .set_free          (set_free),
+    .force_capture     (force_capture),
+    .force_set         (force_set),
     .capture_valid     (capture_valid),
     .capture_set       (capture_set),
     .capture_word      (capture_word)
