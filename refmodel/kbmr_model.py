@@ -24,6 +24,7 @@ CAPTURE_DELAY = 12
 # SEQUENCER TIMING, clk_smp cycles; a recall's state is ready in the cycle it is taken
 MARK_START_DELAY = 2      # a start in the mark word needs its recall ready this long before the mark
 CAPTURE_TO_START = 2      # a start needs its set captured this long before the start word is at S0
+FORCE_LEAD = 2            # a forced capture comes this long before the start word can be at S0
 CHECK_DELAY = 1           # a placement from the stored mark is checked against the word at S0 this much later
 FIRE_TO_TAKE = 2          # the next recall's state is ready this long after a start leaves S0
 DROP_TO_TAKE = 3          # and this long after the decision to drop a late grant
@@ -370,9 +371,11 @@ class Burst:
     capture_cycle: int = None
     captured: bool = False
     capture_word: int = None
+    forced: bool = False
     copy: bool = False
     copy_from: int = None
     fit_result: dict = None
+    fit_generation: int = None
 
 
 class StateSet:
@@ -391,6 +394,14 @@ class StateSet:
         self.reciprocal = recip(1024)
         self.burst = None
         self.mirror = None
+        self.generation = 0
+        self.flip_cycle = None
+
+    def generation_at(self, cycle):
+        """The generation as a register in cycle `cycle`: flips by captures up to the cycle before."""
+        if self.flip_cycle is not None and self.flip_cycle >= cycle:
+            return 1 - self.generation
+        return self.generation
 
     def tracked(self):
         return self.gain, self.offset, self.base, self.slope
@@ -439,6 +450,7 @@ class SampleSide:
         self.race_pairs = []
         self.delay_line = deque()
         self.outputs = []
+        self.force_request = None
 
     def note_margin(self, name, margin):
         old = self.checks[name]
@@ -477,12 +489,44 @@ class SampleSide:
         if self.pending is not None and self.pending_start is None and self.checking is None:
             self.judge(cycle, mark_now)
 
+        self.request_capture(cycle, word)
+
         if self.pending is not None and self.pending_start is not None and index == self.pending_start[0]:
-            self.load(cycle)
-            self.take_allowed = cycle + FIRE_TO_TAKE
+            if self.load(cycle):
+                self.take_allowed = cycle + FIRE_TO_TAKE
 
         if word.valid:
             self.valid_count += 1
+
+    def request_capture(self, cycle, word):
+        """A placed start asks for its set FORCE_LEAD cycles before its start word can be at S0."""
+        self.force_request = None
+        recall = self.pending
+        if recall is None:
+            return
+        start = self.pending_start or self.checking
+        if start is None:
+            return
+        burst = self.sets[self.next_set].burst
+        if burst is None or burst.captured:
+            return
+        distance = start[0] - self.valid_count
+        if distance == (FORCE_LEAD if word.valid else FORCE_LEAD - 1):
+            self.force_request = self.next_set
+
+    def forced_capture(self, cycle):
+        """After S1 of this cycle: a burst that has ended, in this word too, is captured without its last updates."""
+        set_index = self.force_request
+        self.force_request = None
+        if set_index is None:
+            return None
+        burst = self.sets[set_index].burst
+        if burst is None or burst.captured or not burst.ended:
+            return None
+        self.capture_burst(cycle, set_index, clear_mirror=False)
+        burst.forced = True
+        self.events.append((cycle, "forced", burst.recall.onu))
+        return set_index
 
     def ring_free(self, cycle):
         if self.taken < RING_SLOTS:
@@ -552,18 +596,20 @@ class SampleSide:
         self.take_allowed = cycle + DROP_TO_TAKE
 
     def load(self, cycle):
+        """The start word is at S0. A start whose set is not captured in time is dropped as late.
+
+        A placed start has its set captured in time (forced if need be), so only a start in its mark word or in the
+        word after it can find its set still busy.
+        """
         recall = self.pending
         start_word, start_lane = self.pending_start
         set_index = self.next_set
         target = self.sets[set_index]
-        if target.burst is not None and not target.burst.captured:
-            raise ModelError(f"cycle {cycle}: set {set_index} loaded before its burst was captured")
         if target.burst is not None:
-            margin = cycle - target.burst.capture_cycle
-            if margin < CAPTURE_TO_START:
-                raise ModelError(f"cycle {cycle}: set {set_index} captured {margin} cycles before the start word, "
-                                 f"fewer than {CAPTURE_TO_START}")
-            self.note_margin("set_free_margin", margin)
+            if not target.burst.captured or cycle - target.burst.capture_cycle < CAPTURE_TO_START:
+                self.drop(recall, cycle)
+                return False
+            self.note_margin("set_free_margin", cycle - target.burst.capture_cycle)
 
         burst = Burst(recall, set_index, start_word, start_lane, load_cycle=cycle)
         burst.start_cycle = cycle + S0_TO_S1
@@ -612,6 +658,7 @@ class SampleSide:
         self.pending = None
         self.pending_start = None
         self.events.append((cycle, "load", recall.onu, recall.distance, set_index, start_word, start_lane, copy))
+        return True
 
     def copy_margin(self):
         """Fewest cycles between a forwarded load and the capture of its source in the other set."""
@@ -697,6 +744,7 @@ class SampleSide:
             if current.t0 + LANES - 1 >= PREAMBLE - 1:
                 self.abandon_fit(cycle + FIT_SUMS_DELAY)
                 active.fit_cycle = cycle + FIT_LANDING_DELAY
+                active.fit_generation = current.generation_at(cycle)
                 self.fit_reads.setdefault(cycle + FIT_STATE_DELAY, []).append(("state", self.current_set, active))
                 self.fit_reads.setdefault(cycle + FIT_TIME_DELAY, []).append(("time", self.current_set, active))
                 self.add_update(active.fit_cycle, self.current_set, ("fit", active))
@@ -704,7 +752,8 @@ class SampleSide:
         if current.tracking and current.preset != 0:
             steps, self.loop_remainders[self.current_set] = loop_steps(
                 track, current.preset, self.loop_remainders[self.current_set])
-            self.add_update(cycle + LOOP_LATENCY - 1, self.current_set, ("loop", steps))
+            self.add_update(cycle + LOOP_LATENCY - 1, self.current_set,
+                            ("loop", steps, current.generation_at(cycle)))
 
         if advance:
             self.add_update(cycle, self.current_set, ("advance",))
@@ -783,7 +832,8 @@ class SampleSide:
         G, O and S on both sets and adds the same base step, and wins over a loop update in the same cycle.
         """
         items = self.updates.pop(cycle, [])
-        own = [[update for index, update in items if index == set_index] for set_index in range(2)]
+        own = [[update for index, update in items if index == set_index and self.lands(set_index, update, cycle)]
+               for set_index in range(2)]
         landed = [None, None]
         for set_index, state in enumerate(self.sets):
             fits = [update for update in own[set_index] if update[0] == "fit"]
@@ -823,7 +873,7 @@ class SampleSide:
                 slope = fit["slope"]
                 base += fit["base_step"]
             else:
-                for _, (gain_step, offset_step, base_step, slope_step) in loops:
+                for _, (gain_step, offset_step, base_step, slope_step), _ in loops:
                     gain = clamp(gain + gain_step, 0, 4095)
                     offset += offset_step
                     base += base_step
@@ -835,6 +885,16 @@ class SampleSide:
             state.slope = sat(slope, 12)
             if advance:
                 state.t0 += LANES
+
+    def lands(self, set_index, update, cycle):
+        """A loop update or fit lands while its set holds the generation of its burst, as of the cycle before."""
+        if update[0] == "loop":
+            generation = update[2]
+        elif update[0] == "fit":
+            generation = update[1].fit_generation
+        else:
+            return True
+        return generation == self.sets[set_index].generation_at(cycle - 1)
 
     def fit_steps(self, burst, state):
         """The fit's result from G, O, S and t0 as read at FIT_STATE_DELAY and FIT_TIME_DELAY."""
@@ -866,28 +926,37 @@ class SampleSide:
                 due = max(due, burst.fit_cycle + 1)
             if cycle < due:
                 continue
-            burst.capture_cycle = cycle
-            burst.captured = True
-            base = sat(state.base >> 8, 14)
-            words = min(burst.words, 0xFFFF)
-            burst.capture_word = pack_tracked(state.gain, state.offset, base, state.slope, words)
-            state.mirror = None
-            self.events.append((cycle, "capture", burst.recall.onu, burst.capture_word))
+            self.capture_burst(cycle, set_index)
 
-            # rule 5: a capture fills every slot, and the pending source, that waits for its set
-            filled = ["fields", (state.gain, state.offset, base, state.slope)]
-            burst.recall.ready_cycle = cycle + FILL_TO_PUSH
-            for recall in self.completions:
-                if recall.dropped and self.ring[recall.slot] == ["wait", set_index]:
-                    recall.ready_cycle = cycle + FILL_TO_PUSH
-            for slot, content in enumerate(self.ring):
-                if content == ["wait", set_index]:
-                    self.ring[slot] = list(filled)
-            # rule 4: the copy is decided when the set is loaded, so a capture after the load leaves a copy
-            if self.pending is not None and self.pending.source == ["wait", set_index]:
-                loaded = self.set_load_cycle()
-                if loaded is None or cycle < loaded:
-                    self.pending.source = list(filled)
+    def capture_burst(self, cycle, set_index, clear_mirror=True):
+        """The set's burst is written to its ring slot, and the set's generation flips."""
+        state = self.sets[set_index]
+        burst = state.burst
+        burst.capture_cycle = cycle
+        burst.captured = True
+        base = sat(state.base >> 8, 14)
+        words = min(burst.words, 0xFFFF)
+        burst.capture_word = pack_tracked(state.gain, state.offset, base, state.slope, words)
+        if clear_mirror:
+            state.mirror = None
+        state.generation = 1 - state.generation
+        state.flip_cycle = cycle
+        self.events.append((cycle, "capture", burst.recall.onu, burst.capture_word))
+
+        # rule 5: a capture fills every slot, and the pending source, that waits for its set
+        filled = ["fields", (state.gain, state.offset, base, state.slope)]
+        burst.recall.ready_cycle = cycle + FILL_TO_PUSH
+        for recall in self.completions:
+            if recall.dropped and self.ring[recall.slot] == ["wait", set_index]:
+                recall.ready_cycle = cycle + FILL_TO_PUSH
+        for slot, content in enumerate(self.ring):
+            if content == ["wait", set_index]:
+                self.ring[slot] = list(filled)
+        # rule 4: the copy is decided when the set is loaded, so a capture after the load leaves a copy
+        if self.pending is not None and self.pending.source == ["wait", set_index]:
+            loaded = self.set_load_cycle()
+            if loaded is None or cycle < loaded:
+                self.pending.source = list(filled)
 
     def set_load_cycle(self):
         """First cycle in which the pending recall's set holds it: a cycle after the take, once the set is free."""
@@ -936,7 +1005,13 @@ class SampleSide:
             self.sample(cycle, self.delay_line.popleft())
         else:
             self.sample(cycle, InputWord())
+
+        # a forced capture reads the set as it stood at the start of the cycle, with the count of this word, and
+        # its mirror still takes this cycle's updates
+        forced = self.forced_capture(cycle)
         self.apply_updates(cycle)
+        if forced is not None:
+            self.sets[forced].mirror = None
 
 
 # CORE SIDE

@@ -484,3 +484,20 @@ def test_fit_removes_a_stored_slope():
             state = side.sets[0]
             assert abs(state.offset + 32) <= 2, (gain, start_lane, state.offset)
             assert abs(state.slope) <= 1, (gain, start_lane, state.slope)
+
+
+@pytest.mark.parametrize("cut_at, cutting_words, gap, fit", [(4, 21, 21, 0), (6, 19, 19, 0), (8, 17, 17, 0),
+                                                             (20, 16, 4, 0), (20, 16, 9, 1), (20, 16, 15, 0)])
+def test_start_after_a_cut_burst_is_served(cut_at, cutting_words, gap, fit):
+    # a (fit on) is cut by b, and c starts gap words after b while a still drains or waits for its fit
+    beats = [(0, model.grant_beat(5, 0, 44 * 40 + 3, 60 * 44)),
+             (1, model.grant_beat(6, 0, 44 * (40 + cut_at) + 3, cutting_words * 44)),
+             (2, model.grant_beat(7, 0, 44 * (40 + cut_at + gap) + 3, model.MIN_GRANT_SAMPLES))]
+    block = model.Block()
+    block.core.configured[6] = model.pack_configured(-16, 16, 0, fit, 1)
+    result = block.run(marked_words(200), beats)
+    side = block.sample_side
+    cut, cutting, third = (recall.burst for recall in side.recalls)
+    assert cut.forced and cut.captured and not cutting.forced
+    assert third is not None and third.load_cycle - cut.capture_cycle == model.CAPTURE_TO_START
+    assert [report_fields(h)[1:3] for h, _ in result["reports"]] == [(5, 0), (6, 0), (7, 0)]
