@@ -111,7 +111,8 @@ its own remainders rg, ro and rs, which reset clears and which carry over from o
 The steps are far below one unit of their fields per word, and a plain floor would walk G and O one unit a word
 whenever the sum is negative. The remainders make each step's mean exactly the sum over 2^k. The ramp advances
 Bi := Bi + 44*S and t0 := t0 + 44 on every valid word whose lane 43 belongs to the burst, with S taken before that
-cycle's update. Updates are tagged with their set and land on it even after the next burst has taken the lanes.
+cycle's update. Updates are tagged with their set and its generation, and land on it even after the next burst has
+taken the lanes, but never on a later burst of that set (see Bursts and the boundary word).
 
 The loop latency, from a word in S1 to the first word in S1 that uses its update, is ten cycles:
 
@@ -257,7 +258,8 @@ takes one saturating sum per field and cycle.
 
 New sums that arrive at most 14 cycles after the sums of a running solve for the other set abandon that solve. The
 abandoned burst keeps its state and is captured without a fit. This happens when the next start cuts a burst short,
-up to about 15 words after its start, which the interface allows. Every solve that is not abandoned lands at c + 24
+up to about 15 words after its start, which the interface allows. A solve is dropped in the same way when its set
+is captured by force before the solve lands (see Bursts and the boundary word). Every other solve lands at c + 24
 with the r2 of its own set.
 
 Bursts and the boundary word
@@ -270,22 +272,40 @@ ramp equals the stored base at the start lane, and the 44-bit thermometer mask. 
 registered mask and a two-way select in each lane. Lanes before the start lane use the old set and the rest the new
 one. The sets A and B alternate between bursts, and a set is loaded only when it is free.
 
-Bursts are at least 16 words long, which is longer than the loop latency, so burst N+2 never reuses a set that
-burst N's updates still land on. A set is captured 12 cycles after its burst's last word is in S1, or one cycle
-after its fit lands if that is later. For a burst that the next start cuts, the start word counts as its last word.
-At capture the base is stored as B = sat14(Bi >>> 8).
+A set is captured 12 cycles after its burst's last word is in S1, or one cycle after its fit lands if that is later.
+For a burst that the next start cuts, the start word counts as its last word. At capture the base is stored as
+B = sat14(Bi >>> 8), and the set's generation bit flips. Every word carries the generation of its set from S1
+through the trees, and a loop update or a fit lands only while its set holds the generation of its word, so nothing
+of a captured burst reaches the next burst of that set.
 
-A start is served if the set it needs was captured at least two cycles before the start word is at S0, whether it
-is placed from a stored mark or falls in its mark word. For a start in the mark word the sequencer takes the aligned
-base from the recall's tracked fields as they stand in the cycle before the mark, so that fields which the freeing
-capture writes to the ring are in time.
+A start is served if the set it needs was captured at least two cycles before the start word is at S0 (a capture in
+cycle c serves a start word at S0 in cycle c + 2), whether it is placed from a stored mark or falls in its mark
+word. For a start in the mark word the sequencer takes the aligned base from the recall's tracked fields as they
+stand in the cycle before the mark, so that fields which the freeing capture writes to the ring are in time.
 
-When burst N+1 runs for at least 16 words, burst N+2 finds its set in time. Burst N ends at the latest in the start
-word of burst N+1, so it is captured at most 12 cycles after that word is in S1, two cycles before the start word of
-burst N+2 can be at S0. A fit of burst N lands before that, because its last preamble word is at least 15 words
-before that of burst N+1 unless the sums of burst N+1 abandon it. The exception is a burst N+1 without a fit that
-cuts burst N within about 14 words of its start. The fit of burst N can then land up to 13 cycles later, and burst
-N+2 is dropped as late if its set is still busy.
+Bursts are at least 16 words long, which is longer than the loop latency, so the drain normally ends in time. When
+burst N+1 runs for at least 16 words, burst N ends at the latest in the start word of burst N+1 and is captured at
+most 12 cycles after that word is in S1, two cycles before the start word of burst N+2 can be at S0. A fit of burst
+N lands before that, because its last preamble word is at least 15 words before that of burst N+1 unless the sums of
+burst N+1 abandon it.
+
+A start may cut the burst before it at any point, so the drain can end too late in two ways. Burst N+2 can cut
+burst N+1 below 16 words, or burst N+1 without a fit can cut burst N within about 14 words of its start, so that the
+fit of burst N lands up to 13 cycles after the drain. The sequencer then forces the capture:
+
+* Once a start is placed, the sequencer keeps the distance from the word at S0 to the start word. In the cycle
+  from which the start word can be at S0 two cycles later, it asks for the set that the start needs.
+* If that set still drains or waits for its fit, it is captured in that cycle. Its loop updates and its fit that
+  have not landed are dropped by the generation, as for an abandoned fit, and a copy stops mirroring it.
+* A capture that the drain or the fit ends in time is never forced.
+
+A start is placed at the earliest four cycles after the start before it leaves S0, so a forced capture falls at the
+earliest in the cycle in which the cutting start word is in S1, and the capture takes that word's count. The lanes
+read the levels in S5, which the last words of a cut burst may not have reached when its set is loaded, so the
+broadcast copies of the levels are loaded at the start word.
+
+A start in its frame's mark word or in the word after it is placed too late to ask for its set. It is served when
+burst N+1 runs for 16 or more words and the fit of burst N lands in time, and is dropped as late otherwise.
 
 The sequencer keeps the final tracked fields of the last eight recalls in a ring, in recall order, and a grant is
 forwarded from up to seven recalls back. A forwarded grant takes its tracked fields from the ring and its configured
@@ -307,6 +327,7 @@ The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the referenc
 Step                                                                Cycles
 =================================================================== ======
 set captured ahead of the start word at S0                          2
+forced capture ahead of the earliest cycle of the start word at S0  2
 state ready ahead of a mark that places a start in the mark word    2
 placement from a stored mark, checked against the word at S0        1
 next grant ready after a start leaves S0                            2
@@ -564,4 +585,10 @@ c110147     The outstanding queue forwards a grant whose ONU is outstanding up t
             takes the stored slope out of the offset and slope steps through entry 1 of rows 0 and 1. The plain
             least-squares slope spread by about 260 units of S at 22 lanes, and bursts after a fit ended on wrong
             decisions, as the bench's long bursts after a fit and the model's random post-fit bursts show.
+0dd6db2     A placed start whose set still drains the burst that the previous start cut, or waits for that burst's
+            fit, has the set captured two cycles before its start word can be at S0. A generation bit per set drops
+            the captured burst's updates and fit that are still in flight, the capture takes the count of the
+            cutting start word, and the lanes' levels are loaded at the start word. A start fewer than 16 words
+            after a cutting start, or behind a burst without a fit that cut a fitted burst within about 14 words of
+            its start, was dropped as late.
 =========== =====================================================================================================
