@@ -18,6 +18,7 @@ TRACK_LANES = 22          # the value of kuduro_bmr's parameter, chosen from the
 TAIL_CYCLES = 200
 FRAME_SAMPLES = 11311
 GRANT_AHEAD_CYCLES = 120
+TIMELY_FLAG = 1 << 31     # top bit of the offer field in gnt.hex: the grant is sent in time and must be served
 TRACKING_ONUS = range(896, 912)     # long single bursts whose levels the bench checks itself
 TRACKING_SAMPLES = 12000
 
@@ -183,35 +184,77 @@ class Scenario:
             if kind == "grant":
                 frame, mark = frame_of(item.start)
                 offer = ahead_offer(item.start, extra)
-                beats.append((offer, model.grant_beat(item.onu, frame, item.start - mark, item.length)))
+                beats.append((offer, model.grant_beat(item.onu, frame, item.start - mark, item.length), True))
             elif kind == "late":
                 onu, sample, ahead = item
                 frame, _ = frame_of(sample)
                 offer = ahead_offer(sample, ahead)
-                beats.append((offer, model.grant_beat(onu, frame - 2, 0, model.MIN_GRANT_SAMPLES)))
+                beats.append((offer, model.grant_beat(onu, frame - 2, 0, model.MIN_GRANT_SAMPLES), False))
             elif kind in ("short", "long"):
                 onu, sample, ahead = item
                 frame, mark = frame_of(sample)
                 offer = ahead_offer(sample, ahead)
                 length = model.MIN_GRANT_SAMPLES - 4 if kind == "short" else model.MAX_GRANT_SAMPLES + 1
-                beats.append((offer, model.grant_beat(onu, frame, sample - mark, length)))
+                beats.append((offer, model.grant_beat(onu, frame, sample - mark, length), False))
             else:
                 offer = max(offer, extra if extra is not None else 0)
                 for beat in item:
-                    beats.append((offer, beat))
+                    beats.append((offer, beat, False))
         return beats
 
 
-def run_model(words, beats, track_lanes, timing, late_grants=0, choices=None):
+def run_model(words, beats, track_lanes, timing, late_grants=0, choices=None, where="model"):
     result = model.run_case(words, beats, track_lanes, timing, choices=choices)
-    late = sum(1 for header, _ in result["reports"] if (header >> 48) & 0xF == model.CODE_LATE)
-    if late != late_grants:
-        raise model.ModelError(f"{late} grants dropped as late, {late_grants} planned")
     if result["taken"] != result["beats"]:
         raise model.ModelError(f"only {result['taken']} of {result['beats']} beats taken")
     if result["pending_completions"] or result["outstanding"] or result["held"] is not None:
         raise model.ModelError("bursts still outstanding at the end of the case")
+    dropped = dropped_timely_grants(beats, result["reports"])
+    if dropped:
+        raise model.ModelError(f"{where}: {len(dropped)} timely grants dropped as late (error report code 1): "
+                               + "; ".join(dropped))
+    late = sum(1 for header, _ in result["reports"] if (header >> 48) & 0xF == model.CODE_LATE)
+    if late != late_grants:
+        raise model.ModelError(f"{late} grants dropped as late, {late_grants} planned")
     return result
+
+
+def dropped_timely_grants(beats, reports):
+    """Timely grants whose completion is a late drop, from the report stream alone.
+
+    Every recalled grant returns one completion (a burst report or a code 1 error report) in recall order, which
+    is stream order, so the completions pair with the recalled grants one to one.
+    """
+    recalled = []
+    write_data = False
+    for position, (_, beat, timely) in enumerate(beats):
+        length = model.decode_grant(beat)["length"]
+        if write_data:
+            write_data = False
+        elif beat >> 62 == 1:
+            write_data = True
+        elif beat >> 62 == 0 and model.MIN_GRANT_SAMPLES <= length <= model.MAX_GRANT_SAMPLES:
+            recalled.append((position, beat, timely))
+
+    completions = []
+    for header, _ in reports:
+        kind, code = header >> 62, (header >> 48) & 0xF
+        if (header >> 40) & 0xFF:
+            raise model.ModelError("a report was dropped, so completions cannot be paired with grants")
+        if kind == model.KIND_BURST or (kind == model.KIND_ERROR and code == model.CODE_LATE):
+            completions.append(header)
+    if len(completions) != len(recalled):
+        raise model.ModelError(f"{len(completions)} completion reports for {len(recalled)} recalled grants")
+
+    dropped = []
+    for (position, beat, timely), header in zip(recalled, completions):
+        grant = model.decode_grant(beat)
+        if (header >> 52) & 0x3FF != grant["onu"]:
+            raise model.ModelError(f"completion of ONU {(header >> 52) & 0x3FF} where grant beat {position} of ONU "
+                                   f"{grant['onu']} is next in recall order")
+        if timely and header >> 62 == model.KIND_ERROR:
+            dropped.append(f"beat {position} (ONU {grant['onu']}, frame {grant['frame']}, offset {grant['offset']})")
+    return dropped
 
 
 # SCENARIOS
@@ -531,8 +574,8 @@ def write_case(directory, words, beats, result):
         value = word.valid << 276 | word.frame << 275 | word.frame_lane << 269 | word.frame_num << 264 | word.data()
         smp_in.append(f"{value:070x}")
     gnt = [HEADER]
-    for offer, beat in beats:
-        gnt.append(f"{offer:08x}{beat:016x}")
+    for offer, beat, timely in beats:
+        gnt.append(f"{offer | (TIMELY_FLAG if timely else 0):08x}{beat:016x}")
     smp_out = [HEADER]
     for out in result["outputs"]:
         value = out.start << 280 | out.start_lane << 274 | out.onu << 264 | out.data()
@@ -560,7 +603,8 @@ def read_case(directory):
         lanes = [model.signed(value >> (model.LANE_BITS * k), model.LANE_BITS) for k in range(LANES)]
         words.append(model.InputWord((value >> 276) & 1, (value >> 275) & 1, (value >> 269) & 0x3F,
                                      (value >> 264) & 0x1F, lanes))
-    beats = [(value >> 64, value & ((1 << 64) - 1)) for value in read_hex(directory / "gnt.hex")]
+    beats = [((value >> 64) & (TIMELY_FLAG - 1), value & ((1 << 64) - 1), bool(value >> 64 & TIMELY_FLAG))
+             for value in read_hex(directory / "gnt.hex")]
     return words, beats
 
 
@@ -570,7 +614,7 @@ def verify_case(directory, track_lanes=TRACK_LANES, choices=None):
     result = model.run_case(words, beats, track_lanes, choices=choices)
     outputs = [out.start << 280 | out.start_lane << 274 | out.onu << 264 | out.data() for out in result["outputs"]]
     reports = [beat for pair in result["reports"] for beat in pair]
-    problems = []
+    problems = [f"timely grant dropped as late: {grant}" for grant in dropped_timely_grants(beats, result["reports"])]
     for name, expected, actual in (("smp_out", read_hex(directory / "smp_out.hex"), outputs),
                                    ("rpt", read_hex(directory / "rpt.hex"), reports)):
         if len(expected) != len(actual):
@@ -598,19 +642,20 @@ def generate(name, track_lanes, output, check_timing=True, choices=None):
     words, beats = scenario.build()
     began = time.perf_counter()
     late_grants = sum(1 for kind, _, _ in scenario.stream if kind == "late")
-    result = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, choices)
+    result = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, choices, f"{name}: timing variant 0")
     seconds = time.perf_counter() - began
     reference = compared(result)
     if check_timing:
         for number, timing in enumerate(TIMING_VARIANTS[1:], start=1):
-            other = run_model(words, beats, track_lanes, timing, late_grants, choices)
+            where = f"{name}: timing variant {number}"
+            other = run_model(words, beats, track_lanes, timing, late_grants, choices, where)
             if compared(other) != reference:
                 raise model.ModelError(f"{name}: timing variant {number} changes the compared values")
     result["depends_on"] = [] if choices is None else ["not checked under --choice"]
     for choice, variant in model.CHOICE_VARIANTS.items():
         if choices is not None:
             break
-        other = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, variant)
+        other = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, variant, f"{name}: {choice}")
         if compared(other) != reference:
             result["depends_on"].append(choice)
     write_case(output / name, words, beats, result)

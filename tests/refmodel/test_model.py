@@ -357,6 +357,30 @@ def test_case_check_rejects_a_wrong_output(tmp_path):
         gen_cases.verify_case(case)
 
 
+def completion(onu, late=False):
+    kind, code = (model.KIND_ERROR, model.CODE_LATE) if late else (model.KIND_BURST, model.CODE_DONE)
+    return model.report_header(kind, onu, code, 0, 0), model.DEFAULT_TRACKED
+
+
+def test_timely_check_names_a_dropped_grant():
+    # the data beat of the write reads as a grant of 1,000 samples and must be passed over
+    write = model.config_write_beats(8, True, model.pack_tracked(3, 0, 0, 0, 2000))
+    short = model.grant_beat(6, 1, 0, model.MIN_GRANT_SAMPLES - 4)
+    beats = [(0, model.grant_beat(5, 1, 0, model.MIN_GRANT_SAMPLES), True)]
+    beats += [(0, beat, False) for beat in write]
+    beats += [(0, short, False),
+              (0, model.grant_beat(6, 30, 0, model.MIN_GRANT_SAMPLES), False),
+              (0, model.grant_beat(7, 1, 44 * 40, model.MIN_GRANT_SAMPLES), True)]
+    refused = (model.report_header(model.KIND_ERROR, 6, model.CODE_LENGTH, 0, 0), short)
+    reports = [completion(5), refused, completion(6, late=True), completion(7, late=True)]
+    assert gen_cases.dropped_timely_grants(beats, reports) == ["beat 5 (ONU 7, frame 1, offset 1760)"]
+
+    with pytest.raises(model.ModelError, match="next in recall order"):
+        gen_cases.dropped_timely_grants(beats, [completion(5), completion(7), completion(6, late=True)])
+    with pytest.raises(model.ModelError, match="2 completion reports for 3 recalled grants"):
+        gen_cases.dropped_timely_grants(beats, reports[:3])
+
+
 def test_loop_gain_saturates_at_both_ends():
     high, _ = model.loop_step((4095, 0, 0, 0), (0, 0, -512 << 10), 2)
     assert high[0] == 4095
