@@ -12,6 +12,7 @@ module tb_kuduro_bmr;
   localparam int SWEEP_CYCLES = 256;
   localparam int READY_EDGE_AFTER_CORE_RESET = 259;  // two synchronizer edges, the sweep and the port register
   localparam int RECALL_FIFO_DEPTH = 64;
+  localparam int MAX_LENGTH = 4194303;
   localparam int OUTSTANDING_DEPTH = 72;
   localparam int PORT_TO_PORT_CYCLES = 8;
 
@@ -182,6 +183,7 @@ module tb_kuduro_bmr;
     bit          word;
     logic [3:0]  code;
     bit          report_dropped;   // its error report finds the report queue full
+    bit          timely;           // a case's grant sent in time, which must be served
   } beat_t;
 
   typedef struct {
@@ -570,6 +572,7 @@ module tb_kuduro_bmr;
   int          case_length[int];
   bit          case_write_pending = 1'b0;
   logic [63:0] case_write_head;
+  logic [64:0] case_recalled[$];    // grants taken in recall order, the timely mark above the beat
 
   int          tracking_onu = -1;
   int          tracking_sample = 0;
@@ -583,7 +586,7 @@ module tb_kuduro_bmr;
     return onu >= TRACKING_ONU_FIRST && onu <= TRACKING_ONU_LAST;
   endfunction
 
-  task automatic note_case_packet(logic [63:0] data);
+  task automatic note_case_packet(logic [63:0] data, bit timely);
     int onu;
     if (case_write_pending) begin
       case_write_pending = 1'b0;
@@ -597,6 +600,9 @@ module tb_kuduro_bmr;
       case_write_head = data;
     end else if (data[63:62] == TYPE_GRANT) begin
       case_length[int'(data[61:52])] = int'(data[23:1]);
+      if (data[23:1] >= MIN_LENGTH && data[23:1] <= MAX_LENGTH) begin
+        case_recalled.push_back({timely, data});
+      end
     end
   endtask
 
@@ -827,7 +833,7 @@ module tb_kuduro_bmr;
                          $sformatf("rejected write of ONU %0d word %0d", beat.onu, beat.word));
       end
       BEAT_RAW: begin
-        note_case_packet(beat.data);
+        note_case_packet(beat.data, beat.timely);
       end
       default: begin
       end
@@ -942,8 +948,28 @@ module tb_kuduro_bmr;
     end
   endtask
 
+  // Completions return in recall order, so each burst or late report belongs to the oldest grant taken
+  task automatic check_case_completion(logic [63:0] header);
+    logic [64:0] grant;
+    if (header[63:62] != KIND_BURST && !(header[63:62] == KIND_ERROR && header[51:48] == CODE_LATE)) begin
+      return;
+    end
+    if (case_recalled.size() == 0) begin
+      fail($sformatf("completion report %h with no grant taken", header));
+      return;
+    end
+    grant = case_recalled.pop_front();
+    if (grant[64] && header[63:62] == KIND_ERROR) begin
+      fail($sformatf("timely grant of ONU %0d, frame %0d, offset %0d dropped as late (code 1)", grant[61:52],
+                     grant[51:47], grant[46:24]));
+    end
+  endtask
+
   task automatic take_report_beat(logic [63:0] beat);
     if (case_mode) begin
+      if (case_rpt_index % 2 == 0) begin
+        check_case_completion(beat);
+      end
       if (case_rpt_index >= case_rpt_count) begin
         fail($sformatf("report beat %0d (%h) beyond the %0d beats of rpt.hex", case_rpt_index, beat, case_rpt_count));
       end else if (beat !== case_rpt[case_rpt_index]) begin
@@ -1105,6 +1131,7 @@ module tb_kuduro_bmr;
     beat.word = word;
     beat.code = code;
     beat.report_dropped = 1'b0;
+    beat.timely = 1'b0;
     beats.push_back(beat);
   endfunction
 
@@ -1457,7 +1484,8 @@ module tb_kuduro_bmr;
     reset_both();
 
     for (int index = 0; index < case_gnt_count; index++) begin
-      queue_beat(case_gnt[index][63:0], longint'(case_gnt[index][95:64]), BEAT_RAW, -1, 0, 1'b0, 4'd0);
+      queue_beat(case_gnt[index][63:0], longint'(case_gnt[index][94:64]), BEAT_RAW, -1, 0, 1'b0, 4'd0);
+      beats[beats.size() - 1].timely = case_gnt[index][95];
     end
     start_stream();
 
