@@ -204,7 +204,10 @@ class Scenario:
 
 
 def run_model(words, beats, track_lanes, timing, late_grants=0, choices=None, where="model"):
-    result = model.run_case(words, beats, track_lanes, timing, choices=choices)
+    try:
+        result = model.run_case(words, beats, track_lanes, timing, choices=choices)
+    except model.ModelError as error:
+        raise model.ModelError(f"{where}: {error}") from error
     if result["taken"] != result["beats"]:
         raise model.ModelError(f"only {result['taken']} of {result['beats']} beats taken")
     if result["pending_completions"] or result["outstanding"] or result["held"] is not None:
@@ -311,6 +314,9 @@ def fit_lanes():
             start += length + rng.randint(LANES, 2 * LANES)
     start = fit_after_cut(scenario, start)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 60, IDLE_CYCLES + 60 + start // LANES)
+    # the parts below draw from their own generators, so the words and reports above stay as they were
+    start = start_after_running_fit(scenario, start + 100 * LANES, random.Random(43))
+    close_starts(scenario, start, random.Random(44))
     return scenario
 
 
@@ -441,8 +447,10 @@ def forwarding():
     start = copy_after_capture(scenario, start + 360 * LANES)
     start = start_in_mark_word(scenario, start)
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50, IDLE_CYCLES + 50 + start // LANES)
-    # the part below draws from its own generator, so the words and reports above stay as they were
-    bit_four_pairs(scenario, start + 20 * LANES, random.Random(41))
+    # the parts below draw from their own generators, so the words and reports above stay as they were
+    start = bit_four_pairs(scenario, start + 20 * LANES, random.Random(41))
+    start = late_grants_ahead(scenario, start + 100 * LANES, random.Random(42))
+    held_behind_late_grants(scenario, start, random.Random(45))
     return scenario
 
 
@@ -505,6 +513,102 @@ def bit_four_pairs(scenario, start, rng):
         scenario.burst(own, start, 20 * LANES, Channel(gain=0.9, offset=1.5, noise=0.3), ahead=100, rng=rng)
         start += 60 * LANES
     scenario.idle_cycles(0.02, IDLE_CYCLES + 50 + first // LANES, IDLE_CYCLES + 50 + start // LANES, rng)
+    return start
+
+
+# TIMELY GRANTS BEHIND LATE GRANTS AND CUT BURSTS
+# Every grant of a round is sent 200 words before the round's first start and every word is valid, so each grant
+# below that is not late must be served.
+def sent_with(first, sample):
+    """Words ahead that offer a grant starting at sample together with one sent 200 words before first."""
+    return 200 + sample // LANES - first // LANES
+
+
+def late_grants_ahead(scenario, start, rng):
+    """Grants a and b of 704 samples back to back, five to seven late grants, then c where b ends or a few words later.
+
+    With six late grants c takes the ring slot of a, whose completion leaves about 14 cycles after a's last word.
+    """
+    minimum = model.MIN_GRANT_SAMPLES
+    rounds = [(6, delay) for delay in range(4) for _ in range(3)] + [(5, 0), (5, 3), (7, 0), (7, 3), (6, 4)]
+    onus = iter(range(600, 754))
+    for lates, delay in rounds:
+        first = (start // LANES + 1) * LANES + rng.randrange(LANES)
+        last = first + 2 * minimum + delay * LANES
+        scenario.burst(next(onus), first, minimum, random_channel(rng, 0.5), ahead=200, rng=rng)
+        scenario.burst(next(onus), first + minimum, minimum, random_channel(rng, 0.5),
+                       ahead=sent_with(first, first + minimum), rng=rng)
+        for _ in range(lates):
+            scenario.stream.append(("late", (next(onus), first, 200), None))
+        scenario.burst(next(onus), last, minimum, random_channel(rng, 0.5), ahead=sent_with(first, last), rng=rng)
+        start = last + minimum + 40 * LANES
+    return start
+
+
+def held_behind_late_grants(scenario, start, rng):
+    """Grant a of 60 words, five late grants, b and c of 704 samples from a's end, then a again.
+
+    The second grant of a is eight recalls behind the first, so it waits for a's write-back. It starts 31 to 38
+    words after a's last word, and at 32 or fewer it cuts c short.
+    """
+    minimum = model.MIN_GRANT_SAMPLES
+    length = 60 * LANES
+    gaps = [31, 32, 32, 32, 33, 33, 34, 34, 35, 35, 36, 36, 37, 38]
+    onus = iter(range(760, 872))
+    for gap in gaps:
+        first = (start // LANES + 1) * LANES + rng.randrange(LANES)
+        own = next(onus)
+        scenario.burst(own, first, length, random_channel(rng, 0.5), ahead=200, rng=rng)
+        for _ in range(5):
+            scenario.stream.append(("late", (next(onus), first, 200), None))
+        end = first + length
+        scenario.burst(next(onus), end, minimum, random_channel(rng, 0.5), ahead=sent_with(first, end), rng=rng)
+        scenario.burst(next(onus), end + minimum, minimum, random_channel(rng, 0.5),
+                       ahead=sent_with(first, end + minimum), rng=rng)
+        again = ((end - 1) // LANES + gap) * LANES + rng.randrange(LANES)
+        scenario.burst(own, again, minimum, random_channel(rng, 0.5), ahead=sent_with(first, again), rng=rng)
+        start = again + minimum + 40 * LANES
+    return start
+
+
+def start_after_running_fit(scenario, start, rng):
+    """Burst N with a fit, cut k words after its start by N+1 of d words without a fit, then N+2 where N+1 ends.
+
+    N's fit lands after N+1's start, so N is captured late, and N+2 needs N's set.
+    """
+    pairs = [(k, d) for k in range(4, 9) for d in (16, 18, 21)] + [(6, 19), (8, 17), (8, 22), (8, 23)]
+    onus = iter(range(500, 560))
+    for k, d in pairs:
+        first = (start // LANES + 1) * LANES + rng.randrange(LANES)
+        cut, cutting, last = next(onus), next(onus), next(onus)
+        scenario.configure(cut, fit=1, preset=1, offer=None)
+        scenario.configure(cutting, fit=0, preset=1, offer=None)
+        second = (first // LANES + k) * LANES + rng.randrange(LANES)
+        third = second + d * LANES
+        scenario.burst(cut, first, 40 * LANES, random_channel(rng, 0.5), ahead=200, rng=rng)
+        scenario.burst(cutting, second, d * LANES, random_channel(rng, 0.5), ahead=sent_with(first, second), rng=rng)
+        scenario.burst(last, third, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5), ahead=sent_with(first, third),
+                       rng=rng)
+        start = third + model.MIN_GRANT_SAMPLES + 40 * LANES
+    return start
+
+
+def close_starts(scenario, start, rng):
+    """Burst N of 60 words, N+1 of 704 samples from 20 words into N, then N+2 4 to 16 words after N+1's start.
+
+    N+2 needs N's set, which is captured 12 cycles after N+1's start word.
+    """
+    onus = iter(range(570, 612))
+    for gap in range(4, 17):
+        first = (start // LANES + 1) * LANES + rng.randrange(LANES)
+        second = (first // LANES + 20) * LANES + rng.randrange(LANES)
+        third = (second // LANES + gap) * LANES + rng.randrange(LANES)
+        scenario.burst(next(onus), first, 60 * LANES, random_channel(rng, 0.5), ahead=200, rng=rng)
+        scenario.burst(next(onus), second, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5),
+                       ahead=sent_with(first, second), rng=rng)
+        scenario.burst(next(onus), third, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5),
+                       ahead=sent_with(first, third), rng=rng)
+        start = third + model.MIN_GRANT_SAMPLES + 40 * LANES
     return start
 
 
