@@ -381,6 +381,30 @@ def test_timely_check_names_a_dropped_grant():
         gen_cases.dropped_timely_grants(beats, reports[:3])
 
 
+TIMELY_ROUNDS = {
+    "late_grants_ahead": gen_cases.late_grants_ahead,
+    "held_behind_late_grants": gen_cases.held_behind_late_grants,
+    "start_after_running_fit": gen_cases.start_after_running_fit,
+    "close_starts": gen_cases.close_starts,
+}
+
+
+@pytest.mark.parametrize("track_lanes", [22, 44])
+@pytest.mark.parametrize("name", list(TIMELY_ROUNDS))
+def test_timely_grants_are_served(name, track_lanes):
+    scenario = gen_cases.Scenario(name, 6)
+    scenario.mark_phase = 700
+    scenario.first_frame = 3
+    TIMELY_ROUNDS[name](scenario, 44 * 30, random.Random(7))
+    words, beats = scenario.build()
+    timely = sum(1 for _, _, flag in beats if flag)
+    for number, timing in enumerate(gen_cases.TIMING_VARIANTS):
+        result = model.run_case(words, beats, track_lanes, timing)
+        dropped = gen_cases.dropped_timely_grants(beats, result["reports"])
+        assert not dropped, f"timing variant {number}: timely grants dropped as late: {'; '.join(dropped)}"
+        assert sum(out.start for out in result["outputs"]) == timely, f"timing variant {number}"
+
+
 def test_loop_gain_saturates_at_both_ends():
     high, _ = model.loop_step((4095, 0, 0, 0), (0, 0, -512 << 10), 2)
     assert high[0] == 4095
