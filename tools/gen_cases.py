@@ -525,10 +525,7 @@ def sent_with(first, sample):
 
 
 def late_grants_ahead(scenario, start, rng):
-    """Grants a and b of 704 samples back to back, five to seven late grants, then c where b ends or a few words later.
-
-    With six late grants c takes the ring slot of a, whose completion leaves about 14 cycles after a's last word.
-    """
+    """Grants a and b of 704 samples, five to seven late grants, then c where b ends or up to four words later."""
     minimum = model.MIN_GRANT_SAMPLES
     rounds = [(6, delay) for delay in range(4) for _ in range(3)] + [(5, 0), (5, 3), (7, 0), (7, 3), (6, 4)]
     onus = iter(range(600, 754))
@@ -548,8 +545,8 @@ def late_grants_ahead(scenario, start, rng):
 def held_behind_late_grants(scenario, start, rng):
     """Grant a of 60 words, five late grants, b and c of 704 samples from a's end, then a again.
 
-    The second grant of a is eight recalls behind the first, so it waits for a's write-back. It starts 31 to 38
-    words after a's last word, and at 32 or fewer it cuts c short.
+    The second grant of a is eight recalls after the first, with five late grants among the seven between. It starts
+    31 to 38 words after a's last word, and at 32 or fewer it cuts c short.
     """
     minimum = model.MIN_GRANT_SAMPLES
     length = 60 * LANES
@@ -574,7 +571,7 @@ def held_behind_late_grants(scenario, start, rng):
 def start_after_running_fit(scenario, start, rng):
     """Burst N with a fit, cut k words after its start by N+1 of d words without a fit, then N+2 where N+1 ends.
 
-    N's fit lands after N+1's start, so N is captured late, and N+2 needs N's set.
+    N+1 has no fit to abandon N's, which lands after N+1's start, and N+2 takes N's set.
     """
     pairs = [(k, d) for k in range(4, 9) for d in (16, 18, 21)] + [(6, 19), (8, 17), (8, 22), (8, 23)]
     onus = iter(range(500, 560))
@@ -596,7 +593,7 @@ def start_after_running_fit(scenario, start, rng):
 def close_starts(scenario, start, rng):
     """Burst N of 60 words, N+1 of 704 samples from 20 words into N, then N+2 4 to 16 words after N+1's start.
 
-    N+2 needs N's set, which is captured 12 cycles after N+1's start word.
+    N ends at N+1's start word, and N+2 takes N's set.
     """
     onus = iter(range(570, 612))
     for gap in range(4, 17):
