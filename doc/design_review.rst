@@ -4,8 +4,8 @@ Design review
 Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
 each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
 show. A second review of the plan
-followed (cases C1 to C5). Cases D1 to D6 were found in the design after release 2.0, and their fixes change the
-tracking loop, the ring and the forwarding window. The table keeps each failing case, its severity, the fix, and the test or run that covers
+followed (cases C1 to C5). Cases D1 to D7 were found in the design after release 2.0, and their fixes change the
+tracking loop, the ring, the forwarding window and the handling of late grants. The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 
 First review
@@ -202,3 +202,11 @@ Design after release 2.0
      - serious
      - r2 has a reciprocal unit of its own, started by the solve's sums.
      - bench ``fit_lanes``, ``latency``
+   * - D7
+     - Grants a and b of 16 words, six late grants, then c where b ends. The sequencer holds b until its start and
+       then spends three cycles on each late grant, so c reaches it after its start and is dropped as late.
+     - minor
+     - A late-grant filter at the FIFO head drops a late recall every two cycles while the held grant is placed or
+       waits for its frame, and keeps its place in recall order.
+     - model tests ``test_timely_grant_behind_late_grants``, ``test_filter_waits_for_the_held_grant_slot`` and
+       ``test_filter_is_off_behind_a_late_grant``; bench ``frame_late``

@@ -298,8 +298,18 @@ word, the new set copies its final state and mirrors nothing, because no update 
 A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
 completion in order, so the distances that the core counts stay right. A slot is taken again only after its previous
 completion has been pushed. A recall at distance d reads slot (n - d) mod 8, which for d up to 7 is never the slot
-that it takes. Late grants take slots without taking time, and a grant reaches the sequencer after its start only if
-six or more of the seven recalls between it and the recall eight back are late grants.
+that it takes.
+
+The sequencer holds one grant at a time, and a grant that it takes and drops costs three cycles. While the held
+grant is placed, or waits for the mark of a later frame, a late-grant filter looks at the recall at the FIFO head
+instead. A recall whose frame is behind, or whose start word in the current frame is less than two words ahead by the
+stored mark, is dropped in the next cycle without being taken. It takes the next ring slot, stores its source there as
+a dropped recall does, and returns its completion in order. The filter drops one late grant every two cycles. It waits
+while the recall's source is the held grant's own slot, which is decided only when that grant starts or is dropped.
+Behind a held grant that is itself late the filter stays off, so that a run of late grants returns one completion in
+three cycles, which the report queue drains. A timely grant behind five late grants is served, and behind six it takes
+the slot of the burst eight recalls back, waits for that burst's completion 14 cycles after its end, and is dropped as
+late.
 
 The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the reference model can follow it:
 
@@ -311,6 +321,8 @@ state ready ahead of a mark that places a start in the mark word    2
 placement from a stored mark, checked against the word at S0        1
 next grant ready after a start leaves S0                            2
 next grant ready after a drop decision                              3
+next late grant dropped by the filter after its last drop           2
+next grant ready after a drop by the filter                         3
 completion pushed after its capture or drop decision                2
 next recall of a ring slot ready after that slot's completion left  2
 =================================================================== ======

@@ -29,6 +29,9 @@ FIRE_TO_TAKE = 2          # the next recall's state is ready this long after a s
 DROP_TO_TAKE = 3          # and this long after the decision to drop a late grant
 FILL_TO_PUSH = 2          # a completion leaves this long after its capture or its drop decision
 PUSH_TO_TAKE = 2          # a ring slot's next recall is ready this long after its completion left
+FILTER_MARGIN = 2         # a head grant fewer words ahead than this by the stored mark is late at the filter
+FILTER_TO_FILTER = 2      # the filter can drop the next head grant this long after the last
+FILTER_TO_TAKE = 3        # the next recall's state is ready this long after a filter drop
 
 # FIT TIMING, clk_smp cycles after the last preamble word is in S1
 FIT_SUMS_DELAY = 8        # cycle in which that word's sums are accumulated
@@ -425,6 +428,10 @@ class SampleSide:
         self.pending_start = None
         self.checking = None
         self.take_allowed = 0
+        self.held = None
+        self.held_until = None
+        self.placed_from = None
+        self.filter_allowed = 0
         self.recalls = []
         self.taken = 0
         self.ring = [None] * RING_SLOTS
@@ -464,6 +471,7 @@ class SampleSide:
             if start[0] >= self.valid_count + (1 if word.valid else 0):
                 self.note_margin("schedule_margin", start[0] - self.valid_count - (1 if word.valid else 0))
                 self.pending_start = start
+                self.placed_from = cycle + 1
             else:
                 self.drop(self.pending, cycle)
 
@@ -481,6 +489,9 @@ class SampleSide:
             self.load(cycle)
             self.take_allowed = cycle + FIRE_TO_TAKE
 
+        if not mark_now:
+            self.filter(cycle)
+
         if word.valid:
             self.valid_count += 1
 
@@ -491,7 +502,17 @@ class SampleSide:
         return previous.push_cycle is not None and previous.push_cycle <= cycle - PUSH_TO_TAKE
 
     def take(self, recall, cycle):
-        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod 8."""
+        self.assign_slot(recall, cycle)
+        self.pending = recall
+        self.pending_start = None
+        self.checking = None
+        self.held = recall
+        self.held_until = None
+        self.placed_from = None
+        self.events.append((cycle, "take", recall.onu, recall.distance))
+
+    def assign_slot(self, recall, cycle):
+        """Rule 3: the source is resolved here, from the recall or from a copy of slot (n - d) mod RING_SLOTS."""
         recall.index = self.taken
         recall.slot = self.taken % RING_SLOTS
         self.taken += 1
@@ -510,10 +531,39 @@ class SampleSide:
                                  f"ONU {self.ring_onu[slot]}")
             recall.source = list(self.ring[slot])
         recall.take_cycle = cycle
-        self.pending = recall
-        self.pending_start = None
-        self.checking = None
-        self.events.append((cycle, "take", recall.onu, recall.distance))
+
+    def filter(self, cycle):
+        """Late-grant filter: while the held grant is placed or waits for its frame, a head grant that is late by
+        the window compare is dropped in place, once its source slot is decided."""
+        held = self.held
+        if held is None or (self.held_until is not None and cycle > self.held_until):
+            return
+        placed = self.placed_from is not None and self.placed_from <= cycle
+        waiting = (self.pending is held and self.pending_start is None and self.checking is None and self.have_mark
+                   and 1 <= (held.frame - self.frame) % 32 <= FRAME_WINDOW)
+        if not (placed or waiting):
+            return
+        if cycle < self.filter_allowed or not self.have_mark:
+            return
+        if not self.fifo or self.fifo[0].arrival > cycle + 1 or not self.ring_free(cycle + 1):
+            return
+        head = self.fifo[0]
+        if head.distance and (self.taken - head.distance) % RING_SLOTS == held.slot:
+            return
+        ahead = (head.frame - self.frame) % 32
+        if ahead == 0:
+            lane = self.mark_lane + head.remainder
+            late = self.mark_word + head.quotient + lane // LANES - self.valid_count < FILTER_MARGIN
+        else:
+            late = ahead > FRAME_WINDOW
+        if not late:
+            return
+        recall = self.fifo.popleft()
+        self.assign_slot(recall, cycle)
+        self.store_dropped(recall, cycle)
+        self.events.append((cycle, "filter", recall.onu, recall.distance))
+        self.filter_allowed = cycle + FILTER_TO_FILTER
+        self.take_allowed = max(self.take_allowed, cycle + FILTER_TO_TAKE)
 
     def judge(self, cycle, mark_now):
         """The window compare, placed at a mark of the grant's frame or from the stored mark."""
@@ -535,21 +585,26 @@ class SampleSide:
             return
         elif start[0] > self.mark_word or cycle >= recall.take_cycle + MARK_START_DELAY:
             self.pending_start = start
+            self.placed_from = cycle + 1
         else:
             self.drop(recall, cycle)
 
     def drop(self, recall, cycle):
+        self.store_dropped(recall, cycle)
+        self.events.append((cycle, "drop", recall.onu, recall.distance))
+        self.pending = None
+        self.pending_start = None
+        self.checking = None
+        self.held_until = cycle + 1
+        self.take_allowed = cycle + DROP_TO_TAKE
+
+    def store_dropped(self, recall, cycle):
         """Rule 5: the late grant's slot holds its source, a mark included."""
         recall.dropped = True
         self.ring[recall.slot] = list(recall.source)
         self.ring_onu[recall.slot] = recall.onu
         if recall.source[0] == "fields":
             recall.ready_cycle = cycle + FILL_TO_PUSH
-        self.events.append((cycle, "drop", recall.onu, recall.distance))
-        self.pending = None
-        self.pending_start = None
-        self.checking = None
-        self.take_allowed = cycle + DROP_TO_TAKE
 
     def load(self, cycle):
         recall = self.pending
@@ -611,6 +666,7 @@ class SampleSide:
         self.next_set = 1 - set_index
         self.pending = None
         self.pending_start = None
+        self.held_until = cycle
         self.events.append((cycle, "load", recall.onu, recall.distance, set_index, start_word, start_lane, copy))
 
     def copy_margin(self):

@@ -6,10 +6,18 @@ module kbmr_ring (
   output logic [2:0]  alloc_index,
   input  logic        alloc_valid,
   input  logic [9:0]  alloc_onu,
+  input  logic        alloc_late,
+  input  logic        alloc_filled,
+  input  logic        alloc_set,
+  input  logic [47:0] alloc_fields,
   input  logic [2:0]  read_index,
   output logic        read_filled,
   output logic        read_set,
   output logic [47:0] read_fields,
+  input  logic [2:0]  late_read_index,
+  output logic        late_read_filled,
+  output logic        late_read_set,
+  output logic [47:0] late_read_fields,
   input  logic        start_valid,
   input  logic [2:0]  start_index,
   input  logic        start_set,
@@ -64,13 +72,20 @@ module kbmr_ring (
   assign alloc_index = alloc_pointer;
   assign alloc_ready = ~waiting[alloc_pointer];
 
-  // The read port passes a fill of this cycle through, so a load in the capture cycle sees the filled slot
+  // The read ports pass a fill of this cycle through, so a load in the capture cycle sees the filled slot
   logic read_fill_now;
+  logic late_read_fill_now;
 
   assign read_fill_now = fill_valid & marked[read_index] & (mark_set[read_index] == capture_set);
   assign read_filled = filled[read_index] | read_fill_now;
   assign read_set = mark_set[read_index];
   assign read_fields = read_fill_now ? capture_word[63:16] : word[read_index][63:16];
+
+  // Source of a recall that the late-grant filter drops
+  assign late_read_fill_now = fill_valid & marked[late_read_index] & (mark_set[late_read_index] == capture_set);
+  assign late_read_filled = filled[late_read_index] | late_read_fill_now;
+  assign late_read_set = mark_set[late_read_index];
+  assign late_read_fields = late_read_fill_now ? capture_word[63:16] : word[late_read_index][63:16];
 
   // COMPLETIONS
   assign return_push = waiting[push_pointer] & filled[push_pointer] & ~return_full;
@@ -92,7 +107,7 @@ module kbmr_ring (
 
   // SLOTS
   // A dropped recall takes its source as it stood in the cycle before, and a capture in this cycle fills it as any
-  // other mark
+  // other mark. A recall dropped by the filter does so in the cycle that it takes its slot.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
     logic        alloc_hit;
     logic        start_hit;
@@ -115,8 +130,12 @@ module kbmr_ring (
       next_set = mark_set[slot];
       next_word = word[slot];
       if (alloc_hit) begin
-        next_filled = 1'b0;
-        next_marked = 1'b0;
+        next_filled = alloc_late & alloc_filled;
+        next_marked = alloc_late & ~alloc_filled;
+        if (alloc_late) begin
+          next_set = alloc_set;
+          next_word = {alloc_fields, 16'd0};
+        end
       end else if (start_hit) begin
         next_marked = 1'b1;
         next_set = start_set;
@@ -143,7 +162,7 @@ module kbmr_ring (
         mark_set[slot] <= next_set;
         if (alloc_hit) begin
           waiting[slot] <= 1'b1;
-          late[slot] <= 1'b0;
+          late[slot] <= alloc_late;
         end else if (push_hit) begin
           waiting[slot] <= 1'b0;
         end
@@ -162,7 +181,7 @@ module kbmr_ring (
     // A burst's own slot keeps its word count, a dropped recall reports none
     always_ff @(posedge clk) begin
       if (fill_hit) begin
-        if (late[slot] || drop_hit) begin
+        if (late[slot] || drop_hit || (alloc_hit && alloc_late)) begin
           word[slot] <= {capture_word[63:16], 16'd0};
         end else begin
           word[slot] <= capture_word;

@@ -66,6 +66,25 @@ module kbmr_sequencer (
   logic [2:0]  head_distance;
   logic        take;
 
+  // LATE-GRANT FILTER
+  logic [19:0] mark_offset;                    // stored mark word less the word count
+  logic [4:0]  filter_frame_delta;
+  logic        filter_carry;
+  logic [19:0] filter_words_ahead;
+  logic        filter_word_late;
+  logic [2:0]  filter_source_index;
+  logic        filter_source_decided;
+  logic        filter_behind_scheduled;
+  logic        filter_late;
+  logic        filter_pop;
+  logic        filter_drop;
+  logic        filter_source_filled;
+  logic        filter_source_set;
+  logic [47:0] filter_source_fields;
+  logic        late_read_filled;
+  logic        late_read_set;
+  logic [47:0] late_read_fields;
+
   // GRANT HELD BY THE SEQUENCER
   logic        grant_valid;
   logic        grant_aged;
@@ -157,8 +176,8 @@ module kbmr_sequencer (
   logic ring_alloc_ready;
   logic [2:0] ring_alloc_index;
 
-  assign take = ~clear & ~grant_valid & ~recall_empty & ring_alloc_ready;
-  assign recall_pop = take;
+  assign take = ~clear & ~grant_valid & ~filter_pop & ~recall_empty & ring_alloc_ready;
+  assign recall_pop = take | filter_drop;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -191,6 +210,46 @@ module kbmr_sequencer (
         grant_valid <= 1'b0;
       end
     end
+  end
+
+  // LATE-GRANT FILTER
+  // While the held grant is placed or waits for its frame, a head grant that the window compare would drop is
+  // dropped in the next cycle without being taken. It takes its ring slot in recall order and stores its source
+  // there, so it must wait while that source is the held grant's own slot, which is decided only at its start or
+  // drop. Behind a held grant that is itself late the filter stays off, so that a run of late grants keeps one
+  // completion in three cycles, which the report queue drains.
+  always_ff @(posedge clk) begin
+    if (rst || mark_now) begin
+      mark_offset <= -20'(s0_valid);
+    end else begin
+      mark_offset <= mark_offset - 20'(s0_valid);
+    end
+  end
+
+  assign filter_frame_delta = head_frame - frame_now;
+  assign filter_carry = ({1'b0, mark_lane} >= 7'd44 - 7'(head_remainder));
+  assign filter_words_ahead = mark_offset + 20'(head_quotient) + 20'(filter_carry);
+  assign filter_word_late = (signed'(filter_words_ahead) < 20'sd2);
+  assign filter_source_index = ring_alloc_index - head_distance;
+  assign filter_source_decided = (head_distance == 3'd0) | (filter_source_index != grant_slot);
+  assign filter_behind_scheduled = (grant_valid & placed) | (evaluate & frame_ahead);
+  assign filter_late = ~clear & filter_behind_scheduled & ~filter_pop & ~recall_empty & ring_alloc_ready & mark_seen
+                       & ~mark_now & filter_source_decided
+                       & (filter_frame_delta[4] | ((filter_frame_delta == 5'd0) & filter_word_late));
+  assign filter_drop = filter_pop & ~clear & ~recall_empty;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      filter_pop <= 1'b0;
+    end else begin
+      filter_pop <= filter_late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_source_filled <= (head_distance == 3'd0) | late_read_filled;
+    filter_source_set <= late_read_set;
+    filter_source_fields <= (head_distance == 3'd0) ? recall_head_a[63:16] : late_read_fields;
   end
 
   // SOURCE
@@ -554,12 +613,20 @@ module kbmr_sequencer (
     .rst             (clear),
     .alloc_ready     (ring_alloc_ready),
     .alloc_index     (ring_alloc_index),
-    .alloc_valid     (take),
+    .alloc_valid     (take | filter_drop),
     .alloc_onu       (head_onu),
+    .alloc_late      (filter_drop),
+    .alloc_filled    (filter_source_filled),
+    .alloc_set       (filter_source_set),
+    .alloc_fields    (filter_source_fields),
     .read_index      (source_index),
     .read_filled     (ring_read_filled),
     .read_set        (ring_read_set),
     .read_fields     (ring_read_fields),
+    .late_read_index (filter_source_index),
+    .late_read_filled(late_read_filled),
+    .late_read_set   (late_read_set),
+    .late_read_fields(late_read_fields),
     .start_valid     (ring_start),
     .start_index     (ring_start_slot),
     .start_set       (last_started_set),

@@ -237,6 +237,55 @@ def test_late_grant_behind_a_running_burst():
     assert second == first & ~0xFFFF
 
 
+def timely_behind_late(lates, extra, late_onu=None):
+    # grants a and b of 16 words, late grants, then c where b ends or a few words later, all sent 200 words ahead
+    scenario = gen_cases.Scenario("timely", 7)
+    scenario.mark_phase = 700
+    scenario.first_frame = 31
+    start = 44 * 400 + 5
+    minimum = model.MIN_GRANT_SAMPLES
+    scenario.burst(100, start, minimum, gen_cases.Channel(), ahead=200)
+    scenario.burst(101, start + minimum, minimum, gen_cases.Channel(), ahead=216)
+    for index in range(lates):
+        scenario.stream.append(("late", (late_onu or 110 + index, start, 200), None))
+    scenario.burst(102, start + 2 * minimum + 44 * extra, minimum, gen_cases.Channel(), ahead=232)
+    return scenario.build()
+
+
+@pytest.mark.parametrize("variant", range(len(gen_cases.TIMING_VARIANTS)))
+@pytest.mark.parametrize("extra", [0, 3])
+def test_timely_grant_behind_late_grants(variant, extra):
+    words, beats = timely_behind_late(5, extra)
+    result = model.run_case(words, beats, gen_cases.TRACK_LANES, gen_cases.TIMING_VARIANTS[variant])
+    side = result["block"].sample_side
+    last = side.recalls[-1]
+    assert last.onu == 102 and not last.dropped
+    assert [recall.dropped for recall in side.recalls] == [False, False] + [True] * 5 + [False]
+    assert any(event[1] == "filter" for event in side.events)
+
+
+def test_filter_waits_for_the_held_grant_slot():
+    # late grants of b's ONU are forwarded from b's slot, which is decided only at b's start
+    words, beats = timely_behind_late(2, 0, late_onu=101)
+    result = model.run_case(words, beats, gen_cases.TRACK_LANES)
+    side = result["block"].sample_side
+    assert [recall.distance for recall in side.recalls] == [0, 0, 1, 1, 0]
+    assert not any(event[1] == "filter" for event in side.events)
+    assert not side.recalls[-1].dropped
+    assert [report_fields(h)[2] for h, _ in result["reports"]] == [0, 0, model.CODE_LATE, model.CODE_LATE, 0]
+    assert result["reports"][2][1] == result["reports"][1][1] & ~0xFFFF
+
+
+def test_filter_is_off_behind_a_late_grant():
+    # a run of late grants alone is dropped by the sequencer, one in three cycles
+    beats = [(0, model.grant_beat(10 + index, 30, 0, model.MIN_GRANT_SAMPLES)) for index in range(6)]
+    result = model.run_case(marked_words(200), beats)
+    side = result["block"].sample_side
+    drops = [event[0] for event in side.events if event[1] == "drop"]
+    assert len(drops) == 6 and not any(event[1] == "filter" for event in side.events)
+    assert all(later - earlier == model.DROP_TO_TAKE for earlier, later in zip(drops, drops[1:]))
+
+
 @pytest.mark.parametrize("lane", [0, 17])
 def test_cut_burst_is_captured_from_the_start_word(lane):
     # the cutting start word counts as the last word of the cut burst, also at lane 0
