@@ -207,6 +207,8 @@ Design after release 2.0
        then spends three cycles on each late grant, so c reaches it after its start and is dropped as late.
      - minor
      - A late-grant filter at the FIFO head drops a late recall every two cycles while the held grant is placed or
-       waits for its frame, and keeps its place in recall order.
+       waits for its frame, and keeps its place in recall order. The ring has sixteen slots, so c does not take the
+       slot of a, eight recalls back, whose completion comes 14 cycles after a's end. c is served behind up to ten
+       late grants, and up to fourteen when b runs 32 words or more.
      - model tests ``test_timely_grant_behind_late_grants``, ``test_filter_waits_for_the_held_grant_slot`` and
        ``test_filter_is_off_behind_a_late_grant``; bench ``frame_late``

@@ -20,7 +20,8 @@ a message that a state does not expect fails an assertion. It contains:
   beyond the forwarding window or whose recall FIFO is full
 - the recall FIFO, the sequencer with its pending grant, the load of its set (where a copy is decided) and its
   start, the two state sets, the ring with its in-order completion pointer and forwarding from up to one recall less
-  than its slots, late grants dropped by the sequencer, captures, and the return FIFO
+  than its slots, late grants dropped by the sequencer or by the late-grant filter while a grant is held,
+  captures, and the return FIFO
 - the core's pop of the return FIFO, the write-back buffer searched by ONU, drains to macro T and the report queue
   with its read slot and drops
 - ``rst_core_n`` and ``rst_smp_n`` alone, each in two steps: the domain's own reset, then the other domain seeing
@@ -92,7 +93,7 @@ or a drain, and a buffer that reaches its priority level.
      - not modelled
      - 2, 2
    * - forwarding window, ring slots
-     - 7, 8
+     - 7, 16
      - 2, 3
      - not modelled
    * - recall FIFO, return FIFO
@@ -124,9 +125,9 @@ Runs of ``make model`` with 2 threads (rumur v2025.02.02, ``--deadlock-detection
      - time
      - result
    * - recall_messages
-     - 1,745,750
-     - 16,668,072
-     - 47 s
+     - 1,989,974
+     - 19,287,672
+     - 51 s
      - No error found
    * - recall_pipeline
      - 395,782
@@ -139,9 +140,9 @@ With FIFOs of two entries it had explored 8.8 million states without finishing w
 so we keep two ONUs. With the ring at twice the window and a separate load step, FIFOs of two entries had explored
 20.7 million states without finishing at five minutes, and a ring of three slots with those FIFOs took 302 s for 9.4
 million states, so both FIFOs of the message model have one entry. With the forwarding window one less than the
-ring, as in the design, four slots and a window of three ran clean at 9,962,606 states but took 321 s, so the model
-has three slots and a window of two. It still checks forwarding from the slot next to the one being taken, which
-is what a window of one less than the ring adds. Times vary with the load on the machine.
+ring, four slots and a window of three ran clean at 9,962,606 states but took 321 s, so the model has three slots
+and a window of two. The design's ring has more slots than its window, and the model's window of one less than the
+ring is the tighter case, in which a source is the slot next to the one being taken. Times vary with the load on the machine.
 ``make model-broken`` runs the message model with the outstanding check of the tracked-word write removed by a
 ``sed`` edit. The model target then fails with "late grant written back from an old or foreign tracked word" (or
 the same error for a burst start, depending on the search order), as it must. A variant that sets the mirror at every
@@ -152,8 +153,9 @@ What the models leave out
 
 - Time on the sample side. Whether a grant is late, when a burst ends and when it is captured are free choices.
   Only the two facts the sequencer relies on are kept: a set is loaded only once captured, and captures come in
-  burst order. The models therefore show that eight ring slots keep order and data, not that a grant behind late
-  grants reaches the sequencer before its start. The reference model checks that timing.
+  burst order. The filter may drop the head recall at any time while a grant is held. The models therefore show
+  that the ring and the filter keep order and data, not that a grant behind late grants reaches the sequencer
+  before its start. The reference model checks that timing.
 - More than one recall waiting in the recall FIFO, or more than one completion in the return FIFO, in the message
   model.
 - The datapath, the fit and the loop. A burst's refinement is one new word at capture.
@@ -181,15 +183,17 @@ RTL must follow.
    retiring in the same cycle is forwarded, which is correct because that recall's ring slot is still intact.
 #. The ring is also the sequencer's completion queue. Each recall takes the next slot when the sequencer takes it
    from the FIFO, and a slot is taken only after its previous completion was pushed into the return FIFO. Late grants
-   take slots without taking time, so the ring has eight slots (counterexample 15). Forwarding reaches seven of
-   them, so a grant behind late grants is held only when its ONU is outstanding eight or more recalls back
-   (counterexample 17). The
-   sample side can then hold eight recalls without completion, so the outstanding queue of 72 entries can fill before
-   the recall FIFO, and it holds the intake while it is full.
+   behind a running burst keep their completions until its capture, so the ring has sixteen slots and the recall
+   after them does not wait for the completion of the burst eight back (counterexample 15). Forwarding reaches
+   seven recalls back, so a grant behind late grants is held only when its ONU is outstanding eight or more recalls
+   back (counterexample 17). The sample side can then hold sixteen recalls without completion, so the outstanding
+   queue of 72 entries can fill before the recall FIFO, and it holds the intake while it is full.
 #. The sequencer resolves a recall's source when it takes the recall. Distance 0 gives the recalled fields. Distance
-   d, from 1 to 7, gives slot (n - d) mod 8, never the slot that the recall takes. At distance 7 that is the next
-   slot to be taken, which no recall takes before this one has left the sequencer. A slot holds either fields or a
+   d, from 1 to 7, gives slot (n - d) mod 16, never the slot that the recall takes. A slot holds either fields or a
    mark that it waits for the capture of set A or B.
+#. While the sequencer holds a grant, the late-grant filter may drop the recall at the FIFO head. That recall takes
+   the next slot in recall order and stores its source there at once, as a dropped recall does. It waits while its
+   source is the held grant's slot, which holds neither fields nor a mark until that grant starts or is dropped.
 #. A burst is loaded by copy (``load_copy``, with the mirrored updates of R11) exactly when its source slot still
    waits for a set in the cycle its own set is loaded, one cycle after the sequencer takes the recall or later if
    the set is not yet free. That set is then always the other set, holding the last started burst. In every other case the
@@ -287,7 +291,9 @@ the sequencer takes it. "Long" means a burst long enough to be still running whe
    With the mirror set at every copy, b's updates landed in a's set (the mirror invariant in the model).
 #. Late grants ahead of a timely grant. Grants a and b of 704 samples back to back, two late grants, then c where b
    ends or up to three words later, all sent about 200 words before a's start. Expected: c is served. With four ring
-   slots c waited for a's completion and was dropped as late. Found with the reference model, which keeps time.
+   slots c waited for a's completion and was dropped as late. With eight slots and the sequencer alone, c was dropped
+   behind five late grants, at three cycles each, and behind six it again took a's slot. Found with the reference
+   model, which keeps time.
 #. Held grant at ``rst_smp_n``. Grant a (long), grants of seven other ONUs, a again (held), then ``rst_smp_n`` for a
    few cycles while it is held. Expected: no burst and no report for the held grant or the grants taken behind it.
    With the wait kept through the flush, they were recalled and served.

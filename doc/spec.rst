@@ -287,7 +287,7 @@ before that of burst N+1 unless the sums of burst N+1 abandon it. The exception 
 cuts burst N within about 14 words of its start. The fit of burst N can then land up to 13 cycles later, and burst
 N+2 is dropped as late if its set is still busy.
 
-The sequencer keeps the final tracked fields of the last eight recalls in a ring, in recall order, and a grant is
+The sequencer keeps the final tracked fields of the last sixteen recalls in a ring, in recall order, and a grant is
 forwarded from up to seven recalls back. A forwarded grant takes its tracked fields from the ring and its configured
 fields from the recall. If its source burst is still running or draining when its set is loaded (at distance 1, or
 further back after late grants), the new set instead copies G, O, S and Bi from the old set at the start word, so
@@ -297,8 +297,10 @@ word, the new set copies its final state and mirrors nothing, because no update 
 
 A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
 completion in order, so the distances that the core counts stay right. A slot is taken again only after its previous
-completion has been pushed. A recall at distance d reads slot (n - d) mod 8, which for d up to 7 is never the slot
-that it takes.
+completion has been pushed, that is sixteen recalls later. A recall at distance d reads slot (n - d) mod 16, which
+for d up to 7 is never the slot that it takes. The slots beyond the forwarding window hold late grants behind a
+running burst, whose completions wait for that burst's capture, so the recall after them does not wait for the
+completion of the burst eight back.
 
 The sequencer holds one grant at a time, and a grant that it takes and drops costs three cycles. While the held
 grant is placed, or waits for the mark of a later frame, a late-grant filter looks at the recall at the FIFO head
@@ -307,9 +309,15 @@ stored mark, is dropped in the next cycle without being taken. It takes the next
 a dropped recall does, and returns its completion in order. The filter drops one late grant every two cycles. It waits
 while the recall's source is the held grant's own slot, which is decided only when that grant starts or is dropped.
 Behind a held grant that is itself late the filter stays off, so that a run of late grants returns one completion in
-three cycles, which the report queue drains. A timely grant behind five late grants is served, and behind six it takes
-the slot of the burst eight recalls back, waits for that burst's completion 14 cycles after its end, and is dropped as
-late.
+three cycles, which the report queue drains.
+
+Late grants behind a running burst therefore still have a limit. Take grants a and b of 16 words back to back, then
+late grants, then c where b ends, all sent well ahead. c is served behind up to ten late grants, and behind up to
+fourteen when b runs 32 words or more. The first limit is time. The filter drops late grants only while b waits for
+its start, seven of them here, and once b has started the sequencer takes the rest at three cycles each, so behind
+eleven c reaches the sequencer after its start. The second is the ring. Behind fifteen c takes b's slot, sixteen
+recalls back, and waits for b's completion 14 cycles after b's end. In both cases c is dropped as late with error
+report code 1.
 
 The sequencer's own timing, in ``clk_smp`` cycles, is fixed so that the reference model can follow it:
 
@@ -355,12 +363,12 @@ Ordering rules
 
 * An outstanding queue, in recall order, keeps the ONU-ID of every burst from its recall to the arrival of its
   write-back. It has 72 entries, and a grant is held while it is full. The recall FIFO holds 64 recalls and the sample
-  side up to eight without their completion, plus the return FIFO, so the queue fills before the FIFO only when late
+  side up to sixteen without their completion, plus the return FIFO, so the queue fills before the FIFO only when late
   grants wait behind a running burst. Write-backs arrive in recall order, dropped grants included.
 * Every grant reads the configured word from its bank. A grant whose ONU is not outstanding also reads the tracked
   word, from the write-back buffer if it is pending there, else from its bank.
 * A grant whose ONU is outstanding within the last seven recalls is forwarded, tagged with that distance. Seven is
-  the most that the three-bit distance field and the eight ring slots allow.
+  the most that the three-bit distance field allows.
 * A grant whose ONU is outstanding further back is held, with ``gnt_ready`` low, until that ONU's last write-back
   arrives. Grants behind it wait in order. The held grant then reaches the sequencer 33 or 34 cycles after the last
   word of that burst is in S1, and it is served when its start word comes 38 or more words after that last word (37

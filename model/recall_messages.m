@@ -430,12 +430,10 @@ end;
 
 -- SEQUENCER
 
--- A slot is reused only after its completion is pushed
-rule "sequencer takes a recall"
-  sample_phase = SAMPLE_RUN & recall_count > 0 & !pending.valid & !ring[take_slot].owed
-==>
+-- The head recall takes the next ring slot, and its source is resolved from the recall or the ring
+procedure TakeHead(var onu: Onu; var source: Source);
 var entry: Recall;
-    source: Slot;
+    source_slot: Slot;
 begin
   entry := recall_fifo[0];
   for i: 0..RECALL_DEPTH - 1 do
@@ -447,25 +445,20 @@ begin
   endfor;
   recall_count := recall_count - 1;
 
-  pending.valid := true;
-  pending.onu := entry.onu;
-  pending.slot := take_slot;
-  pending.loaded := false;
-  undefine pending.copy;
-  pending.discard := false;
-  undefine pending.source;
+  onu := entry.onu;
+  undefine source;
   if entry.distance = 0 then
-    pending.source.kind := SOURCE_WORD;
-    pending.source.word := entry.tracked;
+    source.kind := SOURCE_WORD;
+    source.word := entry.tracked;
   else
-    source := (take_slot + RING_SLOTS - entry.distance) % RING_SLOTS;
-    assert ring[source].state != SLOT_EMPTY "forwarded from an empty ring slot";
-    if ring[source].state = SLOT_FILLED then
-      pending.source.kind := SOURCE_WORD;
-      pending.source.word := ring[source].word;
+    source_slot := (take_slot + RING_SLOTS - entry.distance) % RING_SLOTS;
+    assert ring[source_slot].state != SLOT_EMPTY "forwarded from an empty ring slot";
+    if ring[source_slot].state = SLOT_FILLED then
+      source.kind := SOURCE_WORD;
+      source.word := ring[source_slot].word;
     else
-      pending.source.kind := SOURCE_SET;
-      pending.source.set := ring[source].set;
+      source.kind := SOURCE_SET;
+      source.set := ring[source_slot].set;
     endif;
   endif;
 
@@ -474,6 +467,55 @@ begin
   ring[take_slot].onu := entry.onu;
   ring[take_slot].owed := true;
   take_slot := (take_slot + 1) % RING_SLOTS;
+end;
+
+-- A late grant's slot keeps the fields the burst would have started from
+procedure StoreDropped(slot: Slot; onu: Onu; source: Source);
+begin
+  if source.kind = SOURCE_WORD then
+    assert source.word.owner = onu & source.word.current
+      "late grant written back from an old or foreign tracked word";
+    ring[slot].state := SLOT_FILLED;
+    ring[slot].word := source.word;
+  else
+    ring[slot].state := SLOT_WAIT_SET;
+    ring[slot].set := source.set;
+  endif;
+  ring[slot].late := true;
+end;
+
+-- A slot is reused only after its completion is pushed
+rule "sequencer takes a recall"
+  sample_phase = SAMPLE_RUN & recall_count > 0 & !pending.valid & !ring[take_slot].owed
+==>
+var onu: Onu;
+    source: Source;
+begin
+  pending.valid := true;
+  pending.slot := take_slot;
+  pending.loaded := false;
+  undefine pending.copy;
+  pending.discard := false;
+  TakeHead(onu, source);
+  pending.onu := onu;
+  pending.source := source;
+end;
+
+-- While a grant is held, the late-grant filter drops a late head recall in its own slot. It waits while the
+-- recall's source is the held grant's slot, which is decided only when that grant starts or is dropped.
+rule "late-grant filter drops the head recall"
+  sample_phase = SAMPLE_RUN & recall_count > 0 & pending.valid & !pending.discard & !ring[take_slot].owed
+  & (recall_fifo[0].distance = 0
+     | (take_slot + RING_SLOTS - recall_fifo[0].distance) % RING_SLOTS != pending.slot)
+==>
+var onu: Onu;
+    source: Source;
+    slot: Slot;
+begin
+  slot := take_slot;
+  TakeHead(onu, source);
+  StoreDropped(slot, onu, source);
+  Tidy();
 end;
 
 -- Sets alternate, and a set is loaded only once captured. The load fixes whether the burst copies the other set.
@@ -543,16 +585,7 @@ rule "sequencer drops a late grant"
 ==>
 begin
   if !pending.discard then
-    if pending.source.kind = SOURCE_WORD then
-      assert pending.source.word.owner = pending.onu & pending.source.word.current
-        "late grant written back from an old or foreign tracked word";
-      ring[pending.slot].state := SLOT_FILLED;
-      ring[pending.slot].word := pending.source.word;
-    else
-      ring[pending.slot].state := SLOT_WAIT_SET;
-      ring[pending.slot].set := pending.source.set;
-    endif;
-    ring[pending.slot].late := true;
+    StoreDropped(pending.slot, pending.onu, pending.source);
   endif;
   undefine pending;
   pending.valid := false;

@@ -1,28 +1,28 @@
-// Ring of the last eight recalls in order, with their final tracked words and in-order completions.
+// Ring of the last sixteen recalls in order, with their final tracked words and in-order completions.
 module kbmr_ring (
   input  logic        clk,
   input  logic        rst,
   output logic        alloc_ready,
-  output logic [2:0]  alloc_index,
+  output logic [3:0]  alloc_index,
   input  logic        alloc_valid,
   input  logic [9:0]  alloc_onu,
   input  logic        alloc_late,
   input  logic        alloc_filled,
   input  logic        alloc_set,
   input  logic [47:0] alloc_fields,
-  input  logic [2:0]  read_index,
+  input  logic [3:0]  read_index,
   output logic        read_filled,
   output logic        read_set,
   output logic [47:0] read_fields,
-  input  logic [2:0]  late_read_index,
+  input  logic [3:0]  late_read_index,
   output logic        late_read_filled,
   output logic        late_read_set,
   output logic [47:0] late_read_fields,
   input  logic        start_valid,
-  input  logic [2:0]  start_index,
+  input  logic [3:0]  start_index,
   input  logic        start_set,
   input  logic        drop_valid,
-  input  logic [2:0]  drop_index,
+  input  logic [3:0]  drop_index,
   input  logic        drop_filled,
   input  logic        drop_set,
   input  logic [47:0] drop_fields,
@@ -34,11 +34,11 @@ module kbmr_ring (
   output logic [75:0] return_entry
 );
 
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 16;
 
   // A slot holds either its word (filled) or a mark that it waits for the capture of set A or B (marked)
-  logic [2:0]  alloc_pointer;
-  logic [2:0]  push_pointer;
+  logic [3:0]  alloc_pointer;
+  logic [3:0]  push_pointer;
   logic        waiting [SLOTS];
   logic        filled [SLOTS];
   logic        marked [SLOTS];
@@ -66,9 +66,9 @@ module kbmr_ring (
   assign fill_valid = capture_valid & owner_valid[capture_set];
 
   // ALLOCATION
-  // A slot is reused once its completion has gone. Forwarding reaches seven recalls back in eight slots, so a
-  // recall never reads the slot that it takes, and a source seven back is taken again only after the recall has
-  // left the sequencer.
+  // A slot is reused once its completion has gone. Forwarding reaches seven recalls back in sixteen slots, so a
+  // recall never reads the slot that it takes. The slots beyond the window hold late grants behind a running
+  // burst, whose completions wait for that burst's capture.
   assign alloc_index = alloc_pointer;
   assign alloc_ready = ~waiting[alloc_pointer];
 
@@ -97,10 +97,10 @@ module kbmr_ring (
       push_pointer <= '0;
     end else begin
       if (alloc_valid) begin
-        alloc_pointer <= alloc_pointer + 3'd1;
+        alloc_pointer <= alloc_pointer + 4'd1;
       end
       if (return_push) begin
-        push_pointer <= push_pointer + 3'd1;
+        push_pointer <= push_pointer + 4'd1;
       end
     end
   end
@@ -119,10 +119,10 @@ module kbmr_ring (
     logic [63:0] next_word;
     logic        fill_hit;
 
-    assign alloc_hit = alloc_valid & (alloc_pointer == 3'(slot));
-    assign start_hit = start_valid & (start_index == 3'(slot));
-    assign drop_hit = drop_valid & (drop_index == 3'(slot));
-    assign push_hit = return_push & (push_pointer == 3'(slot));
+    assign alloc_hit = alloc_valid & (alloc_pointer == 4'(slot));
+    assign start_hit = start_valid & (start_index == 4'(slot));
+    assign drop_hit = drop_valid & (drop_index == 4'(slot));
+    assign push_hit = return_push & (push_pointer == 4'(slot));
 
     always_comb begin
       next_filled = filled[slot];

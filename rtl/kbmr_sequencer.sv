@@ -72,7 +72,7 @@ module kbmr_sequencer (
   logic        filter_carry;
   logic [19:0] filter_words_ahead;
   logic        filter_word_late;
-  logic [2:0]  filter_source_index;
+  logic [3:0]  filter_source_index;
   logic        filter_source_decided;
   logic        filter_behind_scheduled;
   logic        filter_late;
@@ -97,12 +97,12 @@ module kbmr_sequencer (
   logic [5:0]  remainder_wrap;
   logic [6:0]  carry_limit;
   logic [21:0] grant_length;
-  logic [2:0]  grant_slot;
+  logic [3:0]  grant_slot;
   logic [15:0] grant_config;
   logic [47:0] grant_fields;
 
   // SOURCE OF THE TRACKED FIELDS
-  logic [2:0]  source_index;
+  logic [3:0]  source_index;
   logic        source_recalled;
   logic        ring_read_filled;
   logic        ring_read_set;
@@ -174,7 +174,7 @@ module kbmr_sequencer (
   assign head_distance = recall_head_b[2:0];
 
   logic ring_alloc_ready;
-  logic [2:0] ring_alloc_index;
+  logic [3:0] ring_alloc_index;
 
   assign take = ~clear & ~grant_valid & ~filter_pop & ~recall_empty & ring_alloc_ready;
   assign recall_pop = take | filter_drop;
@@ -193,7 +193,7 @@ module kbmr_sequencer (
       grant_slot <= ring_alloc_index;
       grant_config <= recall_head_a[15:0];
       grant_fields <= recall_head_a[63:16];
-      source_index <= ring_alloc_index - head_distance;
+      source_index <= ring_alloc_index - 4'(head_distance);
       source_recalled <= (head_distance == 3'd0);
     end
   end
@@ -230,7 +230,7 @@ module kbmr_sequencer (
   assign filter_carry = ({1'b0, mark_lane} >= 7'd44 - 7'(head_remainder));
   assign filter_words_ahead = mark_offset + 20'(head_quotient) + 20'(filter_carry);
   assign filter_word_late = (signed'(filter_words_ahead) < 20'sd2);
-  assign filter_source_index = ring_alloc_index - head_distance;
+  assign filter_source_index = ring_alloc_index - 4'(head_distance);
   assign filter_source_decided = (head_distance == 3'd0) | (filter_source_index != grant_slot);
   assign filter_behind_scheduled = (grant_valid & placed) | (evaluate & frame_ahead);
   assign filter_late = ~clear & filter_behind_scheduled & ~filter_pop & ~recall_empty & ring_alloc_ready & mark_seen
@@ -591,7 +591,7 @@ module kbmr_sequencer (
   // The ring marks the started slot a cycle after the fire, off the fire's path. Nothing reads that slot meanwhile,
   // since the next recall is taken at the earliest in that cycle and its set's capture comes far later.
   logic       ring_start;
-  logic [2:0] ring_start_slot;
+  logic [3:0] ring_start_slot;
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -367,7 +367,7 @@ def forwarding():
     order += [21, 22, 21]
     order += [23, 24, 25, 23]
     order += [26, 27, 28, 29, 26]
-    # the two late grants take ring slots, so the burst after them is longer, to give the ring back a slot in time
+    # late grants of an ONU whose burst runs, forwarded from its slot and from each other, between long bursts
     order += [34, ("late", 35), 35, (36, 3), ("late", 36), ("late", 36), (36, 2)]
     # a burst cut short by the next start a few words in, so that the next preamble abandons its fit
     order += [30, "late", 31, 30, 32, 31, ("cut", 38), 39, "short", "long"]

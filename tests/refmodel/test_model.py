@@ -253,14 +253,15 @@ def timely_behind_late(lates, extra, late_onu=None):
 
 
 @pytest.mark.parametrize("variant", range(len(gen_cases.TIMING_VARIANTS)))
-@pytest.mark.parametrize("extra", [0, 3])
-def test_timely_grant_behind_late_grants(variant, extra):
-    words, beats = timely_behind_late(5, extra)
+@pytest.mark.parametrize("lates, extra", [(5, 0), (6, 0), (6, 3), (10, 0)])
+def test_timely_grant_behind_late_grants(variant, lates, extra):
+    # ten late grants behind a 16-word burst are the most that leave c in time
+    words, beats = timely_behind_late(lates, extra)
     result = model.run_case(words, beats, gen_cases.TRACK_LANES, gen_cases.TIMING_VARIANTS[variant])
     side = result["block"].sample_side
     last = side.recalls[-1]
     assert last.onu == 102 and not last.dropped
-    assert [recall.dropped for recall in side.recalls] == [False, False] + [True] * 5 + [False]
+    assert [recall.dropped for recall in side.recalls] == [False, False] + [True] * lates + [False]
     assert any(event[1] == "filter" for event in side.events)
 
 
