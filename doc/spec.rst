@@ -584,4 +584,10 @@ c110147     The outstanding queue forwards a grant whose ONU is outstanding up t
             takes the stored slope out of the offset and slope steps through entry 1 of rows 0 and 1. The plain
             least-squares slope spread by about 260 units of S at 22 lanes, and bursts after a fit ended on wrong
             decisions, as the bench's long bursts after a fit and the model's random post-fit bursts show.
+11dffdf     A late-grant filter drops a late recall at the FIFO head every two cycles while the held grant is placed
+            or waits for its frame, and the ring takes a drop in the allocating cycle through a second read port.
+            Grants a and b of 16 words, five late grants, then c where b ends: the sequencer held b until its start
+            and spent three cycles on each late grant, so c reached it after its start and was dropped as late.
+c5adcb9     The ring has sixteen slots and four-bit indices. Behind six late grants c took the slot of a, eight
+            recalls back, and waited for a's completion 14 cycles after a's end.
 =========== =====================================================================================================
