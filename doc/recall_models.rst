@@ -38,7 +38,8 @@ Properties:
 - ownership: every burst starts, and every late grant is written back, from its own ONU's current word. For a copy
   load the other set must hold the last started burst of the same ONU, and a set mirrors only the running burst of
   its own ONU that it copied
-- order: every write-back matches the head of the outstanding queue, and the ring never forwards from an empty slot
+- order: every write-back matches the head of the outstanding queue, the ring never forwards from an empty slot,
+  and no slot is taken again while a held grant reads it as its source
 - data: an ONU with nothing outstanding has its current word stored (buffer if pending, else macro T), and a
   tracked-word read of such an ONU returns it
 - size: the outstanding queue holds the recall FIFO, the forwarding window and the return FIFO, and a grant is held
@@ -125,14 +126,14 @@ Runs of ``make model`` with 2 threads (rumur v2025.02.02, ``--deadlock-detection
      - time
      - result
    * - recall_messages
-     - 1,989,974
-     - 19,287,672
-     - 51 s
+     - 1,948,070
+     - 18,820,296
+     - 54 s
      - No error found
    * - recall_pipeline
      - 395,782
      - 16,240,436
-     - 106 s
+     - 101 s
      - No error found
 
 The message model at three ONUs with a buffer of two and FIFOs of one entry ran clean at 350,492 states in 10 s.
@@ -193,7 +194,9 @@ RTL must follow.
    mark that it waits for the capture of set A or B.
 #. While the sequencer holds a grant, the late-grant filter may drop the recall at the FIFO head. That recall takes
    the next slot in recall order and stores its source there at once, as a dropped recall does. It waits while its
-   source is the held grant's slot, which holds neither fields nor a mark until that grant starts or is dropped.
+   source is the held grant's slot, which holds neither fields nor a mark until that grant starts or is dropped, and
+   while the slot to take is the held grant's source, which the sequencer reads until the grant leaves. Without the
+   second wait the message model fails at 5,044 states ("ring slot taken again while a held grant reads it").
 #. A burst is loaded by copy (``load_copy``, with the mirrored updates of R11) exactly when its source slot still
    waits for a set in the cycle its own set is loaded, one cycle after the sequencer takes the recall or later if
    the set is not yet free. That set is then always the other set, holding the last started burst. In every other case the

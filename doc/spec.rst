@@ -307,7 +307,8 @@ grant is placed, or waits for the mark of a later frame, a late-grant filter loo
 instead. A recall whose frame is behind, or whose start word in the current frame is less than two words ahead by the
 stored mark, is dropped in the next cycle without being taken. It takes the next ring slot, stores its source there as
 a dropped recall does, and returns its completion in order. The filter drops one late grant every two cycles. It waits
-while the recall's source is the held grant's own slot, which is decided only when that grant starts or is dropped.
+while the recall's source is the held grant's own slot, which is decided only when that grant starts or is dropped,
+and while the slot to take is the held grant's source, which that grant reads until it leaves.
 Behind a held grant that is itself late the filter stays off, so that a run of late grants returns one completion in
 three cycles, which the report queue drains.
 

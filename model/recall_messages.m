@@ -44,6 +44,8 @@ type
     onu: Onu;
     slot: Slot;
     source: Source;
+    forwarded: boolean;                          -- its source is read from source_slot until it leaves
+    source_slot: Slot;
     loaded: boolean;                             -- set loaded
     copy: boolean;                               -- decided at the load: the burst copies the other set
     discard: boolean;                            -- recalled before a core reset
@@ -431,10 +433,14 @@ end;
 -- SEQUENCER
 
 -- The head recall takes the next ring slot, and its source is resolved from the recall or the ring
-procedure TakeHead(var onu: Onu; var source: Source);
+procedure TakeHead(var onu: Onu; var source: Source; var forwarded: boolean; var source_slot: Slot);
 var entry: Recall;
-    source_slot: Slot;
 begin
+  if pending.valid then
+    if pending.forwarded then
+      assert pending.source_slot != take_slot "ring slot taken again while a held grant reads it";
+    endif;
+  endif;
   entry := recall_fifo[0];
   for i: 0..RECALL_DEPTH - 1 do
     if i + 1 < recall_count then
@@ -447,6 +453,8 @@ begin
 
   onu := entry.onu;
   undefine source;
+  undefine source_slot;
+  forwarded := entry.distance != 0;
   if entry.distance = 0 then
     source.kind := SOURCE_WORD;
     source.word := entry.tracked;
@@ -490,30 +498,42 @@ rule "sequencer takes a recall"
 ==>
 var onu: Onu;
     source: Source;
+    forwarded: boolean;
+    source_slot: Slot;
 begin
-  pending.valid := true;
   pending.slot := take_slot;
+  TakeHead(onu, source, forwarded, source_slot);
+  pending.valid := true;
   pending.loaded := false;
   undefine pending.copy;
   pending.discard := false;
-  TakeHead(onu, source);
   pending.onu := onu;
   pending.source := source;
+  pending.forwarded := forwarded;
+  if forwarded then
+    pending.source_slot := source_slot;
+  else
+    undefine pending.source_slot;
+  endif;
 end;
 
 -- While a grant is held, the late-grant filter drops a late head recall in its own slot. It waits while the
--- recall's source is the held grant's slot, which is decided only when that grant starts or is dropped.
+-- recall's source is the held grant's slot, which is decided only when that grant starts or is dropped, and while
+-- the slot to take is the held grant's source.
 rule "late-grant filter drops the head recall"
   sample_phase = SAMPLE_RUN & recall_count > 0 & pending.valid & !pending.discard & !ring[take_slot].owed
   & (recall_fifo[0].distance = 0
      | (take_slot + RING_SLOTS - recall_fifo[0].distance) % RING_SLOTS != pending.slot)
+  & (pending.forwarded ? take_slot != pending.source_slot : true)
 ==>
 var onu: Onu;
     source: Source;
+    forwarded: boolean;
+    source_slot: Slot;
     slot: Slot;
 begin
   slot := take_slot;
-  TakeHead(onu, source);
+  TakeHead(onu, source, forwarded, source_slot);
   StoreDropped(slot, onu, source);
   Tidy();
 end;
@@ -681,6 +701,8 @@ begin
   if pending.valid then
     pending.discard := true;
     undefine pending.source;
+    pending.forwarded := false;
+    undefine pending.source_slot;
   endif;
   for x: SetId do
     if sets[x].busy then

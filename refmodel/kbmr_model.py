@@ -534,7 +534,8 @@ class SampleSide:
 
     def filter(self, cycle):
         """Late-grant filter: while the held grant is placed or waits for its frame, a head grant that is late by
-        the window compare is dropped in place, once its source slot is decided."""
+        the window compare is dropped in place, once its source slot is decided and its own slot is not the held
+        grant's source."""
         held = self.held
         if held is None or (self.held_until is not None and cycle > self.held_until):
             return
@@ -549,6 +550,9 @@ class SampleSide:
             return
         head = self.fifo[0]
         if head.distance and (self.taken - head.distance) % RING_SLOTS == held.slot:
+            return
+        # the held grant reads its source slot until it leaves, so that slot is not taken again meanwhile
+        if held.distance and self.taken % RING_SLOTS == (held.index - held.distance) % RING_SLOTS:
             return
         ahead = (head.frame - self.frame) % 32
         if ahead == 0:

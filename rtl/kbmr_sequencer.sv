@@ -75,6 +75,7 @@ module kbmr_sequencer (
   logic [3:0]  filter_source_index;
   logic        filter_source_decided;
   logic        filter_behind_scheduled;
+  logic        filter_slot_free;
   logic        filter_late;
   logic        filter_pop;
   logic        filter_drop;
@@ -216,8 +217,9 @@ module kbmr_sequencer (
   // While the held grant is placed or waits for its frame, a head grant that the window compare would drop is
   // dropped in the next cycle without being taken. It takes its ring slot in recall order and stores its source
   // there, so it must wait while that source is the held grant's own slot, which is decided only at its start or
-  // drop. Behind a held grant that is itself late the filter stays off, so that a run of late grants keeps one
-  // completion in three cycles, which the report queue drains.
+  // drop. It also waits while the slot to take is the held grant's source, which that grant reads until it leaves.
+  // Behind a held grant that is itself late the filter stays off, so that a run of late grants keeps one completion
+  // in three cycles, which the report queue drains.
   always_ff @(posedge clk) begin
     if (rst || mark_now) begin
       mark_offset <= -20'(s0_valid);
@@ -233,8 +235,9 @@ module kbmr_sequencer (
   assign filter_source_index = ring_alloc_index - 4'(head_distance);
   assign filter_source_decided = (head_distance == 3'd0) | (filter_source_index != grant_slot);
   assign filter_behind_scheduled = (grant_valid & placed) | (evaluate & frame_ahead);
+  assign filter_slot_free = source_recalled | (ring_alloc_index != source_index);
   assign filter_late = ~clear & filter_behind_scheduled & ~filter_pop & ~recall_empty & ring_alloc_ready & mark_seen
-                       & ~mark_now & filter_source_decided
+                       & ~mark_now & filter_source_decided & filter_slot_free
                        & (filter_frame_delta[4] | ((filter_frame_delta == 5'd0) & filter_word_late));
   assign filter_drop = filter_pop & ~clear & ~recall_empty;
 

@@ -277,6 +277,29 @@ def test_filter_waits_for_the_held_grant_slot():
     assert result["reports"][2][1] == result["reports"][1][1] & ~0xFFFF
 
 
+def test_filter_keeps_the_held_grant_source():
+    # a grant forwarded seven back waits for its frame's mark; the ninth late grant behind it would take the slot
+    # that it reads, so that one waits for the sequencer
+    scenario = gen_cases.Scenario("source", 11)
+    scenario.mark_phase = 700
+    scenario.first_frame = 31
+    mark = 700 + 2 * gen_cases.FRAME_SAMPLES
+    start = 700 + gen_cases.FRAME_SAMPLES + 44 * 20
+    minimum = model.MIN_GRANT_SAMPLES
+    for index in range(7):
+        scenario.burst(300 + index, start + index * minimum, minimum, gen_cases.Channel(), ahead=200)
+    scenario.burst(300, mark, minimum, gen_cases.Channel(), ahead=300)
+    for index in range(9):
+        scenario.stream.append(("late", (320 + index, mark, 300), None))
+    words, beats = scenario.build()
+    result = model.run_case(words, beats, gen_cases.TRACK_LANES)
+    side = result["block"].sample_side
+    held = side.recalls[7]
+    assert held.onu == 300 and held.distance == 7 and not held.dropped
+    filtered = [event for event in side.events if event[1] == "filter"]
+    assert len(filtered) == 8 and side.recalls[-1].take_cycle > held.burst.load_cycle
+
+
 def test_filter_is_off_behind_a_late_grant():
     # a run of late grants alone is dropped by the sequencer, one in three cycles
     beats = [(0, model.grant_beat(10 + index, 30, 0, model.MIN_GRANT_SAMPLES)) for index in range(6)]
