@@ -591,4 +591,7 @@ c110147     The outstanding queue forwards a grant whose ONU is outstanding up t
             and spent three cycles on each late grant, so c reached it after its start and was dropped as late.
 c5adcb9     The ring has sixteen slots and four-bit indices. Behind six late grants c took the slot of a, eight
             recalls back, and waited for a's completion 14 cycles after a's end.
+b7bba0e     The late-grant filter waits while the slot to take is the held grant's source. A grant forwarded seven
+            back that waited for its frame's mark, with nine late grants behind it, started from the ninth late
+            grant's fields, which had taken the slot that it read.
 =========== =====================================================================================================
