@@ -4,7 +4,7 @@ Design review
 Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
 each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
 show. A second review of the plan
-followed (cases C1 to C5). Cases D1 to D7 were found in the design after release 2.0, and their fixes change the
+followed (cases C1 to C5). Cases D1 to D8 were found in the design after release 2.0, and their fixes change the
 tracking loop, the ring, the forwarding window and the handling of late grants. The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 
@@ -212,3 +212,11 @@ Design after release 2.0
        late grants, and up to fourteen when b runs 32 words or more.
      - model tests ``test_timely_grant_behind_late_grants``, ``test_filter_waits_for_the_held_grant_slot`` and
        ``test_filter_is_off_behind_a_late_grant``; bench ``frame_late``
+   * - D8
+     - Grant a of 60 words, five late grants, b and c of 16 words, then a again 32 words after a's end. The core counts
+       the late grants in its distances, so a is eight recalls back and the last grant is held until a's write-back,
+       33 cycles after a's end, and dropped as late.
+     - minor
+     - Forwarding from up to fifteen recalls back, with the distance in the tracked bits of macro A. A held grant can
+       be late only with thirteen or more late grants or cut bursts among the fifteen or more recalls between.
+     - model test ``test_held_grant_behind_late_grants``

@@ -222,7 +222,7 @@ tracked-word configuration write, whichever came later. The record store keeps t
 Case                                                         Outcome
 ============================================================ ==================================================
 ONU not outstanding                                          recalled: configured word from its bank, tracked word from the write-back buffer if pending there, else from its bank
-ONU outstanding within the last seven recalls                forwarded with that distance: configured word from its bank, tracked fields from the earlier burst's final state on the sample side
+ONU outstanding within the last fifteen recalls              forwarded with that distance: configured word from its bank, tracked fields from the earlier burst's final state on the sample side
 ONU outstanding further back                                 held with ``gnt_ready`` low until that ONU's last write-back arrives; grants behind it wait
 Two grants for one ONU a guard time apart                    the second is forwarded at distance 1 and continues the first burst's state, including its last loop updates
 Late grant                                                   dropped with error report code 1; it still returns one completion in order, its tracked word is written back unchanged, and it keeps its place for the forwarding distances
@@ -230,9 +230,9 @@ Write-back and recall on one bank in one cycle               the recall goes fir
 ============================================================ ==================================================
 
 A held grant is served when its start word comes 38 or more valid words after the last word of the burst that it
-waits for. Starting 37 or fewer words after that word, it can be dropped as late (code 1). That needs five or more
-of the seven or more grants recalled between the two to be late grants or bursts cut below 16 words by the next
-start.
+waits for, or when at least three of the grants recalled between the two are bursts of 16 words or more that no
+start cuts short. Otherwise it can be dropped as late (code 1), under the condition that the specification gives in
+its ordering rules.
 
 Write-backs arrive in recall order. The write-back buffer holds eight tracked words, is searched by ONU-ID and always
 accepts a write-back.

@@ -94,7 +94,7 @@ or a drain, and a buffer that reaches its priority level.
      - not modelled
      - 2, 2
    * - forwarding window, ring slots
-     - 7, 16
+     - 15, 16
      - 2, 3
      - not modelled
    * - recall FIFO, return FIFO
@@ -141,9 +141,9 @@ With FIFOs of two entries it had explored 8.8 million states without finishing w
 so we keep two ONUs. With the ring at twice the window and a separate load step, FIFOs of two entries had explored
 20.7 million states without finishing at five minutes, and a ring of three slots with those FIFOs took 302 s for 9.4
 million states, so both FIFOs of the message model have one entry. With the forwarding window one less than the
-ring, four slots and a window of three ran clean at 9,962,606 states but took 321 s, so the model has three slots
-and a window of two. The design's ring has more slots than its window, and the model's window of one less than the
-ring is the tighter case, in which a source is the slot next to the one being taken. Times vary with the load on the machine.
+ring, as in the design, four slots and a window of three ran clean at 9,962,606 states but took 321 s, so the model
+has three slots and a window of two. It still checks forwarding from the slot next to the one being taken, which
+is what a window of one less than the ring adds. Times vary with the load on the machine.
 ``make model-broken`` runs the message model with the outstanding check of the tracked-word write removed by a
 ``sed`` edit. The model target then fails with "late grant written back from an old or foreign tracked word" (or
 the same error for a burst start, depending on the search order), as it must. A variant that sets the mirror at every
@@ -179,19 +179,22 @@ The specification leaves some rules open, and the models showed a few of the pla
 RTL must follow.
 
 #. Distances count recalls written to the recall FIFO, late grants included. Short, reserved and configuration
-   packets are not recalls. A grant is held while its ONU is outstanding more than seven recalls back or while the
+   packets are not recalls. A grant is held while its ONU is outstanding more than fifteen recalls back or while the
    recall FIFO or the outstanding queue is full. The search uses the queue as it was at the start of the cycle. A grant that finds its ONU
    retiring in the same cycle is forwarded, which is correct because that recall's ring slot is still intact.
 #. The ring is also the sequencer's completion queue. Each recall takes the next slot when the sequencer takes it
    from the FIFO, and a slot is taken only after its previous completion was pushed into the return FIFO. Late grants
    behind a running burst keep their completions until its capture, so the ring has sixteen slots and the recall
    after them does not wait for the completion of the burst eight back (counterexample 15). Forwarding reaches
-   seven recalls back, so a grant behind late grants is held only when its ONU is outstanding eight or more recalls
-   back (counterexample 17). The sample side can then hold sixteen recalls without completion, so the outstanding
+   fifteen recalls back, one less than the slots, so a grant behind late grants is held only when its ONU is
+   outstanding sixteen or more recalls back (counterexample 17). A forwarded recall carries its distance in the
+   tracked bits of its macro A word, which it takes from the ring. The sample side can then hold sixteen recalls without completion, so the outstanding
    queue of 72 entries can fill before the recall FIFO, and it holds the intake while it is full.
 #. The sequencer resolves a recall's source when it takes the recall. Distance 0 gives the recalled fields. Distance
-   d, from 1 to 7, gives slot (n - d) mod 16, never the slot that the recall takes. A slot holds either fields or a
-   mark that it waits for the capture of set A or B.
+   d, from 1 to 15, gives slot (n - d) mod 16, never the slot that the recall takes. At distance 15 that is the next
+   slot to be taken, which the sequencer takes only after this recall has left it, and which the late-grant filter
+   does not take while this recall is held. A slot holds either fields or a mark that it waits for the capture of
+   set A or B.
 #. While the sequencer holds a grant, the late-grant filter may drop the recall at the FIFO head. That recall takes
    the next slot in recall order and stores its source there at once, as a dropped recall does. It waits while its
    source is the held grant's slot, which holds neither fields nor a mark until that grant starts or is dropped, and

@@ -316,7 +316,7 @@ A start in its frame's mark word or in the word after it is placed too late to a
 burst N+1 runs for 16 or more words and the fit of burst N lands in time, and is dropped as late otherwise.
 
 The sequencer keeps the final tracked fields of the last sixteen recalls in a ring, in recall order, and a grant is
-forwarded from up to seven recalls back. A forwarded grant takes its tracked fields from the ring and its configured
+forwarded from up to fifteen recalls back. A forwarded grant takes its tracked fields from the ring and its configured
 fields from the recall. If its source burst is still running or draining when its set is loaded (at distance 1, or
 further back after late grants), the new set instead copies G, O, S and Bi from the old set at the start word, so
 the ramp simply continues, and every update that lands on the old set afterwards lands on the new set too, until the
@@ -326,9 +326,8 @@ word, the new set copies its final state and mirrors nothing, because no update 
 A late grant is dropped, but it takes its ring slot with the fields it would have started from, and returns a
 completion in order, so the distances that the core counts stay right. A slot is taken again only after its previous
 completion has been pushed, that is sixteen recalls later. A recall at distance d reads slot (n - d) mod 16, which
-for d up to 7 is never the slot that it takes. The slots beyond the forwarding window hold late grants behind a
-running burst, whose completions wait for that burst's capture, so the recall after them does not wait for the
-completion of the burst eight back.
+for d up to 15 is never the slot that it takes. Late grants behind a running burst keep their completions until its
+capture, and with sixteen slots the recall after them does not wait for the completion of the burst eight back.
 
 The sequencer holds one grant at a time, and a grant that it takes and drops costs three cycles. While the held
 grant is placed, or waits for the mark of a later frame, a late-grant filter looks at the recall at the FIFO head
@@ -380,8 +379,8 @@ and macro B the grant.
 ======= ====================================================================================================
 Macro   Word
 ======= ====================================================================================================
-A       63:52 G, 51:42 O, 41:28 B, 27:16 S, 15:10 L0, 9:4 L1, 3 rate, 2 fit, 1:0 preset
-B       63:54 ONU-ID, 53:49 frame, 48:31 offset / 44, 30:25 offset mod 44, 24:3 length, 2:0 distance (0 recalled, 1 to 7 forwarded)
+A       63:52 G, 51:42 O, 41:28 B, 27:16 S, 15:10 L0, 9:4 L1, 3 rate, 2 fit, 1:0 preset; a forwarded recall has 63:20 zero and its distance (1 to 15) in 19:16
+B       63:54 ONU-ID, 53:49 frame, 48:31 offset / 44, 30:25 offset mod 44, 24:3 length, 2:0 forwarded (1) or recalled (0)
 ======= ====================================================================================================
 
 Refined tracked words and completions return through a four-entry flop FIFO with Gray pointers. Each entry holds a
@@ -397,18 +396,19 @@ Ordering rules
   grants wait behind a running burst. Write-backs arrive in recall order, dropped grants included.
 * Every grant reads the configured word from its bank. A grant whose ONU is not outstanding also reads the tracked
   word, from the write-back buffer if it is pending there, else from its bank.
-* A grant whose ONU is outstanding within the last seven recalls is forwarded, tagged with that distance. Seven is
-  the most that the three-bit distance field allows.
+* A grant whose ONU is outstanding within the last fifteen recalls is forwarded, tagged with that distance. Fifteen
+  is the most that the sixteen ring slots allow, since a recall must not read the slot that it takes.
 * A grant whose ONU is outstanding further back is held, with ``gnt_ready`` low, until that ONU's last write-back
   arrives. Grants behind it wait in order. The held grant then reaches the sequencer 33 or 34 cycles after the last
   word of that burst is in S1, and it is served when its start word comes 38 or more words after that last word (37
-  at most phases of the two clocks). At least seven recalls lie between the two, so a held grant is never late when
-  three of them are bursts that run 16 words or more.
-* The core counts late grants in its distances, so a held grant can still be late, and is then dropped with its
-  error report. This needs five or more of the seven recalls between to be late grants or bursts that the next start
-  cuts below 16 words, and a start 37 or fewer words after the last word of the burst it waits for. For example, grants
-  a (long), five late grants, b and c of 16 words from the end of a's burst, then a starting 32 to 36 words after
-  a's last word: the last grant is held and dropped.
+  at most phases of the two clocks). At least fifteen recalls lie between the two, so a held grant is never late
+  when three of them are bursts that run 16 words or more.
+* The core counts late grants in its distances, because it cannot know which grants are late. Grants a (60 words),
+  five late grants, b and c of 16 words from the end of a's burst, then a starting 32 words after a's last word are
+  forwarded at distance 8 and served. A held grant is late only when thirteen or more of the fifteen or more recalls
+  between are late grants or bursts that the next start cuts below 16 words, and it starts 37 or fewer words after
+  the last word of the burst it waits for. It is then dropped with its error report, as in the same example with
+  thirteen late grants.
 * The write-back buffer holds eight tracked words, searched by ONU-ID. It drains to macro T on cycles with no recall
   to that bank, and takes priority once it holds four.
 * A configured-word write takes effect from the next grant of that ONU. A tracked-word write to an ONU that is not

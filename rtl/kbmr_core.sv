@@ -66,12 +66,12 @@ module kbmr_core (
   logic        op_reject;
   logic [3:0]  op_code;
   logic [9:0]  op_onu;
-  logic [2:0]  op_distance;
+  logic [3:0]  op_distance;
   logic [63:0] op_word;
   logic [22:0] op_offset_scaled;
 
   // Outstanding queue
-  logic [2:0]  search_distance;
+  logic [3:0]  search_distance;
   logic        search_outstanding;
   logic        search_held;
   logic        queue_full;

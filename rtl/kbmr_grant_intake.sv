@@ -15,7 +15,7 @@ module kbmr_grant_intake (
 
   // Outstanding queue
   output logic [9:0]  head_onu,
-  input  logic [2:0]  search_distance,
+  input  logic [3:0]  search_distance,
   input  logic        search_outstanding,
   input  logic        search_held,
   input  logic        queue_full,
@@ -45,7 +45,7 @@ module kbmr_grant_intake (
   output logic        op_reject,
   output logic [3:0]  op_code,
   output logic [9:0]  op_onu,
-  output logic [2:0]  op_distance,
+  output logic [3:0]  op_distance,
   output logic [63:0] op_word,
   output logic [22:0] op_offset_scaled     // 3 * (offset >> 2), first step of the division by 44
 );
@@ -237,7 +237,7 @@ module kbmr_grant_intake (
       op_distance <= search_distance;
 
       if (head_type == TYPE_GRANT) begin
-        op_tracked <= (search_distance == 3'd0);
+        op_tracked <= (search_distance == 4'd0);
       end else begin
         op_tracked <= head_tracked;
       end

@@ -4,9 +4,9 @@ module kbmr_outstanding_queue (
   input  logic       rst,
   input  logic       flush,               // empties the queue while high
   input  logic [9:0] search_onu,
-  output logic [2:0] search_distance,     // most recent match within the last seven recalls, 0 if none
+  output logic [3:0] search_distance,     // most recent match within the last fifteen recalls, 0 if none
   output logic       search_outstanding,  // any match
-  output logic       search_held,         // matches only further back than seven recalls
+  output logic       search_held,         // matches only further back than fifteen recalls
   output logic       full,
   input  logic       append_valid,
   input  logic [9:0] append_onu,
@@ -16,7 +16,7 @@ module kbmr_outstanding_queue (
   localparam int DEPTH = 72;
   localparam int POINTER_BITS = 7;
   localparam int COUNT_BITS = 7;
-  localparam int WINDOW = 7;
+  localparam int WINDOW = 15;
 
   logic [9:0]              entry_onu [DEPTH];
   logic [DEPTH-1:0]        entry_valid;
@@ -36,7 +36,7 @@ module kbmr_outstanding_queue (
     end
   end
 
-  // The last seven recalls are outstanding while the count reaches them, and they are exactly the last seven
+  // The last fifteen recalls are outstanding while the count reaches them, and they are exactly the last fifteen
   // entries of the queue, so their own copy gives the distance without a rotating search.
   always_comb begin
     for (int index = 0; index < WINDOW; index++) begin
@@ -45,10 +45,10 @@ module kbmr_outstanding_queue (
   end
 
   always_comb begin
-    search_distance = 3'd0;
+    search_distance = 4'd0;
     for (int index = WINDOW - 1; index >= 0; index--) begin
       if (recent_match[index]) begin
-        search_distance = 3'(index + 1);
+        search_distance = 4'(index + 1);
       end
     end
   end

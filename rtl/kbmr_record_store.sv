@@ -19,7 +19,7 @@ module kbmr_record_store (
   input  logic        op_reject,
   input  logic [3:0]  op_code,
   input  logic [9:0]  op_onu,
-  input  logic [2:0]  op_distance,
+  input  logic [3:0]  op_distance,
   input  logic [63:0] op_word,
   input  logic [22:0] op_offset_scaled,
 
@@ -104,7 +104,7 @@ module kbmr_record_store (
   logic         bypass_reject;
   logic [3:0]   bypass_code;
   logic [9:0]   bypass_onu;
-  logic [2:0]   bypass_distance;
+  logic [3:0]   bypass_distance;
   logic [63:0]  bypass_word;
   logic [17:0]  bypass_quotient;
   logic [5:0]   quotient_times_44;
@@ -281,16 +281,17 @@ module kbmr_record_store (
   assign quotient_times_44 = {bypass_quotient[0], 5'd0} + {bypass_quotient[2:0], 3'd0} + {bypass_quotient[3:0], 2'd0};
   assign bypass_remainder = bypass_word[29:24] - quotient_times_44;
 
-  // Forwarded recalls take their tracked fields from the ring on the sample side
+  // Forwarded recalls take their tracked fields from the ring on the sample side, and carry their distance in the
+  // low bits of the tracked fields instead, since macro B has room for the forwarded flag alone
   always_comb begin
-    recall_entry[127:80] = bypass_tracked ? tracked_word[63:16] : 48'd0;
+    recall_entry[127:80] = bypass_tracked ? tracked_word[63:16] : {44'd0, bypass_distance};
     recall_entry[79:64] = configured_word[63:48];
     recall_entry[63:54] = bypass_word[61:52];
     recall_entry[53:49] = bypass_word[51:47];
     recall_entry[48:31] = bypass_quotient;
     recall_entry[30:25] = bypass_remainder;
     recall_entry[24:3] = bypass_word[22:1];
-    recall_entry[2:0] = bypass_distance;
+    recall_entry[2:0] = {2'd0, bypass_distance != 4'd0};
   end
 
   assign report_valid = bypass_read || bypass_error;

@@ -66,9 +66,9 @@ module kbmr_ring (
   assign fill_valid = capture_valid & owner_valid[capture_set];
 
   // ALLOCATION
-  // A slot is reused once its completion has gone. Forwarding reaches seven recalls back in sixteen slots, so a
-  // recall never reads the slot that it takes. The slots beyond the window hold late grants behind a running
-  // burst, whose completions wait for that burst's capture.
+  // A slot is reused once its completion has gone. Forwarding reaches fifteen recalls back in sixteen slots, so a
+  // recall never reads the slot that it takes. A source fifteen back is taken again by the next recall, which the
+  // sequencer takes only after this one has left and the late-grant filter does not take while this one is held.
   assign alloc_index = alloc_pointer;
   assign alloc_ready = ~waiting[alloc_pointer];
 

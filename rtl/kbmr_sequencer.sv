@@ -65,7 +65,8 @@ module kbmr_sequencer (
   logic [17:0] head_quotient;
   logic [5:0]  head_remainder;
   logic [21:0] head_length;
-  logic [2:0]  head_distance;
+  logic        head_forwarded;
+  logic [3:0]  head_distance;
   logic        take;
 
   // LATE-GRANT FILTER
@@ -174,7 +175,10 @@ module kbmr_sequencer (
   assign head_quotient = recall_head_b[48:31];
   assign head_remainder = recall_head_b[30:25];
   assign head_length = recall_head_b[24:3];
-  assign head_distance = recall_head_b[2:0];
+  assign head_forwarded = (recall_head_b[2:0] != 3'd0);
+
+  // A forwarded recall carries its distance in the low bits of the tracked fields, which it takes from the ring
+  assign head_distance = head_forwarded ? recall_head_a[19:16] : 4'd0;
 
   logic ring_alloc_ready;
   logic [3:0] ring_alloc_index;
@@ -196,8 +200,8 @@ module kbmr_sequencer (
       grant_slot <= ring_alloc_index;
       grant_config <= recall_head_a[15:0];
       grant_fields <= recall_head_a[63:16];
-      source_index <= ring_alloc_index - 4'(head_distance);
-      source_recalled <= (head_distance == 3'd0);
+      source_index <= ring_alloc_index - head_distance;
+      source_recalled <= ~head_forwarded;
     end
   end
 
@@ -234,8 +238,8 @@ module kbmr_sequencer (
   assign filter_carry = ({1'b0, mark_lane} >= 7'd44 - 7'(head_remainder));
   assign filter_words_ahead = mark_offset + 20'(head_quotient) + 20'(filter_carry);
   assign filter_word_late = (signed'(filter_words_ahead) < 20'sd2);
-  assign filter_source_index = ring_alloc_index - 4'(head_distance);
-  assign filter_source_decided = (head_distance == 3'd0) | (filter_source_index != grant_slot);
+  assign filter_source_index = ring_alloc_index - head_distance;
+  assign filter_source_decided = ~head_forwarded | (filter_source_index != grant_slot);
   assign filter_behind_scheduled = (grant_valid & placed) | (evaluate & frame_ahead);
   assign filter_slot_free = source_recalled | (ring_alloc_index != source_index);
   assign filter_late = ~clear & filter_behind_scheduled & ~filter_pop & ~recall_empty & ring_alloc_ready & mark_seen
@@ -252,9 +256,9 @@ module kbmr_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    filter_source_filled <= (head_distance == 3'd0) | late_read_filled;
+    filter_source_filled <= ~head_forwarded | late_read_filled;
     filter_source_set <= late_read_set;
-    filter_source_fields <= (head_distance == 3'd0) ? recall_head_a[63:16] : late_read_fields;
+    filter_source_fields <= head_forwarded ? late_read_fields : recall_head_a[63:16];
   end
 
   // SOURCE

@@ -1816,9 +1816,9 @@ module tb_kuduro_bmr;
     unplanned_onus.delete();
   endtask
 
-  // A long burst of ONU 60 runs, seven other ONUs are recalled behind it, and the next grant of ONU 60 finds it
-  // eight recalls back, so it is held. The reset of the sample side comes while it is held. Neither the held
-  // grant nor the seven recalled grants may start or report after the flush, even when their frame's mark comes.
+  // A long burst of ONU 60 runs, fifteen other ONUs are recalled behind it, and the next grant of ONU 60 finds it
+  // sixteen recalls back, so it is held. The reset of the sample side comes while it is held. Neither the held
+  // grant nor the fifteen recalled grants may start or report after the flush, even when their frame's mark comes.
   task automatic reset_while_held();
     int mark_word;
     int held;
@@ -1827,8 +1827,8 @@ module tb_kuduro_bmr;
     mark_word = in_count + 20;
     plan_mark(mark_word, 6, 28);
     void'(plan_burst(60, mark_word, mark_word + 30, 9, 200 * LANES, FATE_SERVED, 0));
-    for (int index = 0; index < 7; index++) begin
-      waiting.push_back(plan_lost(61 + index, 29, LANES * (20 + 20 * index) + 5 * index, MIN_LENGTH, 0));
+    for (int index = 0; index < 15; index++) begin
+      waiting.push_back(plan_lost(61 + index, 29, LANES * (20 + 8 * index) + 5 * index, MIN_LENGTH, 0));
     end
     held = plan_lost(60, 29, LANES * 160 + 17, MIN_LENGTH, 0);
     wait_accepted(held, 200, "reset_smp held");
@@ -2185,10 +2185,10 @@ module tb_kuduro_bmr;
   endtask
 
   // Grants a and b of 16 words, two grants whose start has passed, then c where b ends or up to three words
-  // later, all sent 200 words ahead. Late grants take ring slots but no time, and c must still be served. In the
-  // even extra rounds a grant of a's ONU starts where c ends, five recalls after a, so it is forwarded. In the odd
-  // ones the two late grants come after c, three more bursts of 16 words follow, and then a grant of a's ONU, eight
-  // recalls after a, which is held until a's write-back.
+  // later, all sent 200 words ahead, and c must still be served. In the even extra rounds a grant of a's ONU starts
+  // where c ends, five recalls after a, so it is forwarded. In the odd ones the two late grants come after c, eleven
+  // more bursts of 16 words follow, and then a grant of a's ONU, sixteen recalls after a, which is held until a's
+  // write-back.
   localparam int TIMELY_ROUNDS = 12;
   localparam int HELD_ROUNDS = 4;
 
@@ -2233,22 +2233,21 @@ module tb_kuduro_bmr;
         word += 40;
       end
 
-      // Held eight recalls back
+      // Held sixteen recalls back
       if (lates_last) begin
-        for (int index = 0; index < 3; index++) begin
-          void'(plan_burst(200 + 3 * round + index, mark_word, word + 48 + 16 * index + round % 4, lane, MIN_LENGTH,
+        for (int index = 0; index < 11; index++) begin
+          void'(plan_burst(200 + 11 * round + index, mark_word, word + 48 + 16 * index + round % 4, lane, MIN_LENGTH,
                            FATE_SERVED, word - 200));
         end
 
-        // a's write-back and the recall of the held grant take about 38 words from a's end
-        held = plan_burst(onu, mark_word, word + 96 + round % 4, lane, MIN_LENGTH, FATE_SERVED, word - 200);
+        held = plan_burst(onu, mark_word, word + 224 + round % 4, lane, MIN_LENGTH, FATE_SERVED, word - 200);
         held_plans.push_back(held);
         wait_accepted(held, 2000, "frame_late held");
         repeat (4) @(posedge clk_core);
         if (gnt_ready !== 1'b0) begin
-          fail($sformatf("frame_late held: grant of ONU %0d taken eight recalls after its last one, but not held", onu));
+          fail($sformatf("frame_late held: grant of ONU %0d taken sixteen recalls after its last one, but not held", onu));
         end
-        word += 100;
+        word += 228;
       end
       word += 60;
     end

@@ -300,6 +300,27 @@ def test_filter_keeps_the_held_grant_source():
     assert len(filtered) == 8 and side.recalls[-1].take_cycle > held.burst.load_cycle
 
 
+@pytest.mark.parametrize("variant", range(len(gen_cases.TIMING_VARIANTS)))
+def test_held_grant_behind_late_grants(variant):
+    # a (60 words), five late grants, b and c of 16 words, then a 32 words after its end: forwarded eight back
+    scenario = gen_cases.Scenario("held", 8)
+    scenario.mark_phase = 700
+    scenario.first_frame = 31
+    start = 44 * 400 + 5
+    minimum = model.MIN_GRANT_SAMPLES
+    scenario.burst(100, start, 60 * 44, gen_cases.Channel(), ahead=200)
+    for index in range(5):
+        scenario.stream.append(("late", (110 + index, start, 200), None))
+    scenario.burst(101, start + 60 * 44, minimum, gen_cases.Channel(), ahead=200)
+    scenario.burst(102, start + 60 * 44 + minimum, minimum, gen_cases.Channel(), ahead=200)
+    scenario.burst(100, start + 92 * 44, minimum, gen_cases.Channel(), ahead=200)
+    words, beats = scenario.build()
+    result = model.run_case(words, beats, gen_cases.TRACK_LANES, gen_cases.TIMING_VARIANTS[variant])
+    last = result["block"].sample_side.recalls[-1]
+    assert last.onu == 100 and last.distance == 8 and not last.dropped
+    assert result["block"].core.held_grants == 0
+
+
 def test_filter_is_off_behind_a_late_grant():
     # a run of late grants alone is dropped by the sequencer, one in three cycles
     beats = [(0, model.grant_beat(10 + index, 30, 0, model.MIN_GRANT_SAMPLES)) for index in range(6)]
