@@ -629,4 +629,8 @@ c5adcb9     The ring has sixteen slots and four-bit indices. Behind six late gra
 b7bba0e     The late-grant filter waits while the slot to take is the held grant's source. A grant forwarded seven
             back that waited for its frame's mark, with nine late grants behind it, started from the ninth late
             grant's fields, which had taken the slot that it read.
+8847ff2     A grant whose ONU is outstanding up to fifteen recalls back is forwarded, with the distance in bits 19:16
+            of macro A's word, and the sequencer reads slot (n - d) mod 16. A grant of a's ONU behind five late
+            grants and two 16-word bursts, 32 words after a's end, was held eight recalls back until a's write-back
+            and dropped as late.
 =========== =====================================================================================================
