@@ -21,9 +21,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_DONT_USE_SIZED = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # The die is the outline of the integration notes (Outline and pin edges), sized for 56% starting utilization at
-# 3:2 from the area pass's synthesis. Release 1.3 was built on the outline frozen at RTL freeze, 255.150 x 170.100.
-# The floorplan checks hold each synthesis to that figure.
-FLOW_DIE = 247.050 164.700
+# 3:2. The repairs' synthesis fills the outline frozen at RTL freeze, 255.150 x 170.100, to 56.8%, and that outline
+# is also the die area limit. Release 2.0 was built on 247.050 x 164.700 from the area pass's synthesis. The
+# floorplan checks hold each synthesis to the figure.
+FLOW_DIE = 255.150 170.100
 FLOW_UTILIZATION = 56
 
 # Floorplan figures in um: die to core margin, the channel inside each bank pair,
