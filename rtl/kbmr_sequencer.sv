@@ -70,10 +70,10 @@ module kbmr_sequencer (
   logic        take;
 
   // LATE-GRANT FILTER
-  logic [19:0] mark_offset;                    // stored mark word less the word count
+  logic [19:0] late_limit;                     // words since the stored mark, plus two
+  logic [19:0] late_limit_carry;               // the same less one
   logic [4:0]  filter_frame_delta;
   logic        filter_carry;
-  logic [19:0] filter_words_ahead;
   logic        filter_word_late;
   logic [3:0]  filter_source_index;
   logic        filter_source_decided;
@@ -226,18 +226,21 @@ module kbmr_sequencer (
   // drop. It also waits while the slot to take is the held grant's source, which that grant reads until it leaves.
   // Behind a held grant that is itself late the filter stays off, so that a run of late grants keeps one completion
   // in three cycles, which the report queue drains.
+  // A head start word is late when quotient + carry < words since the mark + 2. Both limits are kept as counters
+  // so that the compare, which follows the register file's slow read, needs no adder.
   always_ff @(posedge clk) begin
     if (rst || mark_now) begin
-      mark_offset <= -20'(s0_valid);
+      late_limit <= 20'd2 + 20'(s0_valid);
+      late_limit_carry <= 20'd1 + 20'(s0_valid);
     end else begin
-      mark_offset <= mark_offset - 20'(s0_valid);
+      late_limit <= late_limit + 20'(s0_valid);
+      late_limit_carry <= late_limit_carry + 20'(s0_valid);
     end
   end
 
   assign filter_frame_delta = head_frame - frame_now;
   assign filter_carry = ({1'b0, mark_lane} >= 7'd44 - 7'(head_remainder));
-  assign filter_words_ahead = mark_offset + 20'(head_quotient) + 20'(filter_carry);
-  assign filter_word_late = (signed'(filter_words_ahead) < 20'sd2);
+  assign filter_word_late = filter_carry ? (20'(head_quotient) < late_limit_carry) : (20'(head_quotient) < late_limit);
   assign filter_source_index = ring_alloc_index - head_distance;
   assign filter_source_decided = ~head_forwarded | (filter_source_index != grant_slot);
   assign filter_behind_scheduled = (grant_valid & placed) | (evaluate & frame_ahead);
