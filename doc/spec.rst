@@ -633,4 +633,7 @@ b7bba0e     The late-grant filter waits while the slot to take is the held grant
             of macro A's word, and the sequencer reads slot (n - d) mod 16. A grant of a's ONU behind five late
             grants and two 16-word bursts, 32 words after a's end, was held eight recalls back until a's write-back
             and dropped as late.
+8593262     The late-grant filter compares the head's quotient with counters of the words since the stored mark
+            instead of adding it to the mark's offset. The sum followed the register file's read and missed setup
+            at placement by 99.4 ps on the new outline.
 =========== =====================================================================================================
