@@ -129,6 +129,7 @@ module kbmr_fit_unit
   logic signed [31:0] slope_term_product;
   logic signed [15:0] offset_term;
   logic signed [15:0] slope_term;
+  logic signed [15:0] slope_less_one;
   logic signed [17:0] slope_removed;       // -4 * slope term less one, inverted into engine 1
   logic signed [22:0] slope_step;
   logic signed [22:0] slope_step_held;
@@ -605,9 +606,13 @@ module kbmr_fit_unit
       slope_term <= 16'(slope_term_product >>> (SHIFT_ONE - STATE_SHIFT));
     end
     if (phase[7]) begin
-      slope_removed <= (18'(slope_term) <<< 2) - 18'sd1;
+      slope_less_one <= slope_term - 16'sd1;
     end
   end
+
+  // The two low bits of 4 * slope term - 1 are always ones, so they are wired rather than held. Synthesis would
+  // otherwise fold the two flip-flops into constants and leave the RTL check without their partners.
+  assign slope_removed = {slope_less_one, 2'b11};
 
   // OFFSET
   always_ff @(posedge clk) begin
