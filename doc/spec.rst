@@ -636,4 +636,8 @@ b7bba0e     The late-grant filter waits while the slot to take is the held grant
 8593262     The late-grant filter compares the head's quotient with counters of the words since the stored mark
             instead of adding it to the mark's offset. The sum followed the register file's read and missed setup
             at placement by 99.4 ps on the new outline.
+3472cdd     The fit unit holds the slope term less one and wires the two low ones of 4 * slope term - 1, instead of
+            holding them. Synthesis folded the two flip-flops, which have no reset, into constants, and the RTL
+            check of the sign-off command then found two RTL registers without a partner and left engine 1's sum
+            and carry bits 46 to 49 unproved.
 =========== =====================================================================================================
