@@ -4,8 +4,8 @@ Design review
 Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
 each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
 show. A second review of the plan
-followed (cases C1 to C5). Cases D1 to D8 were found in the design after release 2.0, and their fixes change the
-tracking loop, the ring, the forwarding window and the handling of late grants. The table keeps each failing case, its severity, the fix, and the test or run that covers
+followed (cases C1 to C5). Cases D1 to D9 were found in the design after release 2.0, and their fixes change the
+tracking loop, the ring, the forwarding window, the handling of late grants and the capture of a set. The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 
 First review
@@ -194,8 +194,8 @@ Design after release 2.0
      - A timely grant behind two late grants, or held five recalls back behind late grants, reaches the sequencer
        after its start and is dropped as late.
      - serious
-     - Eight ring slots, and forwarding at distance 1 to 7. A held grant is late only when five or more of the
-       recalls between are late grants or bursts cut below 16 words.
+     - Eight ring slots, and forwarding at distance 1 to 7, which D7 and D8 widen to sixteen slots and fifteen
+       recalls back.
      - bench ``frame_late``
    * - D6
      - A fit after a burst cut 6 to 15 words after its start reads a stale r2, and leaves O and S unchanged.
@@ -219,4 +219,14 @@ Design after release 2.0
      - minor
      - Forwarding from up to fifteen recalls back, with the distance in the tracked bits of macro A. A held grant can
        be late only with thirteen or more late grants or cut bursts among the fifteen or more recalls between.
-     - model test ``test_held_grant_behind_late_grants``
+     - model test ``test_held_grant_behind_late_grants``; bench ``forwarding``, ``frame_late``, ``reset_smp``
+   * - D9
+     - Burst N of 40 words with the fit on, burst N+1 without a fit 3 to 8 words into it, and burst N+2 where N+1
+       ends; or N+2 4 to 15 words after the start of N+1. N+2 needs the set of N, which is captured 12 cycles after
+       the start word of N+1 is in S1, or one cycle after its fit lands, so N+2 is dropped as late.
+     - minor
+     - The sequencer asks for the set two cycles before the start word can be at S0, and a set that still drains or
+       waits for its fit is captured then. A generation bit per set keeps the captured burst's late updates and fit
+       off the next burst. A start in its frame's mark word or the word after it is placed too late to ask, and is
+       still dropped after such a cut.
+     - model tests ``test_start_after_a_cut_burst_is_served``, ``test_timely_grants_are_served``; bench ``fit_lanes``

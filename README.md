@@ -67,9 +67,10 @@ global routing on) and the stage inputs of commit b88f858, whose RTL, bench and 
 
 ## Repairs after release 2.0
 
-Six faults were found in the design after release 2.0. Each is mended at its cause in the RTL, the reference model
-and the documents, and each has a test in the bench that fails on release 2.0's RTL and passes now
-(`runs/20_repairs.rst`, `doc/design_review.rst`, cases D1 to D6).
+Nine faults were found in the design after release 2.0. Each is mended at its cause in the RTL, the reference model
+and the documents, and each has a test in the bench that fails on the RTL before its repair and passes now
+(`runs/20_repairs.rst`, `runs/22_repairs_layout.rst`, `doc/design_review.rst`, cases D1 to D9). The last three
+leave limits that the specification states with their causes (section State, Open).
 
 | Fault | Repair | Test |
 |---|---|---|
@@ -77,8 +78,11 @@ and the documents, and each has a test in the bench that fails on release 2.0's 
 | A copy loaded after its source was captured kept mirroring that set | the copy mirrors only a busy source | bench `latency`, `forwarding` |
 | A start in its mark word 16 words after the burst two before was dropped as late | the mark-word base is taken from the recall's fields of the cycle before the mark | bench `frame_late`, `forwarding` |
 | Grants held or waiting at `rst_smp_n` were served after the flush | grants at the intake's head are dropped while the flush is pending | bench `reset_smp` |
-| A timely grant behind late grants, or held behind them, was dropped as late | eight ring slots; forwarding up to seven recalls back | bench `frame_late` |
+| A timely grant behind two late grants, or held behind them, was dropped as late | eight ring slots; forwarding up to seven recalls back | bench `frame_late` |
 | The fit after a burst cut 6 to 15 words short read a stale r2 | r2 has its own reciprocal unit | bench `latency`, `fit_lanes` |
+| A timely grant behind five or more late grants was dropped as late, since the sequencer spent three cycles on each | a late-grant filter drops late recalls at the FIFO head while the held grant waits; sixteen ring slots | bench `forwarding` |
+| A grant of an ONU eight recalls back behind five late grants was held until the write-back and dropped as late | forwarding up to fifteen recalls back, the distance in macro A's unused tracked bits | bench `forwarding`, `frame_late`, `reset_smp` |
+| A start after a burst that the previous start cut was dropped as late when that burst still drained or waited for its fit | the set it needs is captured by force two cycles ahead, and a generation bit per set drops what still lands for the captured burst | bench `fit_lanes` |
 
 The corrected samples of a matched ONU now stay within 0.15 LSB of the levels on average at 0.3 LSB of input
 noise and whole-LSB offsets, at every preset and for 22 and 44 tracked lanes. Between whole-LSB offsets the input's
