@@ -12,6 +12,7 @@ from check_result import CheckError, add_outputs, explain, finish
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "rtl_cosim"
 HARNESS = ROOT / "checks/rtl_cosim.sv"
+SEQUENTIAL_MODELS = ROOT / "checks/rtl_cosim_cells.sv"
 OUTPUTS = ("smp_out_valid", "smp_out_data", "smp_out_start", "smp_out_start_lane", "smp_out_onu_id", "gnt_ready",
            "rpt_valid", "rpt_data")
 THREADS = 3
@@ -54,14 +55,19 @@ def gate_netlist(netlist, work, model_names):
     return copy, cells
 
 
+# The kit's models for logic, and nonblocking ones for its flops and clock gates. Verilator evaluates the kit's UDP
+# flops as logic, so the second flop of a reset synchronizer took the first one's new value on the same edge. The
+# kit's dff.v has the plain flops, checks/rtl_cosim_cells.sv the others, and a latch cell has no model.
 def kit_models():
-    files = sorted(KIT_MODELS.glob("asap7sc7p5t_*.v")) + [KIT_MODELS / "empty.v"]
+    files = [path for path in sorted(KIT_MODELS.glob("asap7sc7p5t_*.v")) if "_SEQ_" not in path.name]
+    files += [KIT_MODELS / "dff.v", KIT_MODELS / "empty.v", SEQUENTIAL_MODELS]
     missing = [str(path) for path in files if not path.is_file()]
-    if len(files) < 6 or missing:
-        raise CheckError(f"kit cell models not found under {KIT_MODELS}")
+    if len(files) < 7 or missing:
+        raise CheckError(f"cell models not found: {', '.join(missing) or KIT_MODELS}")
     names = set()
     for path in files:
         names |= set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+        names |= set(re.findall(r"^`\w+\((\w+_ASAP7_75t_R)\b", path.read_text(), re.M))
     return files, names
 
 
@@ -79,10 +85,13 @@ def build(design_root, netlist, work):
     if missing:
         raise CheckError(f"missing {', '.join(missing)}")
 
+    # The C++ of a final netlist is about 280 MB. At -O1 in twelve groups run 21's built in 453 s, against 1335 s at
+    # Verilator's -Os in three groups, and its runs were no slower.
     objects = work / "obj"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", "rtl_cosim", "-Mdir", str(objects),
-               "-j", str(THREADS)] + [str(path) for path in files]
+               "-j", str(THREADS), "--output-groups", "12", "-MAKEFLAGS", "OPT_FAST=-O1"]
+    command += [str(path) for path in files]
     run(command, work / "build.log", BUILD_TIMEOUT)
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
     return objects / "Vrtl_cosim", [entry.split() + [period] for entry in bench["plusargs"]], cells
@@ -104,29 +113,33 @@ def simulate(binary, design_root, runs, work):
         time.sleep(0.2)
         for entry in list(active):
             index, process, output, started = entry
-            if process.poll() is None and time.monotonic() - started < RUN_TIMEOUT:
+            late = time.monotonic() - started > RUN_TIMEOUT
+            if process.poll() is None and not late:
                 continue
-            if process.poll() is None:
-                process.kill()
-                process.wait()
-            output.close()
             active.remove(entry)
-            if process.returncode != 0:
-                for _, other, _, _ in active:
+            problem = f"timed out after {RUN_TIMEOUT} s" if late else f"ended with code {process.returncode}"
+            if late or process.returncode != 0:
+                for _, other, other_output, _ in active + [entry]:
                     other.kill()
                     other.wait()
-                raise CheckError(f"run {' '.join(runs[index][:-1])} ended with code {process.returncode} "
-                                 f"(timed out after {RUN_TIMEOUT} s if negative), see {logs[index]}")
+                    other_output.close()
+                raise CheckError(f"run {' '.join(runs[index][:-1])} {problem}, see {logs[index]}")
+            output.close()
     return [log.read_text() for log in logs]
 
 
 def parse(log, name):
-    result = {"bench": "", "differences": [], "scan": "", "edges": None, "outputs": {}, "done": False}
+    result = {"differences": [], "scan": "", "edges": None, "outputs": {}, "done": False}
+    verdicts = []
     for line in log.splitlines():
         if line.startswith(("note:", "FIGURE ", "- ")) or not line.strip():
             continue
+
+        # Verilator prints a $display whose format is a concatenation as the string's value in decimal
+        if re.fullmatch(r"[\d ]+", line):
+            continue
         if line.startswith("BENCH "):
-            result["bench"] = result["bench"] or line.removeprefix("BENCH ")
+            verdicts.append(line.removeprefix("BENCH "))
             continue
         match = re.fullmatch(r"COSIM differ (\S+) ns (\w+) (\w+) rtl (\w+) gate (\w+)", line)
         if match:
@@ -148,6 +161,9 @@ def parse(log, name):
             result["done"] = True
             continue
         raise CheckError(f"unparsed line in run {name}: {line}")
+
+    failed = [verdict for verdict in verdicts if verdict.startswith("FAIL")]
+    result["bench"] = failed[0] if failed else "PASS" if "PASS" in verdicts else ""
     if not result["done"] or result["edges"] is None or sorted(result["outputs"]) != sorted(OUTPUTS):
         raise CheckError(f"run {name} did not finish")
     return result

@@ -10,21 +10,23 @@ from test_xprop import PORTS
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "checks/rtl_cosim.py"
 
-# A valid flag with reset, the sum and carry of two data bits without, and a ready flag on clk_core
+# A valid flag with reset, the sum and carry of two data bits and the sum one word later without, and a ready flag
+# on clk_core
 RTL = PORTS + """
-  reg valid, ready, sum, carry;
+  reg valid, ready, sum, carry, late_sum;
 
   always @(posedge clk_smp or negedge rst_smp_n)
     if (!rst_smp_n) valid <= 1'b0; else valid <= smp_in_valid;
   always @(posedge clk_smp) begin
     sum <= smp_in_data[0] ^ smp_in_data[1];
     carry <= smp_in_data[0] & smp_in_data[1];
+    late_sum <= sum;
   end
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) ready <= 1'b0; else ready <= gnt_valid;
 
   assign smp_out_valid = valid;
-  assign smp_out_data = {262'd0, carry, sum};
+  assign smp_out_data = {261'd0, late_sum, carry, sum};
   assign gnt_ready = ready;
   assign rpt_valid = ready & rpt_ready;
   assign smp_out_start = 1'b0;
@@ -81,7 +83,7 @@ def gate_netlist(changed=False):
     """The RTL as a netlist in the form OpenROAD writes, with cells of all three thresholds."""
     sum_cell = "XNOR2xp5_ASAP7_75t_L" if changed else "XOR2xp5_ASAP7_75t_L"
     cells = f"""
-  wire high, low, valid_n, ready_n, sum_d, carry_d, sum_n, carry_n;
+  wire high, low, valid_n, ready_n, sum_d, carry_d, sum_n, carry_n, late_n;
   TIEHIx1_ASAP7_75t_L tie_high (.H(high));
   TIELOx1_ASAP7_75t_SL tie_low (.L(low));
   DFFASRHQNx1_ASAP7_75t_R valid_flop (.CLK(clk_smp), .D(smp_in_valid), .RESETN(rst_smp_n), .SETN(high),
@@ -93,12 +95,14 @@ def gate_netlist(changed=False):
   DFFHQNx1_ASAP7_75t_SL carry_flop (.CLK(clk_smp), .D(carry_d), .QN(carry_n));
   INVx1_ASAP7_75t_L sum_invert (.A(sum_n), .Y(smp_out_data[0]));
   INVx1_ASAP7_75t_L carry_invert (.A(carry_n), .Y(smp_out_data[1]));
+  SDFHx1_ASAP7_75t_L late_flop (.CLK(clk_smp), .D(smp_out_data[0]), .SE(low), .SI(high), .QN(late_n));
+  INVx1_ASAP7_75t_R late_invert (.A(late_n), .Y(smp_out_data[2]));
   DFFASRHQNx1_ASAP7_75t_SL ready_flop (.CLK(clk_core), .D(gnt_valid), .RESETN(rst_core_n), .SETN(high),
     .QN(ready_n));
   INVx1_ASAP7_75t_R ready_invert (.A(ready_n), .Y(gnt_ready));
   AND2x2_ASAP7_75t_L report_gate (.A(gnt_ready), .B(rpt_ready), .Y(rpt_valid));
 """
-    ties = [f"  assign smp_out_data[{bit}] = low;" for bit in range(2, 264)]
+    ties = [f"  assign smp_out_data[{bit}] = low;" for bit in range(3, 264)]
     ties += [f"  assign {port}[{bit}] = low;" for port, width in
              (("smp_out_start_lane", 6), ("smp_out_onu_id", 10), ("rpt_data", 64), ("scan_out", 16))
              for bit in range(width)]
