@@ -41,7 +41,7 @@ def gate_netlist(netlist, work, model_names):
     if "kuduro_bmr" not in modules:
         raise CheckError(f"no module kuduro_bmr in {netlist}")
     for module in modules:
-        text = re.sub(rf"^(\s*(?:module\s+)?){module}(?=\s)", rf"\g<1>{module}_gate", text, flags=re.M)
+        text = re.sub(rf"^(\s*(?:module\s+)?){module}(?=[\s(])", rf"\g<1>{module}_gate", text, flags=re.M)
     text = CELL.sub(r"\1\2R\4", text)
 
     masters = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, re.M))

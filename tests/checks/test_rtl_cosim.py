@@ -80,7 +80,7 @@ endmodule
 
 
 def gate_netlist(changed=False):
-    """The RTL as a netlist in the form OpenROAD writes, with cells of all three thresholds."""
+    """The RTL as a netlist with cells of all three thresholds, its header in the form Yosys writes."""
     sum_cell = "XNOR2xp5_ASAP7_75t_L" if changed else "XOR2xp5_ASAP7_75t_L"
     cells = f"""
   wire high, low, valid_n, ready_n, sum_d, carry_d, sum_n, carry_n, late_n;
@@ -107,7 +107,7 @@ def gate_netlist(changed=False):
              (("smp_out_start_lane", 6), ("smp_out_onu_id", 10), ("rpt_data", 64), ("scan_out", 16))
              for bit in range(width)]
     ties.append("  assign smp_out_start = low;")
-    return PORTS + cells + "\n".join(ties) + "\nendmodule\n"
+    return PORTS.replace("kuduro_bmr (", "kuduro_bmr(") + cells + "\n".join(ties) + "\nendmodule\n"
 
 
 def design_root(tmp_path):
