@@ -139,14 +139,27 @@ Closed:
   review's five cases settled in the design.
 - Two Murphi models of the recall protocol (`doc/recall_models.rst`, `make model`).
 - Full-size RTL, a bit-exact Python reference model and a self-checking testbench of twelve runs, all passing under
-  `signoff`, with coverage and mutants above their bars and in CI. Two mutants survive. One is the reset value of
-  the preamble pattern register, which is never read before a start reloads it; a k-induction proof on a copy of
-  the state sets shows this, and is not part of the repository. The other holds the sample side's reset request
-  from waiting for the old acknowledgement to fall (`rtl/kbmr_reset_link.sv`, line 33). A bench test of a second
-  `rst_smp_n` one to six cycles after the release of the first (run `reset_smp`) fails on a request that is never
-  set again, but passes with this mutant. By our timing argument, not proved, the mutant only brings the second
-  request to the core earlier, within the nine cycles that the interface note allows, and every grant without a
-  report is still lost.
+  `signoff`, with coverage and mutants above their bars and in CI. Three mutants survive, and we know of no test at
+  the block's ports that catches any of them:
+  - The lost reset of a set's preamble pattern register (`rtl/kbmr_state_sets.sv`, line 477). The pattern steers a
+    lane only where the lane's decision is known, which outside a start word needs the set's preamble flag. The
+    same reset clears that flag, and only a start of the set raises it again (directly, or by a later advance, which
+    needs the active flag that the start sets). That start loads the pattern in the same cycle, and a start word
+    takes its known decisions from the start lane and rate instead of the register. The reset value is therefore
+    never read. A k-induction proof on a copy of the state sets shows this, and is not part of the repository.
+  - Slot 1 of the ring clearing its waiting flag at its own completion in the cycle that allocates it again
+    (`rtl/kbmr_ring.sv`, line 163). A completion leaves only a waiting slot, and a slot is allocated only while it
+    is not waiting, so the two never meet. A taken recall sees the slot free in its own cycle. A recall dropped by
+    the late-grant filter saw it free one cycle earlier, and nothing was allocated in that cycle, because the
+    filter acts only behind a grant that is still held, which stops a take, and never in the cycle of a drop.
+    Yosys's `equiv_induct` shows the sequencer with this mutant equal to the original in every register and output
+    once the two have agreed for four cycles, as they do from the reset on. That proof is not part of the
+    repository either.
+  - The sample side's reset request no longer waiting for the old acknowledgement to fall
+    (`rtl/kbmr_reset_link.sv`, line 33). A bench test of a second `rst_smp_n` one to six cycles after the release
+    of the first (run `reset_smp`) fails on a request that is never set again, but passes with this mutant. By our
+    timing argument, not proved, the mutant only brings the second request to the core earlier, within the nine
+    cycles that the interface note allows, and every grant without a report is still lost.
 - Constraints for the three modes. The resets are asynchronous inputs, held released in shift, and every
   capture-mode exception crosses between the domains or starts at an asynchronous or static input.
 - The flow's stages to GDS and `make signoff`. Runs 10, 13, 15 and 16 took them from an empty build folder to a GDS
