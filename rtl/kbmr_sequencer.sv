@@ -433,21 +433,24 @@ module kbmr_sequencer (
   assign behind_late = evaluate & ~frame_current & ~frame_ahead;
 
   // PLACEMENT AT THE MARK
-  // Start word and lane from the mark lane of this cycle. The word target counts along with the words from the
-  // take on, so that it is the index of the word at S0 plus the quotient. The word of the take cycle is added a
-  // cycle late, which is in time because the mark path waits for that cycle anyway.
-  logic       target_lag;
-  logic [1:0] target_step;
-
-  assign target_step = {target_lag & s0_valid, target_lag ^ s0_valid};
+  // Start word and lane from the mark lane of this cycle. The word target counts along with the words, so that it
+  // is the index of the word at S0 plus the quotient. It is formed in the cycle after the take from the registered
+  // quotient, off the register file's read, and is in time because the mark path waits for that cycle anyway.
+  logic taken;
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      target_plain <= word_count + 20'(head_quotient);
-      target_lag <= s0_valid;
+    if (clear) begin
+      taken <= 1'b0;
     end else begin
-      target_plain <= target_plain + 20'(target_step);
-      target_lag <= 1'b0;
+      taken <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      target_plain <= word_count + 20'(grant_quotient) + 20'(s0_valid);
+    end else begin
+      target_plain <= target_plain + 20'(s0_valid);
     end
   end
 
