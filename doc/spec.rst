@@ -640,4 +640,7 @@ b7bba0e     The late-grant filter waits while the slot to take is the held grant
             holding them. Synthesis folded the two flip-flops, which have no reset, into constants, and the RTL
             check of the sign-off command then found two RTL registers without a partner and left engine 1's sum
             and carry bits 46 to 49 unproved.
+b8dd57e     The word target of a placement at the mark is formed in the cycle after the take from the registered
+            quotient. After the register file's read, its 20-bit add was run 22's worst endpoint after global
+            routing, -15.5 ps at SS.
 =========== =====================================================================================================
