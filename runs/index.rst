@@ -137,6 +137,18 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
 21   b88f858    final        +15.2 ps       (both          0.0 (func,     +7.3 ps              0 (DRT)   135,809    62.0%
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
+22   f77f474    placement    -99.38 ps      +35.22 ps                                                                56.8% start
+                (trial)      (flow)         (flow)
+22   1a05abf    synthesis                                                                                141,419
+22   1a05abf    placement    -17.98 ps      +37.88 ps      -0.051 (flow)  -3.76 ps   0.195                          56.7% start
+                             (flow)         (flow)                        (flow)
+22   1a05abf    clock tree   -14.1 ps       (flow, both    -0.014 (flow)  +10.0 ps
+                             (flow)         clocks)                       (flow)
+22   1a05abf    global       -20.4 ps       (flow, both    -0.259 (flow)  +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+23   b8dd57e    synthesis                                                                                141,088
+23   b8dd57e    placement    -68.0 ps                      -27.3 (flow,                                             56.6% start
+                (stopped)    (flow, repair)                repair)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -155,7 +167,11 @@ and release 1.3). ``18_area_pass.rst`` (run 18, the area pass of commits 057fc9c
 2.0, and two probes of detailed routing's memory). ``20_repairs.rst`` (run 20, the function sign-off of the
 repairs after release 2.0, two trial placements of their RTL at 6 threads, and the stages to global routing at the
 pinned counts). ``21_repairs_layout.rst`` (run 21, one ``make signoff SIGNOFF_ARGS=--record`` from an empty
-folder at commit b88f858, the layout of the repairs, whose sign-off run fails the ``rtl`` check). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+folder at commit b88f858, the layout of the repairs, whose sign-off run fails the ``rtl`` check).
+``22_repairs_layout.rst`` (run 22, the function sign-off of all the repairs, the ``rtl`` check on synthesized
+netlists, and the stages to global routing on the outline of 255.150 x 170.100 um at the pinned counts, stopped
+before detailed routing at -20.4 ps; run 23, the same build with the word target's add moved, stopped in placement
+at -68.0 ps). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19 and 21, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
