@@ -284,10 +284,11 @@ Open (`signoff/pending` lists the `rtl` check's two items as the tool's):
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
-- CI: the last result on record is a pass on 1905ffb in 1,199 s. `make ci FLOW_THREADS=4` on a clean clone of
-  commit dfb4cab (this RTL) with an empty HOME passed here in 22 minutes 51 seconds, beside run 22's placement; its
-  floorplan and scan target check read 56.7% at the start and chains of 956 and 957 flops on `clk_smp` and 879
-  and 880 on `clk_core`.
+- CI: the last result on record is a pass on 1905ffb in 1,199 s. `make ci` with `FLOW_THREADS` at the machine's 15
+  cores, as `.ci/run` sets it, on a clean clone of commit 378a579 with an empty HOME passed here in 22 minutes 22
+  seconds, above the aim of 20 minutes; its floorplan and scan target check read 56.6% at the start, and its
+  unrepaired legalized placement -168.46 ps on `clk_smp` and -58.34 ps on `clk_core`, which CI reports and holds
+  to no limit. `make ci FLOW_THREADS=4` on commit dfb4cab passed in 22 minutes 51 seconds beside run 22.
 
 ## Releases
 
