@@ -343,14 +343,29 @@ module kbmr_state_sets #(
   end
 
   // MASTER REGISTERS
+  // The master feeds the update adders and the capture, the copies below feed the lanes. Synthesis reads a register
+  // array as a memory, which the keep attribute does not reach, and merged each set's master into a copy, whose
+  // register then drove both and was placed between them. Each set's master is therefore a kept register of its own.
   for (genvar set = 0; set < 2; set++) begin : set_master
-    always_ff @(posedge clk) begin
-      gain[set] <= gain_input[set];
-      offset[set] <= offset_input[set];
-      base[set] <= base_input[set];
-      slope[set] <= slope_input[set];
-      word_slope[set] <= word_slope_input[set];
+    logic [11:0]        gain_q;
+    logic signed [9:0]  offset_q;
+    logic signed [21:0] base_q;
+    logic signed [11:0] slope_q;
+    logic signed [17:0] word_slope_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      gain_q <= gain_input[set];
+      offset_q <= offset_input[set];
+      base_q <= base_input[set];
+      slope_q <= slope_input[set];
+      word_slope_q <= word_slope_input[set];
     end
+
+    assign gain[set] = gain_q;
+    assign offset[set] = offset_q;
+    assign base[set] = base_q;
+    assign slope[set] = slope_q;
+    assign word_slope[set] = word_slope_q;
   end
 
   // BROADCAST REGISTERS
