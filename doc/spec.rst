@@ -643,4 +643,8 @@ b7bba0e     The late-grant filter waits while the slot to take is the held grant
 b8dd57e     The word target of a placement at the mark is formed in the cycle after the take from the registered
             quotient. After the register file's read, its 20-bit add was run 22's worst endpoint after global
             routing, -15.5 ps at SS.
+7cb155c     Each set's master gain, offset, base, slope and word slope is a kept register of its own. Synthesis
+            read the master arrays as memories and merged each master into one lane group's broadcast copy, whose
+            register then fed both its lanes and the sets' update adders. Run 23's placement left that copy between
+            them, and its placement repair ended at -68.0 ps on a lane's S2 register 60 um from the copy.
 =========== =====================================================================================================
