@@ -537,6 +537,8 @@ module kbmr_sequencer (
   logic [19:0] words_since_mark;
   logic [19:0] gap_base;
   logic [19:0] start_gap;
+  logic [19:0] start_gap_now;
+  logic        gap_pending;
   logic        gap_placed;
   logic        quotient_two;
   logic        placed_due;
@@ -553,30 +555,58 @@ module kbmr_sequencer (
     end
   end
 
-  // q - (words since the mark after this cycle), with the word of this cycle taken in as the carry
+  // q - (words since the mark after this cycle), with the word of this cycle taken in as the carry. The take
+  // stores only the part that does not come from the register file's read, and the quotient, registered at the
+  // take, is added in the next cycle: start_gap_now is the gap in every cycle.
   assign gap_base = mark_now ? 20'd1 : words_since_mark;
 
   always_ff @(posedge clk) begin
+    if (clear) begin
+      gap_pending <= 1'b0;
+    end else begin
+      gap_pending <= take;
+    end
+  end
+
+  assign start_gap_now = gap_pending ? start_gap + 20'(grant_quotient) : start_gap;
+
+  always_ff @(posedge clk) begin
     if (take) begin
-      start_gap <= 20'(head_quotient) + ~gap_base + 20'(!s0_valid || mark_now);
+      start_gap <= ~gap_base + 20'(!s0_valid || mark_now);
       gap_placed <= 1'b0;
       quotient_two <= (head_quotient == 18'd2);
     end else if (place_at_mark) begin
       start_gap <= 20'(grant_quotient) + 20'(mark_carry) - 20'd1;
       gap_placed <= 1'b1;
     end else if (place_stored) begin
-      start_gap <= start_gap + 20'(stored_carry) - 20'(s0_valid);
+      start_gap <= start_gap_now + 20'(stored_carry) - 20'(s0_valid);
       gap_placed <= 1'b1;
     end else if (mark_now && !gap_placed) begin
       start_gap <= 20'(grant_quotient) - 20'd1;
     end else begin
-      start_gap <= start_gap - 20'(s0_valid);
+      start_gap <= start_gap_now - 20'(s0_valid);
     end
   end
 
-  // Due when the start word can be at S0 two cycles from now
+  // Due when the start word can be at S0 two cycles from now. In the cycle after the take the stored gap is a sum,
+  // and sum_is tells a + b == k without the sum's carries: a + b == k exactly when a ^ b ^ k equals the carries
+  // that a + b - k would need, ((a & b) | ((a | b) & ~k)) << 1.
+  function automatic logic sum_is(input logic [19:0] a, input logic [19:0] b, input logic [19:0] k);
+    return (a ^ b ^ k) == {((a[18:0] & b[18:0]) | ((a[18:0] | b[18:0]) & ~k[18:0])), 1'b0};
+  endfunction
+
+  logic [19:0] gap_addend;
+  logic        stored_k0;
+  logic        stored_k1;
+  logic        stored_k2;
+
+  assign gap_addend = gap_pending ? 20'(grant_quotient) : 20'd0;
+  assign stored_k0 = sum_is(start_gap, gap_addend, 20'd0);
+  assign stored_k1 = sum_is(start_gap, gap_addend, 20'd1);
+  assign stored_k2 = sum_is(start_gap, gap_addend, 20'd2);
+
   assign placed_due = gap_placed & (checking | placed) & (s0_valid ? (start_gap == 20'd2) : (start_gap == 20'd1));
-  assign stored_due = place_stored & (s0_valid ? (start_gap == (stored_carry ? 20'd1 : 20'd2)) : (start_gap == (stored_carry ? 20'd0 : 20'd1)));
+  assign stored_due = place_stored & (s0_valid ? (stored_carry ? stored_k1 : stored_k2) : (stored_carry ? stored_k0 : stored_k1));
   assign mark_due = place_at_mark & (mark_carry ? quotient_one : quotient_two);
 
   assign force_capture = ~clear & grant_valid & ~loaded & ~drop_pending & ~set_free[load_target] & (placed_due | stored_due | mark_due);
