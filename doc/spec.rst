@@ -647,4 +647,8 @@ b8dd57e     The word target of a placement at the mark is formed in the cycle af
             read the master arrays as memories and merged each master into one lane group's broadcast copy, whose
             register then fed both its lanes and the sets' update adders. Run 23's placement left that copy between
             them, and its placement repair ended at -68.0 ps on a lane's S2 register 60 um from the copy.
+1c7e94a     The capture request's gap is stored at the take without the quotient, which is added from its register
+            in the next cycle, and the due test of that cycle compares the sum without its carries. With the
+            register file's read before the gap's 20-bit add, the placement repair of commit 7cb155c's RTL held
+            ``start_gap[19]`` at -92.2 ps, on a path of 22 cells with short wires.
 =========== =====================================================================================================
