@@ -30,12 +30,11 @@ read. Run 23, the same build of this commit, did not finish its placement stage:
 a lane's S2 register after 4,590 iterations, against the gate's -44 ps, and the run was stopped. The repair, swap
 and final stages, the sign-off run and the own checks on a final database are still to run (section State, Open).
 
-The sign-off command's `rtl` check fails on this RTL's synthesized netlist, and on that of commit 1a05abf at three
-draws, with registers and the recall FIFO's two read enables not shown equal. On the RTL of commit 3472cdd the same
-check fails at the default draw and proves the same netlist equal at `--seed 3` and `--seed 4`, so its verdict turns
-with the draw. The two items stand in `signoff/pending` as the tool's, and the own check `checks/rtl_cosim.py`
-stands in: it runs the RTL and a gate netlist side by side in Verilator on the bench's runs and finds every output
-equal.
+The sign-off command's `rtl` check passes on this RTL's synthesized netlist at its default draw, 7 of 7 items, and
+nothing fails under the two rows that `signoff/pending` held for it, so they are removed. It had failed on every
+synthesis of the repairs before, on commit 7cb155c's as well (5,370 of 14,978 registers and the recall FIFO's two
+read enables), and on commit 3472cdd's it failed at the default draw and passed at two others. Why its verdict
+moves is not known. The own check `checks/rtl_cosim.py`, which stood in, stays in `make checks`.
 
 The function figures below are this commit's, from `signoff run --only` on this machine. The layout figures are run
 22's where it reached them, and run 21's (commit b88f858, the RTL before the last three repairs, on release 2.0's
@@ -51,7 +50,7 @@ outline of 247.050 x 164.700 um) where marked.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors in section State) | signoff mutants |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
 | Recall protocol | no error | 1.95 M and 0.40 M states, no error (commit 4f65e26; the models are unchanged since) | `make model` |
-| Netlist against RTL | equal | the sign-off `rtl` check reports 5,268 of 14,844 registers and the FIFO's read enables on the synthesized netlist (pending, the tool's); `checks/rtl_cosim.py` passes on it, 165,580 samples of every output, none different | signoff rtl; own check |
+| Netlist against RTL | equal | the sign-off `rtl` check passes on this commit's synthesized netlist, 7 of 7 items, 4 of 49,546 compare points on 20,000 random cycles; `checks/rtl_cosim.py` passed on commit b8dd57e's | signoff rtl; own check |
 | Setup at placement | -44 ps and -64 ps (5% of each period) | run 22: -17.98 ps on `clk_smp` and +37.88 ps on `clk_core` in the flow's mode (met); run 23 (this commit): -68.0 ps in the stage's repair when stopped, before the gate | placement stage's gate |
 | Starting utilization | 56% | 56.7% (run 22's placement; 59.9% placed); this commit's synthesis 56.6% | `checks/utilization.py`; `make check-floorplan`; floorplan sizing |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 255.150 x 170.100 um die (43,401.0 um2) | `checks/outline.py`; signoff goals |
@@ -222,7 +221,7 @@ Closed:
   correctly in Verilator, so the check models those cells itself (`checks/rtl_cosim_cells.sv`) and takes every
   other cell from the kit in place.
 
-Open (`signoff/pending` lists the `rtl` check's two items as the tool's):
+Open (`signoff/pending` is empty):
 
 - The repairs' layout and its sign-off. Run 22 built commit 1a05abf's RTL on the outline of 255.150 x 170.100 um
   (`runs/22_repairs_layout.rst`) and reached global routing, where setup read -20.4 ps on 284 endpoints after the
@@ -236,14 +235,6 @@ Open (`signoff/pending` lists the `rtl` check's two items as the tool's):
   checks on a final database are still to run, by `make signoff SIGNOFF_ARGS=--record`. The integration notes,
   their pin table and the hand-off views still describe release 2.0 (247.050 x 164.700 um), and move to the new
   outline with the repairs' release.
-- The sign-off `rtl` check. On this RTL's synthesized netlist it reports 5,268 of 14,844 registers and the recall
-  FIFO's two read enables as not equal, with 786 RTL and 424 netlist registers without a partner, and on commit
-  1a05abf's it reported 5,291 to 5,294 at the default draw and at `--seed 3` and `--seed 4`. On the RTL of commit
-  3472cdd it reports 3,415 of 14,113 registers at the default draw and proves 15,194 of 15,198 equal, with no
-  difference in 64 random runs, at seeds 3 and 4. A proof cannot turn with a random draw, so the failures are
-  taken as the tool's and stand in `signoff/pending`. `checks/rtl_cosim.py` stands in, which is simulation over the bench's runs and not a proof.
-  Commit 3472cdd mended the one cause in the RTL that the check showed: two flip-flops of the fit unit that held
-  constant ones and that synthesis folded away.
 - Late grants still have limits, which the specification states with their causes (sections Bursts and the boundary
   word, Ordering rules). Behind a running burst, with grants a and b of 16 words and c where b ends, c is served
   behind up to ten late grants, and up to fourteen when b runs 32 words or more: the late-grant filter works only
