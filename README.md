@@ -8,37 +8,36 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr by unit, run 22](doc/layout_units.png)
+![Placed kuduro_bmr by unit, run 24](doc/layout_units.png)
 
-The picture is run 22's placement on the outline of 255.150 x 170.100 um (drawn by the command of `make
-image-units`), each cell coloured by the unit that it belongs to or feeds: the eight `fakeram_256x64` of the record
-store along the north edge as face-to-face pairs with their control between and below them, the recall FIFO's two
-`fakeregfile_64x64` at the foot of the centre corridor, the lane array filling the south from the sample pins on
-the west edge to the outputs on the east, the sequencer with its sixteen-slot ring in a band from the west under
-the record store control, the fit and loop in the middle, and the trees at the east. `doc/layout_final.png` still
-shows run 21's routed database, of the earlier RTL on release 2.0's outline.
+The picture is run 24's placement on the outline of 255.150 x 170.100 um (drawn by `make image-units`), each cell
+coloured by the unit that it belongs to or feeds: the eight `fakeram_256x64` of the record store along the north
+edge as face-to-face pairs with their control between and below them, the recall FIFO's two `fakeregfile_64x64` at
+the foot of the centre corridor, the lane array filling the south from the sample pins on the west edge to the
+outputs on the east, the sequencer in a band from the west under the record store control, the fit and loop in the
+middle, and the trees at the east. `doc/layout_final.png` shows run 24's routed database (`make image-final`).
 
 ## Targets and results
 
 The signed-off design is still release 2.0 (run 19, commit 8f87af9), whose RTL is that before the repairs of section
-Repairs after release 2.0. This commit carries those repairs (sixteen RTL commits, listed in `doc/spec.rst`,
-section RTL freeze) on the outline frozen at RTL freeze, 255.150 x 170.100 um, which the repairs' synthesis fills
-to 56.6% at the start. Their layout is not finished. Run 22 (`runs/22_repairs_layout.rst`) built the RTL of commit
-1a05abf at the pinned thread counts to global routing, where setup read -20.4 ps on 284 endpoints after the stage's
-repair, and was stopped before detailed routing. Commit b8dd57e takes its worst path's add off the register file's
-read. Run 23, the same build of this commit, did not finish its placement stage: the stage's repair held -68.0 ps on
-a lane's S2 register after 4,590 iterations, against the gate's -44 ps, and the run was stopped. The repair, swap
-and final stages, the sign-off run and the own checks on a final database are still to run (section State, Open).
+Repairs after release 2.0. This commit carries those repairs (sixteen RTL commits, listed in `doc/spec.rst`, section
+RTL freeze) and two changes that the placements asked for: commit 7cb155c keeps the state sets' master registers
+apart from the lane groups' broadcast copies, into which synthesis had merged them, and commit 1c7e94a takes the
+capture request's 20-bit add off the register file's read. Run 24 (`runs/24_repairs_signoff.rst`) built this RTL on
+the outline frozen at RTL freeze, 255.150 x 170.100 um, at 56.9% at the start, through every stage to GDS at the
+pinned thread counts in 3 hours 54 minutes. Setup, hold, data slew, IR drop, drc and lvs are met at every corner and
+mode, but its whole `signoff run` gave SIGNOFF FAIL with two checks failing:
 
-The sign-off command's `rtl` check passes on this RTL's synthesized netlist at its default draw, 7 of 7 items, and
-nothing fails under the two rows that `signoff/pending` held for it, so they are removed. It had failed on every
-synthesis of the repairs before, on commit 7cb155c's as well (5,370 of 14,978 registers and the recall FIFO's two
-read enables), and on commit 3472cdd's it failed at the default draw and passed at two others. Why its verdict
-moves is not known. The own check `checks/rtl_cosim.py`, which stood in, stays in `make checks`.
+- `clocks`: six `clk_core` clock pins see 73.8 ps of slew at TT against 60 ps, all on one leaf buffer whose 38
+  flip-flops spread over 64 um between the bank row's macros. The fix, a split of that leaf by ECO on the routed
+  database, is not made yet.
+- `rtl`: it reports 5,365 of 14,977 registers and the recall FIFO's two read enables as not equal on the final
+  netlist. On the synthesized netlist of the same RTL the check passes at its default draw, 7 of 7 items, and the
+  `equiv` check of the same run proves the final netlist equal to the synthesized one. Its verdict thus does not
+  follow the design. Its two items stand in `signoff/pending` as the tool's, and the own check `checks/rtl_cosim.py`
+  stands in.
 
-The function figures below are this commit's, from `signoff run --only` on this machine. The layout figures are run
-22's where it reached them, and run 21's (commit b88f858, the RTL before the last three repairs, on release 2.0's
-outline of 247.050 x 164.700 um) where marked.
+The figures below are run 24's, from its whole `signoff run` and the own checks after it, on this commit's RTL.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -50,19 +49,19 @@ outline of 247.050 x 164.700 um) where marked.
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors in section State) | signoff mutants |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
 | Recall protocol | no error | 1.95 M and 0.40 M states, no error (commit 4f65e26; the models are unchanged since) | `make model` |
-| Netlist against RTL | equal | the sign-off `rtl` check passes on this commit's synthesized netlist, 7 of 7 items, 4 of 49,546 compare points on 20,000 random cycles; `checks/rtl_cosim.py` passed on commit b8dd57e's | signoff rtl; own check |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | run 22: -17.98 ps on `clk_smp` and +37.88 ps on `clk_core` in the flow's mode (met); run 23 (this commit): -68.0 ps in the stage's repair when stopped, before the gate | placement stage's gate |
-| Starting utilization | 56% | 56.7% (run 22's placement; 59.9% placed); this commit's synthesis 56.6% | `checks/utilization.py`; `make check-floorplan`; floorplan sizing |
+| Netlist against RTL | equal | sign-off `rtl` fails on the final netlist, 5,365 of 14,977 registers and the FIFO's read enables (pending, the tool's), and passes on the synthesized netlist of this RTL, 7 of 7 items; `equiv` proves the two netlists equal; `checks/rtl_cosim.py` passes on the final netlist, 165,580 samples of every output but `scan_out`, none different | signoff rtl and equiv; own check |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.44 ps on `clk_smp` and +50.63 ps on `clk_core` in the flow's mode, every mode clean | placement stage's gate |
+| Starting utilization | 56% | 56.9%, and 60.8% final without fill, tap and decap cells | `checks/utilization.py`; `make check-floorplan` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 255.150 x 170.100 um die (43,401.0 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 141,088 synthesized standard cells (run 23, this commit; run 22: 141,419; the synthesis report counts the ten macros too) | synthesis report |
-| Setup after global routing | none at this stage; runs 19 and 21 stood at +9.7 ps or better | run 22: -20.4 ps on 284 endpoints after the stage's repair, worst `u_sequencer.base_value[13]`; detailed routing not started | flow |
-| Routing | M2 to M7, no overflow, clean | run 22: no overflow after 7 congestion iterations, 1,109,324 um of global route; run 21: detailed routing clean | flow; signoff routing |
-| Setup and hold, three modes, SS and FF | no negative slack | open for this RTL; run 21: setup +15.2 ps at SS in func and capture, +264.7 ps in shift, hold +7.3 ps at FF | signoff slack |
-| Slew | Liberty's 0.32 ns | open for this RTL; run 21: worst 0.291 ns at SS | signoff electrical |
-| Insertion delay | 350 ps per fast domain | open for this RTL; run 21: 312.4 ps (`clk_smp`), 305.9 ps (`clk_core`) at SS, the controllers' own 8 registers a domain up to 355.0 ps (open, below) | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | open for this RTL; run 21: 44.3 and 59.7 ps at SS | `checks/clock_tree.py` |
-| Static IR drop | 3% per rail | open for this RTL; run 21: 2.16% on VDD, 2.25% on VSS | signoff ir |
-| Sign-off | SIGNOFF PASS | open: no final database of this RTL yet; run 21: SIGNOFF FAIL, `rtl` alone failing | signoff |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 141,647 synthesized standard cells, 144,400 placed | synthesis report; signoff size |
+| Setup after global routing | none at this stage | +10.0 ps after the stage's repair (from -49.0 ps on 1,193 endpoints) | flow |
+| Routing | M2 to M7, no overflow, clean | no overflow after 5 extra iterations; detailed routing clean after 7 iterations, 850,359 um of wire | flow; signoff routing |
+| Setup and hold, three modes, SS and FF | no negative slack | setup +14.1 ps at SS in func and capture, +267.2 ps in shift; hold +7.9 ps at FF | signoff slack |
+| Slew | Liberty's 0.32 ns; clock pins 60 ps | data 0.286 ns at SS; clock 73.8 ps at TT on 6 of 15,126 clock pins: missed | signoff electrical and clocks |
+| Insertion delay | 350 ps per fast domain | 311.1 ps (`clk_smp`), 326.0 ps (`clk_core`) at SS; the controllers' own 8 registers a domain up to 348.6 ps | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 40.8 and 53.9 ps at SS, 30.9 and 55.3 ps at FF | `checks/clock_tree.py` |
+| Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS | signoff ir |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `clocks` and `rtl` fail; every own check passes | signoff; `make checks` |
 
 ## Repairs after release 2.0
 
@@ -102,27 +101,27 @@ bench, coverage and mutants passed with release 1.3's figures. The outline shran
 after release 2.0 on the same outline, and they add 3.0% of synthesized cell area (the ring's four more slots, the
 forwarding window's copies and the fit's second reciprocal unit). With the last three repairs (a ring of sixteen
 slots, the late-grant filter, forwarding fifteen back and the forced capture) the floorplan's sizing counts
-17,507.0 um2 of synthesized cells (run 22) against 16,384.2 um2 in run 21, and the block goes back to release
-1.3's outline of 255.150 x 170.100 um at 56.7%. Neither run is signed off (section Targets and results).
+17,566.0 um2 of synthesized cells (run 24) against 16,384.2 um2 in run 21, and the block goes back to release
+1.3's outline of 255.150 x 170.100 um at 56.9%. Neither run is signed off (section Targets and results).
 
-| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 21 (commit b88f858, not released) |
+| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 24 (commit bffa919, not released) |
 |---|---|---|---|
-| Synthesized standard cells | 139,178 | 126,466 (-9.1%) | 131,333 (+3.8% over 2.0) |
-| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) | 16,257.5 um2 (+3.0%) |
-| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells | 18,032.6 um2 (+4.4%), 135,809 cells |
-| Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) | 247.050 x 164.700 um |
-| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% | 57.7%, 62.0% |
-| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) | 113.7 mW (-1.9%) |
-| Worst setup, SS | +11.1 ps | +11.6 ps | +15.2 ps |
-| Worst hold, FF | +7.5 ps | +8.8 ps | +7.3 ps |
-| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps | 312.4, 305.9 ps |
-| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps | 44.3, 59.7 ps |
-| Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% | 2.16%, 2.25% |
-| SLVT share | 12.7% | 9.6% | 10.4% |
-| Wire | 853,896 um | 744,455 um (-12.8%) | 780,779 um (+4.9%) |
-| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 3 h 53 min, 36 and 13 min |
-| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 41.2, 42.0, 42.3 GB |
-| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) | SIGNOFF FAIL (27 checks pass, `rtl` fails, record written); no release run |
+| Synthesized standard cells | 139,178 | 126,466 (-9.1%) | 141,647 (+12.0% over 2.0) |
+| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) | 17,566.0 um2 (+11.3%) |
+| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells | 19,187.6 um2 (+11.1%) |
+| Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) | 255.150 x 170.100 um |
+| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% | 56.9%, 60.8% |
+| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) | 115.6 mW (-0.3%) |
+| Worst setup, SS | +11.1 ps | +11.6 ps | +14.1 ps |
+| Worst hold, FF | +7.5 ps | +8.8 ps | +7.9 ps |
+| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps | 311.1, 326.0 ps |
+| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps | 40.8, 53.9 ps |
+| Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% | 2.47%, 2.06% |
+| SLVT share | 12.7% | 9.6% | 10.7% |
+| Wire | 853,896 um | 744,455 um (-12.8%) | 850,359 um (+14.2%) |
+| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 3 h 54 min, 29 and about 25 min |
+| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 43.4, 44.6, 44.4 GB |
+| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) | SIGNOFF FAIL (26 checks pass, `clocks` and `rtl` fail, record written); no release run |
 
 The aim of 15% less cell area is not reached: the area pass gives 8.2% less synthesized cell area. The multiply is
 48% of the lane array and is what limits the figure. Mapping its full adders to the kit's FAx1 reaches -17.6%, but
@@ -131,11 +130,12 @@ rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pas
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with nineteen changes since, whose
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-two changes since, whose
 reasons are listed there: 28a369e, c530ef7, 057fc9c and 00c0eb1 (the gate-level bench, run 09's setup miss on the
 SRAM write data, run 18's area measurement and its placements), the repairs after release 2.0, ab2ca5c, 4c00251,
 5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e and 8847ff2 and the
-failing tests that each answers, 8593262 (run 22's placement gate) and 3472cdd (the sign-off `rtl` check). The
+failing tests that each answers, 8593262 (run 22's placement gate), 3472cdd (the sign-off `rtl` check), b8dd57e (run 22's worst path after global
+routing), and 7cb155c and 1c7e94a (the placements of runs 23 and 24). The
 outline is again the one frozen with the RTL, 255.150 x 170.100 um, since the repairs fill release 2.0's smaller
 outline to 60.7%. The edge of every pin and the pin order stay those of `doc/integration.rst`, whose pin table and
 outline still describe release 2.0 until the repairs' layout is finished. Later RTL changes need a reason from a
@@ -149,7 +149,7 @@ Closed:
 - Full-size RTL, a bit-exact Python reference model and a self-checking testbench of twelve runs, all passing under
   `signoff`, with coverage and mutants above their bars and in CI. Three mutants survive, and we know of no test at
   the block's ports that catches any of them:
-  - The lost reset of a set's preamble pattern register (`rtl/kbmr_state_sets.sv`, line 477). The pattern steers a
+  - The lost reset of a set's preamble pattern register (`rtl/kbmr_state_sets.sv`, line 492). The pattern steers a
     lane only where the lane's decision is known, which outside a start word needs the set's preamble flag. The
     same reset clears that flag, and only a start of the set raises it again (directly, or by a later advance, which
     needs the active flag that the start sets). That start loads the pattern in the same cycle, and a start word
@@ -215,26 +215,20 @@ Closed:
 - The RTL against a gate netlist by co-simulation (`checks/rtl_cosim.py`, `make check-rtl-cosim`, and in `make
   checks` on the final netlist): the RTL and the netlist run side by side in Verilator on the bench's twelve runs,
   and every output but `scan_out` is compared just before each edge of both clocks until test mode. It passes on
-  run 21's final netlist against commit b88f858's RTL (142,727 samples of each output) and on this RTL's
-  synthesized netlist (165,580), and fails on run 21's netlist with one AOI21 turned into an OAI21 (73,202 samples
+  run 21's final netlist against commit b88f858's RTL (142,727 samples of each output), on commit b8dd57e's
+  synthesized netlist and on run 24's final netlist (165,580 each), and fails on run 21's netlist with one AOI21 turned into an OAI21 (73,202 samples
   of `smp_out_data` differ) and on a missing netlist. The kit's flip-flop and clock-gate models do not simulate
   correctly in Verilator, so the check models those cells itself (`checks/rtl_cosim_cells.sv`) and takes every
   other cell from the kit in place.
 
 Open (`signoff/pending` is empty):
 
-- The repairs' layout and its sign-off. Run 22 built commit 1a05abf's RTL on the outline of 255.150 x 170.100 um
-  (`runs/22_repairs_layout.rst`) and reached global routing, where setup read -20.4 ps on 284 endpoints after the
-  stage's repair, so detailed routing was not started. Run 23 of this commit, whose sequencer no longer adds after
-  the register file's read, was stopped in placement with the stage's repair holding -68.0 ps on
-  `u_sample_path.lane_array.lane_slice[37].s2_centered_high[12]`, where run 22's had ended at -17.8 ps on
-  `u_sequencer.target_plain[19]`. The lane array's S1 and S2 paths from the state sets' broadcast copies thus move
-  by tens of ps between placements of nearly the same netlist. The next step is to place this RTL again, read those
-  paths on the placed database, hold the broadcast copies by their lane groups if they are the cause, and build to
-  global routing before detailed routing. The repair, swap and final stages, the whole `signoff run` and the own
-  checks on a final database are still to run, by `make signoff SIGNOFF_ARGS=--record`. The integration notes,
-  their pin table and the hand-off views still describe release 2.0 (247.050 x 164.700 um), and move to the new
-  outline with the repairs' release.
+- The repairs' sign-off. Run 24's whole `signoff run` fails `clocks`: one `clk_core` leaf buffer,
+  `clkbuf_leaf_36_core_clock_regs`, drives 38 flip-flops spread from x 137.5 to 201.2 um between the bank row's
+  macros, and its six farthest clock pins see 73.8 ps of slew at TT against 60 ps. The next step is an ECO stage on
+  the routed database that splits that leaf, then the sign-off run again, `--release`, and the integration notes'
+  move to the new release. The same run fails `rtl`, listed in `signoff/pending` as the tool's (section Targets and
+  results).
 - Late grants still have limits, which the specification states with their causes (sections Bursts and the boundary
   word, Ordering rules). Behind a running burst, with grants a and b of 16 words and c where b ends, c is served
   behind up to ten late grants, and up to fourteen when b runs 32 words or more: the late-grant filter works only
@@ -249,43 +243,39 @@ Open (`signoff/pending` is empty):
   counts one report that the model keeps. No bench case holds such a run.
 - The late-grant filter's compare (commit 8593262) equals the window compare while the stored mark is less than 2^19
   words old. Frame marks come every frame, so this holds at the interface.
-- In run 21 the sample clock controller's own 8 registers, ahead of its clock gate, see the clock at 351.8 to 355.0
-  ps at SS, above the 350 ps insertion delay limit. `checks/clock_tree.py` leaves them out of insertion delay and
-  skew, as it did in run 19, where they saw up to 335.2 ps; every register below the gate is within the limit.
+- The clock controllers' own 8 registers a domain, ahead of the clock gate, see the clock at up to 348.6 ps at SS
+  in run 24 (run 21: 355.0 ps, above the 350 ps limit). `checks/clock_tree.py` leaves them out of the skew.
 - The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
   in the ECO round (runs 11 and 13), 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted)
   and 10 ps in that of run 21 (+10.0 ps estimated, +0.2 ps extracted), and 48 to 64 minutes a round. The swap
   stage now makes up the loss. A probe that routed only the changed nets of run 15's ECO round still swept the
   whole die in its first iteration and held 39.9 GB at 4 threads, so it was stopped there
   (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
-- A build from an empty folder takes 4.5 to 5 hours on this machine (run 21: 3 hours 53 minutes to GDS, then
-  36 minutes of sign-off and 13 of own checks), and run 22's placement stage took 36 minutes and its tree stage 27, against 16 and 15 in run 21, with function
-  runs and CI beside them.
-- The repairs' RTL is 141,419 synthesized standard cells, about 2.8 times the 50,000-cell estimate (release 2.0:
+- A build takes about 4.5 hours on this machine (run 24: 3 hours 54 minutes from synthesis to GDS, then 29 minutes
+  of sign-off and about 25 of own checks).
+- The repairs' RTL is 141,647 synthesized standard cells (run 24), about 2.8 times the 50,000-cell estimate (release 2.0:
   126,466; release 1.3: 139,178). Of the 10,086 cells added since run 21, the sequencer's sixteen-slot ring and
   late-grant filter take about 6,500 (a Yosys mapping of the sequencer alone). The
   locked planned size of 100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the
   plan's area.
-- Detailed routing still needs more than 40 GB at 12 threads: 41.2 GB in the route stage and 42.0 and 42.3 GB in
-  the repair stage's rounds of run 21 (run 19: 41.1, 41.6 and 41.5 GB), so nothing else heavy fits beside it on a
+- Detailed routing still needs more than 40 GB at 12 threads: 43.4 GB in the route stage and 44.6 and 44.4 GB in
+  the repair stage's rounds of run 24 (run 21: 41.2, 42.0 and 42.3 GB), so nothing else heavy fits beside it on a
   48 GB machine. The router's own figures put 4.2 GB in the design, pin access, guides and track assignment, and
   the rest in the first iteration's batches of workers; a probe with the C library's heap held to two arenas rose by
   the same 9.4 GB to 10% of that iteration, so the memory is in use, and no option of `detailed_route` sets the
-  batch (`runs/19_release_2_0.rst`). The repair stage took 117 minutes in run 21.
+  batch (`runs/19_release_2_0.rst`). The repair stage took 108 minutes in run 24.
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
-- CI: the last result on record is a pass on 1905ffb in 1,199 s. `make ci` with `FLOW_THREADS` at the machine's 15
-  cores, as `.ci/run` sets it, on a clean clone of commit 378a579 with an empty HOME passed here in 22 minutes 22
-  seconds, above the aim of 20 minutes; its floorplan and scan target check read 56.6% at the start, and its
-  unrepaired legalized placement -168.46 ps on `clk_smp` and -58.34 ps on `clk_core`, which CI reports and holds
-  to no limit. `make ci FLOW_THREADS=4` on commit dfb4cab passed in 22 minutes 51 seconds beside run 22.
+- CI: `make ci FLOW_THREADS=6` on a clean clone of commit f62ee75 (this RTL) with an empty HOME passed here in 1,068
+  s beside run 24's sign-off run. At 15 threads on commit 378a579 it took 22 minutes 22 seconds, above the aim of
+  20 minutes. CI reports its unrepaired legalized placement and holds it to no limit.
 
 ## Releases
 
-The repairs after release 2.0 are not released. Run 21 laid out the first six of them and is superseded, and run 22,
-the layout of all of them, is not finished (section Targets and results). Release 2.0 carries the faults that the
-repairs mend (`doc/design_review.rst`, cases D1 to D9).
+The repairs after release 2.0 are not released. Run 24 laid out all of them and is not signed off (section Targets
+and results), so no `--release` run was made on it. Release 2.0 carries the faults that the repairs mend
+(`doc/design_review.rst`, cases D1 to D9).
 
 Release 2.0 is handed to chip integration from run 19's final database: the area pass on its outline of 247.050 x
 164.700 um, the same lane outputs bit for bit as release 1.3. The whole `signoff run` inside one `make signoff
