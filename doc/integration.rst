@@ -19,36 +19,44 @@ through the flow of commit 7e23756 built from an empty folder by one ``make sign
 hand-off views, which are those of release 1.3. Run 17's netlist and DEF equal run 15's byte for byte. Figures marked
 run 19 come from the final database of run 19, the area pass (RTL of commit 00c0eb1) on the smaller outline through
 the flow of commit 8f87af9 built from an empty folder by one ``make signoff``, its whole sign-off run and its hand-off
-views, which are those of release 2.0. Release 2.0 is what these notes describe where a figure names no run;
-releases 1.3 and earlier keep the outline, macro positions and pin table that the notes of their own commits give.
-Both releases are signed off: the sign-off runs of runs 17 and 19 gave SIGNOFF PASS, and every own check passed.
+views, which are those of release 2.0. Figures marked run 24 come from the final database of run 24, the repairs
+after release 2.0 (RTL of commit bffa919) on the outline frozen at RTL freeze, through the flow of the same commit
+by one ``make signoff`` at the pinned thread counts, its whole sign-off run and its hand-off views, which are those
+of release 3.0. Release 3.0 is what these notes describe where a figure names no run. Releases 2.0 and earlier keep
+the outline, macro positions and pin table that the notes of their own commits give. Releases 1.3 and 2.0 are signed
+off: the sign-off runs of runs 17 and 19 gave SIGNOFF PASS, and every own check passed.
 
 Outline
 -------
 
-The block is a rectangle of 3:2 with its long side west to east, along the sample path. Release 1.3 and the
-releases before it have the outline frozen at RTL freeze, 255.150 x 170.100 um. It was sized so that cells and
-macros fill 56% of the core at the start of placement: run 03 synthesized 17,157 um2 of cells and 6,086 um2 of
-macros, which asks for a core of 41,506 um2, and with a margin of 2.16 um between die and core a 3:2 die of that core
-is 169.95 um tall, rounded up to two rows at 170.10 um.
+The block is a rectangle of 3:2 with its long side west to east, along the sample path. Release 3.0 has the
+outline frozen at RTL freeze, 255.150 x 170.100 um, as release 1.3 and the releases before it had. It was sized so
+that cells and macros fill 56% of the core at the start of placement: run 03 synthesized 17,157 um2 of cells and
+6,086 um2 of macros, which asks for a core of 41,506 um2, and with a margin of 2.16 um between die and core a 3:2 die
+of that core is 169.95 um tall, rounded up to two rows at 170.10 um.
 
-The area pass of run 18 (commit 00c0eb1) synthesizes to 15,782.3 um2 of cells. The same rule gives the outline of
-release 2.0: 247.050 x 164.700 um (40,689.1 um2, 6.2% less), a core of 242.730 x 160.380 um at (2.16, 2.16) and a
-starting utilization of 56.2%. Among the 3:2 dies on the site and row grid, the next larger one gives 55.8%. The edge
-of every pin and the pin order stay as they are. Run 19 signed it off.
+Release 2.0 had a smaller outline, 247.050 x 164.700 um with a core of 242.730 x 160.380 um at (2.16, 2.16), which
+the same rule gives for the area pass's 15,782.3 um2 of cells (run 18), at a starting utilization of 56.2%. The
+repairs after release 2.0 grew the synthesis again. Run 24 synthesizes to 17,566.0 um2 of cells and 6,086.1 um2 of
+macros by the floorplan's sizing, which would fill release 2.0's core to about 61%, more than the 56% within a point
+that the utilization check allows. Release 3.0 therefore goes back to the frozen outline, where run 24 starts at
+56.9%. The edge of every pin and the pin order are the same on both outlines.
 
 The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells for
-release 1.3 and 126,500 for release 2.0, so the block is still about 1.6 times the plan's area.
+release 1.3, 126,500 for release 2.0 and 141,600 for release 3.0 (run 24), so the block's core is about 1.7 times
+the plan's area (1.6 times for release 2.0).
 
-=============================== ===================================== =====================================
-Item                            Release 1.3 (run 17, final)           Release 2.0 (run 19, final)
-=============================== ===================================== =====================================
-Die                             255.150 x 170.100 um                  247.050 x 164.700 um
-Core                            250.830 x 165.780 um at (2.16, 2.16)  242.730 x 160.380 um at (2.16, 2.16)
-Starting utilization            56.0%, and 60.4% final                56.2%, and 60.0% final
-Signal routing                  M2 to M7                              M2 to M7
-Supply pins                     M7, 23 VDD and 24 VSS straps          M7, 23 VDD and 23 VSS straps
-=============================== ===================================== =====================================
+==================== ============================ ============================ ============================
+Item                 Release 1.3 (run 17, final)  Release 2.0 (run 19, final)  Release 3.0 (run 24, final)
+==================== ============================ ============================ ============================
+Die                  255.150 x 170.100 um         247.050 x 164.700 um         255.150 x 170.100 um
+Core                 250.830 x 165.780 um at      242.730 x 160.380 um at      250.830 x 165.780 um at
+                     (2.16, 2.16)                 (2.16, 2.16)                 (2.16, 2.16)
+Utilization          56.0% at the start, 60.4%    56.2% at the start, 60.0%    56.9% at the start
+                     final                        final
+Signal routing       M2 to M7                     M2 to M7                     M2 to M7
+Supply pins          M7, 23 VDD and 24 VSS straps M7, 23 VDD and 23 VSS straps M7, 23 VDD and 24 VSS straps
+==================== ============================ ============================ ============================
 
 Outline and pin edges
 ~~~~~~~~~~~~~~~~~~~~~
@@ -56,13 +64,13 @@ Outline and pin edges
 The table below holds the outline that the flow builds now and the edge of every port, which follows the plan's
 data flow. The flow takes the die as an input (``FLOW_DIE`` in ``flow/flow.mk``) and fits the core inside it,
 ``checks/utilization.py`` holds the starting utilization of each synthesis to 56% within a point, and
-``checks/outline.py`` holds each final database to this table. Release 1.3 is built from commit 7e23756, whose table
-gives its die of 255.150 x 170.100.
+``checks/outline.py`` holds each final database to this table. Release 2.0 is built from commit 8f87af9, whose table
+gives its die of 247.050 x 164.700.
 
 ==================================== ======================
 Port                                 Edge
 ==================================== ======================
-die                                  247.050 x 164.700
+die                                  255.150 x 170.100
 ``smp_in_data[263:0]``               west
 ``smp_in_valid``                     west
 ``smp_in_frame``                     west
@@ -104,17 +112,18 @@ places them from the core's size, so the positions move with the die.
 ==================== ==================== =========== ================================ ================
 Macros               Master               Orientation x from the die's west edge (um)  y (um)
 ==================== ==================== =========== ================================ ================
-bank 0 pair          fakeram_256x64       MY, R0      6.534 to 49.984                  120.528 to 162.528
-bank 1 pair          fakeram_256x64       MY, R0      58.644 to 102.094                120.528 to 162.528
-bank 2 pair          fakeram_256x64       MY, R0      144.828 to 188.224               120.528 to 162.528
-bank 3 pair          fakeram_256x64       MY, R0      196.938 to 240.388               120.528 to 162.528
-recall FIFO pair     fakeregfile_64x64    MY, R0      112.212 to 134.936               90.528 to 118.528
+bank 0 pair          fakeram_256x64       MY, R0      7.884 to 51.334                  125.904 to 167.904
+bank 1 pair          fakeram_256x64       MY, R0      62.694 to 106.144                125.904 to 167.904
+bank 2 pair          fakeram_256x64       MY, R0      148.878 to 192.274               125.904 to 167.904
+bank 3 pair          fakeram_256x64       MY, R0      203.688 to 247.138               125.904 to 167.904
+recall FIFO pair     fakeregfile_64x64    MY, R0      116.262 to 138.986               95.904 to 123.904
 ==================== ==================== =========== ================================ ================
 
-These positions are those of run 19 on the outline of release 2.0, whose corridor is 42.7 um wide as before. On
-the frozen die of release 1.3 and of runs 09 to 17 the bank row stood at y 125.904 to 167.904 um and the FIFO pair
-at x 116.262 to 138.986 um. Runs 03 to 08 had a corridor of 19.2 um, and the inner
-bank macros overhung the FIFO pair by 1.6 um. The left macro of each pair is mirrored (MY).
+These positions are those of run 24 on the frozen outline of release 3.0, read from its final database, and they
+equal those of release 1.3 and runs 09 to 17 on the same die. On the smaller die of release 2.0 (run 19) the bank
+row stood at y 120.528 to 162.528 um and the FIFO pair at x 112.212 to 134.936 um, with the same 42.7 um corridor.
+Runs 03 to 08 had a corridor of 19.2 um, and the inner bank macros overhung the FIFO pair by 1.6 um. The left macro
+of each pair is mirrored (MY).
 
 What the top must respect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -123,8 +132,9 @@ What the top must respect
   on M1 to M7 across it. M8 and M9 above the block belong to the top.
 * The block's supply pins are its M7 straps, running north to south over the core's height at a pitch of 10.8 um.
   The top's M8 straps cross them and connect through V7. The block has nothing above M7.
-* West and east pins are on M4 at 0.364 um pitch along 96 um of edge (release 1.3: 0.384 um along 101 um), north and south pins on M5. The PHY's outputs
-  and the equalizer's inputs should follow the same lane order and pitch, so that each lane enters straight on M4.
+* West and east pins are on M4 at 0.384 um pitch along 101 um of edge (release 2.0: 0.364 um along 96 um), north
+  and south pins on M5. The PHY's outputs and the equalizer's inputs should follow the same lane order and pitch, so
+  that each lane enters straight on M4.
 * The top keeps a placement halo round the block so that its router reaches the pins. We plan 2 um, the same as the
   block's own margin between die and core. This is not yet tried at a top.
 * The pin order below holds for a copy placed R0. MY swaps the sample edges, and MX puts lane 0 at the north and
@@ -137,10 +147,10 @@ Pins are placed by ``flow/floorplan.tcl`` from the core's size. Sample inputs ar
 outputs on the east edge, six pins a lane with lane 0 at the south, and the word's control pins above lane 43. Grant
 and report pins are in the centre of the north edge. Each scan chain's pin pair sits under the slice of the die that
 the chain runs through. The table below is generated by ``tools/pin_order.py`` from a placed or routed database.
-It lists the ports along each edge in order, with consecutive bits of one bus in one row. The table is written
-from run 19's final database, that of release 2.0; release 1.3's table, at the pitch of its larger die, is that of
-commit 7e23756. ``make pin-order
-HANDOFF_RUN='run NN'`` writes it again from a final database.
+It lists the ports along each edge in order, with consecutive bits of one bus in one row. This one is written from
+run 24's final database, that of release 3.0, and its rows equal release 1.3's on the same die. Release 2.0's table,
+at the pitch of its smaller die, is that of commit 0c41d77. ``make pin-order HANDOFF_RUN='run NN'`` writes it again
+from a final database.
 
 .. include:: integration_pins.rst
 
@@ -150,9 +160,9 @@ supply pins on their M7 straps. In runs 09 to 11 that step took the supply pins 
 and so in release 1.1's LEF and GDS, 17 of the 23 VDD pin shapes and 18 of the 24 VSS pin shapes stand 16 or 32 nm
 east or west of their straps, each still overlapping its 0.544 um strap by at least 0.512 um. A top that keeps
 release 1.1 must drop its vias within the strap's own metal, which the table gives. In run 15's final database,
-that of release 1.2, and in run 17's, that of release 1.3, all 47 supply pin shapes stand on their straps, and in
-run 19's, that of release 2.0, all 46 (a scratch OpenROAD session that compares each pin shape with its net's M7
-strap wires).
+that of release 1.2, and in run 17's, that of release 1.3, all 47 supply pin shapes stand on their straps, in run
+19's, that of release 2.0, all 46, and in run 24's, that of release 3.0, all 47 (a scratch OpenROAD session that
+compares each pin shape with its net's M7 strap wires, and finds one off when a VDD pin shape is moved 100 nm).
 
 Clocks and port budgets
 -----------------------
@@ -233,12 +243,14 @@ position after global placement, one domain per chain, so no chain needs a locku
 inverted output, so every stage inverts, and a chain of odd length gives out the inverse of what it was given.
 
 ========== ========== ==================== ==================== ====================
-Chains     Domain     Length, run 03       Length, runs 06 to   Length, run 19
-                                           09                   (release 2.0)
+Chains     Domain     Length, run 24       Length, run 19       Length, runs 06 to
+                      (release 3.0)        (release 2.0)        09
 ========== ========== ==================== ==================== ====================
-0 to 11    clk_smp    908 or 909 flops     949 or 950 flops     843 or 844 flops
-12 to 15   clk_core   847 or 848 flops     847 or 848 flops     853 or 854 flops
+0 to 11    clk_smp    965 or 966 flops     843 or 844 flops     949 or 950 flops
+12 to 15   clk_core   879 or 880 flops     853 or 854 flops     847 or 848 flops
 ========== ========== ==================== ==================== ====================
+
+The lengths of run 24 are read from its placed database (``tests/flow/check_floorplan.py``).
 
 The test pins are ``scan_mode`` and ``scan_capture_sel``, held for a whole test session, and ``scan_en`` on
 ``scan_clk``. The functional clocks must run at their pins throughout test, since the clock controllers run on them.
@@ -329,9 +341,8 @@ Notes on the views:
   input reaches, and each output its clock-to-output delay as a table over the load. The clock pins carry their
   insertion delay as clock tree paths, and their input capacitance, which is the port net's wire and pins:
   ``clk_smp`` 2.5 fF and ``clk_core`` 2.6 fF, the input of each pin's BUFx16f and its short wire, and ``scan_clk``
-  14.4 fF at SS, and 0.5 fF more at FF (run 19; runs 11 and 15 gave 2.5, 2.6 and 15.9 fF, run 09 2.5, 2.6 and
-  14.3 fF). Run 08, without the pin
-  buffers, gave 25.2 and 14.1 fF.
+  15.5 fF at SS, and 0.5 fF more at FF (run 24; run 19 gave 2.5, 2.6 and 14.4 fF, runs 11 and 15 2.5, 2.6 and
+  15.9 fF). Run 08, without the pin buffers, gave 25.2 and 14.1 fF.
 * ``write_timing_model`` sets the constraints' derates aside, so the models carry no on-chip variation. The table
   below gives what that leaves out.
 * The kit has one set of extraction rules, so the two SPEF files hold the same parasitics. They are kept per corner so
