@@ -21,15 +21,24 @@ run 19 come from the final database of run 19, the area pass (RTL of commit 00c0
 the flow of commit 8f87af9 built from an empty folder by one ``make signoff``, its whole sign-off run and its hand-off
 views, which are those of release 2.0. Figures marked run 24 come from the final database of run 24, the repairs
 after release 2.0 (RTL of commit bffa919) on the outline frozen at RTL freeze, through the flow of the same commit
-by one ``make signoff`` at the pinned thread counts, its whole sign-off run and its hand-off views, which are those
-of release 3.0. Release 3.0 is what these notes describe where a figure names no run. Releases 2.0 and earlier keep
-the outline, macro positions and pin table that the notes of their own commits give. Releases 1.3 and 2.0 are signed
-off: the sign-off runs of runs 17 and 19 gave SIGNOFF PASS, and every own check passed.
+by one ``make signoff`` at the pinned thread counts, its whole sign-off run and its hand-off views.
+
+Run 24's layout is what these notes describe where a figure names no run, but it is not a release. Its sign-off run
+gave SIGNOFF FAIL on two checks:
+
+* rtl: on the final netlist, 5,365 of 14,977 registers' next states and both read enables of the recall FIFO's
+  register files differ from the RTL. The same check passed on the synthesized netlist of this RTL.
+* clocks: the clock slew at TT is 73.8 ps on ``u_core.u_grant_intake.op_word[44]``, with 6 of 15,126 clock pins over
+  the limit of 60 ps.
+
+The other 26 checks passed. Release 2.0 is still the latest release, and its outline, macro positions and pin table
+are those that the notes of commit 0c41d77 give, as the notes of their own commits do for the releases before it. Releases 1.3 and 2.0 are signed off: the
+sign-off runs of runs 17 and 19 gave SIGNOFF PASS, and every own check passed.
 
 Outline
 -------
 
-The block is a rectangle of 3:2 with its long side west to east, along the sample path. Release 3.0 has the
+The block is a rectangle of 3:2 with its long side west to east, along the sample path. Run 24 has the
 outline frozen at RTL freeze, 255.150 x 170.100 um, as release 1.3 and the releases before it had. It was sized so
 that cells and macros fill 56% of the core at the start of placement: run 03 synthesized 17,157 um2 of cells and
 6,086 um2 of macros, which asks for a core of 41,506 um2, and with a margin of 2.16 um between die and core a 3:2 die
@@ -39,15 +48,15 @@ Release 2.0 had a smaller outline, 247.050 x 164.700 um with a core of 242.730 x
 the same rule gives for the area pass's 15,782.3 um2 of cells (run 18), at a starting utilization of 56.2%. The
 repairs after release 2.0 grew the synthesis again. Run 24 synthesizes to 17,566.0 um2 of cells and 6,086.1 um2 of
 macros by the floorplan's sizing, which would fill release 2.0's core to about 61%, more than the 56% within a point
-that the utilization check allows. Release 3.0 therefore goes back to the frozen outline, where run 24 starts at
+that the utilization check allows. Run 24 is therefore laid out on the frozen outline again, where it starts at
 56.9%. The edge of every pin and the pin order are the same on both outlines.
 
 The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells for
-release 1.3, 126,500 for release 2.0 and 141,600 for release 3.0 (run 24), so the block's core is about 1.7 times
-the plan's area (1.6 times for release 2.0).
+release 1.3, 126,500 for release 2.0 and 141,600 for run 24, so the block's core is about 1.7 times the plan's
+area (1.6 times for release 2.0).
 
 ==================== ============================ ============================ ============================
-Item                 Release 1.3 (run 17, final)  Release 2.0 (run 19, final)  Release 3.0 (run 24, final)
+Item                 Release 1.3 (run 17, final)  Release 2.0 (run 19, final)  Run 24 (final)
 ==================== ============================ ============================ ============================
 Die                  255.150 x 170.100 um         247.050 x 164.700 um         255.150 x 170.100 um
 Core                 250.830 x 165.780 um at      242.730 x 160.380 um at      250.830 x 165.780 um at
@@ -119,8 +128,8 @@ bank 3 pair          fakeram_256x64       MY, R0      203.688 to 247.138        
 recall FIFO pair     fakeregfile_64x64    MY, R0      116.262 to 138.986               95.904 to 123.904
 ==================== ==================== =========== ================================ ================
 
-These positions are those of run 24 on the frozen outline of release 3.0, read from its final database, and they
-equal those of release 1.3 and runs 09 to 17 on the same die. On the smaller die of release 2.0 (run 19) the bank
+These positions are those of run 24 on the frozen outline, read from its final database, and they equal those of
+release 1.3 and runs 09 to 17 on the same die. On the smaller die of release 2.0 (run 19) the bank
 row stood at y 120.528 to 162.528 um and the FIFO pair at x 112.212 to 134.936 um, with the same 42.7 um corridor.
 Runs 03 to 08 had a corridor of 19.2 um, and the inner bank macros overhung the FIFO pair by 1.6 um. The left macro
 of each pair is mirrored (MY).
@@ -148,7 +157,7 @@ outputs on the east edge, six pins a lane with lane 0 at the south, and the word
 and report pins are in the centre of the north edge. Each scan chain's pin pair sits under the slice of the die that
 the chain runs through. The table below is generated by ``tools/pin_order.py`` from a placed or routed database.
 It lists the ports along each edge in order, with consecutive bits of one bus in one row. This one is written from
-run 24's final database, that of release 3.0, and its rows equal release 1.3's on the same die. Release 2.0's table,
+run 24's final database, and its rows equal release 1.3's on the same die. Release 2.0's table,
 at the pitch of its smaller die, is that of commit 0c41d77. ``make pin-order HANDOFF_RUN='run NN'`` writes it again
 from a final database.
 
@@ -161,7 +170,7 @@ and so in release 1.1's LEF and GDS, 17 of the 23 VDD pin shapes and 18 of the 2
 east or west of their straps, each still overlapping its 0.544 um strap by at least 0.512 um. A top that keeps
 release 1.1 must drop its vias within the strap's own metal, which the table gives. In run 15's final database,
 that of release 1.2, and in run 17's, that of release 1.3, all 47 supply pin shapes stand on their straps, in run
-19's, that of release 2.0, all 46, and in run 24's, that of release 3.0, all 47 (a scratch OpenROAD session that
+19's, that of release 2.0, all 46, and in run 24's all 47 (a scratch OpenROAD session that
 compares each pin shape with its net's M7 strap wires, and finds one off when a VDD pin shape is moved 100 nm).
 
 Clocks and port budgets
@@ -244,7 +253,7 @@ inverted output, so every stage inverts, and a chain of odd length gives out the
 
 ========== ========== ==================== ==================== ====================
 Chains     Domain     Length, run 24       Length, run 19       Length, runs 06 to
-                      (release 3.0)        (release 2.0)        09
+                                           (release 2.0)        09
 ========== ========== ==================== ==================== ====================
 0 to 11    clk_smp    965 or 966 flops     843 or 844 flops     949 or 950 flops
 12 to 15   clk_core   879 or 880 flops     853 or 854 flops     847 or 848 flops
@@ -279,21 +288,21 @@ the top must leave the block its part.
 =================================== ================================= =====================================
 Limit                               Block                             Figure
 =================================== ================================= =====================================
-Static IR drop per rail             3% from the block's M7 pins       2.16% VDD, 2.25% VSS (run 19)
+Static IR drop per rail             3% from the block's M7 pins       2.47% VDD, 2.06% VSS (run 24)
 SLVT cells                          at most 28% of the block's cells  12.3% at placement (run 03), 9.6%
                                                                       final (run 19)
 Macro power, as assumed for IR      4 mW per ``fakeram_256x64``,      37 mW for the ten macros (assumed)
                                     2.5 mW per ``fakeregfile_64x64``
-Block power, ``func``               none                              115.9 mW at TT (run 19), an estimate,
+Block power, ``func``               none                              115.6 mW at TT (run 24), an estimate,
                                                                       with the macros' assumed power
-Setup and hold slack, three modes   0 or better at SS and FF          met (run 19): setup +11.6 ps at SS
-                                                                      in func and capture, +353.2 ps in
-                                                                      shift; hold +8.8 ps at FF in every
+Setup and hold slack, three modes   0 or better at SS and FF          met (run 24): setup +14.1 ps at SS
+                                                                      in func and capture, +267.2 ps in
+                                                                      shift, hold +7.9 ps at FF in every
                                                                       mode
-Slew                                0.32 ns at every corner           met (run 19): worst 0.296 ns at SS
-Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 19)
+Slew                                0.32 ns at every corner           met (run 24): worst 0.286 ns at SS
+Crossings and asynchronous inputs   at most 884 ps                    met in func and capture (run 24)
 Routing                             signals M2 to M7, supply pins M7  met, detailed routing clean, drc
-                                                                      and lvs pass (run 19)
+                                                                      and lvs pass (run 24)
 =================================== ================================= =====================================
 
 The drops of the levels add, because the top's grid feeds the block's M7 pins. The block's 3% is measured with its
@@ -351,23 +360,23 @@ Notes on the views:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-Every view of run 19's final database was written and checked (release 2.0), as those of run 17 (release 1.3), run 15
-(release 1.2), run 11 (release 1.1) and run 09 (release 1.0) were.
+Every view of run 24's final database was written and checked, as those of run 19 (release 2.0), run 17 (release
+1.3), run 15 (release 1.2), run 11 (release 1.1) and run 09 (release 1.0) were.
 ``make handoff`` runs the first two checks, and ``make handoff-arcs`` the others. Each fails on a missing or
 unreadable view.
 
 =================== ============================================================ ===================================
-View                Checked against                                              Result (run 19)
+View                Checked against                                              Result (run 24)
 =================== ============================================================ ===================================
 GDS                 the database's GDS, byte for byte (``cmp``)                  equal
 LEF                 read back by OpenROAD beside the database                    outline equal to the die, 731
                     (``tools/handoff_abstract.tcl``): outline, every pin shape   signal pins equal and on track,
-                    and its layer, each signal pin's centre on a track of its    VDD and VSS with 46 shapes on M7
+                    and its layer, each signal pin's centre on a track of its    VDD and VSS with 47 shapes on M7
                     layer, supply pins on M7 alone, M1 to M7 blocked over the    alone, M1 to M7 blocked
                     outline
 Netlist             read and linked by OpenSTA, its ports against the pins of    731 ports, equal in all six
                     every model                                                  models
-SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 210
+SPEF                read back by OpenSTA onto the netlist at each corner         every driver annotated except 202
                                                                                  clock tree dummy loads, whose
                                                                                  outputs are open
 SDC                 the models' constraints, read by OpenROAD in the model       read without error
@@ -377,7 +386,7 @@ SDC                 the models' constraints, read by OpenROAD in the model      
 Liberty             read by OpenSTA, one cell ``kuduro_bmr`` whose pins are the  all six read, clock pins with
                     netlist's ports and VDD and VSS, clock pins with a           their capacitance
                     capacitance
-Liberty, arcs       flat timing of the netlist and SPEF, below                   within 6.6 ps without derates
+Liberty, arcs       flat timing of the netlist and SPEF, below                   within 2.8 ps without derates
 =================== ============================================================ ===================================
 
 The abstract check was seen to fail on a copy of the abstract with one pin moved by 10 nm and the M3 blockage
@@ -398,61 +407,62 @@ a view or any of these arcs is missing.
 
 "Flat" is timed with the derates at 1.0, as the models are written. "Flat with OCV" keeps the constraints' 5%, late at
 SS and early at FF. Each difference is the model's value less the flat one. ``make handoff-arcs HANDOFF_RUN='run NN'``
-writes the table to ``checks/arcs.rst``, and the one below is run 19's, as that file gives it.
+writes the table to ``checks/arcs.rst``, and the one below is run 24's, as that file gives it.
 
-===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
-Mode  Clock    Arc             Corner Port                     Model Flat  Difference Flat with OCV Difference
-===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
-func  clk_smp  setup           SS     ``smp_in_frame_lane[5]`` -79.3 -79.3 +0.0       -58.6         -20.7
-func  clk_smp  setup           SS     ``smp_in_frame_num[2]``  -82.5 -82.5 +0.0       -61.8         -20.7
-func  clk_smp  setup           SS     ``smp_in_data[250]``     -82.8 -82.8 +0.0       -61.9         -20.9
-func  clk_smp  hold            FF     ``smp_in_data[138]``     134.5 134.5 +0.0       146.6         -12.1
-func  clk_smp  hold            FF     ``smp_in_data[112]``     133.5 133.5 +0.0       145.7         -12.2
-func  clk_smp  clock to output SS     ``scan_out[1]``          470.0 470.7 -0.7       494.2         -24.2
-func  clk_smp  clock to output SS     ``smp_out_valid``        452.4 453.6 -1.2       476.3         -23.9
-func  clk_smp  clock to output SS     ``smp_out_start``        450.6 451.7 -1.1       474.3         -23.7
-func  clk_smp  clock to output FF     ``scan_out[1]``          284.7 285.2 -0.5       253.7         +31.0
-func  clk_smp  clock to output FF     ``smp_out_valid``        274.7 275.3 -0.6       249.4         +25.3
-func  clk_smp  clock to output FF     ``smp_out_start``        273.8 274.5 -0.7       248.6         +25.2
-func  clk_core setup           SS     ``rpt_ready``            172.7 172.7 +0.0       204.4         -31.7
-func  clk_core setup           SS     ``gnt_data[16]``         -47.9 -47.9 +0.0       -26.0         -21.9
-func  clk_core setup           SS     ``gnt_data[55]``         -48.2 -48.2 +0.0       -26.6         -21.6
-func  clk_core hold            FF     ``rpt_ready``            129.8 129.8 +0.0       142.0         -12.2
-func  clk_core hold            FF     ``gnt_data[13]``         112.8 112.8 +0.0       125.4         -12.6
-func  clk_core clock to output SS     ``rpt_valid``            635.8 637.7 -1.9       669.6         -33.8
-func  clk_core clock to output SS     ``rpt_data[62]``         516.7 521.4 -4.7       547.5         -30.8
-func  clk_core clock to output SS     ``rpt_data[30]``         503.3 509.9 -6.6       535.4         -32.1
-func  clk_core clock to output FF     ``rpt_valid``            401.5 402.6 -1.1       353.5         +48.0
-func  clk_core clock to output FF     ``rpt_data[62]``         302.4 304.8 -2.4       275.5         +26.9
-func  clk_core clock to output FF     ``rpt_data[30]``         302.2 306.5 -4.3       277.6         +24.6
-shift scan_clk setup           SS     ``rpt_ready``            182.0 182.0 +0.0       213.3         -31.3
-shift scan_clk setup           SS     ``scan_in[5]``           -37.9 -37.9 +0.0       -16.9         -21.0
-shift scan_clk setup           SS     ``gnt_data[16]``         -38.6 -38.6 +0.0       -17.1         -21.5
-shift scan_clk hold            FF     ``rpt_ready``            131.5 131.5 +0.0       143.8         -12.3
-shift scan_clk hold            FF     ``smp_in_data[138]``     116.4 116.4 +0.0       127.6         -11.2
-shift scan_clk clock to output SS     ``rpt_valid``            627.3 629.2 -1.9       660.7         -33.4
-shift scan_clk clock to output SS     ``rpt_data[62]``         508.2 512.9 -4.7       538.5         -30.3
-shift scan_clk clock to output SS     ``rpt_data[30]``         494.8 501.4 -6.6       526.5         -31.7
-shift scan_clk clock to output FF     ``rpt_valid``            403.2 404.3 -1.1       354.6         +48.6
-shift scan_clk clock to output FF     ``rpt_data[62]``         304.1 306.5 -2.4       276.5         +27.6
-shift scan_clk clock to output FF     ``rpt_data[30]``         303.9 308.2 -4.3       278.7         +25.2
-===== ======== =============== ====== ======================== ===== ===== ========== ============= ==========
+===== ======== =============== ====== ===================== ===== ===== ========== ============= ==========
+Mode  Clock    Arc             Corner Port                  Model Flat  Difference Flat with OCV Difference
+===== ======== =============== ====== ===================== ===== ===== ========== ============= ==========
+func  clk_smp  setup           SS     ``smp_in_data[177]``  -91.3 -91.3 +0.0       -69.8         -21.5
+func  clk_smp  setup           SS     ``smp_in_data[145]``  -91.6 -91.6 +0.0       -70.1         -21.5
+func  clk_smp  setup           SS     ``smp_in_data[174]``  -93.9 -93.9 +0.0       -72.6         -21.3
+func  clk_smp  hold            FF     ``smp_in_frame``      143.7 143.7 +0.0       155.7         -12.0
+func  clk_smp  hold            FF     ``smp_in_data[78]``   143.4 143.4 +0.0       156.0         -12.6
+func  clk_smp  clock to output SS     ``scan_out[5]``       436.1 436.8 -0.7       458.6         -22.5
+func  clk_smp  clock to output SS     ``scan_out[3]``       432.7 433.4 -0.7       455.1         -22.4
+func  clk_smp  clock to output SS     ``smp_out_data[206]`` 427.0 427.9 -0.9       449.3         -22.3
+func  clk_smp  clock to output FF     ``scan_out[5]``       270.5 271.0 -0.5       246.6         +23.9
+func  clk_smp  clock to output FF     ``scan_out[3]``       266.8 267.2 -0.4       243.3         +23.5
+func  clk_smp  clock to output FF     ``smp_out_data[206]`` 267.8 268.5 -0.7       244.1         +23.7
+func  clk_core setup           SS     ``rpt_ready``         194.7 194.7 +0.0       229.6         -34.9
+func  clk_core setup           SS     ``gnt_data[22]``      -47.3 -47.3 +0.0       -23.6         -23.7
+func  clk_core setup           SS     ``gnt_data[7]``       -51.0 -51.0 +0.0       -27.7         -23.3
+func  clk_core hold            FF     ``rpt_ready``         122.2 122.2 +0.0       136.5         -14.3
+func  clk_core hold            FF     ``gnt_data[61]``      115.2 115.2 +0.0       128.7         -13.5
+func  clk_core clock to output SS     ``rpt_data[9]``       570.0 572.8 -2.8       601.5         -31.5
+func  clk_core clock to output SS     ``rpt_data[59]``      559.9 561.5 -1.6       589.6         -29.7
+func  clk_core clock to output SS     ``rpt_data[5]``       557.1 558.3 -1.2       586.2         -29.1
+func  clk_core clock to output FF     ``rpt_data[9]``       336.3 338.0 -1.7       307.0         +29.3
+func  clk_core clock to output FF     ``rpt_data[59]``      323.2 324.1 -0.9       293.9         +29.3
+func  clk_core clock to output FF     ``rpt_data[5]``       321.4 322.1 -0.7       292.3         +29.1
+shift scan_clk setup           SS     ``rpt_ready``         205.5 205.5 +0.0       239.9         -34.4
+shift scan_clk setup           SS     ``gnt_data[22]``      -36.5 -36.5 +0.0       -13.3         -23.2
+shift scan_clk setup           SS     ``gnt_data[7]``       -40.2 -40.2 +0.0       -17.4         -22.8
+shift scan_clk hold            FF     ``rpt_ready``         123.8 123.8 +0.0       138.1         -14.3
+shift scan_clk hold            FF     ``scan_in[15]``       123.3 123.3 +0.0       134.4         -11.1
+shift scan_clk clock to output SS     ``rpt_data[9]``       560.1 562.9 -2.8       591.0         -30.9
+shift scan_clk clock to output SS     ``rpt_data[59]``      549.9 551.6 -1.7       579.1         -29.2
+shift scan_clk clock to output SS     ``rpt_data[5]``       547.1 548.3 -1.2       575.8         -28.7
+shift scan_clk clock to output FF     ``rpt_data[9]``       337.8 339.5 -1.7       307.9         +29.9
+shift scan_clk clock to output FF     ``rpt_data[59]``      324.7 325.6 -0.9       294.9         +29.8
+shift scan_clk clock to output FF     ``rpt_data[5]``       323.0 323.7 -0.7       293.2         +29.8
+===== ======== =============== ====== ===================== ===== ===== ========== ============= ==========
 
-Values in ps from the views of run 19, written by tools/handoff_arcs.py.
+Values in ps from the views of run 24, written by tools/handoff_arcs.py.
 
 Every compared arc starts or ends at a flop (the session logs under ``checks/arcs/`` name the registers), and none
 passes through an SRAM or register file, so no figure in the table rests on the macros' typical-only views. A model
 arc that passed a macro would be an estimate, since the model takes the macro's typical view at both corners without
 the 10% that sign-off adds.
 
-* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.5 to 6.6 ps early in the
+* Without derates the models give flat timing exactly on setup and hold. Clock to output is 0.4 to 2.8 ps early in the
   model, because the flat timing also drives the port net's own wire and pin capacitance, which the model's load
-  axis leaves out; the largest differences are on ``rpt_data`` pins. Run 17's views gave 0.5 to 1.7 ps, run 09's 0.6 to 3.9 ps.
-* The fast models carry the fast corner's own clock to output, 402 ps against 636 ps at SS on ``rpt_valid``, so
+  axis leaves out. The largest differences are on ``rpt_data`` pins. Run 19's views gave 0.5 to 6.6 ps, run 17's 0.5
+  to 1.7 ps.
+* The fast models carry the fast corner's own clock to output, 336 ps against 570 ps at SS on ``rpt_data[9]``, so
   the one-corner sessions work as intended.
-* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 21 to 32 ps larger and the hold
-  values 11 to 13 ps larger than the models give, the clock to output is 24 to 34 ps later at SS, and at FF the early
-  arrival is 25 to 49 ps sooner than the model's (run 17: 20 to 36, 11 to 13, 23 to 30 and 26 to 36 ps).
+* The models carry no on-chip variation. With sign-off's 5%, the flat setup values are 21 to 35 ps larger and the hold
+  values 11 to 14 ps larger than the models give, the clock to output is 22 to 32 ps later at SS, and at FF the early
+  arrival is 24 to 30 ps sooner than the model's (run 19: 21 to 32, 11 to 13, 24 to 34 and 25 to 49 ps).
   ``write_timing_model`` keeps only the late arrival at each corner. A cell delay derate at the top scales the models'
   clock-to-output tables but not their setup and hold values, so the top must add the setup and hold differences of
   this table as margin at the block's ports.
