@@ -149,6 +149,21 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
 23   b8dd57e    synthesis                                                                                141,088
 23   b8dd57e    placement    -68.0 ps                      -27.3 (flow,                                             56.6% start
                 (stopped)    (flow, repair)                repair)
+24   bffa919    synthesis                                                                                141,647
+24   bffa919    placement    -1.44 ps       +50.63 ps      -0.001 (flow)  -5.58 ps                                  56.9% start
+                             (flow)         (flow)                        (flow)
+24   bffa919    clock tree   +10.0 ps       (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+24   bffa919    global       +10.0 ps       (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+24   bffa919    repair       -7.3 ps        (flow, both    -0.044 (flow,  +6.8 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+24   bffa919    ECO round    +3.3 ps        (flow, both    0.0 (flow,     +7.9 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+24   bffa919    swap         +14.1 ps       (flow, both    0.0 (flow,     +7.9 ps
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+24   bffa919    final        +14.1 ps       (both          0.0 (func,     +7.9 ps              0 (DRT)   144,400    60.8%
+                (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -171,8 +186,10 @@ folder at commit b88f858, the layout of the repairs, whose sign-off run fails th
 ``22_repairs_layout.rst`` (run 22, the function sign-off of all the repairs, the ``rtl`` check on synthesized
 netlists, and the stages to global routing on the outline of 255.150 x 170.100 um at the pinned counts, stopped
 before detailed routing at -20.4 ps; run 23, the same build with the word target's add moved, stopped in placement
-at -68.0 ps). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
-the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19 and 21, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+at -68.0 ps). ``24_repairs_signoff.rst`` (run 24, the state sets' masters kept and the capture request's add
+moved, then one ``make signoff SIGNOFF_ARGS=--record`` at commit bffa919's inputs on the outline of 255.150 x
+170.100 um: every stage to GDS, SIGNOFF FAIL on ``clocks`` and ``rtl``). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19, 21 and 24, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave

@@ -61,7 +61,7 @@ The figures below are run 24's, from its whole `signoff run` and the own checks 
 | Insertion delay | 350 ps per fast domain | 311.1 ps (`clk_smp`), 326.0 ps (`clk_core`) at SS; the controllers' own 8 registers a domain up to 348.6 ps | `checks/clock_tree.py` |
 | Skew | 80 ps per fast domain | 40.8 and 53.9 ps at SS, 30.9 and 55.3 ps at FF | `checks/clock_tree.py` |
 | Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS | signoff ir |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `clocks` and `rtl` fail; every own check passes | signoff; `make checks` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `clocks` and `rtl` fail; every own check passes, the outline check once the integration notes' table gives this outline | signoff; `make checks` |
 
 ## Repairs after release 2.0
 
