@@ -195,7 +195,7 @@ Closed:
   now takes each name from the database. Run 15 and release 1.2 were built with the earlier script, whose guard had
   nothing to revert there. Run 16 built the fixed stage, which made the same 51 swaps and reverted none.
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
-  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner.
+  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner in releases 1.3 and 2.0. Run 24 misses clock slew on one leaf (section State, Open).
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
 - Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder, for release 1.3
   (run 17) and release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from
