@@ -510,16 +510,21 @@ class SampleSide:
             self.valid_count += 1
 
     def request_capture(self, cycle, word):
-        """A placed start asks for its set FORCE_LEAD cycles before its start word can be at S0."""
+        """A placed start asks for its set FORCE_LEAD cycles before its start word can be at S0. A grant that waits
+        for its frame's mark with a quotient of 0 or 1 can start less than FORCE_LEAD cycles after the mark, so it
+        asks in every cycle while it waits."""
         self.force_request = None
         recall = self.pending
         if recall is None:
             return
-        start = self.pending_start or self.checking
-        if start is None:
-            return
         burst = self.sets[self.next_set].burst
         if burst is None or burst.captured:
+            return
+        start = self.pending_start or self.checking
+        if start is None:
+            ahead = (recall.frame - self.frame) % 32
+            if self.have_mark and 1 <= ahead <= FRAME_WINDOW and recall.quotient <= 1:
+                self.force_request = self.next_set
             return
         distance = start[0] - self.valid_count
         if distance == (FORCE_LEAD if word.valid else FORCE_LEAD - 1):
@@ -657,8 +662,8 @@ class SampleSide:
     def load(self, cycle):
         """The start word is at S0. A start whose set is not captured in time is dropped as late.
 
-        A placed start has its set captured in time (forced if need be), so only a start in its mark word or in the
-        word after it can find its set still busy.
+        Every start that is placed in time, or waits for its frame's mark, has its set captured in time (forced if
+        need be).
         """
         recall = self.pending
         start_word, start_lane = self.pending_start

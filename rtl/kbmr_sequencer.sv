@@ -534,6 +534,8 @@ module kbmr_sequencer (
   // set captured in the last cycle that serves it, two cycles before the start word can be at S0. The gap is the
   // start word less the index of the word at S0. Until the start is placed it counts from the stored mark without
   // the lane carry, and the carry comes from the stored mark lane.
+  // A grant that waits for its frame's mark with a quotient of 0 or 1 can start in the mark word or the word after
+  // it, which is less than two cycles after the mark, so it asks for its set in every cycle while it waits.
   logic [19:0] words_since_mark;
   logic [19:0] gap_base;
   logic [19:0] start_gap;
@@ -544,6 +546,7 @@ module kbmr_sequencer (
   logic        placed_due;
   logic        stored_due;
   logic        mark_due;
+  logic        wait_due;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -608,8 +611,10 @@ module kbmr_sequencer (
   assign placed_due = gap_placed & (checking | placed) & (s0_valid ? (start_gap == 20'd2) : (start_gap == 20'd1));
   assign stored_due = place_stored & (s0_valid ? (stored_carry ? stored_k1 : stored_k2) : (stored_carry ? stored_k0 : stored_k1));
   assign mark_due = place_at_mark & (mark_carry ? quotient_one : quotient_two);
+  assign wait_due = evaluate & frame_ahead & (quotient_zero | quotient_one);
 
-  assign force_capture = ~clear & grant_valid & ~loaded & ~drop_pending & ~set_free[load_target] & (placed_due | stored_due | mark_due);
+  assign force_capture = ~clear & grant_valid & ~loaded & ~drop_pending & ~set_free[load_target]
+                         & (placed_due | stored_due | mark_due | wait_due);
   assign force_set = load_target;
 
   // FLUSH
