@@ -190,6 +190,74 @@ foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
   }
 }
 
+# FAR LEAF SINKS
+# The tree builder's clusters can take a few registers from beyond a macro into a leaf. Run 24's leaf 36 drove 38
+# registers, six of them 55 um west of its BUFx16f, and its clock pins read 73.8 ps of slew at TT against the 60 ps
+# limit. Registers further than 40 um from their leaf buffer move, in groups within 20 um of each other, to a copy of
+# that buffer at the group's centre, fed from the same net.
+set leaf_reach [expr {40 * $units}]
+set group_reach [expr {20 * $units}]
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_split_$split]
+    set leaf [odb::dbNet_create $block clknet_leaf_split_$split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $count registers of [$net getName] beyond 40 um move to clkbuf_leaf_split_$split at\
+      ([format %.1f [expr {$sum_x / $count / double($units)}]], [format %.1f [expr {$sum_y / $count / double($units)}]]) um"
+    incr split
+  }
+}
+puts "cts: $split leaf buffers added for far registers"
+global_connect
+
 # TIMING AFTER THE TREE
 # The port budgets are set against the mean arrival at each domain's port registers, which exists only now
 set ::clock_tree_built 1
