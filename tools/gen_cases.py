@@ -316,7 +316,8 @@ def fit_lanes():
     scenario.idle_cycles(0.02, IDLE_CYCLES + 60, IDLE_CYCLES + 60 + start // LANES)
     # the parts below draw from their own generators, so the words and reports above stay as they were
     start = start_after_running_fit(scenario, start + 100 * LANES, random.Random(43))
-    close_starts(scenario, start, random.Random(44))
+    start = close_starts(scenario, start, random.Random(44))
+    mark_word_behind_running_fit(scenario, start, random.Random(47))
     return scenario
 
 
@@ -450,7 +451,8 @@ def forwarding():
     # the parts below draw from their own generators, so the words and reports above stay as they were
     start = bit_four_pairs(scenario, start + 20 * LANES, random.Random(41))
     start = late_grants_ahead(scenario, start + 100 * LANES, random.Random(42))
-    held_behind_late_grants(scenario, start, random.Random(45))
+    start = held_behind_late_grants(scenario, start, random.Random(45))
+    mark_word_behind_cut(scenario, start, random.Random(46))
     return scenario
 
 
@@ -577,17 +579,22 @@ def start_after_running_fit(scenario, start, rng):
     onus = iter(range(500, 560))
     for k, d in pairs:
         first = (start // LANES + 1) * LANES + rng.randrange(LANES)
-        cut, cutting, last = next(onus), next(onus), next(onus)
-        scenario.configure(cut, fit=1, preset=1, offer=None)
-        scenario.configure(cutting, fit=0, preset=1, offer=None)
         second = (first // LANES + k) * LANES + rng.randrange(LANES)
-        third = second + d * LANES
-        scenario.burst(cut, first, 40 * LANES, random_channel(rng, 0.5), ahead=200, rng=rng)
-        scenario.burst(cutting, second, d * LANES, random_channel(rng, 0.5), ahead=sent_with(first, second), rng=rng)
-        scenario.burst(last, third, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5), ahead=sent_with(first, third),
-                       rng=rng)
-        start = third + model.MIN_GRANT_SAMPLES + 40 * LANES
+        start = running_fit_round(scenario, onus, (first, second, second + d * LANES), 40, rng)
     return start
+
+
+def running_fit_round(scenario, onus, starts, cut_words, rng):
+    """N of cut_words words with a fit, N+1 without a fit up to N+2's start, and N+2 of 704 samples."""
+    cut, cutting, last = next(onus), next(onus), next(onus)
+    first, second, third = starts
+    scenario.configure(cut, fit=1, preset=1, offer=None)
+    scenario.configure(cutting, fit=0, preset=1, offer=None)
+    scenario.burst(cut, first, cut_words * LANES, random_channel(rng, 0.5), ahead=200, rng=rng)
+    scenario.burst(cutting, second, third - second, random_channel(rng, 0.5), ahead=sent_with(first, second), rng=rng)
+    scenario.burst(last, third, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5), ahead=sent_with(first, third),
+                   rng=rng)
+    return third + model.MIN_GRANT_SAMPLES + 40 * LANES
 
 
 def close_starts(scenario, start, rng):
@@ -606,6 +613,59 @@ def close_starts(scenario, start, rng):
         scenario.burst(next(onus), third, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5),
                        ahead=sent_with(first, third), rng=rng)
         start = third + model.MIN_GRANT_SAMPLES + 40 * LANES
+    return start
+
+
+def next_mark(scenario, start, words_before):
+    """Word and lane of the first frame mark more than words_before words after the word of sample start."""
+    for _, sample in scenario.marks(start + 2 * FRAME_SAMPLES):
+        word, lane = divmod(sample, LANES)
+        if word - words_before > start // LANES:
+            return word, lane
+    raise ValueError(f"no frame mark after sample {start}")
+
+
+def mark_word_behind_cut(scenario, start, rng):
+    """Burst N of 60 words, N+1 of 704 samples from 20 words into N, then N+2 of the next frame k words after N+1's
+    start, so N+2 cuts N+1 and takes N's set.
+
+    N+2 starts in its frame's mark word, at or after the mark's lane, or in the word after the mark, where an even k
+    puts it before the mark's lane (quotient 0 with the lane carry) and an odd k at or after it (quotient 1).
+    """
+    minimum = model.MIN_GRANT_SAMPLES
+    onus = iter(range(920, 968))
+    for after in (0, 1):
+        for k in range(6, 14):
+            mark_word, mark_lane = next_mark(scenario, start, 20 + k)
+            third_word = mark_word + after
+            if after and k % 2 == 0 and mark_lane:
+                third = third_word * LANES + rng.randrange(mark_lane)
+            else:
+                third = third_word * LANES + rng.randrange(mark_lane, LANES)
+            second = (third_word - k) * LANES + rng.randrange(LANES)
+            first = (third_word - k - 20) * LANES + rng.randrange(LANES)
+            scenario.burst(next(onus), first, 60 * LANES, random_channel(rng, 0.5), ahead=200, rng=rng)
+            scenario.burst(next(onus), second, minimum, random_channel(rng, 0.5), ahead=sent_with(first, second),
+                           rng=rng)
+            scenario.burst(next(onus), third, minimum, random_channel(rng, 0.5), ahead=sent_with(first, third),
+                           rng=rng)
+            start = third + minimum + 40 * LANES
+    return start
+
+
+def mark_word_behind_running_fit(scenario, start, rng):
+    """Burst N of 60 words with a fit, cut k words after its start by N+1 of d words without a fit, then N+2 of the
+    next frame where N+1 ends, in its frame's mark word or in the word after the mark. N+2 takes N's set.
+    """
+    rounds = [(0, k, 16 + (k - 5) % 6) for k in range(5, 13)] + [(1, k, 21 - (k - 5) % 6) for k in range(5, 13)]
+    onus = iter(range(620, 668))
+    for after, k, d in rounds:
+        mark_word, mark_lane = next_mark(scenario, start, d + k)
+        third_word = mark_word + after
+        lane = rng.randrange(LANES) if after else rng.randrange(mark_lane, LANES)
+        second = (third_word - d) * LANES + lane
+        first = (third_word - d - k) * LANES + rng.randrange(LANES)
+        start = running_fit_round(scenario, onus, (first, second, second + d * LANES), 60, rng)
     return start
 
 
