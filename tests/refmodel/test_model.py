@@ -480,6 +480,8 @@ TIMELY_ROUNDS = {
     "held_behind_late_grants": gen_cases.held_behind_late_grants,
     "start_after_running_fit": gen_cases.start_after_running_fit,
     "close_starts": gen_cases.close_starts,
+    "mark_word_behind_cut": gen_cases.mark_word_behind_cut,
+    "mark_word_behind_running_fit": gen_cases.mark_word_behind_running_fit,
 }
 
 
@@ -643,3 +645,63 @@ def test_start_after_a_cut_burst_is_served(cut_at, cutting_words, gap, fit):
     assert cut.forced and cut.captured and not cutting.forced
     assert third is not None and third.load_cycle - cut.capture_cycle == model.CAPTURE_TO_START
     assert [report_fields(h)[1:3] for h, _ in result["reports"]] == [(5, 0), (6, 0), (7, 0)]
+
+
+OWN_GAIN_OFFSET = (1300, 96)    # ONU 7's stored word, far from the default one
+
+
+def run_over_second_mark(beats, mark, mark_lane, fit_off=()):
+    """Grants of ONUs 5, 6 and 7 over a mark of frame 1 in word `mark`."""
+    block = model.Block()
+    for onu in fit_off:
+        block.core.configured[onu] = model.pack_configured(-16, 16, 0, 0, 1)
+    block.core.tracked[7] = model.pack_tracked(*OWN_GAIN_OFFSET, 0, 0, 0)
+    words = marked_words(200)
+    words[2 + mark] = word(frame=1, frame_lane=mark_lane, frame_num=1)
+    result = block.run(words, beats)
+    return result, block.sample_side
+
+
+def assert_served_from_own_state(result, side, start_word, lane):
+    assert [report_fields(h)[1:3] for h, _ in result["reports"]] == [(5, 0), (6, 0), (7, 0)]
+    cut, _, last = (recall.burst for recall in side.recalls)
+    assert cut.cut and cut.forced and last.set_index == cut.set_index
+    assert last.load_cycle - cut.capture_cycle >= model.CAPTURE_TO_START
+    first = result["outputs"][start_word]
+    assert (first.start, first.start_lane, first.onu) == (1, lane, 7)
+    own = [model.lane_correct(0, *OWN_GAIN_OFFSET, 0, 0, k)[1] for k in range(lane, model.LANES)]
+    assert first.lanes[lane:] == own
+
+
+@pytest.mark.parametrize("k, after, mark_lane, lane", [(6, 0, 20, 30), (9, 0, 0, 0), (13, 0, 43, 43),
+                                                       (6, 1, 20, 7), (9, 1, 0, 12), (13, 1, 20, 30)])
+def test_start_at_a_mark_behind_a_cut_burst_is_served(k, after, mark_lane, lane):
+    # a (60 words) is cut by b (16 words) 20 words in, and c of the next frame starts k words after b, in its mark
+    # word or in the word after the mark, so c cuts b and takes a's set
+    start_word = 60 + k
+    mark = start_word - after
+    offset = after * 44 + lane - mark_lane
+    beats = [(0, model.grant_beat(5, 0, 44 * 40 + 3, 60 * 44)),
+             (1, model.grant_beat(6, 0, 44 * 60 + 11, model.MIN_GRANT_SAMPLES)),
+             (2, model.grant_beat(7, 1, offset, model.MIN_GRANT_SAMPLES))]
+    result, side = run_over_second_mark(beats, mark, mark_lane)
+    assert_served_from_own_state(result, side, start_word, lane)
+
+
+@pytest.mark.parametrize("k, d, after, mark_lane, lane", [(5, 16, 0, 20, 30), (8, 19, 1, 20, 7), (12, 17, 0, 43, 43),
+                                                          (9, 18, 1, 0, 12), (7, 21, 1, 30, 30)])
+def test_start_at_a_mark_behind_a_running_fit_is_served(k, d, after, mark_lane, lane):
+    # a (fit on) is cut k words in by b (fit off, d words), and c of the next frame starts where b ends, in its mark
+    # word or in the word after the mark, while a's fit has not landed
+    start_word = 40 + k + d
+    mark = start_word - after
+    offset = after * 44 + lane - mark_lane
+    beats = [(0, model.grant_beat(5, 0, 44 * 40 + 3, 60 * 44)),
+             (1, model.grant_beat(6, 0, 44 * (40 + k) + lane, d * 44)),
+             (2, model.grant_beat(7, 1, offset, model.MIN_GRANT_SAMPLES))]
+    result, side = run_over_second_mark(beats, mark, mark_lane, fit_off=(6,))
+    assert_served_from_own_state(result, side, start_word, lane)
+
+    # a capture that waited for a's fit would come too late for c
+    cut, _, last = (recall.burst for recall in side.recalls)
+    assert cut.fit_cycle + 1 + model.CAPTURE_TO_START > last.load_cycle
