@@ -4,7 +4,7 @@ Design review
 Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
 each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
 show. A second review of the plan
-followed (cases C1 to C5). Cases D1 to D9 were found in the design after release 2.0, and their fixes change the
+followed (cases C1 to C5). Cases D1 to D10 were found in the design after release 2.0, and their fixes change the
 tracking loop, the ring, the forwarding window, the handling of late grants and the capture of a set. The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 
@@ -227,6 +227,15 @@ Design after release 2.0
      - minor
      - The sequencer asks for the set two cycles before the start word can be at S0, and a set that still drains or
        waits for its fit is captured then. A generation bit per set keeps the captured burst's late updates and fit
-       off the next burst. A start in its frame's mark word or the word after it is placed too late to ask, and is
-       still dropped after such a cut.
+       off the next burst. A start in its frame's mark word or the word after it is placed too late to ask (D10).
      - model tests ``test_start_after_a_cut_burst_is_served``, ``test_timely_grants_are_served``; bench ``fit_lanes``
+   * - D10
+     - Burst N of 60 words, N+1 of 704 samples from 20 words into it, and N+2 in the next frame's mark word (or the
+       word after it) 6 to 13 words after N+1's start; or N with the fit on, N+1 without a fit 5 to 12 words into
+       it for 16 to 21 words, and N+2 where N+1 ends, in its mark word or the word after. N+2 is placed at the mark,
+       too late to ask for the set of N, which still drains or waits for its fit, so N+2 is dropped as late.
+     - minor
+     - A grant that waits for its frame's mark with a quotient of 0 or 1 asks for its set in every cycle while it
+       waits, and the set is captured as soon as the burst on it has ended.
+     - model tests ``test_start_at_a_mark_behind_a_cut_burst_is_served``,
+       ``test_start_at_a_mark_behind_a_running_fit_is_served``; bench ``forwarding``, ``fit_lanes``

@@ -97,9 +97,9 @@ start of the next burst if that comes first.
 A start may cut the burst before it at any point, and the start after the cutting one is then served with its own
 ONU's state as well. If that start comes within 16 words of the cutting start, or within about 30 words of the cut
 burst's start when the cut burst runs the preamble fit and the cutting one does not, the cut burst's tracked word is
-written back without the loop updates of its last few words, and without its fit if that has not landed. The one
-exception is a start in its frame's mark word or in the word after it, which is dropped as late (code 1) when it
-comes that close. The specification gives the cycles.
+written back without the loop updates of its last few words, and without its fit if that has not landed. A grant
+that waits for its frame's mark with its start in the mark word or the word after it has that set captured while it
+waits, as soon as the burst two before has ended. The specification gives the cycles.
 
 Grant stream
 ------------

@@ -305,15 +305,17 @@ fit of burst N lands up to 13 cycles after the drain. The sequencer then forces 
   from which the start word can be at S0 two cycles later, it asks for the set that the start needs.
 * If that set still drains or waits for its fit, it is captured in that cycle. Its loop updates and its fit that
   have not landed are dropped by the generation, as for an abandoned fit, and a copy stops mirroring it.
-* A capture that the drain or the fit ends in time is never forced.
+* A capture that the drain or the fit ends in time is never forced for a placed start.
 
 A start is placed at the earliest four cycles after the start before it leaves S0, so a forced capture falls at the
 earliest in the cycle in which the cutting start word is in S1, and the capture takes that word's count. The lanes
 read the levels in S5, which the last words of a cut burst may not have reached when its set is loaded, so the
 broadcast copies of the levels are loaded at the start word.
 
-A start in its frame's mark word or in the word after it is placed too late to ask for its set. It is served when
-burst N+1 runs for 16 or more words and the fit of burst N lands in time, and is dropped as late otherwise.
+A start in its frame's mark word or in the word after it is placed at the mark, too late to ask for its set then.
+A grant that waits for its frame's mark with a quotient of 0 or 1 therefore asks in every cycle while it waits, and
+the set is captured as soon as the burst on it has ended. Such a capture can come before a drain or a fit that would
+have ended in time, and it drops their late updates and fit in the same way.
 
 The sequencer keeps the final tracked fields of the last sixteen recalls in a ring, in recall order, and a grant is
 forwarded from up to fifteen recalls back. A forwarded grant takes its tracked fields from the ring and its configured
@@ -651,4 +653,7 @@ b8dd57e     The word target of a placement at the mark is formed in the cycle af
             in the next cycle, and the due test of that cycle compares the sum without its carries. With the
             register file's read before the gap's 20-bit add, the placement repair of commit 7cb155c's RTL held
             ``start_gap[19]`` at -92.2 ps, on a path of 22 cells with short wires.
+8b22d43     A grant that waits for its frame's mark with a quotient of 0 or 1 asks for its set in every cycle while
+            it waits. A start in the mark word or the word after it, behind a burst cut short or a cut burst whose
+            fit had not landed, was dropped as late, since it is placed too late to ask at the mark.
 =========== =====================================================================================================
