@@ -656,4 +656,7 @@ b8dd57e     The word target of a placement at the mark is formed in the cycle af
 8b22d43     A grant that waits for its frame's mark with a quotient of 0 or 1 asks for its set in every cycle while
             it waits. A start in the mark word or the word after it, behind a burst cut short or a cut burst whose
             fit had not landed, was dropped as late, since it is placed too late to ask at the mark.
+9070417     The late-grant filter's compares are written as trees of halves. Synthesis of 8b22d43's RTL mapped them
+            as a ripple of 17 majority cells after the register file's read, and the placement stage's repair
+            held ``filter_pop`` at -89.1 ps against the gate's -44 ps.
 =========== =====================================================================================================
