@@ -240,28 +240,24 @@ module kbmr_sequencer (
 
   assign filter_frame_delta = head_frame - frame_now;
   assign filter_carry = ({1'b0, mark_lane} >= 7'd44 - 7'(head_remainder));
-  // Synthesis maps a plain compare to a ripple of 17 majority cells after the register file's read, so the compare
-  // is written as a tree of halves
-  function automatic logic less_than(input logic [19:0] a, input logic [19:0] b);
-    logic [31:0] less;
-    logic [31:0] equal;
-    less = '0;
-    equal = '1;
-    for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      less[bit_index] = ~a[bit_index] & b[bit_index];
-      equal[bit_index] = ~(a[bit_index] ^ b[bit_index]);
-    end
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int low = 0; low < 32; low = low + 2 * width) begin
-        less[low] = less[low + width] | (equal[low + width] & less[low]);
-        equal[low] = equal[low + width] & equal[low];
-      end
-    end
-    return less[0];
-  endfunction
 
-  assign filter_word_late = filter_carry ? less_than(20'(head_quotient), late_limit_carry)
-                                         : less_than(20'(head_quotient), late_limit);
+  // The compares follow the register file's 240 ps read, which synthesis does not see
+  logic late_by_limit;
+  logic late_by_limit_carry;
+
+  kbmr_less_than u_late_by_limit (
+    .a         (20'(head_quotient)),
+    .b         (late_limit),
+    .less_than (late_by_limit)
+  );
+
+  kbmr_less_than u_late_by_limit_carry (
+    .a         (20'(head_quotient)),
+    .b         (late_limit_carry),
+    .less_than (late_by_limit_carry)
+  );
+
+  assign filter_word_late = filter_carry ? late_by_limit_carry : late_by_limit;
   assign filter_source_index = ring_alloc_index - head_distance;
   assign filter_source_decided = ~head_forwarded | (filter_source_index != grant_slot);
   assign filter_behind_scheduled = (grant_valid & placed) | (evaluate & frame_ahead);
