@@ -659,4 +659,6 @@ b8dd57e     The word target of a placement at the mark is formed in the cycle af
 9070417     The late-grant filter's compares are written as trees of halves. Synthesis of 8b22d43's RTL mapped them
             as a ripple of 17 majority cells after the register file's read, and the placement stage's repair
             held ``filter_pop`` at -89.1 ps against the gate's -44 ps.
+bb25ec6     The compare trees are a module of their own, ``kbmr_less_than``, whose levels are kept nets. Synthesis
+            folded 9070417's tree back into a ripple of 13 majority cells, since it does not see the read's delay.
 =========== =====================================================================================================
