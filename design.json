@@ -28,6 +28,7 @@
     "rtl/kbmr_track_trees.sv",
     "rtl/kbmr_sample_path.sv",
     "rtl/kbmr_time_base.sv",
+    "rtl/kbmr_less_than.sv",
     "rtl/kbmr_sequencer.sv",
     "rtl/kuduro_bmr.sv"
   ],
