@@ -54,6 +54,7 @@ class PlannedBurst:
     rate: int = 0
     preamble: bool = True
     symbols: list = field(default_factory=list)
+    frame_sample: int = None     # a sample of the frame whose mark the grant counts from, if not the start's
 
 
 def saturate6(value):
@@ -84,10 +85,10 @@ class Scenario:
     def packet(self, beats, offer):
         self.stream.append(("packet", beats, offer))
 
-    def burst(self, onu, start, length, channel, ahead=None, rng=None):
+    def burst(self, onu, start, length, channel, ahead=None, rng=None, frame_sample=None):
         rng = rng or self.rng
         level0, level1, rate, fit = self.configured.get(onu, (-16, 16, 0, 1))
-        planned = PlannedBurst(onu, start, length, channel, level0, level1, rate, bool(fit))
+        planned = PlannedBurst(onu, start, length, channel, level0, level1, rate, bool(fit), frame_sample=frame_sample)
         symbols = (length + 1) // (2 if rate else 1) + 1
         planned.symbols = [rng.random() < 0.5 for _ in range(symbols)]
         self.bursts.append(planned)
@@ -182,14 +183,17 @@ class Scenario:
 
         for kind, item, extra in self.stream:
             if kind == "grant":
-                frame, mark = frame_of(item.start)
+                frame, mark = frame_of(item.start if item.frame_sample is None else item.frame_sample)
                 offer = ahead_offer(item.start, extra)
                 beats.append((offer, model.grant_beat(item.onu, frame, item.start - mark, item.length), True))
-            elif kind == "late":
+            elif kind in ("late", "passed"):
+                # a late grant names the frame two back, a passed one its own frame and a start word already gone
                 onu, sample, ahead = item
-                frame, _ = frame_of(sample)
+                frame, mark = frame_of(sample)
                 offer = ahead_offer(sample, ahead)
-                beats.append((offer, model.grant_beat(onu, frame - 2, 0, model.MIN_GRANT_SAMPLES), False))
+                if kind == "late":
+                    frame, mark = frame - 2, sample
+                beats.append((offer, model.grant_beat(onu, frame, sample - mark, model.MIN_GRANT_SAMPLES), False))
             elif kind in ("short", "long"):
                 onu, sample, ahead = item
                 frame, mark = frame_of(sample)
@@ -452,7 +456,9 @@ def forwarding():
     start = bit_four_pairs(scenario, start + 20 * LANES, random.Random(41))
     start = late_grants_ahead(scenario, start + 100 * LANES, random.Random(42))
     start = held_behind_late_grants(scenario, start, random.Random(45))
-    mark_word_behind_cut(scenario, start, random.Random(46))
+    start = mark_word_behind_cut(scenario, start, random.Random(46))
+    start = passed_grants_ahead(scenario, start, random.Random(48))
+    far_start_in_frame(scenario, start, random.Random(49))
     return scenario
 
 
@@ -568,6 +574,45 @@ def held_behind_late_grants(scenario, start, rng):
         scenario.burst(own, again, minimum, random_channel(rng, 0.5), ahead=sent_with(first, again), rng=rng)
         start = again + minimum + 40 * LANES
     return start
+
+
+def passed_grants_ahead(scenario, start, rng):
+    """Grants a and b of 704 samples, five to seven grants of the current frame that start 0 to 9 words before a,
+    then c where b ends.
+
+    The passed grants start at the mark's lane of word 64 or 192 after their frame's mark.
+    """
+    minimum = model.MIN_GRANT_SAMPLES
+    rounds = [(5, 0), (6, 3), (7, 6), (6, 9), (7, 0), (5, 9)]
+    onus = iter(range(310, 400))
+    for index, (passed, before) in enumerate(rounds):
+        if index % 2 == 0:
+            mark_word, mark_lane = next_mark(scenario, start, 0)
+        gone_word = mark_word + (64 if index % 2 == 0 else 192)
+        first = (gone_word + before) * LANES + rng.randrange(LANES)
+        last = first + 2 * minimum
+        scenario.burst(next(onus), first, minimum, random_channel(rng, 0.5), ahead=200, rng=rng)
+        scenario.burst(next(onus), first + minimum, minimum, random_channel(rng, 0.5),
+                       ahead=sent_with(first, first + minimum), rng=rng)
+        gone = gone_word * LANES + mark_lane
+        for _ in range(passed):
+            scenario.stream.append(("passed", (next(onus), gone, sent_with(first, gone)), None))
+        scenario.burst(next(onus), last, minimum, random_channel(rng, 0.5), ahead=sent_with(first, last), rng=rng)
+        start = last + minimum + 40 * LANES
+    return start
+
+
+def far_start_in_frame(scenario, start, rng):
+    """Grant a of 704 samples 20 words after a frame mark, then b of 704 samples whose start is 8,192 words after
+    that mark, without the lane carry."""
+    minimum = model.MIN_GRANT_SAMPLES
+    mark_word, mark_lane = next_mark(scenario, start, 0)
+    first = (mark_word + 20) * LANES + rng.randrange(LANES)
+    far = (mark_word + 8192) * LANES + mark_lane + rng.randrange(LANES - mark_lane)
+    scenario.burst(1000, first, minimum, random_channel(rng, 0.5), ahead=200, rng=rng)
+    scenario.burst(1001, far, minimum, random_channel(rng, 0.5), ahead=sent_with(first, far), rng=rng,
+                   frame_sample=first)
+    return far + minimum + 40 * LANES
 
 
 def start_after_running_fit(scenario, start, rng):
@@ -802,7 +847,7 @@ def generate(name, track_lanes, output, check_timing=True, choices=None):
     scenario = SCENARIOS[name]()
     words, beats = scenario.build()
     began = time.perf_counter()
-    late_grants = sum(1 for kind, _, _ in scenario.stream if kind == "late")
+    late_grants = sum(1 for kind, _, _ in scenario.stream if kind in ("late", "passed"))
     result = run_model(words, beats, track_lanes, TIMING_VARIANTS[0], late_grants, choices, f"{name}: timing variant 0")
     seconds = time.perf_counter() - began
     reference = compared(result)
