@@ -478,6 +478,8 @@ def test_timely_check_names_a_dropped_grant():
 TIMELY_ROUNDS = {
     "late_grants_ahead": gen_cases.late_grants_ahead,
     "held_behind_late_grants": gen_cases.held_behind_late_grants,
+    "passed_grants_ahead": gen_cases.passed_grants_ahead,
+    "far_start_in_frame": gen_cases.far_start_in_frame,
     "start_after_running_fit": gen_cases.start_after_running_fit,
     "close_starts": gen_cases.close_starts,
     "mark_word_behind_cut": gen_cases.mark_word_behind_cut,
@@ -485,14 +487,54 @@ TIMELY_ROUNDS = {
 }
 
 
+def round_case(function):
+    scenario = gen_cases.Scenario(function.__name__, 6)
+    scenario.mark_phase = 700
+    scenario.first_frame = 3
+    function(scenario, 44 * 30, random.Random(7))
+    return scenario.build()
+
+
+def late_limits(words):
+    """Words since the stored mark plus two, by cycle, as the filter sees them."""
+    limits = {}
+    valid = 0
+    mark = None
+    for cycle, entry in enumerate(words):
+        if entry.valid and entry.frame:
+            mark = valid
+        if mark is not None:
+            limits[cycle] = valid - mark + 2
+        valid += entry.valid
+    return limits
+
+
+@pytest.mark.parametrize("variant", range(len(gen_cases.TIMING_VARIANTS)))
+def test_filter_drops_passed_grants_on_the_low_bits(variant):
+    # the limit stays 2 to 31 above a quotient that is a multiple of 64, so that bits 5 and up are equal
+    words, beats = round_case(gen_cases.passed_grants_ahead)
+    result = model.run_case(words, beats, gen_cases.TRACK_LANES, gen_cases.TIMING_VARIANTS[variant])
+    side = result["block"].sample_side
+    limits = late_limits(words)
+    quotients = {recall.onu: recall.quotient for recall in side.recalls}
+    filtered = [(limits[event[0]], quotients[event[2]]) for event in side.events if event[1] == "filter"]
+    assert len(filtered) == 36 and not any(event[1] == "drop" for event in side.events)
+    assert all(quotient % 64 == 0 and 2 <= limit - quotient <= 31 for limit, quotient in filtered)
+
+
+def test_far_start_waits_at_the_head_while_a_is_placed():
+    words, beats = round_case(gen_cases.far_start_in_frame)
+    result = model.run_case(words, beats, gen_cases.TRACK_LANES)
+    first, far = result["block"].sample_side.recalls
+    mark_lane = [entry.frame_lane for entry in words[:far.take_cycle] if entry.valid and entry.frame][-1]
+    assert far.quotient == 8192 and mark_lane + far.remainder < 44
+    assert far.arrival < first.burst.load_cycle < far.take_cycle and not far.dropped
+
+
 @pytest.mark.parametrize("track_lanes", [22, 44])
 @pytest.mark.parametrize("name", list(TIMELY_ROUNDS))
 def test_timely_grants_are_served(name, track_lanes):
-    scenario = gen_cases.Scenario(name, 6)
-    scenario.mark_phase = 700
-    scenario.first_frame = 3
-    TIMELY_ROUNDS[name](scenario, 44 * 30, random.Random(7))
-    words, beats = scenario.build()
+    words, beats = round_case(TIMELY_ROUNDS[name])
     timely = sum(1 for _, _, flag in beats if flag)
     for number, timing in enumerate(gen_cases.TIMING_VARIANTS):
         result = model.run_case(words, beats, track_lanes, timing)
