@@ -23,6 +23,11 @@ views, which are those of release 2.0. Figures marked run 24 come from the final
 after release 2.0 (RTL of commit bffa919) on the outline frozen at RTL freeze, through the flow of the same commit
 by one ``make signoff`` at the pinned thread counts, its whole sign-off run and its hand-off views.
 
+Run 25, a later layout of the repairs with one more RTL change (the RTL of commit bb25ec6 on the same outline),
+is not a release either: its sign-off run failed the port skew of ``clk_core`` (82.9 ps at SS against 64.3 ps), and
+no views were written from it. The pin edges and the outline below hold for it, and its figures are in its run
+record.
+
 Run 24's layout is what these notes describe where a figure names no run, but it is not a release. Its sign-off run
 gave SIGNOFF FAIL on two checks:
 

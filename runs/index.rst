@@ -164,6 +164,21 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
 24   bffa919    final        +14.1 ps       (both          0.0 (func,     +7.9 ps              0 (DRT)   144,400    60.8%
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
+25   bb25ec6    synthesis                                                                                142,219
+25   bb25ec6    placement    -1.48 ps       +56.54 ps                     -1.41 ps                                  57.0% start
+                             (flow)         (flow)                        (flow)
+25   bb25ec6    clock tree   +10.2 ps       (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+25   bb25ec6    global       +2.1 ps        (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+25   bb25ec6    repair       -19.0 ps       (flow, both    -0.134 (flow,  -0.7 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+25   bb25ec6    ECO round    -11.3 ps       (flow, both    -0.067 (flow,  +5.4 ps              0 (DRT)
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+25   bb25ec6    swap         +1.6 ps        (flow, both    0.0 (flow,     +5.4 ps
+                (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
+25   bb25ec6    final        +1.6 ps        (both          0.0 (func,     +5.4 ps              0 (DRT)              61.3%
+                (signoff)    (func, SS)     clocks)        SS)            (func, FF)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -188,8 +203,10 @@ netlists, and the stages to global routing on the outline of 255.150 x 170.100 u
 before detailed routing at -20.4 ps; run 23, the same build with the word target's add moved, stopped in placement
 at -68.0 ps). ``24_repairs_signoff.rst`` (run 24, the state sets' masters kept and the capture request's add
 moved, then one ``make signoff SIGNOFF_ARGS=--record`` at commit bffa919's inputs on the outline of 255.150 x
-170.100 um: every stage to GDS, SIGNOFF FAIL on ``clocks`` and ``rtl``). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
-the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19, 21 and 24, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
+170.100 um: every stage to GDS, SIGNOFF FAIL on ``clocks`` and ``rtl``). ``25_mark_word_signoff.rst`` (run 25, the capture for
+starts at a frame's mark and the kept compare trees, then one ``make signoff SIGNOFF_ARGS=--record`` at commit
+c65da5c's inputs: every stage to GDS, SIGNOFF FAIL on the port skew of ``clocks``, ``rtl`` open). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19, 21, 24 and 25, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 
 Hold in run 03 is our STA's ``func`` figure with ideal clocks; the flow's own report in its own mode gave

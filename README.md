@@ -8,36 +8,43 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr by unit, run 24](doc/layout_units.png)
+![Placed kuduro_bmr by unit, run 25](doc/layout_units.png)
 
-The picture is run 24's placement on the outline of 255.150 x 170.100 um (drawn by `make image-units`), each cell
+The picture is run 25's placement on the outline of 255.150 x 170.100 um (drawn by `make image-units`), each cell
 coloured by the unit that it belongs to or feeds: the eight `fakeram_256x64` of the record store along the north
 edge as face-to-face pairs with their control between and below them, the recall FIFO's two `fakeregfile_64x64` at
 the foot of the centre corridor, the lane array filling the south from the sample pins on the west edge to the
 outputs on the east, the sequencer in a band from the west under the record store control, the fit and loop in the
-middle, and the trees at the east. `doc/layout_final.png` shows run 24's routed database (`make image-final`).
+middle, and the trees at the east. `doc/layout_final.png` shows run 25's routed database (`make image-final`).
 
 ## Targets and results
 
 The signed-off design is still release 2.0 (run 19, commit 8f87af9), whose RTL is that before the repairs of section
-Repairs after release 2.0. This commit carries those repairs (sixteen RTL commits, listed in `doc/spec.rst`, section
-RTL freeze) and two changes that the placements asked for: commit 7cb155c keeps the state sets' master registers
-apart from the lane groups' broadcast copies, into which synthesis had merged them, and commit 1c7e94a takes the
-capture request's 20-bit add off the register file's read. Run 24 (`runs/24_repairs_signoff.rst`) built this RTL on
-the outline frozen at RTL freeze, 255.150 x 170.100 um, at 56.9% at the start, through every stage to GDS at the
-pinned thread counts in 3 hours 54 minutes. Setup, hold, data slew, IR drop, drc and lvs are met at every corner and
-mode, but its whole `signoff run` gave SIGNOFF FAIL with two checks failing:
+Repairs after release 2.0. This commit carries those repairs (listed in `doc/spec.rst`, section RTL freeze) and the
+changes that the placements asked for: commit 7cb155c keeps the state sets' master registers apart from the lane
+groups' broadcast copies, commit 1c7e94a takes the capture request's 20-bit add off the register file's read, and
+commit bb25ec6 keeps the tree of the late-grant filter's compare, which synthesis had mapped as a ripple of 17
+majority cells after that read. Run 25 (`runs/25_mark_word_signoff.rst`) built this RTL on the outline frozen at RTL
+freeze, 255.150 x 170.100 um, through every stage to GDS at the pinned thread counts in 4 hours 23 minutes. Setup,
+hold, slew, clock slew, IR drop, drc and lvs are met at every corner and mode, but its whole `signoff run` gave
+SIGNOFF FAIL, and two own checks fail:
 
-- `clocks`: six `clk_core` clock pins see 73.8 ps of slew at TT against 60 ps, all on one leaf buffer whose 38
-  flip-flops spread over 64 um between the bank row's macros. The fix, a split of that leaf by ECO on the routed
-  database, is not made yet.
-- `rtl`: it reports 5,365 of 14,977 registers and the recall FIFO's two read enables as not equal on the final
-  netlist. On the synthesized netlist of the same RTL the check passes at its default draw, 7 of 7 items, and the
-  `equiv` check of the same run proves the final netlist equal to the synthesized one. Its verdict thus does not
-  follow the design. Its two items stand in `signoff/pending` as the tool's, and the own check `checks/rtl_cosim.py`
-  stands in.
+- `clocks`: the clock arrivals at `clk_core`'s port registers spread by 82.9 ps at SS against 64.3 ps (5% of the
+  period), with `u_core.rpt_data[50]` latest at 357 ps and 54 of 136 port registers over. The six items stand in
+  `signoff/pending` with their figures. The same tree misses the own clock tree check: `clk_core` reaches 369.7 ps
+  of insertion delay against 350 ps, with 111.6 ps of skew against 80 ps. The leaves behind the tree's
+  second-level net `clknet_2_3__leaf_core_clock_regs` are late: that net carries 64.4 fF (36.3 fF in run 24) and
+  slews about 306 ps at its far buffer inputs. The tree stage's copy of one leaf buffer for its far registers,
+  new in this run, is among its loads. Run 24's clock slew miss on leaf 36 is gone (worst register clock pin 53.2
+  ps at TT on the ECO round's database, our STA).
+- `rtl`: it reports 5,405 of 14,975 registers and the recall FIFO's two read enables as not equal on the final
+  netlist, while the `equiv` check of the same run proves the final netlist equal to the synthesized one. Its two
+  items stand in `signoff/pending` as the tool's, and the own check `checks/rtl_cosim.py` stands in (section
+  State).
+- The own utilization check: the synthesis fills the frozen outline to 57.0% at the start, against 56% within one
+  point.
 
-The figures below are run 24's, from its whole `signoff run` and the own checks after it, on this commit's RTL.
+The figures below are run 25's, from its whole `signoff run` and the own checks after it, on this commit's RTL.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -48,20 +55,20 @@ The figures below are run 24's, from its whole `signoff run` and the own checks 
 | Coverage | 90% of lines and branches | 98.5% of lines, 95.8% of branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors in section State) | signoff mutants |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
-| Recall protocol | no error | 1.95 M and 0.40 M states, no error (commit 4f65e26; the models are unchanged since) | `make model` |
-| Netlist against RTL | equal | sign-off `rtl` fails on the final netlist, 5,365 of 14,977 registers and the FIFO's read enables (pending, the tool's), and passes on the synthesized netlist of this RTL, 7 of 7 items; `equiv` proves the two netlists equal; `checks/rtl_cosim.py` passes on the final netlist, 165,580 samples of every output but `scan_out`, none different | signoff rtl and equiv; own check |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.44 ps on `clk_smp` and +50.63 ps on `clk_core` in the flow's mode, every mode clean | placement stage's gate |
-| Starting utilization | 56% | 56.9%, and 60.8% final without fill, tap and decap cells | `checks/utilization.py`; `make check-floorplan` |
+| Recall protocol | no error | 1.95 M and 0.40 M states, no error (run again on commit bb25ec6's RTL) | `make model` |
+| Netlist against RTL | equal | sign-off `rtl` is open on the final netlist, 5,405 of 14,975 registers and the FIFO's read enables (pending, the tool's); on the synthesized netlist of this RTL it proves every item but its random one, which differs in cycle 3 on `fit_base_step`, a register without reset; `equiv` proves the two netlists equal; `checks/rtl_cosim.py` passes on the final netlist, every output but `scan_out` equal | signoff rtl and equiv; own check |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.48 ps on `clk_smp` and +56.54 ps on `clk_core` in the flow's mode, every mode clean | placement stage's gate |
+| Starting utilization | 56% | 57.0%, missed by the own check's one point; 61.3% final without fill, tap and decap cells | `checks/utilization.py` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 255.150 x 170.100 um die (43,401.0 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 141,647 synthesized standard cells, 144,400 placed | synthesis report; signoff size |
-| Setup after global routing | none at this stage | +10.0 ps after the stage's repair (from -49.0 ps on 1,193 endpoints) | flow |
-| Routing | M2 to M7, no overflow, clean | no overflow after 5 extra iterations; detailed routing clean after 7 iterations, 850,359 um of wire | flow; signoff routing |
-| Setup and hold, three modes, SS and FF | no negative slack | setup +14.1 ps at SS in func and capture, +267.2 ps in shift; hold +7.9 ps at FF | signoff slack |
-| Slew | Liberty's 0.32 ns; clock pins 60 ps | data 0.286 ns at SS; clock 73.8 ps at TT on 6 of 15,126 clock pins: missed | signoff electrical and clocks |
-| Insertion delay | 350 ps per fast domain | 311.1 ps (`clk_smp`), 326.0 ps (`clk_core`) at SS; the controllers' own 8 registers a domain up to 348.6 ps | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | 40.8 and 53.9 ps at SS, 30.9 and 55.3 ps at FF | `checks/clock_tree.py` |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 142,219 synthesized standard cells; 130,510 in the final netlist, buffers and ties aside | synthesis report; signoff size |
+| Setup after global routing | none at this stage | +2.1 ps after the stage's repair (from -42.9 ps on 1,102 endpoints) | flow |
+| Routing | M2 to M7, no overflow, clean | no overflow after 10 extra iterations; detailed routing clean after 7 iterations, 867,580 um of wire | flow; signoff routing |
+| Setup and hold, three modes, SS and FF | no negative slack | setup +1.6 ps at SS in func and capture, +293.5 ps in shift; hold +5.4 ps at FF | signoff slack |
+| Slew | Liberty's 0.32 ns; clock pins 60 ps | 0.315 ns at FF, on the clock tree's buffer `clkbuf_leaf_37_core_clock_regs`; clock pins 53.2 ps at TT | signoff electrical and clocks |
+| Insertion delay | 350 ps per fast domain | 311.2 ps (`clk_smp`) and 369.7 ps (`clk_core`, missed) at SS; the controllers' own 8 registers a domain up to 346.8 ps | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | 40.0 ps (`clk_smp`) and 111.6 ps (`clk_core`, missed) at SS, 27.1 and 111.9 ps at FF; port registers of `clk_core` 82.9 ps against 64.3 ps (pending) | `checks/clock_tree.py`; signoff clocks |
 | Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS | signoff ir |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `clocks` and `rtl` fail; every own check passes, the outline check once the integration notes' table gives this outline | signoff; `make checks` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `clocks` fails on port skew, `rtl` is open; the own checks pass but clock tree and utilization | signoff; `make checks` |
 
 ## Repairs after release 2.0
 
@@ -102,27 +109,27 @@ bench, coverage and mutants passed with release 1.3's figures. The outline shran
 after release 2.0 on the same outline, and they add 3.0% of synthesized cell area (the ring's four more slots, the
 forwarding window's copies and the fit's second reciprocal unit). With the last three repairs (a ring of sixteen
 slots, the late-grant filter, forwarding fifteen back and the forced capture) the floorplan's sizing counts
-17,566.0 um2 of synthesized cells (run 24) against 16,384.2 um2 in run 21, and the block goes back to release
-1.3's outline of 255.150 x 170.100 um at 56.9%. Neither run is signed off (section Targets and results).
+17,619.4 um2 of synthesized cells (run 25) against 16,384.2 um2 in run 21, and the block goes back to release
+1.3's outline of 255.150 x 170.100 um at 57.0%. Neither run is signed off (section Targets and results).
 
-| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 24 (commit bffa919, not released) |
+| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 25 (commit bb25ec6's RTL, not released) |
 |---|---|---|---|
-| Synthesized standard cells | 139,178 | 126,466 (-9.1%) | 141,647 (+12.0% over 2.0) |
-| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) | 17,566.0 um2 (+11.3%) |
-| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells | 19,187.6 um2 (+11.1%) |
+| Synthesized standard cells | 139,178 | 126,466 (-9.1%) | 142,219 (+12.5% over 2.0) |
+| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) | 17,619.4 um2 (+11.6%) |
+| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells | 19,411.8 um2 (+12.4%) |
 | Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) | 255.150 x 170.100 um |
-| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% | 56.9%, 60.8% |
-| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) | 115.6 mW (-0.3%) |
-| Worst setup, SS | +11.1 ps | +11.6 ps | +14.1 ps |
-| Worst hold, FF | +7.5 ps | +8.8 ps | +7.9 ps |
-| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps | 311.1, 326.0 ps |
-| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps | 40.8, 53.9 ps |
+| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% | 57.0%, 61.3% |
+| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) | 116.1 mW (+0.2%) |
+| Worst setup, SS | +11.1 ps | +11.6 ps | +1.6 ps |
+| Worst hold, FF | +7.5 ps | +8.8 ps | +5.4 ps |
+| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps | 311.2, 369.7 ps |
+| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps | 40.0, 111.6 ps |
 | Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% | 2.47%, 2.06% |
-| SLVT share | 12.7% | 9.6% | 10.7% |
-| Wire | 853,896 um | 744,455 um (-12.8%) | 850,359 um (+14.2%) |
-| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 3 h 54 min, 29 and about 25 min |
-| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 43.4, 44.6, 44.4 GB |
-| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) | SIGNOFF FAIL (26 checks pass, `clocks` and `rtl` fail, record written); no release run |
+| SLVT share | 12.7% | 9.6% | 11.1% |
+| Wire | 853,896 um | 744,455 um (-12.8%) | 867,580 um (+16.5%) |
+| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 4 h 23 min, 34 and about 25 min side by side |
+| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 43.8, 44.9, 44.1 GB |
+| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) | SIGNOFF FAIL (26 checks pass, `clocks` fails, `rtl` open, record written); no release run |
 
 The aim of 15% less cell area is not reached: the area pass gives 8.2% less synthesized cell area. The multiply is
 48% of the lane array and is what limits the figure. Mapping its full adders to the kit's FAx1 reaches -17.6%, but
@@ -131,12 +138,13 @@ rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pas
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-two changes since, whose
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-five changes since, whose
 reasons are listed there: 28a369e, c530ef7, 057fc9c and 00c0eb1 (the gate-level bench, run 09's setup miss on the
 SRAM write data, run 18's area measurement and its placements), the repairs after release 2.0, ab2ca5c, 4c00251,
-5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e and 8847ff2 and the
+5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e, 8847ff2 and 8b22d43 and the
 failing tests that each answers, 8593262 (run 22's placement gate), 3472cdd (the sign-off `rtl` check), b8dd57e (run 22's worst path after global
-routing), and 7cb155c and 1c7e94a (the placements of runs 23 and 24). The
+routing), 7cb155c and 1c7e94a (the placements of runs 23 and 24), and 9070417 and bb25ec6 (the first placement of
+8b22d43's RTL). The
 outline is again the one frozen with the RTL, 255.150 x 170.100 um, since the repairs fill release 2.0's smaller
 outline to 60.7%. The edge of every pin and the pin order stay those of `doc/integration.rst`, whose pin table and
 outline still describe release 2.0 until the repairs' layout is finished. Later RTL changes need a reason from a
@@ -196,7 +204,7 @@ Closed:
   now takes each name from the database. Run 15 and release 1.2 were built with the earlier script, whose guard had
   nothing to revert there. Run 16 built the fixed stage, which made the same 51 swaps and reverted none.
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
-  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner in releases 1.3 and 2.0. Run 24 misses clock slew on one leaf (section State, Open).
+  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner in releases 1.3 and 2.0. Run 25 meets clock slew and misses `clk_core`'s insertion delay and skew (section State, Open).
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
 - Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder, for release 1.3
   (run 17) and release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from
@@ -217,19 +225,27 @@ Closed:
   checks` on the final netlist): the RTL and the netlist run side by side in Verilator on the bench's twelve runs,
   and every output but `scan_out` is compared just before each edge of both clocks until test mode. It passes on
   run 21's final netlist against commit b88f858's RTL (142,727 samples of each output), on commit b8dd57e's
-  synthesized netlist and on run 24's final netlist (165,580 each), and fails on run 21's netlist with one AOI21 turned into an OAI21 (73,202 samples
+  synthesized netlist, on run 24's final netlist (165,580 each) and on run 25's (226,800 each), and fails on run 21's netlist with one AOI21 turned into an OAI21 (73,202 samples
   of `smp_out_data` differ) and on a missing netlist. The kit's flip-flop and clock-gate models do not simulate
   correctly in Verilator, so the check models those cells itself (`checks/rtl_cosim_cells.sv`) and takes every
   other cell from the kit in place.
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` lists the `rtl` items as the tool's and the six port skew items of `clocks`):
 
-- The repairs' sign-off. Run 24's whole `signoff run` fails `clocks`: one `clk_core` leaf buffer,
-  `clkbuf_leaf_36_core_clock_regs`, drives 38 flip-flops spread from x 137.5 to 201.2 um between the bank row's
-  macros, and its six farthest clock pins see 73.8 ps of slew at TT against 60 ps. The next step is an ECO stage on
-  the routed database that splits that leaf, then the sign-off run again, `--release`, and the integration notes'
-  move to the new release. The same run fails `rtl`, listed in `signoff/pending` as the tool's (section Targets and
-  results).
+- The repairs' sign-off. Run 25's whole `signoff run` fails `clocks` on the port skew of `clk_core` (82.9 ps at SS
+  against 64.3 ps, six items in `signoff/pending` with their figures), and the own clock tree check fails on
+  `clk_core`'s insertion delay (369.7 ps against 350 ps) and skew (111.6 ps against 80 ps). The late leaves hang on
+  the second-level net `clknet_2_3__leaf_core_clock_regs`, whose far buffer inputs slew about 306 ps at TT (315 ps
+  at FF, near the 320 ps data limit). That net carries 64.4 fF, against 36.3 fF in run 24, and one of its loads is
+  the tree stage's new copy of leaf 34's buffer, placed at that leaf's far registers in the north-east corner. The
+  next build needs the tree stage to hang such a copy where it does not stretch a level above, or to split that
+  level, and then sign-off, `--release` and the integration notes' move to the new release. The same run leaves
+  `rtl` open on the pending list as the tool's (section Targets and results).
+- The starting utilization is 57.0% on the frozen outline, one point above the 56% that the own check allows.
+  Commit bb25ec6's kept compare trees and commit 8b22d43 add 53.4 um2 of synthesized cells to run 24's 17,566.0
+  um2, which stood at 56.9%.
+- Setup at SS has 1.6 ps of margin at sign-off (run 24: 14.1 ps). The swap stage ended with 14 endpoints under its
+  15 ps margin, on the register file's read into the late-grant filter's source fields.
 - Late grants still have limits, which the specification states with their causes (sections Bursts and the boundary
   word, Ordering rules). Behind a running burst, with grants a and b of 16 words and c where b ends, c is served
   behind up to ten late grants, and up to fourteen when b runs 32 words or more: the late-grant filter works only
@@ -249,36 +265,37 @@ Open (`signoff/pending` is empty):
 - The late-grant filter's compare (commit 8593262) equals the window compare while the stored mark is less than 2^19
   words old. Frame marks come every frame, so this holds at the interface.
 - The clock controllers' own 8 registers a domain, ahead of the clock gate, see the clock at up to 348.6 ps at SS
-  in run 24 (run 21: 355.0 ps, above the 350 ps limit). `checks/clock_tree.py` leaves them out of the skew.
+  in run 25 (run 21: 355.0 ps, above the 350 ps limit). `checks/clock_tree.py` leaves them out of the skew.
 - The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
   in the ECO round (runs 11 and 13), 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted)
   and 10 ps in that of run 21 (+10.0 ps estimated, +0.2 ps extracted), and 48 to 64 minutes a round. The swap
   stage now makes up the loss. A probe that routed only the changed nets of run 15's ECO round still swept the
   whole die in its first iteration and held 39.9 GB at 4 threads, so it was stopped there
   (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
-- A build takes about 4.5 hours on this machine (run 24: 3 hours 54 minutes from synthesis to GDS, then 29 minutes
+- A build takes about 5 hours on this machine (run 25: 4 hours 23 minutes from synthesis to GDS, then 34 minutes
   of sign-off and about 25 of own checks).
-- The repairs' RTL is 141,647 synthesized standard cells (run 24), about 2.8 times the 50,000-cell estimate (release 2.0:
+- The repairs' RTL is 142,219 synthesized standard cells (run 25), about 2.8 times the 50,000-cell estimate (release 2.0:
   126,466; release 1.3: 139,178). Of the 10,086 cells added since run 21, the sequencer's sixteen-slot ring and
   late-grant filter take about 6,500 (a Yosys mapping of the sequencer alone). The
   locked planned size of 100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the
   plan's area.
-- Detailed routing still needs more than 40 GB at 12 threads: 43.4 GB in the route stage and 44.6 and 44.4 GB in
-  the repair stage's rounds of run 24 (run 21: 41.2, 42.0 and 42.3 GB), so nothing else heavy fits beside it on a
+- Detailed routing still needs more than 40 GB at 12 threads: 43.8 GB in the route stage and 44.9 and 44.1 GB in
+  the repair stage's rounds of run 25 (run 24: 43.4, 44.6 and 44.4 GB), so nothing else heavy fits beside it on a
   48 GB machine. The router's own figures put 4.2 GB in the design, pin access, guides and track assignment, and
   the rest in the first iteration's batches of workers; a probe with the C library's heap held to two arenas rose by
   the same 9.4 GB to 10% of that iteration, so the memory is in use, and no option of `detailed_route` sets the
-  batch (`runs/19_release_2_0.rst`). The repair stage took 108 minutes in run 24.
+  batch (`runs/19_release_2_0.rst`). The repair stage took 117 minutes in run 25.
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
-- CI: `make ci FLOW_THREADS=6` on a clean clone of commit f62ee75 (this RTL) with an empty HOME passed here in 1,068
-  s beside run 24's sign-off run. At 15 threads on commit 378a579 it took 22 minutes 22 seconds, above the aim of
+- CI: `make ci FLOW_THREADS=6` on a clean clone of commit f62ee75 (run 24's RTL) with an empty HOME passed here in
+  1,068 s beside run 24's sign-off run; it was not run here on this commit, whose bench case `forwarding` is about
+  twice as long. At 15 threads on commit 378a579 it took 22 minutes 22 seconds, above the aim of
   20 minutes. CI reports its unrepaired legalized placement and holds it to no limit.
 
 ## Releases
 
-The repairs after release 2.0 are not released. Run 24 laid out all of them and is not signed off (section Targets
+The repairs after release 2.0 are not released. Run 25 laid out all of them and is not signed off (section Targets
 and results), so no `--release` run was made on it. Release 2.0 carries the faults that the repairs mend
 (`doc/design_review.rst`, cases D1 to D10).
 
