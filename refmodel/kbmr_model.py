@@ -18,6 +18,7 @@ FRAME_WINDOW = 15
 
 # SAMPLE SIDE TIMING, clk_smp cycles
 S0_TO_S1 = 2
+PORT_TO_S0 = 2            # the port registers hold the word two cycles before it is at S0
 LOOP_LATENCY = 10
 CAPTURE_DELAY = 12
 
@@ -464,7 +465,7 @@ class SampleSide:
         self.checks[name] = margin if old is None else min(old, margin)
 
     # TIME BASE AND SEQUENCER AT S0
-    def sequencer(self, cycle, word):
+    def sequencer(self, cycle, word, ahead_word=None, port_word=None):
         index = None
         mark_now = False
         if word.valid:
@@ -497,7 +498,7 @@ class SampleSide:
         if self.pending is not None and self.pending_start is None and self.checking is None:
             self.judge(cycle, mark_now)
 
-        self.request_capture(cycle, word)
+        self.request_capture(cycle, word, ahead_word, port_word)
 
         if self.pending is not None and self.pending_start is not None and index == self.pending_start[0]:
             if self.load(cycle):
@@ -509,10 +510,10 @@ class SampleSide:
         if word.valid:
             self.valid_count += 1
 
-    def request_capture(self, cycle, word):
+    def request_capture(self, cycle, word, ahead_word, port_word):
         """A placed start asks for its set FORCE_LEAD cycles before its start word can be at S0. A grant that waits
-        for its frame's mark with a quotient of 0 or 1 can start less than FORCE_LEAD cycles after the mark, so it
-        asks in every cycle while it waits."""
+        for its frame's mark asks when its mark is in the word that reaches S0 FORCE_LEAD cycles before its start
+        word can: in the port registers for a start in the mark word, one stage behind them for the word after."""
         self.force_request = None
         recall = self.pending
         if recall is None:
@@ -523,8 +524,12 @@ class SampleSide:
         start = self.pending_start or self.checking
         if start is None:
             ahead = (recall.frame - self.frame) % 32
-            if self.have_mark and 1 <= ahead <= FRAME_WINDOW and recall.quotient <= 1:
-                self.force_request = self.next_set
+            if not (self.have_mark and 1 <= ahead <= FRAME_WINDOW):
+                return
+            for seen, gap in ((port_word, 0), (ahead_word, 1)):
+                if seen is not None and seen.valid and seen.frame and (seen.frame_num & 0x1F) == recall.frame:
+                    if recall.quotient + (seen.frame_lane + recall.remainder) // LANES == gap:
+                        self.force_request = self.next_set
             return
         distance = start[0] - self.valid_count
         if distance == (FORCE_LEAD if word.valid else FORCE_LEAD - 1):
@@ -1061,10 +1066,10 @@ class SampleSide:
         choices = self.choices
         self.__init__(self.track_lanes, self.fit_table, choices)
 
-    def step(self, cycle, s0_word):
+    def step(self, cycle, s0_word, ahead_word=None, port_word=None):
         self.capture(cycle)
         self.read_fit_inputs(cycle)
-        self.sequencer(cycle, s0_word)
+        self.sequencer(cycle, s0_word, ahead_word, port_word)
         self.delay_line.append(s0_word)
         if len(self.delay_line) > S0_TO_S1:
             self.sample(cycle, self.delay_line.popleft())
@@ -1373,8 +1378,9 @@ class Block:
         side = self.sample_side
         position = 0
         next_core = timing.core_phase
-        total = len(words) + extra_cycles
+        total = len(words) + PORT_TO_S0 + extra_cycles
         self.pending_smp_reset = None
+        first_word = 0
         for cycle in range(total):
             if smp_reset is not None and cycle == smp_reset[0]:
                 self.smp_reset(*smp_reset)
@@ -1390,13 +1396,17 @@ class Block:
                 next_core += timing.core_period
 
             if smp_reset is not None and smp_reset[0] <= cycle < smp_reset[1]:
+                first_word = smp_reset[1]
                 continue
 
             while self.recall_fifo and self.recall_fifo[0].arrival <= cycle:
                 side.fifo.append(self.recall_fifo.popleft())
 
-            word = words[cycle] if cycle < len(words) else InputWord()
-            side.step(cycle, word)
+            # The look-ahead stages hold no word taken while rst_smp_n was low
+            def staged(index):
+                return words[index] if first_word <= index < len(words) else InputWord()
+
+            side.step(cycle, staged(cycle - PORT_TO_S0), staged(cycle - 1), staged(cycle))
 
             space = RETURN_FIFO_DEPTH - len(self.return_fifo)
             entry = side.push_completion(cycle, space)

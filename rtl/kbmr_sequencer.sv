@@ -7,6 +7,14 @@ module kbmr_sequencer (
   input  logic        s0_frame,
   input  logic [5:0]  s0_frame_lane,
   input  logic [4:0]  s0_frame_num,
+  input  logic        port_valid,        // the word two cycles ahead of S0
+  input  logic        port_frame,
+  input  logic [5:0]  port_frame_lane,
+  input  logic [4:0]  port_frame_num,
+  input  logic        ahead_valid,       // the word one cycle ahead of S0
+  input  logic        ahead_frame,
+  input  logic [5:0]  ahead_frame_lane,
+  input  logic [4:0]  ahead_frame_num,
   input  logic        recall_empty,
   input  logic [63:0] recall_head_a,
   input  logic [63:0] recall_head_b,
@@ -551,8 +559,9 @@ module kbmr_sequencer (
   // set captured in the last cycle that serves it, two cycles before the start word can be at S0. The gap is the
   // start word less the index of the word at S0. Until the start is placed it counts from the stored mark without
   // the lane carry, and the carry comes from the stored mark lane.
-  // A grant that waits for its frame's mark with a quotient of 0 or 1 can start in the mark word or the word after
-  // it, which is less than two cycles after the mark, so it asks for its set in every cycle while it waits.
+  // A grant that waits for its frame's mark asks when the mark is in the word that reaches S0 two cycles later
+  // than its start word would need: in the port registers for a start in the mark word, one stage behind them for
+  // a start in the word after it, and at S0 for a start two words after it.
   logic [19:0] words_since_mark;
   logic [19:0] gap_base;
   logic [19:0] start_gap;
@@ -563,11 +572,12 @@ module kbmr_sequencer (
   logic        placed_due;
   logic        stored_due;
   logic        mark_due;
-  logic        wait_due;
+  logic        port_due;
+  logic        ahead_due;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      words_since_mark <= 20'(s0_valid);
+      words_since_mark <= '0;
     end else if (mark_now) begin
       words_since_mark <= 20'd1;
     end else begin
@@ -628,10 +638,21 @@ module kbmr_sequencer (
   assign placed_due = gap_placed & (checking | placed) & (s0_valid ? (start_gap == 20'd2) : (start_gap == 20'd1));
   assign stored_due = place_stored & (s0_valid ? (stored_carry ? stored_k1 : stored_k2) : (stored_carry ? stored_k0 : stored_k1));
   assign mark_due = place_at_mark & (mark_carry ? quotient_one : quotient_two);
-  assign wait_due = evaluate & frame_ahead & (quotient_zero | quotient_one);
+
+  logic port_mark;
+  logic ahead_mark;
+  logic port_carry;
+  logic ahead_carry;
+
+  assign port_mark = evaluate & frame_ahead & port_valid & port_frame & (port_frame_num == grant_frame);
+  assign ahead_mark = evaluate & frame_ahead & ahead_valid & ahead_frame & (ahead_frame_num == grant_frame);
+  assign port_carry = ({1'b0, port_frame_lane} >= carry_limit);
+  assign ahead_carry = ({1'b0, ahead_frame_lane} >= carry_limit);
+  assign port_due = port_mark & quotient_zero & ~port_carry;
+  assign ahead_due = ahead_mark & (ahead_carry ? quotient_zero : quotient_one);
 
   assign force_capture = ~clear & grant_valid & ~loaded & ~drop_pending & ~set_free[load_target]
-                         & (placed_due | stored_due | mark_due | wait_due);
+                         & (placed_due | stored_due | mark_due | port_due | ahead_due);
   assign force_set = load_target;
 
   // FLUSH

@@ -1,4 +1,4 @@
-// Frame number, mark lane and valid word count of the word at the output of the west port registers.
+// Frame number, mark lane and valid word count of the word at S0.
 module kbmr_time_base (
   input  logic        clk,
   input  logic        rst,
@@ -24,13 +24,11 @@ module kbmr_time_base (
   assign mark_seen = mark_seen_reg | mark_now;
   assign frame_now = mark_now ? s0_frame_num : frame_stored;
 
-  // The first word after the release of rst_smp_n enters S0 one edge before the synchronized reset falls.
-  // The last reset cycle therefore takes that word as index 0 instead of clearing, so its mark and count hold.
   always_ff @(posedge clk) begin
     if (rst) begin
-      mark_seen_reg <= mark_now;
-      frame_stored <= s0_frame_num;
-      mark_lane <= s0_frame_lane;
+      mark_seen_reg <= 1'b0;
+      frame_stored <= '0;
+      mark_lane <= '0;
       mark_word <= '0;
     end else if (mark_now) begin
       mark_seen_reg <= 1'b1;
@@ -45,7 +43,7 @@ module kbmr_time_base (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_count <= 20'(s0_valid);
+      word_count <= '0;
     end else begin
       word_count <= word_count_next;
     end

@@ -48,6 +48,17 @@ module kuduro_bmr #(
   logic         core_hold;
   logic         core_clear;
 
+  logic         smp_rst_early;
+  logic         port_valid;
+  logic [263:0] port_data;
+  logic         port_frame;
+  logic [5:0]   port_frame_lane;
+  logic [4:0]   port_frame_num;
+  logic         ahead_valid;
+  logic [263:0] ahead_data;
+  logic         ahead_frame;
+  logic [5:0]   ahead_frame_lane;
+  logic [4:0]   ahead_frame_num;
   logic         s0_valid;
   logic [263:0] s0_data;
   logic         s0_frame;
@@ -124,15 +135,17 @@ module kuduro_bmr #(
 
   // RESETS AND FLUSH
   kbmr_reset_sync u_reset_sync_smp (
-    .clk     (smp_clock),
-    .reset_n (rst_smp_n),
-    .rst     (smp_rst)
+    .clk       (smp_clock),
+    .reset_n   (rst_smp_n),
+    .rst_early (smp_rst_early),
+    .rst       (smp_rst)
   );
 
   kbmr_reset_sync u_reset_sync_core (
-    .clk     (core_clock),
-    .reset_n (rst_core_n),
-    .rst     (core_rst)
+    .clk       (core_clock),
+    .reset_n   (rst_core_n),
+    .rst_early (),
+    .rst       (core_rst)
   );
 
   kbmr_reset_link u_reset_link_smp (
@@ -162,16 +175,40 @@ module kuduro_bmr #(
 
   // WEST PORT REGISTERS
   always_ff @(posedge smp_clock) begin
-    s0_valid <= smp_in_valid;
-    s0_data <= smp_in_data;
-    s0_frame <= smp_in_frame;
-    s0_frame_lane <= smp_in_frame_lane;
-    s0_frame_num <= smp_in_frame_num;
+    port_valid <= smp_in_valid;
+    port_data <= smp_in_data;
+    port_frame <= smp_in_frame;
+    port_frame_lane <= smp_in_frame_lane;
+    port_frame_num <= smp_in_frame_num;
+  end
+
+  // LOOK-AHEAD STAGES
+  // The sequencer works on the word at S0, two stages behind the port registers, so that a start in its frame's
+  // mark word or the word after it can ask for its set when the mark is still ahead. The first word after the
+  // release of rst_smp_n enters the port registers on the edge that releases the early reset, so the stage behind
+  // drops exactly the words taken while the pin was low, and S0 drops those in flight at the assertion.
+  always_ff @(posedge smp_clock) begin
+    ahead_valid <= port_valid & ~smp_rst_early;
+    ahead_data <= port_data;
+    ahead_frame <= port_frame;
+    ahead_frame_lane <= port_frame_lane;
+    ahead_frame_num <= port_frame_num;
+    s0_data <= ahead_data;
+    s0_frame <= ahead_frame;
+    s0_frame_lane <= ahead_frame_lane;
+    s0_frame_num <= ahead_frame_num;
+  end
+
+  always_ff @(posedge smp_clock) begin
+    if (smp_rst) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= ahead_valid;
+    end
   end
 
   // DELAY STAGES
-  // The first word after the release of rst_smp_n reaches D1 while the synchronized reset is still high, so D1 has
-  // no reset and D2 drops only the words taken while the pin was low
+  // D2 drops the words in flight when rst_smp_n asserts
   always_ff @(posedge smp_clock) begin
     d1_valid <= s0_valid;
     d1_data <= s0_data;
@@ -224,6 +261,14 @@ module kuduro_bmr #(
     .s0_frame          (s0_frame),
     .s0_frame_lane     (s0_frame_lane),
     .s0_frame_num      (s0_frame_num),
+    .port_valid        (port_valid),
+    .port_frame        (port_frame),
+    .port_frame_lane   (port_frame_lane),
+    .port_frame_num    (port_frame_num),
+    .ahead_valid       (ahead_valid),
+    .ahead_frame       (ahead_frame),
+    .ahead_frame_lane  (ahead_frame_lane),
+    .ahead_frame_num   (ahead_frame_num),
     .recall_empty      (recall_empty),
     .recall_head_a     (recall_head_a),
     .recall_head_b     (recall_head_b),

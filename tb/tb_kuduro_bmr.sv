@@ -14,7 +14,7 @@ module tb_kuduro_bmr;
   localparam int RECALL_FIFO_DEPTH = 64;
   localparam int MAX_LENGTH = 4194303;
   localparam int OUTSTANDING_DEPTH = 72;
-  localparam int PORT_TO_PORT_CYCLES = 8;
+  localparam int PORT_TO_PORT_CYCLES = 10;
 
   // LONG BURSTS: MEAN |SAMPLE - DECIDED LEVEL| PER WINDOW AFTER SETTLING
   localparam int  TRACKING_ONU_FIRST = 896;
