@@ -321,7 +321,8 @@ def fit_lanes():
     # the parts below draw from their own generators, so the words and reports above stay as they were
     start = start_after_running_fit(scenario, start + 100 * LANES, random.Random(43))
     start = close_starts(scenario, start, random.Random(44))
-    mark_word_behind_running_fit(scenario, start, random.Random(47))
+    start = mark_word_behind_running_fit(scenario, start, random.Random(47))
+    mark_word_behind_ended(scenario, start, random.Random(50))
     return scenario
 
 
@@ -712,6 +713,54 @@ def mark_word_behind_running_fit(scenario, start, rng):
         first = (third_word - d - k) * LANES + rng.randrange(LANES)
         start = running_fit_round(scenario, onus, (first, second, second + d * LANES), 60, rng)
     return start
+
+
+# N's words and fit, N+2's place, N+1 of N's ONU
+ENDED_BURST_ROUNDS = [(20, 1, 0, False), (20, 1, 1, False), (20, 1, 2, False), (60, 0, 0, False),
+                      (60, 1, 1, False), (20, 1, 0, True), (60, 0, 2, True), (60, 1, 1, True)]
+OWN_TRACKED = model.pack_tracked(1300, 150, 0, 0, 0)
+
+
+def mark_word_behind_ended(scenario, start, rng):
+    """Burst N, N+1 of 100 words from two words after N's end, then N+2 of the next frame, whose mark comes 150 words
+    after N's end, in its mark word or in the word after the mark. N+2 takes N's set.
+
+    N's own capture frees that set long before the mark, so N keeps its fit and its last loop updates. Where N+1 is
+    of N's ONU it is a copy of N's set, which mirrors N's updates until N's capture.
+    """
+    onus = iter(range(680, 704))
+    for words, fit, place, copy in ENDED_BURST_ROUNDS:
+        start = ended_burst_round(scenario, onus, start, words, fit, place, copy, rng)
+    return start
+
+
+def ended_burst_round(scenario, onus, start, words, fit, place, copy, rng):
+    """One round of mark_word_behind_ended after sample start. N+2 starts in the mark word (place 0), or in the word
+    after it at or past the mark's lane (place 1) or before it (place 2)."""
+    mark_word, mark_lane = next_mark(scenario, start, words + 150)
+    if place == 2 and mark_lane == 0:
+        raise ValueError(f"mark at lane 0 of word {mark_word}: no start in the word after it can lie before it")
+    own, cutting, later = next(onus), next(onus), next(onus)
+    if copy:
+        cutting = own
+    scenario.configure(own, fit=fit, preset=1, offer=None)
+    scenario.configure(later, fit=0, preset=1, offer=None)
+    scenario.packet(model.config_write_beats(later, True, OWN_TRACKED), None)
+
+    lane = rng.randrange(LANES)
+    first = (mark_word - words - 150) * LANES + lane
+    second = (mark_word - 148) * LANES + rng.randrange(LANES)
+    if place == 0:
+        third = mark_word * LANES + rng.randrange(mark_lane, LANES)
+    elif place == 1:
+        third = (mark_word + 1) * LANES + rng.randrange(mark_lane, LANES)
+    else:
+        third = (mark_word + 1) * LANES + rng.randrange(mark_lane)
+    scenario.burst(own, first, words * LANES - lane, random_channel(rng, 0.5), ahead=200, rng=rng)
+    scenario.burst(cutting, second, 100 * LANES, random_channel(rng, 0.5), ahead=sent_with(first, second), rng=rng)
+    scenario.burst(later, third, model.MIN_GRANT_SAMPLES, random_channel(rng, 0.5), ahead=sent_with(first, third),
+                   rng=rng)
+    return third + model.MIN_GRANT_SAMPLES + 20 * LANES
 
 
 def config_outstanding():

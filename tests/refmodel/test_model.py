@@ -484,6 +484,7 @@ TIMELY_ROUNDS = {
     "close_starts": gen_cases.close_starts,
     "mark_word_behind_cut": gen_cases.mark_word_behind_cut,
     "mark_word_behind_running_fit": gen_cases.mark_word_behind_running_fit,
+    "mark_word_behind_ended": gen_cases.mark_word_behind_ended,
 }
 
 
@@ -704,10 +705,11 @@ def run_over_second_mark(beats, mark, mark_lane, fit_off=()):
     return result, block.sample_side
 
 
-def assert_served_from_own_state(result, side, start_word, lane):
+def assert_served_from_own_state(result, side, start_word, lane, forced=True):
     assert [report_fields(h)[1:3] for h, _ in result["reports"]] == [(5, 0), (6, 0), (7, 0)]
     cut, _, last = (recall.burst for recall in side.recalls)
-    assert cut.cut and cut.forced and last.set_index == cut.set_index
+    assert cut.cut and last.set_index == cut.set_index
+    assert cut.forced or not forced
     assert last.load_cycle - cut.capture_cycle >= model.CAPTURE_TO_START
     first = result["outputs"][start_word]
     assert (first.start, first.start_lane, first.onu) == (1, lane, 7)
@@ -716,10 +718,13 @@ def assert_served_from_own_state(result, side, start_word, lane):
 
 
 @pytest.mark.parametrize("k, after, mark_lane, lane", [(6, 0, 20, 30), (9, 0, 0, 0), (13, 0, 43, 43),
-                                                       (6, 1, 20, 7), (9, 1, 0, 12), (13, 1, 20, 30)])
+                                                       (6, 1, 20, 7), (9, 1, 0, 12), (13, 1, 20, 30)]
+                         + [(k, after, 20, 7 if after and k % 2 == 0 else 30) for after in (0, 1)
+                            for k in (7, 8, 10, 11, 12)])
 def test_start_at_a_mark_behind_a_cut_burst_is_served(k, after, mark_lane, lane):
     # a (60 words) is cut by b (16 words) 20 words in, and c of the next frame starts k words after b, in its mark
-    # word or in the word after the mark, so c cuts b and takes a's set
+    # word or in the word after the mark, so c cuts b and takes a's set; in the word after the mark an even k puts
+    # c before the mark's lane
     start_word = 60 + k
     mark = start_word - after
     offset = after * 44 + lane - mark_lane
@@ -730,11 +735,9 @@ def test_start_at_a_mark_behind_a_cut_burst_is_served(k, after, mark_lane, lane)
     assert_served_from_own_state(result, side, start_word, lane)
 
 
-@pytest.mark.parametrize("k, d, after, mark_lane, lane", [(5, 16, 0, 20, 30), (8, 19, 1, 20, 7), (12, 17, 0, 43, 43),
-                                                          (9, 18, 1, 0, 12), (7, 21, 1, 30, 30)])
-def test_start_at_a_mark_behind_a_running_fit_is_served(k, d, after, mark_lane, lane):
-    # a (fit on) is cut k words in by b (fit off, d words), and c of the next frame starts where b ends, in its mark
-    # word or in the word after the mark, while a's fit has not landed
+def run_behind_running_fit(k, d, after, mark_lane, lane, forced=True):
+    """a (fit on) is cut k words in by b (fit off, d words), and c of the next frame starts where b ends, in its mark
+    word or in the word after the mark."""
     start_word = 40 + k + d
     mark = start_word - after
     offset = after * 44 + lane - mark_lane
@@ -742,8 +745,87 @@ def test_start_at_a_mark_behind_a_running_fit_is_served(k, d, after, mark_lane, 
              (1, model.grant_beat(6, 0, 44 * (40 + k) + lane, d * 44)),
              (2, model.grant_beat(7, 1, offset, model.MIN_GRANT_SAMPLES))]
     result, side = run_over_second_mark(beats, mark, mark_lane, fit_off=(6,))
-    assert_served_from_own_state(result, side, start_word, lane)
+    assert_served_from_own_state(result, side, start_word, lane, forced)
+    return side
+
+
+@pytest.mark.parametrize("k, d, after, mark_lane, lane", [(5, 16, 0, 20, 30), (8, 19, 1, 20, 7), (12, 17, 0, 43, 43),
+                                                          (9, 18, 1, 0, 12), (7, 21, 1, 30, 30)])
+def test_start_at_a_mark_behind_a_running_fit_is_served(k, d, after, mark_lane, lane):
+    # c comes while a's fit has not landed
+    side = run_behind_running_fit(k, d, after, mark_lane, lane)
 
     # a capture that waited for a's fit would come too late for c
     cut, _, last = (recall.burst for recall in side.recalls)
     assert cut.fit_cycle + 1 + model.CAPTURE_TO_START > last.load_cycle
+
+
+@pytest.mark.parametrize("k", range(5, 13))
+@pytest.mark.parametrize("d", range(16, 22))
+@pytest.mark.parametrize("after", [0, 1])
+def test_every_start_at_a_mark_behind_a_running_fit_is_served(k, d, after):
+    # in the word after the mark an odd k + d puts c before the mark's lane; from k + d = 30 on a's own capture
+    # after its fit can come in time, so the capture need not be forced
+    run_behind_running_fit(k, d, after, 20, 7 if after and (k + d) % 2 else 30, forced=False)
+
+
+# A START AT A MARK LONG AFTER THE BURST TWO BEFORE
+# The first sample of each round puts the next mark at lane 2, or at lane 43 for a start in the word after the mark
+# before the mark's lane.
+ROUND_STARTS = {0: 44 * 300, 1: 44 * 300, 2: 44 * 30}
+
+
+def ended_burst_case(words, fit, place, copy):
+    scenario = gen_cases.Scenario("ended", 6)
+    scenario.mark_phase = 700
+    scenario.first_frame = 3
+    onus = iter(range(680, 683))
+    gen_cases.ended_burst_round(scenario, onus, ROUND_STARTS[place], words, fit, place, copy, random.Random(7))
+    inputs, beats = scenario.build()
+    return inputs, beats, scenario.bursts
+
+
+def valid_words(words):
+    return [entry for entry in words if entry.valid]
+
+
+@pytest.mark.parametrize("copy", [False, True])
+@pytest.mark.parametrize("place", [0, 1, 2])
+@pytest.mark.parametrize("words, fit", [(20, 1), (60, 0), (60, 1)])
+def test_start_at_a_mark_keeps_the_record_of_the_burst_two_before(words, fit, place, copy):
+    # N, N+1 of 100 words from two words after N's end, and N+2 of the next frame in its mark word 150 words after
+    # N's end or in the word after it. N's report, N+1's report and samples must be those of the run without N+2's
+    # grant.
+    inputs, beats, (own, cutting, later) = ended_burst_case(words, fit, place, copy)
+    without = [entry for entry in beats if entry[1] >> 62 or model.decode_grant(entry[1])["onu"] != later.onu]
+    assert len(without) == len(beats) - 1
+    valid = valid_words(inputs)
+    start_word, lane = divmod(later.start, model.LANES)
+    mark_word = max(index for index in range(start_word + 1) if valid[index].frame)
+    assert start_word - mark_word == min(place, 1)
+    assert (later.start - mark_word * model.LANES - valid[mark_word].frame_lane) // model.LANES == (place == 1)
+    stored = model.unpack_tracked(gen_cases.OWN_TRACKED)
+    own_state = [model.lane_correct(valid[start_word].lanes[k], stored["gain"], stored["offset"], 0, 0, k)[1]
+                 for k in range(lane, model.LANES)]
+
+    # N's own capture holds more than its starting record, so the comparisons below can fail
+    reference = model.run_case(inputs, without, gen_cases.TRACK_LANES)
+    tracked = model.unpack_tracked(reference["reports"][0][1])
+    assert (tracked["gain"], tracked["offset"], tracked["base"], tracked["slope"]) != (1024, 0, 0, 0)
+
+    for number, timing in enumerate(gen_cases.TIMING_VARIANTS):
+        result = model.run_case(inputs, beats, gen_cases.TRACK_LANES, timing)
+        where = f"timing variant {number}"
+        side = result["block"].sample_side
+        assert side.recalls[1].burst.copy == copy and side.recalls[1].distance == copy, where
+        assert side.recalls[2].burst.set_index == side.recalls[0].burst.set_index, where
+        assert [report_fields(header)[:3] for header, _ in result["reports"]] == [
+            (model.KIND_BURST, own.onu, 0), (model.KIND_BURST, cutting.onu, 0), (model.KIND_BURST, later.onu, 0)]
+        assert result["reports"][0] == reference["reports"][0], f"{where}: N's report"
+        assert result["reports"][1] == reference["reports"][1], f"{where}: N+1's report"
+        differing = [index for index in range(start_word) if result["outputs"][index] != reference["outputs"][index]]
+        assert not differing, f"{where}: output words {differing[:8]} differ"
+
+        first = result["outputs"][start_word]
+        assert (first.start, first.start_lane, first.onu) == (1, lane, later.onu), where
+        assert first.lanes[lane:] == own_state, where
