@@ -4,7 +4,7 @@ Design review
 Before any design work, the plan was read in independent readings, each with only the requirements and the plan and
 each hunting one kind of failure. Each reading worked concrete cases through the plan and reported the faults it could
 show. A second review of the plan
-followed (cases C1 to C5). Cases D1 to D10 were found in the design after release 2.0, and their fixes change the
+followed (cases C1 to C5). Cases D1 to D11 were found in the design after release 2.0, and their fixes change the
 tracking loop, the ring, the forwarding window, the handling of late grants and the capture of a set. The table keeps each failing case, its severity, the fix, and the test or run that covers
 it. Bench runs are named by their ``+test`` argument, Murphi models by their file in ``model/``.
 
@@ -149,7 +149,7 @@ Second review
    * - C5
      - A burst at offset 0 of a frame needs its mask before the mark that places it.
      - serious
-     - Two delay registers between the port register and S1, outside the tracking loop.
+     - Delay registers D1 and D2 ahead of S1, outside the tracking loop.
      - bench ``frame_late``
 
 Design after release 2.0
@@ -235,7 +235,17 @@ Design after release 2.0
        it for 16 to 21 words, and N+2 where N+1 ends, in its mark word or the word after. N+2 is placed at the mark,
        too late to ask for the set of N, which still drains or waits for its fit, so N+2 is dropped as late.
      - minor
-     - A grant that waits for its frame's mark with a quotient of 0 or 1 asks for its set in every cycle while it
-       waits, and the set is captured as soon as the burst on it has ended.
+     - The sequencer works two registers behind the port registers, so a grant that waits for its frame's mark sees
+       the mark two cycles before a start in the mark word is at S0, and asks for its set then (D11).
      - model tests ``test_start_at_a_mark_behind_a_cut_burst_is_served``,
        ``test_start_at_a_mark_behind_a_running_fit_is_served``; bench ``forwarding``, ``fit_lanes``
+   * - D11
+     - Burst N of 20 words with its fit, N+1 of 100 words from two words after N's end, and N+2 in the next frame's
+       mark word (or the word after it) 150 words after N's end. N+2 reaches the sequencer while N+1 runs and waits
+       for its mark. The fix of D10 captured the set of N as soon as N ended, so N reported its starting record
+       without its fit or last loop updates, and a copy by N+1 of N's ONU stopped mirroring N.
+     - serious
+     - Two registers between the port registers and S0 let the sequencer see a mark two cycles before the mark word
+       is at S0. A waiting grant asks for its set from the mark as it comes in, two cycles before its start word can
+       be at S0, like every placed start.
+     - model test ``test_start_at_a_mark_keeps_the_record_of_the_burst_two_before``; bench ``fit_lanes``

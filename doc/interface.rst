@@ -90,16 +90,17 @@ the current frame, start word less than 2 ahead  dropped as late, error report c
 16 to 31 frames ahead (that is, behind)          dropped as late, error report code 1
 ================================================ ===========================================================
 
-A burst placed at offset 0 of a frame is served, because the samples pass two delay registers after the port
-register and the start is placed from the mark of the same word. A burst ends after ``length`` samples, or at the
+A burst placed at offset 0 of a frame is served, because the samples pass four registers after the port register
+and the start is placed from the mark of the same word. A burst ends after ``length`` samples, or at the
 start of the next burst if that comes first.
 
 A start may cut the burst before it at any point, and the start after the cutting one is then served with its own
 ONU's state as well. If that start comes within 16 words of the cutting start, or within about 30 words of the cut
 burst's start when the cut burst runs the preamble fit and the cutting one does not, the cut burst's tracked word is
 written back without the loop updates of its last few words, and without its fit if that has not landed. A grant
-that waits for its frame's mark with its start in the mark word or the word after it has that set captured while it
-waits, as soon as the burst two before has ended. The specification gives the cycles.
+that waits for its frame's mark asks for the set of the burst two before as that mark comes in, two cycles before
+its start word is due, so that burst loses its last updates only when the start comes that close to its end. The
+specification gives the cycles.
 
 Grant stream
 ------------

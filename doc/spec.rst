@@ -34,7 +34,9 @@ Pipeline
 ======== ==================================================================================
 Stage    Work
 ======== ==================================================================================
-S0       port registers for data, valid and the frame mark
+P        port registers for data, valid and the frame mark
+A        look-ahead register for data, valid and the frame mark
+S0       the word on which the sequencer works
 D1, D2   delay registers for data and valid; the sequencer places the burst start meanwhile
 S1       per-lane select of state set A or B by the registered boundary mask, x - O less the upper part of the
          ramp w_k = Bi + k*S, and the carries of its lower 11 bits
@@ -46,11 +48,12 @@ S5       slice, error, round and saturate to six bits
 S6       output registers at the east pins
 ======== ==================================================================================
 
-A word therefore leaves the east edge eight cycles after it enters the port register. A word that is at S0 (in
-the port register) in cycle c is in S1 in cycle c + 2, when S1 works on the output of D2, and every cycle count of
-the sequencer below uses that convention. The two delay registers were added to the plan. Without them, a burst at
-offset 0 of a frame needs its mask before the frame mark that places it has arrived. They lie outside the tracking
-loop.
+A word therefore leaves the east edge ten cycles after it enters the port register. A word that is at S0 in cycle c
+is in the port register in cycle c - 2 and in S1 in cycle c + 2, when S1 works on the output of D2, and every cycle
+count of the sequencer below uses that convention. The four registers between the port register and S1 were added
+to the plan, and they lie outside the tracking loop. Without D1 and D2, a burst at offset 0 of a frame needs its
+mask before the frame mark that places it has arrived. Without A and S0, a start in its frame's mark word needs its
+set captured before the sequencer can see that mark (see Bursts and the boundary word).
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
@@ -305,17 +308,17 @@ fit of burst N lands up to 13 cycles after the drain. The sequencer then forces 
   from which the start word can be at S0 two cycles later, it asks for the set that the start needs.
 * If that set still drains or waits for its fit, it is captured in that cycle. Its loop updates and its fit that
   have not landed are dropped by the generation, as for an abandoned fit, and a copy stops mirroring it.
-* A capture that the drain or the fit ends in time is never forced for a placed start.
+* A capture that the drain or the fit ends in time is never forced.
 
 A start is placed at the earliest four cycles after the start before it leaves S0, so a forced capture falls at the
 earliest in the cycle in which the cutting start word is in S1, and the capture takes that word's count. The lanes
 read the levels in S5, which the last words of a cut burst may not have reached when its set is loaded, so the
 broadcast copies of the levels are loaded at the start word.
 
-A start in its frame's mark word or in the word after it is placed at the mark, too late to ask for its set then.
-A grant that waits for its frame's mark with a quotient of 0 or 1 therefore asks in every cycle while it waits, and
-the set is captured as soon as the burst on it has ended. Such a capture can come before a drain or a fit that would
-have ended in time, and it drops their late updates and fit in the same way.
+A grant that waits for its frame's mark asks for its set from the mark as it comes in. It asks when the mark word
+is in the port register for a start in that word, in A for a start in the next word, and at S0 for a start two words
+after it, which is two cycles before the start word can be at S0 in each case. The set is captured then only if
+its burst has not yet been captured by its own drain and fit.
 
 The sequencer keeps the final tracked fields of the last sixteen recalls in a ring, in recall order, and a grant is
 forwarded from up to fifteen recalls back. A forwarded grant takes its tracked fields from the ring and its configured
@@ -440,7 +443,7 @@ Total (limit 6 clk_core plus 6 clk_smp)          5 plus 4
 
 State ready is the cycle in which the sequencer holds the grant and its state. A start can then be placed two cycles
 later at the earliest, because the placement works two cycles ahead of S1. Seen at the ports, a grant taken at a
-``clk_core`` edge can therefore start a burst in a word that enters the port register about 5 ``clk_core`` plus 6
+``clk_core`` edge can therefore start a burst in a word that enters the port register about 5 ``clk_core`` plus 4
 ``clk_smp`` cycles later, within the limit.
 
 Resets
@@ -661,4 +664,8 @@ b8dd57e     The word target of a placement at the mark is formed in the cycle af
             held ``filter_pop`` at -89.1 ps against the gate's -44 ps.
 bb25ec6     The compare trees are a module of their own, ``kbmr_less_than``, whose levels are kept nets. Synthesis
             folded 9070417's tree back into a ripple of 13 majority cells, since it does not see the read's delay.
+1948b98     The sequencer works on S0, two registers behind the port registers, and a grant that waits for its
+            frame's mark asks for its set when the mark is in the port registers (start in the mark word) or in A
+            (start in the word after). 8b22d43's request in every cycle of the wait captured the burst two before as
+            soon as it ended, without its fit and last loop updates, even when the mark came long after.
 =========== =====================================================================================================

@@ -72,9 +72,9 @@ The figures below are run 25's, from its whole `signoff run` and the own checks 
 
 ## Repairs after release 2.0
 
-Ten faults were found in the design after release 2.0. Each is mended at its cause in the RTL, the reference model
+Eleven faults were found in the design after release 2.0. Each is mended at its cause in the RTL, the reference model
 and the documents, and each has a test in the bench that fails on the RTL before its repair and passes now
-(`runs/20_repairs.rst`, `runs/22_repairs_layout.rst`, `doc/design_review.rst`, cases D1 to D10). The fixes of
+(`runs/20_repairs.rst`, `runs/22_repairs_layout.rst`, `doc/design_review.rst`, cases D1 to D11). The fixes of
 D7 and D8 leave limits that the specification states with their causes (section State, Open).
 
 | Fault | Repair | Test |
@@ -88,7 +88,8 @@ D7 and D8 leave limits that the specification states with their causes (section 
 | A timely grant behind five or more late grants was dropped as late, since the sequencer spent three cycles on each | a late-grant filter drops late recalls at the FIFO head while the held grant waits; sixteen ring slots | bench `forwarding` |
 | A grant of an ONU eight recalls back behind five late grants was held until the write-back and dropped as late | forwarding up to fifteen recalls back, the distance in macro A's unused tracked bits | bench `forwarding`, `frame_late`, `reset_smp` |
 | A start after a burst that the previous start cut was dropped as late when that burst still drained or waited for its fit | the set it needs is captured by force two cycles ahead, and a generation bit per set drops what still lands for the captured burst | bench `fit_lanes` |
-| Such a start in its frame's mark word, or in the word after it, was still dropped, since it is placed at the mark too late to ask | a grant that waits for its mark with a quotient of 0 or 1 asks for its set while it waits | bench `forwarding`, `fit_lanes` |
+| Such a start in its frame's mark word, or in the word after it, was still dropped, since it is placed at the mark too late to ask | the sequencer works two registers behind the port registers, and a waiting grant asks for its set as its mark comes in, two cycles before its start word can be at S0 | bench `forwarding`, `fit_lanes` |
+| The first repair of that drop captured the burst two before as soon as it ended, dropping its fit and last loop updates even when the mark came long after | as above: the set is captured early only when the start comes within two cycles of needing it | bench `fit_lanes` (`mark_word_behind_ended`) |
 
 The corrected samples of a matched ONU now stay within 0.15 LSB of the levels on average at 0.3 LSB of input
 noise and whole-LSB offsets, at every preset and for 22 and 44 tracked lanes. Between whole-LSB offsets the input's
@@ -253,12 +254,6 @@ Open (`signoff/pending` lists the `rtl` items as the tool's and the six port ske
   them is forwarded up to fifteen recalls back and served behind up to twelve late grants; behind thirteen it is
   held and can be late. Any fixed filter rate, ring and window leaves such a limit, since late grants still take
   their place in recall order.
-- A grant that waits for its frame's mark with a quotient of 0 or 1 has the set of the burst two before it
-  captured as soon as that burst ends (commit 8b22d43), because the mark can come in any cycle. That burst's
-  write-back then lacks the loop updates of its last words and a fit that has not landed, also where its drain or
-  fit would have ended in time for the mark that came. Without a cut burst they end in time (specification, section
-  Bursts and the boundary word), so this drops fits that a narrower request could keep. In the bench cases it moves
-  five bursts of `forwarding`, whose reports fall back to their starting gain and offset.
 - The reference model takes a report out of the report queue as soon as its second beat is taken, and the RTL one
   cycle later. After about twelve completions in a row, as behind eleven or more late grants, the RTL drops and
   counts one report that the model keeps. No bench case holds such a run.
@@ -297,7 +292,7 @@ Open (`signoff/pending` lists the `rtl` items as the tool's and the six port ske
 
 The repairs after release 2.0 are not released. Run 25 laid out all of them and is not signed off (section Targets
 and results), so no `--release` run was made on it. Release 2.0 carries the faults that the repairs mend
-(`doc/design_review.rst`, cases D1 to D10).
+(`doc/design_review.rst`, cases D1 to D11).
 
 Release 2.0 is handed to chip integration from run 19's final database: the area pass on its outline of 247.050 x
 164.700 um, the same lane outputs bit for bit as release 1.3. The whole `signoff run` inside one `make signoff
