@@ -1,8 +1,8 @@
 # MACRO CLOCK PINS
-# Each macro clock pin gets a buffer of its own beside it, driven from the net that feeds the nearest leaf buffer
-# of its tree, so that the macro is clocked with the registers around it. Hung on a leaf net instead, the pins'
-# load and wire came 30 to 50 ps after that leaf's registers. The buffer is a BUFx12f, since a BUFx4f took 55 ps into
-# the SRAM's clock pin and made it the core clock's latest sink.
+# Each macro clock pin gets a buffer of its own beside it, at the depth of the nearest leaf buffer of its tree, so
+# that the macro is clocked with the registers around it. Hung on a leaf net instead, the pins' load and wire came 30
+# to 50 ps after that leaf's registers. The buffer is a BUFx12f, since a BUFx4f took 55 ps into the SRAM's clock pin
+# and made it the core clock's latest sink.
 proc tree_leaf_drivers {root} {
   set drivers {}
   set queue [list $root]
@@ -47,6 +47,7 @@ set units [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set early_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set joined 0
+set added [dict create]
 foreach entry $::kbmr_macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -93,6 +94,7 @@ foreach entry $::kbmr_macro_clock_pins {
   $iterm connect $net
   $buffer setLocation [expr {$pin_x + $outside * [$block getDbUnitsPerMicron]}] $pin_y
   $buffer setPlacementStatus PLACED
+  dict lappend added [$feed getName] [$buffer getName]
   puts "cts: $inst_name/$pin_name gets clkbuf_macro_$joined beside it, fed from [$feed getName]"
   incr joined
 }
@@ -195,6 +197,26 @@ foreach controller {u_clock_ctrl_smp u_clock_ctrl_core} {
 # registers, six of them 55 um west of its BUFx16f, and its clock pins read 73.8 ps of slew at TT against the 60 ps
 # limit. Registers further than 40 um from their leaf buffer move, in groups within 20 um of each other, to a copy of
 # that buffer at the group's centre, fed from the same net.
+proc reach_groups {items reach} {
+  set groups {}
+  while {[llength $items] > 0} {
+    lassign [lindex $items 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $items {
+      lassign $item object x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    lappend groups $group
+    set items $rest
+  }
+  return $groups
+}
+
 set leaf_reach [expr {40 * $units}]
 set group_reach [expr {20 * $units}]
 set split 0
@@ -218,29 +240,18 @@ foreach net [$block getNets] {
       lappend far [list $iterm $x $y]
     }
   }
-  while {[llength $far] > 0} {
-    lassign [lindex $far 0] seed seed_x seed_y
-    set group {}
-    set rest {}
-    foreach entry $far {
-      lassign $entry iterm x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
-        lappend group $entry
-      } else {
-        lappend rest $entry
-      }
-    }
-    set far $rest
+  foreach group [reach_groups $far $group_reach] {
     set sum_x 0
     set sum_y 0
     foreach entry $group {
       set sum_x [expr {$sum_x + [lindex $entry 1]}]
       set sum_y [expr {$sum_y + [lindex $entry 2]}]
     }
+    set feed [[$driver findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_split_$split]
     set leaf [odb::dbNet_create $block clknet_leaf_split_$split]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf
     foreach entry $group {
       set iterm [lindex $entry 0]
@@ -250,12 +261,56 @@ foreach net [$block getNets] {
     set count [llength $group]
     $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
     $buffer setPlacementStatus PLACED
+    dict lappend added [$feed getName] [$buffer getName]
     puts "cts: $count registers of [$net getName] beyond 40 um move to clkbuf_leaf_split_$split at\
       ([format %.1f [expr {$sum_x / $count / double($units)}]], [format %.1f [expr {$sum_y / $count / double($units)}]]) um"
     incr split
   }
 }
 puts "cts: $split leaf buffers added for far registers"
+
+# ADDED BUFFERS
+# The macro buffers and far-sink copies above hang on the nets that feed the leaf buffers, whose load the tree
+# builder balanced without them. On run 25, clknet_2_3__leaf_core_clock_regs carried five macro buffers and a copy
+# beside its leaf buffers, 64.4 fF against run 24's 36.3 fF, and its far leaf buffer inputs slewed about 306 ps at
+# TT, which put the report port registers 83 ps after the earliest port register. The added buffers of each such net
+# move, in groups within 40 um, to copies of the net's driver that stand beside it and share its input. The tree's
+# nets then keep the load that the tree builder gave them, each new wire has a driver of its own, and every added
+# buffer keeps its depth in the tree.
+set added_reach [expr {40 * $units}]
+set copies 0
+dict for {name loads} $added {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts: $name, which feeds [join $loads {, }], has no buffer as driver"
+  }
+  set items {}
+  foreach load $loads {
+    lassign [[$block findInst $load] getLocation] x y
+    lappend items [list $load $x $y]
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach group [reach_groups $items $added_reach] {
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_added_$copies]
+    set branch [odb::dbNet_create $block clknet_added_$copies]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $branch
+    set names {}
+    foreach item $group {
+      set input [[$block findInst [lindex $item 0]] findITerm A]
+      $input disconnect
+      $input connect $branch
+      lappend names [lindex $item 0]
+    }
+    $copy setLocation $driver_x $driver_y
+    $copy setPlacementStatus PLACED
+    puts "cts: [join $names {, }] move from $name to clkbuf_added_$copies beside [$driver getName]"
+    incr copies
+  }
+}
+puts "cts: [dict size $added] tree nets give their added buffers to $copies copies of their drivers"
 global_connect
 
 # TIMING AFTER THE TREE

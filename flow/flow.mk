@@ -28,8 +28,11 @@ FLOW_DIE = 255.150 170.100
 FLOW_UTILIZATION = 56
 
 # Floorplan figures in um: die to core margin, the channel inside each bank pair,
-# the narrowest centre corridor, the north region, the gap between bank row and FIFO pair, and the FIFO channel
-FLOW_MARGIN = 2.16
+# the narrowest centre corridor, the north region, the gap between bank row and FIFO pair, and the FIFO channel.
+# The margin is four rows. Nothing stands in it: the pins reach 0.24 um in from the die edge, the grid has no core
+# ring, and rails, straps and supply pins end at the core. Eight rows left the synthesis of two more 277-bit delay
+# stages at about 57.4% against the 56% within a point that the utilization check allows.
+FLOW_MARGIN = 1.08
 FLOW_BANK_CHANNEL = 10
 FLOW_CORRIDOR = 14
 FLOW_NORTH_HEIGHT = 62
@@ -54,7 +57,9 @@ flow_hash = $(shell { echo $(2); cat /dev/null $(1); } | sha256sum | cut -c1-16)
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) constraints/kuduro_bmr.sdc flow/config.mk
 FLOW_SYNTH_HASH := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_RTL))
 FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/size_core.py flow/set_rc.tcl
-FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(FLOW_DIE))
+FLOW_FLOORPLAN_FIGURES = $(FLOW_DIE) $(FLOW_MARGIN) $(FLOW_BANK_CHANNEL) $(FLOW_CORRIDOR) $(FLOW_NORTH_HEIGHT) \
+  $(FLOW_STRIP_GAP) $(FLOW_FIFO_CHANNEL)
+FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(FLOW_FLOORPLAN_FIGURES))
 FLOW_PLACE_INPUTS := flow/place.tcl flow/place_detail.tcl flow/check_place.tcl
 # The place gate fails below these worst setup slacks in ps, 5% of each functional period
 FLOW_PLACE_SETUP_LIMITS = clk_smp -44 clk_core -64
