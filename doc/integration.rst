@@ -60,6 +60,15 @@ macros by the floorplan's sizing, which would fill release 2.0's core to about 6
 that the utilization check allows. Run 24 is therefore laid out on the frozen outline again, where it starts at
 56.9%. The edge of every pin and the pin order are the same on both outlines.
 
+From run 26 on the flow fits the core four rows (1.08 um) inside the die instead of eight (2.16 um). Nothing of the
+block stands in that margin but its pins, which reach 0.24 um in from the die edge. The grid has no core ring, its
+rails, straps and M7 supply pins end within 0.12 um of the core's edge, and the tap and end cells stand in the rows.
+On the frozen die the core is then 252.990 x 167.940 um (42,487.1 um2) at (1.08, 1.08) instead of 250.830 x 165.780
+um (41,582.6 um2). Run 26's synthesis, with the two look-ahead registers of the sample input, is 17,710.4 um2 of
+cells and 6,086.1 um2 of macros, which fills that core to 56.0% at the start instead of 57.2%. The south region grows with the core, so the lane pitch along the west and east edges goes from 2.306 to
+2.354 um and the M4 pin pitch from 0.384 to 0.392 um. The die, the edge of every pin and the pin order stay as they
+are.
+
 The plan's core of 191 x 127 um was drawn for the estimate of 50,000 cells. Synthesis gives about 139,000 cells for
 release 1.3, 126,500 for release 2.0 and 141,600 for run 24, so the block's core is about 1.7 times the plan's
 area (1.6 times for release 2.0).
@@ -153,8 +162,8 @@ What the top must respect
 * West and east pins are on M4 at 0.384 um pitch along 101 um of edge (release 2.0: 0.364 um along 96 um), north
   and south pins on M5. The PHY's outputs and the equalizer's inputs should follow the same lane order and pitch, so
   that each lane enters straight on M4.
-* The top keeps a placement halo round the block so that its router reaches the pins. We plan 2 um, the same as the
-  block's own margin between die and core. This is not yet tried at a top.
+* The top keeps a placement halo round the block so that its router reaches the pins. We plan 2 um, which the
+  block's own margin of 1.08 um between die and core does not change. This is not yet tried at a top.
 * The pin order below holds for a copy placed R0. MY swaps the sample edges, and MX puts lane 0 at the north and
   the grant and report pins on the south edge.
 

@@ -515,7 +515,10 @@ Skew is at most 80 ps per fast domain. The controller sits at the centre of its 
 and clock wires are estimated on M5. The controller and clock buffers may be SLVT while flops stay LVT. Functional
 clock gates replace a buffer level rather than add one. Port registers hang on their own branches within 30 ps of the
 mean arrival, input registers at or before it and output registers at or after it. SRAM clock pins join the register
-tree after CTS. Each SRAM input needs about 50 ps of hold at every corner, about five delay cells, counted in the area.
+tree after CTS. The buffers that the tree stage adds then, one at each SRAM clock pin and a copy of a leaf buffer
+for its registers beyond 40 um, hang on copies of the driver of the net that feeds the nearest leaf buffer, beside
+that driver, so that the tree's level nets keep the load that the tree builder balanced. Each SRAM input needs about
+50 ps of hold at every corner, about five delay cells, counted in the area.
 
 Timing budgets
 ~~~~~~~~~~~~~~

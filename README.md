@@ -139,10 +139,10 @@ rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pas
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-five changes since, whose
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-six changes since, whose
 reasons are listed there: 28a369e, c530ef7, 057fc9c and 00c0eb1 (the gate-level bench, run 09's setup miss on the
 SRAM write data, run 18's area measurement and its placements), the repairs after release 2.0, ab2ca5c, 4c00251,
-5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e, 8847ff2 and 8b22d43 and the
+5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e, 8847ff2, 8b22d43 and 1948b98 and the
 failing tests that each answers, 8593262 (run 22's placement gate), 3472cdd (the sign-off `rtl` check), b8dd57e (run 22's worst path after global
 routing), 7cb155c and 1c7e94a (the placements of runs 23 and 24), and 9070417 and bb25ec6 (the first placement of
 8b22d43's RTL). The
