@@ -179,6 +179,18 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 (extracted)  (flow, SS)     clocks)        SS)            (flow, FF)
 25   bb25ec6    final        +1.6 ps        (both          0.0 (func,     +5.4 ps              0 (DRT)              61.3%
                 (signoff)    (func, SS)     clocks)        SS)            (func, FF)
+26   1948b98    synthesis                                                                                142,437
+26   1948b98    placement    -4.34 ps       +43.36 ps                                                               56.0%
+                             (flow)         (flow)                                                                  start
+26   1948b98    clock tree   +9.9 ps        (flow, both    0.0 (flow)     +10.0 ps
+                             (flow)         clocks)                       (flow)
+26   1948b98    global       +0.1 ps        (flow, both    0.0 (flow)     +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+26   1948b98    detailed                                                                       0 (DRT)              60.3%
+                route
+26   1948b98    repair       -36.1 ps       (flow, both    -0.268 (flow,  +1.7 ps
+                (extracted,  (flow, SS)     clocks)        SS)            (flow, FF)
+                before)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -205,7 +217,9 @@ at -68.0 ps). ``24_repairs_signoff.rst`` (run 24, the state sets' masters kept a
 moved, then one ``make signoff SIGNOFF_ARGS=--record`` at commit bffa919's inputs on the outline of 255.150 x
 170.100 um: every stage to GDS, SIGNOFF FAIL on ``clocks`` and ``rtl``). ``25_mark_word_signoff.rst`` (run 25, the capture for
 starts at a frame's mark and the kept compare trees, then one ``make signoff SIGNOFF_ARGS=--record`` at commit
-c65da5c's inputs: every stage to GDS, SIGNOFF FAIL on the port skew of ``clocks``, ``rtl`` open). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+c65da5c's inputs: every stage to GDS, SIGNOFF FAIL on the port skew of ``clocks``, ``rtl`` open). ``26_look_ahead_layout.rst`` (run 26, the look-ahead registers of
+commit 1948b98 and the tree stage and margin of commit 92db332, through detailed routing; its repair stage was stopped
+in its first round, so it has no final row). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19, 21, 24 and 25, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 

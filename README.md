@@ -20,55 +20,51 @@ middle, and the trees at the east. `doc/layout_final.png` shows run 25's routed 
 ## Targets and results
 
 The signed-off design is still release 2.0 (run 19, commit 8f87af9), whose RTL is that before the repairs of section
-Repairs after release 2.0. This commit carries those repairs (listed in `doc/spec.rst`, section RTL freeze) and the
-changes that the placements asked for: commit 7cb155c keeps the state sets' master registers apart from the lane
-groups' broadcast copies, commit 1c7e94a takes the capture request's 20-bit add off the register file's read, and
-commit bb25ec6 keeps the tree of the late-grant filter's compare, which synthesis had mapped as a ripple of 17
-majority cells after that read. Run 25 (`runs/25_mark_word_signoff.rst`) built this RTL on the outline frozen at RTL
-freeze, 255.150 x 170.100 um, through every stage to GDS at the pinned thread counts in 4 hours 23 minutes. Setup,
-hold, slew, clock slew, IR drop, drc and lvs are met at every corner and mode, but its whole `signoff run` gave
-SIGNOFF FAIL, and two own checks fail:
+Repairs after release 2.0. This commit carries those repairs (listed in `doc/spec.rst`, section RTL freeze), the
+mend of design review case D11 (commit 1948b98: the sequencer works two registers behind the port registers, so a
+grant that waits for its frame's mark asks for its set as the mark comes in) and two changes of the flow (commit
+92db332): the tree stage's macro clock buffers and far-sink copies hang on copies of their level net's driver, and
+the core stands four rows inside the frozen die instead of eight. No layout of this commit is finished.
 
-- `clocks`: the clock arrivals at `clk_core`'s port registers spread by 82.9 ps at SS against 64.3 ps (5% of the
-  period), with `u_core.rpt_data[50]` latest at 357 ps and 54 of 136 port registers over. The six items stand in
-  `signoff/pending` with their figures. The same tree misses the own clock tree check: `clk_core` reaches 369.7 ps
-  of insertion delay against 350 ps, with 111.6 ps of skew against 80 ps. The leaves behind the tree's
-  second-level net `clknet_2_3__leaf_core_clock_regs` are late: that net carries 64.4 fF (36.3 fF in run 24) and
-  slews about 306 ps at its far buffer inputs. The tree stage's copy of one leaf buffer for its far registers,
-  new in this run, is among its loads. Run 24's clock slew miss on leaf 36 is gone (worst register clock pin 53.2
-  ps at TT on the ECO round's database, our STA).
-- `rtl`: it reports 5,405 of 14,975 registers and the recall FIFO's two read enables as not equal on the final
-  netlist, while the `equiv` check of the same run proves the final netlist equal to the synthesized one. Its two
-  items stand in `signoff/pending` as the tool's, and the own check `checks/rtl_cosim.py` stands in (section
-  State).
-- The own utilization check: the synthesis fills the frozen outline to 57.0% at the start, against 56% within one
-  point.
+- Run 26 (`runs/26_look_ahead_layout.rst`) built this commit's RTL and flow on the outline of 255.150 x 170.100 um
+  through detailed routing at the pinned thread counts: 56.0% at the start, placement gates clean, no overflow after
+  global routing, detailed routing clean. On its routed database with the repair stage's extraction, `clk_core`
+  reaches 303.3 ps of insertion delay with 68.9 ps of skew at SS, and `clk_smp` 301.4 ps with 43.0 ps (own clock
+  tree check). Its repair stage was stopped in its first round, so run 26 has no final database and no sign-off run.
+- The last layout that was finished and judged is run 25 (`runs/25_mark_word_signoff.rst`), commit 7caf4d0, whose
+  RTL lacks the mend of D11 and whose flow lacks commit 92db332. Its whole `signoff run` gave SIGNOFF FAIL on
+  `clocks`: the clock arrivals at `clk_core`'s port registers spread by 82.9 ps at SS against 64.3 ps, with
+  `u_core.rpt_data[50]` latest and 54 of 136 port registers over (six items in `signoff/pending`). Its own clock tree
+  check failed on `clk_core` (369.7 ps of insertion delay against 350 ps, 111.6 ps of skew against 80 ps), and its
+  own utilization check failed (57.0% at the start against 56% within one point). Its `rtl` items stand in
+  `signoff/pending` as the tool's, with `checks/rtl_cosim.py` in their place (section State).
 
-The figures below are run 25's, from its whole `signoff run` and the own checks after it, on this commit's RTL.
+Each row names its run. The physical sign-off figures are run 25's, the last layout that was judged, on the RTL before
+the mend of D11. The function figures are this commit's RTL.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Throughput | 44 samples per cycle | 44, no stall (`bench_samples_per_cycle=44`) | bench `workload` |
 | Tracking loop latency | 12 `clk_smp` cycles | 10 (`bench_loop_latency_cycles=10`) | bench `latency` |
-| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 9.27 ns port to port (`bench_grant_ready_ns=9.274`) | specification; bench `latency` |
-| Bench | every run passes | 17 of 17 items pass | signoff bench |
-| Coverage | 90% of lines and branches | 98.5% of lines, 95.8% of branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors in section State) | signoff mutants |
+| Grant to state ready | 6 `clk_core` + 6 `clk_smp` (13.02 ns) | 5 + 4 cycles; 7.01 ns port to port (`bench_grant_ready_ns=7.006`) | specification; bench `latency`, this commit's RTL |
+| Bench | every run passes | 17 of 17 items pass | signoff bench, this commit's RTL |
+| Coverage | 90% of lines and branches | 98.5% of lines, 95.8% of branches | signoff coverage, this commit's RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors in section State) | signoff mutants, this commit's RTL |
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
-| Recall protocol | no error | 1.95 M and 0.40 M states, no error (run again on commit bb25ec6's RTL) | `make model` |
-| Netlist against RTL | equal | sign-off `rtl` is open on the final netlist, 5,405 of 14,975 registers and the FIFO's read enables (pending, the tool's); on the synthesized netlist of this RTL it proves every item but its random one, which differs in cycle 3 on `fit_base_step`, a register without reset; `equiv` proves the two netlists equal; `checks/rtl_cosim.py` passes on the final netlist, every output but `scan_out` equal | signoff rtl and equiv; own check |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.48 ps on `clk_smp` and +56.54 ps on `clk_core` in the flow's mode, every mode clean | placement stage's gate |
-| Starting utilization | 56% | 57.0%, missed by the own check's one point; 61.3% final without fill, tap and decap cells | `checks/utilization.py` |
+| Recall protocol | no error | 1.95 M and 0.40 M states, no error (on commit bb25ec6's RTL; the recall path has not changed since) | `make model` |
+| Netlist against RTL | equal | on this commit's synthesized netlist sign-off `rtl` passes 7 of 7 items (4 of 49,259 compare points rest on its random cycles); on run 25's final netlist it is open, 5,405 of 14,975 registers and the FIFO's read enables (pending, the tool's), while `equiv` proves that netlist equal to its synthesized one and `checks/rtl_cosim.py` finds every output but `scan_out` equal | signoff rtl and equiv; own check |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -4.34 ps on `clk_smp` and +43.36 ps on `clk_core` in the flow's mode, every mode clean (run 26) | placement stage's gate |
+| Starting utilization | 56% | 56.0% at the start and 60.3% on the routed database without fill, tap and decap cells (run 26); run 25: 57.0%, missed | `checks/utilization.py` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 255.150 x 170.100 um die (43,401.0 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 142,219 synthesized standard cells; 130,510 in the final netlist, buffers and ties aside | synthesis report; signoff size |
-| Setup after global routing | none at this stage | +2.1 ps after the stage's repair (from -42.9 ps on 1,102 endpoints) | flow |
-| Routing | M2 to M7, no overflow, clean | no overflow after 10 extra iterations; detailed routing clean after 7 iterations, 867,580 um of wire | flow; signoff routing |
-| Setup and hold, three modes, SS and FF | no negative slack | setup +1.6 ps at SS in func and capture, +293.5 ps in shift; hold +5.4 ps at FF | signoff slack |
-| Slew | Liberty's 0.32 ns; clock pins 60 ps | 0.315 ns at FF, on the clock tree's buffer `clkbuf_leaf_37_core_clock_regs`; clock pins 53.2 ps at TT | signoff electrical and clocks |
-| Insertion delay | 350 ps per fast domain | 311.2 ps (`clk_smp`) and 369.7 ps (`clk_core`, missed) at SS; the controllers' own 8 registers a domain up to 346.8 ps | `checks/clock_tree.py` |
-| Skew | 80 ps per fast domain | 40.0 ps (`clk_smp`) and 111.6 ps (`clk_core`, missed) at SS, 27.1 and 111.9 ps at FF; port registers of `clk_core` 82.9 ps against 64.3 ps (pending) | `checks/clock_tree.py`; signoff clocks |
-| Static IR drop | 3% per rail | 2.47% on VDD, 2.06% on VSS | signoff ir |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `clocks` fails on port skew, `rtl` is open; the own checks pass but clock tree and utilization | signoff; `make checks` |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 142,437 synthesized standard cells (run 26); 130,510 in run 25's final netlist, buffers and ties aside | synthesis report; signoff size |
+| Setup after global routing | none at this stage | +0.1 ps after the stage's repair, from -29.0 ps on 1,131 endpoints (run 26) | flow |
+| Routing | M2 to M7, no overflow, clean | no overflow after 7 extra iterations; detailed routing clean after 8 iterations, 847,545 um of wire (run 26) | flow |
+| Setup and hold, three modes, SS and FF | no negative slack | run 25: setup +1.6 ps at SS in func and capture, +293.5 ps in shift; hold +5.4 ps at FF | signoff slack |
+| Slew | Liberty's 0.32 ns; clock pins 60 ps | run 25: 0.315 ns at FF, on the clock tree's buffer `clkbuf_leaf_37_core_clock_regs`; clock pins 53.2 ps at TT | signoff electrical and clocks |
+| Insertion delay | 350 ps per fast domain | run 26's routed database: 301.4 ps (`clk_smp`) and 303.3 ps (`clk_core`) at SS; run 25: 311.2 and 369.7 ps (missed) | `checks/clock_tree.py` |
+| Skew | 80 ps per fast domain | run 26's routed database: 43.0 ps (`clk_smp`) and 68.9 ps (`clk_core`) at SS, 31.5 and 57.7 ps at FF; run 25: 40.0 and 111.6 ps (missed), port registers of `clk_core` 82.9 ps against 64.3 ps (pending) | `checks/clock_tree.py`; signoff clocks |
+| Static IR drop | 3% per rail | run 25: 2.47% on VDD, 2.06% on VSS | signoff ir |
+| Sign-off | SIGNOFF PASS | run 26: not run, no final database; run 25: SIGNOFF FAIL, 26 checks pass, `clocks` fails on port skew, `rtl` is open, the own checks pass but clock tree and utilization | signoff; `make checks` |
 
 ## Repairs after release 2.0
 
@@ -111,7 +107,9 @@ after release 2.0 on the same outline, and they add 3.0% of synthesized cell are
 forwarding window's copies and the fit's second reciprocal unit). With the last three repairs (a ring of sixteen
 slots, the late-grant filter, forwarding fifteen back and the forced capture) the floorplan's sizing counts
 17,619.4 um2 of synthesized cells (run 25) against 16,384.2 um2 in run 21, and the block goes back to release
-1.3's outline of 255.150 x 170.100 um at 57.0%. Neither run is signed off (section Targets and results).
+1.3's outline of 255.150 x 170.100 um at 57.0%. The mend of D11 adds two 277-bit look-ahead registers
+(17,710.4 um2 in run 26), and with the core four rows inside the die instead of eight the outline starts at 56.0%.
+None of runs 21, 25 and 26 is signed off (section Targets and results).
 
 | Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 25 (commit bb25ec6's RTL, not released) |
 |---|---|---|---|
@@ -130,7 +128,7 @@ slots, the late-grant filter, forwarding fifteen back and the forced capture) th
 | Wire | 853,896 um | 744,455 um (-12.8%) | 867,580 um (+16.5%) |
 | Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 4 h 23 min, 34 and about 25 min side by side |
 | Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 43.8, 44.9, 44.1 GB |
-| Sign-off | SIGNOFF PASS (29 checks; `--release` PASS) | SIGNOFF PASS (28 checks, record written; `--release` SIGNOFF PASS) | SIGNOFF FAIL (26 checks pass, `clocks` fails, `rtl` open, record written); no release run |
+| Sign-off | SIGNOFF PASS | run 26: not run, no final database; run 25: SIGNOFF FAIL, 26 checks pass, `clocks` fails on port skew, `rtl` is open, the own checks pass but clock tree and utilization | signoff; `make checks` |
 
 The aim of 15% less cell area is not reached: the area pass gives 8.2% less synthesized cell area. The multiply is
 48% of the lane array and is what limits the figure. Mapping its full adders to the kit's FAx1 reaches -17.6%, but
@@ -205,7 +203,8 @@ Closed:
   now takes each name from the database. Run 15 and release 1.2 were built with the earlier script, whose guard had
   nothing to revert there. Run 16 built the fixed stage, which made the same 51 swaps and reverted none.
 - The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
-  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner in releases 1.3 and 2.0. Run 25 meets clock slew and misses `clk_core`'s insertion delay and skew (section State, Open).
+  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner in releases
+  1.3 and 2.0. Run 25 met clock slew and missed `clk_core`'s insertion delay and skew (section State, Open).
 - Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
 - Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder, for release 1.3
   (run 17) and release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from
@@ -231,22 +230,22 @@ Closed:
   correctly in Verilator, so the check models those cells itself (`checks/rtl_cosim_cells.sv`) and takes every
   other cell from the kit in place.
 
-Open (`signoff/pending` lists the `rtl` items as the tool's and the six port skew items of `clocks`):
+Open (`signoff/pending` lists the `rtl` items as the tool's, the six port skew items of `clocks` and the own clock
+tree and utilization checks, all with run 25's figures):
 
-- The repairs' sign-off. Run 25's whole `signoff run` fails `clocks` on the port skew of `clk_core` (82.9 ps at SS
-  against 64.3 ps, six items in `signoff/pending` with their figures), and the own clock tree check fails on
-  `clk_core`'s insertion delay (369.7 ps against 350 ps) and skew (111.6 ps against 80 ps). The late leaves hang on
-  the second-level net `clknet_2_3__leaf_core_clock_regs`, whose far buffer inputs slew about 306 ps at TT (315 ps
-  at FF, near the 320 ps data limit). That net carries 64.4 fF, against 36.3 fF in run 24, and one of its loads is
-  the tree stage's new copy of leaf 34's buffer, placed at that leaf's far registers in the north-east corner. The
-  next build needs the tree stage to hang such a copy where it does not stretch a level above, or to split that
-  level, and then sign-off, `--release` and the integration notes' move to the new release. The same run leaves
-  `rtl` open on the pending list as the tool's (section Targets and results).
-- The starting utilization is 57.0% on the frozen outline, one point above the 56% that the own check allows.
-  Commit bb25ec6's kept compare trees and commit 8b22d43 add 53.4 um2 of synthesized cells to run 24's 17,566.0
-  um2, which stood at 56.9%.
-- Setup at SS has 1.6 ps of margin at sign-off (run 24: 14.1 ps). The swap stage ended with 14 endpoints under its
-  15 ps margin, on the register file's read into the late-grant filter's source fields.
+- The sign-off of this commit. Run 26 stopped in its repair stage, so no final database, sign-off run, own checks on
+  a final database, `--release` or hand-off views exist for it. The next build goes on from run 26's routed
+  database (`make signoff SIGNOFF_ARGS=--record` reruns only the stages whose inputs changed), or rebuilds it from
+  an empty build folder in about 5 hours.
+- Run 25's misses, which commit 92db332 answers but no finished layout has shown yet: the port skew of `clk_core`
+  (82.9 ps at SS against 64.3 ps), its insertion delay (369.7 ps against 350 ps) and skew (111.6 ps against 80 ps),
+  and the starting utilization (57.0% against 56% within one point). The late leaves hung on the second-level net
+  `clknet_2_3__leaf_core_clock_regs`, which carried five macro clock buffers and a far-sink copy, 64.4 fF against
+  36.3 fF in run 24, and slewed about 306 ps at TT at its far buffer inputs. On run 26's routed database the own
+  checks read 303.3 ps and 68.9 ps on `clk_core` and 56.0% at the start.
+- Setup at SS had 1.6 ps of margin at run 25's sign-off (run 24: 14.1 ps), and its swap stage ended with 14
+  endpoints under its 15 ps margin, on the register file's read into the late-grant filter's source fields. Run 26's
+  first repair round found -36.1 ps at SS on its extraction before repair, against run 25's -119.3 ps.
 - Late grants still have limits, which the specification states with their causes (sections Bursts and the boundary
   word, Ordering rules). Behind a running burst, with grants a and b of 16 words and c where b ends, c is served
   behind up to ten late grants, and up to fourteen when b runs 32 words or more: the late-grant filter works only
