@@ -282,6 +282,199 @@ tree and utilization checks, all with run 25's figures):
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
+- CI: `.ci/run` (`make ci` at 15 threads) on a clean clone of commit d36a0d6 with an empty HOME passed here in 34
+  minutes 38 seconds, above the aim of 20 minutes, beside a sign-off `clocks` run on run 26's routed database that
+  took five cores and did not finish in its 30 minutes. At 15 threads on commit 378a579, alone, it took 22 minutes
+  22 seconds. CI reports its unrepaired legalized placement and holds it to no limit.
+
+## Releases side by side
+
+Eight copies of the block sit on the chip, so we measured where its area goes and changed how the lanes compute
+without changing what they compute (`runs/18_area_pass.rst`). The gain multiply is now one sum of seven radix-4
+Booth rows in S3 that leaves it as a carry-save pair, the triple operand is gone, and a lane holds 120 flops
+instead of 155 (commits 057fc9c and 00c0eb1). `checks/lane_equivalence.py` simulates the lane array beside release
+1.3's and finds every output bit equal over all 2^24 gain and difference pairs and a million random words. The
+bench, coverage and mutants passed with release 1.3's figures. The outline shrank with the area, at the same 3:2 and
+56%, with every pin on the same edge in the same order: that is release 2.0. Run 21 laid out the first six repairs
+after release 2.0 on the same outline, and they add 3.0% of synthesized cell area (the ring's four more slots, the
+forwarding window's copies and the fit's second reciprocal unit). With the last three repairs (a ring of sixteen
+slots, the late-grant filter, forwarding fifteen back and the forced capture) the floorplan's sizing counts
+17,619.4 um2 of synthesized cells (run 25) against 16,384.2 um2 in run 21, and the block goes back to release
+1.3's outline of 255.150 x 170.100 um at 57.0%. The mend of D11 adds two 277-bit look-ahead registers
+(17,710.4 um2 in run 26), and with the core four rows inside the die instead of eight the outline starts at 56.0%.
+None of runs 21, 25 and 26 is signed off (section Targets and results).
+
+| Figure | Release 1.3 (run 17, commit 7e23756) | Release 2.0 (run 19, commit 8f87af9) | Run 25 (commit bb25ec6's RTL, not released) |
+|---|---|---|---|
+| Synthesized standard cells | 139,178 | 126,466 (-9.1%) | 142,219 (+12.5% over 2.0) |
+| Synthesized cell area | 17,198.1 um2 | 15,782.3 um2 (-8.2%) | 17,619.4 um2 (+11.6%) |
+| Final cell area, without fill, tap and decap | 19,049.4 um2, 144,933 cells | 17,276.6 um2 (-9.3%), 129,644 cells | 19,411.8 um2 (+12.4%) |
+| Die | 255.150 x 170.100 um (43,401.0 um2) | 247.050 x 164.700 um (40,689.1 um2, -6.2%) | 255.150 x 170.100 um |
+| Utilization, start and final | 56.0%, 60.4% | 56.2%, 60.0% | 57.0%, 61.3% |
+| Power, `func`, TT (estimate) | 124.9 mW | 115.9 mW (-7.3%) | 116.1 mW (+0.2%) |
+| Worst setup, SS | +11.1 ps | +11.6 ps | +1.6 ps |
+| Worst hold, FF | +7.5 ps | +8.8 ps | +5.4 ps |
+| Insertion delay, SS (`clk_smp`, `clk_core`) | 323.9, 311.2 ps | 299.5, 297.0 ps | 311.2, 369.7 ps |
+| Skew, SS (`clk_smp`, `clk_core`) | 43.7, 60.3 ps | 37.3, 49.2 ps | 40.0, 111.6 ps |
+| Static IR drop, VDD and VSS | 2.47%, 2.06% | 2.16%, 2.25% | 2.47%, 2.06% |
+| SLVT share | 12.7% | 9.6% | 11.1% |
+| Wire | 853,896 um | 744,455 um (-12.8%) | 867,580 um (+16.5%) |
+| Build to GDS, then sign-off and own checks | 4 h 26 min, 30 and 8 min | 4 h 18 min, 22 and 9 min | 4 h 23 min, 34 and about 25 min side by side |
+| Detailed routing peak, route stage and the two repair rounds | 43.7, 44.6, 44.1 GB | 41.1, 41.6, 41.5 GB | 43.8, 44.9, 44.1 GB |
+| Sign-off | SIGNOFF PASS | run 26: not run, no final database; run 25: SIGNOFF FAIL, 26 checks pass, `clocks` fails on port skew, `rtl` is open, the own checks pass but clock tree and utilization | signoff; `make checks` |
+
+The aim of 15% less cell area is not reached: the area pass gives 8.2% less synthesized cell area. The multiply is
+48% of the lane array and is what limits the figure. Mapping its full adders to the kit's FAx1 reaches -17.6%, but
+the mapper then sees no timing through those cells and the netlist misses setup by 817 ps at synthesis. Radix-8
+rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pass.rst`).
+
+## State
+
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-six changes since, whose
+reasons are listed there: 28a369e, c530ef7, 057fc9c and 00c0eb1 (the gate-level bench, run 09's setup miss on the
+SRAM write data, run 18's area measurement and its placements), the repairs after release 2.0, ab2ca5c, 4c00251,
+5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e, 8847ff2, 8b22d43 and 1948b98 and the
+failing tests that each answers, 8593262 (run 22's placement gate), 3472cdd (the sign-off `rtl` check), b8dd57e (run 22's worst path after global
+routing), 7cb155c and 1c7e94a (the placements of runs 23 and 24), and 9070417 and bb25ec6 (the first placement of
+8b22d43's RTL). The
+outline is again the one frozen with the RTL, 255.150 x 170.100 um, since the repairs fill release 2.0's smaller
+outline to 60.7%. The edge of every pin and the pin order stay those of `doc/integration.rst`, whose pin table and
+outline still describe release 2.0 until the repairs' layout is finished. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Closed:
+
+- Specification (`doc/spec.rst`), interface note (`doc/interface.rst`) and the design review table, with the second
+  review's five cases settled in the design.
+- Two Murphi models of the recall protocol (`doc/recall_models.rst`, `make model`).
+- Full-size RTL, a bit-exact Python reference model and a self-checking testbench of twelve runs, all passing under
+  `signoff`, with coverage and mutants above their bars and in CI. Three mutants survive, and we know of no test at
+  the block's ports that catches any of them:
+  - The lost reset of a set's preamble pattern register (`rtl/kbmr_state_sets.sv`, line 492). The pattern steers a
+    lane only where the lane's decision is known, which outside a start word needs the set's preamble flag. The
+    same reset clears that flag, and only a start of the set raises it again (directly, or by a later advance, which
+    needs the active flag that the start sets). That start loads the pattern in the same cycle, and a start word
+    takes its known decisions from the start lane and rate instead of the register. The reset value is therefore
+    never read. A k-induction proof on a copy of the state sets shows this, and is not part of the repository.
+  - Slot 1 of the ring clearing its waiting flag at its own completion in the cycle that allocates it again
+    (`rtl/kbmr_ring.sv`, line 163). A completion leaves only a waiting slot, and a slot is allocated only while it
+    is not waiting, so the two never meet. A taken recall sees the slot free in its own cycle. A recall dropped by
+    the late-grant filter saw it free one cycle earlier, and nothing was allocated in that cycle, because the
+    filter acts only behind a grant that is still held, which stops a take, and never in the cycle of a drop.
+    Yosys's `equiv_induct` shows the sequencer with this mutant equal to the original in every register and output
+    once the two have agreed for four cycles, as they do from the reset on. That proof is not part of the
+    repository either.
+  - The sample side's reset request no longer waiting for the old acknowledgement to fall
+    (`rtl/kbmr_reset_link.sv`, line 33). A bench test of a second `rst_smp_n` one to six cycles after the release
+    of the first (run `reset_smp`) fails on a request that is never set again, but passes with this mutant. By our
+    timing argument, not proved, the mutant only brings the second request to the core earlier, within the nine
+    cycles that the interface note allows, and every grant without a report is still lost.
+- Constraints for the three modes. The resets are asynchronous inputs, held released in shift, and every
+  capture-mode exception crosses between the domains or starts at an asynchronous or static input.
+- The flow's stages to GDS and `make signoff`. Runs 10, 13, 15 and 16 took them from an empty build folder to a GDS
+  that passes drc and lvs, with global routing free of overflow after 6 iterations and detailed routing clean, and each
+  round of the repair stage routed the whole design again from its guides, clean after 7 iterations.
+- Supply pins: the route stage moves signal pins onto routing tracks and leaves the supply pins on their M7 straps
+  (commit 9775b72). In the final databases of runs 13, 15 and 16 all 47 supply pin shapes stand on their straps, and
+  in those of runs 19 and 21 all 46 (a scratch OpenROAD session that compares each pin shape with its net's M7
+  strap wires, and flags a pin shape moved by 100 nm), against 35 of 47 off by 16 or 32 nm in run 11, whose release
+  1.1 carries them so. Releases 1.2, 1.3 and 2.0 carry them on their straps, and so does run 21.
+- Setup on the SRAM write data (run 09: -67.1 ps on 50 pins), by a copy of the writeback buffer's entry pointer for
+  each byte of the drain word.
+- Hold at every corner and mode, by the repair stage's two rounds on the extracted routed database, and slew at
+  every corner, by the ECO round's repeaters for each net with pins over 90% of the limit on the extracted wires
+  (runs 11, 13 and 15).
+- Setup at SS in every mode, by the swap stage (`make swap`, `flow/eco_swap.tcl`), which moves cells of the paths
+  under 15 ps of setup slack to a faster threshold voltage on the extracted routed database. The three threshold
+  voltages of a cell share one layout, so every wire stays as routed. In run 15 it took the flow's worst setup
+  slack at SS from +0.2 to +13.3 ps with 51 swaps and none reverted for hold, and sign-off reads +11.1 ps (run 13,
+  without it: -1.9 ps).
+- The swap stage's guards, each seen to act on a bad input (`make swap-probe` on run 15's repaired database): a
+  resize and a move stop at the swap-in-place check, and a swap of three cells on the worst hold path to SLVT is
+  reverted by the hold guard, all three, with hold back at +7.5 ps at FF. The hold
+  guard first missed swapped cells whose names carry brackets, which the database escapes and the timer does not, and
+  now takes each name from the database. Run 15 and release 1.2 were built with the earlier script, whose guard had
+  nothing to revert there. Run 16 built the fixed stage, which made the same 51 swaps and reverted none.
+- The clock trees: a buffer at each clock pin, with a repeater on the sample clock's 143 um to its controller, SLVT
+  levels and leaf clusters of 40, within the insertion delay, skew and clock slew limits at every corner in releases
+  1.3 and 2.0. Run 25 met clock slew and missed `clk_core`'s insertion delay and skew (section State, Open).
+- Scan: every scan port buffered, no chain on a synchronizer's first stage, shift timing met at SS and FF.
+- Sign-off: SIGNOFF PASS from one `make signoff` on a clean checkout with an empty build folder, for release 1.3
+  (run 17) and release 2.0 (run 19, which recorded the moved figures), and SIGNOFF PASS as well for both from
+  `signoff run --release` on the same results. Each stage's thread count is pinned in `flow/flow.mk`, and the logs
+  of runs 17, 19 and 21 show each stage at its pinned count.
+- Hand-off views of run 19's final database (`make handoff`, release 2.0), checked against the layout and flat
+  timing (`make handoff-arcs`), and the integration notes' pin table (`make pin-order`), which run 21's final
+  database gives again unchanged.
+- The layout of the first six repairs after release 2.0 (run 21, commit b88f858, on release 2.0's outline): every
+  stage to GDS from an empty build folder at the pinned thread counts, setup, hold and slew met at every corner and
+  mode, drc and lvs passing, eight of the nine own checks passing on its final database; hand-off views written
+  from it and checked (`make handoff`, `make handoff-arcs`). It is superseded by the later repairs and is not
+  released.
+- Own checks (`checks/`, `make checks`), each seen to fail on a bad input in `tests/checks`, which CI runs.
+- The lane equivalence check (`make check-lane-equivalence`, in CI): the lane array against release 1.3's over all
+  2^24 gain and difference pairs and a million random words, every output bit equal.
+- The RTL against a gate netlist by co-simulation (`checks/rtl_cosim.py`, `make check-rtl-cosim`, and in `make
+  checks` on the final netlist): the RTL and the netlist run side by side in Verilator on the bench's twelve runs,
+  and every output but `scan_out` is compared just before each edge of both clocks until test mode. It passes on
+  run 21's final netlist against commit b88f858's RTL (142,727 samples of each output), on commit b8dd57e's
+  synthesized netlist, on run 24's final netlist (165,580 each) and on run 25's (226,800 each), and fails on run 21's netlist with one AOI21 turned into an OAI21 (73,202 samples
+  of `smp_out_data` differ) and on a missing netlist. The kit's flip-flop and clock-gate models do not simulate
+  correctly in Verilator, so the check models those cells itself (`checks/rtl_cosim_cells.sv`) and takes every
+  other cell from the kit in place.
+
+Open (`signoff/pending` lists the `rtl` items as the tool's, the six port skew items of `clocks` and the own clock
+tree and utilization checks, all with run 25's figures):
+
+- The sign-off of this commit. Run 26 stopped in its repair stage, so no final database, sign-off run, own checks on
+  a final database, `--release` or hand-off views exist for it. The next build goes on from run 26's routed
+  database (`make signoff SIGNOFF_ARGS=--record` reruns only the stages whose inputs changed), or rebuilds it from
+  an empty build folder in about 5 hours.
+- Run 25's misses, which commit 92db332 answers but no finished layout has shown yet: the port skew of `clk_core`
+  (82.9 ps at SS against 64.3 ps), its insertion delay (369.7 ps against 350 ps) and skew (111.6 ps against 80 ps),
+  and the starting utilization (57.0% against 56% within one point). The late leaves hung on the second-level net
+  `clknet_2_3__leaf_core_clock_regs`, which carried five macro clock buffers and a far-sink copy, 64.4 fF against
+  36.3 fF in run 24, and slewed about 306 ps at TT at its far buffer inputs. On run 26's routed database the own
+  checks read 303.3 ps and 68.9 ps on `clk_core` and 56.0% at the start.
+- Setup at SS had 1.6 ps of margin at run 25's sign-off (run 24: 14.1 ps), and its swap stage ended with 14
+  endpoints under its 15 ps margin, on the register file's read into the late-grant filter's source fields. Run 26's
+  first repair round found -36.1 ps at SS on its extraction before repair, against run 25's -119.3 ps.
+- Late grants still have limits, which the specification states with their causes (sections Bursts and the boundary
+  word, Ordering rules). Behind a running burst, with grants a and b of 16 words and c where b ends, c is served
+  behind up to ten late grants, and up to fourteen when b runs 32 words or more: the late-grant filter works only
+  while b waits for its start, and behind fifteen c waits for b's completion in the ring. A grant of a's ONU after
+  them is forwarded up to fifteen recalls back and served behind up to twelve late grants; behind thirteen it is
+  held and can be late. Any fixed filter rate, ring and window leaves such a limit, since late grants still take
+  their place in recall order.
+- The reference model takes a report out of the report queue as soon as its second beat is taken, and the RTL one
+  cycle later. After about twelve completions in a row, as behind eleven or more late grants, the RTL drops and
+  counts one report that the model keeps. No bench case holds such a run.
+- The late-grant filter's compare (commit 8593262) equals the window compare while the stored mark is less than 2^19
+  words old. Frame marks come every frame, so this holds at the interface.
+- The clock controllers' own 8 registers a domain, ahead of the clock gate, see the clock at up to 348.6 ps at SS
+  in run 25 (run 21: 355.0 ps, above the 350 ps limit). `checks/clock_tree.py` leaves them out of the skew.
+- The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
+  in the ECO round (runs 11 and 13), 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted)
+  and 10 ps in that of run 21 (+10.0 ps estimated, +0.2 ps extracted), and 48 to 64 minutes a round. The swap
+  stage now makes up the loss. A probe that routed only the changed nets of run 15's ECO round still swept the
+  whole die in its first iteration and held 39.9 GB at 4 threads, so it was stopped there
+  (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
+- A build takes about 5 hours on this machine (run 25: 4 hours 23 minutes from synthesis to GDS, then 34 minutes
+  of sign-off and about 25 of own checks).
+- The repairs' RTL is 142,219 synthesized standard cells (run 25), about 2.8 times the 50,000-cell estimate (release 2.0:
+  126,466; release 1.3: 139,178). Of the 10,086 cells added since run 21, the sequencer's sixteen-slot ring and
+  late-grant filter take about 6,500 (a Yosys mapping of the sequencer alone). The
+  locked planned size of 100,000 allows 150,000, so the size check passes, but the core is about 1.7 times the
+  plan's area.
+- Detailed routing still needs more than 40 GB at 12 threads: 43.8 GB in the route stage and 44.9 and 44.1 GB in
+  the repair stage's rounds of run 25 (run 24: 43.4, 44.6 and 44.4 GB), so nothing else heavy fits beside it on a
+  48 GB machine. The router's own figures put 4.2 GB in the design, pin access, guides and track assignment, and
+  the rest in the first iteration's batches of workers; a probe with the C library's heap held to two arenas rose by
+  the same 9.4 GB to 10% of that iteration, so the memory is in use, and no option of `detailed_route` sets the
+  batch (`runs/19_release_2_0.rst`). The repair stage took 117 minutes in run 25.
+- The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
+  (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
+  figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
 - CI: `make ci FLOW_THREADS=6` on a clean clone of commit f62ee75 (run 24's RTL) with an empty HOME passed here in
   1,068 s beside run 24's sign-off run; it was not run here on this commit, whose bench case `forwarding` is about
   twice as long. At 15 threads on commit 378a579 it took 22 minutes 22 seconds, above the aim of
