@@ -13,7 +13,7 @@ LEGEND_HEIGHT = 70
 UNITS = [
     # label, colour, instance name prefixes
     ("lane array", (0, 114, 178), ["u_sample_path.lane_array.", "u_sample_path.state_sets."]),
-    ("port registers", (40, 40, 40), ["d1_", "d2_", "s0_", "smp_out_", "side_"]),
+    ("port registers", (40, 40, 40), ["port_", "ahead_", "s0_", "d1_", "d2_", "smp_out_", "side_"]),
     ("trees", (0, 158, 115), ["u_sample_path.track_trees.", "u_sample_path.preamble_sums."]),
     ("fit and loop", (230, 159, 0), ["u_sample_path.fit_unit.", "u_sample_path.loop"]),
     ("sequencer", (204, 121, 167), ["u_sequencer."]),

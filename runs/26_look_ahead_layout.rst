@@ -107,6 +107,9 @@ macro buffers and two copies, came off ``clknet_2_3__leaf_core_clock_regs``.
 ``checks/utilization.py`` on the same database passes: 56.0% at the start (17,710.4 um2 of cells and 6,086.1 um2
 of macros on the core of 252.990 x 167.940 um) and 60.3% before repair without fill, tap and decap cells.
 
+``make image-units`` drew ``doc/layout_units.png`` from this run's placement, with the port and look-ahead
+registers among the port registers (``flow/layout_units.py``).
+
 Not run
 -------
 

@@ -8,14 +8,15 @@ its burst, a preamble fit and a second-order tracking loop refine it, and the re
 when the burst ends. The block is one flat level, `kuduro_bmr`, in ASAP7 with ten SRAM macros, closed in
 functional, shift and at-speed capture modes.
 
-![Placed kuduro_bmr by unit, run 25](doc/layout_units.png)
+![Placed kuduro_bmr by unit, run 26](doc/layout_units.png)
 
-The picture is run 25's placement on the outline of 255.150 x 170.100 um (drawn by `make image-units`), each cell
+The picture is run 26's placement on the outline of 255.150 x 170.100 um (drawn by `make image-units`), each cell
 coloured by the unit that it belongs to or feeds: the eight `fakeram_256x64` of the record store along the north
 edge as face-to-face pairs with their control between and below them, the recall FIFO's two `fakeregfile_64x64` at
 the foot of the centre corridor, the lane array filling the south from the sample pins on the west edge to the
 outputs on the east, the sequencer in a band from the west under the record store control, the fit and loop in the
-middle, and the trees at the east. `doc/layout_final.png` shows run 25's routed database (`make image-final`).
+middle, and the trees at the east. The port registers and the look-ahead registers stand at the west edge.
+`doc/layout_final.png` shows run 25's final database (`make image-final`), since run 26 has none.
 
 ## Targets and results
 
