@@ -2,7 +2,6 @@
 module kbmr_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic rst_early,        // releases one edge before rst
   output logic rst
 );
 
@@ -26,7 +25,6 @@ module kbmr_reset_sync (
     .QN     (release_done)
   );
 
-  assign rst_early = release_pending;
   assign rst = ~release_done;
 
 endmodule

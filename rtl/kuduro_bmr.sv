@@ -48,7 +48,6 @@ module kuduro_bmr #(
   logic         core_hold;
   logic         core_clear;
 
-  logic         smp_rst_early;
   logic         port_valid;
   logic [263:0] port_data;
   logic         port_frame;
@@ -137,14 +136,12 @@ module kuduro_bmr #(
   kbmr_reset_sync u_reset_sync_smp (
     .clk       (smp_clock),
     .reset_n   (rst_smp_n),
-    .rst_early (smp_rst_early),
     .rst       (smp_rst)
   );
 
   kbmr_reset_sync u_reset_sync_core (
     .clk       (core_clock),
     .reset_n   (rst_core_n),
-    .rst_early (),
     .rst       (core_rst)
   );
 
@@ -184,11 +181,12 @@ module kuduro_bmr #(
 
   // LOOK-AHEAD STAGES
   // The sequencer works on the word at S0, two stages behind the port registers, so that a start in its frame's
-  // mark word or the word after it can ask for its set when the mark is still ahead. The first word after the
-  // release of rst_smp_n enters the port registers on the edge that releases the early reset, so the stage behind
-  // drops exactly the words taken while the pin was low, and S0 drops those in flight at the assertion.
+  // mark word or the word after it can ask for its set when the mark is still ahead. A and the port registers have
+  // no reset: the sequencer reads them only while smp_rst is low, and the word in A when smp_rst releases is the first
+  // one taken after the release of rst_smp_n. S0 drops the words taken while the pin was low and those in flight at
+  // the assertion.
   always_ff @(posedge smp_clock) begin
-    ahead_valid <= port_valid & ~smp_rst_early;
+    ahead_valid <= port_valid;
     ahead_data <= port_data;
     ahead_frame <= port_frame;
     ahead_frame_lane <= port_frame_lane;
