@@ -671,4 +671,8 @@ bb25ec6     The compare trees are a module of their own, ``kbmr_less_than``, who
             frame's mark asks for its set when the mark is in the port registers (start in the mark word) or in A
             (start in the word after). 8b22d43's request in every cycle of the wait captured the burst two before as
             soon as it ended, without its fit and last loop updates, even when the mark came long after.
+53a59b7     A takes the port registers' valid bit as it is. 1948b98 masked it with the output of the sample reset
+            synchronizer's first stage, which the sign-off crossings check failed, since that stage then fed logic
+            beside the second. The mask changed no output: S0 and the sequencer read A only while ``smp_rst`` is
+            low, and A then holds the first word taken after the release of ``rst_smp_n``.
 =========== =====================================================================================================

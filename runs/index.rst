@@ -191,6 +191,16 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
 26   1948b98    repair       -36.1 ps       (flow, both    -0.268 (flow,  +1.7 ps
                 (extracted,  (flow, SS)     clocks)        SS)            (flow, FF)
                 before)
+27   53a59b7    synthesis                                                                                142,396
+27   53a59b7    placement    -1.87 ps       +33.22 ps                                                               56.0%
+                             (flow)         (flow)                                                                  start
+27   53a59b7    clock tree   -4.65 ps       (flow, both    -0.008 (flow)  +10.0 ps
+                             (flow)         clocks)                       (flow)
+27   53a59b7    global       -17.2 ps       (flow, both    -0.147 (flow)  +10.0 ps   0 (GRT)
+                route        (flow)         clocks)                       (flow)
+27   53a59b7    detailed                                                                       2,820 at
+                route                                                                          80% of
+                (stopped)                                                                      iteration 3
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -219,7 +229,9 @@ moved, then one ``make signoff SIGNOFF_ARGS=--record`` at commit bffa919's input
 starts at a frame's mark and the kept compare trees, then one ``make signoff SIGNOFF_ARGS=--record`` at commit
 c65da5c's inputs: every stage to GDS, SIGNOFF FAIL on the port skew of ``clocks``, ``rtl`` open). ``26_look_ahead_layout.rst`` (run 26, the look-ahead registers of
 commit 1948b98 and the tree stage and margin of commit 92db332, through detailed routing; its repair stage was stopped
-in its first round, so it has no final row). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+in its first round, so it has no final row). ``27_reset_sync_layout.rst`` (run 27, commit 53a59b7's look-ahead register without the
+synchronizer's first stage, from an empty build folder, stopped in detailed routing; the figures that need no
+routed database renewed in ``runs/signoff.csv``). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19, 21, 24 and 25, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 

@@ -1,10 +1,10 @@
 name,figure,value
 kuduro_bmr,bench_cycles,3410
-kuduro_bmr,bench_grant_ready_ns,9.274
+kuduro_bmr,bench_grant_ready_ns,7.006
 kuduro_bmr,bench_loop_latency_cycles,10
 kuduro_bmr,bench_samples_per_cycle,44
-kuduro_bmr,cell_area_um2,19411.8
-kuduro_bmr,core_area_um2,41582.6
+kuduro_bmr,cell_area_um2,19608.1
+kuduro_bmr,core_area_um2,42487.1
 kuduro_bmr,die_area_um2,43401
 kuduro_bmr,excepted_endpoints,468
 kuduro_bmr,exceptions,20

@@ -23,12 +23,22 @@ middle, and the trees at the east. The port registers and the look-ahead registe
 The signed-off design is still release 2.0 (run 19, commit 8f87af9), whose RTL is that before the repairs of section
 Repairs after release 2.0. This commit carries those repairs (listed in `doc/spec.rst`, section RTL freeze), the
 mend of design review case D11 (commit 1948b98: the sequencer works two registers behind the port registers, so a
-grant that waits for its frame's mark asks for its set as the mark comes in) and two changes of the flow (commit
-92db332): the tree stage's macro clock buffers and far-sink copies hang on copies of their level net's driver, and
-the core stands four rows inside the frozen die instead of eight. No layout of this commit is finished.
+grant that waits for its frame's mark asks for its set as the mark comes in), the look-ahead register A without
+the sample reset synchronizer's first stage (commit 53a59b7), and two changes of the flow (commit 92db332): the
+tree stage's macro clock buffers and far-sink copies hang on copies of their level net's driver, and the core stands
+four rows inside the frozen die instead of eight. No layout of this commit is finished.
 
-- Run 26 (`runs/26_look_ahead_layout.rst`) built this commit's RTL and flow on the outline of 255.150 x 170.100 um
-  through detailed routing at the pinned thread counts: 56.0% at the start, placement gates clean, no overflow after
+- Run 27 (`runs/27_reset_sync_layout.rst`) built this commit's RTL and flow from an empty build folder at the pinned
+  thread counts: 142,396 synthesized cells, 56.0% at the start, placement gates clean, -17.2 ps of setup after the
+  global routing repair and no overflow. It was stopped in detailed routing, so it has no routed or final database.
+  On its synthesized netlist the sign-off `crossings` check passes 11 of 11 items, and on its global routing
+  database 9 of 9. From that database `signoff run --record --only lock,design,bench,placement,constrained,crossings`
+  renewed `bench_grant_ready_ns` (7.006), `core_area_um2` (42,487.1) and `cell_area_um2` (19,608.1, before the
+  repair stage) in `runs/signoff.csv`. `constrained` needs a routed database, so `timed_endpoints` stays recorded at
+  run 25's 94,024 against this netlist's 97,348 (pending).
+
+- Run 26 (`runs/26_look_ahead_layout.rst`) built commit 1948b98's RTL and this commit's flow on the outline of
+  255.150 x 170.100 um through detailed routing at the pinned thread counts: 56.0% at the start, placement gates clean, no overflow after
   global routing, detailed routing clean. On its routed database with the repair stage's extraction, `clk_core`
   reaches 303.3 ps of insertion delay with 68.9 ps of skew at SS, and `clk_smp` 301.4 ps with 43.0 ps (own clock
   tree check). Its repair stage was stopped in its first round, so run 26 has no final database and no sign-off run.
@@ -41,7 +51,8 @@ the core stands four rows inside the frozen die instead of eight. No layout of t
   `signoff/pending` as the tool's, with `checks/rtl_cosim.py` in their place (section State).
 
 Each row names its run. The physical sign-off figures are run 25's, the last layout that was judged, on the RTL before
-the mend of D11. The function figures are this commit's RTL.
+the mend of D11. The function figures are this commit's RTL (`signoff run --only lock,design,bench` on commit
+53a59b7; coverage and mutants in `.ci/run` on a clean clone of 53a59b7).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -54,18 +65,18 @@ the mend of D11. The function figures are this commit's RTL.
 | Lane arithmetic | every output bit of release 1.3 | equal over all 2^24 gain and difference pairs and a million random words | `checks/lane_equivalence.py` |
 | Recall protocol | no error | 1.95 M and 0.40 M states, no error (on commit bb25ec6's RTL; the recall path has not changed since) | `make model` |
 | Netlist against RTL | equal | on this commit's synthesized netlist sign-off `rtl` passes 7 of 7 items (4 of 49,259 compare points rest on its random cycles); on run 25's final netlist it is open, 5,405 of 14,975 registers and the FIFO's read enables (pending, the tool's), while `equiv` proves that netlist equal to its synthesized one and `checks/rtl_cosim.py` finds every output but `scan_out` equal | signoff rtl and equiv; own check |
-| Setup at placement | -44 ps and -64 ps (5% of each period) | -4.34 ps on `clk_smp` and +43.36 ps on `clk_core` in the flow's mode, every mode clean (run 26) | placement stage's gate |
+| Setup at placement | -44 ps and -64 ps (5% of each period) | -1.87 ps on `clk_smp` and +33.22 ps on `clk_core` in the flow's mode, every mode clean (run 27) | placement stage's gate |
 | Starting utilization | 56% | 56.0% at the start and 60.3% on the routed database without fill, tap and decap cells (run 26); run 25: 57.0%, missed | `checks/utilization.py` |
 | Aspect ratio, outline | 3:2, long side west to east; at most 43,401.1 um2 | 255.150 x 170.100 um die (43,401.0 um2) | `checks/outline.py`; signoff goals |
-| Cells | about 50,000 (estimate); locked planned size 100,000 | 142,437 synthesized standard cells (run 26); 130,510 in run 25's final netlist, buffers and ties aside | synthesis report; signoff size |
-| Setup after global routing | none at this stage | +0.1 ps after the stage's repair, from -29.0 ps on 1,131 endpoints (run 26) | flow |
-| Routing | M2 to M7, no overflow, clean | no overflow after 7 extra iterations; detailed routing clean after 8 iterations, 847,545 um of wire (run 26) | flow |
+| Cells | about 50,000 (estimate); locked planned size 100,000 | 142,396 synthesized standard cells (run 27); 130,510 in run 25's final netlist, buffers and ties aside | synthesis report; signoff size |
+| Setup after global routing | none at this stage | -17.2 ps on 360 endpoints after the stage's repair, from -35.4 ps on 1,024 (run 27); run 26: +0.1 ps | flow |
+| Routing | M2 to M7, no overflow, clean | run 27: no overflow after 7 extra iterations, detailed routing stopped in its third iteration; run 26: clean after 8 iterations, 847,545 um of wire | flow |
 | Setup and hold, three modes, SS and FF | no negative slack | run 25: setup +1.6 ps at SS in func and capture, +293.5 ps in shift; hold +5.4 ps at FF | signoff slack |
 | Slew | Liberty's 0.32 ns; clock pins 60 ps | run 25: 0.315 ns at FF, on the clock tree's buffer `clkbuf_leaf_37_core_clock_regs`; clock pins 53.2 ps at TT | signoff electrical and clocks |
 | Insertion delay | 350 ps per fast domain | run 26's routed database: 301.4 ps (`clk_smp`) and 303.3 ps (`clk_core`) at SS; run 25: 311.2 and 369.7 ps (missed) | `checks/clock_tree.py` |
 | Skew | 80 ps per fast domain | run 26's routed database: 43.0 ps (`clk_smp`) and 68.9 ps (`clk_core`) at SS, 31.5 and 57.7 ps at FF; run 25: 40.0 and 111.6 ps (missed), port registers of `clk_core` 82.9 ps against 64.3 ps (pending) | `checks/clock_tree.py`; signoff clocks |
 | Static IR drop | 3% per rail | run 25: 2.47% on VDD, 2.06% on VSS | signoff ir |
-| Sign-off | SIGNOFF PASS | run 26: not run, no final database; run 25: SIGNOFF FAIL, 26 checks pass, `clocks` fails on port skew, `rtl` is open, the own checks pass but clock tree and utilization | signoff; `make checks` |
+| Sign-off | SIGNOFF PASS | runs 27 and 26: not run, no final database; run 25: SIGNOFF FAIL, 26 checks pass, `clocks` fails on port skew, `rtl` is open, the own checks pass but clock tree and utilization | signoff; `make checks` |
 
 ## Repairs after release 2.0
 
@@ -138,10 +149,10 @@ rows with a shared 3G and other multiplier forms save nothing (`runs/18_area_pas
 
 ## State
 
-RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-six changes since, whose
+RTL freeze is declared at commit 3e20653 (`doc/spec.rst`, section RTL freeze), with twenty-seven changes since, whose
 reasons are listed there: 28a369e, c530ef7, 057fc9c and 00c0eb1 (the gate-level bench, run 09's setup miss on the
 SRAM write data, run 18's area measurement and its placements), the repairs after release 2.0, ab2ca5c, 4c00251,
-5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e, 8847ff2, 8b22d43 and 1948b98 and the
+5e948be, 75f3a9d, d7ca84f, eb5ba48, c110147, 8f9cb2a, 0dd6db2, 11dffdf, c5adcb9, b7bba0e, 8847ff2, 8b22d43, 1948b98 and 53a59b7 and the
 failing tests that each answers, 8593262 (run 22's placement gate), 3472cdd (the sign-off `rtl` check), b8dd57e (run 22's worst path after global
 routing), 7cb155c and 1c7e94a (the placements of runs 23 and 24), and 9070417 and bb25ec6 (the first placement of
 8b22d43's RTL). The
@@ -232,12 +243,15 @@ Closed:
   other cell from the kit in place.
 
 Open (`signoff/pending` lists the `rtl` items as the tool's, the six port skew items of `clocks` and the own clock
-tree and utilization checks, all with run 25's figures):
+tree and utilization checks, all with run 25's figures, and the record's `timed_endpoints` with this netlist's):
 
-- The sign-off of this commit. Run 26 stopped in its repair stage, so no final database, sign-off run, own checks on
-  a final database, `--release` or hand-off views exist for it. The next build goes on from run 26's routed
-  database (`make signoff SIGNOFF_ARGS=--record` reruns only the stages whose inputs changed), or rebuilds it from
-  an empty build folder in about 5 hours.
+- The sign-off of this commit. Run 27 stopped in detailed routing, so no routed or final database, sign-off run, own
+  checks on a final database, `--release` or hand-off views exist for it. `make signoff SIGNOFF_ARGS=--record`
+  builds them from an empty build folder. Run 27 took 4 hours 48 minutes from synthesis to its stop in the third
+  iteration of detailed routing, where run 25 took 4 hours 23 minutes from synthesis to GDS.
+- `runs/signoff.csv` holds run 25's final figures but for `bench_grant_ready_ns`, `core_area_um2` and
+  `cell_area_um2`, which run 27 renewed (section Targets and results). `timed_endpoints` is recorded at 94,024 against
+  this netlist's 97,348, and the record check fails on it until a whole sign-off run with `--record` renews it (pending).
 - Run 25's misses, which commit 92db332 answers but no finished layout has shown yet: the port skew of `clk_core`
   (82.9 ps at SS against 64.3 ps), its insertion delay (369.7 ps against 350 ps) and skew (111.6 ps against 80 ps),
   and the starting utilization (57.0% against 56% within one point). The late leaves hung on the second-level net
@@ -267,8 +281,10 @@ tree and utilization checks, all with run 25's figures):
   stage now makes up the loss. A probe that routed only the changed nets of run 15's ECO round still swept the
   whole die in its first iteration and held 39.9 GB at 4 threads, so it was stopped there
   (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
-- A build takes about 5 hours on this machine (run 25: 4 hours 23 minutes from synthesis to GDS, then 34 minutes
-  of sign-off and about 25 of own checks).
+- A build takes 5 hours or more on this machine (run 25: 4 hours 23 minutes from synthesis to GDS, then 34 minutes
+  of sign-off and about 25 of own checks). Run 27 took 11 minutes of synthesis, 67 of floorplan and placement with
+  `.ci/run` beside them, 44 for the tree stage, 64 for global routing with its repair and 100 of detailed routing to
+  its stop, 80% through the third iteration.
 - The repairs' RTL is 142,219 synthesized standard cells (run 25), about 2.8 times the 50,000-cell estimate (release 2.0:
   126,466; release 1.3: 139,178). Of the 10,086 cells added since run 21, the sequencer's sixteen-slot ring and
   late-grant filter take about 6,500 (a Yosys mapping of the sequencer alone). The
@@ -283,16 +299,16 @@ tree and utilization checks, all with run 25's figures):
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
-- CI: `.ci/run` (`make ci` at 15 threads) on a clean clone of commit d36a0d6 with an empty HOME passed here in 34
-  minutes 38 seconds, above the aim of 20 minutes, beside a sign-off `clocks` run on run 26's routed database that
-  took five cores and did not finish in its 30 minutes. At 15 threads on commit 378a579, alone, it took 22 minutes
-  22 seconds. CI reports its unrepaired legalized placement and holds it to no limit.
+- CI: `.ci/run` on a clean clone of commit 53a59b7 with an empty HOME passed here in 38 minutes 11 seconds, on 7
+  cores (`make ci` at 7 threads) beside run 27's floorplan and placement, above the aim of 20 minutes. At 15 threads
+  on commit 378a579, alone, it took 22 minutes 22 seconds. CI reports its unrepaired legalized placement and holds
+  it to no limit.
 
 ## Releases
 
 The repairs after release 2.0 are not released. Run 25 laid out all of them but the mend of D11 and is not signed off,
-and run 26, with that mend, stopped before its final database (section Targets and results), so no `--release` run
-was made. Release 2.0 carries the faults that the repairs mend
+and runs 26 and 27, with that mend, stopped before their final databases (section Targets and results), so no
+`--release` run was made. Release 2.0 carries the faults that the repairs mend
 (`doc/design_review.rst`, cases D1 to D11).
 
 Release 2.0 is handed to chip integration from run 19's final database: the area pass on its outline of 247.050 x
