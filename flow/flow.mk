@@ -133,13 +133,13 @@ flow_clear = rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage)-*)
 
 $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH):
 	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
-	$(call flow_clear,synth floorplan place cts grt route repair swap final)
+	$(call flow_clear,synth floorplan place cts grt route repair_round repair swap final)
 	$(FLOW_ORFS) clean_synth
 	$(FLOW_ORFS) synth
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_HASH)
-	$(call flow_clear,floorplan place cts grt route repair swap final)
+	$(call flow_clear,floorplan place cts grt route repair_round repair swap final)
 	$(FLOW_PYTHON) flow/size_core.py $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/synth_stat.txt $(FLOW_SIZE) \
 	  --die $(FLOW_DIE) --margin $(FLOW_MARGIN) --channel $(FLOW_BANK_CHANNEL) \
 	  --corridor $(FLOW_CORRIDOR) --lef $(FLOW_MACRO_LEFS)
@@ -147,7 +147,7 @@ $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH): $(FLOW_STAMPS)/synth-$(FLOW_SYN
 	touch $@
 
 $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_HASH)
-	$(call flow_clear,place cts grt route repair swap final)
+	$(call flow_clear,place cts grt route repair_round repair swap final)
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
 	status=0; pids=""; \
@@ -163,7 +163,7 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPL
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
-	$(call flow_clear,cts grt route repair swap final)
+	$(call flow_clear,cts grt route repair_round repair swap final)
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS) do-cts
 	touch $@
@@ -171,13 +171,13 @@ $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH): $(FLOW_STAMPS)/place-$(FLOW_PLACE_HASH)
 # Global and detailed routing are stages of their own, so that a run stopped in detailed routing, which takes hours
 # on this block, goes on from the global routing database
 $(FLOW_STAMPS)/grt-$(FLOW_GRT_HASH): $(FLOW_STAMPS)/cts-$(FLOW_CTS_HASH)
-	$(call flow_clear,grt route repair swap final)
+	$(call flow_clear,grt route repair_round repair swap final)
 	$(FLOW_ORFS) clean_route
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/route.tcl $(FLOW_ORFS) do-5_1_grt
 	touch $@
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/grt-$(FLOW_GRT_HASH)
-	$(call flow_clear,route repair swap final)
+	$(call flow_clear,route repair_round repair swap final)
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/maze.log \
 	  $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_route_drc* $(FLOW_LOGS)/5_2_* $(FLOW_LOGS)/5_3_*
 	PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/route_detail.tcl $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -185,14 +185,24 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/grt-$(FLOW_GRT_HASH)
 
 # The routed database is extracted in a session of its own, because extraction rewrites the wires that the repair
 # session keeps for detailed routing, and each round's detailed routing runs in a session of its own, without the
-# repair session's parasitics (flow/repair_route.tcl)
-$(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
-	$(call flow_clear,repair swap final)
+# repair session's parasitics (flow/repair_route.tcl). Each round routes every net again, and at 140,000 cells a
+# round can take over two hours, so the first round has a stamp of its own: a run stopped in the ECO round goes on
+# from the first round's database, kept as 5_4_repaired.odb.
+$(FLOW_STAMPS)/repair_round-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
+	$(call flow_clear,repair_round repair swap final)
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_4_* \
 	  $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_5_*
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_extract KBMR_REPAIR_STEP=extract
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_repair KBMR_REPAIR_STEP=repair
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_4_route KBMR_REPAIR_STEP=repair_route
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_copy.odb
+	mv $(FLOW_RESULTS)/5_4_copy.odb $(FLOW_RESULTS)/5_4_repaired.odb
+	touch $@
+
+$(FLOW_STAMPS)/repair-$(FLOW_REPAIR_HASH): $(FLOW_STAMPS)/repair_round-$(FLOW_REPAIR_HASH)
+	$(call flow_clear,repair swap final)
+	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_6_* $(FLOW_WORK)/reports/asap7/kuduro_bmr/base/5_5_*
+	cp $(FLOW_RESULTS)/5_4_repaired.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_eco KBMR_REPAIR_STEP=eco
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_route KBMR_REPAIR_STEP=eco_route
 	touch $@

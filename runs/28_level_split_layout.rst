@@ -78,8 +78,10 @@ detailed routing                    108 minutes, clean after 7 iterations (stopp
                                     after 100 minutes); 37,827 violations after the first iteration
                                     (38,418), 4,369 after the second (4,448), 59 after the fourth;
                                     852,967 um of wire; 45.6 GB at its peak (45.0)
-repair stage                        stopped at 07:17 in its first round, after the extraction, to free
+repair stage, first try             stopped at 07:17 in its first round, after the extraction, to free
                                     the machine for the checks below
+repair stage, second try            started again at 09:32 from the route stage's database (section
+                                    Repair stage)
 =================================== ===================================================================
 
 The worst path after the global routing repair is the same as run 27's, into the state sets' broadcast copies of the
@@ -128,6 +130,49 @@ only on the six pending rows of those items, under which nothing fails now, so t
 ``signoff/pending``. ``constrained`` passes and counts 97,348 timed endpoints; the figure was not recorded, since
 the record is renewed from a final database. This is not a sign-off of the layout: the repair, swap and final
 stages have not run.
+
+Repair stage
+------------
+
+The second try of the repair stage started at 09:32 in ``make signoff SIGNOFF_ARGS=--record``, at 12 threads, with
+nothing else heavy beside it. Figures are the stage's own (``5_4_repair.rpt``, the round logs), on its extraction
+of each routed database, without derates.
+
+=================================== ===================================================================
+Step                                Run 28
+=================================== ===================================================================
+extraction of the routed database   setup -17.9 ps at SS on 11 endpoints (run 26: -36.1 ps), hold +4.5 ps
+                                    at SS and +2.1 ps at FF, 19 pins over the slew repair's margin
+first round, repair                 10 minutes; setup repair to -6.05 ps, 120 hold buffers for 266
+                                    endpoints; 270 cells added, 2 resized, 3 swapped to another
+                                    threshold voltage; 548 nets changed
+first round, detailed routing       2 hours 12 minutes, every net routed again: 38,212 violations after
+                                    the first iteration (37 minutes), 4,432 after the second (44), clean
+                                    after the last; 853,036 um of wire; 45.8 GB at its peak
+first round, extracted              setup -25.8 ps at SS (TNS -189.6 ps), hold +12.2 ps at SS and
+                                    +7.4 ps at FF, no slew or capacitance pin over
+ECO round, repair                   13 minutes; 3 slew violations, 1 repeater for 15 pins over 90% of
+                                    the slew limit; setup repair at 10 ps past zero to -1.4 ps past it;
+                                    54 hold buffers for 82 endpoints; 92 cells added, 4 resized, 38
+                                    swapped; 198 nets changed
+ECO round, detailed routing         started at 12:30, every net routed again: 38,003 violations after the
+                                    first iteration (58 minutes), 4,146 after the second (62)
+=================================== ===================================================================
+
+Each round's detailed routing took longer than the route stage's 108 minutes, whose first two iterations took
+about 80 minutes together. The first round's setup at SS fell from -6.05 ps estimated to -25.8 ps once routed
+again and extracted, as the rounds of earlier runs did (section Open of the README); the ECO round and the swap
+stage are there to make it up.
+
+The first round's stamp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each round routes every net again, so a run stopped in the ECO round used to start the repair stage over. The
+flow now gives the first round a stamp of its own (``repair_round``) and keeps its database as
+``5_4_repaired.odb``, from which the ECO round starts. This run began before that change: its first round's
+database, written at 12:08, was copied while the ECO round routed, and the stamp was written for it by hand, dated
+12:16, when the first round ended. The stage's inputs are unchanged, so the stamp's hash is the one that the
+recipe would write.
 
 Not run
 -------

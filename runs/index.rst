@@ -208,6 +208,13 @@ Run  RTL        Stage        clk_smp WNS    clk_core WNS   TNS (ns)       Hold W
                 route        (flow)         clocks)                       (flow)
 28   53a59b7    detailed                                                                       0 (DRT)
                 route
+28   53a59b7    repair       -17.9 ps       (flow, both    -0.094 (flow,  +2.1 ps
+                (extracted,  (flow, SS)     clocks)        SS)            (flow, FF)
+                before)
+28   53a59b7    repair       -25.8 ps       (flow, both    -0.190 (flow,  +7.4 ps              0 (DRT)
+                (first       (flow, SS)     clocks)        SS)            (flow, FF)
+                round,
+                extracted)
 ==== ========== ============ ============== ============== ============== ========== ========= ========= ========== ==========
 
 Records: ``01_first_synthesis.rst`` (cell count and ``TRACK_LANES``), ``02_first_placement.rst`` (run 02a),
@@ -239,7 +246,7 @@ commit 1948b98 and the tree stage and margin of commit 92db332, through detailed
 in its first round, so it has no final row). ``27_reset_sync_layout.rst`` (run 27, commit 53a59b7's look-ahead register without the
 synchronizer's first stage, from an empty build folder, stopped in detailed routing; the figures that need no
 routed database renewed in ``runs/signoff.csv``). ``28_level_split_layout.rst`` (run 28, commit b20a09e's split of
-``clk_core``'s wide level nets, from run 27's placement in the same working folder; clean after detailed routing, stopped in its repair stage). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
+``clk_core``'s wide level nets, from run 27's placement in the same working folder; clean after detailed routing and after the repair stage's first round). Rows of runs 06 to 09 after placement come from the flow's own repair reports, except
 the final rows of runs 08, 09, 10, 10e, 11, 13, 15, 16, 17, 19, 21, 24 and 25, which are the whole sign-off run on the final database, with extracted wires and 5% on-chip variation. Run 06's detailed routing was stopped in its second
 iteration, and run 07's when the machine was needed, so run 08 is the first routed database.
 

@@ -44,8 +44,11 @@ finished.
   `clocks` check on that database (`--only clocks,constrained`) passes every port skew item: `clk_core`'s port
   registers within 9.5 ps of the mean at SS, TT and FF against 64.3 ps (run 25's final database: 82.9 to 85.0 ps),
   so its six pending rows are removed; clock pin slew is 58.5 ps at TT against 60 ps. The repair
-  stage was stopped in its first round, so run 28 has no final database yet; its build folder keeps the stages
-  through detailed routing.
+  stage's first try was stopped in its first round. Its second try took the extracted routed database from -17.9 ps
+  of setup at SS to -25.8 ps after its first round (routed again clean in 2 hours 12 minutes, hold +7.4 ps at FF);
+  its ECO round repaired to -1.4 ps past its 10 ps margin, estimated, and was routing again when this commit was
+  made, so run 28 has no final database yet. Its build folder keeps every stage through the repair stage's first
+  round.
 
 - Run 27 (`runs/27_reset_sync_layout.rst`) built commit 53a59b7's RTL and flow from an empty build folder at the pinned
   thread counts: 142,396 synthesized cells, 56.0% at the start, placement gates clean, -17.2 ps of setup after the
@@ -264,10 +267,11 @@ Closed:
 Open (`signoff/pending` lists the `rtl` items as the tool's, the own clock tree and utilization checks with run 25's
 final figures and run 28's routed ones, and the record's `timed_endpoints` with this netlist's):
 
-- The sign-off of this commit. Run 28 stopped in its repair stage, so no final database, sign-off run, own checks on a final database,
-  `--release` or hand-off views exist for it. `make signoff SIGNOFF_ARGS=--record` in the same working folder goes
-  on from its last finished stage; from an empty build folder it builds them all, which takes longer than one
-  working session on this machine (see the build time below).
+- The sign-off of this commit. Run 28 has not reached its final database, so no sign-off run, own checks on a final
+  database, `--release` or hand-off views exist for it. `make signoff SIGNOFF_ARGS=--record` in the same working
+  folder goes on from its last finished stage, the repair stage's first round, which now has a stamp of its own;
+  from an empty build folder it builds them all, which takes longer than one working session on this machine (see
+  the build time below).
 - `runs/signoff.csv` holds run 25's final figures but for `bench_grant_ready_ns`, `core_area_um2` and
   `cell_area_um2`, which run 27 renewed (section Targets and results). `timed_endpoints` is recorded at 94,024 against
   this netlist's 97,348, and the record check fails on it until a whole sign-off run with `--record` renews it (pending).
@@ -298,7 +302,8 @@ final figures and run 28's routed ones, and the record's `timed_endpoints` with 
   in run 25 (run 21: 355.0 ps, above the 350 ps limit). `checks/clock_tree.py` leaves them out of the skew.
 - The repair stage's rounds still route every net again after they repair, which spends about 10 ps of margin
   in the ECO round (runs 11 and 13), 30 ps in the first round of run 19 (+8.6 ps estimated, -21.8 ps extracted)
-  and 10 ps in that of run 21 (+10.0 ps estimated, +0.2 ps extracted), and 48 to 64 minutes a round. The swap
+  and 10 ps in that of run 21 (+10.0 ps estimated, +0.2 ps extracted), 20 ps in the first round of run 28 (-6.05
+  ps estimated, -25.8 ps extracted), and 48 to 64 minutes a round, 2 hours 12 minutes in run 28's first. The swap
   stage now makes up the loss. A probe that routed only the changed nets of run 15's ECO round still swept the
   whole die in its first iteration and held 39.9 GB at 4 threads, so it was stopped there
   (`runs/16_clean_build.rst`), and how long it takes to a clean database is not known.
@@ -316,7 +321,8 @@ final figures and run 28's routed ones, and the record's `timed_endpoints` with 
   48 GB machine. The router's own figures put 4.2 GB in the design, pin access, guides and track assignment, and
   the rest in the first iteration's batches of workers; a probe with the C library's heap held to two arenas rose by
   the same 9.4 GB to 10% of that iteration, so the memory is in use, and no option of `detailed_route` sets the
-  batch (`runs/19_release_2_0.rst`). The repair stage took 117 minutes in run 25.
+  batch (`runs/19_release_2_0.rst`). The repair stage took 117 minutes in run 25; in run 28 its first round's
+  detailed routing alone took 2 hours 12 minutes and the ECO round's first two iterations 2 hours.
 - The area pass (run 18) reaches 8.2% less synthesized cell area, against the aim of 15%. Three further attempts
   (the kit's full-adder cell, radix-8 rows with a shared 3G, other multiplier forms) are recorded with their
   figures, and the multiply, 48% of the lane array, is what limits it. The repairs have since taken back that area.
@@ -426,7 +432,7 @@ per mode and corner) under `build/handoff/`, and `make handoff-arcs` compares th
 timing of the same database.
 
 The flow's stages are `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair` (the
-repair on the extracted routed database), `make swap` (threshold voltage swaps on the extracted routed database,
+repair on the extracted routed database, in two rounds, the first of which keeps a stamp of its own), `make swap` (threshold voltage swaps on the extracted routed database,
 which keep every wire) and `make final`. A stage reruns when the content of its inputs changes. Each stage's thread
 count is pinned in `flow/flow.mk`: 8 through the clock tree and 12 from global routing on, since detailed routing and
 the repair rounds repeat exactly only at a fixed count. `FLOW_THREADS=N` on make's command line sets every stage to N
