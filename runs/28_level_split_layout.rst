@@ -156,7 +156,8 @@ ECO round, repair                   13 minutes; 3 slew violations, 1 repeater fo
                                     54 hold buffers for 82 endpoints; 92 cells added, 4 resized, 38
                                     swapped; 198 nets changed
 ECO round, detailed routing         started at 12:30, every net routed again: 38,003 violations after the
-                                    first iteration (58 minutes), 4,146 after the second (62)
+                                    first iteration (58 minutes), 4,146 after the second (62); stopped
+                                    at 15:15, 27 minutes into the third, to end the working session
 =================================== ===================================================================
 
 Each round's detailed routing took longer than the route stage's 108 minutes, whose first two iterations took
@@ -170,13 +171,14 @@ The first round's stamp
 Each round routes every net again, so a run stopped in the ECO round used to start the repair stage over. The
 flow now gives the first round a stamp of its own (``repair_round``) and keeps its database as
 ``5_4_repaired.odb``, from which the ECO round starts. This run began before that change: its first round's
-database, written at 12:08, was copied while the ECO round routed, and the stamp was written for it by hand, dated
-12:16, when the first round ended. The stage's inputs are unchanged, so the stamp's hash is the one that the
+database, written at 12:08, was copied to ``5_4_repaired.odb`` while the ECO round routed, and the stamp was
+written for it by hand, dated 12:16, when the first round ended. ``make -n repair`` in the working folder then
+lists the ECO round and nothing before it. The stage's inputs are unchanged, so the stamp's hash is the one that the
 recipe would write.
 
 Not run
 -------
 
-The rest of the repair stage, the swap and final stages, the whole ``signoff run`` with ``--record``, ``make -k
+The repair stage's ECO round to its end, the swap and final stages, the whole ``signoff run`` with ``--record``, ``make -k
 checks`` on a final database, ``--release``, the hand-off views, the pin table and the layout picture. ``.ci/run`` on
 a clean clone of b20a09e with an empty HOME passed in 41 minutes 14 seconds, on 7 cores beside the tree stage.

@@ -46,9 +46,9 @@ finished.
   so its six pending rows are removed; clock pin slew is 58.5 ps at TT against 60 ps. The repair
   stage's first try was stopped in its first round. Its second try took the extracted routed database from -17.9 ps
   of setup at SS to -25.8 ps after its first round (routed again clean in 2 hours 12 minutes, hold +7.4 ps at FF);
-  its ECO round repaired to -1.4 ps past its 10 ps margin, estimated, and was routing again when this commit was
-  made, so run 28 has no final database yet. Its build folder keeps every stage through the repair stage's first
-  round.
+  its ECO round repaired to -1.4 ps past its 10 ps margin, estimated, and was stopped 27 minutes into the third
+  iteration of its detailed routing, after 2 hours 45 minutes, to end the working session. So run 28 has no final
+  database yet. Its build folder keeps every stage through the repair stage's first round.
 
 - Run 27 (`runs/27_reset_sync_layout.rst`) built commit 53a59b7's RTL and flow from an empty build folder at the pinned
   thread counts: 142,396 synthesized cells, 56.0% at the start, placement gates clean, -17.2 ps of setup after the
